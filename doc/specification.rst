@@ -1,0 +1,373 @@
+.. ==========================================================================
+.. specification.rst
+.. Nzega-CHN channelizer specification
+.. ==========================================================================
+
+==================================
+Nzega-CHN channelizer specification
+==================================
+
+1. Design
+=========
+
+Nzega-CHN is the four-antenna tunable tree channelizer of a radio-unit front
+end, built in ASAP7 for a 1.125 GHz clock (``dsp_clk``, period 888.9 ps).
+Each antenna delivers 16-bit complex samples at 562.5 Msps, one sample every
+other cycle. One instance of the hardened partition ``split_tree`` splits each
+antenna stream through ``STAGES`` interleaved half-band stages (six by
+default) and tags the bins chosen by its select map with a channel number. The
+top level ``nzega_chn`` buffers the four partition links, tunes every tagged
+sample to its channel centre with a per-channel numerically controlled
+oscillator (NCO) and sends one sample per cycle to the demodulators. Tables
+are loaded over 32-bit AHB-Lite on ``hclk`` (400 MHz), which is asynchronous
+to ``dsp_clk``.
+
+The following table gives the fixed names of the design.
+
+=============================  ==================================================
+Item                           Name
+=============================  ==================================================
+Top level                      ``nzega_chn``
+Partition, four instances      ``split_tree``, instances ``u_tree0`` to ``u_tree3``
+Clocks                         ``dsp_clk`` (888.9 ps), ``hclk`` (2.5 ns)
+Scan shift clocks              both 10 ns
+Modes                          ``func``, ``shift``
+Sizing parameter               ``STAGES`` in ``nzega_pkg``, 6, range 5 to 7
+Partition SRAMs                ``fakeram7_64x256``, two per stage from stage 4
+Top SRAMs                      four ``fakeregfile_32x46``, ``fakeram7_64x28``,
+                               ``fakeregfile_64x64``, ``fakeram7_256x32``
+=============================  ==================================================
+
+Throughout this document R is the antenna sample rate (562.5 MHz), a cycle is
+one ``dsp_clk`` period, and B\ :sub:`s` = 2\ :sup:`s-1` is the number of input
+branches of stage s.
+
+2. Number formats
+=================
+
+Complex values are pairs of two's complement integers (I, Q). The formats are
+listed in the next table.
+
+=================  ======  ============================================
+Value              Bits    Meaning
+=================  ======  ============================================
+Antenna sample     16      I and Q, integer units (LSB = 1)
+Stage data         16      I and Q, integer units, symmetric saturation
+Link sample        20      I and Q in units of 1/16, symmetric saturation
+Filter sum         27      I and Q in units of 1/1024, never overflows
+Output sample      18      I and Q, see section 6.4
+=================  ======  ============================================
+
+Symmetric saturation to N bits clips to the range -(2\ :sup:`N-1` - 1) to
+2\ :sup:`N-1` - 1, so that negation and multiplication by plus or minus j are
+exact. ``a >>> k`` is an arithmetic shift right (rounding toward minus
+infinity).
+
+Rounding of a filter sum ``acc`` (after rotation, section 3.4) is done twice:
+
+.. code-block:: text
+
+   link  = sat20((acc + 32) >>> 6)      link sample, 20 bits
+   data  = sat16((link + 8) >>> 4)      stage data, 16 bits
+
+``link`` is what a tagged sample carries on the link. ``data`` feeds the next
+stage.
+
+3. Partition split_tree
+=======================
+
+3.1 Filter
+----------
+
+Every stage uses the same 11-tap half-band prototype h[k], k = 0 to 10, in units
+of 1/1024. The taps at odd distance from the centre are zero.
+
+======  ======  ==========================
+Taps    Value   Canonical signed digits
+======  ======  ==========================
+h0 h10  18      16 + 2
+h2 h8   -73     -64 - 8 - 1
+h4 h6   311     256 + 64 - 8 - 1
+h5      512     512
+======  ======  ==========================
+
+The prototype has unit gain at DC, a pass band to 0.15 of its input rate with
+0.64% ripple and a stop band from 0.35 with 42.7 dB attenuation.
+
+3.2 Stage 1
+-----------
+
+Stage 1 receives the antenna samples x[n], n = 0, 1, 2 and so on from the start
+of the sequence (section 3.6), and x[n] = 0 for n < 0. It shifts by a quarter of
+its rate and does not decimate. For every n it forms two sums:
+
+.. code-block:: text
+
+   P[n]     = 18 x[n] + 73 x[n-2] + 311 x[n-4] - 311 x[n-6] - 73 x[n-8] - 18 x[n-10]
+   C[n]     = 512 j x[n-5]
+   accU[n]  = (-j)^n (P[n] + C[n])       output branch 0, centre +R/4
+   accL[n]  = ( j)^n (P[n] - C[n])       output branch 1, centre -R/4
+
+3.3 Stages 2 to STAGES
+----------------------
+
+Stage s (s >= 2) has B\ :sub:`s` input branches. From stage 2 on, the shift is a
+quarter of the stage's output rate, one eighth of its input rate. The rotation
+by exp(+-j pi k/4) is folded into the taps, and the decimated sums are rotated
+by powers of j. For input branch b with samples x[n], at every even n = 2m, with
+x\ :sub:`k` = x[2m-k]:
+
+.. code-block:: text
+
+   accU[m] = (-j)^m ( 18 x0 - 73 j x2 - 311 x4 - 311 j x6 - 73 x8 + 18 j x10 + (-362 - 362j) x5 )
+   accL[m] = ( j)^m ( 18 x0 + 73 j x2 - 311 x4 + 311 j x6 - 73 x8 - 18 j x10 + (-362 + 362j) x5 )
+
+The value 362 (256 + 128 - 16 - 4 - 2) is 512/sqrt(2) rounded. At odd n the
+sample is only stored. Both sums are computed from the same eight stored samples
+and the new one.
+
+3.4 Rotation and rounding
+-------------------------
+
+A sum is rotated before rounding. (-j)(I + jQ) = Q - jI and j(I + jQ) = -Q + jI.
+The exponent is n for stage 1 and m for later stages, both counted from the
+start of the sequence. Both components are then rounded by section 2.
+
+3.5 Bin order and schedule
+--------------------------
+
+Every stage emits exactly one sample per cycle once it runs. Stage s emits its
+2\ :sup:`s` output branches (bins) in index order, bin j = c mod 2\ :sup:`s` in
+its output cycle c, with sample index m = c div 2\ :sup:`s`.
+
+Stage 1 takes one sample per slot (every other cycle) and emits bin 0 (upper)
+and bin 1 (lower) of that sample in two consecutive cycles.
+
+Stage s >= 2 takes its input in periods of B\ :sub:`s` cycles. In period p, slot
+k carries sample p of input branch k. In an even period (p = 2m) both sums of
+every branch are formed. The upper result of input branch k is bin k, emitted
+in the same period, and the lower result is bin k + B\ :sub:`s`, emitted in slot
+k of the following (odd) period. Bin j of stage s thus comes from input branch
+j mod B\ :sub:`s`, upper for j < B\ :sub:`s` and lower otherwise. Its centre
+frequency, relative to the antenna band centre, is
+
+.. code-block:: text
+
+   f(1, 0) = +R/4        f(1, 1) = -R/4
+   f(s, j) = f(s-1, j mod Bs) + R / 2^(s+1)     j <  Bs
+   f(s, j) = f(s-1, j mod Bs) - R / 2^(s+1)     j >= Bs
+
+Bin spacing at stage s is R / 2\ :sup:`s` and each bin is sampled at
+R / 2\ :sup:`s-1`, twice its spacing. Each bin of stage s gives one sample
+every 2\ :sup:`s` cycles.
+
+3.6 Slot schedule and re-alignment
+----------------------------------
+
+After reset the partition is idle until the first cycle in which ``ant_valid``
+is captured high. That cycle is slot 0 of a sequence, and slots follow every
+other cycle.
+
+* In a slot with ``ant_valid`` high, the sample is taken.
+* In a slot with ``ant_valid`` low, a zero sample is taken and ``stat_slip``
+  pulses for one cycle.
+* In a cycle between slots, ``ant_valid`` high is ignored, unless the last slot
+  had ``ant_valid`` low. Then the schedule re-aligns: that cycle becomes slot 0
+  of a new sequence, its sample is taken, and ``stat_slip`` pulses.
+
+At the start of a sequence every stage restarts as after reset. History reads
+as zero, sample indices (and with them the rotation exponents) start at zero,
+and samples of the old sequence still inside the stages are discarded. The
+link therefore carries a prefix of the old sequence's tagged samples, then the
+tagged samples of the new sequence from its start. The select maps, the merge
+FIFO and the link register keep their contents.
+
+3.7 History storage
+-------------------
+
+Stages 1 to 3 hold their history in flip-flops. Stage s >= 4 holds one
+256-bit word per input branch, eight complex samples of 32 bits, in two
+single-port ``fakeram7_64x256`` banks: even branches in bank A and odd branches
+in bank B, at address branch div 2. Each bank alternates a read cycle and a
+write cycle. The word read for branch b in cycle t is written back, updated,
+in cycle t + D with D odd and D < B\ :sub:`s`. SRAM contents are not reset. In
+the first period of a sequence every stage reads its history as zero, so every
+output is defined from the first sample and after a re-alignment.
+
+3.8 Select map
+--------------
+
+Each stage has a select map of 2\ :sup:`s` entries. An entry is seven bits:
+bit 6 enables the bin and bits 5:0 give its channel. All stages share one flat
+index: bin j of stage s is entry 2\ :sup:`s` - 2 + j (0 to 125 at six stages,
+0 to 253 at seven). Reset clears every entry, so no bin is selected.
+
+A bin sample whose entry is enabled is tagged. Its link word is
+{channel[5:0], link I[19:0], link Q[19:0]} (46 bits).
+
+3.9 Merge FIFO and link
+-----------------------
+
+The tagged samples of one cycle enter one merge FIFO of 2\ :sup:`STAGES-1`
+entries, in stage order. Space is judged at the start of the cycle: a sample
+that finds no free entry is dropped, together with the later stages' samples of
+that cycle. ``stat_drop[2:0]`` gives the number of samples dropped in each
+cycle, one cycle later.
+
+The link register is the last flip-flop of the partition. It loads the head of
+the merge FIFO whenever it is empty or ``link_ready`` is high. A word is
+transferred in every cycle in which ``link_valid`` and ``link_ready`` are both
+high. Words of one partition leave in the order they were tagged.
+
+A channel plan is legal when it uses at most 64 channels and its selected bins,
+summed over all four partitions, give at most one sample per cycle (a stage s
+bin counts 1/2\ :sup:`s`). Every legal plan is carried without loss while
+``chan_ready`` is high. The worst merge FIFO occupancy of a legal plan is
+derived in section 8.
+
+3.10 Configuration port
+-----------------------
+
+``cfg_valid``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are captured at the
+partition boundary. A write is applied in the cycle after capture. For a read,
+``cfg_rdata`` shows the entry two cycles after ``cfg_valid`` is at the port and
+holds it until the next read. An address of NUM_ENTRIES or more is ignored on a
+write and reads as zero. A sample of a bin that is written meanwhile carries
+either the old or the new entry if it is emitted within two cycles of the
+write, and the new entry afterwards.
+
+4. Top level nzega_chn
+======================
+
+4.1 Link FIFOs and arbiter
+--------------------------
+
+Each partition link writes straight into its own 32-entry FIFO
+(``fakeregfile_32x46``). ``link_ready`` is a flip-flop output, low during
+reset, and the FIFO never overflows. A work-conserving round-robin arbiter
+takes one word per cycle from the non-empty FIFOs, starting after the
+partition it served last.
+
+4.2 Channel tables
+------------------
+
+Each channel c (0 to 63) has a frequency word F[c] of 28 bits and a 24-bit
+phase.
+
+==========  =================================================
+Bits        Field
+==========  =================================================
+23:0        phase step, unsigned, modulo 2\ :sup:`24`
+26:24       gain shift g, 0 to 7
+27          channel enable
+==========  =================================================
+
+The frequency word lives in ``fakeram7_64x28``, the register that software
+reads and writes. The datapath keeps a copy of it beside the phase in
+``fakeregfile_64x64`` (bits 23:0 phase, bits 51:24 the copy, bits 63:52 zero).
+A per-channel flag marks a channel whose copy is stale. Reset sets every flag.
+A software write to F[c] sets flag c.
+
+For each sample of channel c, in the order the arbiter serves them:
+
+* If flag c is set, the word is read from ``fakeram7_64x28``, the phase is taken
+  as zero and the flag is cleared. Otherwise the word and the phase are the
+  stored ones.
+* The sample uses that phase, and phase plus step (modulo 2\ :sup:`24`) is
+  stored with the word.
+* A sample of the same channel in any later cycle sees the stored result, by
+  forwarding where the RAM has not yet been written.
+
+The datapath reads ``fakeram7_64x28`` only for the first sample after a write,
+so software access to it never takes an output slot. A software access waits
+for a cycle in which the datapath does not read it.
+
+4.3 Quarter-wave table and mixer
+--------------------------------
+
+``fakeram7_256x32`` holds 256 entries, sine in bits 15:0 and cosine in bits
+31:16, as signed values for the first quadrant. Software loads entry i with
+round(32767 sin(pi i/512)) and round(32767 cos(pi i/512)). For phase p,
+q = p[23:22] and i = p[21:14] give the table entry (S, C), and the phasor
+(c, s) is
+
+=====  =========  =========
+q      c          s
+=====  =========  =========
+0      C          S
+1      -S         C
+2      -C         -S
+3      S          -C
+=====  =========  =========
+
+with c and s as 17-bit values. For a link sample (I, Q) of 20 bits:
+
+.. code-block:: text
+
+   pi  = I c - Q s
+   pq  = I s + Q c
+   out = sat18(((p << g) + 65536) >>> 17)     for p = pi, pq, symmetric saturation
+
+A sample of an enabled channel leaves as {channel, out I, out Q}. A sample of a
+disabled channel updates the phase and is then discarded.
+
+4.4 Output stream
+-----------------
+
+``chan_valid``, ``chan_id``, ``chan_i`` and ``chan_q`` come from flip-flops.
+A sample is transferred in every cycle in which ``chan_valid`` and
+``chan_ready`` are high. ``chan_ready`` is registered inside the top. While it
+is low, the pipeline holds its samples and the link FIFOs fill. Samples of one
+channel leave in the order of their link words; samples of different
+partitions may interleave in any order that the arbiter gives. A link word
+written into an empty FIFO reaches the output register within 12 cycles when
+no other FIFO holds a word and ``chan_ready`` is high.
+
+4.5 Resets
+----------
+
+``dsp_rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. The synchronized reset is registered once more and drives the
+partitions' ``rst_n`` and the top pipeline. The first antenna sample that can
+be accepted is the one at the port at the fifth rising edge of ``dsp_clk``
+after ``dsp_rst_n`` rises. In ``test_mode`` the synchronizer is bypassed.
+
+``hresetn`` is released synchronously to ``hclk`` and resets the AHB logic
+directly. A transfer in the first cycle after its release is accepted.
+
+While the ``dsp_clk`` domain is in reset, ``chan_valid`` and ``link_ready`` are
+low, no antenna sample is accepted, and AHB accesses to ``dsp_clk`` resources
+end with ERROR. While only the ``hclk`` domain is in reset, the datapath keeps
+running with its tables.
+
+4.6 Crossings
+-------------
+
+Table, select-map and counter accesses cross from ``hclk`` to ``dsp_clk`` by a
+four-phase request and acknowledge. The request passes a two-flop synchronizer.
+Address, write data and direction are held in ``hclk`` flip-flops from before
+the request rises until the acknowledge is seen. The acknowledge returns
+through a two-flop synchronizer, with read data and an error bit held in
+``dsp_clk`` flip-flops until the request falls.
+
+* The ``dsp_clk`` end performs an access only on a request that rises after it
+  has seen the request low since its own reset ended.
+* The ``hclk`` end raises a new request only after it has seen the acknowledge
+  low, so an acknowledge left from before an ``hclk`` reset is never taken for a
+  new access. A new access waits with ``HREADYOUT`` low meanwhile.
+* Each end sees the other domain's reset through a reset synchronizer, which
+  asserts at once and releases after two cycles of its own clock, so a reset
+  pulse of any length is seen. An access that is pending when the ``dsp_clk``
+  domain enters reset ends with ERROR.
+* An access is applied whole or not at all.
+
+5. Configuration and status
+===========================
+
+See the interface description for the register map, the access rules and the
+outcome of every collision between software and the datapath.
+
+8. Merge FIFO bound
+===================
+
+To be derived from the reference model.

@@ -1,0 +1,29 @@
+# Nzega-CHN partition split_tree: the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 52000                     # twice the partition's planned 26,000
+
+[limits]
+ir_drop_pct = 1.0                 # partition share of 3% per rail, from its own pins
+
+[routing]
+top_layer = "M6"
+
+[power]
+corner = "SS"
+macro_mw = { fakeram7_64x256 = 3.0 }
+
+# Clocks, functional mode
+[[timing.clock]]
+name = ["dsp_clk"]
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.027]
+
+# Clocks, scan shift
+[[timing.clock]]
+name = ["dsp_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
