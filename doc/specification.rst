@@ -3,9 +3,9 @@
 .. Nzega-CHN channelizer specification
 .. ==========================================================================
 
-==================================
+===================================
 Nzega-CHN channelizer specification
-==================================
+===================================
 
 1. Design
 =========
@@ -55,7 +55,7 @@ Antenna sample     16      I and Q, integer units (LSB = 1)
 Stage data         16      I and Q, integer units, symmetric saturation
 Link sample        20      I and Q in units of 1/16, symmetric saturation
 Filter sum         27      I and Q in units of 1/1024, never overflows
-Output sample      18      I and Q, see section 6.4
+Output sample      18      I and Q, see section 4.3
 =================  ======  ============================================
 
 Symmetric saturation to N bits clips to the range -(2\ :sup:`N-1` - 1) to
@@ -222,8 +222,10 @@ high. Words of one partition leave in the order they were tagged.
 A channel plan is legal when it uses at most 64 channels and its selected bins,
 summed over all four partitions, give at most one sample per cycle (a stage s
 bin counts 1/2\ :sup:`s`). Every legal plan is carried without loss while
-``chan_ready`` is high. The worst merge FIFO occupancy of a legal plan is
-derived in section 8.
+``chan_ready`` is high, except in the cycles that follow a re-alignment, when
+the last burst of the old sequence and the first of the new one can overlap in
+the merge FIFO. Samples lost then are counted on ``stat_drop``. The worst merge
+FIFO occupancy of a legal plan is derived in section 6.
 
 3.10 Configuration port
 -----------------------
@@ -231,10 +233,41 @@ derived in section 8.
 ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are captured at the
 partition boundary. A write is applied in the cycle after capture. For a read,
 ``cfg_rdata`` shows the entry two cycles after ``cfg_valid`` is at the port and
-holds it until the next read. An address of NUM_ENTRIES or more is ignored on a
-write and reads as zero. A sample of a bin that is written meanwhile carries
-either the old or the new entry if it is emitted within two cycles of the
-write, and the new entry afterwards.
+holds it until the next read. A read in the cycle after a write to the same
+entry returns the new value. An address of NUM_ENTRIES or more is ignored on a
+write and reads as zero. A sample of a bin whose entry is written carries
+either the old or the new entry if it is tagged within two cycles of the cycle
+in which the write is applied, and the new entry afterwards.
+
+3.11 Reset
+----------
+
+``rst_n`` is synchronous and is captured at the partition boundary like every
+other input, so the partition leaves reset one cycle after ``rst_n`` rises at
+its port. A sample or a configuration access at the port in the cycle in which
+``rst_n`` is first seen high is ignored. The first one taken is in the next
+cycle. During reset ``link_valid``, ``stat_drop``, ``stat_slip`` and
+``cfg_rdata`` are zero, the select maps are cleared and the schedule is idle.
+
+3.12 Pipeline offsets
+---------------------
+
+The stage pipelines give fixed offsets between the stages at the merge FIFO.
+The next table gives, for each stage, the cycle in which its first bin of a
+sequence is tagged, counted from the cycle in which stage 1 tags its first bin.
+The offsets are properties of this implementation and feed the bound of
+section 6.
+
+=======  ==========
+Stage    Offset
+=======  ==========
+1        0
+2        5
+3        10 to 11
+4        16 to 17
+5        22 to 23
+6        28
+=======  ==========
 
 4. Top level nzega_chn
 ======================
@@ -364,10 +397,29 @@ through a two-flop synchronizer, with read data and an error bit held in
 5. Configuration and status
 ===========================
 
-See the interface description for the register map, the access rules and the
-outcome of every collision between software and the datapath.
+The register map, the access rules and the outcome of every collision between
+software and the datapath are given in the Nzega-CHN interface description.
+Antenna k (``antk_``) feeds partition instance ``u_treek``, and partition k
+owns SELECT[k], DROP[k], SLIP[k] and STALL[k].
 
-8. Merge FIFO bound
+6. Merge FIFO bound
 ===================
 
-To be derived from the reference model.
+The bound is found by the plan checker of the reference model, which simulates
+the emission schedule of section 3.5 cycle by cycle over every relative
+alignment of the stages, and the top link FIFOs over every alignment of the
+four partitions under round robin. Occupancy is counted as the entries held at
+the start of a cycle plus that cycle's arrivals. The next table gives the
+results for the plans of the plan review (R2, R3).
+
+===========================================  =====  ==========  ===============
+Plan                                         Rate   Merge FIFO  Link FIFO, each
+===========================================  =====  ==========  ===============
+22 stage-6 and 21 stage-5 bins, first slots  1.0    23          2
+stage-1 bin 0 and stage-6 bins 0 to 31       1.0    18          2
+8 stage-5 bins in each of four partitions    1.0    2           7
+16 stage-6 bins in each of four partitions   1.0    n/a         13
+16 stage-5 bins in each of four partitions   2.0    illegal     illegal
+===========================================  =====  ==========  ===============
+
+Every legal plan checked stays within the 32 entries of both FIFOs.

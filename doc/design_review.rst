@@ -1,0 +1,238 @@
+.. ==========================================================================
+.. design_review.rst
+.. Plan review findings and their fixes
+.. ==========================================================================
+
+=======================
+Nzega-CHN design review
+=======================
+
+1. Findings
+===========
+
+The implementation plan was read against the requirements before any design
+work, by readings that worked concrete cases through it: ordinary operation,
+limits and mode changes, and budgets across the boundaries. Findings R1 to R10
+come from the first reading. S1 to S5 come from a second reading of the
+revised plan. The fixes of S1, S3 and S4 are part of the Nzega-CHN
+channelizer specification. Every check in the last column is planned and none has run
+yet. Results are entered here as they land.
+
+The last column names the following checks.
+
+=====================  ==========================================================
+Check                  Where it runs
+=====================  ==========================================================
+Top bench              ``tb/nzega_chn_tb.sv``, self-checking, at ``nzega_chn``
+Partition bench        ``tb/split_tree_tb.sv``, bit for bit against the model
+Model check            the reference model in ``model/``
+Floorplan check        the placement flow's floorplan check in CI
+Flat timing            script across both levels, not yet written
+Clock report           script per instance and per macro, not yet written
+Top IR check           static IR drop at the top in sign-off
+=====================  ==========================================================
+
+Each finding is listed below with its failing case, its severity, the fix or
+the reason for none, and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With 64 stage-6 channels on one antenna (one sample per cycle), each
+       table access took an output slot and left one word of backlog that
+       never drained. After 31 accesses link FIFO 0 was full, later accesses
+       dropped samples, and latency stayed about 31 cycles above its figure.
+     - high
+     - The plan's fix was a pending register for frequency-word writes. It is
+       not built. The stale-flag scheme of S3 replaces it.
+     - Top bench: retune every channel during a plan at one sample per cycle,
+       with no drop and no lasting growth of latency (planned).
+   * - R2
+     - The lossless rule was stated per partition. Sixteen stage-5 bins in
+       each of the four partitions passed it but offered 2.0 samples per cycle
+       to a 1.0 output, so every FIFO filled within 128 cycles and half the
+       samples were dropped.
+     - high
+     - A legal plan has at most 64 channels and at most one sample per cycle
+       summed over all four partitions (specification, section 3.9).
+     - Model check of the rule. Top bench sustained workload at exactly one
+       sample per cycle over four antennas (planned).
+   * - R3
+     - A small merge buffer per stage lost samples of legal plans. Stage-1
+       bin 0 with the 32 stage-6 bins of slots 0 to 31 queued 16 samples, and
+       22 stage-6 bins with 21 stage-5 bins queued 21.
+     - high
+     - One merge FIFO of 2\ :sup:`STAGES-1` entries takes a sample from every
+       stage in one cycle (specification, section 3.9). The worst occupancy
+       of a legal plan for the chosen bin order is derived in section 8 of
+       the specification, which is still to be written.
+     - Partition bench and top bench runs of both plans, with no drop. Model
+       check of the bound with the top FIFOs at the worst alignment of the
+       four partitions (planned).
+   * - R4
+     - The toggle handshake lost its phase when one domain was reset. After
+       an odd number of accesses a ``dsp_clk`` reset made the held select-map
+       write apply again at release. An ``hclk`` reset alone made the
+       receiver write held or reset-valued data into a live table.
+     - high
+     - Four-phase level handshake, idle at reset at both ends. A request is
+       taken only when it rises after a low level, and an access pending when
+       the ``dsp_clk`` domain enters reset ends with ERROR (specification,
+       section 4.6). S4 completes this fix.
+     - Top bench runs with each reset alone in mid-access and in
+       mid-traffic, checking that no table entry changes without a completed
+       OKAY write (planned).
+   * - R5
+     - The first AHB transfer after ``hresetn`` was lost. The subordinate
+       stayed in reset for two ``hclk`` cycles after release while
+       ``HREADYOUT`` was high, so a transfer in the first cycle ended OKAY
+       and was dropped.
+     - high
+     - ``hresetn`` is released synchronously to ``hclk`` and resets the AHB
+       logic directly, with no local synchronizer (specification,
+       section 4.5).
+     - Top bench: a write in the first cycle after ``hresetn`` rises, then
+       read back (planned).
+   * - R6
+     - A ``cfg_addr`` made of stage and bin had no address for bins 64 to 127
+       of stage 7, which ``STAGES`` = 7 allows.
+     - medium
+     - Flat 8-bit entry index over all stages, 254 entries at seven stages,
+       with the AHB map derived from ``STAGES`` (specification, section 3.8).
+     - Top bench: write and read back the first and the last select-map
+       entry at the built ``STAGES`` (planned).
+   * - R7
+     - A single ``stat_drop`` bit could not count several drops in one cycle,
+       so the drop counter could show a sixth of the loss.
+     - medium
+     - ``stat_drop[2:0]`` gives the number of drops in each cycle and the top
+       adds it.
+     - Top bench: backpressure run that forces drops in several stages at
+       once, counter compared with the model (planned).
+   * - R8
+     - One slip of ``ant_valid`` silenced an antenna until a full reset.
+       After the valid pattern moved by one cycle, every slot was processed
+       as zero and every valid was ignored.
+     - medium
+     - A valid outside the slot after a missed slot re-aligns the schedule,
+       the stages restart, and ``stat_slip`` counts the event (specification,
+       section 3.6).
+     - Partition bench: slip in mid-traffic, outputs after re-alignment
+       compared with the model (planned).
+   * - R9
+     - The die reached 1.2:1 only at ``STAGES`` = 6. Eight SRAMs per
+       partition at seven stages gave 1.54:1 or 0.91:1 in the obvious
+       arrangements.
+     - medium
+     - The partition is kept at about 1.1:1. The SRAM arrangement is planned
+       again, and reviewed, if ``STAGES`` leaves 6.
+     - Floorplan check of the die aspect (planned).
+   * - R10
+     - 54% utilization did not size a core. The figure with SRAMs counted as
+       used area and the standard-cell figure differ by about 35 points on
+       this floorplan.
+     - medium
+     - Utilization is the routed standard-cell area over the core less the
+       SRAMs and their halos. The sign-off figure is reported beside it, and
+       the core is fixed at RTL freeze from the routed cell area.
+     - Floorplan check, and the utilization row of the README's table of
+       targets (planned).
+   * - S1
+     - The shift by plus or minus j\ :sup:`n` is wrong from stage 2 on. Tones
+       at +35.2 MHz and +105.5 MHz in one stage-1 branch land in the same
+       stage-3 bin, and its neighbour stays empty.
+     - high
+     - From stage 2 on each stage shifts by a quarter of its output rate, an
+       eighth of its input rate. The rotation by exp(+-j pi k/4) is folded
+       into fixed CSD taps, and the decimated sums are rotated by powers of j
+       (specification, section 3.3).
+     - Model check that separates such tones into their own bins. Partition
+       bench, RTL against the model bit for bit (planned).
+   * - S2
+     - The port budgets left out the chip's 595 ps clock latency at the ADC
+       interface and at the demodulators. On the chip, output hold fails by
+       about 85 ps, and antenna setup is 595 ps tighter than the block's own
+       check.
+     - high
+     - Planned in the constraints. The correction is being settled in
+       Partition port budgets.
+     - Flat timing and the clock report (planned).
+   * - S3
+     - Under the pending-register scheme, table accesses still took output
+       slots at a plan of one sample per cycle. The backlog never drained,
+       and samples were lost after about 65 accesses.
+     - high
+     - The frequency word is copied beside the phase in the 64x64 phase RAM.
+       The datapath reads the 64x28 RAM only for the first sample of a
+       channel after a write, marked by a stale flag per channel that reset
+       and every write set. Software access to that RAM waits for a free
+       cycle and never takes a slot. TABLE accesses are allowed only while
+       every channel is disabled and end with ERROR otherwise
+       (specification, section 4.2, and Nzega-CHN interface, section 4).
+     - Top bench: retune every channel during a plan at one sample per cycle
+       (the R1 run), with repeated FREQ reads during it, and no drop
+       (planned).
+   * - S4
+     - A reset of one domain alone could hang AHB or complete the wrong
+       access. A 1.8 ns ``dsp_rst_n`` pulse was missed by the ``hclk``
+       synchronizer, and after a one-cycle ``hresetn`` an old acknowledge
+       was taken for a new read.
+     - high
+     - Each end sees the other's reset through a reset synchronizer that
+       asserts at once and releases after two cycles of its own clock, so a
+       pulse of any length is seen. An access pending when the ``dsp_clk``
+       domain enters reset ends with ERROR. The ``hclk`` end raises a new
+       request only after it has seen the acknowledge low (specification,
+       section 4.6).
+     - Top bench: a short ``dsp_rst_n`` pulse during a pending access, and a
+       one-cycle ``hresetn`` during an access (planned).
+   * - S5
+     - The top's IR-drop analysis had no load for the four partitions,
+       whose current all flows through the top's M7 to M9 grid.
+     - medium
+     - Not built yet, because the power grid and the IR analysis come with
+       the routed design. The top's analysis must include the measured power
+       of each partition, drawn at its M6 supply pins.
+     - Top IR check with the partitions' power (planned).
+
+2. Found sound
+==============
+
+The readings also checked the following parts of the plan and found them
+sound. The note gives the later finding that touches an item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Note
+   * - Sample rates and branch counts through the stages
+     -
+   * - History word of eight 32-bit samples per branch
+     -
+   * - Alternating read and write of the two SRAM banks of a stage
+     -
+   * - Link and output word widths
+     -
+   * - Latency of at most 12 cycles from the link FIFO to the output
+     - About nine to eleven edges in the plan's pipeline.
+   * - Phase forwarding between samples of one channel
+     -
+   * - 32-entry link FIFOs without table traffic
+     - Table traffic is R1 and S3.
+   * - Antenna, channel-stream and AHB budgets at the block's own ports
+     - The chip's clock latency is S2.
+   * - Clock insertion plan of about 450 ps against 595 ps
+     -
+   * - IR-drop split of 1.0% in a partition and 2.0% at the top
+     - The partitions' load at the top is S5.
+   * - Macro count of 31 at six stages
+     -

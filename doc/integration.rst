@@ -1,0 +1,270 @@
+.. ==========================================================================
+.. integration.rst
+.. Integration notes for the chip team
+.. ==========================================================================
+
+===========================
+Nzega-CHN integration notes
+===========================
+
+1. Design
+=========
+
+Nzega-CHN is the four-antenna tunable tree channelizer of the radio-unit front
+end, in ASAP7 at 1.125 GHz. The chip places it as one hard block,
+``nzega_chn``. Inside it, four instances of the hardened partition
+``split_tree`` form a 2 x 2 array around a vertical spine that holds the top
+logic and its seven SRAMs. The block takes four antenna streams from the ADC
+interface on its south edge, gives one channel stream to the demodulators on
+its north edge, and is configured over AHB-Lite on its west edge. Its function
+is defined in the Nzega-CHN channelizer specification, and its ports,
+registers and access rules in Nzega-CHN interface.
+
+2. Hand-off views
+=================
+
+The views below make up the hand-off. They are to be built from one clean
+checkout by the project's Makefile. None of them has been produced yet,
+because the RTL, the constraints and the flow are still being written, so the
+table states what each view will hold and not a result.
+
+=============  =====================  ==================================================  =================
+View           Levels                 Content                                             Status
+=============  =====================  ==================================================  =================
+GDS            ``split_tree``,        Partition layout, and the top layout with the       not yet produced
+               ``nzega_chn``          four partitions merged
+LEF abstract   ``split_tree``,        Pins, blockages and supply pins. The partition's    not yet produced
+               ``nzega_chn``          abstract carries its minimum and maximum
+                                      ``dsp_clk`` latency.
+Liberty        ``split_tree``,        One view per corner: SS (0.63 V, 100 C) and FF      not yet produced
+               ``nzega_chn``
+Netlist        ``split_tree``,        Routed gate-level Verilog with the scan chains      not yet produced
+               ``nzega_chn``          stitched
+SPEF           ``split_tree``,        Extracted parasitics per corner, for flat timing    not yet produced
+               ``nzega_chn``          across both levels
+SDC            ``split_tree``,        Constraints per mode, ``func`` and ``shift``        not yet produced
+               ``nzega_chn``
+Budgets        ``split_tree``         Partition port budgets and published latency        not yet produced
+Clock report   all levels             Insertion delay and skew per instance and per       not yet produced
+                                      macro, and the match of the published latency in
+                                      flat timing
+=============  =====================  ==================================================  =================
+
+3. Clocks
+=========
+
+The block has two clocks, which are asynchronous to each other. The chip must
+time them as unrelated clocks. Every crossing between them goes through the
+four-phase handshake of the specification (section 4.6), whose data paths are
+bounded by a maximum delay of one ``dsp_clk`` period with no hold check. No
+other timing exception crosses the clocks.
+
+The next table gives the clocks and their sign-off uncertainties. Setup is
+signed off at SS (0.63 V, 100 C), hold at SS and FF, both with 5% OCV.
+
+===========  ===========================  ==========  ==========  =================  ================
+Clock        Entry                        ``func``    ``shift``   Setup uncertainty  Hold uncertainty
+===========  ===========================  ==========  ==========  =================  ================
+``dsp_clk``  south edge, middle           888.9 ps    10 ns       27 ps              8 ps
+``hclk``     west edge, beside AHB-Lite   2.5 ns      10 ns       75 ps              8 ps
+===========  ===========================  ==========  ==========  =================  ================
+
+The chip's clock tree reaches the ADC interface and the demodulators with a
+latency of 595 ps. Inside the block, the ``dsp_clk`` insertion delay from the
+clock port to every flip-flop and SRAM clock pin is at most 595 ps, with skew
+within 100 ps over all of them. The plan is a top trunk of about 200 ps and a
+partition latency of about 250 ps, about 450 ps in all. No tree has been built,
+so this is a planned figure and not a measured one. Each partition publishes
+its minimum and maximum latency with its abstract, and flat timing of all four
+instances must match it within 20 ps.
+
+The port budgets in Nzega-CHN interface, section 2, count from the mean clock
+arrival at the block's registers. How they relate to the chip's 595 ps latency
+is being settled in Partition port budgets. Until that is done, the chip team
+should take the antenna input budget and the hold time of the channel outputs
+as open.
+
+``hclk`` clocks only the AHB-Lite logic in the spine.
+
+4. Resets
+=========
+
+Each clock domain has its own reset, listed in the next table.
+
+=============  ===========  ===============================  ===========================================
+Reset          Domain       Assertion                        Release
+=============  ===========  ===============================  ===========================================
+``dsp_rst_n``  ``dsp_clk``  Asynchronous                     Through a two-flop synchronizer and one
+                                                             more register to the partitions and the top
+                                                             pipeline. The first antenna sample that can
+                                                             be accepted is the one at the port at the
+                                                             fifth rising edge of ``dsp_clk`` after
+                                                             release.
+``hresetn``    ``hclk``     Taken at an ``hclk`` edge        Synchronous to ``hclk``, as AHB-Lite
+                                                             requires. A transfer in the first cycle
+                                                             after release is accepted.
+=============  ===========  ===============================  ===========================================
+
+Both clocks must run while their resets are low, because the logic behind
+each reset is reset synchronously. The ``dsp_rst_n`` synchronizer holds its
+output low until the second ``dsp_clk`` edge after release, so even a short
+pulse gives the logic behind it at least two cycles of reset. In
+``test_mode`` the synchronizer is bypassed and the tester drives the reset
+directly.
+
+The two resets may be asserted and released in any order. A reset of one
+domain alone has the following effects.
+
+* ``dsp_clk`` domain in reset: ``chan_valid`` and ``link_ready`` are low and no
+  antenna sample is accepted. An AHB access to a ``dsp_clk`` resource ends
+  with ERROR, and so does one that is pending when the reset begins. STATUS
+  bit 0 reads 1. ID, SCRATCH and STATUS still answer. At release the select
+  maps and counters are clear and every channel's phase restarts at zero.
+* ``hclk`` domain in reset: the datapath keeps running with its tables. An
+  access in flight is applied whole or not at all. The first access after
+  release waits until the crossing is idle.
+
+After a reset of the ``dsp_clk`` domain, software should read STATUS until
+bit 0 is 0 before it accesses a ``dsp_clk`` resource, and must then follow
+section 8.
+
+5. AHB-Lite
+===========
+
+The block is an AHB-Lite subordinate on ``hclk`` with a 16-bit byte address
+(``haddr[15:0]``). The interconnect connects ``hsel`` and ``hready`` as for
+any subordinate. There are no ``HPROT``, ``HBURST`` or ``HMASTLOCK`` inputs,
+so every beat of a burst is taken as a single transfer. Only word transfers at
+word-aligned addresses are supported, and every other size, an unaligned
+address or an unmapped address gets a two-cycle ERROR response.
+
+Accesses to ``dsp_clk`` resources (counters, select maps, FREQ and TABLE)
+cross to the ``dsp_clk`` domain and hold ``hreadyout`` low until they end. The
+number of wait states depends on the two clocks' phases and has not been
+measured yet. The register map is in Nzega-CHN interface, section 3.
+
+6. Antenna and channel streams
+==============================
+
+Antenna k feeds partition ``u_treek``. Each antenna delivers 16-bit I/Q at
+562.5 Msps, with ``antk_valid`` high in every other cycle. There is no ready
+signal, so the block never holds the ADC interface back. The first valid after
+reset starts the slot schedule. A slot without a valid is processed as a zero
+sample, and a valid between slots after a missed slot re-aligns the schedule
+and restarts the stages (specification, section 3.6). Both events are counted
+in SLIP[k], so the ADC interface should keep a strict every-other-cycle
+pattern.
+
+The channel stream carries one sample per cycle at most, 1.125 Gsps in all,
+on a valid/ready interface. A sample is transferred in every cycle in which
+``chan_valid`` and ``chan_ready`` are both high. ``chan_ready`` is registered
+inside the block, so the demodulators may change it in any cycle. Samples of
+one channel leave in order, and samples of different antennas may interleave.
+While ``chan_ready`` is low the pipeline holds and the link FIFOs fill. After
+that the partitions drop tagged samples and count them in DROP[p]. The
+specification gives no number of cycles of backpressure that is lossless.
+
+7. Channel plan
+===============
+
+Software must keep the channel plan legal at every moment, including between
+the writes that change it. A plan is legal when it uses at most 64 channels
+and its enabled bins, summed over all four partitions, give at most one sample
+per cycle, a bin of stage s counting 1/2\ :sup:`s` (specification,
+section 3.9). Every legal plan is carried without loss while ``chan_ready`` is
+high. The bins of a disabled channel count too, because their samples still
+pass through the datapath.
+
+The next table gives three plans as examples.
+
+============================================================  ================  ========
+Plan                                                          Samples a cycle   Legal
+============================================================  ================  ========
+64 bins of stage 6 on one antenna                             1.0               yes
+Bin 0 of stage 1 and 32 bins of stage 6 on one antenna        1.0               yes
+16 bins of stage 5 on each of the four antennas               2.0               no
+============================================================  ================  ========
+
+When the plan changes, the bins that leave must be disabled before the bins
+that join are enabled. Select-map writes take effect in the order that
+software issues them.
+
+8. Table loading
+================
+
+Software must load the tables in the following order after reset.
+
+1. Wait until STATUS bit 0 reads 0.
+2. Load the 256 TABLE entries. TABLE accesses are accepted only while every
+   channel is disabled, that is while no FREQ word written since reset has
+   bit 27 set, and end with ERROR otherwise. Each TABLE access takes one output
+   slot. Load the table before any bin is mapped, so that no slot is taken
+   from a running plan.
+3. Write FREQ[c] for every channel c of the plan. This must come before any
+   bin is mapped to c, because the datapath reads the frequency word at the
+   first sample of a channel after reset. The RAM holds an undefined word until
+   it is written, and after a reset of the ``dsp_clk`` domain alone it still
+   holds the word from before that reset.
+4. Map the bins by writing SELECT[p].
+
+A channel can be retuned at any time by writing FREQ[c], which takes no output
+slot. The phase of the channel restarts at zero at a sample boundary that
+software cannot choose (Nzega-CHN interface, section 5).
+
+To reload TABLE later, clear bit 27 in the FREQ word of every enabled channel
+first. If the plan runs at one sample per cycle, unmap its bins as well,
+because each TABLE access takes an output slot and the backlog it leaves would
+never drain. Then reload TABLE and follow steps 3 and 4 again. The phases of
+the channels restart at zero.
+
+After a reset of the ``dsp_clk`` domain the select maps are clear, so steps 3
+and 4 are repeated. TABLE is kept through a reset.
+
+9. Scan and test mode
+=====================
+
+The block is full scan with mux-D scan flip-flops, and every clock gate has
+its SE pin driven by ``scan_en``. The first stages of the reset synchronizers
+are not scanned, and no chain ends on a synchronizer's first stage. The ASAP7
+scan flip-flop shifts through an inverting output, so a chain may invert its
+data. The inversion of each chain will be given with the chain lengths.
+
+Each partition has eight chains. Each of the top's eight chains runs through
+the top's own segment and then one chain of each partition, so the block has
+eight scan inputs and eight scan outputs. A chain passes between ``dsp_clk``
+and ``hclk`` flip-flops only through a lockup latch.
+
+In scan shift both clocks run at 100 MHz with ``scan_en`` high. ``test_mode``
+is held high for the whole scan test and low in functional operation. It
+bypasses the ``dsp_clk`` reset synchronizer so that the tester controls the
+reset. The signed-off timing modes are ``func`` and ``shift``, so the capture
+cycle is not timed as a mode of its own.
+
+10. Power
+=========
+
+The partitions route on M1 to M6 and bring their supplies out on M6. The top
+routes signals on M1 to M7, drops M7 straps onto the partitions' M6 supply
+pins, and carries power on an M8 and M9 mesh fed from a regular bump array on
+M9. Static IR drop is held within 3% per rail from the bumps, shared as 1.0%
+inside a partition and 2.0% at the top. The top's analysis must include each
+partition's measured power drawn at its M6 supply pins. Macro power in the
+analysis is 3 mW for each 64x256 SRAM and 1.5 mW for each other SRAM. The grid
+has not been built and no drop has been computed.
+
+11. Not yet available
+=====================
+
+The following items have not been produced yet.
+
+* Every view of section 2: GDS, LEF abstracts with clock latencies, Liberty,
+  netlists, SPEF, SDC and the clock report.
+* Partition port budgets, including the correction for the chip's 595 ps
+  clock latency.
+* Measured clock latency and skew, and flat timing across both levels.
+* The worst merge FIFO occupancy of a legal plan (specification, section 8).
+* Scan chain lengths and the inversion of each chain.
+* The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource.
+* Power figures and static IR drop.
+* Results of the testbenches, the reference model, synthesis, layout and
+  sign-off. No figure in this document comes from a run.
