@@ -1,0 +1,72 @@
+// ============================================================================
+// chn_counters.sv
+// Drop, slip and stall counters per partition
+// ============================================================================
+
+module chn_counters (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // Events
+  input  logic [3:0][2:0]  stat_drop,
+  input  logic [3:0]       stat_slip,
+  input  logic [3:0]       link_stall,
+
+  // Software access, index {kind, partition} with kind 1 drop, 2 slip, 3 stall
+  input  logic             clear,
+  input  logic [3:0]       index,
+  output logic [31:0]      value
+);
+
+  logic [11:0][31:0] count;
+  logic [11:0][2:0]  amount;
+  logic [11:0]       count_clk;
+
+  // Counter k serves kind k div 4 + 1 and partition k mod 4
+  for (genvar p = 0; p < 4; p++) begin : gen_amount
+    assign amount[p]     = stat_drop[p];
+    assign amount[4 + p] = {2'd0, stat_slip[p]};
+    assign amount[8 + p] = {2'd0, link_stall[p]};
+  end
+
+  for (genvar k = 0; k < 12; k++) begin : gen_count
+    logic        cleared;
+    logic [32:0] total;
+    logic [31:0] counter;
+
+    assign cleared = clear && index == 4'(k + 4);
+    assign total   = {1'b0, counter} + {30'd0, amount[k]};
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~rst_n | cleared | (amount[k] != '0)),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk[k])
+    );
+
+    // Saturates at all ones, and a clear wins over the events of its cycle
+    always_ff @(posedge count_clk[k]) begin
+      if (!rst_n || cleared) begin
+        counter <= '0;
+      end else if (total[32]) begin
+        counter <= '1;
+      end else begin
+        counter <= total[31:0];
+      end
+    end
+
+    assign count[k] = counter;
+  end
+
+  // Read
+  always_comb begin
+    value = '0;
+    for (int k = 0; k < 12; k++) begin
+      if (index == 4'(k + 4)) begin
+        value = count[k];
+      end
+    end
+  end
+
+endmodule
