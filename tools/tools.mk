@@ -1,0 +1,73 @@
+# ============================================================================
+# tools.mk
+# Tool commands of the synthesis, layout and equivalence steps
+# ============================================================================
+
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr
+EQUIVALENCE := eqcheck
+SIMULATOR   := poppy
+
+LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS     := $(foreach vt,RVT LVT SLVT,\
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+TOOL_SCRIPTS := tools/synth.tcl tools/eqcheck_netlist.py
+
+# ----------------------------------------------------------------------------
+# Synthesis: $(call synthesize,DESIGN,FOLDER,SDC,MACROS,FILES)
+# ----------------------------------------------------------------------------
+define synthesize
+	rm -rf $(2)/stages && mkdir -p $(2)
+	DESIGN=$(1) SYNTH_DIR=$(2) SYNTH_SDC=$(3) MACROS="$(4)" SYNTH_FILES="$(5)" THREADS=$(THREADS) \
+	  $(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042" $(2)/synth.log
+endef
+
+# ----------------------------------------------------------------------------
+# Layout: $(call layout,SCRIPT,LOG)
+# ----------------------------------------------------------------------------
+define layout
+	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
+	  || { tail -30 $(2); exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence: $(call equivalence,DESIGN,FOLDER,NETLIST,STAGES,MACROS,FILES)
+# ----------------------------------------------------------------------------
+# The reference and the netlist lose the scan outputs, and scan_en is held at
+# 0, so the proof covers functional mode. The checker takes no link in its
+# path and no input in its working folder.
+define equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SS_LIBS) $(5:%=$(LIB_DIR)/%.lib),--lib $(lib)) \
+	  --remove-port scan_out -o $(2)/in/reference.v $(6) > $(2)/reference.log 2>&1 \
+	  || { tail -20 $(2)/reference.log; exit 1; }
+	python3 tools/eqcheck_netlist.py $(3) $(2)/in/netlist.v scan_out
+	cp -r $(4) $(2)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS) $(5:%=$(LIB_DIR)/%.lib),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['dsp_clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(2)/job.yaml
+	cd "$$(realpath $(2))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; exit $$status
+endef
+
+space := $(empty) $(empty)
+comma := ,
