@@ -1,0 +1,71 @@
+# ============================================================================
+# func.sdc
+# split_tree functional mode constraints
+# ============================================================================
+
+# Times in ps, capacitances in fF. Budgets are derived in the budgets document.
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name dsp_clk -period 888.9 [get_ports dsp_clk]
+set_clock_uncertainty -setup 27 [get_clocks dsp_clk]
+set_clock_uncertainty -hold  8  [get_clocks dsp_clk]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The history SRAMs have a typical view only, so their arcs get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# ----------------------------------------------------------------------------
+# Drive and load
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets against the mean register clock arrival
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival dsp_clk]
+
+# Reset
+set_input_delay  {*}$outside -max 450 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+
+# Antenna
+set antenna [get_ports {ant_valid ant_i[*] ant_q[*]}]
+set_input_delay  {*}$outside -max 650 $antenna
+set_input_delay  {*}$outside -min 0   $antenna
+
+# Configuration
+set configuration [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay  {*}$outside -max 500 $configuration
+set_input_delay  {*}$outside -min 0   $configuration
+set_output_delay {*}$outside -max 500 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {cfg_rdata[*]}]
+
+# Link
+set_input_delay  {*}$outside -max 250 [get_ports link_ready]
+set_input_delay  {*}$outside -min 0   [get_ports link_ready]
+set link [get_ports {link_valid link_data[*]}]
+set_output_delay {*}$outside -max 200 $link
+set_output_delay {*}$outside -min 0   $link
+
+# Status
+set status [get_ports {stat_drop[*] stat_slip}]
+set_output_delay {*}$outside -max 500 $status
+set_output_delay {*}$outside -min 0   $status
+
+# Scan, left free in this mode so that the chains get hold repair
+set_input_delay  {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

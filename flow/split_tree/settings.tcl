@@ -1,0 +1,73 @@
+# ============================================================================
+# settings.tcl
+# split_tree floorplan, grid and placement settings
+# ============================================================================
+
+set macros {fakeram7_64x256}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Utilization counts standard cells over the core less the SRAMs and their
+# halos. Growth covers what placement, repair and the clock tree will add.
+set utilization     0.54
+set growth          0.15
+set aspect          1.1
+set core_margin     1.08
+set site            asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# SRAM columns, north-west
+# ----------------------------------------------------------------------------
+set sram_master     fakeram7_64x256
+set sram_halo       2.0
+set pin_channel     20.0
+set min_east_strip  20.0
+set min_south_band  25.0
+
+# Column of each history stage, west to east, and its orientation. MY turns
+# the pin wall of the LEF (west) to the east.
+set sram_columns {
+  4 {column 0 orient MY}
+  5 {column 1 orient R0}
+  6 {column 2 orient MY}
+}
+
+# ----------------------------------------------------------------------------
+# Pins, east edge
+# ----------------------------------------------------------------------------
+set pin_layers_horizontal {M4 M6}
+set pin_layer_vertical     M5
+set pin_groups {
+  south  {ant_valid ant_i[*] ant_q[*]}
+  middle {dsp_clk rst_n link_valid link_data[*] link_ready}
+  north  {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_rdata[*] stat_drop[*] stat_slip scan_en scan_in[*] scan_out[*]}
+}
+set clock_pin       dsp_clk
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_routing_layer M2
+set max_routing_layer M6
+
+# ----------------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------------
+set tap_master      TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set strap_pitch     5.4
+set macro_strap_pitch 2.16
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains     8
+set scan_enable     scan_en
+set scan_band       10.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set placement_density 0.62
+set placement_seed    1

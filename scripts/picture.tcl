@@ -1,0 +1,14 @@
+# ============================================================================
+# picture.tcl
+# Layout picture of a DEF
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $::env(DEF)
+
+save_image -resolution 0.5 $::env(PICTURE)

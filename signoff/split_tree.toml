@@ -1,0 +1,85 @@
+# ============================================================================
+# split_tree.toml
+# Sign-off configuration of the tree partition
+# ============================================================================
+
+include = "signoff/split_tree.limits.toml"
+design = "designs/split_tree.json"
+
+[files]
+synth = "build/split_tree/synth.v"
+def   = "build/split_tree/final.def"
+gds   = "build/split_tree/final.gds"
+
+# History banks
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/split_tree/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/split_tree/shift.sdc"]
+
+# Port budgets, functional mode (Partition port budgets, section 3)
+[[timing.port]]
+name = ["ant_*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["link_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["link_valid", "link_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# Port budgets, scan shift (Partition port budgets, section 4)
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drive and load, every port and mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
