@@ -1,0 +1,152 @@
+# ============================================================================
+# func.sdc
+# Functional mode constraints of nzega_chn
+# ============================================================================
+# Times in ps, capacitance in fF.
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set dsp_period  888.9
+set hclk_period 2500.0
+
+# Insertion delays: the chip's tree at the ADC interface and demodulators,
+# and this block's target mean at SS
+set chip_insertion 595.0
+set tree_insertion 555.0
+
+# Latency held in the partitions' timing views: the published figure, unless
+# the flow reads views of an earlier stage and says what they hold
+set partition_latency 250.0
+if {[info exists ::partition_view_latency]} {
+  set partition_latency $::partition_view_latency
+}
+
+create_clock -name dsp_clk -period $dsp_period  [get_ports dsp_clk]
+create_clock -name hclk    -period $hclk_period [get_ports hclk]
+
+set_clock_uncertainty -setup 27.0 [get_clocks dsp_clk]
+set_clock_uncertainty -setup 75.0 [get_clocks hclk]
+set_clock_uncertainty -hold  8.0  [get_clocks {dsp_clk hclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  # Until the tree is built, the planned insertion stands in for it. The
+  # partitions' timing views hold their own latency, so their clock pins
+  # get only the top trunk's share.
+  set_clock_latency $tree_insertion [get_clocks dsp_clk]
+  set_clock_latency [expr {$tree_insertion - $partition_latency}] [get_pins u_tree*/dsp_clk]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode holds the scan muxes and clock gate test pins off
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps the dsp_clk reset synchronizer in the path
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The top SRAMs have a typical view only, so their arcs carry 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64 */fakeram7_64x28 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64 */fakeram7_64x28 */fakeram7_256x32}]
+
+# ----------------------------------------------------------------------------
+# Drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# dsp_clk interfaces
+# ----------------------------------------------------------------------------
+
+# Port delays count from this block's mean register arrival, and the chip's
+# edge comes later by the offset, so it is added to the input budgets and
+# taken off the output minimum.
+set chip_offset [expr {$chip_insertion - $tree_insertion}]
+
+set dsp_outside [at_mean_arrival dsp_clk]
+
+# Antenna inputs
+set antenna_inputs [get_ports {ant0_* ant1_* ant2_* ant3_*}]
+set_input_delay {*}$dsp_outside -max [expr {445.0 + $chip_offset}] $antenna_inputs
+set_input_delay {*}$dsp_outside -min 0.0                           $antenna_inputs
+
+# Channel stream
+set channel_outputs [get_ports {chan_valid chan_id[*] chan_i[*] chan_q[*]}]
+set_input_delay  {*}$dsp_outside -max [expr {355.0 + $chip_offset}] [get_ports chan_ready]
+set_input_delay  {*}$dsp_outside -min 0.0                           [get_ports chan_ready]
+set_output_delay {*}$dsp_outside -max 355.0                         $channel_outputs
+set_output_delay {*}$dsp_outside -min [expr {-$chip_offset}]        $channel_outputs
+
+# Scan ports, idle in this mode
+set_input_delay  {*}$dsp_outside -max 400.0 [get_ports scan_in[*]]
+set_input_delay  {*}$dsp_outside -min 0.0   [get_ports scan_in[*]]
+set_output_delay {*}$dsp_outside -max 400.0 [get_ports scan_out[*]]
+set_output_delay {*}$dsp_outside -min 0.0   [get_ports scan_out[*]]
+
+# ----------------------------------------------------------------------------
+# hclk interface
+# ----------------------------------------------------------------------------
+
+set ahb_budget   1100.0
+set hclk_outside [at_mean_arrival hclk]
+
+set ahb_inputs  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
+set_input_delay  {*}$hclk_outside -max $ahb_budget $ahb_inputs
+set_input_delay  {*}$hclk_outside -min 0.0         $ahb_inputs
+set_output_delay {*}$hclk_outside -max $ahb_budget $ahb_outputs
+set_output_delay {*}$hclk_outside -min 0.0         $ahb_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous reset
+# ----------------------------------------------------------------------------
+
+set_input_delay {*}$dsp_outside 0.0 [get_ports dsp_rst_n]
+
+# dsp_rst_n asserts asynchronously and is released through the two-flop
+# synchronizer, so its path keeps a bound of one cycle and no removal check
+set_max_delay $dsp_period -ignore_clock_latency -from [get_ports dsp_rst_n]
+set_false_path -hold -from [get_ports dsp_rst_n]
+
+# ----------------------------------------------------------------------------
+# hclk and dsp_clk crossings
+# ----------------------------------------------------------------------------
+
+# The request level and the command it carries are held in hclk flops until
+# the acknowledge returns, and the dsp_clk end takes them only behind the
+# request synchronizer. Their paths into dsp_clk are bounded by one dsp_clk
+# period and have no hold check.
+set ahb_held [get_cells {u_ahb.request* u_ahb.command_*}]
+set_max_delay $dsp_period -ignore_clock_latency -from $ahb_held -to [get_clocks dsp_clk]
+set_false_path -hold -from $ahb_held -to [get_clocks dsp_clk]
+
+# The acknowledge level, its error bit and the read data are held in dsp_clk
+# flops until the request falls, and the hclk end takes them only behind the
+# acknowledge synchronizer. Same bound and reason as above.
+set dsp_held [get_cells {u_crossing.acknowledge* u_crossing.ack_error* u_crossing.ack_data*}]
+set_max_delay $dsp_period -ignore_clock_latency -from $dsp_held -to [get_clocks hclk]
+set_false_path -hold -from $dsp_held -to [get_clocks hclk]
+
+# Each domain's reset reaches the other only at the asynchronous clear of a
+# reset synchronizer there, which releases after two cycles of its own clock.
+# The clear path is bounded by one dsp_clk period and has no removal check.
+# hresetn's bound adds its port budget, which the path counts from.
+set_max_delay [expr {$ahb_budget + $dsp_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks dsp_clk]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks dsp_clk]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_cells rst_n*] -to [get_clocks hclk]
+set_false_path -hold -from [get_cells rst_n*] -to [get_clocks hclk]

@@ -1,0 +1,311 @@
+.. ==========================================================================
+.. floorplan.rst
+.. Top-level floorplan, pins, grid and clock insertion
+.. ==========================================================================
+
+=============================
+Nzega-CHN top-level floorplan
+=============================
+
+1. Design
+=========
+
+The die of ``nzega_chn`` holds the four ``split_tree`` partitions in a 2 x 2
+array around a vertical spine. The left column is placed R0 and the right
+column MY, so the pin edge of every partition faces the spine. The spine holds
+the top logic and its seven SRAMs, laid out along the data flow from south to
+north: the link FIFOs beside the partitions that write them, the arbiter at
+mid-height, the channel tables and the mixer north of it, and the output
+registers at the north edge beside the channel pins. The antenna pins are on
+the south edge of the spine, the channel stream on its north edge, and
+AHB-Lite and test on the west edge at mid-height. The scripts find every
+partition, SRAM and port by query, and take the partition's size from its LEF
+abstract.
+
+2. Die size
+===========
+
+The die follows from the partition size, the spine width and the channels.
+The next table gives the terms and the die that they give with the partition
+abstract written from the first placed partition (runs, Top placement).
+
+===========================  ===========  ==========================================
+Term                         Value        Derivation
+===========================  ===========  ==========================================
+Partition width W            170.748 um   from the partition's LEF
+Partition height H           155.520 um   from the partition's LEF
+Spine width S                30.0 um      section 3
+Edge channel E               6.0 um       section 2.1
+Row channel R                12.0 um      section 2.1
+Die width                    383.508 um   2E + 2W + S, rounded up to the site
+Die height                   335.070 um   2E + 2H + R, rounded up to the row
+Aspect (width to height)     1.145        required about 1.2, see below
+Die area                     0.1285 mm2
+===========================  ===========  ==========================================
+
+The die aspect follows the partition's. A partition of 1.098 (width to
+height) gives a die of 1.145, and the planned partition of 155 x 135 um gave
+352.026 x 294.030 um, or 1.197. For a die of 1.2 at this spine and these
+channels the partition must satisfy W = 1.2 H - 6.6 um, for example about
+175 x 151.5 um at the same area (aspect 1.157). Widening the spine or the
+channels to the same end would only add empty area, so the partition's
+aspect is the figure to move.
+
+The core fills the die, so standard-cell rows run into every channel and the
+spine. Rows under the partitions and SRAMs are cut with a 2 um halo.
+
+2.1 Channels
+------------
+
+The plain channels carry little, so they are kept well under the 12 um limit
+of the specification where they can be. The next table lists them.
+
+=====================  =======  ================================================
+Channel                Width    Content
+=====================  =======  ================================================
+Between the rows       12 um    AHB-Lite and test buses (110 signals) from the
+                                west edge to the spine, with their repeaters
+West edge              6 um     jogs of the AHB-Lite and test pins that lie
+                                outside the row channel
+East, south, north     6 um     taps and supply only
+=====================  =======  ================================================
+
+The row channel takes the AHB-Lite and test buses on M4 and M6, which give
+about 250 and 180 tracks across 12 um, and leaves rows for their repeaters on
+the 177 um run to the spine.
+
+3. Spine
+========
+
+The spine runs the full die height between the two columns. Its width is set
+by the limits in the next table. The cell area is that of the top's placement
+(runs, Top placement), 1,417 um2 of standard cells in 10,311 instances, grown
+by a third for scan, clock tree and hold buffers.
+
+=================================  ===========  ====================================================
+Limit                              Width        Reason
+=================================  ===========  ====================================================
+Cell area at 54% utilization       16.4 um      (1,890 / 0.54 + 1,989) um2 of cells and SRAM halos
+                                                over the 335 um spine height
+Link FIFO band                     30 um        two FIFOs of 6.08 um with 2 um halos (20.2 um), and
+                                                about 10 um between the halos for the FIFO pins,
+                                                the FIFO control and the buses that pass (the
+                                                upper antennas' 66 wires, the clock trunk)
+Frequency RAM band                 30 um        the 14.63 um frequency RAM with halos (18.6 um), and
+                                                the phase stage, which reads it, beside its pin
+                                                wall (11.4 um)
+Vertical routing                   under 8 um   about 300 signals (four FIFO read buses, two antenna
+                                                buses, the channel stream) against some 1,500
+                                                tracks on M3, M5 and M7 at 30 um
+=================================  ===========  ====================================================
+
+The FIFO and frequency RAM bands bind, so the spine is 30 um. The SRAM
+footprints with halos add up to 1,989 um2. At 30 um the standard cells fill
+14% of the spine's free area in that placement, and most of them gather
+around the arbiter at mid-height. A spine of 40 um gave no better slack over
+three placement draws (section 8), so the narrower one was kept.
+
+3.1 SRAMs
+---------
+
+The SRAMs have all their pins on one edge (M4), and each is turned so that
+that edge faces the logic it serves. The next table gives their places.
+
+=====================  =====  ==================================================  ========
+SRAM                   Count  Place                                               Orient
+=====================  =====  ==================================================  ========
+``fakeregfile_32x46``  4      against the partition that writes it, centred on    MY west,
+                              that partition's ``link_`` pins                     R0 east
+``fakeram7_64x28``     1      west side, just north of the row channel, beside    MY
+                              the arbiter
+``fakeregfile_64x64``  1      east side, from the top of the frequency RAM's      R0
+                              halo upward
+``fakeram7_256x32``    1      west side, above the upper link FIFOs               MY
+=====================  =====  ==================================================  ========
+
+The quarter-wave RAM goes above the upper FIFOs because the partition's link
+pins sit low on its edge (about 53 um up a 155.5 um edge), which leaves too
+little height between the row channel and the upper FIFOs for the frequency
+RAM and a 42 um RAM on one side. Its pin wall then faces the phasor fold and
+the mixer, which the placer gathers around it.
+
+A link FIFO is found by tracing its write data back to the partition that
+drives it, so the script places it without relying on instance names. Its
+pins face the spine centre, because its read port feeds the arbiter and its
+write port is fed over it from the partition's link register.
+
+3.2 Output registers
+--------------------
+
+The 43 registers that drive the channel stream, with the inverters between
+their QN outputs and the ports, are held in a region across the spine in the
+top 20 um below the north edge channel. They are found by tracing each
+``chan_`` output back to its register. Left free, the placer put them about
+80 um south of the pins, beside the mixer. Held, the output stage follows
+them north. Setup was met in every draw either way (section 8), so the region
+costs no slack at this stage.
+
+The script stops if a spine SRAM, grown by its halo, runs into another or
+into this region, as a change of the partition's pin placement could make
+happen. Where the quarter-wave RAM has no room between the upper FIFOs and the
+region, it goes between the frequency RAM and the upper west FIFO instead,
+which is where it lands with a partition of the planned 155 x 135 um.
+
+4. Partitions and antenna order
+===============================
+
+The antenna pins lie on the south edge of the spine in the order antenna 0 to
+3 from west to east. The outer pairs of pins feed the lower row and the inner
+pairs climb the spine to the upper row, so that no antenna bus crosses
+another. The instances therefore sit as in the next table.
+
+============  ============  ======  ========================  ==================
+Instance      Antenna       Orient  Lower-left corner         Position
+============  ============  ======  ========================  ==================
+``u_tree0``   ``ant0_*``    R0      (E, E)                    south-west
+``u_tree1``   ``ant1_*``    R0      (E, E + H + R)            north-west
+``u_tree2``   ``ant2_*``    MY      (E + W + S, E + H + R)    north-east
+``u_tree3``   ``ant3_*``    MY      (E + W + S, E)            south-east
+============  ============  ======  ========================  ==================
+
+The antenna buses of ``u_tree1`` and ``u_tree2`` run about 200 um up the
+spine to the southern third of their partitions' pin edges, with repeaters in
+the spine.
+
+5. Pins
+=======
+
+The top's pins are placed by edge and in a fixed order, as the next table
+gives. Pins on the south and north edges are on M5, those on the west edge on
+M4, at least 0.144 um apart (three M5 tracks).
+
+==========  ====================================  ==============================================
+Edge        Span                                  Pins, in order
+==========  ====================================  ==============================================
+South       spine, four bands of 6.5 um, west     ``ant0_*``, ``ant1_*``, then ``ant2_*``,
+            to east, 2 um clear at the middle     ``ant3_*``, each as valid, I, Q
+South       middle of the die                     ``dsp_clk``, ``dsp_rst_n`` 0.96 um east of it
+North       spine, less 2 um at each side         ``chan_valid``, ``chan_id``, ``chan_i``,
+                                                  ``chan_q``, ``chan_ready``
+West        28 um centred at mid-height           ``scan_out``, ``scan_in``, ``scan_en``,
+                                                  ``test_mode``, ``hresetn``, ``hclk``,
+                                                  ``hsel``, ``hready``, ``htrans``, ``hwrite``,
+                                                  ``hsize``, ``haddr``, ``hwdata``,
+                                                  ``hreadyout``, ``hresp``, ``hrdata``
+==========  ====================================  ==============================================
+
+6. Power grid
+=============
+
+Signals of the top route on M2 to M7, and M8 and M9 carry only the supply.
+The top repeats the partition's grid in the spine and channels, crosses the
+whole die with M7 straps that land on the partitions' M6 supply pins, and
+carries the supply on an M8 and M9 mesh fed from a regular bump array. The
+next table gives the straps. Pitches are those of one VDD and VSS pair.
+
+=====  ==========  ========  ======================================================
+Layer  Width       Pitch     Role
+=====  ==========  ========  ======================================================
+M1     0.018 um    0.54 um   followpin rails
+M2     0.018 um    0.54 um   followpin rails
+M5     0.120 um    5.4 um    spine and channel straps, as in the partition
+M6     0.288 um    5.4 um    spine and channel straps, as in the partition
+M7     0.544 um    10.8 um   whole die, onto partition M6 pins and spine M6 straps
+M8     1.600 um    25.0 um   mesh
+M9     1.600 um    25.0 um   mesh and bump landing
+=====  ==========  ========  ======================================================
+
+Vias above M6 are placed at explicit cut pitches (78 nm from M6 to M7, 114 nm
+from M8 to M9), because the default via arrays there break the kit's V6 and
+V8 spacing rules. The SRAMs join the grid through their M4 rails and M5.
+
+Each rail has a bump every 50 um in both directions, on every second M9
+strap of its own. The VSS columns lie 12.5 um east of the VDD columns and
+their rows 25 um higher. Each bump is a 16 um square supply pin on M9,
+centred on a strap of its rail and clear of the other rail's straps by
+3.7 um. The die holds 98 bumps. The top's share of the IR-drop limit is 2.0%
+from the bumps, and the drop has not been computed yet.
+
+7. Clock insertion and port budgets
+===================================
+
+The chip clocks the ADC interface and the demodulators at 595 ps, which is
+also the specification's limit on the insertion delay to every flop and SRAM
+clock pin of the block. Port budgets count from the mean clock arrival at the
+block's registers, as the sign-off convention does. A block whose own mean
+arrival is L sees the chip's launch and capture edges 595 - L later than its
+budgets assume. With the 450 ps of the first plan, an antenna sample launched
+at 595 ps would arrive 145 ps later than the 445 ps budget allows for, and an
+output that changes at 510 ps would break the demodulator's hold at 595 ps.
+
+The ``dsp_clk`` tree is therefore to be built to a mean arrival of 555 ps at SS, so
+that every sink lies between 505 and 595 ps within the 100 ps skew limit. The
+remaining 40 ps between the chip's clock and the mean are written into the
+constraints: it is added to the maximum input delay of ``ant*`` and
+``chan_ready`` and taken off the minimum output delay of the ``chan_``
+outputs. The next table gives the resulting delays of the functional mode,
+counted from the mean arrival.
+
+=================  ===============  ===============  ===================================
+Ports              Max delay        Min delay        Reason
+=================  ===============  ===============  ===================================
+``ant*``           485 ps input     0 input          445 ps budget, 40 ps offset
+``chan_ready``     395 ps input     0 input          355 ps budget, 40 ps offset
+``chan_*`` out     355 ps output    -40 ps output    output held until 40 ps past the
+                                                     mean, that is past the chip's edge
+``h*``             1.1 ns           0                ``hclk`` is not tied to the chip's
+                                                     tree
+=================  ===============  ===============  ===================================
+
+The offset is a fixed figure at every corner. At FF the chip's own tree is
+faster too, so the offset is pessimistic there, which costs a few hold buffers
+on the channel outputs and nothing else. The mean arrival is checked in the
+clock report. If it comes out below 555 ps at SS, the offset in the
+constraints must be raised by the difference.
+
+The partition's published latency is its own share of the 555 ps, and the top
+trunk makes up the rest (about 305 ps at the planned partition latency of
+250 ps). The partition's own port budgets count from its own mean arrival and
+are derived in Partition port budgets.
+
+Until the tree is built, the constraints stand the planned insertion in for
+it: 555 ps of ideal latency on ``dsp_clk``, and on the partitions' clock pins
+555 ps less the latency that their timing views already hold. That is the
+published 250 ps for views of a routed partition, and none for views written
+from the placed partition, which the flow states in its settings. Without
+this, a path from a partition output into a top register is charged the
+partition latency twice or not at all, and the antenna budgets count from
+the wrong edge.
+
+8. Placement
+============
+
+The top was placed on its synthesized netlist against the partition's LEF
+abstract and SS timing view, both written from the first placed partition in
+a session with one corner, from the partition's constraints without their
+driving cells. That partition has no clock tree yet, so its view holds no
+latency, and the flow says so to the constraints (section 7). The next table
+gives the result at SS after global placement, design repair and detailed
+placement, with placement parasitics. All figures are estimates, because the
+partition view is one of a placed and not a routed partition, and the SRAMs
+have typical views only.
+
+==============================  ==================================================
+Item                            Top placement, spine 30 um, draw 3
+==============================  ==================================================
+Standard cells                  10,311 instances, 1,417 um2, taps aside
+SLVT share                      11.6% (1,200 of 10,311 cells)
+Worst setup slack               +27.2 ps
+Total negative setup slack      0 ps
+Worst hold slack (ideal)        +8.4 ps
+==============================  ==================================================
+
+Over three draws of the final floorplan the worst slack lay between +2.0 and
++27.2 ps. With the output registers left free it lay between +3.2 and
++24.4 ps, and at a 40 um spine, also free, between +6.0 and +18.5 ps. The
+draws differ by more than the floorplans do. The closest paths are the 32-bit
+status counters, and the closest hold paths the antenna inputs of
+``u_tree0`` and ``u_tree3``. An earlier synthesis, made
+before the crossings were bounded, missed by up to 86 ps after placement,
+because the unbounded ``hresetn`` path led synthesis to relax the whole
+``dsp_clk`` domain.

@@ -1,0 +1,96 @@
+# ============================================================================
+# power.tcl
+# nzega_chn power grid, partition and SRAM connections, bumps
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Die grid
+# ----------------------------------------------------------------------------
+# Rails and M5/M6 straps repeat the partition grid in the spine and channels,
+# and stop at the partitions, which hold these layers. M7 crosses the whole
+# die, and M8/M9 form the mesh under the bumps.
+define_pdn_grid -name die -voltage_domains CORE
+add_pdn_stripe -grid die -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid die -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid die -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid die -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid die -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid die -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset $mesh_offset
+
+# Vias above M6 get explicit cut pitches, because the default arrays break
+# the kit's V6 and V8 spacing rules.
+add_pdn_connect -grid die -layers {M1 M2}
+add_pdn_connect -grid die -layers {M2 M5}
+add_pdn_connect -grid die -layers {M5 M6}
+add_pdn_connect -grid die -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid die -layers {M7 M8}
+add_pdn_connect -grid die -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Partitions and SRAMs
+# ----------------------------------------------------------------------------
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macros \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+# Each rail has a bump on every second M9 strap of its own, every bump_pitch
+# up the strap, and the VSS rows sit half a pitch off the VDD rows. A bump is
+# a square supply pin on M9, clear of the other rail's straps.
+proc strap_centres {net layer_name} {
+  set centres {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  lsort -integer -unique $centres
+}
+
+proc add_bump {net x y} {
+  set bterm [$::block findBTerm [$net getName]]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+  }
+  set half [expr {[um $::bump_size] / 2}]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer M9] \
+    [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+  $pin setPlacementStatus FIRM
+}
+
+set half   [expr {[um $bump_size] / 2}]
+set stride [expr {round($bump_pitch / $mesh_pitch)}]
+set bumps  0
+foreach net {VDD VSS} first_y [list [expr {$bump_pitch / 2.0}] $bump_pitch] {
+  set straps [lmap x [strap_centres [$block findNet $net] M9] {
+    if {$x - $half < 0 || $x + $half > [um $die_width]} continue
+    set x
+  }]
+  for {set index 0} {$index < [llength $straps]} {incr index $stride} {
+    for {set y $first_y} {$y + $bump_size / 2.0 < $die_height} {set y [expr {$y + $bump_pitch}]} {
+      add_bump [$block findNet $net] [lindex $straps $index] [um $y]
+      incr bumps
+    }
+  }
+}
+puts "power: $bumps bumps on M9"
