@@ -26,7 +26,7 @@ TREE_SDC     := constraints/$(TREE)/func.sdc
 TREE_FLOW    := flow/common/platform.tcl flow/common/scan.tcl flow/$(TREE)/settings.tcl
 
 .PHONY: synth-$(TREE) floorplan-$(TREE) place-$(TREE) check-$(TREE) \
-        equiv-$(TREE) early-$(TREE) picture-$(TREE)
+        equiv-$(TREE) early-$(TREE) picture-$(TREE) views-$(TREE)
 
 # Synthesis
 synth-$(TREE): $(TREE_DIR)/synth.v
@@ -35,7 +35,7 @@ $(TREE_DIR)/synth.stamp: FORCE
 	@scripts/stamp.sh $@ $(TREE_RTL) $(TREE_SDC) $(TOOL_SCRIPTS)
 
 $(TREE_DIR)/synth.v: $(TREE_DIR)/synth.stamp
-	$(call synthesize,$(TREE),$(TREE_DIR)/synth,$(TREE_SDC),$(TREE_MACROS),$(TREE_RTL))
+	$(call synthesize,$(TREE),$(TREE_DIR)/synth,$(TREE_SDC),$(TREE_MACROS),$(TREE_RTL),rst_n)
 	cp $(TREE_DIR)/synth/synth.v $@
 	cp $(TREE_SDC) $(TREE_DIR)/synth.sdc
 	$(PYTHON) scripts/cell_report.py $@ > $(TREE_DIR)/synth_cells.txt
@@ -77,11 +77,90 @@ equiv-$(TREE): $(TREE_DIR)/place.odb
 
 # Sign-off's early checks on the placed DEF
 early-$(TREE): $(TREE_DIR)/place.odb
-	signoff run signoff/$(TREE).toml --early $(TREE_DIR)/place.def
+	signoff run signoff/$(TREE).toml -D build=$(BUILD) --early $(TREE_DIR)/place.def \
+	  --out $(BUILD)/signoff/$(TREE).early
+
+# Hand-off views of the latest placement: the abstract, and a timing view of
+# each corner written in a session of its own
+TREE_VIEWS   := $(TREE_DIR)/$(TREE).lef $(foreach corner,SS TT FF,$(TREE_DIR)/$(TREE)_$(corner).lib)
+
+views-$(TREE): $(TREE_VIEWS)
+
+$(TREE_DIR)/views.stamp: $(TREE_DIR)/place.odb FORCE
+	@scripts/stamp.sh $@ $(TREE_DIR)/place.odb $(TREE_SDC) $(TREE_FLOW) flow/$(TREE)/views.tcl
+
+$(TREE_VIEWS) &: $(TREE_DIR)/views.stamp
+	STAGE_DIR=$(TREE_DIR) CORNER=SS TIMING_VIEW=$(TREE_DIR)/$(TREE)_SS.lib ABSTRACT=$(TREE_DIR)/$(TREE).lef \
+	  $(call layout,flow/$(TREE)/views.tcl,$(TREE_DIR)/views_SS.log)
+	STAGE_DIR=$(TREE_DIR) CORNER=TT TIMING_VIEW=$(TREE_DIR)/$(TREE)_TT.lib \
+	  $(call layout,flow/$(TREE)/views.tcl,$(TREE_DIR)/views_TT.log)
+	STAGE_DIR=$(TREE_DIR) CORNER=FF TIMING_VIEW=$(TREE_DIR)/$(TREE)_FF.lib \
+	  $(call layout,flow/$(TREE)/views.tcl,$(TREE_DIR)/views_FF.log)
 
 picture-$(TREE): $(TREE_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TREE_DIR)/place.def PICTURE=runs/$(TREE)_place.png \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/picture.tcl
+
+# ----------------------------------------------------------------------------
+# nzega_chn
+# ----------------------------------------------------------------------------
+# The partitions enter as their views from build/split_tree, never as RTL.
+TOP          := nzega_chn
+TOP_DIR      := $(BUILD)/$(TOP)
+TOP_MACROS   := fakeregfile_32x46 fakeregfile_64x64 fakeram7_64x28 fakeram7_256x32
+TOP_RTL      := rtl/nzega_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sync_2ff.sv rtl/lib/reset_sync.sv \
+                rtl/lib/sram_64x28.sv rtl/lib/sram_256x32.sv rtl/lib/regfile_32x46.sv \
+                rtl/lib/regfile_64x64.sv $(sort $(wildcard rtl/chn_*.sv)) rtl/nzega_chn.sv
+TOP_RESETS   := dsp_rst_n hresetn
+TOP_SDC      := constraints/$(TOP)/func.sdc
+TOP_FLOW     := flow/common/platform.tcl flow/common/checks.tcl flow/$(TOP)/settings.tcl
+TOP_VIEWS    := $(TREE_DIR)/$(TREE).lef $(TREE_DIR)/$(TREE)_SS.lib
+TOP_ENV      := STAGE_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/synth.v \
+                TREE_LEF=$(TREE_DIR)/$(TREE).lef TREE_LIB=$(TREE_DIR)/$(TREE)_SS.lib
+
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) early-$(TOP) picture-$(TOP)
+
+# Synthesis against the partition's SS view
+synth-$(TOP): $(TOP_DIR)/synth.v
+
+$(TOP_DIR)/synth.stamp: $(TOP_VIEWS) FORCE
+	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) flow/$(TOP)/settings.tcl $(TOP_VIEWS) $(TOOL_SCRIPTS)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	$(call synthesize,$(TOP),$(TOP_DIR)/synth,$(TOP_SDC),$(TOP_MACROS),$(TOP_RTL),$(TOP_RESETS),$(TREE_DIR)/$(TREE)_SS.lib,flow/$(TOP)/settings.tcl)
+	cp $(TOP_DIR)/synth/synth.v $@
+	cp $(TOP_SDC) $(TOP_DIR)/synth.sdc
+	$(PYTHON) scripts/cell_report.py $@ > $(TOP_DIR)/synth_cells.txt
+	cat $(TOP_DIR)/synth_cells.txt
+
+# Floorplan: die, partitions, spine SRAMs, output region, pins, grid, bumps
+floorplan-$(TOP): $(TOP_DIR)/floorplan.odb
+
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
+	@scripts/stamp.sh $@ $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) \
+	  flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/power.tcl
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
+	mkdir -p $(TOP_DIR)
+	$(TOP_ENV) $(call layout,flow/$(TOP)/floorplan.tcl,$(TOP_DIR)/floorplan.log)
+
+# Placement: global and detailed placement, design repair, flow checks
+place-$(TOP): $(TOP_DIR)/place.odb
+
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
+	@scripts/stamp.sh $@ $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/$(TOP)/place.tcl
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
+	$(TOP_ENV) $(call layout,flow/$(TOP)/place.tcl,$(TOP_DIR)/place.log)
+
+# Sign-off's early checks on the placed DEF
+early-$(TOP): $(TOP_DIR)/place.odb
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(TOP_DIR)/place.def \
+	  --out $(BUILD)/signoff/$(TOP).early
+
+picture-$(TOP): $(TOP_DIR)/place.odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/place.def IMAGE_FILE=runs/$(TOP)_place.png \
+	  TREE_LEF=$(TREE_DIR)/$(TREE).lef $(OPENROAD) -exit -no_init -no_splash flow/$(TOP)/image.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration share of the flow
@@ -92,3 +171,46 @@ ci-flow:
 	$(MAKE) check-$(TREE)
 	$(MAKE) equiv-$(TREE)
 	$(MAKE) early-$(TREE)
+	$(MAKE) place-$(TOP)
+	$(MAKE) early-$(TOP)
+
+# ----------------------------------------------------------------------------
+# Reference model, vectors and benches
+# ----------------------------------------------------------------------------
+.PHONY: vectors check-vectors check-model bench-split_tree bench-nzega_chn \
+        mutants-split_tree mutants-nzega_chn check-docs ci
+
+vectors:
+	cd model && $(PYTHON) gen_tree_vectors.py && $(PYTHON) gen_top_vectors.py
+
+# The committed vectors must be what the model writes today
+check-vectors: vectors
+	git diff --exit-code --stat -- tests/cases
+
+check-model:
+	cd model && $(PYTHON) check_bins.py
+	cd model && ! $(PYTHON) check_bins.py --plan-shift > /dev/null
+	cd model && $(PYTHON) plan_check.py
+
+# Static patterns, because make looks for no implicit rule of a phony target
+bench-split_tree bench-nzega_chn: bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.bench
+
+mutants-split_tree mutants-nzega_chn: mutants-%:
+	signoff run signoff/$*.toml --only coverage,mutants -j 4 --out $(BUILD)/signoff/$*.mutants
+
+check-docs:
+	for file in README.rst doc/*.rst tools/README.rst runs/*.rst; do \
+	  $(PYTHON) -m docutils --halt=warning $$file /dev/null || exit 1; done
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	signoff lock
+	$(MAKE) check-docs
+	$(MAKE) check-model
+	$(MAKE) check-vectors
+	$(MAKE) bench-split_tree
+	$(MAKE) mutants-split_tree
+	$(MAKE) ci-flow

@@ -175,6 +175,12 @@ other cycle.
   had ``ant_valid`` low. Then the schedule re-aligns: that cycle becomes slot 0
   of a new sequence, its sample is taken, and ``stat_slip`` pulses.
 
+Each missed slot and each re-alignment gives one pulse of ``stat_slip``, so a
+valid pattern shifted by one cycle counts two. An antenna that stops keeps the
+schedule running on zero samples and counts a slip in every slot until it
+resumes or the partition is reset. Antenna samples use the full 16-bit range,
+-32768 included.
+
 At the start of a sequence every stage restarts as after reset. History reads
 as zero, sample indices (and with them the rotation exponents) start at zero,
 and samples of the old sequence still inside the stages are discarded. The
@@ -252,22 +258,21 @@ cycle. During reset ``link_valid``, ``stat_drop``, ``stat_slip`` and
 3.12 Pipeline offsets
 ---------------------
 
-The stage pipelines give fixed offsets between the stages at the merge FIFO.
-The next table gives, for each stage, the cycle in which its first bin of a
-sequence is tagged, counted from the cycle in which stage 1 tags its first bin.
-The offsets are properties of this implementation and feed the bound of
-section 6.
+The stage pipelines give fixed offsets between the stages at the merge FIFO,
+and these are part of this specification because the bound of section 6
+depends on them. Bin j of sample m of stage s is offered to the merge FIFO in
+cycle O\ :sub:`s` + m 2\ :sup:`s` + j, counted from the port cycle of the
+antenna sample that starts the sequence, and is written at the end of that
+cycle. Stage 1 has O\ :sub:`1` = 3, each flip-flop stage (2 and 3) adds 5
+cycles and each SRAM stage adds 6. The next table gives the offsets.
 
-=======  ==========
-Stage    Offset
-=======  ==========
-1        0
-2        5
-3        10 to 11
-4        16 to 17
-5        22 to 23
-6        28
-=======  ==========
+=============  ====  ====  ====  ====  ====  ====  ====
+Stage          1     2     3     4     5     6     7
+=============  ====  ====  ====  ====  ====  ====  ====
+Offset (cyc.)  3     8     13    19    25    31    37
+=============  ====  ====  ====  ====  ====  ====  ====
+
+Each SRAM stage writes a history word back D = 3 cycles after reading it.
 
 4. Top level nzega_chn
 ======================

@@ -6,15 +6,25 @@
 include = "signoff/split_tree.limits.toml"
 design = "designs/split_tree.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/split_tree/synth.v"
-def   = "build/split_tree/final.def"
-gds   = "build/split_tree/final.gds"
+synth = "$build/split_tree/synth.v"
+def   = "$build/split_tree/final.def"
+gds   = "$build/split_tree/final.gds"
 
 # History banks
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# Scan, added by the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; in the RTL scan_en only opens the clock gates"
 
 # Modes
 [[mode]]

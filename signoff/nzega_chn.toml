@@ -1,0 +1,138 @@
+# ============================================================================
+# nzega_chn.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/nzega_chn.limits.toml"
+design = "designs/nzega_chn.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/nzega_chn/synth.v"
+def   = "$build/nzega_chn/final.def"
+gds   = "$build/nzega_chn/final.gds"
+
+# Partitions, by the views of their own build
+[[macro]]
+name  = "split_tree"
+lef   = "$build/split_tree/split_tree.lef"
+gds   = "$build/split_tree/final.gds"
+lib   = { slow = "$build/split_tree/split_tree_SS.lib", typical = "$build/split_tree/split_tree_TT.lib", fast = "$build/split_tree/split_tree_FF.lib" }
+
+# Spine memories
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/nzega_chn/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nzega_chn/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Scan ports in functional mode, idle there and timed as the partition's
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# Scan shift: every port has 40% of the 10 ns period from the tester
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Crossings between hclk and dsp_clk
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request"]
+reason = "request level of the four-phase handshake, hclk to dsp_clk, into u_crossing.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.acknowledge"]
+reason = "acknowledge level of the four-phase handshake, dsp_clk to hclk, into u_ahb.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.command_*"]
+reason = "command held in hclk flops from before the request rises until the acknowledge is seen; the dsp_clk end captures it through a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.ack_error", "u_crossing.ack_data"]
+reason = "read data and error held in dsp_clk flops until the request falls; the hclk end takes them only behind the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# The synchronizers assert at once and release after two cycles of their own
+# clock. In shift mode test_mode bypasses them, which the reset scheme fails,
+# so the functional entries are limited to func and shift has its own.
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n"]
+modes = ["func"]
+reason = "asynchronous chip reset into the dsp_clk reset synchronizer u_dsp_reset_sync"
+
+# hresetn is a synchronous reset in its own domain, timed by its port budget,
+# so only its path into the dsp_clk domain is a crossing
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_crossing.u_hclk_reset_sync.*"]
+modes = ["func"]
+reason = "AHB reset seen by the dsp_clk domain through u_crossing.u_hclk_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "dsp_clk reset register seen by the hclk domain through u_ahb.u_dsp_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses u_ahb.u_dsp_reset_sync so that the tester controls the reset; the reset register is held released while the chains shift"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; in the RTL scan_en only opens the clock gates"
