@@ -70,7 +70,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=retune",
+      "+test=backpressure",
+      "+test=dsp_reset",
+      "+test=hclk_reset",
+      "+test=freq_collide",
+      "+test=table_select",
+      "+test=select_edges"
     ]
   },
   "spec": "doc/specification.rst",

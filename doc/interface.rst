@@ -193,11 +193,18 @@ Resource   Effect on the datapath
 SELECT     None. The ``cfg_`` bus is separate from the sample path.
 FREQ       None. It waits for a cycle without a datapath read of the
            64x28 RAM, which happens only once after each write.
-TABLE      Allowed only while every channel is disabled (bit 27 of every
-           FREQ word written since reset is zero); otherwise ERROR. It
-           then takes one output slot.
+TABLE      Reads and writes are allowed only while every channel is
+           disabled (bit 27 of every FREQ word written since the last
+           ``dsp_clk`` reset is zero); otherwise ERROR. An allowed access
+           takes one output slot.
 Counters   None.
 =========  ==========================================================
+
+A SELECT address at or beyond NUM_ENTRIES of its partition is unmapped and
+ends with ERROR. The record of enabled channels is cleared by a ``dsp_clk``
+reset, while the FREQ words themselves are kept, so software rewrites FREQ
+after such a reset before it maps any bin. ``chan_valid`` is low from the
+second rising edge of ``dsp_clk`` after ``dsp_rst_n`` falls.
 
 5. Collisions
 =============
@@ -210,7 +217,10 @@ follows.
   continuing old phase. The first sample after it uses the new word with phase
   zero, and later samples continue from there. The boundary lies between the
   samples that reached the phase stage before and after the write's flag was
-  set, so software cannot choose it.
+  set, so software cannot choose it. Every sample of channel c that reaches
+  the phase stage after the write's OKAY uses the new word, so the boundary
+  lies no later than the samples already in the top pipeline (at most nine
+  cycles) when the OKAY is given.
 * FREQ[c] read while samples of channel c pass: returns the last word written.
 * Two writes to FREQ[c] in a row: the second wins, and the phase restarts at
   zero at the first sample after the second write's flag is set.
