@@ -83,6 +83,7 @@
   "spec": "doc/specification.rst",
   "model": "model/top_model.py",
   "macros": [
+    "fakeram7_64x256",
     "fakeregfile_32x46",
     "fakeram7_64x28",
     "fakeregfile_64x64",

@@ -15,8 +15,8 @@ work, by readings that worked concrete cases through it: ordinary operation,
 limits and mode changes, and budgets across the boundaries. Findings R1 to R10
 come from the first reading. S1 to S5 come from a second reading of the
 revised plan. The fixes of S1, S3 and S4 are part of the Nzega-CHN
-channelizer specification. Every check in the last column is planned and none has run
-yet. Results are entered here as they land.
+channelizer specification. The last column gives the run that covers each
+finding and its result at the commit that last changed this table.
 
 The last column names the following checks.
 
@@ -52,8 +52,9 @@ the reason for none, and the check that covers it.
      - high
      - The plan's fix was a pending register for frequency-word writes. It is
        not built. The stale-flag scheme of S3 replaces it.
-     - Top bench: retune every channel during a plan at one sample per cycle,
-       with no drop and no lasting growth of latency (planned).
+     - Top bench run ``retune``: 96 FREQ writes covering every channel
+       during a plan at one sample per cycle, with read-backs. No drop and no
+       lag. Passes.
    * - R2
      - The lossless rule was stated per partition. Sixteen stage-5 bins in
        each of the four partitions passed it but offered 2.0 samples per cycle
@@ -62,8 +63,9 @@ the reason for none, and the check that covers it.
      - high
      - A legal plan has at most 64 channels and at most one sample per cycle
        summed over all four partitions (specification, section 3.9).
-     - Model check of the rule. Top bench sustained workload at exactly one
-       sample per cycle over four antennas (planned).
+     - The plan checker reports the 2.0 plan illegal. Top bench run
+       ``workload`` at exactly one sample per cycle over four antennas gives
+       1000 samples per kcycle with no drop. Passes.
    * - R3
      - A small merge buffer per stage lost samples of legal plans. Stage-1
        bin 0 with the 32 stage-6 bins of slots 0 to 31 queued 16 samples, and
@@ -71,11 +73,11 @@ the reason for none, and the check that covers it.
      - high
      - One merge FIFO of 2\ :sup:`STAGES-1` entries takes a sample from every
        stage in one cycle (specification, section 3.9). The worst occupancy
-       of a legal plan for the chosen bin order is derived in section 8 of
-       the specification, which is still to be written.
-     - Partition bench and top bench runs of both plans, with no drop. Model
-       check of the bound with the top FIFOs at the worst alignment of the
-       four partitions (planned).
+       of a legal plan for the chosen bin order is derived in section 6 of
+       the specification.
+     - Plan checker over every stage alignment: 23 and 18 of 32 merge
+       entries, at most 2 link FIFO entries. Partition bench runs
+       ``worst_a`` and ``worst_b`` with no drop. Passes.
    * - R4
      - The toggle handshake lost its phase when one domain was reset. After
        an odd number of accesses a ``dsp_clk`` reset made the held select-map
@@ -86,9 +88,12 @@ the reason for none, and the check that covers it.
        taken only when it rises after a low level, and an access pending when
        the ``dsp_clk`` domain enters reset ends with ERROR (specification,
        section 4.6). S4 completes this fix.
-     - Top bench runs with each reset alone in mid-access and in
-       mid-traffic, checking that no table entry changes without a completed
-       OKAY write (planned).
+     - Top bench runs ``dsp_reset`` and ``hclk_reset``: each reset alone in
+       mid-access and mid-traffic, a write applied whole or not at all, no
+       table change from an access that ends with ERROR before it crossed.
+       Pass. A write already applied when ``dsp_rst_n`` falls stays applied
+       and ends with ERROR, as the interface description states; that case is
+       not driven.
    * - R5
      - The first AHB transfer after ``hresetn`` was lost. The subordinate
        stayed in reset for two ``hclk`` cycles after release while
@@ -98,24 +103,26 @@ the reason for none, and the check that covers it.
      - ``hresetn`` is released synchronously to ``hclk`` and resets the AHB
        logic directly, with no local synchronizer (specification,
        section 4.5).
-     - Top bench: a write in the first cycle after ``hresetn`` rises, then
-       read back (planned).
+     - Top bench run ``hclk_reset``: a SCRATCH write and a FREQ write in the
+       first cycle after ``hresetn`` rises, both read back. Passes.
    * - R6
      - A ``cfg_addr`` made of stage and bin had no address for bins 64 to 127
        of stage 7, which ``STAGES`` = 7 allows.
      - medium
      - Flat 8-bit entry index over all stages, 254 entries at seven stages,
        with the AHB map derived from ``STAGES`` (specification, section 3.8).
-     - Top bench: write and read back the first and the last select-map
-       entry at the built ``STAGES`` (planned).
+     - Partition bench run ``cfg`` and top bench run ``select_edges``: the
+       first and the last entry of every partition written and read back,
+       addresses beyond the map refused. Pass.
    * - R7
      - A single ``stat_drop`` bit could not count several drops in one cycle,
        so the drop counter could show a sixth of the loss.
      - medium
      - ``stat_drop[2:0]`` gives the number of drops in each cycle and the top
        adds it.
-     - Top bench: backpressure run that forces drops in several stages at
-       once, counter compared with the model (planned).
+     - Partition bench run ``backpressure`` (three drops in one cycle, the
+       count equal to the loss) and top bench run ``backpressure`` (DROP equal
+       to the missing samples of each partition). Pass.
    * - R8
      - One slip of ``ant_valid`` silenced an antenna until a full reset.
        After the valid pattern moved by one cycle, every slot was processed
@@ -124,8 +131,9 @@ the reason for none, and the check that covers it.
      - A valid outside the slot after a missed slot re-aligns the schedule,
        the stages restart, and ``stat_slip`` counts the event (specification,
        section 3.6).
-     - Partition bench: slip in mid-traffic, outputs after re-alignment
-       compared with the model (planned).
+     - Partition bench runs ``slip`` and ``missed``: outputs after the
+       re-alignment equal the model from the new start, and each event gives
+       its slip pulse. Pass.
    * - R9
      - The die reached 1.2:1 only at ``STAGES`` = 6. Eight SRAMs per
        partition at seven stages gave 1.54:1 or 0.91:1 in the obvious
@@ -153,17 +161,21 @@ the reason for none, and the check that covers it.
        eighth of its input rate. The rotation by exp(+-j pi k/4) is folded
        into fixed CSD taps, and the decimated sums are rotated by powers of j
        (specification, section 3.3).
-     - Model check that separates such tones into their own bins. Partition
-       bench, RTL against the model bit for bit (planned).
+     - Model tone check: each bin centre lands in its own bin, and the two
+       tones of the case land in stage-3 bins 0 and 4. The same check with the
+       plan's shift misplaces 17 tones and fails. The partition bench holds
+       the RTL to the model bit for bit. Pass.
    * - S2
      - The port budgets left out the chip's 595 ps clock latency at the ADC
        interface and at the demodulators. On the chip, output hold fails by
        about 85 ps, and antenna setup is 595 ps tighter than the block's own
        check.
      - high
-     - Planned in the constraints. The correction is being settled in
-       Partition port budgets.
-     - Flat timing and the clock report (planned).
+     - The ``dsp_clk`` tree is planned to a mean insertion near 555 ps at SS,
+       and the port budgets count from that mean plus the remaining offset to
+       595 ps (Partition port budgets, section 1, and Nzega-CHN top-level
+       floorplan, section 7).
+     - Flat timing and the clock report, not yet run (no clock tree).
    * - S3
      - Under the pending-register scheme, table accesses still took output
        slots at a plan of one sample per cycle. The backlog never drained,
@@ -176,9 +188,9 @@ the reason for none, and the check that covers it.
        cycle and never takes a slot. TABLE accesses are allowed only while
        every channel is disabled and end with ERROR otherwise
        (specification, section 4.2, and Nzega-CHN interface, section 4).
-     - Top bench: retune every channel during a plan at one sample per cycle
-       (the R1 run), with repeated FREQ reads during it, and no drop
-       (planned).
+     - Top bench runs ``retune`` and ``freq_collide``: writes and reads at one
+       sample per cycle, no drop and no lag, and a write to an unused channel
+       costs no slot. Pass.
    * - S4
      - A reset of one domain alone could hang AHB or complete the wrong
        access. A 1.8 ns ``dsp_rst_n`` pulse was missed by the ``hclk``
@@ -191,8 +203,9 @@ the reason for none, and the check that covers it.
        domain enters reset ends with ERROR. The ``hclk`` end raises a new
        request only after it has seen the acknowledge low (specification,
        section 4.6).
-     - Top bench: a short ``dsp_rst_n`` pulse during a pending access, and a
-       one-cycle ``hresetn`` during an access (planned).
+     - Top bench runs ``dsp_reset`` (a 1.5 ns pulse during a pending write
+       ends with ERROR, not a hang) and ``hclk_reset`` (one-cycle pulses
+       during reads, then correct reads). Pass.
    * - S5
      - The top's IR-drop analysis had no load for the four partitions,
        whose current all flows through the top's M7 to M9 grid.
@@ -200,7 +213,7 @@ the reason for none, and the check that covers it.
      - Not built yet, because the power grid and the IR analysis come with
        the routed design. The top's analysis must include the measured power
        of each partition, drawn at its M6 supply pins.
-     - Top IR check with the partitions' power (planned).
+     - Top IR check with the partitions' power, not yet run.
 
 2. Found sound
 ==============
