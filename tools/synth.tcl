@@ -24,6 +24,14 @@ foreach macro $::env(MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 
+# Hardened partitions by their timing views; their RTL is not read, so each
+# instance stays a box of that cell
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach view $::env(BLOCK_LIBS) {
+    read_liberty $view
+  }
+}
+
 # DFFHQx4 has no scan twin, and the scan swap replaces every DFFHQN by an SDFH
 # of the same drive, so neither the Q flop nor the scan flops are mapped here.
 set_dont_use {DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -32,7 +40,7 @@ set_dont_use {DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 # Design
 # ----------------------------------------------------------------------------
 read_rtl -top $top {*}$::env(SYNTH_FILES)
-set_reset_inputs rst_n
+set_reset_inputs $::env(RESET_INPUTS)
 
 # Registers keep their names and are neither joined nor inverted, so that the
 # RTL check pairs them one to one.
@@ -40,6 +48,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The level's flow settings go first, as in layout, where the constraints
+# read figures from them (the latency held in a partition view)
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # ----------------------------------------------------------------------------

@@ -19,11 +19,14 @@ SS_LIBS     := $(foreach vt,RVT LVT SLVT,\
 TOOL_SCRIPTS := tools/synth.tcl tools/eqcheck_netlist.py
 
 # ----------------------------------------------------------------------------
-# Synthesis: $(call synthesize,DESIGN,FOLDER,SDC,MACROS,FILES)
+# Synthesis: $(call synthesize,DESIGN,FOLDER,SDC,MACROS,FILES,RESETS[,VIEWS,SETTINGS])
 # ----------------------------------------------------------------------------
+# VIEWS are the Liberty files of hardened partitions, whose RTL stays out of
+# FILES. SETTINGS is a flow settings file that the constraints read.
 define synthesize
 	rm -rf $(2)/stages && mkdir -p $(2)
-	DESIGN=$(1) SYNTH_DIR=$(2) SYNTH_SDC=$(3) MACROS="$(4)" SYNTH_FILES="$(5)" THREADS=$(THREADS) \
+	DESIGN=$(1) SYNTH_DIR=$(2) SYNTH_SDC=$(3) MACROS="$(4)" SYNTH_FILES="$(5)" RESET_INPUTS="$(6)" \
+	  $(if $(7),BLOCK_LIBS="$(7)") $(if $(8),FLOW_SETTINGS=$(8)) THREADS=$(THREADS) \
 	  $(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -20 $(2)/synth.log; exit 1; }
 	grep -h "FLOW-040\|FLOW-042" $(2)/synth.log
