@@ -3,9 +3,9 @@
 .. split_tree clock latency and port budgets
 .. ==========================================================================
 
-===================================
+====================================
 split_tree clock latency and budgets
-===================================
+====================================
 
 1. Clock insertion target
 =========================
@@ -18,21 +18,22 @@ the demodulators are captured that much later. At the 450 ps first planned,
 the shift would be 145 ps, which the antenna inputs would lose on top of their
 445 ps budget and the 220 um climb up the spine.
 
-Nzega-CHN therefore clocks its registers at a mean insertion delay of 560 ps
-at SS. The 35 ps left below the limit covers the spread of the registers about
-their mean. The table below splits the target between the levels.
+Nzega-CHN therefore clocks its registers at a mean insertion delay of 555 ps
+at SS. The 40 ps left below the limit covers the late spread of the registers
+about their mean, and the 100 ps skew limit leaves 50 ps for the early one.
+The table below splits the target between the levels.
 
 ==============================  ============  ==============================
 Section                         Target (SS)   Where it is built
 ==============================  ============  ==============================
-Top trunk to a partition pin    310 ps        spine trunk and a delay section
+Top trunk to a partition pin    305 ps        spine trunk and a delay section
                                               at its root, shared by all
                                               four partitions
 Partition, pin to registers     250 ps        the partition's own tree, SRAM
                                               clock pins included
-Mean insertion at registers     560 ps
-Register spread about the mean  +-25 ps       partition and spine subtrees
-Latest register or SRAM pin     585 ps        limit 595 ps
+Mean insertion at registers     555 ps
+Register spread about the mean  -50, +40 ps   partition and spine subtrees
+Latest register or SRAM pin     595 ps        limit 595 ps
 ==============================  ============  ==============================
 
 The delay section sits in the common part of the trunk, so common path
@@ -44,27 +45,27 @@ spine subtree is built to the same mean.
 Every port budget below counts from the mean clock arrival at the partition's
 registers (``at_mean_arrival`` in the constraints). Before the clock tree the
 reference is the ideal clock edge. At the top, the antenna inputs are timed
-with 445 ps + 35 ps = 480 ps against the same mean, and the channel outputs
+with 445 ps + 40 ps = 485 ps against the same mean, and the channel outputs
 keep 355 ps, since the later capture at the demodulators only adds margin.
 
 2. Distances
 ============
 
 The partition is placed R0 in the left column and MY in the right, with every
-pin edge facing the 40 um spine and 12 um channels round it. The current
-floorplan of the partition is 171 um wide and 156 um tall (section 5). The
-paths below follow from that and from the spine's plan.
+pin edge facing the 30 um spine and channels of 6 um and 12 um round it. The
+current floorplan of the partition is 175 um wide and 151 um tall (section 5).
+The paths below follow from that and from the spine's plan.
 
-=================================  ===========  =========================================
-Path                               Length       Route
-=================================  ===========  =========================================
-South pins to lower ``ant_`` pins  about 60 um  12 um channel, up the spine, 20 um across
-South pins to upper ``ant_`` pins  about 255 um lower partition, row channel, southern
-                                                third of the upper partition, 20 um across
-Spine centre to ``cfg_`` pins      about 185 um northern third of an upper partition
-Link FIFO to ``link_`` pins        about 30 um  FIFO beside its partition's link pins
-Reset register to ``rst_n``        about 100 um spine centre to a middle third
-=================================  ===========  =========================================
+=================================  ============  =========================================
+Path                               Length        Route
+=================================  ============  =========================================
+South pins to lower ``ant_`` pins  about 60 um   12 um channel, up the spine, 20 um across
+South pins to upper ``ant_`` pins  about 255 um  lower partition, row channel, southern
+                                                 third of the upper partition, 20 um across
+Spine centre to ``cfg_`` pins      about 185 um  northern third of an upper partition
+Link FIFO to ``link_`` pins        about 30 um   FIFO beside its partition's link pins
+Reset register to ``rst_n``        about 100 um  spine centre to a middle third
+=================================  ============  =========================================
 
 A repeated wire on M4 or M5 at SS is taken as 0.56 ps/um: a BUFx4 every 50 um
 at about 23 ps, and a 50 um segment (1.0 kohm, 9.5 fF by the platform's wire
@@ -80,7 +81,7 @@ BUFx4_ASAP7_75t_R and every output is loaded with 10 fF.
 ==================  =========  ===========  ===========  ==========================================
 Ports               Direction  Delay (max)  Inside       Outside (top) share
 ==================  =========  ===========  ===========  ==========================================
-``ant_*``           in         650          212          480 at the top pin, 20 port buffer,
+``ant_*``           in         650          212          485 at the top pin, 20 port buffer,
                                                          145 repeated spine wire
 ``rst_n``           in         450          412          50 clock to output, 60 fan-out tree,
                                                          55 wire
@@ -119,20 +120,57 @@ comes from the last flop of the top's chain segment and a scan output goes to
 the first flop of the next, a few hundred ps apart at most, so shift timing is
 set by hold, which the minimum delays keep.
 
-5. Figures of the first runs
-============================
+5. Partition floorplan
+======================
+
+The partition's core is sized from its cell area and shaped so that the top's
+die comes out at the 1.2:1 of the specification. The die is two partition
+columns around the 30 um spine and two rows around the 12 um row channel,
+with 6 um channels at the edges (Nzega-CHN top-level floorplan, section 2).
+For a partition of width W and height H the die is 2W + 42 um wide and
+2H + 24 um tall, so a die of 1.2:1 needs W = 1.2 H - 6.6 um. The core lies
+1.08 um inside the partition's edge on every side, which gives
+W\ :sub:`core` = 1.2 H\ :sub:`core` - 6.17 um. The next table derives the
+core from the synthesized netlist of the latest RTL.
+
+==================================  ==============  =========================================
+Term                                Value           Derivation
+==================================  ==============  =========================================
+Cell area after the scan swap       6,961 um2       synthesized netlist, DFFHQN as SDFH
+Growth for placement and the tree   15 %            repair, buffers and clock tree
+Utilization                         54 %            cells over the core less SRAMs and halos
+SRAM keep-out                       10,931 um2      three columns of two with 2 um halos
+Core area                           25,756 um2      6,961 x 1.15 / 0.54 + 10,931
+Core height                         149.1 um        root of 1.2 H\ :sup:`2` - 6.17 H = 25,756
+Core width                          172.8 um        1.2 x 149.1 - 6.17
+Core aspect, set in the flow        1.16            172.8 / 149.1 = 1.159, rounded
+==================================  ==============  =========================================
+
+The flow rounds the core up to whole row pairs and sites. The result is a
+core of 172.854 x 149.040 um and a partition of 175.014 x 151.200 um (1.158),
+which gives a die of 392.040 x 326.430 um (1.201). The offset of 6.6 um
+depends on the channels and the spine, not on the partition's size, so the
+aspect holds to within a few thousandths while the cell area moves by 10%.
+The SRAM columns need 100 um of height plus the 25 um southern band, far less
+than the core's height, so they do not bind.
+
+6. Figures of the placed partition
+==================================
 
 These figures come from the flow's own runs and rest on the typical-only SRAM
-model, so they are estimates.
+model, so they are estimates. The first column is the first placement (runs,
+run 2), and the second the placement at the derived aspect (runs, run 5).
 
-=================================  ================  ===================================
-Figure                             Value             Run
-=================================  ================  ===================================
-Synthesized cells                  40,406            synthesis at SS, first RTL
-Partition die                      170.8 x 155.5 um  floorplan, first RTL
-Partition core                     168.6 x 153.4 um  floorplan, first RTL
-Utilization, cells over core less  49.2 %            placement, first RTL
+=================================  ================  ===================
+Figure                             Run 2             Run 5
+=================================  ================  ===================
+Synthesized cells                  40,406            39,970
+Partition die                      170.8 x 155.5 um  175.0 x 151.2 um
+Partition core                     168.6 x 153.4 um  172.9 x 149.0 um
+Utilization, cells over core less  49.2 %            49.1 %
 SRAMs and halos
-Utilization with the SRAMs         64.5 %            placement, first RTL
-Setup WNS and TNS, ideal clocks    +16.5 ps, 0 ps    placement at SS, first RTL
-=================================  ================  ===================================
+Utilization with the SRAMs         64.5 %            64.5 %
+Setup WNS and TNS, ideal clocks    +16.5 ps, 0 ps    +12.2 ps, 0 ps
+Hold WNS, ideal, before repair     -10.5 ps          -9.2 ps
+SLVT share of placed cells         15.9 %            15.5 %
+=================================  ================  ===================

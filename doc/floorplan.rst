@@ -27,29 +27,30 @@ abstract.
 
 The die follows from the partition size, the spine width and the channels.
 The next table gives the terms and the die that they give with the partition
-abstract written from the first placed partition (runs, Top placement).
+abstract written from the partition placed at the derived aspect (runs,
+run 6).
 
 ===========================  ===========  ==========================================
 Term                         Value        Derivation
 ===========================  ===========  ==========================================
-Partition width W            170.748 um   from the partition's LEF
-Partition height H           155.520 um   from the partition's LEF
+Partition width W            175.014 um   from the partition's LEF
+Partition height H           151.200 um   from the partition's LEF
 Spine width S                30.0 um      section 3
 Edge channel E               6.0 um       section 2.1
 Row channel R                12.0 um      section 2.1
-Die width                    383.508 um   2E + 2W + S, rounded up to the site
-Die height                   335.070 um   2E + 2H + R, rounded up to the row
-Aspect (width to height)     1.145        required about 1.2, see below
-Die area                     0.1285 mm2
+Die width                    392.040 um   2E + 2W + S, rounded up to the site
+Die height                   326.430 um   2E + 2H + R, rounded up to the row
+Aspect (width to height)     1.201        required about 1.2, see below
+Die area                     0.1280 mm2
 ===========================  ===========  ==========================================
 
-The die aspect follows the partition's. A partition of 1.098 (width to
-height) gives a die of 1.145, and the planned partition of 155 x 135 um gave
-352.026 x 294.030 um, or 1.197. For a die of 1.2 at this spine and these
-channels the partition must satisfy W = 1.2 H - 6.6 um, for example about
-175 x 151.5 um at the same area (aspect 1.157). Widening the spine or the
-channels to the same end would only add empty area, so the partition's
-aspect is the figure to move.
+The die aspect follows the partition's. For a die of 1.2 at this spine and
+these channels the partition must satisfy W = 1.2 H - 6.6 um, which at its
+present area is an aspect of about 1.157. The partition's core is shaped to
+that (split_tree clock latency and budgets, section 5), and its first
+floorplan at 1.098 had given a die of only 1.145. Widening the spine or the
+channels to the same end would only add empty area, so the partition's aspect
+is the figure to move.
 
 The core fills the die, so standard-cell rows run into every channel and the
 spine. Rows under the partitions and SRAMs are cut with a 2 um halo.
@@ -79,14 +80,14 @@ the 177 um run to the spine.
 
 The spine runs the full die height between the two columns. Its width is set
 by the limits in the next table. The cell area is that of the top's placement
-(runs, Top placement), 1,417 um2 of standard cells in 10,311 instances, grown
-by a third for scan, clock tree and hold buffers.
+(runs, run 6), 1,413 um2 of standard cells in 10,185 instances, grown by a
+third for scan, clock tree and hold buffers.
 
 =================================  ===========  ====================================================
 Limit                              Width        Reason
 =================================  ===========  ====================================================
-Cell area at 54% utilization       16.4 um      (1,890 / 0.54 + 1,989) um2 of cells and SRAM halos
-                                                over the 335 um spine height
+Cell area at 54% utilization       16.8 um      (1,884 / 0.54 + 1,989) um2 of cells and SRAM halos
+                                                over the 326 um spine height
 Link FIFO band                     30 um        two FIFOs of 6.08 um with 2 um halos (20.2 um), and
                                                 about 10 um between the halos for the FIFO pins,
                                                 the FIFO control and the buses that pass (the
@@ -116,18 +117,25 @@ SRAM                   Count  Place                                             
 =====================  =====  ==================================================  ========
 ``fakeregfile_32x46``  4      against the partition that writes it, centred on    MY west,
                               that partition's ``link_`` pins                     R0 east
-``fakeram7_64x28``     1      west side, just north of the row channel, beside    MY
-                              the arbiter
+``fakeram7_64x28``     1      west side, just north of mid-height, beside the     MY
+                              arbiter
 ``fakeregfile_64x64``  1      east side, from the top of the frequency RAM's      R0
                               halo upward
 ``fakeram7_256x32``    1      west side, above the upper link FIFOs               MY
 =====================  =====  ==================================================  ========
 
 The quarter-wave RAM goes above the upper FIFOs because the partition's link
-pins sit low on its edge (about 53 um up a 155.5 um edge), which leaves too
+pins sit low on its edge (about 53 um up a 151.2 um edge), which leaves too
 little height between the row channel and the upper FIFOs for the frequency
 RAM and a 42 um RAM on one side. Its pin wall then faces the phasor fold and
 the mixer, which the placer gathers around it.
+
+The same height, 44 um from the row channel to the upper FIFOs, must take the
+frequency RAM (6 um), the phase RAM (28 um) and three halo gaps of 2 to 4 um.
+Started above the row channel, the phase RAM's halo ran into the upper east
+FIFO's after rounding to the row, so the stack starts 2 um above mid-height,
+inside the row channel's height, where the spine is free. The halos then
+stay 5.2 um apart.
 
 A link FIFO is found by tracing its write data back to the partition that
 drives it, so the script places it without relying on instance names. Its
@@ -223,7 +231,7 @@ Each rail has a bump every 50 um in both directions, on every second M9
 strap of its own. The VSS columns lie 12.5 um east of the VDD columns and
 their rows 25 um higher. Each bump is a 16 um square supply pin on M9,
 centred on a strap of its rail and clear of the other rail's straps by
-3.7 um. The die holds 98 bumps. The top's share of the IR-drop limit is 2.0%
+3.7 um. The die holds 96 bumps. The top's share of the IR-drop limit is 2.0%
 from the bumps, and the drop has not been computed yet.
 
 7. Clock insertion and port budgets
@@ -280,32 +288,34 @@ the wrong edge.
 8. Placement
 ============
 
-The top was placed on its synthesized netlist against the partition's LEF
-abstract and SS timing view, both written from the first placed partition in
-a session with one corner, from the partition's constraints without their
-driving cells. That partition has no clock tree yet, so its view holds no
-latency, and the flow says so to the constraints (section 7). The next table
-gives the result at SS after global placement, design repair and detailed
-placement, with placement parasitics. All figures are estimates, because the
-partition view is one of a placed and not a routed partition, and the SRAMs
-have typical views only.
+The top is placed on its synthesized netlist against the partition's LEF
+abstract and SS timing view, both written from the placed partition, each
+corner's view in a session with only that corner loaded, from the partition's
+constraints without their driving cells. That partition has no clock tree
+yet, so its view holds no latency, and the flow says so to the constraints
+(section 7). The next table gives the result at SS after global placement,
+design repair and detailed placement, with placement parasitics. All figures
+are estimates, because the partition view is one of a placed and not a routed
+partition, and the SRAMs have typical views only.
 
-==============================  ==================================================
-Item                            Top placement, spine 30 um, draw 3
-==============================  ==================================================
-Standard cells                  10,311 instances, 1,417 um2, taps aside
-SLVT share                      11.6% (1,200 of 10,311 cells)
-Worst setup slack               +27.2 ps
-Total negative setup slack      0 ps
-Worst hold slack (ideal)        +8.4 ps
-==============================  ==================================================
+==============================  ======================  ======================
+Item                            Run 4, partition 1.098  Run 6, partition 1.158
+==============================  ======================  ======================
+Die                             383.508 x 335.070 um    392.040 x 326.430 um
+Aspect (width to height)        1.145                   1.201
+Standard cells, taps aside      10,311, 1,417 um2       10,185, 1,413 um2
+Worst setup slack               +27.2 ps                +19.7 ps
+Total negative setup slack      0 ps                    0 ps
+Worst hold slack (ideal)        +8.4 ps                 +10.3 ps
+==============================  ======================  ======================
 
-Over three draws of the final floorplan the worst slack lay between +2.0 and
-+27.2 ps. With the output registers left free it lay between +3.2 and
-+24.4 ps, and at a 40 um spine, also free, between +6.0 and +18.5 ps. The
-draws differ by more than the floorplans do. The closest paths are the 32-bit
-status counters, and the closest hold paths the antenna inputs of
-``u_tree0`` and ``u_tree3``. An earlier synthesis, made
-before the crossings were bounded, missed by up to 86 ps after placement,
-because the unbounded ``hresetn`` path led synthesis to relax the whole
-``dsp_clk`` domain.
+Both runs use placement seed 3. In run 4 three draws of the same floorplan
+lay between +2.0 and +27.2 ps, and with the output registers left free
+between +3.2 and +24.4 ps, so the draws differ by more than the floorplans
+do, and the +19.7 ps of run 6 is within that spread. Only one draw of run 6
+was made. The closest setup paths in both are the 32-bit status counters,
+fed from a partition's ``stat_drop`` (``u_counters.gen_count[7].counter`` in
+run 6), and the closest hold paths the antenna inputs of ``u_tree0`` and
+``u_tree3``. An earlier synthesis, made before the crossings were bounded,
+missed by up to 86 ps after placement, because the unbounded ``hresetn`` path
+led synthesis to relax the whole ``dsp_clk`` domain.

@@ -23,6 +23,8 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 2     split_tree  c303cdd       placement   +16.5      0.0       -10.5       n/a    n/a        7214
 3     nzega_chn   uncommitted   placement   -41.3      -0.097    +7.1        n/a    n/a        1348
 4     nzega_chn   uncommitted   placement   +27.2      0.0       +8.4        n/a    n/a        1417
+5     split_tree  uncommitted   placement   +12.2      0.0       -9.2        n/a    n/a        7208
+6     nzega_chn   uncommitted   placement   +19.7      0.0       +10.3       n/a    n/a        1413
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -34,3 +36,5 @@ The records below give the cause and the fix of each deciding run.
   (``split_tree-placement.rst``)
 * Runs 3 and 4, placement of nzega_chn against a stand-in partition view and
   against the placed partition's view (``nzega_chn_place.rst``)
+* Runs 5 and 6, the partition at the aspect that gives a die of 1.2:1, and
+  the top placed against its views (``aspect.rst``)

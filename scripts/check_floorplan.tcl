@@ -8,7 +8,7 @@
 # ----------------------------------------------------------------------------
 set target_utilization 0.54
 set least_utilization  0.40
-set target_aspect      1.1
+set target_aspect      1.16
 set aspect_tolerance   0.05
 set sram_master        fakeram7_64x256
 set sram_halo          2.0

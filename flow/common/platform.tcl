@@ -1,6 +1,6 @@
 # ============================================================================
 # platform.tcl
-# ASAP7 views and wire parasitics at SS
+# ASAP7 views and wire parasitics
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -18,14 +18,17 @@ foreach macro $macros {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views, slow corner
+# Timing views, one corner, SS unless the stage names another
 # ----------------------------------------------------------------------------
+if {![info exists corner]} {
+  set corner SS
+}
 foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 foreach macro $macros {
   read_liberty $lib_dir/$macro.lib

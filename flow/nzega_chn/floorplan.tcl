@@ -140,9 +140,11 @@ foreach fifo [instances_of fakeregfile_32x46] {
 # ----------------------------------------------------------------------------
 # Channel tables
 # ----------------------------------------------------------------------------
-# The frequency RAM sits against the west side just north of the row channel,
+# The frequency RAM sits against the west side just north of mid-height,
 # beside the arbiter, and the phase RAM faces the phase stage from the east,
-# starting above the frequency RAM so that their halos stay apart. The
+# starting above the frequency RAM so that their halos stay apart. Both must
+# fit below the upper link FIFOs, whose height follows the partition's link
+# pins, so the stack starts at mid-height and not above the row channel. The
 # quarter-wave table stands on the west side above the upper link FIFOs, with
 # the phasor fold and the mixer around it and the output registers north. If
 # that leaves no room below the output registers, it stands between the
@@ -155,7 +157,7 @@ proc top_of {insts} {
   return [microns $top]
 }
 
-set table_y [snap [expr {$middle_y + $row_channel / 2.0 + $macro_halo}] $row_height]
+set table_y [snap_up [expr {$middle_y + $macro_halo}] $row_height]
 
 set freq_ram [lindex [instances_of fakeram7_64x28] 0]
 set x [snap [expr {$spine_west + $macro_halo}] $site_width]

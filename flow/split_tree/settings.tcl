@@ -10,9 +10,10 @@ set macros {fakeram7_64x256}
 # ----------------------------------------------------------------------------
 # Utilization counts standard cells over the core less the SRAMs and their
 # halos. Growth covers what placement, repair and the clock tree will add.
+# The core aspect is the one at which the top's die comes out at 1.2:1.
 set utilization     0.54
 set growth          0.15
-set aspect          1.1
+set aspect          1.16
 set core_margin     1.08
 set site            asap7sc7p5t
 
