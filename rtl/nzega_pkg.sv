@@ -5,7 +5,9 @@
 
 package nzega_pkg;
 
-  // Tree size
+  // Tree size. Six stages are the fewest that carry 64 channels at one
+  // sample per cycle: a stage-5 bin takes 1/32 of the output, so five stages
+  // would cap a legal plan at 32 channels.
   localparam int STAGES      = 6;
   localparam int NUM_ENTRIES = (1 << (STAGES + 1)) - 2;
   localparam int MERGE_DEPTH = 1 << (STAGES - 1);
