@@ -32,6 +32,8 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 
 The records below give the cause and the fix of each deciding run.
 
+* First cell counts of both levels and the choice of six stages
+  (``split_tree-size.rst``)
 * Runs 1 and 2, placement of split_tree without and with timing repair
   (``split_tree-placement.rst``)
 * Runs 3 and 4, placement of nzega_chn against a stand-in partition view and
