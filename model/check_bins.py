@@ -8,13 +8,16 @@
 
 The case comes from a reading of the plan: tones at +35.2 and +105.5 MHz
 inside stage-1 bin 0 must end in two different stage-3 bins. Every stage is
-checked the same way, with a tone at the centre of each bin. Run with
+checked the same way, with a tone at the centre of each bin, down to
+STAGES of the package. Past six stages the two deepest stages take a fixed
+sample of their bins, to keep the run near half a minute. Run with
 --plan-shift to apply the plan's original shift of (+-j)^n at every stage,
 which must fail.
 """
 
 import cmath
 import math
+import random
 import sys
 
 import tree_model
@@ -22,6 +25,8 @@ import tree_model
 RATE_MHZ = 562.5
 SAMPLES = 2048
 SETTLE = 256
+FULL_STAGES = 6
+SAMPLED_BINS = 16
 
 
 def centre(stage, bin_index):
@@ -63,10 +68,23 @@ def plan_shift_sums(y, m):
     return tree_model.rotate(upper, 2 * m, -1), tree_model.rotate(lower, 2 * m, +1)
 
 
+def bins_to_check(stage, stages):
+    count = 1 << stage
+    if stages <= FULL_STAGES or stage < stages - 1:
+        return list(range(count))
+    # first and last bin of each half, the rest drawn
+    ends = {0, count // 2 - 1, count // 2, count - 1}
+    rest = sorted(random.Random(stage).sample(sorted(set(range(count)) - ends), SAMPLED_BINS - len(ends)))
+    return sorted(ends) + rest
+
+
 def check(stages):
     failures = 0
     for stage in range(1, stages + 1):
-        for bin_index in range(1 << stage):
+        chosen = bins_to_check(stage, stages)
+        if len(chosen) < 1 << stage:
+            print(f"stage {stage}: {len(chosen)} of {1 << stage} bins")
+        for bin_index in chosen:
             f = centre(stage, bin_index)
             links = tree_model.run_stages(tone([f]), stages=stage)[stage]
             powers = [power(values, stage) for values in links]
@@ -92,7 +110,7 @@ def check_review_case():
 def main():
     if "--plan-shift" in sys.argv:
         tree_model.decimating_sums = plan_shift_sums
-    failures = check(4) + check_review_case()
+    failures = check(tree_model.STAGES) + check_review_case()
     print(f"{'FAIL' if failures else 'PASS'}: {failures} misplaced tones")
     return 1 if failures else 0
 

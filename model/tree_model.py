@@ -8,14 +8,32 @@
 Time is counted in port cycles. The model sees the antenna port cycle by
 cycle, applies the slot rules, runs every sequence through the stages and
 tags the bin samples with the select map. Bin j of stage s, sample m, is
-emitted in logical cycle c = 2^s m + j of its sequence. The pipeline delay of
-each stage is the implementation's, so a merged link order needs one delay per
-stage (all zero gives the logical order).
+emitted in logical cycle c = 2^s m + j of its sequence. A merged link order
+needs one delay per stage: stage_offsets() gives the offsets of the pipeline
+at the merge FIFO, and all zero gives the logical order. STAGES is read from
+the RTL package.
 """
 
+import os
+import re
 from dataclasses import dataclass, field
 
-STAGES = 6
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "nzega_pkg.sv")
+
+
+def package_stages(path=PACKAGE):
+    with open(path) as handle:
+        found = re.findall(r"^\s*localparam\s+int\s+STAGES\s*=\s*(\d+)\s*;", handle.read(), re.M)
+    if len(found) != 1:
+        raise ValueError(f"{path}: expected one 'localparam int STAGES = N;', found {len(found)}")
+    stages = int(found[0])
+    if not 5 <= stages <= 7:
+        raise ValueError(f"{path}: STAGES = {stages} is outside 5 to 7")
+    return stages
+
+
+# NZEGA_STAGES overrides the package for a test at another size
+STAGES = int(os.environ["NZEGA_STAGES"]) if os.environ.get("NZEGA_STAGES") else package_stages()
 LINK_BITS = 20
 DATA_BITS = 16
 
@@ -83,6 +101,26 @@ def entry_stage_bin(entry):
 
 def num_entries(stages=STAGES):
     return (1 << (stages + 1)) - 2
+
+
+def merge_depth(stages=STAGES):
+    return 1 << (stages - 1)
+
+
+def stage_offset(stage):
+    """Cycle of bin 0, sample 0 of a stage at the merge FIFO after slot 0."""
+    offset = 3
+    for s in range(2, stage + 1):
+        offset += 5 if s <= 3 else 6
+    return offset
+
+
+def stage_offsets(stages=STAGES):
+    return {s: stage_offset(s) for s in range(1, stages + 1)}
+
+
+NUM_ENTRIES = num_entries()
+MERGE_DEPTH = merge_depth()
 
 
 # ----------------------------------------------------------------------------

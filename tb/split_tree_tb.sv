@@ -7,6 +7,8 @@
 
 module split_tree_tb;
 
+  import nzega_pkg::*;
+
   // ==========================================================================
   // Sizes and files
   // ==========================================================================
@@ -16,14 +18,21 @@ module split_tree_tb;
   localparam int    MAX_SAMPLES  = 4096;
   localparam int    MAX_OPS      = 1024;
   localparam int    MAX_WORDS    = 4096;
-  localparam int    STAGE_COUNT  = 6;
-  localparam int    CHANNELS     = 64;
 
   // Longest stage-to-link delay that the restart checks allow
   localparam int    LATENCY_MAX  = 160;
 
   // Cycles from a trigger word on the link to the configuration access
   localparam int    TRIGGER_DELAY = 1;
+
+  // Offset of a stage at the merge FIFO: 3 cycles for stage 1, 5 more for
+  // each flip-flop stage and 6 more for each SRAM stage
+  function automatic int stage_offset(input int stage);
+    int offset;
+    offset = 3;
+    for (int s = 2; s <= stage; s++) offset += (s <= 3) ? 5 : 6;
+    return offset;
+  endfunction
 
   string test_name;
   real   period_ns;
@@ -33,6 +42,8 @@ module split_tree_tb;
   logic [59:0] cfg_mem     [MAX_OPS];
   logic [87:0] exp_mem     [MAX_WORDS];
   logic [31:0] info_mem    [16];
+  int vector_stages;
+  int vector_entries;
 
   int ctrl_count;
   int word_count;
@@ -126,9 +137,9 @@ module split_tree_tb;
   int beyond_horizon;
 
   // latest delivered cycle per stage and bounds on stage delay differences
-  int  last_cycle [1:STAGE_COUNT];
-  bit  has_last   [1:STAGE_COUNT];
-  int  order_low  [1:STAGE_COUNT][1:STAGE_COUNT];
+  int  last_cycle [1:STAGES];
+  bit  has_last   [1:STAGES];
+  int  order_low  [1:STAGES][1:STAGES];
   localparam int UNBOUNDED = -1000000;
 
   task automatic fail(input string message);
@@ -159,6 +170,16 @@ module split_tree_tb;
     sequence_count = info_mem[6];
     last_start     = info_mem[7];
     for (int r = 0; r < 4; r++) restart_cycle[r] = info_mem[8 + r];
+    vector_stages  = info_mem[12];
+    vector_entries = info_mem[13];
+
+    // vectors of another tree size would compare the wrong bins
+    if (vector_stages != STAGES || vector_entries != NUM_ENTRIES) begin
+      $display("BENCH FAIL");
+      $error("vectors of test '%s' are for %0d stages and %0d entries, the package has %0d and %0d",
+             test_name, vector_stages, vector_entries, STAGES, NUM_ENTRIES);
+      $finish;
+    end
 
     for (int w = 0; w < word_count; w++) begin
       exp_sequence[w] = int'(exp_mem[w][87:84]);
@@ -169,6 +190,11 @@ module split_tree_tb;
       exp_cycle[w]    = int'(exp_mem[w][59:40]);
       exp_i[w]        = exp_mem[w][39:20];
       exp_q[w]        = exp_mem[w][19:0];
+      if (exp_stage[w] < 1 || exp_stage[w] > STAGES || exp_bin[w] >= (1 << exp_stage[w])) begin
+        $display("BENCH FAIL");
+        $error("expected word %0d has stage %0d bin %0d", w, exp_stage[w], exp_bin[w]);
+        $finish;
+      end
       channel_words[exp_channel[w]].push_back(w);
     end
   endtask
@@ -193,7 +219,7 @@ module split_tree_tb;
   task automatic record_order(input int w);
     int b;
     b = exp_stage[w];
-    for (int a = 1; a <= STAGE_COUNT; a++) begin
+    for (int a = 1; a <= STAGES; a++) begin
       if (has_last[a]) order_before(a, last_cycle[a], b, exp_cycle[w], "link order");
     end
     last_cycle[b] = exp_cycle[w];
@@ -203,28 +229,33 @@ module split_tree_tb;
   // Floyd-Warshall on the bounds: a positive cycle means that no fixed set
   // of stage delays explains the order seen on the link.
   task automatic check_order_consistency();
-    int span [1:STAGE_COUNT][1:STAGE_COUNT];
-    for (int a = 1; a <= STAGE_COUNT; a++) begin
-      for (int b = 1; b <= STAGE_COUNT; b++) begin
+    int span [1:STAGES][1:STAGES];
+    for (int a = 1; a <= STAGES; a++) begin
+      for (int b = 1; b <= STAGES; b++) begin
         span[a][b] = (a == b) ? 0 : order_low[a][b];
       end
     end
-    for (int k = 1; k <= STAGE_COUNT; k++) begin
-      for (int a = 1; a <= STAGE_COUNT; a++) begin
-        for (int b = 1; b <= STAGE_COUNT; b++) begin
+    for (int k = 1; k <= STAGES; k++) begin
+      for (int a = 1; a <= STAGES; a++) begin
+        for (int b = 1; b <= STAGES; b++) begin
           if (span[a][k] > UNBOUNDED && span[k][b] > UNBOUNDED && span[a][k] + span[k][b] > span[a][b]) begin
             span[a][b] = span[a][k] + span[k][b];
           end
         end
       end
     end
-    for (int a = 1; a <= STAGE_COUNT; a++) begin
+    for (int a = 1; a <= STAGES; a++) begin
       if (span[a][a] > 0) fail($sformatf("link order fits no fixed delay of stage %0d", a));
     end
-    for (int b = 2; b <= STAGE_COUNT; b++) begin
+    for (int b = 2; b <= STAGES; b++) begin
+      int offset;
+      offset = stage_offset(b) - stage_offset(1);
       if (span[1][b] > UNBOUNDED || span[b][1] > UNBOUNDED) begin
-        $display("stage %0d delay minus stage 1 delay: at least %0d, at most %0d", b,
-                 span[1][b], (span[b][1] > UNBOUNDED) ? -span[b][1] : 9999);
+        $display("stage %0d delay minus stage 1 delay: at least %0d, at most %0d, specified %0d", b,
+                 span[1][b], (span[b][1] > UNBOUNDED) ? -span[b][1] : 9999, offset);
+      end
+      if (span[1][b] > offset || (span[b][1] > UNBOUNDED && -span[b][1] < offset)) begin
+        fail($sformatf("link order does not fit the specified offset %0d of stage %0d", offset, b));
       end
     end
   endtask
@@ -264,11 +295,11 @@ module split_tree_tb;
 
   // The old sequence is over once a word of the next one is on the link
   task automatic close_sequence(input int cycle);
-    int first_left [1:STAGE_COUNT];
-    bit any_left   [1:STAGE_COUNT];
+    int first_left [1:STAGES];
+    bit any_left   [1:STAGES];
     int restart_at;
     restart_at = restart_cycle[current_sequence];
-    for (int s = 1; s <= STAGE_COUNT; s++) any_left[s] = 1'b0;
+    for (int s = 1; s <= STAGES; s++) any_left[s] = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       int next_start;
       next_start = sequence_start(c, current_sequence + 1);
@@ -288,9 +319,9 @@ module split_tree_tb;
       end
       pointer[c] = next_start;
     end
-    for (int b = 1; b <= STAGE_COUNT; b++) begin
+    for (int b = 1; b <= STAGES; b++) begin
       if (!any_left[b]) continue;
-      for (int a = 1; a <= STAGE_COUNT; a++) begin
+      for (int a = 1; a <= STAGES; a++) begin
         if (has_last[a]) order_before(a, last_cycle[a], b, first_left[b], "old sequence prefix");
       end
     end
@@ -484,9 +515,9 @@ module split_tree_tb;
       pointer[c] = 0;
       matched[c] = 0;
     end
-    for (int a = 1; a <= STAGE_COUNT; a++) begin
+    for (int a = 1; a <= STAGES; a++) begin
       has_last[a] = 1'b0;
-      for (int b = 1; b <= STAGE_COUNT; b++) order_low[a][b] = UNBOUNDED;
+      for (int b = 1; b <= STAGES; b++) order_low[a][b] = UNBOUNDED;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
