@@ -132,7 +132,7 @@ def entry_bin(entry):
     return stage, entry - ((1 << stage) - 2)
 
 
-def channel_streams(select_maps, antenna_samples, stages=6):
+def channel_streams(select_maps, antenna_samples, stages=tree_model.STAGES):
     """Link samples of every channel in arrival order at the tuner.
 
     select_maps[p] maps a flat entry index to its 7-bit value. A channel must

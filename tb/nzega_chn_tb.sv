@@ -252,6 +252,8 @@ module nzega_chn_tb;
   logic          antenna_slot;
   int            release_edges;
   logic          restart_after_reset;
+  int            antenna_miss  [4];
+  logic          antenna_late  [4];
   longint        stream_start;
 
   function automatic logic [31:0] xorshift(input logic [31:0] state);
@@ -284,7 +286,10 @@ module nzega_chn_tb;
     for (int k = 0; k < 4; k++) begin
       case (antenna_mode)
         ANT_RUN: begin
-          if (antenna_slot) begin
+          if ((antenna_slot ^ antenna_late[k]) && antenna_miss[k] > 0) begin
+            ant_valid[k] = 1'b0;
+            antenna_miss[k]--;
+          end else if (antenna_slot ^ antenna_late[k]) begin
             logic [31:0] next;
             next = xorshift(antenna_state[k]);
             antenna_state[k] = next;
@@ -652,6 +657,9 @@ module nzega_chn_tb;
   // ==========================================================================
 
   longint access_armed;
+  realtime address_time;
+  realtime third_edge;
+  logic   table_loaded;
   int     address_count;
   int     arm_channel = -1;
   int     arm_slot;
@@ -694,6 +702,7 @@ module nzega_chn_tb;
       end
     end while (!ready_seen);
     access_armed = cycle;
+    address_time = $realtime;
     address_count++;
     if (arm_channel >= 0) begin
       hist_arm[arm_channel][arm_slot] = cycle;
@@ -832,6 +841,7 @@ module nzega_chn_tb;
     hresetn = 1'b1;
     repeat (4) @(posedge hclk);
     load_table();
+    table_loaded = 1'b1;
     apply_config(1'b0);
   endtask
 
@@ -1322,6 +1332,242 @@ module nzega_chn_tb;
   endtask
 
   // ==========================================================================
+  // Merge FIFO depth and history addresses
+  // ==========================================================================
+
+  task automatic wait_dsp_alive();
+    logic [31:0] status;
+    int          waited;
+    waited = 0;
+    do begin
+      read_value(16'h0008, status);
+      waited++;
+    end while (status[0] && waited < 50);
+    if (status[0]) fail("STATUS still shows the dsp_clk domain in reset");
+  endtask
+
+  // R3 burst plan on each partition in turn, switched by a dsp_clk reset
+  task automatic run_deep();
+    for (int p = 0; p < 4; p++) begin
+      string plan;
+      plan = $sformatf("deep%0d", p);
+      if (!table_loaded) begin
+        bring_up(plan);
+      end else begin
+        antenna_mode = ANT_OFF;
+        dsp_reset_pulse(3.0);
+        load_plan(plan);
+        scoreboard_load();
+        wait_dsp_alive();
+        apply_config(1'b0);
+      end
+      start_streams();
+      wait_cycles(560);
+      check_flow(cycle - 100);
+      check_no_drops();
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset boundaries, select maps and counters
+  // ==========================================================================
+
+  // The reset register rises at the third dsp_clk edge after dsp_rst_n
+  task automatic watch_release();
+    @(posedge dsp_rst_n);
+    repeat (3) @(posedge dsp_clk);
+    third_edge = $realtime;
+  endtask
+
+  // Release so that the third dsp_clk edge falls well between two hclk edges
+  task automatic release_between_hclk_edges();
+    realtime hclk_edge;
+    realtime third;
+    realtime phase;
+    @(posedge hclk);
+    hclk_edge = $realtime;
+    forever begin
+      @(negedge dsp_clk);
+      third = $realtime + 2.5 * period_ns;
+      phase = (third - hclk_edge) - 2.5 * $floor((third - hclk_edge) / 2.5);
+      if (phase > 0.6 && phase < 1.9) break;
+    end
+    #0.05;
+    dsp_rst_n = 1'b1;
+  endtask
+
+  // Index of the hclk edge at time t, counted from the third dsp_clk edge
+  function automatic int hclk_edge_index(input realtime t);
+    return int'($ceil((t - third_edge) / 2.5));
+  endfunction
+
+  // STATUS read in every hclk cycle across the release of the dsp_clk domain.
+  // The hclk end sees the domain released from the second hclk edge after
+  // the reset register rises, so reads up to that edge show bit 0 set.
+  task automatic status_sweep();
+    realtime edge_time [12];
+    logic    status    [12];
+    third_edge = 0;
+    @(posedge hclk);
+    #(AHB_DRIVE_NS);
+    hsel   = 1'b1;
+    htrans = NONSEQ;
+    haddr  = 16'h0008;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    fork
+      watch_release();
+      release_between_hclk_edges();
+      for (int n = 0; n < 12; n++) begin
+        @(posedge hclk);
+        edge_time[n] = $realtime;
+        @(negedge hclk);
+        status[n] = hrdata[0];
+        if (!hready || hresp) fail("STATUS read in the sweep not answered at once");
+      end
+    join
+    hsel   = 1'b0;
+    htrans = IDLE;
+    if (third_edge == 0 || hclk_edge_index(edge_time[11]) < 4) begin
+      fail("STATUS sweep does not span the release");
+      return;
+    end
+    for (int n = 0; n < 12; n++) begin
+      logic expected;
+      if (edge_time[n] > third_edge - 0.2 && edge_time[n] < third_edge + 0.2) begin
+        fail("hclk edge too close to the release");
+      end
+      expected = hclk_edge_index(edge_time[n]) <= 2;
+      if (status[n] !== expected) begin
+        fail($sformatf("STATUS bit 0 is %b at hclk edge %0d after the reset register rose",
+                       status[n], hclk_edge_index(edge_time[n])));
+      end
+    end
+  endtask
+
+  // A select-map read with its address phase at a given hclk edge after release
+  task automatic access_after_release(input int edge_index, input int want);
+    logic [31:0] rdata;
+    int          resp;
+    dsp_rst_n = 1'b0;
+    wait_cycles(4);
+    third_edge = 0;
+    fork
+      watch_release();
+      release_between_hclk_edges();
+    join
+    repeat (edge_index - 2) @(posedge hclk);
+    ahb(16'h1000 + 16'(4 * edge_index), 1'b0, 32'd0, 3'd2, NONSEQ, rdata, resp);
+    if (hclk_edge_index(address_time) != edge_index) begin
+      fail($sformatf("access taken at hclk edge %0d, not %0d", hclk_edge_index(address_time),
+                     edge_index));
+    end
+    if (resp != want) begin
+      fail($sformatf("access at hclk edge %0d after release: response %0d, expected %0d",
+                     edge_index, resp, want));
+    end else if (resp == OKAY && rdata != 32'd0) begin
+      fail($sformatf("select entry reads %h after reset", rdata));
+    end
+  endtask
+
+  function automatic logic [6:0] map_pattern(input int p, input int e);
+    logic [6:0] mask [4] = '{7'h7F, 7'h00, 7'h55, 7'h2A};
+    return 7'(e) ^ mask[p];
+  endfunction
+
+  task automatic expect_counters(input logic [31:0] drop [4], input logic [31:0] slip [4],
+                                 input logic [31:0] stall [4]);
+    logic [31:0] drops [4];
+    logic [31:0] slips [4];
+    logic [31:0] stalls [4];
+    read_counters(drops, slips, stalls);
+    for (int p = 0; p < 4; p++) begin
+      if (drops[p] != drop[p]) fail($sformatf("DROP[%0d] is %0d, expected %0d", p, drops[p], drop[p]));
+      if (slips[p] != slip[p]) fail($sformatf("SLIP[%0d] is %0d, expected %0d", p, slips[p], slip[p]));
+      if (stalls[p] != stall[p]) begin
+        fail($sformatf("STALL[%0d] is %0d, expected %0d", p, stalls[p], stall[p]));
+      end
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] identity;
+    logic [31:0] zero [4];
+    logic [31:0] slips [4];
+    int          entries;
+
+    // No bins in this run, so every output is an error
+    antenna_mode = ANT_OFF;
+    for (int c = 0; c < 64; c++) begin
+      channel_used[c] = 1'b0;
+      inherit_from[c] = -1;
+    end
+    for (int p = 0; p < 4; p++) zero[p] = 32'd0;
+
+    // Both domains in reset, hclk released first
+    dsp_rst_n = 1'b0;
+    wait_cycles(8);
+    hreset_pulse(2);
+    read_expect(16'h0008, 32'd1);
+    read_error(16'h1000);
+    read_error(16'h0020);
+
+    // Exact release of the dsp_clk domain as the hclk end sees it
+    status_sweep();
+    access_after_release(2, ERROR);
+    access_after_release(3, OKAY);
+
+    // Every entry of every select map, written and read back
+    read_value(16'h0000, identity);
+    entries = (1 << (int'(identity[7:0]) + 1)) - 2;
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < entries; e++) begin
+        write_expect(16'h1000 + 16'(16'h400 * p) + 16'(4 * e), 32'(map_pattern(p, e)), OKAY);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < entries; e++) begin
+        read_expect(16'h1000 + 16'(16'h400 * p) + 16'(4 * e), 32'(map_pattern(p, e)));
+      end
+    end
+
+    // A dsp_clk reset clears them; valid is high up to the first sample taken
+    antenna_mode = ANT_JUNK;
+    dsp_rst_n = 1'b0;
+    wait_cycles(4);
+    restart_after_reset = 1'b1;
+    dsp_rst_n = 1'b1;
+    wait_dsp_alive();
+    for (int p = 0; p < 4; p++) begin
+      read_expect(16'h1000 + 16'(16'h400 * p), 32'd0);
+      read_expect(16'h1000 + 16'(16'h400 * p) + 16'(4 * (entries - 1)), 32'd0);
+    end
+
+    // Missed slots, then a shift by one cycle on antennas 0 and 2
+    wait_cycles(20);
+    for (int k = 0; k < 4; k++) antenna_miss[k] = k + 1;
+    wait_cycles(30);
+    antenna_late[0] = 1'b1;
+    antenna_late[2] = 1'b1;
+    wait_cycles(20);
+    slips = '{32'd3, 32'd2, 32'd5, 32'd4};
+    expect_counters(zero, slips, zero);
+
+    // Clear every counter, slip counters last, then count again
+    for (int p = 0; p < 4; p++) begin
+      write_expect(16'h0010 + 16'(4 * p), 32'hFFFF_FFFF, OKAY);
+      write_expect(16'h0030 + 16'(4 * p), 32'd0, OKAY);
+    end
+    for (int p = 0; p < 4; p++) write_expect(16'h0020 + 16'(4 * p), 32'h1, OKAY);
+    for (int k = 0; k < 4; k++) antenna_miss[k] = 2;
+    wait_cycles(30);
+    slips = '{32'd2, 32'd2, 32'd2, 32'd2};
+    expect_counters(zero, slips, zero);
+    for (int p = 0; p < 4; p++) write_expect(16'h0020 + 16'(4 * p), 32'd0, OKAY);
+    expect_counters(zero, zero, zero);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1343,11 +1589,16 @@ module nzega_chn_tb;
     access_done  = 0;
     held_valid   = 1'b0;
     restart_after_reset = 1'b0;
+    table_loaded = 1'b0;
     antenna_mode = ANT_OFF;
     antenna_slot = 1'b0;
     ready_mode   = READY_HIGH;
     ready_seed   = 32'h1;
-    for (int p = 0; p < 4; p++) skipped[p] = 0;
+    for (int p = 0; p < 4; p++) begin
+      skipped[p]      = 0;
+      antenna_miss[p] = 0;
+      antenna_late[p] = 1'b0;
+    end
     for (int c = 0; c < 64; c++) last_out[c] = 0;
     dsp_rst_n  = 1'b0;
     hresetn    = 1'b0;
@@ -1377,11 +1628,19 @@ module nzega_chn_tb;
       "workload":     run_workload();
       "retune":       run_retune();
       "backpressure": run_backpressure();
-      "dsp_reset":    run_dsp_reset();
+      "dsp_reset": begin
+        run_dsp_reset();
+        run_deep();
+      end
       "hclk_reset":   run_hclk_reset();
       "freq_collide": run_freq_collide();
       "table_select": run_table_select();
-      "select_edges": run_select_edges();
+      "select_edges": begin
+        run_select_edges();
+        run_registers();
+      end
+      "deep":         run_deep();
+      "registers":    run_registers();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
