@@ -268,3 +268,167 @@ The following items have not been produced yet.
 * Power figures and static IR drop.
 * Results of the testbenches, the reference model, synthesis, layout and
   sign-off. No figure in this document comes from a run.
+
+12. Own checks
+==============
+
+Short scripts of the project cover the targets that the sign-off command does
+not measure. Each prints one PASS or FAIL line with its figure and exits
+non-zero when the target is missed or when it cannot run, for example on a
+missing netlist, parasitics file or report line. ``make check-own`` runs them
+all, and ``make check-bad-inputs`` runs each on a faulty copy of its input and
+requires that it fails. Results go to ``build/checks``.
+
+The scripts take the routed netlist and database of a level (``final.v``,
+``final.def``) once they exist, and the placed ones (``place.v``,
+``place.def``) until then. Where a routed level has a DEF but no netlist, the
+netlist is written from the DEF into ``build/checks``. The simulations run in four states from an unknown
+start, on the PDK's cell models without timing, with every threshold flavour
+of the netlist mapped onto the RVT model of the same cell. The macros run on
+their models in ``rtl/macros``.
+
+12.1 Results
+------------
+
+The next table gives each check and its last result. Scripts are in
+``scripts/checks`` and benches in ``tests/checks``. Placed figures come from
+the placed partition of runs, run 5, and the placed top of run 6.
+
+==================  ============================  ===========================  ============================================
+Check               Make target                   Script or bench              Last result
+==================  ============================  ===========================  ============================================
+Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass on the placed netlist. Eight chains of
+partition                                                                      1,334 and 1,335 flops, 10,677 in all. Chains
+                                                                               0, 2 and 5 pass their data unchanged, the
+                                                                               others inverted.
+Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Fail. The placed top has no chains yet.
+Unknown control     ``check-xstate-split_tree``   ``xstate_split_tree_tb.sv``  Pass on the RTL and the placed netlist,
+outputs, partition                                                             5,018 cycles and 3,252 link words each.
+Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   Pass on the RTL and the placed netlists,
+outputs, top                                                                   9,211 clock edges and 390 output samples
+                                                                               each.
+Link-to-output      ``check-latency``             ``latency_nzega_chn_tb.sv``  Pass on the RTL. Worst 8 cycles over 962
+latency                                                                        link words, limit 12.
+Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Not judged. No hold-repaired database yet.
+partition
+Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Not judged. No hold-repaired database yet.
+top
+SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass on the placed partition, 15.5 % (6,648
+partition                                                                      of 42,778 cells), limit 32 %.
+SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass on the placed top, 14.6 % (1,486 of
+                                                                               10,185 cells), limit 32 %.
+Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass on the placed partition, 49.1 % of the
+partition                                                                      core less SRAMs and halos, 64.5 % with the
+                                                                               SRAMs, target 54 %.
+Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Figures only, 10.8 % of the core less
+                                                                               partitions, SRAMs and halos, 84.8 % with
+                                                                               them. The top has no target.
+Flat timing         ``check-flat``                ``flat_timing.tcl``          Fail, cannot run. Neither level is routed
+                                                                               and extracted yet.
+Clock report        ``check-clocks``              ``clock_report.tcl``         Fail, cannot run. Neither level is routed
+                                                                               and extracted yet.
+==================  ============================  ===========================  ============================================
+
+Every miss stands in ``signoff/pending`` under a key of its own.
+
+12.2 What each check measures
+-----------------------------
+
+**Scan shift.** The chains are traced in the netlist from each ``scan_in`` bit
+through the scan inputs of the flops, buffers, inverters and lockup latches
+to a ``scan_out`` bit. The trace gives each chain's length and whether it
+inverts, and every scan flop must lie in exactly one chain. At the top, the
+chain of a partition is traced in the partition's own netlist and stepped
+over. A generated bench then holds ``scan_en`` and ``test_mode`` high, runs
+both clocks together and shifts a different pseudo-random pattern into each
+chain for twice the longest chain and 96 cycles more. A chain passes when its
+output repeats its input after exactly the traced number of cycles, with the
+traced inversion, over the whole window.
+
+**Unknown control outputs.** The benches hold the design in reset, run
+traffic, reset it again in mid-traffic and run on. From the third cycle of
+the first reset on, no control output may be unknown or floating. At the
+partition these are ``link_valid``, ``stat_drop``, ``stat_slip`` and
+``cfg_rdata``. At the top they are ``chan_valid``, ``hreadyout``, ``hresp``
+and the ``link_ready`` input of each partition, which the top drives. The top
+bench enables a channel, maps a bin of every partition to it, makes AHB-Lite
+accesses of every kind, including unmapped and wrongly sized ones, and resets
+each clock domain alone.
+
+**Link-to-output latency.** The bench reaches into the top and watches the
+link of each partition and the output register. A link word is taken as
+written into its FIFO at the edge at which ``link_valid`` and ``link_ready``
+are both high, and as delivered at the edge at which the output register
+loads its sample. One partition at a time carries traffic, with a stage-6 bin
+and then also a stage-3 bin mapped, and ``chan_ready`` stays high. The check
+fails if any word takes more than 12 cycles, if another partition wrote a
+word in the same cycle, or if fewer than 200 words were seen.
+
+**Hold buffer area.** Hold buffers are the cells that the hold repair adds.
+By default they are found by the repair's instance names (``hold`` and a
+number), and ``TARGETS_BEFORE`` names a database from before the repair to
+count every new buffer, inverter and delay cell instead. Their area is taken
+over the standard-cell area, taps included and fill and decaps left out. The
+limits are under 10 % in the partition and under 8 % at the top, judged on
+``final.def`` only.
+
+**SLVT share.** SLVT cells over all standard cells of the level, taps, fill
+and decaps left out, at most 32 %.
+
+**Utilization.** As design-review finding R10 defines it, the standard-cell
+area over the core less the macros and their halos, the union of the halo
+boxes counted once. The halo is the floorplan's own. The figure with the
+macros counted as used area is given beside it. The partition's target is
+54 %, and the top has none.
+
+**Flat timing.** Both levels are read as netlists, the top linked with the
+four partitions in it, the top's parasitics read whole and the partition's
+read once for each instance under its path. Each of the modes ``func`` and
+``shift`` is timed at SS and at FF, each in a session of its own, with the
+top's constraints and the built tree. A run passes with setup and hold slack
+of 0 or more and every driver annotated. By default the netlists and
+parasitics are those that sign-off writes for each level.
+
+**Clock report.** In the ``func`` session at SS, the ``dsp_clk`` arrival at
+every flop and SRAM clock pin is read with the constraints' derates. The
+insertion delay is the latest late arrival, at most 595 ps, and the skew is
+the spread of the late arrivals over the whole design, at most 100 ps. The
+report lists the top's own registers, each partition instance and each SRAM
+clock pin, with the earliest early arrival beside them. For each instance,
+the earliest early and the latest late arrival, counted from the arrival at
+the instance's ``dsp_clk`` pin, must lie within 20 ps of the minimum and
+maximum that the partition publishes for SS in ``build/split_tree/latency.txt``.
+
+12.3 Bad inputs
+---------------
+
+The next table gives the faulty input of each check in ``check-bad-inputs``
+and the result seen at the last run.
+
+=====================  ==================================================  ==========================================
+Check                  Bad input                                           Result seen
+=====================  ==================================================  ==========================================
+Scan shift             Copy of the partition netlist with the scan input   Fail. Chain 7 breaks after 793 flops and
+                       of one flop tied low                                its output never repeats its input.
+Unknown outputs,       RTL copy of the merge FIFO without the reset of     Fail. ``link_valid`` unknown in 4,999 of
+partition              its count                                           5,018 cycles.
+Unknown outputs, top   RTL copy of the link FIFO without the reset of its  Fail. ``link_ready`` unknown in 6,772 of
+                       write pointer                                       9,211 clock edges.
+Link-to-output         RTL copy of the link FIFO that shows a word only    Fail. Worst 72 cycles, 862 words late.
+latency                once it holds two
+Targets                Copies of the partition's database with every cell  Fail each: SLVT 100 %, hold buffers
+                       on SLVT, with buffers, inverters and full adders    18.6 %, utilization 66.8 %.
+                       named as hold buffers, and with the upper half of
+                       the rows taken away
+Flat timing, clock     Parasitics files missing                            Fail, cannot run, in every mode and
+report                                                                     corner.
+Flat timing, clock     The placed levels, whose clock has no tree yet,     Fail on the figures in every mode and
+report                 with placement estimates of their parasitics        corner, and on insertion and skew.
+=====================  ==================================================  ==========================================
+
+12.4 Not yet checked
+--------------------
+
+The top's scan chains, hold buffers at both levels, flat timing and the clock
+report wait for the layouts. The scan shift and unknown-output checks have
+run only on placed netlists, and will run again on the routed ones.

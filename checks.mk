@@ -1,0 +1,245 @@
+# ============================================================================
+# checks.mk
+# Own checks of the targets that sign-off does not measure
+# ============================================================================
+
+CHECKS        := scripts/checks
+CHECKS_DIR    ?= $(BUILD)/checks
+CHECK_THREADS ?= 2
+
+TREE_MODELS   := rtl/macros/fakeram7_64x256.sv
+TOP_MODELS    := $(sort $(wildcard rtl/macros/*.sv))
+CELL_MODELS   := tb/cells/ICGx1_ASAP7_75t_R.v
+
+# The routed netlist and database of a level once they exist, else the placed.
+# A routed level without a netlist of its own gets one written from its DEF.
+level_netlist  = $(or $(wildcard $(BUILD)/$(1)/final.v),$(if $(wildcard $(BUILD)/$(1)/final.def),$(CHECKS_DIR)/netlist/$(1)_final.v),$(BUILD)/$(1)/place.v)
+level_database = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/place.def)
+level_lefs     = $(if $(filter $(TOP),$(1)),$(TREE_DIR)/$(TREE).lef $(TOP_MACROS:%=$(FLOW_HOME)/platforms/asap7/lef/%.lef),$(TREE_MACROS:%=$(FLOW_HOME)/platforms/asap7/lef/%.lef))
+
+$(CHECKS_DIR)/netlist/%_final.v: $(BUILD)/%/final.def
+	mkdir -p $(dir $@)
+	DEF=$< NETLIST=$@ LEFS="$(call level_lefs,$*)" $(LAYOUT) -exit -no_init -no_splash \
+	  -threads $(CHECK_THREADS) $(CHECKS)/def_netlist.tcl > $(CHECKS_DIR)/netlist/$*_final.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/netlist/$*_final.log; exit 1; }
+
+.PHONY: check-own check-bad-inputs check-scan-$(TREE) check-scan-$(TOP) \
+        check-xstate-$(TREE) check-xstate-$(TOP) check-flat check-clocks \
+        check-targets-$(TREE) check-targets-$(TOP) check-latency
+
+# ----------------------------------------------------------------------------
+# Bench runs
+# ----------------------------------------------------------------------------
+# $(call check_bench,FOLDER,BENCH TOP,LABEL): passes only on the bench's PASS line
+define check_bench
+	@$(if $(value simulate),true,echo "FAIL $(3): cannot run, tools/tools.mk defines no simulate command"; exit 1)
+	$(call simulate,$(1)/files.f,$(2),$(1)/sim.log) || true
+	@grep -h "^PASS\|FAIL\|XSTATE unknown" $(1)/sim.log | head -12 | sed "s|^|$(3): |" || true
+	@grep -q "^PASS" $(1)/sim.log || { echo "FAIL $(3): no PASS line in $(1)/sim.log"; exit 1; }
+endef
+
+# $(call expect_bench_fail,FOLDER,BENCH TOP,LABEL): the bad case must fail
+define expect_bench_fail
+	@$(if $(value simulate),true,echo "FAIL $(3): cannot run, tools/tools.mk defines no simulate command"; exit 1)
+	$(call simulate,$(1)/files.f,$(2),$(1)/sim.log) || true
+	@grep -h "^PASS\|FAIL" $(1)/sim.log | head -4 | sed "s|^|$(3): |" || true
+	@! grep -q "^PASS" $(1)/sim.log && grep -q "FAIL" $(1)/sim.log \
+	  && echo "bad input $(3): fails as it must" \
+	  || { echo "FAIL bad input $(3): the check did not fail"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+check-scan-$(TREE): $(call level_netlist,$(TREE))
+	$(PYTHON) $(CHECKS)/scan_shift.py prepare --netlist $(call level_netlist,$(TREE)) --models $(TREE_MODELS) \
+	  --top $(TREE) --out $(CHECKS_DIR)/scan/$(TREE)
+	$(call simulate,$(CHECKS_DIR)/scan/$(TREE)/files.f,scan_shift_tb,$(CHECKS_DIR)/scan/$(TREE)/sim.log) || true
+	$(PYTHON) $(CHECKS)/scan_shift.py judge --out $(CHECKS_DIR)/scan/$(TREE) --log $(CHECKS_DIR)/scan/$(TREE)/sim.log \
+	  --label "$(TREE) $(notdir $(call level_netlist,$(TREE)))"
+
+# The top's chains run through one chain of each partition, which is traced
+# in the partition's own netlist.
+check-scan-$(TOP): $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
+	$(PYTHON) $(CHECKS)/scan_shift.py prepare --netlist $(call level_netlist,$(TOP)) \
+	  --block $(call level_netlist,$(TREE)) --models $(TOP_MODELS) --top $(TOP) --out $(CHECKS_DIR)/scan/$(TOP)
+	$(call simulate,$(CHECKS_DIR)/scan/$(TOP)/files.f,scan_shift_tb,$(CHECKS_DIR)/scan/$(TOP)/sim.log) || true
+	$(PYTHON) $(CHECKS)/scan_shift.py judge --out $(CHECKS_DIR)/scan/$(TOP) --log $(CHECKS_DIR)/scan/$(TOP)/sim.log \
+	  --label "$(TOP) $(notdir $(call level_netlist,$(TOP)))"
+
+# ----------------------------------------------------------------------------
+# Known control outputs after reset, on the RTL and on the netlist
+# ----------------------------------------------------------------------------
+check-xstate-$(TREE): $(call level_netlist,$(TREE))
+	$(PYTHON) $(CHECKS)/sim_files.py --design designs/$(TREE).json \
+	  --extra $(TREE_MODELS) $(CELL_MODELS) tests/checks/xstate_$(TREE)_tb.sv --out $(CHECKS_DIR)/xstate/$(TREE)_rtl/files.f
+	$(call check_bench,$(CHECKS_DIR)/xstate/$(TREE)_rtl,xstate_$(TREE)_tb,xstate $(TREE) RTL)
+	$(PYTHON) $(CHECKS)/sim_files.py --netlist $(call level_netlist,$(TREE)) \
+	  --extra $(TREE_MODELS) tests/checks/xstate_$(TREE)_tb.sv --out $(CHECKS_DIR)/xstate/$(TREE)_netlist/files.f
+	$(call check_bench,$(CHECKS_DIR)/xstate/$(TREE)_netlist,xstate_$(TREE)_tb,xstate $(TREE) $(notdir $(call level_netlist,$(TREE))))
+
+check-xstate-$(TOP): $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
+	$(PYTHON) $(CHECKS)/sim_files.py --design designs/$(TOP).json \
+	  --extra $(TOP_MODELS) $(CELL_MODELS) tests/checks/xstate_$(TOP)_tb.sv --out $(CHECKS_DIR)/xstate/$(TOP)_rtl/files.f
+	$(call check_bench,$(CHECKS_DIR)/xstate/$(TOP)_rtl,xstate_$(TOP)_tb,xstate $(TOP) RTL)
+	$(PYTHON) $(CHECKS)/sim_files.py --netlist $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE)) \
+	  --extra $(TOP_MODELS) tests/checks/xstate_$(TOP)_tb.sv --out $(CHECKS_DIR)/xstate/$(TOP)_netlist/files.f
+	$(call check_bench,$(CHECKS_DIR)/xstate/$(TOP)_netlist,xstate_$(TOP)_tb,xstate $(TOP) $(notdir $(call level_netlist,$(TOP))))
+
+# ----------------------------------------------------------------------------
+# Flat timing and the clock report, on the routed levels
+# ----------------------------------------------------------------------------
+# Netlists and parasitics as sign-off writes them for each level; CORNER in a
+# path stands for SS or FF.
+FLAT_TOP_NETLIST  ?= $(BUILD)/signoff/$(TOP)/layout/final.v
+FLAT_TREE_NETLIST ?= $(BUILD)/signoff/$(TREE)/layout/final.v
+FLAT_TOP_SPEF     ?= $(BUILD)/signoff/$(TOP)/parasitics/CORNER.spef
+FLAT_TREE_SPEF    ?= $(BUILD)/signoff/$(TREE)/parasitics/CORNER.spef
+FLAT_DIR          ?= $(CHECKS_DIR)/flat
+LATENCY_FILE      ?= $(TREE_DIR)/latency.txt
+FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TREE_NETLIST=$(FLAT_TREE_NETLIST) \
+           TOP_SPEF=$(FLAT_TOP_SPEF) TREE_SPEF=$(FLAT_TREE_SPEF) REPORT_DIR=$(FLAT_DIR)
+
+check-flat:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner $(FLAT_ENV) $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) \
+	    -log $(FLAT_DIR)/$${mode}_$${corner}.log $(CHECKS)/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$${corner}.out 2>&1; \
+	  grep -h "^PASS\|^FAIL" $(FLAT_DIR)/$${mode}_$${corner}.out \
+	    || echo "FAIL flat $$mode $$corner: no verdict, see $(FLAT_DIR)/$${mode}_$${corner}.out"; \
+	  grep -q "^PASS" $(FLAT_DIR)/$${mode}_$${corner}.out || status=1; \
+	done; done; exit $$status
+
+check-clocks:
+	@mkdir -p $(FLAT_DIR)
+	@MODE=func CORNER=SS LATENCY_FILE=$(LATENCY_FILE) $(FLAT_ENV) $(LAYOUT) -exit -no_init -no_splash \
+	  -threads $(CHECK_THREADS) -log $(FLAT_DIR)/clocks.log $(CHECKS)/clock_report.tcl > $(FLAT_DIR)/clocks.out 2>&1; \
+	grep -h "^PASS\|^FAIL\|^  " $(FLAT_DIR)/clocks.out || echo "FAIL clock report: no verdict, see $(FLAT_DIR)/clocks.out"; \
+	! grep -q "^FAIL" $(FLAT_DIR)/clocks.out && grep -q "^PASS clock insertion" $(FLAT_DIR)/clocks.out
+
+# ----------------------------------------------------------------------------
+# Hold buffers, SLVT share and utilization
+# ----------------------------------------------------------------------------
+# Hold buffers are judged on the routed database only. They are the cells that
+# the repair names holdN, unless TARGETS_BEFORE names a database from before
+# the repair to compare with.
+TARGETS_BEFORE ?=
+TARGETS_ENV = $(if $(TARGETS_BEFORE),BEFORE_DEF=$(TARGETS_BEFORE))
+
+check-targets-$(TREE):
+	LEVEL=$(TREE) DEF=$(call level_database,$(TREE)) HOLD_LIMIT=10 UTIL_TARGET=54 \
+	  HOLD_REPAIRED=$(if $(wildcard $(TREE_DIR)/final.def),1,0) $(TARGETS_ENV) \
+	  LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef" \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) $(CHECKS)/targets.tcl \
+	  2>&1 | grep -v "^\[INFO\|^\[WARNING\|^read \|^generated" ; exit $${PIPESTATUS[0]}
+
+check-targets-$(TOP):
+	LEVEL=$(TOP) DEF=$(call level_database,$(TOP)) HOLD_LIMIT=8 \
+	  HOLD_REPAIRED=$(if $(wildcard $(TOP_DIR)/final.def),1,0) $(TARGETS_ENV) \
+	  LEFS="$(TREE_DIR)/$(TREE).lef $(TOP_MACROS:%=$(FLOW_HOME)/platforms/asap7/lef/%.lef)" \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) $(CHECKS)/targets.tcl \
+	  2>&1 | grep -v "^\[INFO\|^\[WARNING\|^read \|^generated" ; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Link-to-output latency, watched inside the top RTL
+# ----------------------------------------------------------------------------
+check-latency:
+	$(PYTHON) $(CHECKS)/sim_files.py --design designs/$(TOP).json \
+	  --extra $(TOP_MODELS) $(CELL_MODELS) tests/checks/latency_$(TOP)_tb.sv --out $(CHECKS_DIR)/latency/files.f
+	$(call check_bench,$(CHECKS_DIR)/latency,latency_$(TOP)_tb,latency)
+
+# ----------------------------------------------------------------------------
+# Every own check, and every bad input
+# ----------------------------------------------------------------------------
+# Each check runs even after another has failed, and the target fails if any did.
+OWN_CHECKS := check-scan-$(TREE) check-scan-$(TOP) check-xstate-$(TREE) check-xstate-$(TOP) \
+              check-latency check-targets-$(TREE) check-targets-$(TOP) check-flat check-clocks
+
+check-own:
+	@failed=""; for target in $(OWN_CHECKS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
+
+BAD := $(CHECKS_DIR)/bad
+
+check-bad-inputs: $(call level_netlist,$(TREE))
+	@mkdir -p $(BAD)
+
+	@# Scan: one chain link cut
+	$(PYTHON) $(CHECKS)/scan_shift.py cut $(call level_netlist,$(TREE)) $(BAD)/scan_cut.v
+	$(PYTHON) $(CHECKS)/scan_shift.py prepare --netlist $(BAD)/scan_cut.v --models $(TREE_MODELS) \
+	  --top $(TREE) --out $(BAD)/scan
+	$(call simulate,$(BAD)/scan/files.f,scan_shift_tb,$(BAD)/scan/sim.log) || true
+	! $(PYTHON) $(CHECKS)/scan_shift.py judge --out $(BAD)/scan --log $(BAD)/scan/sim.log --label "$(TREE) cut link" \
+	  > $(BAD)/scan/verdict.txt
+	cat $(BAD)/scan/verdict.txt
+	grep -q "^FAIL scan shift" $(BAD)/scan/verdict.txt && grep -q "never repeats" $(BAD)/scan/verdict.txt
+
+	@# Unknown outputs: the merge FIFO count of the partition, and a link
+	@# FIFO write pointer of the top, each left without reset
+	mkdir -p $(BAD)/xstate_$(TREE) $(BAD)/xstate_$(TOP)
+	sed "/^ *count *<= '0;/d" rtl/tree_merge.sv > $(BAD)/xstate_$(TREE)/tree_merge.sv
+	! cmp -s rtl/tree_merge.sv $(BAD)/xstate_$(TREE)/tree_merge.sv
+	$(PYTHON) $(CHECKS)/sim_files.py --design designs/$(TREE).json \
+	  --replace rtl/tree_merge.sv=$(BAD)/xstate_$(TREE)/tree_merge.sv \
+	  --extra $(TREE_MODELS) $(CELL_MODELS) tests/checks/xstate_$(TREE)_tb.sv --out $(BAD)/xstate_$(TREE)/files.f
+	$(call expect_bench_fail,$(BAD)/xstate_$(TREE),xstate_$(TREE)_tb,xstate $(TREE) without the FIFO count reset)
+	sed "/^ *write_pointer *<= '0;/d" rtl/chn_link_fifo.sv > $(BAD)/xstate_$(TOP)/chn_link_fifo.sv
+	! cmp -s rtl/chn_link_fifo.sv $(BAD)/xstate_$(TOP)/chn_link_fifo.sv
+	$(PYTHON) $(CHECKS)/sim_files.py --design designs/$(TOP).json \
+	  --replace rtl/chn_link_fifo.sv=$(BAD)/xstate_$(TOP)/chn_link_fifo.sv \
+	  --extra $(TOP_MODELS) $(CELL_MODELS) tests/checks/xstate_$(TOP)_tb.sv --out $(BAD)/xstate_$(TOP)/files.f
+	$(call expect_bench_fail,$(BAD)/xstate_$(TOP),xstate_$(TOP)_tb,xstate $(TOP) without the write pointer reset)
+
+	@# Latency: a link FIFO that shows a word only once it holds two
+	mkdir -p $(BAD)/latency
+	sed "s/not_empty     <= write_next != read_next;/not_empty     <= (write_next - read_next) > 6'd1;/" \
+	  rtl/chn_link_fifo.sv > $(BAD)/latency/chn_link_fifo.sv
+	! cmp -s rtl/chn_link_fifo.sv $(BAD)/latency/chn_link_fifo.sv
+	$(PYTHON) $(CHECKS)/sim_files.py --design designs/$(TOP).json \
+	  --replace rtl/chn_link_fifo.sv=$(BAD)/latency/chn_link_fifo.sv \
+	  --extra $(TOP_MODELS) $(CELL_MODELS) tests/checks/latency_$(TOP)_tb.sv --out $(BAD)/latency/files.f
+	$(call expect_bench_fail,$(BAD)/latency,latency_$(TOP)_tb,latency with a late FIFO flag)
+
+	@# Targets: every cell on SLVT, buffers and adders named as hold
+	@# buffers, and half of the rows taken away
+	for kind in slvt hold rows; do \
+	  $(PYTHON) $(CHECKS)/bad_def.py $$kind $(call level_database,$(TREE)) $(BAD)/targets_$$kind.def || exit 1; \
+	  ! LEVEL=$(TREE) DEF=$(BAD)/targets_$$kind.def HOLD_LIMIT=10 UTIL_TARGET=54 HOLD_REPAIRED=1 \
+	    LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef" \
+	    $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) $(CHECKS)/targets.tcl \
+	    > $(BAD)/targets_$$kind.txt 2>&1 || exit 1; \
+	  grep "^FAIL" $(BAD)/targets_$$kind.txt || exit 1; \
+	done
+	grep -q "^FAIL slvt_share" $(BAD)/targets_slvt.txt
+	grep -q "^FAIL hold_buffer_area" $(BAD)/targets_hold.txt
+	grep -q "^FAIL utilization" $(BAD)/targets_rows.txt
+
+	@# Flat timing and clocks: the parasitics missing
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k check-flat check-clocks \
+	  FLAT_TOP_NETLIST=$(call level_netlist,$(TOP)) FLAT_TREE_NETLIST=$(call level_netlist,$(TREE)) \
+	  FLAT_TOP_SPEF=$(BAD)/missing_top_CORNER.spef FLAT_TREE_SPEF=$(BAD)/missing_tree_CORNER.spef \
+	  FLAT_DIR=$(BAD)/flat_missing > $(BAD)/flat_missing.txt 2>&1
+	grep "^FAIL" $(BAD)/flat_missing.txt
+	test "$$(grep -c '^FAIL flat .*cannot run, missing .*missing_top_' $(BAD)/flat_missing.txt)" -eq 4
+	grep -q "^FAIL clock report: cannot run, missing .*missing_top_" $(BAD)/flat_missing.txt
+
+	@# Flat timing and clocks on the placed levels, whose clock has no tree
+	@# yet, with placement parasitics: both must fail on their figures
+	DATABASE=$(TREE_DIR)/place.odb SPEF=$(BAD)/placed_tree.spef LIBS="$(SS_LIBS) $(LIB_DIR)/fakeram7_64x256.lib" \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) -log $(BAD)/placed_tree.log \
+	  $(CHECKS)/placed_parasitics.tcl > /dev/null
+	DATABASE=$(TOP_DIR)/place.odb SPEF=$(BAD)/placed_top.spef \
+	  LIBS="$(SS_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(TREE_DIR)/$(TREE)_SS.lib" \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) -log $(BAD)/placed_top.log \
+	  $(CHECKS)/placed_parasitics.tcl > /dev/null
+	printf "corner min_ps max_ps mean_ps\nSS 250.0 250.0 250.0\n" > $(BAD)/placed_latency.txt
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k check-flat check-clocks \
+	  FLAT_TOP_NETLIST=$(TOP_DIR)/place.v FLAT_TREE_NETLIST=$(TREE_DIR)/place.v \
+	  FLAT_TOP_SPEF=$(BAD)/placed_top.spef FLAT_TREE_SPEF=$(BAD)/placed_tree.spef \
+	  LATENCY_FILE=$(BAD)/placed_latency.txt FLAT_DIR=$(BAD)/flat_placed > $(BAD)/flat_placed.txt 2>&1
+	grep "^FAIL" $(BAD)/flat_placed.txt
+	test "$$(grep -c '^FAIL flat .*: setup WNS' $(BAD)/flat_placed.txt)" -eq 4
+	grep -q "^FAIL clock insertion" $(BAD)/flat_placed.txt
+	@echo "bad inputs: every own check fails on its bad input"
