@@ -154,8 +154,46 @@ aspect holds to within a few thousandths while the cell area moves by 10%.
 The SRAM columns need 100 um of height plus the 25 um southern band, far less
 than the core's height, so they do not bind.
 
-6. Figures of the placed partition
-==================================
+6. Clock tree and published latency
+===================================
+
+The partition's ``dsp_clk`` tree is built of BUFx12 LVT buffers, balanced by
+the tree builder to a skew bound of 25 ps and estimated on M5, where its
+trunks run. The SRAM clock pins are taken off the clock net while the tree
+is built, because the builder would otherwise give them a tree of their own
+and clock them early. Each is then driven by a BUFx12 of its own, placed
+beside the pin and fed from the net that feeds the nearest free-running leaf
+buffer, so that it sits one buffer below that net like the registers of the
+leaf. After the tree the constraints are read again, so that the port
+budgets count from the mean arrival of the built tree, and setup and hold
+are repaired at SS and FF in one session.
+
+The partition publishes the latency below with its abstract, in
+``build/split_tree/latency.txt``. It runs from the partition's clock pin to
+every register and SRAM clock pin of the routed, extracted layout, with the
+constraints' derates applied (the minimum is early, the maximum late) and
+without the port's driving cell, as the timing views hold it. The mean is
+the mean over the registers, midway between early and late (runs, run 7).
+
+======  ============  ============  ============
+Corner  Minimum (ps)  Maximum (ps)  Mean (ps)
+======  ============  ============  ============
+SS      180.7         249.8         205.9
+TT      136.0         190.3         155.2
+FF      109.4         156.5         126.3
+======  ============  ============  ============
+
+The mean at SS is 44 ps under the 250 ps of section 1, so the top's trunk
+and its delay section carry about 349 ps for the mean insertion of 555 ps.
+A tree of RVT buffers came to a mean of 320 ps, with a wider spread (89 ps
+against 69 ps at SS), a third more hold buffers and half the setup margin
+(runs, run 8), so the faster tree was kept. The spread between the earliest
+early and the latest late arrival, 69 ps at SS, includes the 5% derates on
+both sides. The SRAM clock pins arrive at the late end of the registers'
+spread, the latest of them 4 ps after the latest register at SS.
+
+7. Figures of the partition
+===========================
 
 These figures come from the flow's own runs and rest on the typical-only SRAM
 model, so they are estimates. The first column is the first placement (runs,

@@ -185,14 +185,18 @@ the spine.
 
 The top's pins are placed by edge and in a fixed order, as the next table
 gives. Pins on the south and north edges are on M5, those on the west edge on
-M4, at least 0.144 um apart (three M5 tracks).
+M4, at least 0.096 um apart (two M5 tracks). The grid's M5 straps reach the
+south and north edges in the spine, so the pin placer is kept 0.096 um clear
+of each of them, and the pins are placed after the grid. With three tracks
+between pins and the straps left out, 33 antenna pins no longer fitted in a
+band of 6.5 um.
 
 ==========  ====================================  ==============================================
 Edge        Span                                  Pins, in order
 ==========  ====================================  ==============================================
 South       spine, four bands of 6.5 um, west     ``ant0_*``, ``ant1_*``, then ``ant2_*``,
             to east, 2 um clear at the middle     ``ant3_*``, each as valid, I, Q
-South       middle of the die                     ``dsp_clk``, ``dsp_rst_n`` 0.96 um east of it
+South       middle of the die, within 2 um        ``dsp_clk``, ``dsp_rst_n``
 North       spine, less 2 um at each side         ``chan_valid``, ``chan_id``, ``chan_i``,
                                                   ``chan_q``, ``chan_ready``
 West        28 um centred at mid-height           ``scan_out``, ``scan_in``, ``scan_en``,
@@ -225,14 +229,23 @@ M9     1.600 um    25.0 um   mesh and bump landing
 
 Vias above M6 are placed at explicit cut pitches (78 nm from M6 to M7, 114 nm
 from M8 to M9), because the default via arrays there break the kit's V6 and
-V8 spacing rules. The SRAMs join the grid through their M4 rails and M5.
+V8 spacing rules. The SRAMs join the grid through their M4 rails and M5. The
+spine's M5 and M6 straps stop 1 um short of the partitions, because at their
+edge a strap came 54 nm from the partition's own M6 metal and the router
+marked the spacing.
 
 Each rail has a bump every 50 um in both directions, on every second M9
 strap of its own. The VSS columns lie 12.5 um east of the VDD columns and
 their rows 25 um higher. Each bump is a 16 um square supply pin on M9,
 centred on a strap of its rail and clear of the other rail's straps by
-3.7 um. The die holds 96 bumps. The top's share of the IR-drop limit is 2.0%
-from the bumps, and the drop has not been computed yet.
+3.7 um, with a square of M9 metal under it so that the pin is drawn. The die
+holds 96 bumps. The drop analysis is fed at five points of each bump, its
+centre and 6 um in from each corner, which the sign-off configuration lists
+as power sources (480 points). The final stage writes the list from the
+database and stops if the configuration's list differs. The top's share of
+the IR-drop limit is 2.0% from the bumps. The platform gives M8 and M9 no
+resistance, so the flow's own tools compute no drop here, and the figure
+comes from the sign-off run, which takes the kit's values.
 
 7. Clock insertion and port budgets
 ===================================
@@ -272,18 +285,17 @@ clock report. If it comes out below 555 ps at SS, the offset in the
 constraints must be raised by the difference.
 
 The partition's published latency is its own share of the 555 ps, and the top
-trunk makes up the rest (about 305 ps at the planned partition latency of
-250 ps). The partition's own port budgets count from its own mean arrival and
-are derived in Partition port budgets.
+trunk makes up the rest. The partition's own port budgets count from its own
+mean arrival and are derived in Partition port budgets.
 
-Until the tree is built, the constraints stand the planned insertion in for
-it: 555 ps of ideal latency on ``dsp_clk``, and on the partitions' clock pins
-555 ps less the latency that their timing views already hold. That is the
-published 250 ps for views of a routed partition, and none for views written
-from the placed partition, which the flow states in its settings. Without
-this, a path from a partition output into a top register is charged the
-partition latency twice or not at all, and the antenna budgets count from
-the wrong edge.
+Until the tree is built, the constraints stand 555 ps of ideal latency in for
+it on ``dsp_clk``. The timer takes the tree that a partition's timing view
+holds (its clock tree path) off the ideal latency at the partition's clock
+pin, so the ideal figure stands for the insertion to every register, inside
+the partitions too, and the pins need no latency of their own. A pin
+latency of 555 ps less the published mean, tried first, put the partition's
+registers that much early and showed a miss of 240 ps on the antenna inputs
+of the upper partitions after placement.
 
 8. Placement
 ============
@@ -319,3 +331,92 @@ run 6), and the closest hold paths the antenna inputs of ``u_tree0`` and
 ``u_tree3``. An earlier synthesis, made before the crossings were bounded,
 missed by up to 86 ps after placement, because the unbounded ``hresetn`` path
 led synthesis to relax the whole ``dsp_clk`` domain.
+
+9. Scan chains
+==============
+
+Every flop of the top becomes the SDFH of the same drive and threshold after
+the floorplan, except the three reset synchronizers' first stages, which
+stay plain flops with their asynchronous clear. The synchronizers' second
+stages also have an asynchronous clear, which no scan flop has, so they keep
+their cell behind a scan mux (an AO22 with an inverted ``scan_en``). Two of
+them are muxed. The third, ``u_ahb.u_dsp_reset_sync.held``, is left out of
+the chains, because its clear comes from the scan flop ``rst_n`` and would
+clear it while the chains shift. The level synchronizers' first stages
+(``u_crossing.u_request_sync.meta``, ``u_ahb.u_ack_sync.meta``) stay in
+their chains, each followed directly by its second stage, so no chain ends
+on a first stage and each first stage feeds only its second.
+
+The chains are stitched by location after a first placement by wire length.
+The next table gives chain k, k = 0 to 7, in shift order.
+
+=====  ======================================  ==========================================
+Step   Cells                                   Clock
+=====  ======================================  ==========================================
+1      ``scan_in[k]``, west edge               timed against ``hclk``
+2      15 hclk flops of the top                ``hclk``
+3      lockup latch ``scan_lockup_k``          ``hclk``, transparent while it is low
+4      207 or 208 dsp_clk flops                ``dsp_clk``
+5      chain k of ``u_tree0``, then of         ``dsp_clk``, through the partitions'
+       ``u_tree1``, ``u_tree2``, ``u_tree3``   ``scan_in[k]`` and ``scan_out[k]``
+6      ``scan_tail_k``, ``scan_out[k]``        timed against ``dsp_clk``
+=====  ======================================  ==========================================
+
+In functional mode ``scan_en`` deselects every scan input, so the latch's
+path into a dsp_clk flop carries nothing. It is bounded by one ``dsp_clk``
+period without a hold check. In shift mode both clocks come from the tester
+with one waveform and the latch path is timed. ``scan_en`` drives its 1,816
+loads through a tree of BUFx4 cells, 76 leaves of up to 24 nearby pins and
+7 branch buffers fed from the port, because it is held constant in both
+modes and timing repair leaves it alone.
+
+10. Clock tree
+==============
+
+The ``dsp_clk`` tree is built in three parts. A trunk of BUFx12f buffers,
+one every 90 um, rises in the spine from the south-middle pin to the die
+centre. There it feeds two roots. The partition root splits north and south
+by equal runs to the height of the partitions' clock pins (mid-height of
+their spine-facing edges), where one buffer between each pair of pins
+drives both partitions of its row. The spine root feeds the tree that the
+tree builder makes for the top's own registers and clock gates, with the
+partitions and SRAMs taken off the clock net while it is built. Clock wires
+are estimated on M5.
+
+Each SRAM is then given a clock buffer of its own beside its clock pins,
+fed from the net on the path to the nearest leaf whose arrival one stage
+later comes closest to the registers' mean, and moved up that path or given
+delay stages until it lies within half a stage of it. A link FIFO aims
+50 ps earlier than the registers, so that it is clocked no later than the
+partition's link register. The FIFO's write port still needs 50 ps of hold
+(the fakeregfile model), so the link data also carry hold buffers.
+
+The branches are then balanced to their aims, measured at SS with the
+constraints' late derate. The spine's registers aim at the mean of 555 ps.
+The partition pins aim at 555 ps less the partition's published mean, but
+no later than 590 ps less its published maximum, so that the partition's
+latest register stays within the 595 ps limit. That second bound is the one
+that holds, because the partition's own spread (69 ps at SS) is wider than
+the 40 ps between the mean and the limit. Delay stages (BUFx4) go into the
+common trunk as far as both branches need them and into the branch that
+needs more after that. The tree builder's balance was estimated on
+placement, where the clock wires come out slower than extracted, and not by
+the same amount on each branch, so the ECO stage measures the extracted
+layout and trims each branch again, by whole stages behind its root and by
+the size of the chain's last cell. The partitions' figures below are the
+pin's arrival plus the published minimum and maximum.
+
+11. Routing, ECO and GDS
+========================
+
+Signals and clocks route on M2 to M7. After global routing the design is
+repaired for slew and capacitance, then for setup and hold at SS and FF, and
+routed in detail, and every row is filled. The ECO stage extracts the
+routed layout, trims the clock as in section 10, repairs what still misses,
+and routes the changed nets again with the other cells locked in place. Hold
+repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which the rest
+of the flow keeps out with the fractional drives, because they give the most
+delay for their area. The final stage writes the database and the DEF, and
+a KLayout script streams the GDS from the DEF with the standard cells'
+layouts and the partition's own GDS in its four places. The SRAMs have no
+layout and stay black boxes.

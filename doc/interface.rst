@@ -193,17 +193,17 @@ Resource   Effect on the datapath
 SELECT     None. The ``cfg_`` bus is separate from the sample path.
 FREQ       None. It waits for a cycle without a datapath read of the
            64x28 RAM, which happens only once after each write.
-TABLE      Reads and writes are allowed only while every channel is
-           disabled (bit 27 of every FREQ word written since the last
-           ``dsp_clk`` reset is zero); otherwise ERROR. An allowed access
-           takes one output slot.
+TABLE      Reads and writes are allowed only while no channel counts
+           as enabled (specification, section 4.2); otherwise ERROR. An
+           allowed access uses a cycle in which the table stage holds no
+           sample or a disabled channel's sample, and takes no slot.
 Counters   None.
 =========  ==========================================================
 
 A SELECT address at or beyond NUM_ENTRIES of its partition is unmapped and
 ends with ERROR. The record of enabled channels is cleared by a ``dsp_clk``
-reset, while the FREQ words themselves are kept, so software rewrites FREQ
-after such a reset before it maps any bin. ``chan_valid`` is low from the
+reset, while the FREQ words themselves are kept. A channel whose kept word
+is enabled counts as enabled again from its first sample after the reset. ``chan_valid`` is low from the
 second rising edge of ``dsp_clk`` after ``dsp_rst_n`` falls.
 
 5. Collisions

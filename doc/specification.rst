@@ -320,6 +320,15 @@ The datapath reads ``fakeram7_64x28`` only for the first sample after a write,
 so software access to it never takes an output slot. A software access waits
 for a cycle in which the datapath does not read it.
 
+A channel counts as enabled from a FREQ write with bit 27 set, or from the
+datapath's read of a word with bit 27 set when the channel's flag is set (the
+first sample after a ``dsp_clk`` reset), until a FREQ write with bit 27
+clear. A software access to ``fakeram7_256x32`` is refused while any channel
+counts as enabled. An allowed access is made in a cycle in which the table
+stage holds no sample or a sample of a disabled channel, which does not read
+the table, so it never takes an output slot. An access still waiting when a
+channel comes to count as enabled ends with ERROR and changes nothing.
+
 4.3 Quarter-wave table and mixer
 --------------------------------
 
@@ -389,14 +398,25 @@ through a two-flop synchronizer, with read data and an error bit held in
 ``dsp_clk`` flip-flops until the request falls.
 
 * The ``dsp_clk`` end performs an access only on a request that rises after it
-  has seen the request low since its own reset ended.
+  has seen the request low since its own reset ended. It registers the held
+  fields once, in the cycle in which it takes the request.
+* The held address, data and direction have no reset and change only while the
+  crossing is idle, so an ``hclk`` reset never alters a command that the
+  ``dsp_clk`` end may still be taking.
 * The ``hclk`` end raises a new request only after it has seen the acknowledge
-  low, so an acknowledge left from before an ``hclk`` reset is never taken for a
-  new access. A new access waits with ``HREADYOUT`` low meanwhile.
+  low, at its synchronizer output, in two consecutive ``hclk`` cycles. A new
+  access waits with ``HREADYOUT`` low meanwhile.
 * Each end sees the other domain's reset through a reset synchronizer, which
   asserts at once and releases after two cycles of its own clock, so a reset
-  pulse of any length is seen. An access that is pending when the ``dsp_clk``
-  domain enters reset ends with ERROR.
+  pulse of any length is seen. The synchronizer's output is registered once
+  more in the receiving clock before any logic uses it, so the view changes
+  only on that clock's edges.
+* While the ``dsp_clk`` end sees the ``hclk`` domain in reset, it holds the
+  acknowledge low and applies nothing. An access that it has not applied by
+  then is abandoned. An acknowledge of an access from before an ``hclk`` reset
+  is therefore never taken for a new access.
+* An access that is pending when the ``dsp_clk`` domain enters reset ends with
+  ERROR.
 * An access is applied whole or not at all.
 
 5. Configuration and status
