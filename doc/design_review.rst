@@ -14,7 +14,8 @@ The implementation plan was read against the requirements before any design
 work, by readings that worked concrete cases through it: ordinary operation,
 limits and mode changes, and budgets across the boundaries. Findings R1 to R10
 come from the first reading. S1 to S5 come from a second reading of the
-revised plan. The fixes of S1, S3 and S4 are part of the Nzega-CHN
+revised plan, and T1 to T6 from a third reading of the specification's
+changes to the plan. The fixes of S1, S3 and S4 are part of the Nzega-CHN
 channelizer specification. The last column gives the run that covers each
 finding and its result at the commit that last changed this table.
 
@@ -214,6 +215,67 @@ the reason for none, and the check that covers it.
        the routed design. The top's analysis must include the measured power
        of each partition, drawn at its M6 supply pins.
      - Top IR check with the partitions' power, not yet run.
+   * - T1
+     - A third reading of the specification's changes found that a one-cycle
+       ``hresetn`` during an access let that access's acknowledge, still in
+       the synchronizer, be taken for the next access, which then ended OKAY
+       before it was applied, or returned the older read data.
+     - high
+     - While the ``dsp_clk`` end sees the ``hclk`` reset it holds the
+       acknowledge low and abandons an access not yet applied. The ``hclk``
+       end waits for two low samples of the acknowledge before a new request
+       (specification, section 4.6).
+     - Top bench run ``hclk_reset``: a one-cycle pulse at each phase of a
+       FREQ read and write, then an access in the first cycle. Being added
+       with the RTL change.
+   * - T2
+     - An ``hclk`` reset could change the held command while the ``dsp_clk``
+       end was still taking it.
+     - medium
+     - The held fields have no reset and change only while the crossing is
+       idle, and the ``dsp_clk`` end registers them once when it takes the
+       request (specification, section 4.6).
+     - Not observable at the ports in simulation; held by the rule and by the
+       crossing check of sign-off (qualified data).
+   * - T3
+     - TABLE accesses still took an output slot while bins were mapped to
+       disabled channels at one sample per cycle, so a table load left a
+       backlog of about 60 words for good.
+     - medium
+     - A TABLE access uses a cycle whose sample does not read the table, so
+       it takes no slot (specification, section 4.2).
+     - Top bench: a full table load with 64 bins mapped to disabled
+       channels, with no drop and no lasting lag. Being added with the RTL
+       change.
+   * - T4
+     - After a ``dsp_clk`` reset the record of enabled channels was clear
+       while the kept FREQ words were enabled, so TABLE writes were taken
+       under live channels.
+     - low
+     - A channel read with its enable set on its first sample after the
+       reset counts as enabled again (specification, section 4.2).
+     - Top bench run ``dsp_reset``: TABLE ends with ERROR once the first
+       samples have passed. Being added with the RTL change.
+   * - T5
+     - The other domain's reset view reached the handshake logic without a
+       register, so two flops could resolve one late edge differently and
+       give a one-cycle ERROR.
+     - low
+     - Each reset view is registered once more in the receiving clock
+       (specification, section 4.6).
+     - Not observable at the ports in simulation; held by the rule and the
+       crossing check of sign-off.
+   * - T6
+     - Stage 1 passes flat only to 0.15 of its rate, while its bins reach
+       0.25 from their centres. Signals near the antenna band centre, at the
+       edge of both stage-1 bins, lose up to 6 dB in every deeper bin.
+     - medium
+     - No fix. This is the structure of the plan's first stage, which keeps
+       its 11-tap half-band. Integration notes tell the chip team to place
+       channels away from the band centre and the band edges where it
+       matters.
+     - Not tested. The loss follows from the prototype's response
+       (specification, section 3.1).
 
 2. Found sound
 ==============

@@ -189,17 +189,22 @@ When the plan changes, the bins that leave must be disabled before the bins
 that join are enabled. Select-map writes take effect in the order that
 software issues them.
 
+Stage 1 passes flat to 0.15 of the antenna rate around each of its bin
+centres, and its two bins meet at the band centre and at the band edges at
+-6 dB. Every deeper bin inherits that response, so a channel that lies within
+about 30 MHz of the band centre or of a band edge is attenuated by up to
+6 dB. Channels that must keep their level are placed away from those
+frequencies.
+
 8. Table loading
 ================
 
 Software must load the tables in the following order after reset.
 
 1. Wait until STATUS bit 0 reads 0.
-2. Load the 256 TABLE entries. TABLE accesses are accepted only while every
-   channel is disabled, that is while no FREQ word written since reset has
-   bit 27 set, and end with ERROR otherwise. Each TABLE access takes one output
-   slot. Load the table before any bin is mapped, so that no slot is taken
-   from a running plan.
+2. Load the 256 TABLE entries. TABLE accesses are accepted only while no
+   channel counts as enabled (specification, section 4.2) and end with ERROR
+   otherwise. They take no output slot.
 3. Write FREQ[c] for every channel c of the plan. This must come before any
    bin is mapped to c, because the datapath reads the frequency word at the
    first sample of a channel after reset. The RAM holds an undefined word until
@@ -212,10 +217,8 @@ slot. The phase of the channel restarts at zero at a sample boundary that
 software cannot choose (Nzega-CHN interface, section 5).
 
 To reload TABLE later, clear bit 27 in the FREQ word of every enabled channel
-first. If the plan runs at one sample per cycle, unmap its bins as well,
-because each TABLE access takes an output slot and the backlog it leaves would
-never drain. Then reload TABLE and follow steps 3 and 4 again. The phases of
-the channels restart at zero.
+first. Then reload TABLE and follow steps 3 and 4 again. The phases of the
+channels restart at zero.
 
 After a reset of the ``dsp_clk`` domain the select maps are clear, so steps 3
 and 4 are repeated. TABLE is kept through a reset.
