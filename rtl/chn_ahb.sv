@@ -63,6 +63,15 @@ module chn_ahb
     .rst_n  (dsp_alive)
   );
 
+  // The synchronizer asserts asynchronously, so its output is registered once
+  // more and the response flops below all see the DSP reset on the same edge.
+  // It has no hclk reset, so that an access right after hresetn sees it.
+  logic dsp_running;
+
+  always_ff @(posedge hclk) begin
+    dsp_running <= dsp_alive;
+  end
+
   // ==========================================================================
   // Address decode
   // ==========================================================================
@@ -91,13 +100,14 @@ module chn_ahb
   // Wrong size or alignment, an unmapped address, or the DSP domain in reset
   assign bad = (hsize != 3'd2) || (haddr[1:0] != 2'd0)
              || !(hit_id || hit_scratch || hit_status || hit_dsp)
-             || (hit_dsp && !dsp_alive);
+             || (hit_dsp && !dsp_running);
 
   // ==========================================================================
   // Transfer control
   // ==========================================================================
 
   logic        pending;
+  logic        ack_quiet;
   logic        data_due;
   logic        error_first;
   logic        scratch_due;
@@ -113,7 +123,16 @@ module chn_ahb
 
   // A pending access ends on the acknowledge, or with ERROR once the DSP domain is in reset
   assign finish  = pending & request & ack_sync;
-  assign abandon = pending & ~finish & ~dsp_alive;
+  assign abandon = pending & ~finish & ~dsp_running;
+
+  // Set once the synchronized acknowledge has read low in the last cycle
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      ack_quiet <= 1'b0;
+    end else begin
+      ack_quiet <= ~ack_sync;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -140,8 +159,9 @@ module chn_ahb
         request     <= 1'b0;
         hresp       <= 1'b1;
         error_first <= 1'b1;
-      end else if (!data_due && !ack_sync) begin
-        // Raised only after the acknowledge of the last access is seen low
+      end else if (!data_due && !ack_sync && ack_quiet) begin
+        // Raised only after the acknowledge has read low in two cycles, so a
+        // stale one still in the synchronizer after a reset is never taken
         request <= 1'b1;
       end
     end else begin
@@ -168,9 +188,11 @@ module chn_ahb
   // Command, held from before the request rises until acknowledged
   // ==========================================================================
 
+  // The command has no reset and loads only while the crossing is idle, so an
+  // hclk reset never changes it under a DSP end that may still take it
   clock_gate u_command_gate (
     .clk         (hclk),
-    .enable      (take & ~pending & ~error_first & hit_dsp & ~bad),
+    .enable      (hresetn & take & ~pending & ~error_first & hit_dsp & ~bad),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
@@ -187,7 +209,7 @@ module chn_ahb
 
   clock_gate u_data_gate (
     .clk         (hclk),
-    .enable      (pending & data_due),
+    .enable      (hresetn & pending & data_due),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -223,7 +245,7 @@ module chn_ahb
     end else if (hit_scratch) begin
       local_data = scratch_due ? hwdata : scratch;
     end else if (hit_status) begin
-      local_data = {31'd0, ~dsp_alive};
+      local_data = {31'd0, ~dsp_running};
     end
   end
 

@@ -8,7 +8,6 @@ module chn_arbiter (
   input  logic       rst_n,
   input  logic [3:0] not_empty,
   input  logic       credit_ok,
-  input  logic       hold,
   output logic [3:0] grant,
   output logic       issue
 );
@@ -20,7 +19,7 @@ module chn_arbiter (
 
   // Search starts after the partition served last
   always_comb begin
-    request = not_empty & {4{credit_ok & ~hold}};
+    request = not_empty & {4{credit_ok}};
     grant   = '0;
     chosen  = last;
     for (int offset = 3; offset >= 0; offset--) begin

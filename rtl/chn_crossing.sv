@@ -44,9 +44,8 @@ module chn_crossing (
   input  logic [27:0]     freq_read_data,
   output logic            table_request,
   input  logic            table_fire,
-  input  logic            table_busy,
+  input  logic            table_locked,
   input  logic [31:0]     table_read_data,
-  output logic            table_hold,
   output logic            sw_write,
   output logic [7:0]      sw_index,
   output logic [31:0]     sw_data
@@ -72,15 +71,22 @@ module chn_crossing (
     .rst_n  (hclk_alive)
   );
 
+  // The synchronizer asserts asynchronously, so its output is registered once
+  // more and every flop below sees the hclk reset change on the same edge
+  logic hclk_running;
+
+  always_ff @(posedge clk) begin
+    hclk_running <= hclk_alive;
+  end
+
   // ==========================================================================
   // Access sequencing
   // ==========================================================================
 
   logic       armed;
   logic       busy;
+  logic       active;
   logic       orphan;
-  logic       withdrawn;
-  logic       skipped;
   logic [1:0] step;
   logic       start;
   logic       done;
@@ -91,11 +97,12 @@ module chn_crossing (
   logic       x_freq;
   logic       x_table;
   logic [1:0] x_part;
-  logic       enabled_any;
 
-  // Only a request that rises after a low one is taken, so none is applied twice
-  assign start     = request_sync & armed & ~busy & hclk_alive;
-  assign withdrawn = ~request_sync | ~hclk_alive;
+  // Only a request that rises after a low one is taken, so none is applied
+  // twice. A low seen during an hclk reset does not count, so a request left
+  // high across that reset is never taken after it.
+  assign start  = request_sync & armed & ~busy & hclk_running;
+  assign active = busy & hclk_running;
 
   clock_gate u_capture_gate (
     .clk         (clk),
@@ -117,15 +124,14 @@ module chn_crossing (
 
   // Steps per target: counters 0; select 0 issue, 1 write done, 3 read data;
   // frequency and table 0 wait for a free port, 1 read data
-  assign refused       = x_table & enabled_any;
-  assign counter_clear = busy & x_counter & sw_write;
-  assign freq_request  = busy & x_freq & (step == 2'd0);
-  assign table_request = busy & x_table & ~enabled_any & (step == 2'd0);
-  assign table_hold    = table_request & table_busy & ~skipped;
+  assign refused       = x_table & table_locked;
+  assign counter_clear = active & x_counter & sw_write;
+  assign freq_request  = active & x_freq & (step == 2'd0);
+  assign table_request = active & x_table & ~table_locked & (step == 2'd0);
 
   always_comb begin
     done = 1'b0;
-    if (busy) begin
+    if (active) begin
       if (x_counter || refused) begin
         done = 1'b1;
       end else if (x_select) begin
@@ -143,29 +149,29 @@ module chn_crossing (
       armed       <= 1'b0;
       busy        <= 1'b0;
       orphan      <= 1'b0;
-      skipped     <= 1'b0;
       step        <= '0;
       acknowledge <= 1'b0;
       cfg_valid   <= '0;
     end else begin
       cfg_valid <= '0;
-      if (!request_sync) begin
+      if (!hclk_running) begin
+        armed <= 1'b0;
+      end else if (!request_sync) begin
         armed <= 1'b1;
       end
-      if (acknowledge && !request_sync) begin
+      if (!hclk_running || !request_sync) begin
         acknowledge <= 1'b0;
       end
-      if (table_hold) begin
-        skipped <= 1'b1;
-      end
       if (start) begin
-        armed   <= 1'b0;
-        busy    <= 1'b1;
-        orphan  <= 1'b0;
-        skipped <= 1'b0;
-        step    <= '0;
+        armed  <= 1'b0;
+        busy   <= 1'b1;
+        orphan <= 1'b0;
+        step   <= '0;
+      end else if (busy && !hclk_running) begin
+        // An access not yet applied when the hclk reset is seen is abandoned
+        busy <= 1'b0;
       end else if (busy) begin
-        if (withdrawn) begin
+        if (!request_sync) begin
           orphan <= 1'b1;
         end
         if (x_select && step == 2'd0) begin
@@ -174,10 +180,9 @@ module chn_crossing (
         if (x_select || (x_freq && freq_fire) || (x_table && table_fire) || step != 2'd0) begin
           step <= step + 2'd1;
         end
-        // An access whose request was withdrawn by an hclk reset completes unacknowledged
         if (done) begin
           busy        <= 1'b0;
-          acknowledge <= ~(orphan | withdrawn);
+          acknowledge <= ~orphan & request_sync;
         end
       end
     end
@@ -206,32 +211,6 @@ module chn_crossing (
       ack_data <= {4'd0, freq_read_data};
     end else begin
       ack_data <= table_read_data;
-    end
-  end
-
-  // ==========================================================================
-  // Enable shadow for the table rule
-  // ==========================================================================
-
-  logic [63:0] enabled;
-  logic        enabled_clk;
-  logic        freq_written;
-
-  assign freq_written = freq_fire & sw_write;
-  assign enabled_any  = enabled != '0;
-
-  clock_gate u_enabled_gate (
-    .clk         (clk),
-    .enable      (~rst_n | freq_written),
-    .test_enable (scan_en),
-    .gated_clk   (enabled_clk)
-  );
-
-  always_ff @(posedge enabled_clk) begin
-    if (!rst_n) begin
-      enabled <= '0;
-    end else begin
-      enabled[sw_index[5:0]] <= sw_data[27];
     end
   end
 

@@ -18,7 +18,7 @@ module chn_nco (
   output logic [27:0]      freq_read_data,
   input  logic             table_request,
   output logic             table_fire,
-  output logic             table_busy,
+  output logic             table_locked,
   output logic [31:0]      table_read_data,
   input  logic             sw_write,
   input  logic [7:0]       sw_index,
@@ -206,18 +206,56 @@ module chn_nco (
     .write_data   ({12'd0, word_current, phase_next})
   );
 
-  // Sine table, shared with software in slots without a sample
-  assign table_busy = lookup_valid;
-  assign table_fire = table_request & ~lookup_valid;
+  // Sine table, read only for a sample of an enabled channel. Software uses a
+  // cycle without such a read, so its access costs no output slot.
+  logic table_read;
+
+  assign table_read = lookup_valid & word_current[27];
+  assign table_fire = table_request & ~table_read;
 
   sram_256x32 u_table_ram (
     .clk        (clk),
-    .enable     (lookup_valid | table_fire),
+    .enable     (table_read | table_fire),
     .write      (table_fire & sw_write),
-    .addr       (lookup_valid ? phase_current[21:14] : sw_index),
+    .addr       (table_read ? phase_current[21:14] : sw_index),
     .write_data (sw_data),
     .read_data  (table_read_data)
   );
+
+  // ==========================================================================
+  // Enabled channels, which lock the sine table against software
+  // ==========================================================================
+
+  // A channel counts as enabled from a write of bit 27, or from the reload of
+  // a stale word with bit 27 set, which after a reset restores the kept word.
+  // A write in the cycle of a reload comes later and wins.
+  logic [63:0] enabled;
+  logic        enabled_clk;
+  logic        reload_enabled;
+
+  assign reload_enabled = lookup_valid & lookup_from_ram & freq_read_data[27];
+  assign table_locked   = enabled != '0;
+
+  clock_gate u_enabled_gate (
+    .clk         (clk),
+    .enable      (~rst_n | freq_write | reload_enabled),
+    .test_enable (scan_en),
+    .gated_clk   (enabled_clk)
+  );
+
+  always_ff @(posedge enabled_clk) begin
+    if (!rst_n) begin
+      enabled <= '0;
+    end else begin
+      for (int c = 0; c < 64; c++) begin
+        if (freq_write && sw_index[5:0] == 6'(c)) begin
+          enabled[c] <= sw_data[27];
+        end else if (reload_enabled && lookup_channel == 6'(c)) begin
+          enabled[c] <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

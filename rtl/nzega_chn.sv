@@ -181,7 +181,6 @@ module nzega_chn (
   logic [3:0]       link_stall;
   logic             issue;
   logic             credit_ok;
-  logic             table_hold;
 
   chn_link_fifo u_fifo0 (
     .clk        (dsp_clk),
@@ -236,7 +235,6 @@ module nzega_chn (
     .rst_n     (rst_n),
     .not_empty (not_empty),
     .credit_ok (credit_ok),
-    .hold      (table_hold),
     .grant     (grant),
     .issue     (issue)
   );
@@ -250,7 +248,7 @@ module nzega_chn (
   logic [27:0] freq_read_data;
   logic        table_request;
   logic        table_fire;
-  logic        table_busy;
+  logic        table_locked;
   logic [31:0] table_read_data;
   logic        sw_write;
   logic [7:0]  sw_index;
@@ -277,7 +275,7 @@ module nzega_chn (
     .freq_read_data  (freq_read_data),
     .table_request   (table_request),
     .table_fire      (table_fire),
-    .table_busy      (table_busy),
+    .table_locked    (table_locked),
     .table_read_data (table_read_data),
     .sw_write        (sw_write),
     .sw_index        (sw_index),
@@ -405,9 +403,8 @@ module nzega_chn (
     .freq_read_data  (freq_read_data),
     .table_request   (table_request),
     .table_fire      (table_fire),
-    .table_busy      (table_busy),
+    .table_locked    (table_locked),
     .table_read_data (table_read_data),
-    .table_hold      (table_hold),
     .sw_write        (sw_write),
     .sw_index        (sw_index),
     .sw_data         (sw_data)
