@@ -83,7 +83,7 @@ def plan_rate(select_maps):
 PLANS = {
     # Mixed stages, exactly one sample per cycle, a quarter per antenna
     "mixed": {
-        "slots": 3072,
+        "slots": 5120,
         "select": [
             bins(3, [2, 3], channel=5),
             merge(bins(4, [7], channel=9), bins(5, [8, 9, 10, 11], first_channel=10),
@@ -100,7 +100,7 @@ PLANS = {
     },
     # Both stage-1 bins of antenna 0 on one channel, a sample every cycle
     "paired": {
-        "slots": 2048,
+        "slots": 6144,
         "select": [bins(1, [0, 1], channel=7), {}, {}, {}],
     },
     # First and last entry of every select map

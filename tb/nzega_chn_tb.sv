@@ -10,10 +10,13 @@ module nzega_chn_tb;
   // ==========================================================================
 
   localparam string CASES       = "tests/cases/nzega_chn/";
-  localparam int    STREAM_SIZE = 8192;
+  localparam int    STREAM_SIZE = 12288;
   localparam int    HISTORY     = 32;
   localparam int    CANDIDATES  = 8;
   localparam int    SETTLE      = 160;
+  localparam int    PROBE_SIZE  = 4;
+  localparam int    RACE_FIRST  = 2;
+  localparam int    RACE_LAST   = 20;
   localparam int    ACCESS_WAIT = 400;
   localparam real   DRIVE_NS    = 0.1;
   localparam real   AHB_DRIVE_NS = 0.3;
@@ -146,6 +149,12 @@ module nzega_chn_tb;
     cycle <= cycle + 1;
   end
 
+  int hclk_edges;
+
+  always @(posedge hclk) begin
+    hclk_edges <= hclk_edges + 1;
+  end
+
   // ==========================================================================
   // Vectors
   // ==========================================================================
@@ -181,9 +190,8 @@ module nzega_chn_tb;
     return value;
   endfunction
 
-  function automatic logic [35:0] mix(input logic [39:0] link, input logic [23:0] phase,
-                                      input logic [2:0] gain);
-    logic [31:0] entry;
+  function automatic logic [35:0] mix_entry(input logic [39:0] link, input logic [23:0] phase,
+                                            input logic [2:0] gain, input logic [31:0] entry);
     longint      sine;
     longint      cosine;
     longint      cos_value;
@@ -194,7 +202,6 @@ module nzega_chn_tb;
     longint      product_q;
     longint      out_i;
     longint      out_q;
-    entry  = table_mem[phase[21:14]];
     sine   = longint'($signed(entry[15:0]));
     cosine = longint'($signed(entry[31:16]));
     case (phase[23:22])
@@ -210,6 +217,11 @@ module nzega_chn_tb;
     out_i     = saturate18(((product_i <<< gain) + 65536) >>> 17);
     out_q     = saturate18(((product_q <<< gain) + 65536) >>> 17);
     return {out_i[17:0], out_q[17:0]};
+  endfunction
+
+  function automatic logic [35:0] mix(input logic [39:0] link, input logic [23:0] phase,
+                                      input logic [2:0] gain);
+    return mix_entry(link, phase, gain, table_mem[phase[21:14]]);
   endfunction
 
   task automatic check_mixer_against_model();
@@ -374,6 +386,7 @@ module nzega_chn_tb;
   int            inherit_from   [64];
   logic          retired        [64];
   longint        first_out      [64];
+  int            first_position [64];
   longint        last_out       [64];
 
   logic [27:0]   hist_word  [64][HISTORY];
@@ -387,6 +400,10 @@ module nzega_chn_tb;
   int            cand_count [64];
 
   logic          lossy;
+  int            probe_channel;
+  int            probe_count;
+  logic [35:0]   probe_seen  [PROBE_SIZE];
+  longint        probe_cycle [PROBE_SIZE];
   int            rotation_left;
   int            rotation_last;
   longint        skip_until;
@@ -517,8 +534,20 @@ module nzega_chn_tb;
   task automatic check_output(input logic [5:0] id, input logic [35:0] seen, input longint now);
     int c;
     int found;
+    int position;
     c = int'(id);
     beats++;
+
+    // probed channel, checked by its own run
+    if (c == probe_channel) begin
+      if (probe_count < PROBE_SIZE) begin
+        probe_seen[probe_count] = seen;
+        probe_cycle[probe_count] = now;
+      end
+      probe_count++;
+      return;
+    end
+
     if (!channel_used[c] && inherit_from[c] < 0) begin
       fail($sformatf("output of channel %0d, which has no bin", c));
       return;
@@ -568,6 +597,7 @@ module nzega_chn_tb;
         fail($sformatf("channel %0d first output %h after reset matches no link sample", c, seen));
         return;
       end
+      position  = found;
       cursor[c] = found + 1;
       resync[c] = 1'b0;
     end else begin
@@ -590,16 +620,19 @@ module nzega_chn_tb;
         return;
       end
       if (lossy) skipped[channel_part[c]] += found;
+      position  = cursor[c] + found;
       cursor[c] = cursor[c] + found + 1;
     end
 
-    // lag of single-bin channels against their own first output
+    // lag of single-bin channels against their own first output, by link
+    // sample, so that samples discarded while a channel is disabled do not count
     if (out_count[c] == 0) begin
       first_out[c] = now;
+      first_position[c] = position;
     end else if (now >= lag_from) begin
       longint lag;
-      lag = now - first_out[c]
-            - longint'(out_count[c]) * (longint'(1) << channel_stage[c]) / channel_bins[c];
+      lag = now - first_out[c] - longint'(position - first_position[c])
+            * (longint'(1) << channel_stage[c]) / channel_bins[c];
       if (int'(lag) > lag_max) lag_max = int'(lag);
     end
     out_count[c]++;
@@ -666,18 +699,22 @@ module nzega_chn_tb;
   longint access_done;
 
   // One transfer at a time. Outputs are sampled mid-cycle; the transfer
-  // completes at the rising edge after a sample with hreadyout high.
+  // completes at the rising edge after a sample with hreadyout high. An
+  // immediate transfer drives its address phase at once, for the caller
+  // that has just released hresetn.
   task automatic ahb(input logic [15:0] addr, input logic write, input logic [31:0] wdata,
                      input logic [2:0] size, input logic [1:0] trans,
-                     output logic [31:0] rdata, output int resp);
+                     output logic [31:0] rdata, output int resp, input logic immediate = 1'b0);
     logic ready_seen;
     logic resp_seen;
     logic error_first;
     int   waited;
     resp  = ABORTED;
     rdata = '0;
-    @(posedge hclk);
-    #(AHB_DRIVE_NS);
+    if (!immediate) begin
+      @(posedge hclk);
+      #(AHB_DRIVE_NS);
+    end
     if (!hresetn) return;
     hsel   = 1'b1;
     htrans = trans;
@@ -772,14 +809,18 @@ module nzega_chn_tb;
   // Frequency word write with its scoreboard entry; want < 0 takes any outcome
   int last_slot;
 
-  task automatic write_freq(input int c, input logic [27:0] word, input int want);
+  int last_response;
+
+  task automatic write_freq(input int c, input logic [27:0] word, input int want,
+                            input logic immediate = 1'b0);
     logic [31:0] rdata;
     int          resp;
     note_write(c, word, never, never);
     last_slot = hist_count[c] - 1;
     arm_channel = c;
     arm_slot = last_slot;
-    ahb(16'h2000 + 16'(4 * c), 1'b1, {4'd0, word}, 3'd2, NONSEQ, rdata, resp);
+    ahb(16'h2000 + 16'(4 * c), 1'b1, {4'd0, word}, 3'd2, NONSEQ, rdata, resp, immediate);
+    last_response = resp;
     arm_channel = -1;
     if (resp == OKAY) begin
       hist_done[c][last_slot] = access_done;
@@ -1017,6 +1058,16 @@ module nzega_chn_tb;
     skip_until = cycle + SETTLE;
   endtask
 
+  // dsp_clk reset with the FREQ words kept and the select maps written again
+  task automatic restart_streams();
+    antenna_mode = ANT_JUNK;
+    dsp_reset_pulse(3.0);
+    restart_after_reset = 1'b1;
+    after_dsp_reset();
+    resume_after_dsp_reset();
+    for (int c = 0; c < 64; c++) out_count[c] = 0;
+  endtask
+
   task automatic run_dsp_reset();
     logic [31:0] rdata;
     int          resp;
@@ -1100,9 +1151,93 @@ module nzega_chn_tb;
     hresetn = 1'b1;
   endtask
 
+  // hresetn pulse seen `hold` + 1 hclk edges after the address phase of a
+  // FREQ access on channel 20, driven `drive` after its edge, and a FREQ
+  // access on channel 5 in the first cycle after release. The address phase
+  // falls on an hclk edge of the given residue modulo 16, which sets the
+  // phase of dsp_clk against it. Both channels carry samples, so a write
+  // applied twice shows as a second phase restart.
+  task automatic hreset_trial(input int hold, input real drive, input logic first_write,
+                              input logic next_write, input int residue,
+                              inout logic [31:0] generator);
+    logic [31:0] rdata;
+    int          resp;
+    logic [27:0] first_word;
+    logic [27:0] next_word;
+    int          first_slot;
+    int          first_response;
+    int          address_mark;
+    generator  = xorshift(generator);
+    first_word = {1'b1, 3'd4, generator[23:0]};
+    generator  = xorshift(generator);
+    next_word  = {1'b1, 3'd4, generator[23:0]};
+    first_response = ABORTED;
+    while ((hclk_edges + 2) % 16 != residue) @(posedge hclk);
+    address_mark = address_count;
+    fork
+      begin
+        if (first_write) begin
+          write_freq(20, first_word, -1);
+          first_slot = last_slot;
+          first_response = last_response;
+        end else begin
+          ahb(16'h2000 + 16'(4 * 20), 1'b0, 32'd0, 3'd2, NONSEQ, rdata, resp);
+          if (resp == OKAY && rdata != {4'd0, last_word(20)}) begin
+            fail($sformatf("FREQ[20] read %h before an hclk reset", rdata));
+          end
+        end
+      end
+      begin
+        wait (address_count > address_mark);
+        repeat (hold) @(posedge hclk);
+        #(drive);
+        hresetn = 1'b0;
+        hsel    = 1'b0;
+        htrans  = IDLE;
+        @(posedge hclk);
+        #(drive);
+        hresetn = 1'b1;
+        if (next_write) begin
+          write_freq(5, next_word, OKAY, 1'b1);
+        end else begin
+          ahb(16'h2000 + 16'(4 * 5), 1'b0, 32'd0, 3'd2, NONSEQ, rdata, resp, 1'b1);
+          if (resp != OKAY) begin
+            fail($sformatf("FREQ[5] read in the first cycle after hresetn: response %0d", resp));
+          end else if (rdata != {4'd0, last_word(5)}) begin
+            fail($sformatf("FREQ[5] read in the first cycle after hresetn returned %h, expected %h",
+                           rdata, {4'd0, last_word(5)}));
+          end
+        end
+      end
+    join
+    if (verbose) begin
+      $display("hclk reset %0d edges after the address phase, residue %0d, drive %0.1f ns: %s then %s",
+               hold + 1, residue, drive, first_write ? "write" : "read", next_write ? "write" : "read");
+    end
+
+    // no acknowledge left over for the accesses that follow
+    read_expect(16'h2000 + 16'(4 * 5), {4'd0, last_word(5)});
+    if (first_write) begin
+      read_value(16'h2000 + 16'(4 * 20), rdata);
+      if (rdata[27:0] == first_word) begin
+        settle_write(20, first_slot, 1'b1);
+      end else if (first_response == OKAY) begin
+        fail($sformatf("FREQ[20] reads %h after a write that ended OKAY", rdata));
+      end else begin
+        settle_write(20, first_slot, 1'b0);
+        if (rdata[27:0] != last_word(20)) begin
+          fail($sformatf("FREQ[20] reads %h after an interrupted write", rdata));
+        end
+      end
+    end else begin
+      read_expect(16'h2000 + 16'(4 * 20), {4'd0, last_word(20)});
+    end
+  endtask
+
   task automatic run_hclk_reset();
     logic [31:0] rdata;
     int          resp;
+    logic [31:0] generator;
     bring_up("mixed");
     start_streams();
     wait_cycles(1000);
@@ -1170,6 +1305,25 @@ module nzega_chn_tb;
       read_expect(16'h2000 + 16'(4 * 9), {4'd0, last_word(9)});
     end
 
+    // The streams restart, so that the vectors last for the trials below
+    restart_streams();
+
+    // One-cycle pulse at every step of a FREQ access, then an access in the
+    // first cycle after release. Reads behind reads at eight phases of
+    // dsp_clk, where a stale acknowledge shows as the wrong word; then every
+    // other pairing at each step.
+    generator = 32'h0F1E_5EED;
+    for (int hold = 1; hold <= 6; hold++) begin
+      for (int residue = 0; residue < 16; residue += 2) begin
+        hreset_trial(hold, residue % 4 == 2 ? 1.0 : AHB_DRIVE_NS, 1'b0, 1'b0, residue, generator);
+      end
+    end
+    for (int hold = 0; hold <= 8; hold++) begin
+      hreset_trial(hold, 1.0, 1'b1, 1'b0, (3 * hold) % 16, generator);
+      hreset_trial(hold, AHB_DRIVE_NS, 1'b0, 1'b1, (5 * hold + 1) % 16, generator);
+      hreset_trial(hold, 1.0, 1'b1, 1'b1, (7 * hold + 2) % 16, generator);
+    end
+
     // R5 on a dsp_clk resource: FREQ write in the first cycle after release
     hreset_pulse(2);
     hsel   = 1'b1;
@@ -1226,10 +1380,139 @@ module nzega_chn_tb;
     end
     read_expect(16'h2000 + 16'(4 * 7), {4'd0, last_word(7)});
     wait_cycles(300);
-    $display("largest lag over the run %0d cycles", lag_max);
+    $display("largest lag over the retuning %0d cycles", lag_max);
     if (lag_max > 1) fail($sformatf("channel 7 fell %0d cycles behind", lag_max));
     check_flow(cycle - 200);
     check_no_drops();
+
+    // Whole table loaded while both bins still give a sample in every cycle
+    // to channel 7, disabled
+    skip_until = never;
+    write_freq(40, {1'b0, last_word(40)[26:0]}, OKAY);
+    write_freq(7, {1'b0, last_word(7)[26:0]}, OKAY);
+    wait_cycles(SETTLE + 40);
+    check_channel_silent(7, hist_done[7][hist_count[7] - 1]);
+    load_table();
+    check_no_drops();
+    write_freq(7, {1'b1, last_word(7)[26:0]}, OKAY);
+    skip_until = cycle + SETTLE;
+    wait_cycles(400);
+    $display("largest lag after the table load %0d cycles", lag_max);
+    if (lag_max > 1) fail($sformatf("channel 7 fell %0d cycles behind over the table load", lag_max));
+    if (last_out[7] < cycle - 10) fail("channel 7 silent after the table load");
+    check_no_drops();
+  endtask
+
+  task automatic write_table_refused(input int index, input logic [31:0] value);
+    logic [31:0] rdata;
+    int          resp;
+    ahb(16'h3000 + 16'(4 * index), 1'b1, value, 3'd2, NONSEQ, rdata, resp);
+    if (resp != ERROR) begin
+      fail($sformatf("TABLE[%0d] write with channels enabled: response %0d, expected ERROR", index,
+                     resp));
+      // put the entry back, so that one fault does not fail every later output
+      if (resp == OKAY) write_expect(16'h3000 + 16'(4 * index), table_mem[index], OKAY);
+    end
+  endtask
+
+  // A TABLE write against the first sample of channel 20 after a dsp_clk
+  // reset, with the kept word enabled. The channel is alone on stage-2 bin 3
+  // of partition 2, and that sample reads entry 0 at phase zero. A write that
+  // ends OKAY must reach it; one that ends with ERROR changes nothing.
+  task automatic table_race();
+    logic [27:0] word;
+    logic [31:0] entry_zero;
+    logic        saw_okay;
+    logic        saw_error;
+    logic [31:0] reached;
+    int          span;
+    word = {1'b1, last_word(20)[26:0]};
+    for (int c = 0; c < 64; c++) channel_used[c] = 1'b0;
+    probe_channel = 20;
+    write_freq(20, word, OKAY);
+    entry_zero = table_mem[0];
+    saw_okay = 1'b0;
+    saw_error = 1'b0;
+    reached = '0;
+    span = 27;
+    for (int trial = 0; trial < 30 && !(&reached[RACE_LAST:RACE_FIRST]); trial++) begin
+      logic [31:0] value;
+      logic [31:0] rdata;
+      int          resp;
+      int          lead;
+      int          offset;
+
+      // next offset of the address phase from the stream start not yet met
+      offset = RACE_FIRST;
+      while (reached[offset]) offset++;
+      lead = span - offset;
+
+      // entry 0 turned by a quarter turn, so that every write changes it
+      value = {16'(-$signed(entry_zero[15:0])), entry_zero[31:16]};
+      antenna_mode = ANT_OFF;
+      dsp_reset_pulse(3.0);
+      wait_dsp_alive();
+      read_expect(16'h3000, entry_zero);
+      write_expect(16'h1800 + 16'(4 * 5), 32'h40 | 32'd20, OKAY);
+      // the address phase is ten hclk edges on, the streams start lead + 1
+      // dsp_clk edges on; the count of dsp_clk edges in ten hclk periods
+      // varies by one, so it is measured on every trial
+      probe_count = 0;
+      @(posedge hclk);
+      fork
+        begin
+          wait_cycles(lead);
+          start_streams();
+        end
+        begin
+          repeat (8) @(posedge hclk);
+          ahb(16'h3000, 1'b1, value, 3'd2, NONSEQ, rdata, resp);
+        end
+      join
+      wait_cycles(60);
+      offset = int'(access_armed - stream_start);
+      span = offset + lead;
+      if (offset >= 0 && offset < 32) reached[offset] = 1'b1;
+      if (verbose) begin
+        $display("TABLE[0] write %0d cycles after the stream start: response %0d, first output at %0d",
+                 access_armed - stream_start, resp, probe_cycle[0] - stream_start);
+      end
+      if (mix_entry(stream_mem[channel_offset[20]], 24'd0, word[26:24], value)
+          == mix_entry(stream_mem[channel_offset[20]], 24'd0, word[26:24], entry_zero)) begin
+        fail("first sample of channel 20 cannot tell the two table entries apart");
+      end
+      if (resp == OKAY) begin
+        entry_zero = value;
+        saw_okay = 1'b1;
+      end else if (resp == ERROR) begin
+        saw_error = 1'b1;
+      end else begin
+        fail($sformatf("TABLE[0] write against the first sample: response %0d", resp));
+      end
+      if (probe_count < PROBE_SIZE) begin
+        fail($sformatf("channel 20 gave %0d outputs after its restart", probe_count));
+        continue;
+      end
+      for (int k = 0; k < PROBE_SIZE; k++) begin
+        logic [23:0] phase;
+        logic [31:0] entry;
+        logic [35:0] expected;
+        phase = 24'(k) * word[23:0];
+        entry = phase[21:14] == 8'd0 ? entry_zero : table_mem[phase[21:14]];
+        expected = mix_entry(stream_mem[channel_offset[20] + k], phase, word[26:24], entry);
+        if (probe_seen[k] != expected) begin
+          fail($sformatf("channel 20 output %0d is %h, expected %h after a TABLE[0] write with response %0d",
+                         k, probe_seen[k], expected, resp));
+        end
+      end
+    end
+    if (!(&reached[RACE_LAST:RACE_FIRST])) begin
+      fail($sformatf("TABLE[0] writes reached only offsets %b of the first sample", reached));
+    end
+    if (!saw_okay || !saw_error) begin
+      fail("the TABLE writes did not span the first sample of channel 20");
+    end
+    probe_channel = -1;
   endtask
 
   // TABLE refused while enabled; select entry moved while its bin is active
@@ -1237,6 +1520,7 @@ module nzega_chn_tb;
     int  moved_from;
     int  moved_to;
     int  entry;
+    int  counted [64];
     bring_up("mixed");
     write_freq(50, 28'h8ABCDE1, OKAY);
     start_streams();
@@ -1246,6 +1530,25 @@ module nzega_chn_tb;
     read_error(16'h3000 + 16'(4 * 17));
     write_expect(16'h3000 + 16'(4 * 255), 32'h0, ERROR);
     wait_cycles(300);
+
+    // dsp_clk reset with every FREQ word kept enabled and the map written
+    // again, so the first samples make their channels count as enabled
+    antenna_mode = ANT_JUNK;
+    dsp_reset_pulse(3.0);
+    restart_after_reset = 1'b1;
+    after_dsp_reset();
+    resume_after_dsp_reset();
+    for (int c = 0; c < 64; c++) counted[c] = out_count[c];
+    wait_cycles(300);
+    for (int c = 0; c < 64; c++) begin
+      if (channel_used[c] && out_count[c] == counted[c]) begin
+        fail($sformatf("channel %0d silent after the dsp_clk reset", c));
+      end
+    end
+    write_table_refused(17, 32'h1234_5678);
+    read_error(16'h3000 + 16'(4 * 17));
+    write_table_refused(255, 32'h0);
+    wait_cycles(100);
 
     // stage-5 bin 8 of partition 1 carries channel 10; move it to channel 50
     moved_from = 10;
@@ -1278,6 +1581,7 @@ module nzega_chn_tb;
     read_expect(16'h3000 + 16'(4 * 17), 32'h1234_5678);
     write_expect(16'h3000 + 16'(4 * 17), table_mem[17], OKAY);
     check_no_drops();
+    table_race();
   endtask
 
   // R6 and the register map
@@ -1402,8 +1706,9 @@ module nzega_chn_tb;
   endfunction
 
   // STATUS read in every hclk cycle across the release of the dsp_clk domain.
-  // The hclk end sees the domain released from the second hclk edge after
-  // the reset register rises, so reads up to that edge show bit 0 set.
+  // The reset synchronizer releases at the second hclk edge after the reset
+  // register rises and its registered copy at the third, so reads up to that
+  // edge show bit 0 set.
   task automatic status_sweep();
     realtime edge_time [12];
     logic    status    [12];
@@ -1428,7 +1733,7 @@ module nzega_chn_tb;
     join
     hsel   = 1'b0;
     htrans = IDLE;
-    if (third_edge == 0 || hclk_edge_index(edge_time[11]) < 4) begin
+    if (third_edge == 0 || hclk_edge_index(edge_time[11]) < 5) begin
       fail("STATUS sweep does not span the release");
       return;
     end
@@ -1437,7 +1742,7 @@ module nzega_chn_tb;
       if (edge_time[n] > third_edge - 0.2 && edge_time[n] < third_edge + 0.2) begin
         fail("hclk edge too close to the release");
       end
-      expected = hclk_edge_index(edge_time[n]) <= 2;
+      expected = hclk_edge_index(edge_time[n]) <= 3;
       if (status[n] !== expected) begin
         fail($sformatf("STATUS bit 0 is %b at hclk edge %0d after the reset register rose",
                        status[n], hclk_edge_index(edge_time[n])));
@@ -1514,8 +1819,8 @@ module nzega_chn_tb;
 
     // Exact release of the dsp_clk domain as the hclk end sees it
     status_sweep();
-    access_after_release(2, ERROR);
-    access_after_release(3, OKAY);
+    access_after_release(3, ERROR);
+    access_after_release(4, OKAY);
 
     // Every entry of every select map, written and read back
     read_value(16'h0000, identity);
@@ -1573,6 +1878,7 @@ module nzega_chn_tb;
 
   initial begin
     cycle        = 0;
+    hclk_edges   = 0;
     failures     = 0;
     beats        = 0;
     lag_max      = 0;
@@ -1587,6 +1893,8 @@ module nzega_chn_tb;
     access_armed = 0;
     address_count = 0;
     access_done  = 0;
+    probe_channel = -1;
+    probe_count  = 0;
     held_valid   = 1'b0;
     restart_after_reset = 1'b0;
     table_loaded = 1'b0;
