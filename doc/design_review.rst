@@ -225,9 +225,12 @@ the reason for none, and the check that covers it.
        acknowledge low and abandons an access not yet applied. The ``hclk``
        end waits for two low samples of the acknowledge before a new request
        (specification, section 4.6).
-     - Top bench run ``hclk_reset``: a one-cycle pulse at each phase of a
-       FREQ read and write, then an access in the first cycle. Being added
-       with the RTL change.
+     - Top bench run ``hclk_reset``: 75 trials of a one-cycle pulse over the
+       phases of a FREQ read and write, each followed by an access in the
+       first cycle. Passes. It also passes on the earlier RTL, whose dsp_clk
+       end dropped the access at once, and a bench copy of the RTL without
+       the two-low-samples rule is not caught, so that rule rests on the
+       specification and review alone.
    * - T2
      - An ``hclk`` reset could change the held command while the ``dsp_clk``
        end was still taking it.
@@ -244,9 +247,9 @@ the reason for none, and the check that covers it.
      - medium
      - A TABLE access uses a cycle whose sample does not read the table, so
        it takes no slot (specification, section 4.2).
-     - Top bench: a full table load with 64 bins mapped to disabled
-       channels, with no drop and no lasting lag. Being added with the RTL
-       change.
+     - Top bench run ``freq_collide``: a full table load while a disabled
+       channel runs at one sample per cycle, with no drop and no lag. Passes;
+       on the earlier RTL it dropped 196 samples and left 60 cycles of lag.
    * - T4
      - After a ``dsp_clk`` reset the record of enabled channels was clear
        while the kept FREQ words were enabled, so TABLE writes were taken
@@ -254,8 +257,10 @@ the reason for none, and the check that covers it.
      - low
      - A channel read with its enable set on its first sample after the
        reset counts as enabled again (specification, section 4.2).
-     - Top bench run ``dsp_reset``: TABLE ends with ERROR once the first
-       samples have passed. Being added with the RTL change.
+     - Top bench run ``table_select``: after a ``dsp_clk`` reset with the
+       words kept, TABLE ends with ERROR once the first samples have passed,
+       and a table write raced against the first sample either lands whole
+       or ends with ERROR. Passes; fails on the earlier RTL.
    * - T5
      - The other domain's reset view reached the handshake logic without a
        register, so two flops could resolve one late edge differently and
