@@ -33,6 +33,17 @@ define synthesize
 endef
 
 # ----------------------------------------------------------------------------
+# Simulation of a check bench: $(call simulate,FILE_LIST,TOP,LOG)
+# ----------------------------------------------------------------------------
+# Four states from an unknown start, cells without their timing. An $$error
+# ends the run with a non-zero status.
+CHECK_THREADS ?= 2
+
+define simulate
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads $(CHECK_THREADS) -nospecify > $(3) 2>&1
+endef
+
+# ----------------------------------------------------------------------------
 # Layout: $(call layout,SCRIPT,LOG)
 # ----------------------------------------------------------------------------
 define layout
