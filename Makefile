@@ -24,9 +24,11 @@ TREE_RTL     := rtl/nzega_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sram_64x256.sv \
                 $(sort $(wildcard rtl/tree_*.sv)) rtl/split_tree.sv
 TREE_SDC     := constraints/$(TREE)/func.sdc
 TREE_FLOW    := flow/common/platform.tcl flow/common/scan.tcl flow/$(TREE)/settings.tcl
+TREE_STAGE_TCL := flow/common/checks.tcl flow/common/clock.tcl
 
 .PHONY: synth-$(TREE) floorplan-$(TREE) place-$(TREE) check-$(TREE) \
-        equiv-$(TREE) early-$(TREE) picture-$(TREE) views-$(TREE)
+        equiv-$(TREE) early-$(TREE) picture-$(TREE) views-$(TREE) cts-$(TREE) \
+        route-$(TREE) eco-$(TREE) final-$(TREE) $(TREE) signoff-$(TREE) picture-route-$(TREE)
 
 # Synthesis
 synth-$(TREE): $(TREE_DIR)/synth.v
@@ -80,22 +82,83 @@ early-$(TREE): $(TREE_DIR)/place.odb
 	signoff run signoff/$(TREE).toml -D build=$(BUILD) --early $(TREE_DIR)/place.def \
 	  --out $(BUILD)/signoff/$(TREE).early
 
-# Hand-off views of the latest placement: the abstract, and a timing view of
-# each corner written in a session of its own
-TREE_VIEWS   := $(TREE_DIR)/$(TREE).lef $(foreach corner,SS TT FF,$(TREE_DIR)/$(TREE)_$(corner).lib)
+# Clock tree with the SRAM clock pins on the register tree, then setup and
+# hold repair at SS and FF
+cts-$(TREE): $(TREE_DIR)/cts.odb
+
+$(TREE_DIR)/cts.stamp: $(TREE_DIR)/place.odb FORCE
+	@scripts/stamp.sh $@ $(TREE_DIR)/place.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/$(TREE)/cts.tcl
+
+$(TREE_DIR)/cts.odb: $(TREE_DIR)/cts.stamp
+	STAGE_DIR=$(TREE_DIR) \
+	  $(call layout,flow/$(TREE)/cts.tcl,$(TREE_DIR)/cts.log)
+
+# Global and detailed routing, fill, extraction
+route-$(TREE): $(TREE_DIR)/route.odb
+
+$(TREE_DIR)/route.stamp: $(TREE_DIR)/cts.odb FORCE
+	@scripts/stamp.sh $@ $(TREE_DIR)/cts.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/$(TREE)/route.tcl
+
+$(TREE_DIR)/route.odb: $(TREE_DIR)/route.stamp
+	STAGE_DIR=$(TREE_DIR) \
+	  $(call layout,flow/$(TREE)/route.tcl,$(TREE_DIR)/route.log)
+
+# Last hold and setup repair on the routed database
+eco-$(TREE): $(TREE_DIR)/eco.odb
+
+$(TREE_DIR)/eco.stamp: $(TREE_DIR)/route.odb FORCE
+	@scripts/stamp.sh $@ $(TREE_DIR)/route.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/$(TREE)/eco.tcl
+
+$(TREE_DIR)/eco.odb: $(TREE_DIR)/eco.stamp
+	STAGE_DIR=$(TREE_DIR) \
+	  $(call layout,flow/$(TREE)/eco.tcl,$(TREE_DIR)/eco.log)
+
+# Final layout: the ECO's database and DEF, streamed to GDS with the cells'
+# layouts; the SRAMs stay black boxes
+final-$(TREE): $(TREE_DIR)/final.gds
+
+$(TREE_DIR)/final.def: $(TREE_DIR)/eco.odb
+	cp $(TREE_DIR)/eco.odb $(TREE_DIR)/final.odb
+	cp $(TREE_DIR)/eco.def $@
+
+$(TREE_DIR)/final.gds: $(TREE_DIR)/final.def scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py --def $(TREE_DIR)/final.def --top $(TREE) \
+	  --macros $(TREE_MACROS) --out $@ > $(TREE_DIR)/final_gds.log 2>&1 \
+	  || { tail -20 $(TREE_DIR)/final_gds.log; exit 1; }
+	tail -3 $(TREE_DIR)/final_gds.log
+
+# Hand-off views of the final layout with its parasitics: the abstract, a
+# timing view of each corner written in a session of its own, and the clock
+# latency that the views hold
+TREE_VIEWS   := $(TREE_DIR)/$(TREE).lef $(foreach corner,SS TT FF,$(TREE_DIR)/$(TREE)_$(corner).lib) \
+                $(TREE_DIR)/latency.txt
 
 views-$(TREE): $(TREE_VIEWS)
 
-$(TREE_DIR)/views.stamp: $(TREE_DIR)/place.odb FORCE
-	@scripts/stamp.sh $@ $(TREE_DIR)/place.odb $(TREE_SDC) $(TREE_FLOW) flow/$(TREE)/views.tcl
+$(TREE_DIR)/views.stamp: $(TREE_DIR)/final.def FORCE
+	@scripts/stamp.sh $@ $(TREE_DIR)/final.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/$(TREE)/views.tcl
 
 $(TREE_VIEWS) &: $(TREE_DIR)/views.stamp
+	printf "%-6s %8s %8s %8s\n" corner min_ps max_ps mean_ps > $(TREE_DIR)/latency.txt
 	STAGE_DIR=$(TREE_DIR) CORNER=SS TIMING_VIEW=$(TREE_DIR)/$(TREE)_SS.lib ABSTRACT=$(TREE_DIR)/$(TREE).lef \
 	  $(call layout,flow/$(TREE)/views.tcl,$(TREE_DIR)/views_SS.log)
 	STAGE_DIR=$(TREE_DIR) CORNER=TT TIMING_VIEW=$(TREE_DIR)/$(TREE)_TT.lib \
 	  $(call layout,flow/$(TREE)/views.tcl,$(TREE_DIR)/views_TT.log)
 	STAGE_DIR=$(TREE_DIR) CORNER=FF TIMING_VIEW=$(TREE_DIR)/$(TREE)_FF.lib \
 	  $(call layout,flow/$(TREE)/views.tcl,$(TREE_DIR)/views_FF.log)
+	cat $(TREE_DIR)/latency.txt
+
+# The whole partition from a clean checkout, and its sign-off
+$(TREE): final-$(TREE) views-$(TREE)
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures
+signoff-$(TREE): $(TREE)
+	signoff run signoff/$(TREE).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TREE)
+
+picture-route-$(TREE): $(TREE_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(TREE_DIR)/final.def PICTURE=runs/$(TREE)_route.png \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/picture.tcl
 
 picture-$(TREE): $(TREE_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TREE_DIR)/place.def PICTURE=runs/$(TREE)_place.png \
@@ -113,7 +176,7 @@ TOP_RTL      := rtl/nzega_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sync_2ff.sv rtl/l
                 rtl/lib/regfile_64x64.sv $(sort $(wildcard rtl/chn_*.sv)) rtl/nzega_chn.sv
 TOP_RESETS   := dsp_rst_n hresetn
 TOP_SDC      := constraints/$(TOP)/func.sdc
-TOP_FLOW     := flow/common/platform.tcl flow/common/checks.tcl flow/$(TOP)/settings.tcl
+TOP_FLOW     := flow/common/platform.tcl flow/common/checks.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/scan.tcl
 TOP_VIEWS    := $(TREE_DIR)/$(TREE).lef $(TREE_DIR)/$(TREE)_SS.lib
 TOP_ENV      := STAGE_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/synth.v \
                 TREE_LEF=$(TREE_DIR)/$(TREE).lef TREE_LIB=$(TREE_DIR)/$(TREE)_SS.lib
@@ -162,6 +225,8 @@ picture-$(TOP): $(TOP_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/place.def IMAGE_FILE=runs/$(TOP)_place.png \
 	  TREE_LEF=$(TREE_DIR)/$(TREE).lef $(OPENROAD) -exit -no_init -no_splash flow/$(TOP)/image.tcl
 
+include flow/nzega_chn/top.mk
+
 # ----------------------------------------------------------------------------
 # Continuous integration share of the flow
 # ----------------------------------------------------------------------------
@@ -196,8 +261,10 @@ check-model:
 bench-split_tree bench-nzega_chn: bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.bench
 
+MUTANT_JOBS ?= 4
+
 mutants-split_tree mutants-nzega_chn: mutants-%:
-	signoff run signoff/$*.toml --only coverage,mutants -j 4 --out $(BUILD)/signoff/$*.mutants
+	signoff run signoff/$*.toml --only coverage,mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/$*.mutants
 
 check-docs:
 	for file in README.rst doc/*.rst tools/README.rst runs/*.rst; do \
@@ -206,11 +273,35 @@ check-docs:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# Three lanes share the machine's 15 cores: the partition's bench and
+# mutants, the top's bench and mutants, and the layout flow with its early
+# checks. Each lane keeps to its own share of threads.
+TREE_MUTANT_JOBS ?= 3
+TOP_MUTANT_JOBS  ?= 6
+
+.PHONY: ci ci-tree ci-top signoff
+
 ci:
 	signoff lock
 	$(MAKE) check-docs
 	$(MAKE) check-model
 	$(MAKE) check-vectors
-	$(MAKE) bench-split_tree
-	$(MAKE) mutants-split_tree
-	$(MAKE) ci-flow
+	$(MAKE) -j 3 --output-sync=target ci-tree ci-top ci-flow
+
+ci-tree:
+	$(MAKE) bench-$(TREE)
+	$(MAKE) mutants-$(TREE) MUTANT_JOBS=$(TREE_MUTANT_JOBS)
+
+ci-top:
+	$(MAKE) bench-$(TOP)
+	$(MAKE) mutants-$(TOP) MUTANT_JOBS=$(TOP_MUTANT_JOBS)
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels from a clean checkout
+# ----------------------------------------------------------------------------
+signoff:
+	$(MAKE) signoff-$(TREE)
+	$(MAKE) signoff-$(TOP)
+	$(MAKE) check-own
+
+include checks.mk

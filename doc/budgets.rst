@@ -131,28 +131,35 @@ For a partition of width W and height H the die is 2W + 42 um wide and
 2H + 24 um tall, so a die of 1.2:1 needs W = 1.2 H - 6.6 um. The core lies
 1.08 um inside the partition's edge on every side, which gives
 W\ :sub:`core` = 1.2 H\ :sub:`core` - 6.17 um. The next table derives the
-core from the synthesized netlist of the latest RTL.
+core from the synthesized netlist of the latest RTL and the growth measured
+on the routed partition.
 
 ==================================  ==============  =========================================
 Term                                Value           Derivation
 ==================================  ==============  =========================================
 Cell area after the scan swap       6,961 um2       synthesized netlist, DFFHQN as SDFH
-Growth for placement and the tree   15 %            repair, buffers and clock tree
+Growth to the routed cells          13.5 %          measured 13.0 % (runs, run 9): taps,
+                                                    port, repair, tree and hold buffers,
+                                                    and half a point of margin
 Utilization                         54 %            cells over the core less SRAMs and halos
 SRAM keep-out                       10,931 um2      three columns of two with 2 um halos
-Core area                           25,756 um2      6,961 x 1.15 / 0.54 + 10,931
-Core height                         149.1 um        root of 1.2 H\ :sup:`2` - 6.17 H = 25,756
-Core width                          172.8 um        1.2 x 149.1 - 6.17
-Core aspect, set in the flow        1.16            172.8 / 149.1 = 1.159, rounded
+Core area                           25,563 um2      6,961 x 1.135 / 0.54 + 10,931
+Core height                         148.5 um        root of 1.2 H\ :sup:`2` - 6.17 H = 25,563
+Core width                          172.1 um        1.2 x 148.5 - 6.17
+Core aspect, set in the flow        1.16            172.1 / 148.5 = 1.158, rounded
 ==================================  ==============  =========================================
 
-The flow rounds the core up to whole row pairs and sites. The result is a
-core of 172.854 x 149.040 um and a partition of 175.014 x 151.200 um (1.158),
-which gives a die of 392.040 x 326.430 um (1.201). The offset of 6.6 um
-depends on the channels and the spine, not on the partition's size, so the
-aspect holds to within a few thousandths while the cell area moves by 10%.
-The SRAM columns need 100 um of height plus the 25 um southern band, far less
-than the core's height, so they do not bind.
+The flow rounds the core to whole row pairs and sites. The result is a core
+of 172.206 x 148.500 um and a partition of 174.366 x 150.660 um (1.157),
+which gives a die of about 390.7 x 325.3 um (1.201). The routed cells then
+fill 53.9% of the core less the SRAMs and their halos (runs, run 10). The
+first routed partition, sized for 15% growth, came to 52.6%, and a core
+sized for 12.5% came to 54.02%, over the target, so the margin of half a
+point is kept. The offset of 6.6 um depends on the channels and the spine,
+not on the partition's size, so the aspect holds to within a few thousandths
+while the cell area moves by 10%. The SRAM columns need 100 um of height plus
+the 25 um southern band, far less than the core's height, so they do not
+bind.
 
 6. Clock tree and published latency
 ===================================
@@ -173,42 +180,50 @@ The partition publishes the latency below with its abstract, in
 every register and SRAM clock pin of the routed, extracted layout, with the
 constraints' derates applied (the minimum is early, the maximum late) and
 without the port's driving cell, as the timing views hold it. The mean is
-the mean over the registers, midway between early and late (runs, run 7).
+the mean over the registers, midway between early and late (runs, run 10).
 
 ======  ============  ============  ============
 Corner  Minimum (ps)  Maximum (ps)  Mean (ps)
 ======  ============  ============  ============
-SS      180.7         249.8         205.9
-TT      136.0         190.3         155.2
-FF      109.4         156.5         126.3
+SS      195.7         261.6         225.0
+TT      146.5         197.5         168.7
+FF      118.5         162.1         136.9
 ======  ============  ============  ============
 
-The mean at SS is 44 ps under the 250 ps of section 1, so the top's trunk
-and its delay section carry about 349 ps for the mean insertion of 555 ps.
-A tree of RVT buffers came to a mean of 320 ps, with a wider spread (89 ps
-against 69 ps at SS), a third more hold buffers and half the setup margin
-(runs, run 8), so the faster tree was kept. The spread between the earliest
-early and the latest late arrival, 69 ps at SS, includes the 5% derates on
-both sides. The SRAM clock pins arrive at the late end of the registers'
-spread, the latest of them 4 ps after the latest register at SS.
+The mean at SS is 25 ps under the 250 ps of section 1, so the top's trunk
+and its delay section carry about 330 ps for the mean insertion of 555 ps.
+The latency moved by up to 28 ps between layouts whose cores differ by a
+micron, because the builder clusters the registers anew each time, so the
+top must take it from ``latency.txt`` of the layout that it is built
+against. A tree of RVT buffers came to a mean of 320 ps, with a wider spread,
+a third more hold buffers and half the setup margin (runs, run 8), so the
+faster tree was kept. The spread between the earliest early and the latest
+late arrival, 66 ps at SS, includes the 5% derates on both sides. The SRAM
+clock pins arrive at the late end of the registers' spread, the latest of
+them 1 ps after the latest register at SS. Hold buffers take 4.5% of the
+standard-cell area, against the limit of 10%.
 
 7. Figures of the partition
 ===========================
 
-These figures come from the flow's own runs and rest on the typical-only SRAM
-model, so they are estimates. The first column is the first placement (runs,
-run 2), and the second the placement at the derived aspect (runs, run 5).
+These figures rest on the typical-only SRAM model, so they are estimates.
+The first two columns come from the flow's own runs on the placed partition
+with ideal clocks, before hold repair: the first placement (runs, run 2) and
+the placement at the derived aspect (runs, run 5). The last comes from the
+sign-off run on the routed partition with its clock tree (runs, run 10),
+where hold is repaired and timed at SS and FF.
 
-=================================  ================  ===================
-Figure                             Run 2             Run 5
-=================================  ================  ===================
-Synthesized cells                  40,406            39,970
-Partition die                      170.8 x 155.5 um  175.0 x 151.2 um
-Partition core                     168.6 x 153.4 um  172.9 x 149.0 um
-Utilization, cells over core less  49.2 %            49.1 %
+=================================  ================  ===================  ===================
+Figure                             Run 2             Run 5                Run 10
+=================================  ================  ===================  ===================
+Synthesized cells                  40,406            39,970               39,970
+Partition die                      170.8 x 155.5 um  175.0 x 151.2 um     174.4 x 150.7 um
+Partition core                     168.6 x 153.4 um  172.9 x 149.0 um     172.2 x 148.5 um
+Utilization, cells over core less  49.2 %            49.1 %               53.9 %
 SRAMs and halos
-Utilization with the SRAMs         64.5 %            64.5 %
-Setup WNS and TNS, ideal clocks    +16.5 ps, 0 ps    +12.2 ps, 0 ps
-Hold WNS, ideal, before repair     -10.5 ps          -9.2 ps
-SLVT share of placed cells         15.9 %            15.5 %
-=================================  ================  ===================
+Utilization with the SRAMs         64.5 %            64.5 %               67.3 %
+Setup WNS and TNS at SS            +16.5 ps, 0 ps    +12.2 ps, 0 ps       +27.7 ps, 0 ps
+Hold WNS                           -10.5 ps          -9.2 ps              +6.9 ps (FF)
+Hold buffers, share of cell area   none              none                 4.5 %
+SLVT share of placed cells         15.9 %            15.5 %               17.7 %
+=================================  ================  ===================  ===================

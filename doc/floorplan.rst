@@ -403,12 +403,33 @@ needs more after that. The tree builder's balance was estimated on
 placement, where the clock wires come out slower than extracted, and not by
 the same amount on each branch, so the ECO stage measures the extracted
 layout and trims each branch again, by whole stages behind its root and by
-the size of the chain's last cell. The partitions' figures below are the
+the size of the chain's last cell.
+
+The next table gives the insertion delay of the routed, extracted layout at
+SS with the late derate (runs, run 11), against the partition's published
+latency of 195.7 to 261.6 ps (mean 225.0 ps). The partitions' rows are the
 pin's arrival plus the published minimum and maximum.
+
+==================================  ===========  ===========  ===========
+Sinks                               Min (ps)     Max (ps)     Mean (ps)
+==================================  ===========  ===========  ===========
+Top registers (1,662)               537.3        559.0        549.1
+Link FIFOs (four)                   524.1        535.4
+Frequency, phase and table RAMs     535.1        564.3
+Partitions ``u_tree0`` to ``3``     514.3        581.1        547.3 to 548.1
+Whole design                        514.3        581.1
+==================================  ===========  ===========  ===========
+
+The skew over the whole design is 66.7 ps and the latest sink 581.1 ps,
+within the 100 ps and 595 ps limits. The mean of the top's registers is
+5.9 ps under its 555 ps aim, less than a quarter of a delay stage, so the
+chip offset in the constraints is 5.9 ps optimistic for the antenna inputs
+and ``chan_ready``.
 
 11. Routing, ECO and GDS
 ========================
 
+Every port that switches is given a buffer of its own during placement.
 Signals and clocks route on M2 to M7. After global routing the design is
 repaired for slew and capacitance, then for setup and hold at SS and FF, and
 routed in detail, and every row is filled. The ECO stage extracts the

@@ -12,7 +12,13 @@ Nzega-CHN runs
 
 Every layout run that decided something is listed below, with the stage it
 reached. Timing is at SS in mode ``func``. Until the clock tree is built,
-clocks are ideal and hold is not repaired. Figures rest on the typical-only
+clocks are ideal and hold is not repaired. From the clock tree on, hold is
+the worst of SS and FF, the flow's figures come from its own session with
+both corners loaded (placement estimates after the tree, extracted wires
+after routing), and sign-off rows give the sign-off command's figures. The
+overflow column counts gcell edges without a free track, and the DRC column
+the router's violations. Cell area counts standard cells without taps and
+fill. Figures rest on the typical-only
 SRAM timing views, so they are estimates. Run 3 used a stand-in partition
 view of the planned size, so only its top-level paths mean anything.
 
@@ -25,6 +31,18 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 4     nzega_chn   uncommitted   placement   +27.2      0.0       +8.4        n/a    n/a        1417
 5     split_tree  uncommitted   placement   +12.2      0.0       -9.2        n/a    n/a        7208
 6     nzega_chn   uncommitted   placement   +19.7      0.0       +10.3       n/a    n/a        1413
+7     split_tree  uncommitted   clock tree  +25.0      0.0       +8.0        n/a    n/a        7617
+7     split_tree  uncommitted   routing     +15.2      0.0       +2.4        0      0          7714
+7     split_tree  uncommitted   ECO         +15.2      0.0       +8.3        0      0          7725
+7     split_tree  uncommitted   sign-off    +16.6      0.0       +8.2        0      0          7725
+8     split_tree  uncommitted   routing     +6.8       0.0       +4.6        0      0          7938
+9     split_tree  uncommitted   routing     +17.8      0.0       +6.6        0      0          7791
+10    split_tree  uncommitted   clock tree  +21.9      0.0       +7.9        n/a    n/a        7717
+10    split_tree  uncommitted   routing     +24.4      0.0       +7.5        0      0          7808
+10    split_tree  uncommitted   sign-off    +27.7      0.0       +6.9        0      0          7808
+11    nzega_chn   uncommitted   clock tree  +25.0      0.0       +6.7        n/a    n/a        1646
+11    nzega_chn   uncommitted   routing     +48.5      0.0       -6.6        0      0          1770
+11    nzega_chn   uncommitted   ECO         +41.2      0.0       +10.0       0      0          1780
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -40,3 +58,8 @@ The records below give the cause and the fix of each deciding run.
   against the placed partition's view (``nzega_chn_place.rst``)
 * Runs 5 and 6, the partition at the aspect that gives a die of 1.2:1, and
   the top placed against its views (``aspect.rst``)
+* Runs 7 to 10, the partition's clock tree, routing, ECO, GDS, views and
+  sign-off (``split_tree-route.rst``)
+* Run 11 and its sign-off run 12, the top's scan chains, clock tree,
+  routing, ECO and GDS against the routed partition
+  (``nzega_chn_route.rst``)

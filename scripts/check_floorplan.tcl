@@ -274,7 +274,7 @@ if {$plain} {
   fail scan "$plain flops without scan"
 }
 # The next scan input or the chain's port, through the buffers and inverters
-# that repair puts on a scan net
+# that repair puts on a scan net, clock inverters among them on long wires
 proc scan_next {net port {depth 0}} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} { return [list port $bterm] }
@@ -285,7 +285,7 @@ proc scan_next {net port {depth 0}} {
   if {$depth >= 6} { return {} }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         set found [scan_next [$output getNet] $port [expr {$depth + 1}]]

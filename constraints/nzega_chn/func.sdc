@@ -18,13 +18,6 @@ set hclk_period 2500.0
 set chip_insertion 595.0
 set tree_insertion 555.0
 
-# Latency held in the partitions' timing views: the published figure, unless
-# the flow reads views of an earlier stage and says what they hold
-set partition_latency 250.0
-if {[info exists ::partition_view_latency]} {
-  set partition_latency $::partition_view_latency
-}
-
 create_clock -name dsp_clk -period $dsp_period  [get_ports dsp_clk]
 create_clock -name hclk    -period $hclk_period [get_ports hclk]
 
@@ -35,11 +28,11 @@ set_clock_uncertainty -hold  8.0  [get_clocks {dsp_clk hclk}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
-  # Until the tree is built, the planned insertion stands in for it. The
-  # partitions' timing views hold their own latency, so their clock pins
-  # get only the top trunk's share.
+  # Until the tree is built, the planned insertion stands in for it, at
+  # every register of the top and of the partitions. The timer takes the
+  # tree that a partition's timing view holds off the ideal latency at its
+  # clock pin, so the pins need no figure of their own.
   set_clock_latency $tree_insertion [get_clocks dsp_clk]
-  set_clock_latency [expr {$tree_insertion - $partition_latency}] [get_pins u_tree*/dsp_clk]
 }
 
 # ----------------------------------------------------------------------------
@@ -92,10 +85,10 @@ set_input_delay  {*}$dsp_outside -min 0.0                           [get_ports c
 set_output_delay {*}$dsp_outside -max 355.0                         $channel_outputs
 set_output_delay {*}$dsp_outside -min [expr {-$chip_offset}]        $channel_outputs
 
-# Scan ports, idle in this mode
-set_input_delay  {*}$dsp_outside -max 400.0 [get_ports scan_in[*]]
-set_input_delay  {*}$dsp_outside -min 0.0   [get_ports scan_in[*]]
-set_output_delay {*}$dsp_outside -max 400.0 [get_ports scan_out[*]]
+# Scan outputs, idle in this mode. Each comes from the last flop of a
+# partition's chain at the far end of the die, and only the tester reads it,
+# in shift.
+set_output_delay {*}$dsp_outside -max 200.0 [get_ports scan_out[*]]
 set_output_delay {*}$dsp_outside -min 0.0   [get_ports scan_out[*]]
 
 # ----------------------------------------------------------------------------
@@ -111,6 +104,10 @@ set_input_delay  {*}$hclk_outside -max $ahb_budget $ahb_inputs
 set_input_delay  {*}$hclk_outside -min 0.0         $ahb_inputs
 set_output_delay {*}$hclk_outside -max $ahb_budget $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.0         $ahb_outputs
+
+# Scan inputs, idle in this mode, enter the chains at hclk flops
+set_input_delay  {*}$hclk_outside -max 400.0 [get_ports scan_in[*]]
+set_input_delay  {*}$hclk_outside -min 0.0   [get_ports scan_in[*]]
 
 # ----------------------------------------------------------------------------
 # Asynchronous reset
@@ -150,3 +147,18 @@ set_max_delay [expr {$ahb_budget + $dsp_period}] -ignore_clock_latency -from [ge
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks dsp_clk]
 set_max_delay $dsp_period -ignore_clock_latency -from [get_cells rst_n*] -to [get_clocks hclk]
 set_false_path -hold -from [get_cells rst_n*] -to [get_clocks hclk]
+
+# ----------------------------------------------------------------------------
+# Scan lockup latches
+# ----------------------------------------------------------------------------
+
+# Each chain passes from its hclk flops to its dsp_clk flops through a lockup
+# latch on hclk. In this mode scan_en holds every scan input off, so the
+# latch's path into a dsp_clk flop is a crossing that carries no data. It is
+# bounded by one dsp_clk period and has no hold check. The latches exist
+# only once the chains are stitched.
+set lockups [all_registers -level_sensitive -cells]
+if {[llength $lockups]} {
+  set_max_delay $dsp_period -ignore_clock_latency -from $lockups -to [get_clocks dsp_clk]
+  set_false_path -hold -from $lockups -to [get_clocks dsp_clk]
+}

@@ -15,13 +15,6 @@ set shift_period 10000.0
 # Planned insertion of this block's tree at SS
 set tree_insertion 555.0
 
-# Latency held in the partitions' timing views: the published figure, unless
-# the flow reads views of an earlier stage and says what they hold
-set partition_latency 250.0
-if {[info exists ::partition_view_latency]} {
-  set partition_latency $::partition_view_latency
-}
-
 create_clock -name dsp_clk -period $shift_period [get_ports dsp_clk]
 create_clock -name hclk    -period $shift_period [get_ports hclk]
 
@@ -32,11 +25,11 @@ set_clock_uncertainty -hold  8.0  [get_clocks {dsp_clk hclk}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
-  # Until the tree is built, the planned insertion stands in for it. The
-  # partitions' timing views hold their own latency, so their clock pins
-  # get only the top trunk's share.
+  # Until the tree is built, the planned insertion stands in for it, at
+  # every register of the top and of the partitions. The timer takes the
+  # tree that a partition's timing view holds off the ideal latency at its
+  # clock pin, so the pins need no figure of their own.
   set_clock_latency $tree_insertion [get_clocks dsp_clk]
-  set_clock_latency [expr {$tree_insertion - $partition_latency}] [get_pins u_tree*/dsp_clk]
 }
 
 # ----------------------------------------------------------------------------
@@ -77,7 +70,7 @@ set tester_budget [expr {0.4 * $shift_period}]
 
 set dsp_outside [at_mean_arrival dsp_clk]
 
-set dsp_inputs  [get_ports {ant0_* ant1_* ant2_* ant3_* chan_ready scan_in[*]}]
+set dsp_inputs  [get_ports {ant0_* ant1_* ant2_* ant3_* chan_ready}]
 set dsp_outputs [get_ports {chan_valid chan_id[*] chan_i[*] chan_q[*] scan_out[*]}]
 set_input_delay  {*}$dsp_outside -max $tester_budget $dsp_inputs
 set_input_delay  {*}$dsp_outside -min 0.0            $dsp_inputs
@@ -90,9 +83,33 @@ set_output_delay {*}$dsp_outside -min 0.0            $dsp_outputs
 
 set hclk_outside [at_mean_arrival hclk]
 
-set ahb_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+# The chains start at hclk flops
+set ahb_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[*]}]
 set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
 set_input_delay  {*}$hclk_outside -max $tester_budget $ahb_inputs
 set_input_delay  {*}$hclk_outside -min 0.0            $ahb_inputs
 set_output_delay {*}$hclk_outside -max $tester_budget $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.0            $ahb_outputs
+
+# ----------------------------------------------------------------------------
+# hclk and dsp_clk crossings
+# ----------------------------------------------------------------------------
+
+# Both clocks come from the tester with one waveform, so their paths are
+# timed against each other. The chains cross only through the lockup
+# latches. Every other path between the clocks ends at a functional input
+# that scan_en has deselected, or at a reset synchronizer's clear, and
+# carries nothing while the chains shift. These paths keep a bound of one
+# shift period and have no hold check.
+set ahb_held [get_cells {u_ahb.request* u_ahb.command_*}]
+set_max_delay $shift_period -ignore_clock_latency -from $ahb_held -to [get_clocks dsp_clk]
+set_false_path -hold -from $ahb_held -to [get_clocks dsp_clk]
+
+# The acknowledge side's held flops into hclk, for the same reason
+set dsp_held [get_cells {u_crossing.acknowledge* u_crossing.ack_error* u_crossing.ack_data*}]
+set_max_delay $shift_period -ignore_clock_latency -from $dsp_held -to [get_clocks hclk]
+set_false_path -hold -from $dsp_held -to [get_clocks hclk]
+
+# The reset register into the hclk reset synchronizer's clear, for the same reason
+set_max_delay $shift_period -ignore_clock_latency -from [get_cells rst_n*] -to [get_clocks hclk]
+set_false_path -hold -from [get_cells rst_n*] -to [get_clocks hclk]

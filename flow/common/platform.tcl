@@ -18,20 +18,32 @@ foreach macro $macros {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views, one corner, SS unless the stage names another
+# Timing views
 # ----------------------------------------------------------------------------
-if {![info exists corner]} {
-  set corner SS
+# One corner, SS unless the stage names another, or several for the repair
+# steps, each then a corner of its own in the session.
+if {![info exists corners]} {
+  if {![info exists corner]} {
+    set corner SS
+  }
+  set corners [list $corner]
 }
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro $macros {
-  read_liberty $lib_dir/$macro.lib
+foreach view_corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_${vt}_${view_corner}_nldm_220122.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${view_corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_AO_${vt}_${view_corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_OA_${vt}_${view_corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${view_corner}_nldm_220123.lib
+  }
+  # The SRAMs have one typical view, which serves every corner
+  foreach macro $macros {
+    read_liberty {*}$scope $lib_dir/$macro.lib
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,7 @@ set out     $::env(STAGE_DIR)
 source flow/$design/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/$design/scan.tcl
 
 read_lef     $::env(TREE_LEF)
 read_liberty $::env(TREE_LIB)
@@ -259,13 +260,18 @@ foreach inst [$block getInsts] {
 check_macros
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+swap_top_scan_flops scan_en
+
+# ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-source flow/$design/pins.tcl
 source flow/$design/power.tcl
+source flow/$design/pins.tcl
 check_supplies
 
 write_db  $out/floorplan.odb

@@ -16,8 +16,12 @@ read_lef $::env(TREE_LEF)
 read_def $::env(DEF_FILE)
 
 # Supply wires would hide the cells, and above 0.25 um a pixel the cells
-# are not drawn at all
-save_image -resolution 0.25 \
+# are not drawn at all. The routed layout is drawn coarser, for its wires.
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)

@@ -28,8 +28,8 @@ proc span {low high} {
 # ----------------------------------------------------------------------------
 # Clock and reset, middle of the south edge
 # ----------------------------------------------------------------------------
-place_pin -pin_name dsp_clk   -layer $pin_layer_vertical -location [list $middle_x 0] -pin_size {0.048 0.5}
-place_pin -pin_name dsp_rst_n -layer $pin_layer_vertical -location [list [expr {$middle_x + 0.96}] 0] -pin_size {0.048 0.5}
+set_io_pin_constraint -pin_names {dsp_clk dsp_rst_n} -group -order \
+  -region bottom:[span [expr {$middle_x - $clock_clearance}] [expr {$middle_x + $clock_clearance}]]
 
 # ----------------------------------------------------------------------------
 # Antennas, south edge of the spine, west to east
@@ -58,5 +58,31 @@ set names [ports_matching scan_out* scan_in* scan_en test_mode hresetn hclk hsel
 set_io_pin_constraint -pin_names $names -group -order \
   -region left:[span [expr {$middle_y - $west_pin_band / 2.0}] [expr {$middle_y + $west_pin_band / 2.0}]]
 
+# ----------------------------------------------------------------------------
+# Supply straps on the pin layers
+# ----------------------------------------------------------------------------
+# Pins on the south and north edges keep off the grid's M5 straps, which
+# reach both edges in the spine.
+set excluded {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $pin_layer_vertical} continue
+      set low  [expr {[microns [$box xMin]] - $pin_spacing}]
+      set high [expr {[microns [$box xMax]] + $pin_spacing}]
+      if {[$box yMin] <= 0} {
+        lappend excluded bottom:[span $low $high]
+      }
+      if {[$box yMax] >= [um $die_height]} {
+        lappend excluded top:[span $low $high]
+      }
+    }
+  }
+}
+
+set exclusions {}
+foreach interval [lsort -unique $excluded] {
+  lappend exclusions -exclude $interval
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_spacing -corner_avoidance 0
+  -min_distance $pin_spacing -corner_avoidance 0 {*}$exclusions

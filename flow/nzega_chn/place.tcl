@@ -8,6 +8,7 @@ set out     $::env(STAGE_DIR)
 source flow/$design/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/$design/scan.tcl
 
 read_lef     $::env(TREE_LEF)
 read_liberty $::env(TREE_LIB)
@@ -20,9 +21,28 @@ restrict_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # ----------------------------------------------------------------------------
+# Scan chains and scan_en tree
+# ----------------------------------------------------------------------------
+# A first placement by wire length alone gives the flop locations that the
+# chains and the scan_en groups follow.
+global_placement -density $placement_density -random_seed $placement_seed -skip_routability
+stitch_top_chains $scan_chains $scan_band $partition_order scan_in scan_out $lockup_master $scan_buffer
+build_enable_tree scan_en $scan_en_leaf_size $scan_en_branch_size $scan_en_buffer
+global_connect
+
+# The lockup latches' exceptions match only once the chains stand
+read_sdc constraints/$design/func.sdc
+
+# Every port that switches meets a buffer of its own. The clocks and the
+# inputs under case analysis (scan_en, test_mode) are left out by the
+# command.
+buffer_ports
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $placement_density -random_seed $placement_seed
+global_placement -timing_driven -skip_initial_place -density $placement_density \
+  -random_seed $placement_seed
 estimate_parasitics -placement
 repair_design
 detailed_placement

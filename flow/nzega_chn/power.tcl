@@ -37,7 +37,10 @@ add_pdn_connect -grid die -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 # Partitions and SRAMs
 # ----------------------------------------------------------------------------
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master
+# The halo keeps the spine's M5 and M6 straps clear of the partitions' own
+# metal at their edges
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
+  -halo [list $partition_grid_halo $partition_grid_halo $partition_grid_halo $partition_grid_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macros \
@@ -72,10 +75,14 @@ proc add_bump {net x y} {
     $bterm setSpecial
   }
   set half [expr {[um $::bump_size] / 2}]
+  set layer [[ord::get_db_tech] findLayer M9]
   set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin [[ord::get_db_tech] findLayer M9] \
-    [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+  odb::dbBox_create $pin $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
   $pin setPlacementStatus FIRM
+
+  # The pad's metal, which the pin shape alone does not draw
+  set wire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $wire $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] STRIPE
 }
 
 set half   [expr {[um $bump_size] / 2}]

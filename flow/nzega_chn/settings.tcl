@@ -18,10 +18,6 @@ set site_width        0.054
 set row_height        0.27
 set output_depth     20.0
 
-# Clock latency held in the partition's timing views, which are written from
-# the placed partition before its tree is built
-set partition_view_latency 0.0
-
 # Slot of each partition: column, row and orientation. Antennas 0 to 3 run
 # west to east along the south edge, so the outer antennas feed the lower row
 # and the inner ones climb the spine.
@@ -37,7 +33,7 @@ set partition_slots {
 # ----------------------------------------------------------------------------
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
-set pin_spacing          0.144
+set pin_spacing          0.096
 set clock_clearance      2.0
 set west_pin_band       28.0
 
@@ -50,16 +46,73 @@ set max_routing_layer M7
 # ----------------------------------------------------------------------------
 # Taps, grid and bumps
 # ----------------------------------------------------------------------------
-set tap_master   TAPCELL_ASAP7_75t_R
-set tap_distance 25
-set mesh_pitch   25.0
-set mesh_offset   5.0
-set mesh_width    1.6
-set bump_pitch   50.0
-set bump_size    16.0
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25
+set mesh_pitch          25.0
+set mesh_offset          5.0
+set mesh_width           1.6
+set bump_pitch          50.0
+set bump_size           16.0
+set partition_grid_halo  1.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Each chain enters the partitions after the top's own segment, in the
+# order below, and ends at the west edge.
+set scan_chains          8
+set scan_band            10.0
+set partition_order      {u_tree0 u_tree1 u_tree2 u_tree3}
+set lockup_master        DLLx1_ASAP7_75t_R
+set scan_buffer          BUFx2_ASAP7_75t_R
+set scan_en_buffer       BUFx4_ASAP7_75t_R
+set scan_en_leaf_size    24
+set scan_en_branch_size  12
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set placement_density 0.60
 set placement_seed    3
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Mean insertion delay of the dsp_clk sinks at SS, which the port budgets
+# count from
+set clock_target           555.0
+# Limit on the insertion delay to every register and SRAM clock pin, and
+# the margin kept below it
+set clock_limit            595.0
+set clock_guard              5.0
+set clock_root_buffer      BUFx12f_ASAP7_75t_R
+set clock_buffers          {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set clock_max_skew         40
+set clock_trunk_buffer     BUFx12f_ASAP7_75t_R
+set clock_trunk_step       90.0
+set clock_delay_buffer     BUFx4_ASAP7_75t_R
+set clock_delay_guess      35.0
+set clock_root_sizes       {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                            BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R
+                            BUFx2_ASAP7_75t_R}
+set clock_macro_buffer     BUFx4_ASAP7_75t_R
+set fifo_master            fakeregfile_32x46
+set fifo_lead              30.0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set area_per_period      10
+set hold_margin          5.0
+set hold_buffer_percent  8
+set eco_hold_margin      3.0
+set eco_rounds           2
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set route_iterations 64
+set fill_masters     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -32,6 +32,10 @@ global_connect
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -skip_initial_place -density $placement_density \
   -random_seed $placement_seed
+
+# Sign-off wants a buffer between each switching input and its logic, and
+# repair leaves some inputs bare, so every input gets one here
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -1,6 +1,6 @@
 # ============================================================================
 # settings.tcl
-# split_tree floorplan, grid and placement settings
+# split_tree flow settings, stage by stage
 # ============================================================================
 
 set macros {fakeram7_64x256}
@@ -9,10 +9,12 @@ set macros {fakeram7_64x256}
 # Floorplan
 # ----------------------------------------------------------------------------
 # Utilization counts standard cells over the core less the SRAMs and their
-# halos. Growth covers what placement, repair and the clock tree will add.
+# halos. Growth covers what taps, placement, repair, the clock tree and hold
+# buffers add to the synthesized cells, as measured on the routed partition
+# (13.0%), with half a point more so that the routed figure stays under 54%.
 # The core aspect is the one at which the top's die comes out at 1.2:1.
 set utilization     0.54
-set growth          0.15
+set growth          0.135
 set aspect          1.16
 set core_margin     1.08
 set site            asap7sc7p5t
@@ -72,3 +74,38 @@ set scan_band       10.8
 # ----------------------------------------------------------------------------
 set placement_density 0.62
 set placement_seed    1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers and M5 wires aim the partition latency at the planned 250 ps at
+# SS. Times are in ps.
+set clock_port             dsp_clk
+set clock_wire_layer       M5
+set clock_buffers          {BUFx12_ASAP7_75t_L}
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_macro_buffer     BUFx12_ASAP7_75t_L
+set clock_max_skew         25
+set clock_cluster_size     24
+set clock_cluster_diameter 20
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set setup_margin 10
+set hold_margin  8
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set route_adjustment   0.25
+set route_setup_margin 5
+set route_iterations   64
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+set eco_setup_margin 2
+set eco_hold_margin  3

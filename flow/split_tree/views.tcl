@@ -1,6 +1,6 @@
 # ============================================================================
 # views.tcl
-# split_tree abstract and timing view of one corner
+# split_tree abstract, timing view and latency of one corner
 # ============================================================================
 
 set design  split_tree
@@ -8,8 +8,9 @@ set out     $::env(STAGE_DIR)
 set corner  $::env(CORNER)
 source flow/$design/settings.tcl
 source flow/common/platform.tcl
+source flow/common/clock.tcl
 
-read_db $out/place.odb
+read_db $out/final.odb
 
 # ----------------------------------------------------------------------------
 # Constraints without port drivers
@@ -36,14 +37,29 @@ set copy [open $out/views_$corner.sdc w]
 puts $copy [join $kept "\n"]
 close $copy
 
+# Port budgets count from the mean register arrival of the built tree
+set ::clock_tree_built 1
 read_sdc $out/views_$corner.sdc
-read_wire_parasitics
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the final layout
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/views_$corner.spef
+read_spef $out/views_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(TIMING_VIEW)
+
+# Published latency, every register and SRAM clock pin, early and late
+# derates applied
+set row [lindex [dict values [clock_figures $clock_port]] 0]
+set channel [open $out/latency.txt a]
+puts $channel [format "%-6s %8.1f %8.1f %8.1f" $corner {*}[lrange $row 0 2]]
+close $channel
 if {[info exists ::env(ABSTRACT)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
 }

@@ -1,0 +1,101 @@
+# ============================================================================
+# corners.tcl
+# nzega_chn views at the slow and fast corners
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+read_lef $::env(TREE_LEF)
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# Setup is repaired at SS and hold at SS and FF. The SRAMs have one view,
+# which serves both corners. The partition has a view of each corner beside
+# the SS view that make names.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+  read_liberty -corner $corner [regsub {_SS\.lib$} $::env(TREE_LIB) _${corner}.lib]
+}
+
+proc restrict_cells {} {
+  # Weak fractional drives and the Q-output flops, which have no scan twin
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+  # The top's cells are a small share of the die, so repair may pay more
+  # area for each picosecond than its default
+  set_opt_config -area_per_period $::area_per_period
+}
+
+# The hold buffers give the most delay for their area, so hold repair alone
+# may use them despite their fractional drive
+proc repair_hold {margin percent} {
+  set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -warn_on_max_buffer_count
+  set_dont_use $delay_cells
+}
+
+proc read_wire_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+  # Clock wires run on M5, which has a third of the platform's clock value
+  set_wire_rc -clock -layer M5
+}
+
+# ----------------------------------------------------------------------------
+# Partition latency
+# ----------------------------------------------------------------------------
+# The routed partition publishes its SS latency, minimum, maximum and mean,
+# in a file beside its views. Without it, the views are those of a placed
+# partition, which has no tree.
+proc partition_latency {} {
+  set file [file join [file dirname $::env(TREE_LEF)] latency.txt]
+  if {[file exists $file]} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text \n] {
+      set words [regexp -all -inline {[-0-9.eE+]+|[A-Za-z_]+} $line]
+      if {[lsearch -exact $words SS] < 0} continue
+      set numbers [lmap word $words { if {![string is double -strict $word]} continue; set word }]
+      if {[llength $numbers] >= 2} {
+        lassign $numbers low high mean
+        if {$mean eq ""} {
+          set mean [expr {($low + $high) / 2.0}]
+        }
+        # The file may give ns or ps
+        if {$high < 5.0} {
+          set low  [expr {$low * 1000.0}]
+          set high [expr {$high * 1000.0}]
+          set mean [expr {$mean * 1000.0}]
+        }
+        puts [format "latency: partition publishes %.1f to %.1f ps, mean %.1f ps, at SS (%s)" $low $high $mean $file]
+        return [list $low $high $mean]
+      }
+    }
+    error "latency: no SS line with a minimum and maximum in $file"
+  }
+  puts "latency: no published latency, so the views are taken as those of a partition without a tree"
+  return {0.0 0.0 0.0}
+}

@@ -1,0 +1,194 @@
+# ============================================================================
+# eco.tcl
+# nzega_chn timing ECO on the routed database
+# ============================================================================
+
+set design  nzega_chn
+set out     $::env(STAGE_DIR)
+source flow/$design/settings.tcl
+source flow/$design/corners.tcl
+source flow/common/checks.tcl
+
+read_db $out/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design/func.sdc
+read_wire_parasitics
+restrict_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_touch [get_cells {clock_* clkbuf_*}]
+lassign [partition_latency] latency_low latency_high latency_mean
+
+proc extract_corners {name} {
+  global out platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
+proc worst {side} {
+  with_output_to_variable text { report_worst_slack -$side -digits 3 }
+  lindex $text end
+}
+
+proc register_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock dsp_clk -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+
+proc pin_mean {pins} {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+
+proc branch_arrival {branch} {
+  if {$branch eq "spine"} {
+    return [register_mean]
+  }
+  pin_mean [get_pins u_tree*/dsp_clk]
+}
+
+# ----------------------------------------------------------------------------
+# Misses on the extracted layout
+# ----------------------------------------------------------------------------
+# The tree was balanced on placement estimates, which put the clock wires
+# slower than extraction does, and not by the same amount on every branch.
+# Each branch is moved back to its aim by whole delay stages behind its root
+# buffer, and the rest of a stage by the size of the chain's last cell.
+proc trim_branch {branch need round} {
+  global clock_delay_guess clock_delay_buffer clock_root_sizes clock_trunk_buffer
+  set block [ord::get_db_block]
+  set root  [$block findInst clock_${branch}_root]
+  set net   [[$root findITerm Y] getNet]
+  lassign [$root getLocation] x y
+  set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  set start [branch_arrival $branch]
+
+  set stages [expr {max(0, int(floor($need / $clock_delay_guess)))}]
+  for {set index 0} {$index < $stages} {incr index} {
+    insert_buffer -buffer_cell $clock_delay_buffer -net [$net getName] -location $location \
+      -buffer_name clock_trim_${branch}_${round}_$index -net_name clock_trim_${branch}_${round}_${index}_net
+  }
+  estimate_parasitics -global_routing
+
+  # The last cell of the chain drives the branch's own loads, so its size
+  # moves the arrival most
+  set last $root
+  while {1} {
+    set loads [lmap iterm [[[$last findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm getInst
+    }]
+    if {[llength $loads] != 1 || ![string match clock_trim_* [[lindex $loads 0] getName]]} break
+    set last [lindex $loads 0]
+  }
+  unset_dont_touch [get_cells [$last getName]]
+  set best [[$last getMaster] getName]
+  set best_error [expr {abs([branch_arrival $branch] - $start - $need)}]
+  set sizes [concat $clock_root_sizes [list $clock_trunk_buffer]]
+  foreach master [lsort -unique $sizes] {
+    replace_cell $last $master
+    estimate_parasitics -global_routing
+    set error [expr {abs([branch_arrival $branch] - $start - $need)}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  replace_cell $last $best
+  estimate_parasitics -global_routing
+  puts [format "eco: %s branch %d stages, %s a %s, for %.1f ps, %.1f ps off" $branch $stages \
+    [$last getName] $best $need $best_error]
+}
+
+# ----------------------------------------------------------------------------
+# Repair rounds, only where the routed layout misses
+# ----------------------------------------------------------------------------
+# Unchanged cells are locked, so legalization moves only the new and resized
+# ones, and the router keeps every wire it has no reason to touch. A second
+# round measures the trim on the new extraction and sets the root sizes
+# again.
+set partition_aim [expr {min($clock_target - $latency_mean, $clock_limit - $clock_guard - $latency_high)}]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  extract_corners eco_round_$round
+  set needs [dict create \
+    spine     [expr {$clock_target - [branch_arrival spine]}] \
+    partition [expr {$partition_aim - [branch_arrival partition]}]]
+  puts [format "eco: round %d, registers' mean arrival %.1f ps, partition pins %.1f ps against %.1f ps at SS" \
+    $round [branch_arrival spine] [branch_arrival partition] $partition_aim]
+  set trims [dict filter $needs script {branch need} { expr {abs($need) > $clock_delay_guess / 4} }]
+  set setup_miss [expr {[worst max] < 0}]
+  set hold_miss  [expr {[worst min] < 0}]
+  if {!$setup_miss && !$hold_miss && ![dict size $trims]} {
+    puts "eco: setup [worst max] ps, hold [worst min] ps, clock on its aim, nothing to repair"
+    break
+  }
+  puts "eco: setup [worst max] ps, hold [worst min] ps, repairing"
+
+  set block [ord::get_db_block]
+  remove_fillers
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  global_route -allow_congestion
+  global_route -start_incremental
+  if {[dict size $trims]} {
+    unset_dont_touch [get_cells {clock_spine_root clock_partition_root}]
+    estimate_parasitics -global_routing
+    dict for {branch need} $trims {
+      trim_branch $branch $need $round
+    }
+    set_dont_touch [get_cells {clock_* clkbuf_*}]
+  }
+  if {$setup_miss} {
+    repair_timing -setup
+  }
+  repair_hold $eco_hold_margin $hold_buffer_percent
+  set locked {}
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  filler_placement $fill_masters
+  global_connect
+}
+check_placement
+
+write_db  $out/eco.odb
+write_def $out/eco.def
+
+# ----------------------------------------------------------------------------
+# Reports on extracted parasitics
+# ----------------------------------------------------------------------------
+extract_corners eco
+report_worst_slack -max -digits 1 > $out/eco_timing.rpt
+report_tns -digits 1 >> $out/eco_timing.rpt
+report_worst_slack -min -digits 1 >> $out/eco_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> $out/eco_timing.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $out/eco_timing.rpt
+report_design_area >> $out/eco_timing.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+source flow/$design/clock_report.tcl
+write_clock_report $out/eco_clock.rpt $latency_low $latency_high
+write_hold_report $out/eco_hold.rpt

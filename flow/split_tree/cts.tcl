@@ -1,0 +1,74 @@
+# ============================================================================
+# cts.tcl
+# split_tree clock tree, hold and setup repair
+# ============================================================================
+
+set design  split_tree
+set out     $::env(STAGE_DIR)
+set corners {SS FF}
+source flow/$design/settings.tcl
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/common/clock.tcl
+file delete $out/cts_clock.rpt
+
+read_db $out/place.odb
+read_sdc constraints/$design/func.sdc
+read_wire_parasitics
+restrict_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree is estimated on M5, where its trunks run, because the platform's
+# default clock wire is nearly three times as resistive.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The builder would give the SRAMs a tree of their own and clock them early,
+# so their clock pins stay off the net until the register tree stands.
+set sram_clocks [detach_macro_clocks $clock_port]
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter
+
+attach_macro_clocks $sram_clocks $clock_port $clock_macro_buffer
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+# Port budgets now count from the mean register arrival.
+set ::clock_tree_built 1
+read_sdc constraints/$design/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree $out/cts_clock.rpt "after the tree"
+
+# ----------------------------------------------------------------------------
+# Repair, setup first, then hold at SS and FF
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+check_placement
+check_macros
+check_supplies
+
+report_clock_tree $out/cts_clock.rpt "after repair"
+report_hold_cells $out/cts_hold.rpt
+report_stage_timing $out/cts_timing.rpt
+
+write_db  $out/cts.odb
+write_def $out/cts.def

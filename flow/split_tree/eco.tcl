@@ -1,0 +1,97 @@
+# ============================================================================
+# eco.tcl
+# split_tree timing ECO on the routed database
+# ============================================================================
+
+set design  split_tree
+set out     $::env(STAGE_DIR)
+set corners {SS FF}
+source flow/$design/settings.tcl
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/common/clock.tcl
+
+read_db $out/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/$design/func.sdc
+set_propagated_clock [all_clocks]
+read_wire_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+restrict_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+proc extract_corners {name} {
+  global out platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out/$name.spef
+  }
+}
+
+proc worst {side} {
+  with_output_to_variable text {report_worst_slack -$side -digits 3}
+  lindex $text end
+}
+
+# ----------------------------------------------------------------------------
+# Misses on the extracted layout
+# ----------------------------------------------------------------------------
+extract_corners eco_start
+report_stage_timing $out/eco_start_timing.rpt
+set setup_miss [expr {[worst max] < 0}]
+set hold_miss  [expr {[worst min] < 0}]
+
+# ----------------------------------------------------------------------------
+# Repair round, only where the routed layout misses
+# ----------------------------------------------------------------------------
+# Unchanged cells are locked, so legalization moves only the new and resized
+# ones, and the router keeps every wire it has no reason to touch.
+if {$setup_miss || $hold_miss} {
+  puts "eco: setup [worst max] ps, hold [worst min] ps, repairing"
+  set block [ord::get_db_block]
+  remove_fillers
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  global_route -allow_congestion
+  global_route -start_incremental
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set locked {}
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  filler_placement $fill_cells
+  global_connect
+} else {
+  puts "eco: setup [worst max] ps, hold [worst min] ps, nothing to repair"
+}
+check_placement
+
+# ----------------------------------------------------------------------------
+# Database, before extraction
+# ----------------------------------------------------------------------------
+write_db  $out/eco.odb
+write_def $out/eco.def
+
+extract_corners eco
+report_stage_timing $out/eco_timing.rpt
+file delete $out/eco_clock.rpt
+report_clock_tree $out/eco_clock.rpt "after the ECO, extracted"
+report_hold_cells $out/eco_hold.rpt
