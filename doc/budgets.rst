@@ -227,3 +227,25 @@ Hold WNS                           -10.5 ps          -9.2 ps              +6.9 p
 Hold buffers, share of cell area   none              none                 4.5 %
 SLVT share of placed cells         15.9 %            15.5 %               17.7 %
 =================================  ================  ===================  ===================
+
+8. RTL freeze and outline
+=========================
+
+The RTL of both levels is frozen at commit 403b382. The core that gives 54%
+utilization by the review's definition (finding R10) is therefore fixed from
+the routed partition of run 10, and the die of the top follows from it with
+the spine and channels of the top-level floorplan. The next table gives the
+outline.
+
+=================================  ==============================================
+Item                               Outline
+=================================  ==============================================
+Partition core                     172.2 x 148.5 um, routed utilization 53.9 %
+Partition die                      174.4 x 150.7 um (26,270 um2)
+Top die                            392.0 x 326.4 um (0.1280 mm2), aspect 1.201
+Top channels                       6 um at the die edges, 12 um between the rows
+Spine                              30 um wide
+=================================  ==============================================
+
+A later RTL change needs a reason from a report, a review finding or a failing
+test, and moves this outline only by a new run recorded in the run table.

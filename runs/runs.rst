@@ -37,12 +37,12 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 7     split_tree  uncommitted   sign-off    +16.6      0.0       +8.2        0      0          7725
 8     split_tree  uncommitted   routing     +6.8       0.0       +4.6        0      0          7938
 9     split_tree  uncommitted   routing     +17.8      0.0       +6.6        0      0          7791
-10    split_tree  uncommitted   clock tree  +21.9      0.0       +7.9        n/a    n/a        7717
-10    split_tree  uncommitted   routing     +24.4      0.0       +7.5        0      0          7808
-10    split_tree  uncommitted   sign-off    +27.7      0.0       +6.9        0      0          7808
-11    nzega_chn   uncommitted   clock tree  +25.0      0.0       +6.7        n/a    n/a        1646
-11    nzega_chn   uncommitted   routing     +48.5      0.0       -6.6        0      0          1770
-11    nzega_chn   uncommitted   ECO         +41.2      0.0       +10.0       0      0          1780
+10    split_tree  2840e6a       clock tree  +21.9      0.0       +7.9        n/a    n/a        7717
+10    split_tree  2840e6a       routing     +24.4      0.0       +7.5        0      0          7808
+10    split_tree  2840e6a       sign-off    +27.7      0.0       +6.9        0      0          7808
+11    nzega_chn   2840e6a       clock tree  +25.0      0.0       +6.7        n/a    n/a        1646
+11    nzega_chn   2840e6a       routing     +48.5      0.0       -6.6        0      0          1770
+11    nzega_chn   2840e6a       ECO         +41.2      0.0       +10.0       0      0          1780
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
