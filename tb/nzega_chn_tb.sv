@@ -1886,7 +1886,7 @@ module nzega_chn_tb;
     lossy        = 1'b0;
     rotation_left = 0;
     skip_until   = 0;
-    reset_from   = never;
+    reset_from   = 0;
     window_start = never;
     window_end   = never;
     window_beats = 0;
