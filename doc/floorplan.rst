@@ -229,7 +229,9 @@ M9     1.600 um    25.0 um   mesh and bump landing
 
 Vias above M6 are placed at explicit cut pitches (78 nm from M6 to M7, 114 nm
 from M8 to M9), because the default via arrays there break the kit's V6 and
-V8 spacing rules. The SRAMs join the grid through their M4 rails and M5. The
+V8 spacing rules. The die grid stops at each SRAM's halo, so every SRAM
+carries M5 straps of its own (2.16 um pitch) across its M4 rails, out over
+its edge to the spine's M6. The
 spine's M5 and M6 straps stop 1 um short of the partitions, because at their
 edge a strap came 54 nm from the partition's own M6 metal and the router
 marked the spacing.
@@ -421,10 +423,13 @@ Whole design                        514.3        581.1
 ==================================  ===========  ===========  ===========
 
 The skew over the whole design is 66.7 ps and the latest sink 581.1 ps,
-within the 100 ps and 595 ps limits. The mean of the top's registers is
-5.9 ps under its 555 ps aim, less than a quarter of a delay stage, so the
-chip offset in the constraints is 5.9 ps optimistic for the antenna inputs
-and ``chan_ready``.
+within the 100 ps and 595 ps limits. These are late arrivals, with the
+constraints' 5% derate. The sign-off command counts the mean without it and
+gave 521.9 ps for the same tree (runs, run 13), 33 ps under the 555 ps that
+the chip offset in the constraints assumes, so the antenna inputs and
+``chan_ready`` are timed that much optimistically. The flow's aim must be
+raised by the derate, about 28 ps, and the 595 ps limit read on the same
+basis. That was not done.
 
 11. Routing, ECO and GDS
 ========================

@@ -43,6 +43,9 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 11    nzega_chn   2840e6a       clock tree  +25.0      0.0       +6.7        n/a    n/a        1646
 11    nzega_chn   2840e6a       routing     +48.5      0.0       -6.6        0      0          1770
 11    nzega_chn   2840e6a       ECO         +41.2      0.0       +10.0       0      0          1780
+12    nzega_chn   uncommitted   sign-off    +42.1      0.0       +9.6        0      stopped    1780
+13    nzega_chn   uncommitted   ECO         +48.4      0.0       +8.4        0      0          1761
+13    nzega_chn   uncommitted   sign-off    +46.8      0.0       +8.4        0      not run    1761
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -60,6 +63,6 @@ The records below give the cause and the fix of each deciding run.
   the top placed against its views (``aspect.rst``)
 * Runs 7 to 10, the partition's clock tree, routing, ECO, GDS, views and
   sign-off (``split_tree-route.rst``)
-* Run 11 and its sign-off run 12, the top's scan chains, clock tree,
-  routing, ECO and GDS against the routed partition
-  (``nzega_chn_route.rst``)
+* Runs 11 to 13, the top's scan chains, clock tree, routing, ECO and GDS
+  against the routed partition, its full sign-off run (stopped in drc) and
+  a partial one after two fixes (``nzega_chn_route.rst``)

@@ -131,6 +131,14 @@ modes = ["shift"]
 reason = "test_mode bypasses u_ahb.u_dsp_reset_sync so that the tester controls the reset; the reset register is held released while the chains shift"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite subordinate takes a transfer on htrans[1] alone (NONSEQ or SEQ), so IDLE and BUSY need no second bit"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[allow]]

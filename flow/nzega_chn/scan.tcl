@@ -141,8 +141,8 @@ proc scan_cells {clock} {
     if {[string match SDFH* $cell]} {
       set input [$inst findITerm SI]
       set output [$inst findITerm QN]
-    } elseif {[info exists ::scan_mux($name)]} {
-      set input $::scan_mux($name)
+    } elseif {[$block findInst ${name}_scan_mux] ne "NULL"} {
+      set input [[$block findInst ${name}_scan_mux] findITerm B2]
       set output [$inst findITerm QN]
     } else {
       continue

@@ -54,6 +54,7 @@ set mesh_width           1.6
 set bump_pitch          50.0
 set bump_size           16.0
 set partition_grid_halo  1.0
+set macro_strap_pitch    2.16
 
 # ----------------------------------------------------------------------------
 # Scan
