@@ -23,32 +23,29 @@ registers and access rules in Nzega-CHN interface.
 2. Hand-off views
 =================
 
-The views below make up the hand-off. They are to be built from one clean
-checkout by the project's Makefile. None of them has been produced yet,
-because the RTL, the constraints and the flow are still being written, so the
-table states what each view will hold and not a result.
+The views below make up the hand-off. ``make split_tree`` and
+``make nzega_chn`` build them from one clean checkout into ``build/``, and
+``make signoff`` adds the sign-off reports and the own checks. The partition
+is signed off. The top is routed and its GDS is merged, but its sign-off is
+open (``signoff/pending``), so its views are for integration trials only.
 
-=============  =====================  ==================================================  =================
-View           Levels                 Content                                             Status
-=============  =====================  ==================================================  =================
-GDS            ``split_tree``,        Partition layout, and the top layout with the       not yet produced
-               ``nzega_chn``          four partitions merged
-LEF abstract   ``split_tree``,        Pins, blockages and supply pins. The partition's    not yet produced
-               ``nzega_chn``          abstract carries its minimum and maximum
-                                      ``dsp_clk`` latency.
-Liberty        ``split_tree``,        One view per corner: SS (0.63 V, 100 C) and FF      not yet produced
-               ``nzega_chn``
-Netlist        ``split_tree``,        Routed gate-level Verilog with the scan chains      not yet produced
-               ``nzega_chn``          stitched
-SPEF           ``split_tree``,        Extracted parasitics per corner, for flat timing    not yet produced
-               ``nzega_chn``          across both levels
-SDC            ``split_tree``,        Constraints per mode, ``func`` and ``shift``        not yet produced
-               ``nzega_chn``
-Budgets        ``split_tree``         Partition port budgets and published latency        not yet produced
-Clock report   all levels             Insertion delay and skew per instance and per       not yet produced
-                                      macro, and the match of the published latency in
-                                      flat timing
-=============  =====================  ==================================================  =================
+=============  ========================================  ==================================================
+View           File                                      Content
+=============  ========================================  ==================================================
+GDS            ``build/split_tree/final.gds``,           Partition layout, and the top layout with the
+               ``build/nzega_chn/final.gds``             four partitions merged; SRAMs are black boxes
+LEF abstract   ``build/split_tree/split_tree.lef``       Pins on the east edge, blockages, M6 supply pins
+Liberty        ``build/split_tree/split_tree_SS.lib``,   One timing view per corner, each written with
+               ``_TT.lib``, ``_FF.lib``                  that corner alone and without driving cells
+Latency        ``build/split_tree/latency.txt``          Published ``dsp_clk`` latency, minimum and
+                                                         maximum per corner
+Netlist        ``build/signoff/LEVEL/layout/final.v``    Routed netlist with the scan chains stitched
+SPEF           ``build/signoff/LEVEL/parasitics/``       Extracted parasitics at SS, TT and FF
+SDC            ``constraints/LEVEL/``                    Constraints per mode, ``func`` and ``shift``
+Budgets        Partition port budgets                    Partition budgets, insertion target, latency
+Clock report   ``build/checks/flat/clock_report.txt``    Insertion and skew per instance and per SRAM,
+                                                         and the latency match in flat timing
+=============  ========================================  ==================================================
 
 3. Clocks
 =========
@@ -255,22 +252,20 @@ partition's measured power drawn at its M6 supply pins. Macro power in the
 analysis is 3 mW for each 64x256 SRAM and 1.5 mW for each other SRAM. The grid
 has not been built and no drop has been computed.
 
-11. Not yet available
-=====================
+11. Open items
+==============
 
-The following items have not been produced yet.
+The following items are open at the top level, each with its figure in
+``signoff/pending``.
 
-* Every view of section 2: GDS, LEF abstracts with clock latencies, Liberty,
-  netlists, SPEF, SDC and the clock report.
-* Partition port budgets, including the correction for the chip's 595 ps
-  clock latency.
-* Measured clock latency and skew, and flat timing across both levels.
-* The worst merge FIFO occupancy of a legal plan (specification, section 8).
-* Scan chain lengths and the inversion of each chain.
-* The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource.
-* Power figures and static IR drop.
-* Results of the testbenches, the reference model, synthesis, layout and
-  sign-off. No figure in this document comes from a run.
+* Static IR drop at the top exceeds its 2.0% share.
+* The partitions' scan inputs are tied low in the RTL and driven by the
+  chains in the layout, so equivalence and the RTL comparison fail on them.
+* DRC of the top has not run to its end, because it needs more than two
+  hours.
+* Flat timing misses hold at FF on ``chan_q`` by 11.0 ps.
+* The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource is
+  not specified.
 
 12. Own checks
 ==============
@@ -294,42 +289,46 @@ their models in ``rtl/macros``.
 ------------
 
 The next table gives each check and its last result. Scripts are in
-``scripts/checks`` and benches in ``tests/checks``. Placed figures come from
-the placed partition of runs, run 5, and the placed top of run 6.
+``scripts/checks`` and benches in ``tests/checks``. Routed figures come from
+the partition of runs, run 10 (signed off), and the routed top of run 13.
+Timing figures rest on the typical-only SRAM views, so they are estimates.
 
 ==================  ============================  ===========================  ============================================
 Check               Make target                   Script or bench              Last result
 ==================  ============================  ===========================  ============================================
-Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass on the placed netlist. Eight chains of
-partition                                                                      1,334 and 1,335 flops, 10,677 in all. Chains
-                                                                               0, 2 and 5 pass their data unchanged, the
-                                                                               others inverted.
-Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Fail. The placed top has no chains yet.
-Unknown control     ``check-xstate-split_tree``   ``xstate_split_tree_tb.sv``  Pass on the RTL and the placed netlist,
-outputs, partition                                                             5,018 cycles and 3,252 link words each.
-Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   Pass on the RTL and the placed netlists,
-outputs, top                                                                   9,211 clock edges and 390 output samples
-                                                                               each.
+Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass on the routed netlist. Eight chains of
+partition                                                                      1,334 and 1,335 flops, 10,677 in all.
+Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass on the routed netlists. Eight chains
+                                                                               of 5,558 to 5,564 flops through the top
+                                                                               segment, its lockup latches and one chain
+                                                                               of each partition, 44,490 flops in all.
+Unknown control     ``check-xstate-split_tree``   ``xstate_split_tree_tb.sv``  Pass on the RTL and the routed netlist,
+outputs, partition                                                             5,018 cycles each.
+Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   Pass on the RTL and the routed netlists,
+outputs, top                                                                   9,219 clock edges each.
 Link-to-output      ``check-latency``             ``latency_nzega_chn_tb.sv``  Pass on the RTL. Worst 8 cycles over 962
 latency                                                                        link words, limit 12.
-Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Not judged. No hold-repaired database yet.
+Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Pass, 4.42 % of cell area, limit 10 %.
 partition
-Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Not judged. No hold-repaired database yet.
+Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 3.52 % of cell area, limit 8 %.
 top
-SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass on the placed partition, 15.5 % (6,648
-partition                                                                      of 42,778 cells), limit 32 %.
-SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass on the placed top, 14.6 % (1,486 of
-                                                                               10,185 cells), limit 32 %.
-Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass on the placed partition, 49.1 % of the
-partition                                                                      core less SRAMs and halos, 64.5 % with the
-                                                                               SRAMs, target 54 %.
-Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Figures only, 10.8 % of the core less
-                                                                               partitions, SRAMs and halos, 84.8 % with
+SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass, 17.7 % of cells, limit 32 %.
+partition
+SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 14.0 % of cells, limit 32 %.
+Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass, 53.9 % of the core less SRAMs and
+partition                                                                      halos, 67.3 % with the SRAMs, target 54 %.
+Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Figures only, 13.2 % of the core less
+                                                                               partitions, SRAMs and halos, 85.1 % with
                                                                                them. The top has no target.
-Flat timing         ``check-flat``                ``flat_timing.tcl``          Fail, cannot run. Neither level is routed
-                                                                               and extracted yet.
-Clock report        ``check-clocks``              ``clock_report.tcl``         Fail, cannot run. Neither level is routed
-                                                                               and extracted yet.
+Flat timing         ``check-flat``                ``flat_timing.tcl``          Fail. Setup passes in every mode and
+                                                                               corner (func SS +32.2 ps); hold fails at
+                                                                               FF in func by 11.0 ps on ``chan_q``, and
+                                                                               142 drivers carry no parasitics (tie
+                                                                               cells, unused outputs, ``htrans[0]``).
+Clock report        ``check-clocks``              ``clock_report.tcl``         Pass. Latest insertion 594.6 ps (limit
+                                                                               595), skew 48.5 ps (limit 100), each
+                                                                               partition within 7.3 ps of its published
+                                                                               latency (limit 20).
 ==================  ============================  ===========================  ============================================
 
 Every miss stands in ``signoff/pending`` under a key of its own.

@@ -19,6 +19,7 @@ KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL)\b")
 SCAN_FLOP = re.compile(r"^SDFH")
 LATCH = re.compile(r"^DLL|^DHL")
+MUX_FLOP = re.compile(r"^DFF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 EXTRA_CYCLES = 96
@@ -51,10 +52,11 @@ class Level:
         if net in seen:
             return found
         seen.add(net)
+        # Only a scan output ends a chain; a functional output may share a
+        # chain flop's net
+        if net.split("[")[0] == "scan_out" and self.module.directions.get("scan_out") == "output":
+            found.append(("port", net, inversions))
         for other in self.alias.get(net, []):
-            if other.split("[")[0] in self.module.directions and \
-                    self.module.directions[other.split("[")[0]] == "output":
-                found.append(("port", other, inversions))
             found.extend(self.sinks(other, inversions, seen))
         for name, pin in self.loads.get(net, []):
             cell, bits = self.cells[name]
@@ -64,6 +66,11 @@ class Level:
                 found.append(("block", (name, pin), inversions))
             elif LATCH.match(cell) and pin == "D":
                 found.append(("latch", name, inversions))
+            elif name.endswith("_scan_mux") and pin == "B2":
+                # A flop without a scan twin takes the chain through an AND-OR mux
+                for flop, flop_pin in self.loads.get(bits["Y"], []):
+                    if MUX_FLOP.match(self.cells[flop][0]) and flop_pin == "D":
+                        found.append(("muxed", flop, inversions))
             elif (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
                 flip = 1 if INVERTER.match(cell) else 0
                 found.extend(self.sinks(bits["Y"], inversions ^ flip, seen))
@@ -95,6 +102,15 @@ class Level:
             elif kind == "latch":
                 cell, bits = self.cells[where]
                 net = bits["Q"]
+            elif kind == "muxed":
+                cell, bits = self.cells[where]
+                length += 1
+                flops.append(where)
+                if "QN" in bits:
+                    inversions ^= 1
+                    net = bits["QN"]
+                else:
+                    net = bits["Q"]
             else:
                 name, pin = where
                 cell, bits = self.cells[name]
