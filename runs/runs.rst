@@ -44,8 +44,8 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 11    nzega_chn   2840e6a       routing     +48.5      0.0       -6.6        0      0          1770
 11    nzega_chn   2840e6a       ECO         +41.2      0.0       +10.0       0      0          1780
 12    nzega_chn   uncommitted   sign-off    +42.1      0.0       +9.6        0      stopped    1780
-13    nzega_chn   uncommitted   ECO         +48.4      0.0       +8.4        0      0          1761
-13    nzega_chn   uncommitted   sign-off    +46.8      0.0       +8.4        0      not run    1761
+13    nzega_chn   cdd3945       ECO         +48.4      0.0       +8.4        0      0          1761
+13    nzega_chn   cdd3945       sign-off    +46.8      0.0       +8.4        0      not run    1761
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
