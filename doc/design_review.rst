@@ -176,7 +176,10 @@ the reason for none, and the check that covers it.
        and the port budgets count from that mean plus the remaining offset to
        595 ps (Partition port budgets, section 1, and Nzega-CHN top-level
        floorplan, section 7).
-     - Flat timing and the clock report, not yet run (no clock tree).
+     - Clock report on the routed levels (run 13): latest insertion 594.6 ps,
+       skew 48.5 ps, partitions within 7.3 ps of their published latency.
+       Passes. Flat timing misses hold at FF on ``chan_q`` by 11.0 ps,
+       listed as open.
    * - S3
      - Under the pending-register scheme, table accesses still took output
        slots at a plan of one sample per cycle. The backlog never drained,
@@ -214,7 +217,9 @@ the reason for none, and the check that covers it.
      - Not built yet, because the power grid and the IR analysis come with
        the routed design. The top's analysis must include the measured power
        of each partition, drawn at its M6 supply pins.
-     - Top IR check with the partitions' power, not yet run.
+     - Top IR check in sign-off (run 12): 13.6% on VDD against 2.0%, and
+       the partitions appear there with no power of their own, so the case
+       stands. Open.
    * - T1
      - A third reading of the specification's changes found that a one-cycle
        ``hresetn`` during an access let that access's acknowledge, still in
