@@ -222,9 +222,9 @@ M1     0.018 um    0.54 um   followpin rails
 M2     0.018 um    0.54 um   followpin rails
 M5     0.120 um    5.4 um    spine and channel straps, as in the partition
 M6     0.288 um    5.4 um    spine and channel straps, as in the partition
-M7     0.544 um    10.8 um   whole die, onto partition M6 pins and spine M6 straps
-M8     1.600 um    25.0 um   mesh
-M9     1.600 um    25.0 um   mesh and bump landing
+M7     0.544 um    5.4 um    whole die, onto partition M6 pins and spine M6 straps
+M8     1.600 um    25.0 um   mesh, a VDD strap on the spine's centre line
+M9     1.600 um    25.0 um   mesh and bump landing, as M8
 =====  ==========  ========  ======================================================
 
 Vias above M6 are placed at explicit cut pitches (78 nm from M6 to M7, 114 nm
@@ -236,18 +236,31 @@ spine's M5 and M6 straps stop 1 um short of the partitions, because at their
 edge a strap came 54 nm from the partition's own M6 metal and the router
 marked the spacing.
 
-Each rail has a bump every 50 um in both directions, on every second M9
-strap of its own. The VSS columns lie 12.5 um east of the VDD columns and
-their rows 25 um higher. Each bump is a 16 um square supply pin on M9,
-centred on a strap of its rail and clear of the other rail's straps by
-3.7 um, with a square of M9 metal under it so that the pin is drawn. The die
-holds 96 bumps. The drop analysis is fed at five points of each bump, its
-centre and 6 um in from each corner, which the sign-off configuration lists
-as power sources (480 points). The final stage writes the list from the
-database and stops if the configuration's list differs. The top's share of
-the IR-drop limit is 2.0% from the bumps. The platform gives M8 and M9 no
-resistance, so the flow's own tools compute no drop here, and the figure
-comes from the sign-off run, which takes the kit's values.
+The spine draws most of the top's current, because its seven SRAMs take
+about 48 of the 55 mW that sign-off counts at SS (each link FIFO and the
+phase RAM 7.7 mW, about 12 mA), while the partitions' own current is judged
+in their own run. The mesh is therefore centred on the spine, with a VDD
+strap on its centre line and a VSS strap 12.5 um to either side, and the M7
+straps are at half the partition's pitch so that each 6 um FIFO has one of
+each net above it.
+
+Each rail has a bump every 50 um in both directions, counted from the strap
+nearest the spine's centre, and over the spine and 12.5 um to either side
+every strap of a rail carries bumps, which puts three VDD and two VSS bump
+columns within the spine's reach. The VSS rows lie 25 um above the VDD rows,
+so that no two bumps come closer than 9 um. Each bump is a 16 um square
+supply pin on M9, centred on a strap of its rail and clear of the other
+rail's straps by 3.7 um, with a square of M9 metal under it so that the pin
+is drawn. The die holds 102 bumps. The drop analysis is fed at five points
+of each bump, its centre and 6 um in from each corner, which the sign-off
+configuration lists as power sources. The final stage writes the list from
+the database and stops if the configuration's list differs.
+
+The top's share of the IR-drop limit is 2.0% from the bumps. The platform
+gives M8 and M9 no resistance, so the flow's own tools compute no drop here,
+and the figure comes from the sign-off run, which takes the kit's values.
+Sign-off reads a drop of 5.42% on VDD and 5.92% on VSS (runs, run 14),
+worst at the link FIFOs, so the share is not met yet.
 
 7. Clock insertion and port budgets
 ===================================
@@ -261,20 +274,26 @@ budgets assume. With the 450 ps of the first plan, an antenna sample launched
 at 595 ps would arrive 145 ps later than the 445 ps budget allows for, and an
 output that changes at 510 ps would break the demodulator's hold at 595 ps.
 
-The ``dsp_clk`` tree is therefore to be built to a mean arrival of 555 ps at SS, so
-that every sink lies between 505 and 595 ps within the 100 ps skew limit. The
-remaining 40 ps between the chip's clock and the mean are written into the
-constraints: it is added to the maximum input delay of ``ant*`` and
-``chan_ready`` and taken off the minimum output delay of the ``chan_``
-outputs. The next table gives the resulting delays of the functional mode,
-counted from the mean arrival.
+The ``dsp_clk`` tree is built to a mean arrival of 555 ps at SS with the
+constraints' 5% late derate, so that every sink lies under 595 ps with that
+derate. The port budgets count from the mean without derate, which sign-off
+measures at 522 ps on that tree (runs, run 13). A mean of 555 ps without
+derate cannot be had inside the limit. It would need about 35 ps more on
+every branch, and the partitions' latest registers lie within 5 ps of
+595 ps in the flow's clock report of run 14 (591.8 ps), because the partition's own spread of 66 ps is wider
+than the 40 ps between such a mean and the limit. The tree keeps its aim,
+and the constraints take the offset from the measured mean instead: the
+73 ps (595 - 522 ps) between the chip's clock and the mean is added to the
+maximum input delay of ``ant*`` and ``chan_ready`` and taken off the minimum
+output delay of the ``chan_`` outputs. The next table gives the resulting
+delays of the functional mode, counted from the mean arrival.
 
 =================  ===============  ===============  ===================================
 Ports              Max delay        Min delay        Reason
 =================  ===============  ===============  ===================================
-``ant*``           485 ps input     0 input          445 ps budget, 40 ps offset
-``chan_ready``     395 ps input     0 input          355 ps budget, 40 ps offset
-``chan_*`` out     355 ps output    -40 ps output    output held until 40 ps past the
+``ant*``           518 ps input     0 input          445 ps budget, 73 ps offset
+``chan_ready``     428 ps input     0 input          355 ps budget, 73 ps offset
+``chan_*`` out     355 ps output    -73 ps output    output held until 73 ps past the
                                                      mean, that is past the chip's edge
 ``h*``             1.1 ns           0                ``hclk`` is not tied to the chip's
                                                      tree
@@ -282,9 +301,8 @@ Ports              Max delay        Min delay        Reason
 
 The offset is a fixed figure at every corner. At FF the chip's own tree is
 faster too, so the offset is pessimistic there, which costs a few hold buffers
-on the channel outputs and nothing else. The mean arrival is checked in the
-clock report. If it comes out below 555 ps at SS, the offset in the
-constraints must be raised by the difference.
+on the channel outputs and nothing else. The mean arrival is checked in sign-off's
+clock report, and the offset must follow it if the tree changes.
 
 The partition's published latency is its own share of the 555 ps, and the top
 trunk makes up the rest. The partition's own port budgets count from its own
@@ -425,11 +443,8 @@ Whole design                        514.3        581.1
 The skew over the whole design is 66.7 ps and the latest sink 581.1 ps,
 within the 100 ps and 595 ps limits. These are late arrivals, with the
 constraints' 5% derate. The sign-off command counts the mean without it and
-gave 521.9 ps for the same tree (runs, run 13), 33 ps under the 555 ps that
-the chip offset in the constraints assumes, so the antenna inputs and
-``chan_ready`` are timed that much optimistically. The flow's aim must be
-raised by the derate, about 28 ps, and the 595 ps limit read on the same
-basis. That was not done.
+gave 521.9 ps for the same tree (runs, run 13), which sets the offset of
+section 7.
 
 11. Routing, ECO and GDS
 ========================

@@ -46,6 +46,8 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 12    nzega_chn   uncommitted   sign-off    +42.1      0.0       +9.6        0      stopped    1780
 13    nzega_chn   cdd3945       ECO         +48.4      0.0       +8.4        0      0          1761
 13    nzega_chn   cdd3945       sign-off    +46.8      0.0       +8.4        0      not run    1761
+14    nzega_chn   uncommitted   ECO         +12.1      0.0       +11.4       0      0          1752
+14    nzega_chn   uncommitted   sign-off    not run    not run   not run     n/a    0          1752
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -66,3 +68,6 @@ The records below give the cause and the fix of each deciding run.
 * Runs 11 to 13, the top's scan chains, clock tree, routing, ECO and GDS
   against the routed partition, its full sign-off run (stopped in drc) and
   a partial one after two fixes (``nzega_chn_route.rst``)
+* Run 14, the top's supply mesh and bumps centred on the spine, denser M7
+  straps, and the clock offset taken from the measured mean
+  (``nzega_chn_ir.rst``)

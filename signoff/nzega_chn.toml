@@ -161,486 +161,516 @@ to_ns    = "window_end_ns"
 # Supply feed points on the M9 bumps, each at its pad's centre and 6 um in
 # from its corners, as the final stage lists them (power_sources.toml)
 sources.VDD = [
-  ["M9", 17.500, 25.000],
-  ["M9", 11.500, 19.000],
-  ["M9", 23.500, 19.000],
-  ["M9", 11.500, 31.000],
-  ["M9", 23.500, 31.000],
-  ["M9", 17.500, 75.000],
-  ["M9", 11.500, 69.000],
-  ["M9", 23.500, 69.000],
-  ["M9", 11.500, 81.000],
-  ["M9", 23.500, 81.000],
-  ["M9", 17.500, 125.000],
-  ["M9", 11.500, 119.000],
-  ["M9", 23.500, 119.000],
-  ["M9", 11.500, 131.000],
-  ["M9", 23.500, 131.000],
-  ["M9", 17.500, 175.000],
-  ["M9", 11.500, 169.000],
-  ["M9", 23.500, 169.000],
-  ["M9", 11.500, 181.000],
-  ["M9", 23.500, 181.000],
-  ["M9", 17.500, 225.000],
-  ["M9", 11.500, 219.000],
-  ["M9", 23.500, 219.000],
-  ["M9", 11.500, 231.000],
-  ["M9", 23.500, 231.000],
-  ["M9", 17.500, 275.000],
-  ["M9", 11.500, 269.000],
-  ["M9", 23.500, 269.000],
-  ["M9", 11.500, 281.000],
-  ["M9", 23.500, 281.000],
-  ["M9", 67.500, 25.000],
-  ["M9", 61.500, 19.000],
-  ["M9", 73.500, 19.000],
-  ["M9", 61.500, 31.000],
-  ["M9", 73.500, 31.000],
-  ["M9", 67.500, 75.000],
-  ["M9", 61.500, 69.000],
-  ["M9", 73.500, 69.000],
-  ["M9", 61.500, 81.000],
-  ["M9", 73.500, 81.000],
-  ["M9", 67.500, 125.000],
-  ["M9", 61.500, 119.000],
-  ["M9", 73.500, 119.000],
-  ["M9", 61.500, 131.000],
-  ["M9", 73.500, 131.000],
-  ["M9", 67.500, 175.000],
-  ["M9", 61.500, 169.000],
-  ["M9", 73.500, 169.000],
-  ["M9", 61.500, 181.000],
-  ["M9", 73.500, 181.000],
-  ["M9", 67.500, 225.000],
-  ["M9", 61.500, 219.000],
-  ["M9", 73.500, 219.000],
-  ["M9", 61.500, 231.000],
-  ["M9", 73.500, 231.000],
-  ["M9", 67.500, 275.000],
-  ["M9", 61.500, 269.000],
-  ["M9", 73.500, 269.000],
-  ["M9", 61.500, 281.000],
-  ["M9", 73.500, 281.000],
-  ["M9", 117.500, 25.000],
-  ["M9", 111.500, 19.000],
-  ["M9", 123.500, 19.000],
-  ["M9", 111.500, 31.000],
-  ["M9", 123.500, 31.000],
-  ["M9", 117.500, 75.000],
-  ["M9", 111.500, 69.000],
-  ["M9", 123.500, 69.000],
-  ["M9", 111.500, 81.000],
-  ["M9", 123.500, 81.000],
-  ["M9", 117.500, 125.000],
-  ["M9", 111.500, 119.000],
-  ["M9", 123.500, 119.000],
-  ["M9", 111.500, 131.000],
-  ["M9", 123.500, 131.000],
-  ["M9", 117.500, 175.000],
-  ["M9", 111.500, 169.000],
-  ["M9", 123.500, 169.000],
-  ["M9", 111.500, 181.000],
-  ["M9", 123.500, 181.000],
-  ["M9", 117.500, 225.000],
-  ["M9", 111.500, 219.000],
-  ["M9", 123.500, 219.000],
-  ["M9", 111.500, 231.000],
-  ["M9", 123.500, 231.000],
-  ["M9", 117.500, 275.000],
-  ["M9", 111.500, 269.000],
-  ["M9", 123.500, 269.000],
-  ["M9", 111.500, 281.000],
-  ["M9", 123.500, 281.000],
-  ["M9", 167.500, 25.000],
-  ["M9", 161.500, 19.000],
-  ["M9", 173.500, 19.000],
-  ["M9", 161.500, 31.000],
-  ["M9", 173.500, 31.000],
-  ["M9", 167.500, 75.000],
-  ["M9", 161.500, 69.000],
-  ["M9", 173.500, 69.000],
-  ["M9", 161.500, 81.000],
-  ["M9", 173.500, 81.000],
-  ["M9", 167.500, 125.000],
-  ["M9", 161.500, 119.000],
-  ["M9", 173.500, 119.000],
-  ["M9", 161.500, 131.000],
-  ["M9", 173.500, 131.000],
-  ["M9", 167.500, 175.000],
-  ["M9", 161.500, 169.000],
-  ["M9", 173.500, 169.000],
-  ["M9", 161.500, 181.000],
-  ["M9", 173.500, 181.000],
-  ["M9", 167.500, 225.000],
-  ["M9", 161.500, 219.000],
-  ["M9", 173.500, 219.000],
-  ["M9", 161.500, 231.000],
-  ["M9", 173.500, 231.000],
-  ["M9", 167.500, 275.000],
-  ["M9", 161.500, 269.000],
-  ["M9", 173.500, 269.000],
-  ["M9", 161.500, 281.000],
-  ["M9", 173.500, 281.000],
-  ["M9", 217.500, 25.000],
-  ["M9", 211.500, 19.000],
-  ["M9", 223.500, 19.000],
-  ["M9", 211.500, 31.000],
-  ["M9", 223.500, 31.000],
-  ["M9", 217.500, 75.000],
-  ["M9", 211.500, 69.000],
-  ["M9", 223.500, 69.000],
-  ["M9", 211.500, 81.000],
-  ["M9", 223.500, 81.000],
-  ["M9", 217.500, 125.000],
-  ["M9", 211.500, 119.000],
-  ["M9", 223.500, 119.000],
-  ["M9", 211.500, 131.000],
-  ["M9", 223.500, 131.000],
-  ["M9", 217.500, 175.000],
-  ["M9", 211.500, 169.000],
-  ["M9", 223.500, 169.000],
-  ["M9", 211.500, 181.000],
-  ["M9", 223.500, 181.000],
-  ["M9", 217.500, 225.000],
-  ["M9", 211.500, 219.000],
-  ["M9", 223.500, 219.000],
-  ["M9", 211.500, 231.000],
-  ["M9", 223.500, 231.000],
-  ["M9", 217.500, 275.000],
-  ["M9", 211.500, 269.000],
-  ["M9", 223.500, 269.000],
-  ["M9", 211.500, 281.000],
-  ["M9", 223.500, 281.000],
-  ["M9", 267.500, 25.000],
-  ["M9", 261.500, 19.000],
-  ["M9", 273.500, 19.000],
-  ["M9", 261.500, 31.000],
-  ["M9", 273.500, 31.000],
-  ["M9", 267.500, 75.000],
-  ["M9", 261.500, 69.000],
-  ["M9", 273.500, 69.000],
-  ["M9", 261.500, 81.000],
-  ["M9", 273.500, 81.000],
-  ["M9", 267.500, 125.000],
-  ["M9", 261.500, 119.000],
-  ["M9", 273.500, 119.000],
-  ["M9", 261.500, 131.000],
-  ["M9", 273.500, 131.000],
-  ["M9", 267.500, 175.000],
-  ["M9", 261.500, 169.000],
-  ["M9", 273.500, 169.000],
-  ["M9", 261.500, 181.000],
-  ["M9", 273.500, 181.000],
-  ["M9", 267.500, 225.000],
-  ["M9", 261.500, 219.000],
-  ["M9", 273.500, 219.000],
-  ["M9", 261.500, 231.000],
-  ["M9", 273.500, 231.000],
-  ["M9", 267.500, 275.000],
-  ["M9", 261.500, 269.000],
-  ["M9", 273.500, 269.000],
-  ["M9", 261.500, 281.000],
-  ["M9", 273.500, 281.000],
-  ["M9", 317.500, 25.000],
-  ["M9", 311.500, 19.000],
-  ["M9", 323.500, 19.000],
-  ["M9", 311.500, 31.000],
-  ["M9", 323.500, 31.000],
-  ["M9", 317.500, 75.000],
-  ["M9", 311.500, 69.000],
-  ["M9", 323.500, 69.000],
-  ["M9", 311.500, 81.000],
-  ["M9", 323.500, 81.000],
-  ["M9", 317.500, 125.000],
-  ["M9", 311.500, 119.000],
-  ["M9", 323.500, 119.000],
-  ["M9", 311.500, 131.000],
-  ["M9", 323.500, 131.000],
-  ["M9", 317.500, 175.000],
-  ["M9", 311.500, 169.000],
-  ["M9", 323.500, 169.000],
-  ["M9", 311.500, 181.000],
-  ["M9", 323.500, 181.000],
-  ["M9", 317.500, 225.000],
-  ["M9", 311.500, 219.000],
-  ["M9", 323.500, 219.000],
-  ["M9", 311.500, 231.000],
-  ["M9", 323.500, 231.000],
-  ["M9", 317.500, 275.000],
-  ["M9", 311.500, 269.000],
-  ["M9", 323.500, 269.000],
-  ["M9", 311.500, 281.000],
-  ["M9", 323.500, 281.000],
-  ["M9", 367.500, 25.000],
-  ["M9", 361.500, 19.000],
-  ["M9", 373.500, 19.000],
-  ["M9", 361.500, 31.000],
-  ["M9", 373.500, 31.000],
-  ["M9", 367.500, 75.000],
-  ["M9", 361.500, 69.000],
-  ["M9", 373.500, 69.000],
-  ["M9", 361.500, 81.000],
-  ["M9", 373.500, 81.000],
-  ["M9", 367.500, 125.000],
-  ["M9", 361.500, 119.000],
-  ["M9", 373.500, 119.000],
-  ["M9", 361.500, 131.000],
-  ["M9", 373.500, 131.000],
-  ["M9", 367.500, 175.000],
-  ["M9", 361.500, 169.000],
-  ["M9", 373.500, 169.000],
-  ["M9", 361.500, 181.000],
-  ["M9", 373.500, 181.000],
-  ["M9", 367.500, 225.000],
-  ["M9", 361.500, 219.000],
-  ["M9", 373.500, 219.000],
-  ["M9", 361.500, 231.000],
-  ["M9", 373.500, 231.000],
-  ["M9", 367.500, 275.000],
-  ["M9", 361.500, 269.000],
-  ["M9", 373.500, 269.000],
-  ["M9", 361.500, 281.000],
-  ["M9", 373.500, 281.000],
+  ["M9", 45.372, 25.000],
+  ["M9", 39.372, 19.000],
+  ["M9", 51.372, 19.000],
+  ["M9", 39.372, 31.000],
+  ["M9", 51.372, 31.000],
+  ["M9", 45.372, 75.000],
+  ["M9", 39.372, 69.000],
+  ["M9", 51.372, 69.000],
+  ["M9", 39.372, 81.000],
+  ["M9", 51.372, 81.000],
+  ["M9", 45.372, 125.000],
+  ["M9", 39.372, 119.000],
+  ["M9", 51.372, 119.000],
+  ["M9", 39.372, 131.000],
+  ["M9", 51.372, 131.000],
+  ["M9", 45.372, 175.000],
+  ["M9", 39.372, 169.000],
+  ["M9", 51.372, 169.000],
+  ["M9", 39.372, 181.000],
+  ["M9", 51.372, 181.000],
+  ["M9", 45.372, 225.000],
+  ["M9", 39.372, 219.000],
+  ["M9", 51.372, 219.000],
+  ["M9", 39.372, 231.000],
+  ["M9", 51.372, 231.000],
+  ["M9", 45.372, 275.000],
+  ["M9", 39.372, 269.000],
+  ["M9", 51.372, 269.000],
+  ["M9", 39.372, 281.000],
+  ["M9", 51.372, 281.000],
+  ["M9", 95.372, 25.000],
+  ["M9", 89.372, 19.000],
+  ["M9", 101.372, 19.000],
+  ["M9", 89.372, 31.000],
+  ["M9", 101.372, 31.000],
+  ["M9", 95.372, 75.000],
+  ["M9", 89.372, 69.000],
+  ["M9", 101.372, 69.000],
+  ["M9", 89.372, 81.000],
+  ["M9", 101.372, 81.000],
+  ["M9", 95.372, 125.000],
+  ["M9", 89.372, 119.000],
+  ["M9", 101.372, 119.000],
+  ["M9", 89.372, 131.000],
+  ["M9", 101.372, 131.000],
+  ["M9", 95.372, 175.000],
+  ["M9", 89.372, 169.000],
+  ["M9", 101.372, 169.000],
+  ["M9", 89.372, 181.000],
+  ["M9", 101.372, 181.000],
+  ["M9", 95.372, 225.000],
+  ["M9", 89.372, 219.000],
+  ["M9", 101.372, 219.000],
+  ["M9", 89.372, 231.000],
+  ["M9", 101.372, 231.000],
+  ["M9", 95.372, 275.000],
+  ["M9", 89.372, 269.000],
+  ["M9", 101.372, 269.000],
+  ["M9", 89.372, 281.000],
+  ["M9", 101.372, 281.000],
+  ["M9", 145.372, 25.000],
+  ["M9", 139.372, 19.000],
+  ["M9", 151.372, 19.000],
+  ["M9", 139.372, 31.000],
+  ["M9", 151.372, 31.000],
+  ["M9", 145.372, 75.000],
+  ["M9", 139.372, 69.000],
+  ["M9", 151.372, 69.000],
+  ["M9", 139.372, 81.000],
+  ["M9", 151.372, 81.000],
+  ["M9", 145.372, 125.000],
+  ["M9", 139.372, 119.000],
+  ["M9", 151.372, 119.000],
+  ["M9", 139.372, 131.000],
+  ["M9", 151.372, 131.000],
+  ["M9", 145.372, 175.000],
+  ["M9", 139.372, 169.000],
+  ["M9", 151.372, 169.000],
+  ["M9", 139.372, 181.000],
+  ["M9", 151.372, 181.000],
+  ["M9", 145.372, 225.000],
+  ["M9", 139.372, 219.000],
+  ["M9", 151.372, 219.000],
+  ["M9", 139.372, 231.000],
+  ["M9", 151.372, 231.000],
+  ["M9", 145.372, 275.000],
+  ["M9", 139.372, 269.000],
+  ["M9", 151.372, 269.000],
+  ["M9", 139.372, 281.000],
+  ["M9", 151.372, 281.000],
+  ["M9", 170.372, 25.000],
+  ["M9", 164.372, 19.000],
+  ["M9", 176.372, 19.000],
+  ["M9", 164.372, 31.000],
+  ["M9", 176.372, 31.000],
+  ["M9", 170.372, 75.000],
+  ["M9", 164.372, 69.000],
+  ["M9", 176.372, 69.000],
+  ["M9", 164.372, 81.000],
+  ["M9", 176.372, 81.000],
+  ["M9", 170.372, 125.000],
+  ["M9", 164.372, 119.000],
+  ["M9", 176.372, 119.000],
+  ["M9", 164.372, 131.000],
+  ["M9", 176.372, 131.000],
+  ["M9", 170.372, 175.000],
+  ["M9", 164.372, 169.000],
+  ["M9", 176.372, 169.000],
+  ["M9", 164.372, 181.000],
+  ["M9", 176.372, 181.000],
+  ["M9", 170.372, 225.000],
+  ["M9", 164.372, 219.000],
+  ["M9", 176.372, 219.000],
+  ["M9", 164.372, 231.000],
+  ["M9", 176.372, 231.000],
+  ["M9", 170.372, 275.000],
+  ["M9", 164.372, 269.000],
+  ["M9", 176.372, 269.000],
+  ["M9", 164.372, 281.000],
+  ["M9", 176.372, 281.000],
+  ["M9", 195.372, 25.000],
+  ["M9", 189.372, 19.000],
+  ["M9", 201.372, 19.000],
+  ["M9", 189.372, 31.000],
+  ["M9", 201.372, 31.000],
+  ["M9", 195.372, 75.000],
+  ["M9", 189.372, 69.000],
+  ["M9", 201.372, 69.000],
+  ["M9", 189.372, 81.000],
+  ["M9", 201.372, 81.000],
+  ["M9", 195.372, 125.000],
+  ["M9", 189.372, 119.000],
+  ["M9", 201.372, 119.000],
+  ["M9", 189.372, 131.000],
+  ["M9", 201.372, 131.000],
+  ["M9", 195.372, 175.000],
+  ["M9", 189.372, 169.000],
+  ["M9", 201.372, 169.000],
+  ["M9", 189.372, 181.000],
+  ["M9", 201.372, 181.000],
+  ["M9", 195.372, 225.000],
+  ["M9", 189.372, 219.000],
+  ["M9", 201.372, 219.000],
+  ["M9", 189.372, 231.000],
+  ["M9", 201.372, 231.000],
+  ["M9", 195.372, 275.000],
+  ["M9", 189.372, 269.000],
+  ["M9", 201.372, 269.000],
+  ["M9", 189.372, 281.000],
+  ["M9", 201.372, 281.000],
+  ["M9", 220.372, 25.000],
+  ["M9", 214.372, 19.000],
+  ["M9", 226.372, 19.000],
+  ["M9", 214.372, 31.000],
+  ["M9", 226.372, 31.000],
+  ["M9", 220.372, 75.000],
+  ["M9", 214.372, 69.000],
+  ["M9", 226.372, 69.000],
+  ["M9", 214.372, 81.000],
+  ["M9", 226.372, 81.000],
+  ["M9", 220.372, 125.000],
+  ["M9", 214.372, 119.000],
+  ["M9", 226.372, 119.000],
+  ["M9", 214.372, 131.000],
+  ["M9", 226.372, 131.000],
+  ["M9", 220.372, 175.000],
+  ["M9", 214.372, 169.000],
+  ["M9", 226.372, 169.000],
+  ["M9", 214.372, 181.000],
+  ["M9", 226.372, 181.000],
+  ["M9", 220.372, 225.000],
+  ["M9", 214.372, 219.000],
+  ["M9", 226.372, 219.000],
+  ["M9", 214.372, 231.000],
+  ["M9", 226.372, 231.000],
+  ["M9", 220.372, 275.000],
+  ["M9", 214.372, 269.000],
+  ["M9", 226.372, 269.000],
+  ["M9", 214.372, 281.000],
+  ["M9", 226.372, 281.000],
+  ["M9", 245.372, 25.000],
+  ["M9", 239.372, 19.000],
+  ["M9", 251.372, 19.000],
+  ["M9", 239.372, 31.000],
+  ["M9", 251.372, 31.000],
+  ["M9", 245.372, 75.000],
+  ["M9", 239.372, 69.000],
+  ["M9", 251.372, 69.000],
+  ["M9", 239.372, 81.000],
+  ["M9", 251.372, 81.000],
+  ["M9", 245.372, 125.000],
+  ["M9", 239.372, 119.000],
+  ["M9", 251.372, 119.000],
+  ["M9", 239.372, 131.000],
+  ["M9", 251.372, 131.000],
+  ["M9", 245.372, 175.000],
+  ["M9", 239.372, 169.000],
+  ["M9", 251.372, 169.000],
+  ["M9", 239.372, 181.000],
+  ["M9", 251.372, 181.000],
+  ["M9", 245.372, 225.000],
+  ["M9", 239.372, 219.000],
+  ["M9", 251.372, 219.000],
+  ["M9", 239.372, 231.000],
+  ["M9", 251.372, 231.000],
+  ["M9", 245.372, 275.000],
+  ["M9", 239.372, 269.000],
+  ["M9", 251.372, 269.000],
+  ["M9", 239.372, 281.000],
+  ["M9", 251.372, 281.000],
+  ["M9", 295.372, 25.000],
+  ["M9", 289.372, 19.000],
+  ["M9", 301.372, 19.000],
+  ["M9", 289.372, 31.000],
+  ["M9", 301.372, 31.000],
+  ["M9", 295.372, 75.000],
+  ["M9", 289.372, 69.000],
+  ["M9", 301.372, 69.000],
+  ["M9", 289.372, 81.000],
+  ["M9", 301.372, 81.000],
+  ["M9", 295.372, 125.000],
+  ["M9", 289.372, 119.000],
+  ["M9", 301.372, 119.000],
+  ["M9", 289.372, 131.000],
+  ["M9", 301.372, 131.000],
+  ["M9", 295.372, 175.000],
+  ["M9", 289.372, 169.000],
+  ["M9", 301.372, 169.000],
+  ["M9", 289.372, 181.000],
+  ["M9", 301.372, 181.000],
+  ["M9", 295.372, 225.000],
+  ["M9", 289.372, 219.000],
+  ["M9", 301.372, 219.000],
+  ["M9", 289.372, 231.000],
+  ["M9", 301.372, 231.000],
+  ["M9", 295.372, 275.000],
+  ["M9", 289.372, 269.000],
+  ["M9", 301.372, 269.000],
+  ["M9", 289.372, 281.000],
+  ["M9", 301.372, 281.000],
+  ["M9", 345.372, 25.000],
+  ["M9", 339.372, 19.000],
+  ["M9", 351.372, 19.000],
+  ["M9", 339.372, 31.000],
+  ["M9", 351.372, 31.000],
+  ["M9", 345.372, 75.000],
+  ["M9", 339.372, 69.000],
+  ["M9", 351.372, 69.000],
+  ["M9", 339.372, 81.000],
+  ["M9", 351.372, 81.000],
+  ["M9", 345.372, 125.000],
+  ["M9", 339.372, 119.000],
+  ["M9", 351.372, 119.000],
+  ["M9", 339.372, 131.000],
+  ["M9", 351.372, 131.000],
+  ["M9", 345.372, 175.000],
+  ["M9", 339.372, 169.000],
+  ["M9", 351.372, 169.000],
+  ["M9", 339.372, 181.000],
+  ["M9", 351.372, 181.000],
+  ["M9", 345.372, 225.000],
+  ["M9", 339.372, 219.000],
+  ["M9", 351.372, 219.000],
+  ["M9", 339.372, 231.000],
+  ["M9", 351.372, 231.000],
+  ["M9", 345.372, 275.000],
+  ["M9", 339.372, 269.000],
+  ["M9", 351.372, 269.000],
+  ["M9", 339.372, 281.000],
+  ["M9", 351.372, 281.000],
 ]
 sources.VSS = [
-  ["M9", 30.000, 50.000],
-  ["M9", 24.000, 44.000],
-  ["M9", 36.000, 44.000],
-  ["M9", 24.000, 56.000],
-  ["M9", 36.000, 56.000],
-  ["M9", 30.000, 100.000],
-  ["M9", 24.000, 94.000],
-  ["M9", 36.000, 94.000],
-  ["M9", 24.000, 106.000],
-  ["M9", 36.000, 106.000],
-  ["M9", 30.000, 150.000],
-  ["M9", 24.000, 144.000],
-  ["M9", 36.000, 144.000],
-  ["M9", 24.000, 156.000],
-  ["M9", 36.000, 156.000],
-  ["M9", 30.000, 200.000],
-  ["M9", 24.000, 194.000],
-  ["M9", 36.000, 194.000],
-  ["M9", 24.000, 206.000],
-  ["M9", 36.000, 206.000],
-  ["M9", 30.000, 250.000],
-  ["M9", 24.000, 244.000],
-  ["M9", 36.000, 244.000],
-  ["M9", 24.000, 256.000],
-  ["M9", 36.000, 256.000],
-  ["M9", 30.000, 300.000],
-  ["M9", 24.000, 294.000],
-  ["M9", 36.000, 294.000],
-  ["M9", 24.000, 306.000],
-  ["M9", 36.000, 306.000],
-  ["M9", 80.000, 50.000],
-  ["M9", 74.000, 44.000],
-  ["M9", 86.000, 44.000],
-  ["M9", 74.000, 56.000],
-  ["M9", 86.000, 56.000],
-  ["M9", 80.000, 100.000],
-  ["M9", 74.000, 94.000],
-  ["M9", 86.000, 94.000],
-  ["M9", 74.000, 106.000],
-  ["M9", 86.000, 106.000],
-  ["M9", 80.000, 150.000],
-  ["M9", 74.000, 144.000],
-  ["M9", 86.000, 144.000],
-  ["M9", 74.000, 156.000],
-  ["M9", 86.000, 156.000],
-  ["M9", 80.000, 200.000],
-  ["M9", 74.000, 194.000],
-  ["M9", 86.000, 194.000],
-  ["M9", 74.000, 206.000],
-  ["M9", 86.000, 206.000],
-  ["M9", 80.000, 250.000],
-  ["M9", 74.000, 244.000],
-  ["M9", 86.000, 244.000],
-  ["M9", 74.000, 256.000],
-  ["M9", 86.000, 256.000],
-  ["M9", 80.000, 300.000],
-  ["M9", 74.000, 294.000],
-  ["M9", 86.000, 294.000],
-  ["M9", 74.000, 306.000],
-  ["M9", 86.000, 306.000],
-  ["M9", 130.000, 50.000],
-  ["M9", 124.000, 44.000],
-  ["M9", 136.000, 44.000],
-  ["M9", 124.000, 56.000],
-  ["M9", 136.000, 56.000],
-  ["M9", 130.000, 100.000],
-  ["M9", 124.000, 94.000],
-  ["M9", 136.000, 94.000],
-  ["M9", 124.000, 106.000],
-  ["M9", 136.000, 106.000],
-  ["M9", 130.000, 150.000],
-  ["M9", 124.000, 144.000],
-  ["M9", 136.000, 144.000],
-  ["M9", 124.000, 156.000],
-  ["M9", 136.000, 156.000],
-  ["M9", 130.000, 200.000],
-  ["M9", 124.000, 194.000],
-  ["M9", 136.000, 194.000],
-  ["M9", 124.000, 206.000],
-  ["M9", 136.000, 206.000],
-  ["M9", 130.000, 250.000],
-  ["M9", 124.000, 244.000],
-  ["M9", 136.000, 244.000],
-  ["M9", 124.000, 256.000],
-  ["M9", 136.000, 256.000],
-  ["M9", 130.000, 300.000],
-  ["M9", 124.000, 294.000],
-  ["M9", 136.000, 294.000],
-  ["M9", 124.000, 306.000],
-  ["M9", 136.000, 306.000],
-  ["M9", 180.000, 50.000],
-  ["M9", 174.000, 44.000],
-  ["M9", 186.000, 44.000],
-  ["M9", 174.000, 56.000],
-  ["M9", 186.000, 56.000],
-  ["M9", 180.000, 100.000],
-  ["M9", 174.000, 94.000],
-  ["M9", 186.000, 94.000],
-  ["M9", 174.000, 106.000],
-  ["M9", 186.000, 106.000],
-  ["M9", 180.000, 150.000],
-  ["M9", 174.000, 144.000],
-  ["M9", 186.000, 144.000],
-  ["M9", 174.000, 156.000],
-  ["M9", 186.000, 156.000],
-  ["M9", 180.000, 200.000],
-  ["M9", 174.000, 194.000],
-  ["M9", 186.000, 194.000],
-  ["M9", 174.000, 206.000],
-  ["M9", 186.000, 206.000],
-  ["M9", 180.000, 250.000],
-  ["M9", 174.000, 244.000],
-  ["M9", 186.000, 244.000],
-  ["M9", 174.000, 256.000],
-  ["M9", 186.000, 256.000],
-  ["M9", 180.000, 300.000],
-  ["M9", 174.000, 294.000],
-  ["M9", 186.000, 294.000],
-  ["M9", 174.000, 306.000],
-  ["M9", 186.000, 306.000],
-  ["M9", 230.000, 50.000],
-  ["M9", 224.000, 44.000],
-  ["M9", 236.000, 44.000],
-  ["M9", 224.000, 56.000],
-  ["M9", 236.000, 56.000],
-  ["M9", 230.000, 100.000],
-  ["M9", 224.000, 94.000],
-  ["M9", 236.000, 94.000],
-  ["M9", 224.000, 106.000],
-  ["M9", 236.000, 106.000],
-  ["M9", 230.000, 150.000],
-  ["M9", 224.000, 144.000],
-  ["M9", 236.000, 144.000],
-  ["M9", 224.000, 156.000],
-  ["M9", 236.000, 156.000],
-  ["M9", 230.000, 200.000],
-  ["M9", 224.000, 194.000],
-  ["M9", 236.000, 194.000],
-  ["M9", 224.000, 206.000],
-  ["M9", 236.000, 206.000],
-  ["M9", 230.000, 250.000],
-  ["M9", 224.000, 244.000],
-  ["M9", 236.000, 244.000],
-  ["M9", 224.000, 256.000],
-  ["M9", 236.000, 256.000],
-  ["M9", 230.000, 300.000],
-  ["M9", 224.000, 294.000],
-  ["M9", 236.000, 294.000],
-  ["M9", 224.000, 306.000],
-  ["M9", 236.000, 306.000],
-  ["M9", 280.000, 50.000],
-  ["M9", 274.000, 44.000],
-  ["M9", 286.000, 44.000],
-  ["M9", 274.000, 56.000],
-  ["M9", 286.000, 56.000],
-  ["M9", 280.000, 100.000],
-  ["M9", 274.000, 94.000],
-  ["M9", 286.000, 94.000],
-  ["M9", 274.000, 106.000],
-  ["M9", 286.000, 106.000],
-  ["M9", 280.000, 150.000],
-  ["M9", 274.000, 144.000],
-  ["M9", 286.000, 144.000],
-  ["M9", 274.000, 156.000],
-  ["M9", 286.000, 156.000],
-  ["M9", 280.000, 200.000],
-  ["M9", 274.000, 194.000],
-  ["M9", 286.000, 194.000],
-  ["M9", 274.000, 206.000],
-  ["M9", 286.000, 206.000],
-  ["M9", 280.000, 250.000],
-  ["M9", 274.000, 244.000],
-  ["M9", 286.000, 244.000],
-  ["M9", 274.000, 256.000],
-  ["M9", 286.000, 256.000],
-  ["M9", 280.000, 300.000],
-  ["M9", 274.000, 294.000],
-  ["M9", 286.000, 294.000],
-  ["M9", 274.000, 306.000],
-  ["M9", 286.000, 306.000],
-  ["M9", 330.000, 50.000],
-  ["M9", 324.000, 44.000],
-  ["M9", 336.000, 44.000],
-  ["M9", 324.000, 56.000],
-  ["M9", 336.000, 56.000],
-  ["M9", 330.000, 100.000],
-  ["M9", 324.000, 94.000],
-  ["M9", 336.000, 94.000],
-  ["M9", 324.000, 106.000],
-  ["M9", 336.000, 106.000],
-  ["M9", 330.000, 150.000],
-  ["M9", 324.000, 144.000],
-  ["M9", 336.000, 144.000],
-  ["M9", 324.000, 156.000],
-  ["M9", 336.000, 156.000],
-  ["M9", 330.000, 200.000],
-  ["M9", 324.000, 194.000],
-  ["M9", 336.000, 194.000],
-  ["M9", 324.000, 206.000],
-  ["M9", 336.000, 206.000],
-  ["M9", 330.000, 250.000],
-  ["M9", 324.000, 244.000],
-  ["M9", 336.000, 244.000],
-  ["M9", 324.000, 256.000],
-  ["M9", 336.000, 256.000],
-  ["M9", 330.000, 300.000],
-  ["M9", 324.000, 294.000],
-  ["M9", 336.000, 294.000],
-  ["M9", 324.000, 306.000],
-  ["M9", 336.000, 306.000],
-  ["M9", 380.000, 50.000],
-  ["M9", 374.000, 44.000],
-  ["M9", 386.000, 44.000],
-  ["M9", 374.000, 56.000],
-  ["M9", 386.000, 56.000],
-  ["M9", 380.000, 100.000],
-  ["M9", 374.000, 94.000],
-  ["M9", 386.000, 94.000],
-  ["M9", 374.000, 106.000],
-  ["M9", 386.000, 106.000],
-  ["M9", 380.000, 150.000],
-  ["M9", 374.000, 144.000],
-  ["M9", 386.000, 144.000],
-  ["M9", 374.000, 156.000],
-  ["M9", 386.000, 156.000],
-  ["M9", 380.000, 200.000],
-  ["M9", 374.000, 194.000],
-  ["M9", 386.000, 194.000],
-  ["M9", 374.000, 206.000],
-  ["M9", 386.000, 206.000],
-  ["M9", 380.000, 250.000],
-  ["M9", 374.000, 244.000],
-  ["M9", 386.000, 244.000],
-  ["M9", 374.000, 256.000],
-  ["M9", 386.000, 256.000],
-  ["M9", 380.000, 300.000],
-  ["M9", 374.000, 294.000],
-  ["M9", 386.000, 294.000],
-  ["M9", 374.000, 306.000],
-  ["M9", 386.000, 306.000],
+  ["M9", 32.872, 50.000],
+  ["M9", 26.872, 44.000],
+  ["M9", 38.872, 44.000],
+  ["M9", 26.872, 56.000],
+  ["M9", 38.872, 56.000],
+  ["M9", 32.872, 100.000],
+  ["M9", 26.872, 94.000],
+  ["M9", 38.872, 94.000],
+  ["M9", 26.872, 106.000],
+  ["M9", 38.872, 106.000],
+  ["M9", 32.872, 150.000],
+  ["M9", 26.872, 144.000],
+  ["M9", 38.872, 144.000],
+  ["M9", 26.872, 156.000],
+  ["M9", 38.872, 156.000],
+  ["M9", 32.872, 200.000],
+  ["M9", 26.872, 194.000],
+  ["M9", 38.872, 194.000],
+  ["M9", 26.872, 206.000],
+  ["M9", 38.872, 206.000],
+  ["M9", 32.872, 250.000],
+  ["M9", 26.872, 244.000],
+  ["M9", 38.872, 244.000],
+  ["M9", 26.872, 256.000],
+  ["M9", 38.872, 256.000],
+  ["M9", 32.872, 300.000],
+  ["M9", 26.872, 294.000],
+  ["M9", 38.872, 294.000],
+  ["M9", 26.872, 306.000],
+  ["M9", 38.872, 306.000],
+  ["M9", 82.872, 50.000],
+  ["M9", 76.872, 44.000],
+  ["M9", 88.872, 44.000],
+  ["M9", 76.872, 56.000],
+  ["M9", 88.872, 56.000],
+  ["M9", 82.872, 100.000],
+  ["M9", 76.872, 94.000],
+  ["M9", 88.872, 94.000],
+  ["M9", 76.872, 106.000],
+  ["M9", 88.872, 106.000],
+  ["M9", 82.872, 150.000],
+  ["M9", 76.872, 144.000],
+  ["M9", 88.872, 144.000],
+  ["M9", 76.872, 156.000],
+  ["M9", 88.872, 156.000],
+  ["M9", 82.872, 200.000],
+  ["M9", 76.872, 194.000],
+  ["M9", 88.872, 194.000],
+  ["M9", 76.872, 206.000],
+  ["M9", 88.872, 206.000],
+  ["M9", 82.872, 250.000],
+  ["M9", 76.872, 244.000],
+  ["M9", 88.872, 244.000],
+  ["M9", 76.872, 256.000],
+  ["M9", 88.872, 256.000],
+  ["M9", 82.872, 300.000],
+  ["M9", 76.872, 294.000],
+  ["M9", 88.872, 294.000],
+  ["M9", 76.872, 306.000],
+  ["M9", 88.872, 306.000],
+  ["M9", 132.872, 50.000],
+  ["M9", 126.872, 44.000],
+  ["M9", 138.872, 44.000],
+  ["M9", 126.872, 56.000],
+  ["M9", 138.872, 56.000],
+  ["M9", 132.872, 100.000],
+  ["M9", 126.872, 94.000],
+  ["M9", 138.872, 94.000],
+  ["M9", 126.872, 106.000],
+  ["M9", 138.872, 106.000],
+  ["M9", 132.872, 150.000],
+  ["M9", 126.872, 144.000],
+  ["M9", 138.872, 144.000],
+  ["M9", 126.872, 156.000],
+  ["M9", 138.872, 156.000],
+  ["M9", 132.872, 200.000],
+  ["M9", 126.872, 194.000],
+  ["M9", 138.872, 194.000],
+  ["M9", 126.872, 206.000],
+  ["M9", 138.872, 206.000],
+  ["M9", 132.872, 250.000],
+  ["M9", 126.872, 244.000],
+  ["M9", 138.872, 244.000],
+  ["M9", 126.872, 256.000],
+  ["M9", 138.872, 256.000],
+  ["M9", 132.872, 300.000],
+  ["M9", 126.872, 294.000],
+  ["M9", 138.872, 294.000],
+  ["M9", 126.872, 306.000],
+  ["M9", 138.872, 306.000],
+  ["M9", 182.872, 50.000],
+  ["M9", 176.872, 44.000],
+  ["M9", 188.872, 44.000],
+  ["M9", 176.872, 56.000],
+  ["M9", 188.872, 56.000],
+  ["M9", 182.872, 100.000],
+  ["M9", 176.872, 94.000],
+  ["M9", 188.872, 94.000],
+  ["M9", 176.872, 106.000],
+  ["M9", 188.872, 106.000],
+  ["M9", 182.872, 150.000],
+  ["M9", 176.872, 144.000],
+  ["M9", 188.872, 144.000],
+  ["M9", 176.872, 156.000],
+  ["M9", 188.872, 156.000],
+  ["M9", 182.872, 200.000],
+  ["M9", 176.872, 194.000],
+  ["M9", 188.872, 194.000],
+  ["M9", 176.872, 206.000],
+  ["M9", 188.872, 206.000],
+  ["M9", 182.872, 250.000],
+  ["M9", 176.872, 244.000],
+  ["M9", 188.872, 244.000],
+  ["M9", 176.872, 256.000],
+  ["M9", 188.872, 256.000],
+  ["M9", 182.872, 300.000],
+  ["M9", 176.872, 294.000],
+  ["M9", 188.872, 294.000],
+  ["M9", 176.872, 306.000],
+  ["M9", 188.872, 306.000],
+  ["M9", 207.872, 50.000],
+  ["M9", 201.872, 44.000],
+  ["M9", 213.872, 44.000],
+  ["M9", 201.872, 56.000],
+  ["M9", 213.872, 56.000],
+  ["M9", 207.872, 100.000],
+  ["M9", 201.872, 94.000],
+  ["M9", 213.872, 94.000],
+  ["M9", 201.872, 106.000],
+  ["M9", 213.872, 106.000],
+  ["M9", 207.872, 150.000],
+  ["M9", 201.872, 144.000],
+  ["M9", 213.872, 144.000],
+  ["M9", 201.872, 156.000],
+  ["M9", 213.872, 156.000],
+  ["M9", 207.872, 200.000],
+  ["M9", 201.872, 194.000],
+  ["M9", 213.872, 194.000],
+  ["M9", 201.872, 206.000],
+  ["M9", 213.872, 206.000],
+  ["M9", 207.872, 250.000],
+  ["M9", 201.872, 244.000],
+  ["M9", 213.872, 244.000],
+  ["M9", 201.872, 256.000],
+  ["M9", 213.872, 256.000],
+  ["M9", 207.872, 300.000],
+  ["M9", 201.872, 294.000],
+  ["M9", 213.872, 294.000],
+  ["M9", 201.872, 306.000],
+  ["M9", 213.872, 306.000],
+  ["M9", 232.872, 50.000],
+  ["M9", 226.872, 44.000],
+  ["M9", 238.872, 44.000],
+  ["M9", 226.872, 56.000],
+  ["M9", 238.872, 56.000],
+  ["M9", 232.872, 100.000],
+  ["M9", 226.872, 94.000],
+  ["M9", 238.872, 94.000],
+  ["M9", 226.872, 106.000],
+  ["M9", 238.872, 106.000],
+  ["M9", 232.872, 150.000],
+  ["M9", 226.872, 144.000],
+  ["M9", 238.872, 144.000],
+  ["M9", 226.872, 156.000],
+  ["M9", 238.872, 156.000],
+  ["M9", 232.872, 200.000],
+  ["M9", 226.872, 194.000],
+  ["M9", 238.872, 194.000],
+  ["M9", 226.872, 206.000],
+  ["M9", 238.872, 206.000],
+  ["M9", 232.872, 250.000],
+  ["M9", 226.872, 244.000],
+  ["M9", 238.872, 244.000],
+  ["M9", 226.872, 256.000],
+  ["M9", 238.872, 256.000],
+  ["M9", 232.872, 300.000],
+  ["M9", 226.872, 294.000],
+  ["M9", 238.872, 294.000],
+  ["M9", 226.872, 306.000],
+  ["M9", 238.872, 306.000],
+  ["M9", 282.872, 50.000],
+  ["M9", 276.872, 44.000],
+  ["M9", 288.872, 44.000],
+  ["M9", 276.872, 56.000],
+  ["M9", 288.872, 56.000],
+  ["M9", 282.872, 100.000],
+  ["M9", 276.872, 94.000],
+  ["M9", 288.872, 94.000],
+  ["M9", 276.872, 106.000],
+  ["M9", 288.872, 106.000],
+  ["M9", 282.872, 150.000],
+  ["M9", 276.872, 144.000],
+  ["M9", 288.872, 144.000],
+  ["M9", 276.872, 156.000],
+  ["M9", 288.872, 156.000],
+  ["M9", 282.872, 200.000],
+  ["M9", 276.872, 194.000],
+  ["M9", 288.872, 194.000],
+  ["M9", 276.872, 206.000],
+  ["M9", 288.872, 206.000],
+  ["M9", 282.872, 250.000],
+  ["M9", 276.872, 244.000],
+  ["M9", 288.872, 244.000],
+  ["M9", 276.872, 256.000],
+  ["M9", 288.872, 256.000],
+  ["M9", 282.872, 300.000],
+  ["M9", 276.872, 294.000],
+  ["M9", 288.872, 294.000],
+  ["M9", 276.872, 306.000],
+  ["M9", 288.872, 306.000],
+  ["M9", 332.872, 50.000],
+  ["M9", 326.872, 44.000],
+  ["M9", 338.872, 44.000],
+  ["M9", 326.872, 56.000],
+  ["M9", 338.872, 56.000],
+  ["M9", 332.872, 100.000],
+  ["M9", 326.872, 94.000],
+  ["M9", 338.872, 94.000],
+  ["M9", 326.872, 106.000],
+  ["M9", 338.872, 106.000],
+  ["M9", 332.872, 150.000],
+  ["M9", 326.872, 144.000],
+  ["M9", 338.872, 144.000],
+  ["M9", 326.872, 156.000],
+  ["M9", 338.872, 156.000],
+  ["M9", 332.872, 200.000],
+  ["M9", 326.872, 194.000],
+  ["M9", 338.872, 194.000],
+  ["M9", 326.872, 206.000],
+  ["M9", 338.872, 206.000],
+  ["M9", 332.872, 250.000],
+  ["M9", 326.872, 244.000],
+  ["M9", 338.872, 244.000],
+  ["M9", 326.872, 256.000],
+  ["M9", 338.872, 256.000],
+  ["M9", 332.872, 300.000],
+  ["M9", 326.872, 294.000],
+  ["M9", 338.872, 294.000],
+  ["M9", 326.872, 306.000],
+  ["M9", 338.872, 306.000],
 ]

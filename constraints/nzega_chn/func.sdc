@@ -14,9 +14,11 @@ set dsp_period  888.9
 set hclk_period 2500.0
 
 # Insertion delays: the chip's tree at the ADC interface and demodulators,
-# and this block's target mean at SS
+# this block's target mean at SS with the late derate, and the mean without
+# derate that the port budgets count from
 set chip_insertion 595.0
 set tree_insertion 555.0
+set tree_mean      522.0
 
 create_clock -name dsp_clk -period $dsp_period  [get_ports dsp_clk]
 create_clock -name hclk    -period $hclk_period [get_ports hclk]
@@ -68,8 +70,10 @@ set_load 10.0 [all_outputs]
 
 # Port delays count from this block's mean register arrival, and the chip's
 # edge comes later by the offset, so it is added to the input budgets and
-# taken off the output minimum.
-set chip_offset [expr {$chip_insertion - $tree_insertion}]
+# taken off the output minimum. The offset is taken from the un-derated mean
+# of the built tree, because a mean of 555 ps without derate would put the
+# partitions' latest registers past the 595 ps limit.
+set chip_offset [expr {$chip_insertion - $tree_mean}]
 
 set dsp_outside [at_mean_arrival dsp_clk]
 

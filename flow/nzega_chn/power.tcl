@@ -14,12 +14,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5/M6 straps repeat the partition grid in the spine and channels,
 # and stop at the partitions, which hold these layers. M7 crosses the whole
 # die, and M8/M9 form the mesh under the bumps.
+
+# The mesh is centred on the spine, with a VDD strap up its middle and a
+# VSS strap on either side
+set mesh_offset [expr {fmod($die_width / 2 - $mesh_pitch / 2, $mesh_pitch)}]
+
 define_pdn_grid -name die -voltage_domains CORE
 add_pdn_stripe -grid die -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid die -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid die -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid die -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] \
+  -pitch $m7_pitch -offset 2.000
 add_pdn_stripe -grid die -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid die -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
@@ -89,17 +95,28 @@ proc add_bump {net x y} {
   odb::dbSBox_create $wire $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] STRIPE
 }
 
-set half   [expr {[um $bump_size] / 2}]
-set stride [expr {round($bump_pitch / $mesh_pitch)}]
-set bumps  0
+# Columns are counted from the strap nearest the spine centre, so that the
+# bump array lands on the spine, which draws most of the current through its
+# SRAMs. Over the spine and half a mesh pitch either side every strap gets
+# bumps, elsewhere every second one.
+set half         [expr {[um $bump_size] / 2}]
+set stride       [expr {round($bump_pitch / $mesh_pitch)}]
+set spine_centre [expr {[um $die_width] / 2}]
+set dense_reach  [um [expr {$spine_width / 2 + $mesh_pitch / 2}]]
+set bumps        0
 foreach net {VDD VSS} first_y [list [expr {$bump_pitch / 2.0}] $bump_pitch] {
   set straps [lmap x [strap_centres [$block findNet $net] M9] {
     if {$x - $half < 0 || $x + $half > [um $die_width]} continue
     set x
   }]
-  for {set index 0} {$index < [llength $straps]} {incr index $stride} {
+  set anchor 0
+  foreach x $straps index [lsearch -all $straps *] {
+    if {abs($x - $spine_centre) < abs([lindex $straps $anchor] - $spine_centre)} { set anchor $index }
+  }
+  foreach x $straps index [lsearch -all $straps *] {
+    if {($index - $anchor) % $stride != 0 && abs($x - $spine_centre) > $dense_reach} continue
     for {set y $first_y} {$y + $bump_size / 2.0 < $die_height} {set y [expr {$y + $bump_pitch}]} {
-      add_bump [$block findNet $net] [lindex $straps $index] [um $y]
+      add_bump [$block findNet $net] $x [um $y]
       incr bumps
     }
   }

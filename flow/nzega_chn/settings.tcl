@@ -48,8 +48,8 @@ set max_routing_layer M7
 # ----------------------------------------------------------------------------
 set tap_master          TAPCELL_ASAP7_75t_R
 set tap_distance        25
+set m7_pitch             5.4
 set mesh_pitch          25.0
-set mesh_offset          5.0
 set mesh_width           1.6
 set bump_pitch          50.0
 set bump_size           16.0
