@@ -217,9 +217,10 @@ the reason for none, and the check that covers it.
      - Not built yet, because the power grid and the IR analysis come with
        the routed design. The top's analysis must include the measured power
        of each partition, drawn at its M6 supply pins.
-     - Top IR check in sign-off (run 12): 13.6% on VDD against 2.0%, and
-       the partitions appear there with no power of their own, so the case
-       stands. Open.
+     - The top's sign-off configuration now gives each partition its own
+       sign-off power (65.6 mW) as its load, so the top's IR check carries
+       316 mW in all. With the grid of run 14 the drop is 5.43% on VDD and
+       5.95% on VSS against 2.0%, worst at the spine SRAMs. Open.
    * - T1
      - A third reading of the specification's changes found that a one-cycle
        ``hresetn`` during an access let that access's acknowledge, still in
