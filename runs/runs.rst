@@ -46,8 +46,8 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 12    nzega_chn   uncommitted   sign-off    +42.1      0.0       +9.6        0      stopped    1780
 13    nzega_chn   cdd3945       ECO         +48.4      0.0       +8.4        0      0          1761
 13    nzega_chn   cdd3945       sign-off    +46.8      0.0       +8.4        0      not run    1761
-14    nzega_chn   uncommitted   ECO         +12.1      0.0       +11.4       0      0          1752
-14    nzega_chn   uncommitted   sign-off    not run    not run   not run     n/a    0          1752
+14    nzega_chn   d55a9c4       ECO         +12.1      0.0       +11.4       0      0          1752
+14    nzega_chn   d55a9c4       sign-off    not run    not run   not run     n/a    0          1752
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
