@@ -229,9 +229,10 @@ M9     1.600 um    25.0 um   mesh and bump landing, as M8
 
 Vias above M6 are placed at explicit cut pitches (78 nm from M6 to M7, 114 nm
 from M8 to M9), because the default via arrays there break the kit's V6 and
-V8 spacing rules. The die grid stops at each SRAM's halo, so every SRAM
-carries M5 straps of its own (2.16 um pitch) across its M4 rails, out over
-its edge to the spine's M6. The
+V8 spacing rules. The die grid's M5 stops at each SRAM's halo, so every SRAM
+carries M5 straps of its own across its M4 rails up to the spine's M6. They
+are 0.216 um wide at a pitch of 1.08 um, against 0.12 um at 2.16 um in the
+partition, because a link FIFO draws about 12 mA through them. The
 spine's M5 and M6 straps stop 1 um short of the partitions, because at their
 edge a strap came 54 nm from the partition's own M6 metal and the router
 marked the spacing.
@@ -259,8 +260,8 @@ the database and stops if the configuration's list differs.
 The top's share of the IR-drop limit is 2.0% from the bumps. The platform
 gives M8 and M9 no resistance, so the flow's own tools compute no drop here,
 and the figure comes from the sign-off run, which takes the kit's values.
-Sign-off reads a drop of 5.42% on VDD and 5.92% on VSS (runs, run 14),
-worst at the link FIFOs, so the share is not met yet.
+Sign-off reads a drop of 4.53% on VDD, worst at a link FIFO, and 5.74% on
+VSS, worst at a partition (runs, run 15), so the share is not met yet.
 
 7. Clock insertion and port budgets
 ===================================

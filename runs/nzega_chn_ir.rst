@@ -119,3 +119,43 @@ checks were not run, so the un-derated mean of this tree (the flow's
 derated top mean is 551.4 ps against 549.1 ps in run 11) and the setup
 and hold figures above are the flow's. drc, which had not finished on run
 12, was not run.
+
+7. SRAM straps, run 15
+======================
+
+Run 14 was judged again with each partition drawing its own 65.6 mW, and
+read 5.43% (34.2 mV at ``u_fifo3``) on VDD and 5.95% (37.5 mV at
+``u_fifo1``) on VSS. Over a link FIFO the current climbed three 0.12 um M5
+straps a net, each joined to the die's M6 by three two-cut V5 arrays, and
+the straps ran up to 3.7 um beyond the last M6 crossing. The SRAM grid's M5
+straps are now 0.216 um wide at a pitch of 1.08 um, which raises their
+number (five VDD straps over a FIFO instead of three) and gives four-cut V5
+arrays in place of two-cut ones. The die grid
+and its cut pitches are unchanged.
+
+The top was rebuilt from its floorplan and judged by sign-off's grid,
+routing and ir checks. The next lines are from its report.
+
+::
+
+   fail drop/VDD: 4.5333 % (at most 2), 28.6 mV at u_fifo3.u_ram.u_ram (205.324, 58.8)
+   fail drop/VSS: 5.7437 % (at most 2), 36.2 mV at u_tree3 (297.549, 80.445)
+
+The next table compares the two runs.
+
+========================  ===============  ===============
+Item                      Run 14           Run 15
+========================  ===============  ===============
+Drop VDD, worst           5.43 % 34.2 mV   4.53 % 28.6 mV
+Drop VSS, worst           5.95 % 37.5 mV   5.74 % 36.2 mV
+Drop VSS, u_fifo1         37.5 mV          30.5 mV
+grid, routing             pass             pass
+Flow setup, hold (ps)     +12.1, +11.4     +3.7, +10.8
+========================  ===============  ===============
+
+On VSS the partitions (28 to 36 mV) now lose more than any SRAM, so the
+rest of the VSS drop lies in their path from the bumps and not in the SRAM
+grid. On VDD the FIFOs still lead (18 to 29 mV) with the partitions at 20
+to 24 mV. M6 straps in the SRAM grid were not tried. Only grid, routing and
+ir were run; drc, which would judge the wider V5 arrays against the deck,
+and sign-off's slack were not.

@@ -48,6 +48,7 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 13    nzega_chn   cdd3945       sign-off    +46.8      0.0       +8.4        0      not run    1761
 14    nzega_chn   d55a9c4       ECO         +12.1      0.0       +11.4       0      0          1752
 14    nzega_chn   d55a9c4       sign-off    not run    not run   not run     n/a    0          1752
+15    nzega_chn   see record    ECO         +3.7       0.0       +10.8       0      0          not recorded
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -70,4 +71,6 @@ The records below give the cause and the fix of each deciding run.
   a partial one after two fixes (``nzega_chn_route.rst``)
 * Run 14, the top's supply mesh and bumps centred on the spine, denser M7
   straps, and the clock offset taken from the measured mean
+  (``nzega_chn_ir.rst``)
+* Run 15, wider and denser M5 straps over the spine's SRAMs
   (``nzega_chn_ir.rst``)

@@ -49,11 +49,13 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_
   -halo [list $partition_grid_halo $partition_grid_halo $partition_grid_halo $partition_grid_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# The die grid's straps stop at an SRAM's halo, so each SRAM carries M5
-# straps of its own across its M4 rails, out over its edge to the spine's M6
+# The die grid's M5 stops at an SRAM's halo, so each SRAM carries M5 straps
+# of its own across its M4 rails up to the spine's M6. They are wider and
+# twice as dense as the partition's, because a link FIFO draws about
+# 12 mA through them and the thin ones lost much of the drop.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macros \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
-add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.5
+add_pdn_stripe -grid srams -layer M5 -width $macro_strap_width -spacing 0.072 -pitch $macro_strap_pitch -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 

@@ -54,7 +54,8 @@ set mesh_width           1.6
 set bump_pitch          50.0
 set bump_size           16.0
 set partition_grid_halo  1.0
-set macro_strap_pitch    2.16
+set macro_strap_pitch    1.08
+set macro_strap_width    0.216
 
 # ----------------------------------------------------------------------------
 # Scan
