@@ -219,8 +219,8 @@ the reason for none, and the check that covers it.
        of each partition, drawn at its M6 supply pins.
      - The top's sign-off configuration now gives each partition its own
        sign-off power (65.6 mW) as its load, so the top's IR check carries
-       316 mW in all. With the grid of run 14 the drop is 5.43% on VDD and
-       5.95% on VSS against 2.0%, worst at the spine SRAMs. Open.
+       316 mW in all. After three changes to the grid the drop is 4.53% on
+       VDD and 5.74% on VSS against 2.0% (run 15). Open.
    * - T1
      - A third reading of the specification's changes found that a one-cycle
        ``hresetn`` during an access let that access's acknowledge, still in

@@ -48,7 +48,7 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 13    nzega_chn   cdd3945       sign-off    +46.8      0.0       +8.4        0      not run    1761
 14    nzega_chn   d55a9c4       ECO         +12.1      0.0       +11.4       0      0          1752
 14    nzega_chn   d55a9c4       sign-off    not run    not run   not run     n/a    0          1752
-15    nzega_chn   see record    ECO         +3.7       0.0       +10.8       0      0          not recorded
+15    nzega_chn   014640c       ECO         +3.7       0.0       +10.8       0      0          not recorded
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
