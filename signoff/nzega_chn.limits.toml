@@ -69,3 +69,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_output_samples_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 392.0 x 326.4 um, 1.2:1, partitions 2x2 around the spine
+[[goal]]
+figure = "die_area_um2"
+max = 128000

@@ -6,6 +6,9 @@
 include = "signoff/nzega_chn.limits.toml"
 design = "designs/nzega_chn.json"
 
+# The top's DRC reads four copies of the partition in each window
+patience = 8
+
 [vars]
 build = "build"
 

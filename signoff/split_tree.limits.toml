@@ -27,3 +27,8 @@ name = ["dsp_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 174.4 x 150.7 um at 54% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26300
