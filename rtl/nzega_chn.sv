@@ -84,7 +84,10 @@ module nzega_chn (
   logic [3:0][2:0]  stat_drop;
   logic [3:0]       stat_slip;
 
-  // Scan chains are stitched by the flow
+  // Scan chain k passes u_tree0 to u_tree3 in order. The top's own segment
+  // between u_tree3 and scan_out is inserted by the layout flow.
+  logic [3:0][7:0] tree_scan_out;
+
   split_tree u_tree0 (
     .dsp_clk    (dsp_clk),
     .rst_n      (rst_n),
@@ -102,8 +105,8 @@ module nzega_chn (
     .stat_drop  (stat_drop[0]),
     .stat_slip  (stat_slip[0]),
     .scan_en    (scan_en),
-    .scan_in    (8'd0),
-    .scan_out   ()
+    .scan_in    (scan_in),
+    .scan_out   (tree_scan_out[0])
   );
 
   split_tree u_tree1 (
@@ -123,8 +126,8 @@ module nzega_chn (
     .stat_drop  (stat_drop[1]),
     .stat_slip  (stat_slip[1]),
     .scan_en    (scan_en),
-    .scan_in    (8'd0),
-    .scan_out   ()
+    .scan_in    (tree_scan_out[0]),
+    .scan_out   (tree_scan_out[1])
   );
 
   split_tree u_tree2 (
@@ -144,8 +147,8 @@ module nzega_chn (
     .stat_drop  (stat_drop[2]),
     .stat_slip  (stat_slip[2]),
     .scan_en    (scan_en),
-    .scan_in    (8'd0),
-    .scan_out   ()
+    .scan_in    (tree_scan_out[1]),
+    .scan_out   (tree_scan_out[2])
   );
 
   split_tree u_tree3 (
@@ -165,8 +168,8 @@ module nzega_chn (
     .stat_drop  (stat_drop[3]),
     .stat_slip  (stat_slip[3]),
     .scan_en    (scan_en),
-    .scan_in    (8'd0),
-    .scan_out   ()
+    .scan_in    (tree_scan_out[2]),
+    .scan_out   (tree_scan_out[3])
   );
 
   assign scan_out = '0;
