@@ -58,17 +58,18 @@ sdc  = ["constraints/nzega_chn/shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Scan ports in functional mode, idle there. The outputs leave the last
-# partition's chain at the far end of the die, so they get less.
+# Scan ports in functional mode, idle there. The inputs feed u_tree0 on
+# dsp_clk and keep the partition's own budget less the wire to it; the
+# outputs leave the top's hclk flops and take the AHB budget.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 1.1]
 
 # Scan shift: every port has 40% of the 10 ns period from the tester
 [[timing.port]]
@@ -147,13 +148,13 @@ reason = "the AHB-Lite subordinate takes a transfer on htrans[1] alone (NONSEQ o
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch on hclk where each scan chain passes from its hclk flops to its dsp_clk flops"
+reason = "lockup latch on dsp_clk, transparent while it is low, where each scan chain passes from its dsp_clk flops to its hclk flops"
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; in the RTL scan_en only opens the clock gates"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the top's own segment ends each chain at scan_out; in the RTL scan_en only opens the clock gates and scan_out is tied low"
 
 # Activity for power: the sustained workload's measuring window
 [power]

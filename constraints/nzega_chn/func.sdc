@@ -89,11 +89,11 @@ set_input_delay  {*}$dsp_outside -min 0.0                           [get_ports c
 set_output_delay {*}$dsp_outside -max 355.0                         $channel_outputs
 set_output_delay {*}$dsp_outside -min [expr {-$chip_offset}]        $channel_outputs
 
-# Scan outputs, idle in this mode. Each comes from the last flop of a
-# partition's chain at the far end of the die, and only the tester reads it,
-# in shift.
-set_output_delay {*}$dsp_outside -max 200.0 [get_ports scan_out[*]]
-set_output_delay {*}$dsp_outside -min 0.0   [get_ports scan_out[*]]
+# Scan inputs, idle in this mode, enter the chains at u_tree0's dsp_clk
+# flops. The budget leaves the wire to u_tree0 inside the partition's own
+# 400 ps.
+set_input_delay {*}$dsp_outside -max 250.0 [get_ports scan_in[*]]
+set_input_delay {*}$dsp_outside -min 0.0   [get_ports scan_in[*]]
 
 # ----------------------------------------------------------------------------
 # hclk interface
@@ -109,9 +109,10 @@ set_input_delay  {*}$hclk_outside -min 0.0         $ahb_inputs
 set_output_delay {*}$hclk_outside -max $ahb_budget $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.0         $ahb_outputs
 
-# Scan inputs, idle in this mode, enter the chains at hclk flops
-set_input_delay  {*}$hclk_outside -max 400.0 [get_ports scan_in[*]]
-set_input_delay  {*}$hclk_outside -min 0.0   [get_ports scan_in[*]]
+# Scan outputs, idle in this mode, leave the chains from the top's hclk
+# flops
+set_output_delay {*}$hclk_outside -max $ahb_budget [get_ports scan_out[*]]
+set_output_delay {*}$hclk_outside -min 0.0         [get_ports scan_out[*]]
 
 # ----------------------------------------------------------------------------
 # Asynchronous reset
@@ -156,13 +157,13 @@ set_false_path -hold -from [get_cells rst_n*] -to [get_clocks hclk]
 # Scan lockup latches
 # ----------------------------------------------------------------------------
 
-# Each chain passes from its hclk flops to its dsp_clk flops through a lockup
-# latch on hclk. In this mode scan_en holds every scan input off, so the
-# latch's path into a dsp_clk flop is a crossing that carries no data. It is
-# bounded by one dsp_clk period and has no hold check. The latches exist
-# only once the chains are stitched.
+# Each chain passes from its dsp_clk flops to its hclk flops through a
+# lockup latch on dsp_clk. In this mode scan_en holds every scan input off,
+# so the latch's path into an hclk flop is a crossing that carries no data.
+# It is bounded by one dsp_clk period and has no hold check. The latches
+# exist only once the chains are stitched.
 set lockups [all_registers -level_sensitive -cells]
 if {[llength $lockups]} {
-  set_max_delay $dsp_period -ignore_clock_latency -from $lockups -to [get_clocks dsp_clk]
-  set_false_path -hold -from $lockups -to [get_clocks dsp_clk]
+  set_max_delay $dsp_period -ignore_clock_latency -from $lockups -to [get_clocks hclk]
+  set_false_path -hold -from $lockups -to [get_clocks hclk]
 }

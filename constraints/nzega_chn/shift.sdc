@@ -71,7 +71,7 @@ set tester_budget [expr {0.4 * $shift_period}]
 set dsp_outside [at_mean_arrival dsp_clk]
 
 set dsp_inputs  [get_ports {ant0_* ant1_* ant2_* ant3_* chan_ready}]
-set dsp_outputs [get_ports {chan_valid chan_id[*] chan_i[*] chan_q[*] scan_out[*]}]
+set dsp_outputs [get_ports {chan_valid chan_id[*] chan_i[*] chan_q[*]}]
 set_input_delay  {*}$dsp_outside -max $tester_budget $dsp_inputs
 set_input_delay  {*}$dsp_outside -min 0.0            $dsp_inputs
 set_output_delay {*}$dsp_outside -max $tester_budget $dsp_outputs
@@ -83,8 +83,7 @@ set_output_delay {*}$dsp_outside -min 0.0            $dsp_outputs
 
 set hclk_outside [at_mean_arrival hclk]
 
-# The chains start at hclk flops
-set ahb_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[*]}]
+set ahb_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
 set_input_delay  {*}$hclk_outside -max $tester_budget $ahb_inputs
 set_input_delay  {*}$hclk_outside -min 0.0            $ahb_inputs
@@ -92,12 +91,25 @@ set_output_delay {*}$hclk_outside -max $tester_budget $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.0            $ahb_outputs
 
 # ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Each chain enters at u_tree0's dsp_clk flops and leaves from the top's
+# hclk flops, so each port is timed on the clock of the flop behind it
+set_input_delay  {*}$dsp_outside  -max $tester_budget [get_ports scan_in[*]]
+set_input_delay  {*}$dsp_outside  -min 0.0            [get_ports scan_in[*]]
+set_output_delay {*}$hclk_outside -max $tester_budget [get_ports scan_out[*]]
+set_output_delay {*}$hclk_outside -min 0.0            [get_ports scan_out[*]]
+
+# ----------------------------------------------------------------------------
 # hclk and dsp_clk crossings
 # ----------------------------------------------------------------------------
 
 # Both clocks come from the tester with one waveform, so their paths are
 # timed against each other. The chains cross only through the lockup
-# latches. Every other path between the clocks ends at a functional input
+# latches, which open on the falling edge of dsp_clk and are timed with no
+# exception, half a period for setup and for hold into the first hclk flop.
+# Every other path between the clocks ends at a functional input
 # that scan_en has deselected, or at a reset synchronizer's clear, and
 # carries nothing while the chains shift. These paths keep a bound of one
 # shift period and have no hold check.

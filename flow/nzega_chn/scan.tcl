@@ -199,11 +199,13 @@ proc keep_synchronizers_together {ordered} {
 # ----------------------------------------------------------------------------
 # Stitch the chains
 # ----------------------------------------------------------------------------
-# Chain k runs from scan_in[k] through the top's hclk segment, a lockup latch
-# on hclk, the top's dsp_clk segment, then scan_in[k] to scan_out[k] of every
-# partition in the order given, and ends at scan_out[k]. The latch is
-# transparent while hclk is low, so the hclk flop's new value reaches the
-# first dsp_clk flop only after the edge that both clocks share in shift.
+# Chain k runs from scan_in[k] through chain k of every partition in the
+# order given, then the top's dsp_clk segment, a lockup latch on dsp_clk and
+# the top's hclk segment, and ends at scan_out[k]. The netlist already joins
+# the partitions as the RTL names them, which is only checked here. The
+# latch is transparent while dsp_clk is low, so the last dsp_clk flop's new
+# value reaches the first hclk flop half a shift period after the edge that
+# both clocks share in shift, and hold is safe whatever the two trees' skew.
 proc connect_hop {from_net iterm} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -222,46 +224,87 @@ proc output_net {iterm name} {
   return $net
 }
 
+# Whether net is source or is driven from it through buffers alone
+proc reaches {source net} {
+  while {$net ne "NULL" && $net ne $source} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  expr {$net ne "NULL"}
+}
+
+# Run boundaries for the chains; a boundary never falls right after a level
+# synchronizer's first stage, so that no chain leaves it for another cell
+proc chain_runs {cells chains} {
+  set count [llength $cells]
+  set runs {}
+  set first 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    while {$last >= $first && $last < $count - 1 &&
+           [lindex [synchronizer_of [[lindex $cells $last 0] getName]] 1] eq "meta"} {
+      incr last
+    }
+    lappend runs [lrange $cells $first $last]
+    set first [expr {$last + 1}]
+  }
+  return $runs
+}
+
 proc stitch_top_chains {chains band partitions in_prefix out_prefix latch_master buffer_master} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
-  set hclk_cells [keep_synchronizers_together [serpentine [scan_cells hclk] $band]]
-  set dsp_cells  [keep_synchronizers_together [serpentine [scan_cells dsp_clk] $band]]
-  set hclk_net   [[$block findBTerm hclk] getNet]
+  set dsp_runs  [chain_runs [keep_synchronizers_together [serpentine [scan_cells dsp_clk] $band]] $chains]
+  set hclk_runs [chain_runs [keep_synchronizers_together [serpentine [scan_cells hclk] $band]] $chains]
+  set dsp_net   [[$block findBTerm dsp_clk] getNet]
 
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set hclk_run [lrange $hclk_cells [expr {$chain * [llength $hclk_cells] / $chains}] \
-      [expr {($chain + 1) * [llength $hclk_cells] / $chains - 1}]]
-    set dsp_run [lrange $dsp_cells [expr {$chain * [llength $dsp_cells] / $chains}] \
-      [expr {($chain + 1) * [llength $dsp_cells] / $chains - 1}]]
+    set dsp_run  [lindex $dsp_runs $chain]
+    set hclk_run [lindex $hclk_runs $chain]
 
-    # Top segment
+    # Partition segments, joined by synthesis
     set previous [[$block findBTerm "${in_prefix}\[$chain\]"] getNet]
-    foreach cell $hclk_run {
-      lassign $cell inst input output
-      connect_hop $previous $input
-      set previous [output_net $output "[$inst getName]_scan_qn"]
+    foreach name $partitions {
+      set partition [$block findInst $name]
+      set input [$partition findITerm "${in_prefix}\[$chain\]"]
+      if {![reaches $previous [$input getNet]]} {
+        error "scan: $name ${in_prefix}\[$chain\] is not driven by the previous chain segment"
+      }
+      set previous [output_net [$partition findITerm "${out_prefix}\[$chain\]"] "${name}_scan_out_$chain"]
     }
-    if {[llength $hclk_run]} {
-      set latch [odb::dbInst_create $block [$db findMaster $latch_master] scan_lockup_$chain]
-      [$latch findITerm CLK] connect $hclk_net
-      [$latch findITerm D] connect $previous
-      set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
-      [$latch findITerm Q] connect $previous
-      $latch setLocation {*}[[lindex $hclk_run end 0] getLocation]
-      $latch setPlacementStatus PLACED
-    }
+
+    # Top dsp_clk segment
     foreach cell $dsp_run {
       lassign $cell inst input output
       connect_hop $previous $input
       set previous [output_net $output "[$inst getName]_scan_qn"]
     }
 
-    # Partition segments
-    foreach name $partitions {
-      set partition [$block findInst $name]
-      connect_hop $previous [$partition findITerm "${in_prefix}\[$chain\]"]
-      set previous [output_net [$partition findITerm "${out_prefix}\[$chain\]"] "${name}_scan_out_$chain"]
+    # Lockup latch where the chain leaves dsp_clk
+    if {[llength $hclk_run]} {
+      set latch [odb::dbInst_create $block [$db findMaster $latch_master] scan_lockup_$chain]
+      [$latch findITerm CLK] connect $dsp_net
+      [$latch findITerm D] connect $previous
+      set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
+      [$latch findITerm Q] connect $previous
+      set anchor [expr {[llength $dsp_run] ? [lindex $dsp_run end 0] : [lindex $hclk_run 0 0]}]
+      $latch setLocation {*}[$anchor getLocation]
+      $latch setPlacementStatus PLACED
+    }
+
+    # Top hclk segment
+    foreach cell $hclk_run {
+      lassign $cell inst input output
+      connect_hop $previous $input
+      set previous [output_net $output "[$inst getName]_scan_qn"]
     }
 
     # Chain tail: the port leaves its tie-off for a buffer
@@ -279,8 +322,8 @@ proc stitch_top_chains {chains band partitions in_prefix out_prefix latch_master
     set box [[lindex [$scan_out getBPins] 0] getBBox]
     $tail setLocation [expr {[$box xMin] + 2 * [$block getDbUnitsPerMicron]}] [$box yMin]
     $tail setPlacementStatus PLACED
-    puts [format "scan: chain %d holds %d hclk and %d dsp_clk flops of the top, then %d partitions" \
-      $chain [llength $hclk_run] [llength $dsp_run] [llength $partitions]]
+    puts [format "scan: chain %d holds %d partitions, then %d dsp_clk and %d hclk flops of the top" \
+      $chain [llength $partitions] [llength $dsp_run] [llength $hclk_run]]
   }
 }
 

@@ -60,8 +60,8 @@ set macro_strap_width    0.216
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Each chain enters the partitions after the top's own segment, in the
-# order below, and ends at the west edge.
+# Each chain passes the partitions in the order below, then the top's own
+# segment, and ends at the west edge.
 set scan_chains          8
 set scan_band            10.0
 set partition_order      {u_tree0 u_tree1 u_tree2 u_tree3}
