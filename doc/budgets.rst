@@ -89,12 +89,14 @@ Ports               Direction  Delay (max)  Inside       Outside (top) share
                                                          105 wire
 ``link_ready``      in         250          612          50 clock to output, 40 wire and buffer
 ``scan_en``         in         400          462          held by the tester, buffered in the spine
-``scan_in*``        in         400          462          last flop of the top's chain segment
+``scan_in*``        in         400          462          the top's ``scan_in`` port or the previous
+                                                         partition's last chain flop (section 9)
 ``cfg_rdata*``      out        500          362          105 wire, 40 partition mux, 30 setup
 ``link_*``          out        200          662          55 FIFO setup (derated), 20 wire, 25
                                                          write enable gate, 20 early FIFO clock
 ``stat_*``          out        500          362          top counters, registered on entry
-``scan_out*``       out        400          462          first flop of the top's next segment
+``scan_out*``       out        400          462          the next partition's first chain flop, or
+                                                         the top's first dsp_clk chain flop
 ==================  =========  ===========  ===========  ==========================================
 
 The inside column is the period less the budget and the 27 ps setup
@@ -115,10 +117,11 @@ registers, so the link outputs keep a minimum delay of 0.
 
 In mode ``shift`` the clock is 10 ns and ``scan_en`` is held at 1 by case
 analysis. Every other port is given 4000 ps in and out, 40% of the period,
-against the same mean arrival and with a minimum delay of 0. A scan input
-comes from the last flop of the top's chain segment and a scan output goes to
-the first flop of the next, a few hundred ps apart at most, so shift timing is
-set by hold, which the minimum delays keep.
+against the same mean arrival and with a minimum delay of 0. Every scan input
+and output of a partition faces a ``dsp_clk`` flop of the top's chain (the
+previous or next partition, or the top's own segment), a few hundred ps apart
+at most, so shift timing is set by hold, which the minimum delays keep. The
+top's own scan ports are derived in section 9.
 
 5. Partition floorplan
 ======================
@@ -249,3 +252,49 @@ Spine                              30 um wide
 
 A later RTL change needs a reason from a report, a review finding or a failing
 test, and moves this outline only by a new run recorded in the run table.
+
+
+9. Scan ports of the top
+========================
+
+Each top chain enters at ``scan_in[k]`` on the west edge, passes chain k of
+``u_tree0`` to ``u_tree3`` and the top's ``dsp_clk`` flops, crosses a lockup
+latch and ends in the top's ``hclk`` flops, which drive ``scan_out[k]``
+(Nzega-CHN top-level floorplan, section 9). A scan port is therefore timed on
+the clock of the flop behind it, ``scan_in`` on ``dsp_clk`` and ``scan_out``
+on ``hclk``, in both modes. The next table gives the paths at the top, from
+the placed top of the scan reorder (runs, run 16).
+
+=================================  ============  =========================================
+Path                               Length        Estimate at SS
+=================================  ============  =========================================
+``scan_in[k]`` to ``u_tree0``      about 184 um  20 ps port buffer and 103 ps of
+                                                 repeated wire, 125 ps in all
+Last ``hclk`` chain flop to        about 180 um  50 ps clock to output, 100 ps of wire,
+``scan_out[k]``                                  25 ps tail buffer and 10 fF load
+=================================  ============  =========================================
+
+The budgets below follow, in ps against the mean register arrival of the
+port's clock, with a minimum delay of 0 everywhere.
+
+==============  ======  =========  ===========  ========================================
+Port            Mode    Clock      Delay (max)  Derivation
+==============  ======  =========  ===========  ========================================
+``scan_in*``    func    dsp_clk    250          the partition's own 400 ps less the
+                                                125 ps to ``u_tree0``, rounded down
+``scan_out*``   func    hclk       1100         the AHB budget, which leaves 1325 ps
+                                                for a path of about 175 ps
+``scan_in*``    shift   dsp_clk    4000         40% of the 10 ns shift period
+``scan_out*``   shift   hclk       4000         40% of the 10 ns shift period
+==============  ======  =========  ===========  ========================================
+
+The scan ports are idle in ``func``, and their budgets there only keep the
+paths short. In ``shift`` the minimum of 0 binds. It counts from the mean
+arrival of the port's own clock, so a ``scan_in`` bit changes no earlier
+than the mean ``dsp_clk`` arrival at the top's registers and reaches
+``u_tree0`` about 125 ps later, after the latest ``u_tree0`` flop (581 ps at
+SS) has taken the previous bit. Timed against ``hclk``, whose flops sit some
+400 ps earlier, the same minimum put the change hundreds of ps inside the
+hold window of the ``u_tree0`` flops (design review, finding L5). A
+``scan_out`` bit leaves an ``hclk`` flop at least a clock-to-output time
+after the mean ``hclk`` arrival, which meets the minimum of 0.

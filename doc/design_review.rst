@@ -15,8 +15,10 @@ work, by readings that worked concrete cases through it: ordinary operation,
 limits and mode changes, and budgets across the boundaries. Findings R1 to R10
 come from the first reading. S1 to S5 come from a second reading of the
 revised plan, and T1 to T6 from a third reading of the specification's
-changes to the plan. The fixes of S1, S3 and S4 are part of the Nzega-CHN
-channelizer specification. The last column gives the run that covers each
+changes to the plan. L5 comes from a review of the plan's changes after the
+first full pass, which put the partitions first in the top's scan chains.
+The fixes of S1, S3 and S4 are part of the Nzega-CHN channelizer
+specification. The last column gives the run that covers each
 finding and its result at the commit that last changed this table.
 
 The last column names the following checks.
@@ -287,6 +289,24 @@ the reason for none, and the check that covers it.
        matters.
      - Not tested. The loss follows from the prototype's response
        (specification, section 3.1).
+   * - L5
+     - With the partitions first in each chain, ``scan_in`` feeds a
+       ``dsp_clk`` flop in ``u_tree0`` while the constraints timed it on
+       ``hclk``, and ``scan_out`` leaves an ``hclk`` flop while they timed
+       it on ``dsp_clk``. In shift, a minimum delay of 0 against the early
+       ``hclk`` arrival misses hold at ``u_tree0``, whose flops are clocked
+       at 514 to 581 ps. Timed that way, the layout of run 16 misses by
+       193.8 ps at ``scan_in`` and 134.8 ps at ``scan_out`` (SS).
+     - medium
+     - The top's segment runs ``dsp_clk`` flops, a lockup latch on
+       ``dsp_clk`` and then ``hclk`` flops. ``scan_in`` is timed on
+       ``dsp_clk`` and ``scan_out`` on ``hclk`` in both modes, with budgets
+       derived in split_tree clock latency and budgets, section 9.
+     - Top sign-off slack of run 16 (equiv, rtl, crossings, structure and
+       slack only), with shift hold +6.7 ps at FF over the whole design.
+       Timed hop by hop on the flow's extracted parasitics, ``scan_in``
+       keeps +54.0 ps and ``scan_out`` +114.1 ps at FF. The scan shift
+       check passes on the routed netlists.
 
 2. Found sound
 ==============

@@ -368,28 +368,41 @@ clear it while the chains shift. The level synchronizers' first stages
 their chains, each followed directly by its second stage, so no chain ends
 on a first stage and each first stage feeds only its second.
 
-The chains are stitched by location after a first placement by wire length.
-The next table gives chain k, k = 0 to 7, in shift order.
+Chain k, k = 0 to 7, enters at ``scan_in[k]``, passes chain k of each
+partition and then the top's own segment, which is stitched by location
+after a first placement by wire length. The RTL joins the partitions in the
+same order (``u_tree0`` from the port, each later one from the previous
+one's ``scan_out``), so equivalence compares the partitions' scan inputs
+like any other pin, and the flow only checks that join before it stitches
+the top's segment. The next table gives the chain in shift order.
 
 =====  ======================================  ==========================================
 Step   Cells                                   Clock
 =====  ======================================  ==========================================
-1      ``scan_in[k]``, west edge               timed against ``hclk``
-2      15 hclk flops of the top                ``hclk``
-3      lockup latch ``scan_lockup_k``          ``hclk``, transparent while it is low
-4      207 or 208 dsp_clk flops                ``dsp_clk``
-5      chain k of ``u_tree0``, then of         ``dsp_clk``, through the partitions'
+1      ``scan_in[k]``, west edge               timed against ``dsp_clk``
+2      chain k of ``u_tree0``, then of         ``dsp_clk``, through the partitions'
        ``u_tree1``, ``u_tree2``, ``u_tree3``   ``scan_in[k]`` and ``scan_out[k]``
-6      ``scan_tail_k``, ``scan_out[k]``        timed against ``dsp_clk``
+3      207 or 208 dsp_clk flops of the top     ``dsp_clk``
+4      lockup latch ``scan_lockup_k``          ``dsp_clk``, transparent while it is low
+5      15 or 16 hclk flops of the top          ``hclk``
+6      ``scan_tail_k``, ``scan_out[k]``        timed against ``hclk``
 =====  ======================================  ==========================================
 
-In functional mode ``scan_en`` deselects every scan input, so the latch's
-path into a dsp_clk flop carries nothing. It is bounded by one ``dsp_clk``
-period without a hold check. In shift mode both clocks come from the tester
-with one waveform and the latch path is timed. ``scan_en`` drives its 1,816
-loads through a tree of BUFx4 cells, 76 leaves of up to 24 nearby pins and
-7 branch buffers fed from the port, because it is held constant in both
-modes and timing repair leaves it alone.
+The latch holds the last dsp_clk flop's value while ``dsp_clk`` is high and
+passes it on the falling edge, half a shift period before the next rising
+edge of ``hclk``. Setup and hold into the first hclk flop therefore keep
+4.2 ns and 5.2 ns in shift (runs, run 16), although the two trees arrive
+about 400 ps apart. A run boundary that falls right after a level
+synchronizer's first stage is moved past its second stage, so no chain
+leaves a first stage for another cell. In functional mode ``scan_en``
+deselects every scan input, so the latch's path into an hclk flop carries
+nothing. It is bounded by one ``dsp_clk`` period without a hold check. In
+shift mode both clocks come from the tester with one waveform and the latch
+path is timed.
+
+``scan_en`` drives its 1,818 loads through a tree of BUFx4 cells, 76 leaves
+of up to 24 nearby pins and 7 branch buffers fed from the port, because it
+is held constant in both modes and timing repair leaves it alone.
 
 10. Clock tree
 ==============

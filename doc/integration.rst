@@ -230,9 +230,11 @@ scan flip-flop shifts through an inverting output, so a chain may invert its
 data. The inversion of each chain will be given with the chain lengths.
 
 Each partition has eight chains. Each of the top's eight chains runs through
-the top's own segment and then one chain of each partition, so the block has
-eight scan inputs and eight scan outputs. A chain passes between ``dsp_clk``
-and ``hclk`` flip-flops only through a lockup latch.
+one chain of each partition, ``u_tree0`` first, and then through the top's
+own segment, its ``dsp_clk`` flip-flops before its ``hclk`` flip-flops, so
+the block has eight scan inputs and eight scan outputs. ``scan_in`` is
+therefore timed on ``dsp_clk`` and ``scan_out`` on ``hclk``. A chain passes
+between ``dsp_clk`` and ``hclk`` flip-flops only through a lockup latch.
 
 In scan shift both clocks run at 100 MHz with ``scan_en`` high. ``test_mode``
 is held high for the whole scan test and low in functional operation. It
@@ -259,8 +261,6 @@ The following items are open at the top level, each with its figure in
 ``signoff/pending``.
 
 * Static IR drop at the top exceeds its 2.0% share.
-* The partitions' scan inputs are tied low in the RTL and driven by the
-  chains in the layout, so equivalence and the RTL comparison fail on them.
 * DRC of the top has not run to its end, because it needs more than two
   hours.
 * Flat timing misses hold at FF on ``chan_q`` by 11.0 ps.
@@ -298,10 +298,11 @@ Check               Make target                   Script or bench              L
 ==================  ============================  ===========================  ============================================
 Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass on the routed netlist. Eight chains of
 partition                                                                      1,334 and 1,335 flops, 10,677 in all.
-Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass on the routed netlists. Eight chains
-                                                                               of 5,558 to 5,564 flops through the top
-                                                                               segment, its lockup latches and one chain
-                                                                               of each partition, 44,490 flops in all.
+Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass on the routed netlists of run 16.
+                                                                               Eight chains of 5,558 to 5,564 flops
+                                                                               through one chain of each partition, the
+                                                                               top segment and its lockup latches, 44,490
+                                                                               flops in all.
 Unknown control     ``check-xstate-split_tree``   ``xstate_split_tree_tb.sv``  Pass on the RTL and the routed netlist,
 outputs, partition                                                             5,018 cycles each.
 Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   Pass on the RTL and the routed netlists,
