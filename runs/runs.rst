@@ -49,6 +49,8 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 14    nzega_chn   d55a9c4       ECO         +12.1      0.0       +11.4       0      0          1752
 14    nzega_chn   d55a9c4       sign-off    not run    not run   not run     n/a    0          1752
 15    nzega_chn   014640c       ECO         +3.7       0.0       +10.8       0      0          not recorded
+16    nzega_chn   cd1537f       ECO         +13.0      0.0       +6.9        0      0          1757
+16    nzega_chn   cd1537f       sign-off    +12.6      0.0       +6.7        n/a    not run    1757
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -74,3 +76,6 @@ The records below give the cause and the fix of each deciding run.
   (``nzega_chn_ir.rst``)
 * Run 15, wider and denser M5 straps over the spine's SRAMs
   (``nzega_chn_ir.rst``)
+* Run 16, the top's chains through the partitions first, scan ports timed on
+  the clock of the flop behind them, and the partitions' scan inputs joined
+  in the RTL (``nzega_chn_scan.rst``)
