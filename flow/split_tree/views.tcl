@@ -37,6 +37,57 @@ set copy [open $out/views_$corner.sdc w]
 puts $copy [join $kept "\n"]
 close $copy
 
+# ----------------------------------------------------------------------------
+# Port budgets, recorded as the constraints set them
+# ----------------------------------------------------------------------------
+# Options that take a value; every other word that starts with a dash and is
+# no number is a flag. The first plain word is the delay, the second the ports.
+set delay_options {-clock -reference_pin}
+set budgets [dict create]
+
+proc record_budget {direction words} {
+  set plain {}
+  set sides {}
+  for {set i 0} {$i < [llength $words]} {incr i} {
+    set word [lindex $words $i]
+    if {$word in $::delay_options} {
+      incr i
+    } elseif {$word in {-max -min}} {
+      lappend sides [string range $word 1 end]
+    } elseif {[string match -* $word] && ![string is double -strict $word]} {
+      continue
+    } else {
+      lappend plain $word
+    }
+  }
+  if {[llength $plain] != 2} {
+    error "views: a $direction delay with [llength $plain] plain arguments: $words"
+  }
+  lassign $plain delay ports
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  foreach port $ports {
+    regsub {\[[0-9]+\]$} [get_full_name $port] "" name
+    foreach side $sides {
+      dict set ::budgets $name direction $direction
+      dict set ::budgets $name $side $delay
+    }
+  }
+}
+
+rename set_input_delay sdc_set_input_delay
+proc set_input_delay {args} {
+  record_budget input $args
+  uplevel 1 [list sdc_set_input_delay {*}$args]
+}
+
+rename set_output_delay sdc_set_output_delay
+proc set_output_delay {args} {
+  record_budget output $args
+  uplevel 1 [list sdc_set_output_delay {*}$args]
+}
+
 # Port budgets count from the mean register arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $out/views_$corner.sdc
@@ -60,6 +111,53 @@ set row [lindex [dict values [clock_figures $clock_port]] 0]
 set channel [open $out/latency.txt a]
 puts $channel [format "%-6s %8.1f %8.1f %8.1f" $corner {*}[lrange $row 0 2]]
 close $channel
+
+# ----------------------------------------------------------------------------
+# Latency and budgets into the views
+# ----------------------------------------------------------------------------
+set published [list [format "/* dsp_clk latency at %s, ps: min %.1f max %.1f mean %.1f */" $corner {*}[lrange $row 0 2]]]
+foreach port [lsort [dict keys $budgets]] {
+  set entry [dict get $budgets $port]
+  foreach side {max min} {
+    if {![dict exists $entry $side]} {
+      error "views: port $port has no $side delay"
+    }
+  }
+  lappend published [format "/* port budget, ps: %s %s max %.1f min %.1f */" $port \
+    [dict get $entry direction] [dict get $entry max] [dict get $entry min]]
+}
+
+set channel [open $::env(TIMING_VIEW)]
+set text [read $channel]
+close $channel
+set head [string first "library (${design}_$corner) \{\n" $text]
+if {$head < 0} {
+  error "views: no library group in $::env(TIMING_VIEW)"
+}
+set at [expr {[string first "\n" $text $head] + 1}]
+set lines [join [lmap line $published { string cat "  " $line }] "\n"]
+set channel [open $::env(TIMING_VIEW) w]
+puts -nonewline $channel "[string range $text 0 [expr {$at - 1}]]$lines\n[string range $text $at end]"
+close $channel
+
+source flow/common/latency.tcl
+lassign [published_latency $::env(TIMING_VIEW) $corner] low high
+puts [format "views: %s publishes %.1f to %.1f ps and %d port budgets" $::env(TIMING_VIEW) $low $high \
+  [llength [published_budgets $::env(TIMING_VIEW)]]]
+
+# The abstract carries the SS latency as a comment after its header
 if {[info exists ::env(ABSTRACT)]} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
+  set channel [open $::env(ABSTRACT)]
+  set text [read $channel]
+  close $channel
+  set note [format "# dsp_clk latency at %s, ps: min %.1f max %.1f mean %.1f" $corner {*}[lrange $row 0 2]]
+  set channel [open $::env(ABSTRACT) w]
+  if {[string match "#*" $text]} {
+    set at [expr {[string first "\n" $text] + 1}]
+    puts -nonewline $channel "[string range $text 0 [expr {$at - 1}]]$note\n[string range $text $at end]"
+  } else {
+    puts -nonewline $channel "$note\n$text"
+  }
+  close $channel
 }
