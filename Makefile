@@ -128,15 +128,16 @@ $(TREE_DIR)/final.gds: $(TREE_DIR)/final.def scripts/stream_gds.py
 	tail -3 $(TREE_DIR)/final_gds.log
 
 # Hand-off views of the final layout with its parasitics: the abstract, a
-# timing view of each corner written in a session of its own, and the clock
-# latency that the views hold
+# timing view of each corner written in a session of its own, and latency.txt.
+# The views carry the published latency and the port budgets as comments.
 TREE_VIEWS   := $(TREE_DIR)/$(TREE).lef $(foreach corner,SS TT FF,$(TREE_DIR)/$(TREE)_$(corner).lib) \
                 $(TREE_DIR)/latency.txt
 
 views-$(TREE): $(TREE_VIEWS)
 
 $(TREE_DIR)/views.stamp: $(TREE_DIR)/final.def FORCE
-	@scripts/stamp.sh $@ $(TREE_DIR)/final.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/$(TREE)/views.tcl
+	@scripts/stamp.sh $@ $(TREE_DIR)/final.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/common/latency.tcl \
+	  flow/$(TREE)/views.tcl
 
 $(TREE_VIEWS) &: $(TREE_DIR)/views.stamp
 	printf "%-6s %8s %8s %8s\n" corner min_ps max_ps mean_ps > $(TREE_DIR)/latency.txt
