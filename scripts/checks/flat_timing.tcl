@@ -6,31 +6,121 @@
 source scripts/checks/flat_design.tcl
 
 # ----------------------------------------------------------------------------
-# Report
+# Parasitic annotation
 # ----------------------------------------------------------------------------
-file mkdir $report_dir
-set base $report_dir/${mode}_${corner}
-
-# Unannotated nets would be timed as ideal wires
+# A driver without parasitics is timed as an ideal wire. Only two kinds may
+# stand: tie cells, whose output never switches, and outputs that drive
+# nothing (unused carry and sum outputs, unread SRAM bits). Any other fails.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
   puts "FAIL $label: cannot run, the parasitic annotation report was not understood"
   exit 1
 }
-incr unannotated $partial
 
-set setup [worst_slack -max]
-set hold  [worst_slack -min]
-set tns   [total_negative_slack -max]
+proc driver_kind {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    if {[string match TIE* [get_property [get_property $pin instance] ref_name]]} {
+      return "tie cell"
+    }
+  } else {
+    set pin [get_ports -quiet $name]
+    if {![llength $pin]} {
+      return "not found"
+    }
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return "unloaded"
+  }
+  foreach load [get_pins -quiet -of_objects $net] {
+    if {[get_property $load direction] eq "input" && [get_property $load is_hierarchical] == 0} {
+      return "loaded"
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      return "loaded"
+    }
+  }
+  return "unloaded"
+}
+
+set kinds [dict create]
+set listed 0
+set unjustified {}
+set in_list 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found [0-9]+ unannotated} $line]} {
+    set in_list 1
+    continue
+  }
+  if {[regexp {^Found} $line]} {
+    set in_list 0
+    continue
+  }
+  set name [string trim $line]
+  if {!$in_list || $name eq ""} continue
+  incr listed
+  set kind [driver_kind $name]
+  dict incr kinds $kind
+  if {$kind ni {"tie cell" unloaded}} {
+    lappend unjustified "$name ($kind)"
+  }
+}
+if {$listed != $unannotated} {
+  puts "FAIL $label: cannot run, $listed unannotated drivers listed against $unannotated counted"
+  exit 1
+}
+set kind_text [join [lmap {kind count} $kinds { string cat "$count $kind" }] ", "]
+
+# ----------------------------------------------------------------------------
+# Worst paths
+# ----------------------------------------------------------------------------
+file mkdir $report_dir
+set base $report_dir/${mode}_${corner}
+
+proc worst_path {side} {
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    puts "FAIL $::label: cannot run, no $side path"
+    exit 1
+  }
+  set endpoint [get_property $path endpoint]
+  with_output_to_variable text {
+    report_checks -path_delay $side -to $endpoint -format full_clock_expanded -digits 1
+  }
+  list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name $endpoint] $text
+}
+
+lassign [worst_path max] setup setup_from setup_to setup_path
+lassign [worst_path min] hold hold_from hold_to hold_path
+set tns [total_negative_slack -max]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $base.setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $base.hold.rpt
-set annotation_file [open $base.annotation.rpt w]
-puts $annotation_file $annotation
-close $annotation_file
+set channel [open $base.annotation.rpt w]
+puts $channel $annotation
+close $channel
 
-set figures [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %s drivers without parasitics" $setup $tns $hold $unannotated]
-if {$setup >= 0 && $hold >= 0 && $unannotated == 0} {
+set excerpt [list \
+  [format "%-5s %-5s setup %7.1f ps  from %s  to %s" $mode $corner $setup $setup_from $setup_to] \
+  [format "%-5s %-5s hold  %7.1f ps  from %s  to %s" $mode $corner $hold $hold_from $hold_to]]
+set channel [open $base.excerpt.txt w]
+puts $channel [join $excerpt \n]
+puts $channel "\nWorst setup path\n$setup_path\nWorst hold path\n$hold_path"
+close $channel
+puts [join $excerpt \n]
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+set figures [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d drivers without parasitics (%s), %d partly" \
+  $setup $tns $hold $unannotated [expr {$kind_text eq "" ? "none" : $kind_text}] $partial]
+if {[llength $unjustified]} {
+  puts "FAIL $label: drivers without parasitics that are neither tie cells nor unloaded: [lrange $unjustified 0 9]"
+}
+if {$setup >= 0 && $hold >= 0 && ![llength $unjustified] && $partial == 0} {
   puts "PASS $label: $figures"
 } else {
   puts "FAIL $label: $figures"
