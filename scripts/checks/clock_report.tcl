@@ -1,59 +1,59 @@
 # ============================================================================
 # clock_report.tcl
-# dsp_clk insertion, skew and partition latency in flat timing
+# Clock insertion, skew and partition latency in flat timing
 # ============================================================================
 
-set label "clock report"
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+set label  "clock report $mode $corner"
 source scripts/checks/flat_design.tcl
+source flow/common/latency.tcl
 
 set insertion_limit 595.0
 set skew_limit      100.0
 set match_limit     20.0
-set latency_file    $::env(LATENCY_FILE)
+set section         $::env(SECTION)
 set failures        0
+set verdicts        {}
 
 proc verdict {good text} {
-  if {$good} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
+  set line [expr {$good ? "PASS" : "FAIL"}]
+  append line " $::mode $::corner $text"
+  puts $line
+  lappend ::verdicts $line
+  if {!$good} {
     incr ::failures
   }
 }
 
+# Simple reStructuredText table, columns as wide as their widest entry
+proc rst_table {header rows} {
+  set widths [lmap title $header { string length $title }]
+  foreach row $rows {
+    set widths [lmap width $widths cell $row { expr {max($width, [string length $cell])} }]
+  }
+  set rule [join [lmap width $widths { string repeat = $width }] "  "]
+  set format [join [lmap width $widths { string cat "%-" $width s }] "  "]
+  set lines [list $rule [string trimright [format $format {*}$header]] $rule]
+  foreach row $rows {
+    lappend lines [string trimright [format $format {*}$row]]
+  }
+  lappend lines $rule
+  return [join $lines \n]
+}
+
+proc ps {value} { format %.1f $value }
+
 # Arrivals carry the 5% derates of the constraints, as the targets do. The
 # insertion is the latest late arrival, and the skew the spread of the late
-# arrivals. The early arrivals are shown beside them.
-
-# ----------------------------------------------------------------------------
-# Arrival at every flop and SRAM clock pin of dsp_clk
-# ----------------------------------------------------------------------------
-set groups [dict create]
-set sinks  {}
-foreach pin [all_registers -clock dsp_clk -clock_pins] {
-  set name  [get_full_name $pin]
-  set cell  [get_property [get_property $pin instance] ref_name]
+# arrivals. The earliest early arrival is shown beside them.
+proc arrival {pin} {
   set late  [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  foreach value [list $late $early] {
-    if {![string is double -strict $value]} {
-      puts "FAIL $label: cannot run, no clock arrival at $name"
-      exit 1
-    }
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    return {}
   }
-  if {[regexp {^(fakeram|fakeregfile)} $cell]} {
-    set group $name
-  } elseif {[regexp {^(u_tree[0-3])/} $name -> instance]} {
-    set group $instance
-  } else {
-    set group top
-  }
-  dict lappend groups $group [list $late $early]
-  lappend sinks [list $late $early $name]
-}
-if {[llength $sinks] == 0} {
-  puts "FAIL $label: cannot run, no dsp_clk register clock pins"
-  exit 1
+  return [list $late $early]
 }
 
 proc extremes {entries} {
@@ -62,41 +62,104 @@ proc extremes {entries} {
   return [list [lindex $early 0] [lindex $late 0] [lindex $late end]]
 }
 
-# ----------------------------------------------------------------------------
-# Table
-# ----------------------------------------------------------------------------
-file mkdir $report_dir
-set table [open $report_dir/clock_report.txt w]
-set header [format "%-64s %6s %11s %10s %10s %10s" "dsp_clk sinks at $corner, derated (ps)" Count "Early min" "Late min" "Late max" "Late skew"]
-puts $table $header
-puts "  $header"
-foreach group [lsort [dict keys $groups]] {
-  lassign [extremes [dict get $groups $group]] early_low late_low late_high
-  set line [format "%-64s %6d %11.1f %10.1f %10.1f %10.1f" $group [llength [dict get $groups $group]] \
-    $early_low $late_low $late_high [expr {$late_high - $late_low}]]
-  puts $table $line
-  puts "  $line"
+proc cannot_measure {text} {
+  verdict 0 "cannot measure: $text"
+  puts "clock report $::mode $::corner: $::failures failed"
+  exit 1
 }
+
+# ----------------------------------------------------------------------------
+# Every register and SRAM clock pin, by clock
+# ----------------------------------------------------------------------------
+set clocked {}
+foreach clock {dsp_clk hclk} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend clocked [get_full_name $pin]
+  }
+}
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {$name ni $clocked} {
+    lappend unclocked $name
+  }
+}
+if {[llength $unclocked]} {
+  cannot_measure "[llength $unclocked] register clock pins reached by no clock, first [lindex $unclocked 0]"
+}
+
+set srams [get_cells -hierarchical -filter "ref_name =~ fake*"]
+set sram_count [llength $srams]
+if {$sram_count == 0} {
+  cannot_measure "no SRAM in the design"
+}
+
+set groups     [dict create]
+set sram_rows  {}
+set sinks      {}
+foreach pin [all_registers -clock dsp_clk -clock_pins] {
+  set name [get_full_name $pin]
+  set cell [get_property [get_property $pin instance] ref_name]
+  set times [arrival $pin]
+  if {![llength $times]} {
+    cannot_measure "no dsp_clk arrival at $name"
+  }
+  if {[regexp {^(u_tree[0-3])/} $name -> instance]} {
+    set group $instance
+  } else {
+    set group spine
+  }
+  set kind [expr {[string match fake* $cell] ? "sram" : "flop"}]
+  dict lappend groups $group [list {*}$times $kind]
+  if {$kind eq "sram"} {
+    lappend sram_rows [list $name $group $cell {*}$times]
+  }
+  lappend sinks [list {*}$times $name]
+}
+if {[llength $sram_rows] != $sram_count} {
+  cannot_measure "[llength $sram_rows] SRAM clock pins on dsp_clk, against $sram_count SRAMs"
+}
+foreach group {u_tree0 u_tree1 u_tree2 u_tree3 spine} {
+  if {![dict exists $groups $group]} {
+    cannot_measure "no dsp_clk sink in $group"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Insertion and skew per instance, across the spine and the whole design
+# ----------------------------------------------------------------------------
+set rows {}
+foreach group {u_tree0 u_tree1 u_tree2 u_tree3 spine} {
+  set entries [dict get $groups $group]
+  set flops [llength [lsearch -all -index 2 $entries flop]]
+  set pins  [llength [lsearch -all -index 2 $entries sram]]
+  lassign [extremes $entries] early_low late_low late_high
+  set skew [expr {$late_high - $late_low}]
+  lappend rows [list $group $flops $pins [ps $early_low] [ps $late_low] [ps $late_high] [ps $skew]]
+  verdict [expr {$late_high <= $insertion_limit}] "insertion $group: latest [ps $late_high] ps, limit [ps $insertion_limit] ps"
+  verdict [expr {$skew <= $skew_limit}] "skew $group: [ps $skew] ps, limit [ps $skew_limit] ps"
+}
+
 set ordered [lsort -real -index 0 $sinks]
 lassign [lindex $ordered 0] earliest - earliest_pin
 lassign [lindex $ordered end] latest - latest_pin
 lassign [extremes $sinks] early_low late_low late_high
 set skew [expr {$latest - $earliest}]
-set total 0.0
-foreach sink $sinks {
-  set total [expr {$total + [lindex $sink 0]}]
-}
-set mean [expr {$total / [llength $sinks]}]
-set line [format "%-64s %6d %11.1f %10.1f %10.1f %10.1f" [format "whole design, late mean %.1f" $mean] [llength $sinks] \
-  $early_low $late_low $late_high $skew]
-puts $table $line
-puts "  $line"
-close $table
+set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+lappend rows [list "whole design" [expr {[llength $sinks] - $sram_count}] $sram_count \
+  [ps $early_low] [ps $late_low] [ps $late_high] [ps $skew]]
+verdict [expr {$latest <= $insertion_limit}] "insertion whole design: latest [ps $latest] ps at $latest_pin, limit [ps $insertion_limit] ps"
+verdict [expr {$skew <= $skew_limit}] "skew whole design: [ps $skew] ps from $earliest_pin to $latest_pin, limit [ps $skew_limit] ps"
+set sink_table [rst_table {Sinks Flops "SRAM pins" "Early min" "Late min" "Late max" "Late skew"} $rows]
 
-verdict [expr {$latest <= $insertion_limit}] [format "clock insertion: latest %.1f ps at %s, limit %.0f ps (late mean %.1f ps over %d pins)" \
-  $latest $latest_pin $insertion_limit $mean [llength $sinks]]
-verdict [expr {$skew <= $skew_limit}] [format "clock skew: %.1f ps from %s to %s, limit %.0f ps (%.1f ps from the earliest early arrival)" \
-  $skew $earliest_pin $latest_pin $skew_limit [expr {$latest - $early_low}]]
+set rows {}
+foreach entry [lsort -index 0 $sram_rows] {
+  lassign $entry name group cell late early
+  lappend rows [list "``$name``" $cell [ps $early] [ps $late]]
+}
+lassign [lindex [lsort -real -index 3 $sram_rows] end] name - - late
+verdict [expr {$late <= $insertion_limit}] "insertion SRAM pins: latest [ps $late] ps at $name, limit [ps $insertion_limit] ps"
+set sram_table [rst_table {"SRAM clock pin" Macro Early Late} $rows]
 
 # ----------------------------------------------------------------------------
 # Partition latency against the published figures
@@ -104,65 +167,102 @@ verdict [expr {$skew <= $skew_limit}] [format "clock skew: %.1f ps from %s to %s
 # The partition publishes, for each corner, its earliest early and latest
 # late arrival from its clock port. In flat timing the same figures count
 # from the arrival at the instance's dsp_clk pin.
-set published {}
-if {![file exists $latency_file]} {
-  verdict 0 "latency match: cannot run, no published latency $latency_file"
-} else {
-  set stream [open $latency_file]
-  set columns {}
-  while {[gets $stream line] >= 0} {
-    set fields [regexp -all -inline {\S+} $line]
-    if {[lindex $fields 0] eq "corner"} {
-      set columns $fields
-    } elseif {[lindex $fields 0] eq $corner && [llength $columns]} {
-      set low  [lsearch -exact $columns min_ps]
-      set high [lsearch -exact $columns max_ps]
-      if {$low > 0 && $high > 0} {
-        set published [list [lindex $fields $low] [lindex $fields $high]]
-      }
-    }
-  }
-  close $stream
-  if {[llength $published] != 2 || ![string is double -strict [lindex $published 0]] || ![string is double -strict [lindex $published 1]]} {
-    verdict 0 "latency match: cannot run, no $corner row with min_ps and max_ps in $latency_file"
-    set published {}
-  }
+set view [string map [list CORNER $corner] $::env(TREE_VIEW)]
+if {[catch {published_latency $view $corner} published]} {
+  cannot_measure $published
 }
-if {[llength $published] == 2} {
-  lassign $published published_min published_max
-  foreach instance {u_tree0 u_tree1 u_tree2 u_tree3} {
-    set port [get_pins $instance/dsp_clk]
-    set entry_late  [get_property $port arrival_max_rise]
-    set entry_early [get_property $port arrival_min_rise]
-    if {![string is double -strict $entry_late] || ![string is double -strict $entry_early] || ![dict exists $groups $instance]} {
-      verdict 0 "latency match $instance: cannot run, no arrival at $instance/dsp_clk or its registers"
-      continue
-    }
+lassign $published published_min published_max
 
-    # The port must lie upstream of every first load inside the partition
-    set first {}
-    foreach load [get_pins -of_objects [get_nets $instance/dsp_clk]] {
-      if {[get_property $load direction] eq "input"} {
-        lappend first [get_property $load arrival_max_rise]
-      }
+# The top's flow reads latency.txt beside the views, which must agree
+set listed {}
+if {[file exists $::env(LATENCY_FILE)]} {
+  set channel [open $::env(LATENCY_FILE)]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq $corner} {
+      set listed [lrange $line 1 2]
     }
-    set first [lsort -real $first]
-    if {![llength $first] || [lindex $first 0] < $entry_late - 1.0} {
-      verdict 0 [format "latency match %s: cannot run, the port arrival %.1f ps is not ahead of the first loads inside (%s ps)" \
-        $instance $entry_late [lindex $first 0]]
-      continue
-    }
-
-    lassign [extremes [dict get $groups $instance]] early_low late_low late_high
-    set flat_min [expr {$early_low - $entry_early}]
-    set flat_max [expr {$late_high - $entry_late}]
-    set worst [expr {max(abs($flat_min - $published_min), abs($flat_max - $published_max))}]
-    verdict [expr {$worst <= $match_limit}] [format "latency match %s: flat %.1f to %.1f ps, published %.1f to %.1f ps, off by %.1f ps, limit %.0f ps" \
-      $instance $flat_min $flat_max $published_min $published_max $worst $match_limit]
   }
+  close $channel
 }
+verdict [expr {[llength $listed] == 2 && abs([lindex $listed 0] - $published_min) < 0.05
+               && abs([lindex $listed 1] - $published_max) < 0.05}] \
+  "published latency: $corner view gives [ps $published_min] to [ps $published_max] ps,\
+  [file tail $::env(LATENCY_FILE)] gives [expr {[llength $listed] ? [join $listed " to "] : "nothing"}]"
+set rows {}
+foreach instance {u_tree0 u_tree1 u_tree2 u_tree3} {
+  set port [get_pins $instance/dsp_clk]
+  set entry [arrival $port]
+  if {![llength $entry]} {
+    cannot_measure "no arrival at $instance/dsp_clk"
+  }
+  lassign $entry entry_late entry_early
 
-puts "clock report: $report_dir/clock_report.txt, $failures failed"
+  # The port must lie upstream of every first load inside the partition
+  set first {}
+  foreach load [get_pins -of_objects [get_nets $instance/dsp_clk]] {
+    if {[get_property $load direction] eq "input"} {
+      lappend first [get_property $load arrival_max_rise]
+    }
+  }
+  set first [lsort -real $first]
+  if {![llength $first] || [lindex $first 0] < $entry_late - 1.0} {
+    cannot_measure "the arrival at $instance/dsp_clk is not ahead of the first loads inside"
+  }
+
+  lassign [extremes [dict get $groups $instance]] early_low late_low late_high
+  set flat_min [expr {$early_low - $entry_early}]
+  set flat_max [expr {$late_high - $entry_late}]
+  set off [expr {max(abs($flat_min - $published_min), abs($flat_max - $published_max))}]
+  lappend rows [list $instance [ps $entry_early] [ps $entry_late] [ps $flat_min] [ps $flat_max] \
+    [ps $published_min] [ps $published_max] [ps $off]]
+  verdict [expr {$off <= $match_limit}] "latency match $instance: flat [ps $flat_min] to [ps $flat_max] ps,\
+    published [ps $published_min] to [ps $published_max] ps, off by [ps $off] ps, limit [ps $match_limit] ps"
+}
+set match_table [rst_table {Instance "Pin early" "Pin late" "Flat min" "Flat max" "Published min" "Published max" "Off by"} $rows]
+
+# ----------------------------------------------------------------------------
+# hclk
+# ----------------------------------------------------------------------------
+set hclk_sinks {}
+foreach pin [all_registers -clock hclk -clock_pins] {
+  set times [arrival $pin]
+  if {![llength $times]} {
+    cannot_measure "no hclk arrival at [get_full_name $pin]"
+  }
+  lappend hclk_sinks $times
+}
+if {![llength $hclk_sinks]} {
+  cannot_measure "no hclk register"
+}
+lassign [extremes $hclk_sinks] early_low late_low late_high
+set hclk_table [rst_table {Clock Flops "Early min" "Late min" "Late max" "Late skew"} \
+  [list [list hclk [llength $hclk_sinks] [ps $early_low] [ps $late_low] [ps $late_high] [ps [expr {$late_high - $late_low}]]]]]
+
+# ----------------------------------------------------------------------------
+# Report section
+# ----------------------------------------------------------------------------
+file mkdir $report_dir
+set title "$section. Mode $mode at $corner"
+set text [list $title [string repeat = [string length $title]] ""]
+lappend text "The next table gives the dsp_clk arrival in ps at the flops and SRAM clock" \
+  "pins of each partition instance, of the spine and of the whole design. The" \
+  "late mean over all [llength $sinks] pins is [ps $mean] ps." "" \
+  $sink_table "" \
+  "The next table gives the arrival in ps at each SRAM clock pin." "" $sram_table "" \
+  "The next table compares each instance's latency, counted from the arrival" \
+  "at its dsp_clk pin, with the figures that the partition's $corner view" \
+  "publishes." "" $match_table "" \
+  "The next table gives the hclk arrival in ps, for which no limit is set." "" $hclk_table "" \
+  "The checks of this section gave these results:" "" "::" ""
+foreach line $verdicts {
+  lappend text "  $line"
+}
+lappend text ""
+set channel [open $report_dir/clocks_${mode}_$corner.rst w]
+puts $channel [join $text \n]
+close $channel
+
+puts "clock report $mode $corner: $failures failed"
 if {$failures} {
   exit 1
 }
