@@ -25,7 +25,7 @@ $(CHECKS_DIR)/netlist/%_final.v: $(BUILD)/%/final.def
 
 .PHONY: check-own check-bad-inputs check-scan-$(TREE) check-scan-$(TOP) \
         check-xstate-$(TREE) check-xstate-$(TOP) check-flat check-clocks \
-        check-targets-$(TREE) check-targets-$(TOP) check-latency
+        check-targets-$(TREE) check-targets-$(TOP) check-latency clock-report check-bad-clocks
 
 # ----------------------------------------------------------------------------
 # Bench runs
@@ -89,34 +89,56 @@ check-xstate-$(TOP): $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
 # ----------------------------------------------------------------------------
 # Flat timing and the clock report, on the routed levels
 # ----------------------------------------------------------------------------
-# Netlists and parasitics as sign-off writes them for each level; CORNER in a
-# path stands for SS or FF.
-FLAT_TOP_NETLIST  ?= $(BUILD)/signoff/$(TOP)/layout/final.v
-FLAT_TREE_NETLIST ?= $(BUILD)/signoff/$(TREE)/layout/final.v
-FLAT_TOP_SPEF     ?= $(BUILD)/signoff/$(TOP)/parasitics/CORNER.spef
-FLAT_TREE_SPEF    ?= $(BUILD)/signoff/$(TREE)/parasitics/CORNER.spef
+# The routed netlist of each level, and the parasitics that sign-off writes
+# for it, else those of the layout's own last extraction. CORNER in a path
+# stands for SS or FF.
+SIGNOFF_SPEF       = $(BUILD)/signoff/$(1)/parasitics/CORNER.spef
+FLAT_TOP_NETLIST  ?= $(call level_netlist,$(TOP))
+FLAT_TREE_NETLIST ?= $(call level_netlist,$(TREE))
+FLAT_TOP_SPEF     ?= $(if $(wildcard $(BUILD)/signoff/$(TOP)/parasitics/SS.spef),$(call SIGNOFF_SPEF,$(TOP)),$(TOP_DIR)/eco.spef)
+FLAT_TREE_SPEF    ?= $(if $(wildcard $(BUILD)/signoff/$(TREE)/parasitics/SS.spef),$(call SIGNOFF_SPEF,$(TREE)),$(TREE_DIR)/views_CORNER.spef)
 FLAT_DIR          ?= $(CHECKS_DIR)/flat
+TREE_VIEW         ?= $(TREE_DIR)/$(TREE)_CORNER.lib
 LATENCY_FILE      ?= $(TREE_DIR)/latency.txt
+FLAT_RUNS         := func_SS func_FF shift_SS shift_FF
 FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TREE_NETLIST=$(FLAT_TREE_NETLIST) \
            TOP_SPEF=$(FLAT_TOP_SPEF) TREE_SPEF=$(FLAT_TREE_SPEF) REPORT_DIR=$(FLAT_DIR)
+FLAT_SESSION = $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
-check-flat:
+check-flat: $(FLAT_TOP_NETLIST) $(FLAT_TREE_NETLIST)
 	@mkdir -p $(FLAT_DIR)
-	@status=0; \
-	for mode in func shift; do for corner in SS FF; do \
-	  MODE=$$mode CORNER=$$corner $(FLAT_ENV) $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) \
-	    -log $(FLAT_DIR)/$${mode}_$${corner}.log $(CHECKS)/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$${corner}.out 2>&1; \
-	  grep -h "^PASS\|^FAIL" $(FLAT_DIR)/$${mode}_$${corner}.out \
-	    || echo "FAIL flat $$mode $$corner: no verdict, see $(FLAT_DIR)/$${mode}_$${corner}.out"; \
-	  grep -q "^PASS" $(FLAT_DIR)/$${mode}_$${corner}.out || status=1; \
-	done; done; exit $$status
+	@status=0; rm -f $(FLAT_DIR)/flat_timing.txt; \
+	for run in $(FLAT_RUNS); do \
+	  MODE=$${run%_*} CORNER=$${run#*_} $(FLAT_ENV) $(FLAT_SESSION) -log $(FLAT_DIR)/$$run.log \
+	    $(CHECKS)/flat_timing.tcl > $(FLAT_DIR)/$$run.out 2>&1; \
+	  grep -h "^PASS\|^FAIL" $(FLAT_DIR)/$$run.out \
+	    || echo "FAIL flat $${run%_*} $${run#*_}: no verdict, see $(FLAT_DIR)/$$run.out"; \
+	  grep -q "^PASS" $(FLAT_DIR)/$$run.out || status=1; \
+	  cat $(FLAT_DIR)/$$run.excerpt.txt >> $(FLAT_DIR)/flat_timing.txt 2>/dev/null; \
+	done; exit $$status
 
-check-clocks:
+# One session for each mode and corner writes a section, and the sections
+# are joined into the report, which fails on any miss or missing figure.
+check-clocks: $(FLAT_TOP_NETLIST) $(FLAT_TREE_NETLIST)
 	@mkdir -p $(FLAT_DIR)
-	@MODE=func CORNER=SS LATENCY_FILE=$(LATENCY_FILE) $(FLAT_ENV) $(LAYOUT) -exit -no_init -no_splash \
-	  -threads $(CHECK_THREADS) -log $(FLAT_DIR)/clocks.log $(CHECKS)/clock_report.tcl > $(FLAT_DIR)/clocks.out 2>&1; \
-	grep -h "^PASS\|^FAIL\|^  " $(FLAT_DIR)/clocks.out || echo "FAIL clock report: no verdict, see $(FLAT_DIR)/clocks.out"; \
-	! grep -q "^FAIL" $(FLAT_DIR)/clocks.out && grep -q "^PASS clock insertion" $(FLAT_DIR)/clocks.out
+	@status=0; section=2; \
+	for run in $(FLAT_RUNS); do \
+	  rm -f $(FLAT_DIR)/clocks_$$run.rst; \
+	  MODE=$${run%_*} CORNER=$${run#*_} SECTION=$$section TREE_VIEW=$(TREE_VIEW) LATENCY_FILE=$(LATENCY_FILE) \
+	    $(FLAT_ENV) $(FLAT_SESSION) -log $(FLAT_DIR)/clocks_$$run.log $(CHECKS)/clock_report.tcl \
+	    > $(FLAT_DIR)/clocks_$$run.out 2>&1 || status=1; \
+	  grep -h "^FAIL\|^clock report" $(FLAT_DIR)/clocks_$$run.out \
+	    || { echo "FAIL clock report $${run%_*} $${run#*_}: no verdict, see $(FLAT_DIR)/clocks_$$run.out"; status=1; }; \
+	  section=$$((section + 1)); \
+	done; \
+	tclsh $(CHECKS)/clock_report_file.tcl $(FLAT_DIR) $(FLAT_DIR)/clock_report.rst $(FLAT_TOP_NETLIST) \
+	  $(FLAT_TREE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TREE_SPEF) $(TREE_VIEW) "$(FLAT_RUNS)" || status=1; \
+	exit $$status
+
+# The committed report, written even when a check fails
+clock-report:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clocks; status=$$?; \
+	cp $(FLAT_DIR)/clock_report.rst runs/clock_report.rst && exit $$status
 
 # ----------------------------------------------------------------------------
 # Hold buffers, SLVT share and utilization
@@ -216,6 +238,15 @@ check-bad-inputs: $(call level_netlist,$(TREE))
 	grep -q "^FAIL hold_buffer_area" $(BAD)/targets_hold.txt
 	grep -q "^FAIL utilization" $(BAD)/targets_rows.txt
 
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-clocks
+	@echo "bad inputs: every own check fails on its bad input"
+
+# ----------------------------------------------------------------------------
+# Bad inputs of flat timing and the clock report
+# ----------------------------------------------------------------------------
+check-bad-clocks: $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
+	@mkdir -p $(BAD)
+
 	@# Flat timing and clocks: the parasitics missing
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k check-flat check-clocks \
 	  FLAT_TOP_NETLIST=$(call level_netlist,$(TOP)) FLAT_TREE_NETLIST=$(call level_netlist,$(TREE)) \
@@ -223,7 +254,7 @@ check-bad-inputs: $(call level_netlist,$(TREE))
 	  FLAT_DIR=$(BAD)/flat_missing > $(BAD)/flat_missing.txt 2>&1
 	grep "^FAIL" $(BAD)/flat_missing.txt
 	test "$$(grep -c '^FAIL flat .*cannot run, missing .*missing_top_' $(BAD)/flat_missing.txt)" -eq 4
-	grep -q "^FAIL clock report: cannot run, missing .*missing_top_" $(BAD)/flat_missing.txt
+	grep -q "^FAIL clock report .*: cannot run, missing .*missing_top_" $(BAD)/flat_missing.txt
 
 	@# Flat timing and clocks on the placed levels, whose clock has no tree
 	@# yet, with placement parasitics: both must fail on their figures
@@ -241,5 +272,23 @@ check-bad-inputs: $(call level_netlist,$(TREE))
 	  LATENCY_FILE=$(BAD)/placed_latency.txt FLAT_DIR=$(BAD)/flat_placed > $(BAD)/flat_placed.txt 2>&1
 	grep "^FAIL" $(BAD)/flat_placed.txt
 	test "$$(grep -c '^FAIL flat .*: setup WNS' $(BAD)/flat_placed.txt)" -eq 4
-	grep -q "^FAIL clock insertion" $(BAD)/flat_placed.txt
-	@echo "bad inputs: every own check fails on its bad input"
+	grep -q "^FAIL .* insertion whole design" $(BAD)/flat_placed.txt
+	@# Flat timing: the top's parasitics cut to their first half, which
+	@# leaves loaded drivers without parasitics
+	awk -v keep=$$(( $$(grep -c '^\*D_NET' $(subst CORNER,SS,$(FLAT_TOP_SPEF))) / 2 )) \
+	  '/^\*D_NET/ { count++ } count <= keep' $(subst CORNER,SS,$(FLAT_TOP_SPEF)) > $(BAD)/half_top.spef
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat \
+	  FLAT_TOP_SPEF=$(BAD)/half_top.spef FLAT_DIR=$(BAD)/flat_half > $(BAD)/flat_half.txt 2>&1
+	grep "^FAIL" $(BAD)/flat_half.txt | cut -c1-200
+	test "$$(grep -c '^FAIL flat .*neither tie cells nor unloaded' $(BAD)/flat_half.txt)" -eq 4
+
+	@# Clock report: views whose published latency is 30 ps early, as if the
+	@# partition had been rebuilt with a deeper tree and its views kept
+	tclsh $(CHECKS)/stale_latency.tcl -30 $(BAD)/stale $(LATENCY_FILE) $(foreach corner,SS FF,$(subst CORNER,$(corner),$(TREE_VIEW)))
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clocks \
+	  TREE_VIEW=$(BAD)/stale/$(notdir $(TREE_VIEW)) LATENCY_FILE=$(BAD)/stale/$(notdir $(LATENCY_FILE)) \
+	  FLAT_DIR=$(BAD)/flat_stale > $(BAD)/flat_stale.txt 2>&1
+	grep "latency match" $(BAD)/flat_stale.txt
+	test "$$(grep -c '^FAIL .* latency match u_tree[0-3]: .*off by' $(BAD)/flat_stale.txt)" -eq 16
+	! grep -q "^FAIL .* published latency" $(BAD)/flat_stale.txt
+	@echo "bad inputs: flat timing and the clock report fail on every bad input"
