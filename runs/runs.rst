@@ -74,3 +74,6 @@ The records below give the cause and the fix of each deciding run.
   (``nzega_chn_ir.rst``)
 * Run 15, wider and denser M5 straps over the spine's SRAMs
   (``nzega_chn_ir.rst``)
+* Flat timing of the top of run 15 with the partition of run 10, and the
+  clock report of the same layouts (``flat_timing.rst``,
+  ``clock_report.rst``, the latter written by ``make clock-report``)
