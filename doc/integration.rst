@@ -37,13 +37,15 @@ GDS            ``build/split_tree/final.gds``,           Partition layout, and t
 LEF abstract   ``build/split_tree/split_tree.lef``       Pins on the east edge, blockages, M6 supply pins
 Liberty        ``build/split_tree/split_tree_SS.lib``,   One timing view per corner, each written with
                ``_TT.lib``, ``_FF.lib``                  that corner alone and without driving cells
-Latency        ``build/split_tree/latency.txt``          Published ``dsp_clk`` latency, minimum and
-                                                         maximum per corner
+Latency        ``build/split_tree/latency.txt``          Published ``dsp_clk`` latency, minimum,
+                                                         maximum and mean per corner, also written as a
+                                                         comment into each Liberty view (with the port
+                                                         budgets) and into the LEF abstract (SS)
 Netlist        ``build/signoff/LEVEL/layout/final.v``    Routed netlist with the scan chains stitched
 SPEF           ``build/signoff/LEVEL/parasitics/``       Extracted parasitics at SS, TT and FF
 SDC            ``constraints/LEVEL/``                    Constraints per mode, ``func`` and ``shift``
 Budgets        Partition port budgets                    Partition budgets, insertion target, latency
-Clock report   ``build/checks/flat/clock_report.txt``    Insertion and skew per instance and per SRAM,
+Clock report   ``runs/clock_report.rst``                 Insertion and skew per instance and per SRAM,
                                                          and the latency match in flat timing
 =============  ========================================  ==================================================
 
@@ -290,7 +292,8 @@ their models in ``rtl/macros``.
 
 The next table gives each check and its last result. Scripts are in
 ``scripts/checks`` and benches in ``tests/checks``. Routed figures come from
-the partition of runs, run 10 (signed off), and the routed top of run 13.
+the partition of runs, run 10 (signed off), and the routed top of run 13,
+except flat timing and the clock report, which were run on the top of run 15.
 Timing figures rest on the typical-only SRAM views, so they are estimates.
 
 ==================  ============================  ===========================  ============================================
@@ -320,15 +323,21 @@ partition                                                                      h
 Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Figures only, 13.2 % of the core less
                                                                                partitions, SRAMs and halos, 85.1 % with
                                                                                them. The top has no target.
-Flat timing         ``check-flat``                ``flat_timing.tcl``          Fail. Setup passes in every mode and
-                                                                               corner (func SS +32.2 ps); hold fails at
-                                                                               FF in func by 11.0 ps on ``chan_q``, and
-                                                                               142 drivers carry no parasitics (tie
-                                                                               cells, unused outputs, ``htrans[0]``).
-Clock report        ``check-clocks``              ``clock_report.tcl``         Pass. Latest insertion 594.6 ps (limit
-                                                                               595), skew 48.5 ps (limit 100), each
-                                                                               partition within 7.3 ps of its published
-                                                                               latency (limit 20).
+Flat timing         ``check-flat``                ``flat_timing.tcl``          Fail. Top run 15 with partition run 10:
+                                                                               setup misses in func at SS by 12.8 ps from
+                                                                               ``chan_ready`` (``runs/flat_timing.rst``),
+                                                                               func FF +162.9 ps, shift passes. Hold
+                                                                               passes, +20.4 ps at SS and +7.5 ps at FF.
+                                                                               The 141 drivers without parasitics drive
+                                                                               nothing.
+Clock report        ``clock-report``,             ``clock_report.tcl``         Fail. Same layouts
+                    ``check-clocks``                                           (``runs/clock_report.rst``). Latest
+                                                                               insertion 600.2 ps at SS (limit 595) at a
+                                                                               stage-4 SRAM of ``u_tree1``, 334.5 ps at FF.
+                                                                               Skew 67.0 ps at SS and 68.1 ps at FF (limit
+                                                                               100). Each instance within 5.5 ps of its
+                                                                               published latency at SS and 2.2 ps at FF
+                                                                               (limit 20).
 ==================  ============================  ===========================  ============================================
 
 Every miss stands in ``signoff/pending`` under a key of its own.
@@ -388,18 +397,29 @@ four partitions in it, the top's parasitics read whole and the partition's
 read once for each instance under its path. Each of the modes ``func`` and
 ``shift`` is timed at SS and at FF, each in a session of its own, with the
 top's constraints and the built tree. A run passes with setup and hold slack
-of 0 or more and every driver annotated. By default the netlists and
-parasitics are those that sign-off writes for each level.
+of 0 or more and every driver annotated, except tie cells and outputs that
+drive nothing, which are counted by kind. Any other driver without
+parasitics fails the run. Each run writes the worst setup and hold path with
+its start and end points (``build/checks/flat/flat_timing.txt``). The
+netlists are the routed ones, and the parasitics those that sign-off writes
+for each level, or the layout's own last extraction where sign-off has not
+run.
 
-**Clock report.** In the ``func`` session at SS, the ``dsp_clk`` arrival at
-every flop and SRAM clock pin is read with the constraints' derates. The
-insertion delay is the latest late arrival, at most 595 ps, and the skew is
-the spread of the late arrivals over the whole design, at most 100 ps. The
-report lists the top's own registers, each partition instance and each SRAM
-clock pin, with the earliest early arrival beside them. For each instance,
-the earliest early and the latest late arrival, counted from the arrival at
-the instance's ``dsp_clk`` pin, must lie within 20 ps of the minimum and
-maximum that the partition publishes for SS in ``build/split_tree/latency.txt``.
+**Clock report.** In the same flat sessions, in both modes at SS and FF, the
+``dsp_clk`` arrival at every flop and SRAM clock pin is read with the
+constraints' derates. The insertion delay is the latest late arrival, at
+most 595 ps, and the skew is the spread of the late arrivals, at most
+100 ps, judged for each partition instance, for the spine and for the whole
+design with the SRAM pins included. Every SRAM clock pin is listed by
+instance. For each instance, the earliest early and the latest late arrival,
+counted from the arrival at the instance's ``dsp_clk`` pin, must lie within
+20 ps of the minimum and maximum that the partition's timing view of that
+corner publishes, and ``latency.txt`` must give the same figures as the
+view. The ``hclk`` insertion and skew are reported without a limit. A
+register clock pin that no clock reaches, an SRAM without a ``dsp_clk``
+arrival or a view without its latency line fails the run.
+``make clock-report`` writes the report to ``runs/clock_report.rst`` and
+fails when any check does.
 
 12.3 Bad inputs
 ---------------
@@ -426,11 +446,19 @@ Flat timing, clock     Parasitics files missing                            Fail,
 report                                                                     corner.
 Flat timing, clock     The placed levels, whose clock has no tree yet,     Fail on the figures in every mode and
 report                 with placement estimates of their parasitics        corner, and on insertion and skew.
+Flat timing            The top's parasitics cut to their first half        Fail in every mode and corner, 6,446
+                                                                           loaded drivers without parasitics.
+Clock report           Views and ``latency.txt`` whose published latency   Fail on the latency match of every
+                       is 30 ps early, as if the partition had been        instance in every mode and corner, off
+                       rebuilt with a deeper tree and its views kept       by 35.5 ps at SS and 32.2 ps at FF.
 =====================  ==================================================  ==========================================
 
 12.4 Not yet checked
 --------------------
 
-The top's scan chains, hold buffers at both levels, flat timing and the clock
-report wait for the layouts. The scan shift and unknown-output checks have
-run only on placed netlists, and will run again on the routed ones.
+Flat timing and the clock report have run only on the layouts' own
+extraction, since no sign-off run had written parasitics for top run 15, and
+only at SS and FF. Their figures rest on the typical-only SRAM views and are
+estimates. The clock report's latency match compares flat timing with the
+figures in the views, and nothing checks that a view was written from the
+same partition layout as the netlist that flat timing reads.
