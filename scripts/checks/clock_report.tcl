@@ -213,12 +213,13 @@ foreach instance {u_tree0 u_tree1 u_tree2 u_tree3} {
   set flat_min [expr {$early_low - $entry_early}]
   set flat_max [expr {$late_high - $entry_late}]
   set off [expr {max(abs($flat_min - $published_min), abs($flat_max - $published_max))}]
-  lappend rows [list $instance [ps $entry_early] [ps $entry_late] [ps $flat_min] [ps $flat_max] \
+  set slew [get_property $port slew_max_rise]
+  lappend rows [list $instance [ps $entry_early] [ps $entry_late] [ps $slew] [ps $flat_min] [ps $flat_max] \
     [ps $published_min] [ps $published_max] [ps $off]]
   verdict [expr {$off <= $match_limit}] "latency match $instance: flat [ps $flat_min] to [ps $flat_max] ps,\
     published [ps $published_min] to [ps $published_max] ps, off by [ps $off] ps, limit [ps $match_limit] ps"
 }
-set match_table [rst_table {Instance "Pin early" "Pin late" "Flat min" "Flat max" "Published min" "Published max" "Off by"} $rows]
+set match_table [rst_table {Instance "Pin early" "Pin late" "Pin slew" "Flat min" "Flat max" "Published min" "Published max" "Off by"} $rows]
 
 # ----------------------------------------------------------------------------
 # hclk
@@ -251,7 +252,9 @@ lappend text "The next table gives the dsp_clk arrival in ps at the flops and SR
   "The next table gives the arrival in ps at each SRAM clock pin." "" $sram_table "" \
   "The next table compares each instance's latency, counted from the arrival" \
   "at its dsp_clk pin, with the figures that the partition's $corner view" \
-  "publishes." "" $match_table "" \
+  "publishes. The view's figures are taken with an ideal edge at the clock" \
+  "port, and the pin slew is the late rising slew that the top delivers." \
+  "" $match_table "" \
   "The next table gives the hclk arrival in ps, for which no limit is set." "" $hclk_table "" \
   "The checks of this section gave these results:" "" "::" ""
 foreach line $verdicts {
