@@ -89,7 +89,39 @@ from the mean measured in the same session, which is being made in the top's
 constraints. Flat timing reads those constraints unchanged and will take the
 flat design's own mean. It was not applied or run here.
 
-4. Before and after
+4. Clock insertion
+==================
+
+The clock report of the same sessions (``clock_report.rst``) misses the
+insertion limit at SS in both modes. The latest pin is the clock of a stage-4
+SRAM of ``u_tree1`` at 600.2 ps, and every partition instance ends between
+599.5 and 600.2 ps, against 595 ps. Skew is 67.0 ps at SS and 68.1 ps at FF,
+and each instance lies within 5.5 ps of the published latency, so those
+checks pass.
+
+.. code-block:: text
+
+   FAIL func SS insertion whole design: latest 600.2 ps at u_tree1/g_stage[4].g_sram.u_stage.g_bank[1].u_sram.u_ram/clk, limit 595.0 ps
+   PASS func SS skew whole design: 67.0 ps from u_fifo3.u_ram.u_ram/rclk to u_tree1/g_stage[4].g_sram.u_stage.g_bank[1].u_sram.u_ram/clk, limit 100.0 ps
+   PASS func SS latency match u_tree1: flat 200.4 to 267.1 ps, published 195.7 to 261.6 ps, off by 5.5 ps, limit 20.0 ps
+
+The top's tree places the partition clock pins where the published maximum
+(261.6 ps) ends 5 ps under the limit, and its own report puts the latest
+partition sink at 594.6 ps. The pins arrive at 333.2 ps in flat timing as
+they do there, so the 5.6 ps that remain come from inside the partition.
+The views measure the partition's latency with an ideal edge at its clock
+port, while the top delivers a rising slew of 18.3 to 18.6 ps. A partition
+session on the layout of run 10, with its views' constraints and an input
+transition of 18.5 ps on ``dsp_clk``, gave 200.8 to 267.2 ps, within 0.5 ps
+of the flat figures, against 195.7 to 261.6 ps with an ideal edge. That
+session was a one-off probe and is not part of the flow.
+
+Two fixes would close it, neither made here. The views can publish the
+latency with the slew that the top's trunk gives at the pin, so that the
+top's tree is balanced against the flat figure, or the top's guard below the
+limit can be raised above the 5 ps it has now.
+
+5. Before and after
 ===================
 
 The next table compares the last flat run on record, with the routed top of
@@ -105,7 +137,7 @@ shift          passes                 passes
 Unannotated    142 drivers            141 drivers, all unloaded
 =============  =====================  =====================
 
-5. Not checked
+6. Not checked
 ==============
 
 The parasitics are the flow's own extraction, not those that the sign-off
