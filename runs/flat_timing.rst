@@ -105,10 +105,11 @@ checks pass.
    PASS func SS skew whole design: 67.0 ps from u_fifo3.u_ram.u_ram/rclk to u_tree1/g_stage[4].g_sram.u_stage.g_bank[1].u_sram.u_ram/clk, limit 100.0 ps
    PASS func SS latency match u_tree1: flat 200.4 to 267.1 ps, published 195.7 to 261.6 ps, off by 5.5 ps, limit 20.0 ps
 
-The top's tree places the partition clock pins where the published maximum
+The top's tree aims the partition clock pins so that the published maximum
 (261.6 ps) ends 5 ps under the limit, and its own report puts the latest
-partition sink at 594.6 ps. The pins arrive at 333.2 ps in flat timing as
-they do there, so the 5.6 ps that remain come from inside the partition.
+partition sink at 594.6 ps, with the pin of ``u_tree1`` at 333.0 ps. Flat
+timing has that pin at 333.2 ps, so the 5.6 ps that remain come from inside
+the partition.
 The views measure the partition's latency with an ideal edge at its clock
 port, while the top delivers a rising slew of 18.3 to 18.6 ps. A partition
 session on the layout of run 10, with its views' constraints and an input
