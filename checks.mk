@@ -273,6 +273,7 @@ check-bad-clocks: $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
 	grep "^FAIL" $(BAD)/flat_placed.txt
 	test "$$(grep -c '^FAIL flat .*: setup WNS' $(BAD)/flat_placed.txt)" -eq 4
 	grep -q "^FAIL .* insertion whole design" $(BAD)/flat_placed.txt
+
 	@# Flat timing: the top's parasitics cut to their first half, which
 	@# leaves loaded drivers without parasitics
 	awk -v keep=$$(( $$(grep -c '^\*D_NET' $(subst CORNER,SS,$(FLAT_TOP_SPEF))) / 2 )) \
