@@ -79,3 +79,6 @@ The records below give the cause and the fix of each deciding run.
 * Run 16, the top's chains through the partitions first, scan ports timed on
   the clock of the flop behind them, and the partitions' scan inputs joined
   in the RTL (``nzega_chn_scan.rst``)
+* Flat timing of the top of run 15 with the partition of run 10, and the
+  clock report of the same layouts (``flat_timing.rst``,
+  ``clock_report.rst``, the latter written by ``make clock-report``)
