@@ -106,7 +106,12 @@ read_spef $out/views_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(TIMING_VIEW)
 
 # Published latency, every register and SRAM clock pin, early and late
-# derates applied
+# derates applied. The top's tree reaches the clock pin with a finite slew,
+# which lengthens the first buffer's delay by about 5 ps at SS, so the
+# latency is taken with the pin transition that the top's budget allows
+# rather than an ideal edge.
+set pin_transition [dict create SS 20.0 TT 14.0 FF 10.0]
+set_input_transition [dict get $pin_transition $corner] [get_ports $clock_port]
 set row [lindex [dict values [clock_figures $clock_port]] 0]
 set channel [open $out/latency.txt a]
 puts $channel [format "%-6s %8.1f %8.1f %8.1f" $corner {*}[lrange $row 0 2]]
