@@ -30,8 +30,8 @@ Top bench              ``tb/nzega_chn_tb.sv``, self-checking, at ``nzega_chn``
 Partition bench        ``tb/split_tree_tb.sv``, bit for bit against the model
 Model check            the reference model in ``model/``
 Floorplan check        the placement flow's floorplan check in CI
-Flat timing            script across both levels, not yet written
-Clock report           script per instance and per macro, not yet written
+Flat timing            ``make check-flat``, both levels with extracted parasitics
+Clock report           ``make clock-report``, per instance and per SRAM clock pin
 Top IR check           static IR drop at the top in sign-off
 =====================  ==========================================================
 
