@@ -226,6 +226,7 @@ picture-$(TOP): $(TOP_DIR)/place.odb
 	  TREE_LEF=$(TREE_DIR)/$(TREE).lef $(OPENROAD) -exit -no_init -no_splash flow/$(TOP)/image.tcl
 
 include flow/nzega_chn/top.mk
+include handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration share of the flow

@@ -1,0 +1,89 @@
+# ============================================================================
+# views.tcl
+# nzega_chn abstract, timing view and parasitics of one corner
+# ============================================================================
+
+set design  nzega_chn
+set out     $::env(STAGE_DIR)
+set corner  $::env(CORNER)
+source flow/$design/settings.tcl
+source flow/common/platform.tcl
+
+# The partitions enter by the abstract and the timing view of this corner
+read_lef $::env(TREE_LEF)
+read_liberty [regsub {_SS\.lib$} $::env(TREE_LIB) _${corner}.lib]
+
+read_db $out/final.odb
+
+# ----------------------------------------------------------------------------
+# Constraints without port drivers
+# ----------------------------------------------------------------------------
+# The timing model would count the driving cell of the clock port into every
+# arc, so the view is written from a copy of the constraints without them.
+set source [open constraints/$design/func.sdc]
+set text [read $source]
+close $source
+set kept {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    if {[string match {*\\} $line]} {
+      error "views: a set_driving_cell line runs on, which this copy cannot drop"
+    }
+    continue
+  }
+  lappend kept $line
+}
+if {[llength $kept] == [llength [split $text "\n"]]} {
+  error "views: the constraints hold no set_driving_cell line to drop"
+}
+set copy [open $out/views_$corner.sdc w]
+puts $copy [join $kept "\n"]
+close $copy
+
+set ::clock_tree_built 1
+read_sdc $out/views_$corner.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the final layout
+# ----------------------------------------------------------------------------
+# ASAP7 has one set of extraction rules, so every corner reads the same
+# parasitics. Each session extracts its own to stay independent of the others.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/views_$corner.spef
+read_spef $out/views_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(TIMING_VIEW)
+
+# Published latency of the top's own registers and SRAM clock pins, and the
+# arrival at the partitions' clock pins, early and late derates applied. The
+# mean is that of the registers' early and late arrivals, as the partition
+# gives its own.
+set sinks {}
+set registers {}
+foreach pin [all_registers -clock dsp_clk -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {$master eq $partition_master} continue
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  lappend sinks $early $late
+  if {$master ni $macros} {
+    lappend registers $early $late
+  }
+}
+set pins [get_pins u_tree*/dsp_clk]
+set pin_early [lmap pin $pins { get_property $pin arrival_min_rise }]
+set pin_late  [lmap pin $pins { get_property $pin arrival_max_rise }]
+set channel [open $out/latency.txt a]
+puts $channel [format "%-6s %8.1f %8.1f %8.1f %8.1f %8.1f" $corner \
+  [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks] \
+  [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}] \
+  [tcl::mathfunc::min {*}$pin_early] [tcl::mathfunc::max {*}$pin_late]]
+close $channel
+
+if {[info exists ::env(ABSTRACT)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
+}

@@ -1,0 +1,184 @@
+# ============================================================================
+# handoff.mk
+# Hand-off views of both levels and their checks
+# ============================================================================
+
+HANDOFF_DIR  := $(BUILD)/handoff
+CLOCK_REPORT ?= runs/clock_report.rst
+BUDGETS      := doc/budgets.rst
+CORNERS      := SS TT FF
+
+# $(call nonempty,FILES): fails on the first file that is missing or empty
+define nonempty
+	@for file in $(1); do \
+	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
+endef
+
+.PHONY: views-$(TOP) netlist-$(TREE) netlist-$(TOP) handoff handoff-$(TREE) handoff-$(TOP) \
+        check-handoff check-handoff-bad
+
+# ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+# One session per corner, each with the partition's view of that corner. The
+# SS session also writes the abstract.
+TOP_HANDOFF_VIEWS := $(TOP_DIR)/$(TOP).lef $(foreach corner,$(CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib) \
+                     $(TOP_DIR)/latency.txt
+TOP_VIEW_INPUTS   := $(TREE_DIR)/$(TREE).lef $(foreach corner,$(CORNERS),$(TREE_DIR)/$(TREE)_$(corner).lib)
+
+views-$(TOP): $(TOP_HANDOFF_VIEWS)
+
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/final.def $(TOP_VIEW_INPUTS) FORCE
+	@scripts/stamp.sh $@ $(TOP_DIR)/final.odb $(TOP_SDC) $(TOP_VIEW_INPUTS) flow/common/platform.tcl \
+	  flow/$(TOP)/settings.tcl flow/$(TOP)/views.tcl
+
+$(TOP_HANDOFF_VIEWS) &: $(TOP_DIR)/views.stamp
+	printf "%-6s %8s %8s %8s %8s %8s\n" corner min_ps max_ps mean_ps pin_min pin_max > $(TOP_DIR)/latency.txt
+	$(TOP_ENV) CORNER=SS TIMING_VIEW=$(TOP_DIR)/$(TOP)_SS.lib ABSTRACT=$(TOP_DIR)/$(TOP).lef \
+	  $(call layout,flow/$(TOP)/views.tcl,$(TOP_DIR)/views_SS.log)
+	$(TOP_ENV) CORNER=TT TIMING_VIEW=$(TOP_DIR)/$(TOP)_TT.lib \
+	  $(call layout,flow/$(TOP)/views.tcl,$(TOP_DIR)/views_TT.log)
+	$(TOP_ENV) CORNER=FF TIMING_VIEW=$(TOP_DIR)/$(TOP)_FF.lib \
+	  $(call layout,flow/$(TOP)/views.tcl,$(TOP_DIR)/views_FF.log)
+	cat $(TOP_DIR)/latency.txt
+	$(call nonempty,$(TOP_HANDOFF_VIEWS) $(foreach corner,$(CORNERS),$(TOP_DIR)/views_$(corner).spef))
+
+# ----------------------------------------------------------------------------
+# Netlists from the final databases
+# ----------------------------------------------------------------------------
+# The top's netlist holds the partitions as instances of a module that it
+# does not define.
+netlist-$(TREE): $(TREE_DIR)/$(TREE).v
+netlist-$(TOP): $(TOP_DIR)/$(TOP).v
+
+$(BUILD)/%/netlist.stamp: $(BUILD)/%/final.def FORCE
+	@scripts/stamp.sh $@ $(BUILD)/$*/final.odb scripts/write_netlist.tcl
+
+$(TREE_DIR)/$(TREE).v: $(TREE_DIR)/netlist.stamp
+$(TOP_DIR)/$(TOP).v: $(TOP_DIR)/netlist.stamp
+
+$(TREE_DIR)/$(TREE).v $(TOP_DIR)/$(TOP).v:
+	DATABASE=$(@D)/final.odb NETLIST=$@ $(call layout,scripts/write_netlist.tcl,$(@D)/netlist.log)
+	$(call nonempty,$@)
+
+# ----------------------------------------------------------------------------
+# Collection
+# ----------------------------------------------------------------------------
+# Every corner reads one extraction, because ASAP7 has one set of rules, so
+# each level hands off the parasitics of its SS session.
+# $(call collect,LEVEL,FOLDER)
+define collect
+	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(2)/latency.txt $(2)/$(1).v $(HANDOFF_DIR)/$(1)/
+	cp $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	cp $(2)/views_SS.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(BUDGETS) $(HANDOFF_DIR)/$(1)/
+	$(call nonempty,$(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef latency.txt $(1).v \
+	  $(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(1).spef func.sdc shift.sdc $(notdir $(BUDGETS))))
+	ls -l $(HANDOFF_DIR)/$(1)
+endef
+
+handoff-$(TREE): final-$(TREE) views-$(TREE) netlist-$(TREE)
+	$(call collect,$(TREE),$(TREE_DIR))
+
+# The clock report comes from the flat timing of both levels and is
+# committed in runs/. It is collected last, so that a missing report leaves
+# the other views in place and still fails the hand-off.
+handoff-$(TOP): final-$(TOP) views-$(TOP) netlist-$(TOP)
+	$(call collect,$(TOP),$(TOP_DIR))
+	@test -s $(CLOCK_REPORT) || { echo "handoff: the clock report $(CLOCK_REPORT) is missing or empty"; exit 1; }
+	cp $(CLOCK_REPORT) $(HANDOFF_DIR)/$(TOP)/
+
+handoff: handoff-$(TREE) handoff-$(TOP)
+
+# ----------------------------------------------------------------------------
+# Checks of the handed-off views
+# ----------------------------------------------------------------------------
+# Each prints a PASS or FAIL line and stops make on a failure or when it
+# cannot run.
+VIEW_CHECKS := $(HANDOFF_DIR)/checks
+
+# $(call check_view_timing,LEVEL,FOLDER,CORNER,VIEW,OUT[,ENV]): the level's
+# layout against the view of CORNER, port by port, in one shell command
+define check_view_timing
+	( LEVEL=$(1) CORNER=$(3) SIDE=layout STAGE_DIR=$(2) TABLE=$(5)/$(1)_$(3).txt $(6) \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_timing_view.tcl \
+	  > $(5)/$(1)_$(3)_layout.log 2>&1 || { tail -5 $(5)/$(1)_$(3)_layout.log; exit 1; }; \
+	  LEVEL=$(1) CORNER=$(3) SIDE=view VIEW=$(4) NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v TABLE=$(5)/$(1)_$(3).txt \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_timing_view.tcl \
+	  > $(5)/$(1)_$(3)_view.log 2>&1; status=$$?; \
+	  grep -h "^PASS\|^FAIL" $(5)/$(1)_$(3)_view.log \
+	    || echo "FAIL timing view $(1) $(3): no verdict, see $(5)/$(1)_$(3)_view.log"; \
+	  exit $$status )
+endef
+
+# $(call check_netlist,LEVEL,NETLIST,SPEF,BLOCK VIEWS,OUT,LABEL): the netlist
+# linked, its parasitics annotated and its constraints read. BLOCK VIEWS are
+# the partition's abstract and timing view.
+define check_netlist
+	( LEVEL=$(1) NETLIST=$(2) SPEF=$(3) BLOCK_LEF="$(filter %.lef,$(4))" BLOCK_VIEW="$(filter %.lib,$(4))" \
+	  LABEL="$(6)" SDC_DIR=$(HANDOFF_DIR)/$(1) \
+	  REPORT=$(5)/$(1)_annotation.txt \
+	  $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_netlist.tcl \
+	  > $(5)/$(1)_netlist.log 2>&1; status=$$?; \
+	  grep -h "^PASS\|^FAIL" $(5)/$(1)_netlist.log \
+	    || echo "FAIL $(6): no verdict, see $(5)/$(1)_netlist.log"; \
+	  exit $$status )
+endef
+
+VIEW_CHECKS  := $(HANDOFF_DIR)/checks
+TREE_HANDOFF := $(HANDOFF_DIR)/$(TREE)
+TOP_HANDOFF  := $(HANDOFF_DIR)/$(TOP)
+TOP_CHECK_ENV = TREE_LEF=$(TREE_HANDOFF)/$(TREE).lef TREE_VIEW=$(TREE_HANDOFF)/$(TREE)_$(1).lib
+
+HANDOFF_CHECKS := $(foreach level,$(TREE) $(TOP),check-files-$(level) check-netlist-$(level) \
+                    $(foreach corner,$(CORNERS),check-view-$(level)-$(corner)))
+
+.PHONY: $(HANDOFF_CHECKS)
+
+check-handoff: $(HANDOFF_CHECKS)
+
+$(VIEW_CHECKS):
+	mkdir -p $@
+
+check-files-$(TREE): | $(VIEW_CHECKS)
+	$(PYTHON) scripts/check_views.py --level $(TREE) --folder $(TREE_HANDOFF) --def $(TREE_DIR)/final.def
+
+check-files-$(TOP): | $(VIEW_CHECKS)
+	$(PYTHON) scripts/check_views.py --level $(TOP) --folder $(TOP_HANDOFF) --def $(TOP_DIR)/final.def \
+	  --block $(TREE) --instances 4 --extra $(notdir $(CLOCK_REPORT))
+
+$(foreach corner,$(CORNERS),check-view-$(TREE)-$(corner)): check-view-$(TREE)-%: | $(VIEW_CHECKS)
+	$(call check_view_timing,$(TREE),$(TREE_DIR),$*,$(TREE_HANDOFF)/$(TREE)_$*.lib,$(VIEW_CHECKS))
+
+$(foreach corner,$(CORNERS),check-view-$(TOP)-$(corner)): check-view-$(TOP)-%: | $(VIEW_CHECKS)
+	$(call check_view_timing,$(TOP),$(TOP_DIR),$*,$(TOP_HANDOFF)/$(TOP)_$*.lib,$(VIEW_CHECKS),$(call TOP_CHECK_ENV,$*))
+
+check-netlist-$(TREE): | $(VIEW_CHECKS)
+	$(call check_netlist,$(TREE),$(TREE_HANDOFF)/$(TREE).v,$(TREE_HANDOFF)/$(TREE).spef,,$(VIEW_CHECKS),netlist $(TREE))
+
+check-netlist-$(TOP): | $(VIEW_CHECKS)
+	$(call check_netlist,$(TOP),$(TOP_HANDOFF)/$(TOP).v,$(TOP_HANDOFF)/$(TOP).spef,$(TREE_HANDOFF)/$(TREE).lef $(TREE_HANDOFF)/$(TREE)_SS.lib,$(VIEW_CHECKS),netlist $(TOP))
+
+# Each check once on a faulty input, which it must fail
+BAD_VIEWS := $(VIEW_CHECKS)/bad
+
+check-handoff-bad:
+	@rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
+	sed '/^  PIN link_valid$$/,/^  END link_valid$$/d' $(TREE_HANDOFF)/$(TREE).lef > $(BAD_VIEWS)/$(TREE).lef
+	grep -q "PIN link_valid" $(TREE_HANDOFF)/$(TREE).lef && ! grep -q "PIN link_valid" $(BAD_VIEWS)/$(TREE).lef
+	! $(PYTHON) scripts/check_views.py --level $(TREE) --folder $(BAD_VIEWS) --def $(TREE_DIR)/final.def --only lef
+	@echo "bad input abstract without link_valid: fails as it must"
+	cp $(TREE_HANDOFF)/$(TREE).gds $(BAD_VIEWS)/$(TOP).gds
+	! $(PYTHON) scripts/check_views.py --level $(TOP) --folder $(BAD_VIEWS) --def $(TOP_DIR)/final.def --only gds \
+	  --block $(TREE) --instances 4
+	@echo "bad input partition GDS in place of the top's: fails as it must"
+	! $(call check_view_timing,$(TREE),$(TREE_DIR),SS,$(TREE_HANDOFF)/$(TREE)_FF.lib,$(BAD_VIEWS))
+	@echo "bad input FF view against the SS layout: fails as it must"
+	awk '/^\*D_NET/ { count++; skip = count <= 100 } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(TREE_HANDOFF)/$(TREE).spef > $(BAD_VIEWS)/$(TREE).spef
+	! $(call check_netlist,$(TREE),$(TREE_HANDOFF)/$(TREE).v,$(BAD_VIEWS)/$(TREE).spef,,$(BAD_VIEWS),bad parasitics $(TREE))
+	@echo "bad input parasitics without their first 100 nets: fails as it must"
+	! $(call check_netlist,$(TOP),$(TOP_HANDOFF)/$(TOP).v,$(TOP_HANDOFF)/$(TOP).spef,,$(BAD_VIEWS),bad link $(TOP))
+	@echo "bad input top netlist without the partition's view: fails as it must"
