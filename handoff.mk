@@ -113,12 +113,12 @@ define check_view_timing
 	  exit $$status )
 endef
 
-# $(call check_netlist,LEVEL,NETLIST,SPEF,BLOCK VIEWS,OUT,LABEL): the netlist
-# linked, its parasitics annotated and its constraints read. BLOCK VIEWS are
-# the partition's abstract and timing view.
+# $(call check_netlist,LEVEL,NETLIST,SPEF,BLOCK VIEWS,OUT,LABEL[,SDC FOLDER]):
+# the netlist linked, its parasitics annotated and its constraints read. BLOCK
+# VIEWS are the partition's abstract and timing view.
 define check_netlist
-	( LEVEL=$(1) NETLIST=$(2) SPEF=$(3) BLOCK_LEF="$(filter %.lef,$(4))" BLOCK_VIEW="$(filter %.lib,$(4))" \
-	  LABEL="$(6)" SDC_DIR=$(HANDOFF_DIR)/$(1) \
+	( LEVEL=$(1) CORNER=SS NETLIST=$(2) SPEF=$(3) BLOCK_LEF="$(filter %.lef,$(4))" BLOCK_VIEW="$(filter %.lib,$(4))" \
+	  LABEL="$(6)" SDC_DIR=$(or $(7),$(HANDOFF_DIR)/$(1)) \
 	  REPORT=$(5)/$(1)_annotation.txt \
 	  $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_netlist.tcl \
 	  > $(5)/$(1)_netlist.log 2>&1; status=$$?; \
@@ -182,3 +182,12 @@ check-handoff-bad:
 	@echo "bad input parasitics without their first 100 nets: fails as it must"
 	! $(call check_netlist,$(TOP),$(TOP_HANDOFF)/$(TOP).v,$(TOP_HANDOFF)/$(TOP).spef,,$(BAD_VIEWS),bad link $(TOP))
 	@echo "bad input top netlist without the partition's view: fails as it must"
+	cp $(TREE_HANDOFF)/func.sdc $(BAD_VIEWS)/func.sdc
+	echo "set_input_delay 100 -clock no_such_clock [get_ports ant_valid]" > $(BAD_VIEWS)/shift.sdc
+	! $(call check_netlist,$(TREE),$(TREE_HANDOFF)/$(TREE).v,$(TREE_HANDOFF)/$(TREE).spef,,$(BAD_VIEWS),bad constraints $(TREE),$(BAD_VIEWS))
+	@echo "bad input shift constraints on a clock that does not exist: fails as it must"
+	grep -v "^FF " $(TREE_HANDOFF)/latency.txt > $(BAD_VIEWS)/latency.txt
+	! $(PYTHON) scripts/check_views.py --level $(TREE) --folder $(BAD_VIEWS) --def $(TREE_DIR)/final.def --only latency
+	@echo "bad input latency without its FF row: fails as it must"
+	! $(PYTHON) scripts/check_views.py --level $(TREE) --folder $(BAD_VIEWS) --def $(TREE_DIR)/final.def --only files
+	@echo "bad input folder without the timing views and netlist: fails as it must"

@@ -86,11 +86,23 @@ foreach name $names {
 # ----------------------------------------------------------------------------
 # Constraints of each mode
 # ----------------------------------------------------------------------------
+# Both modes are read into one session, so the second defines the clocks
+# anew, and at the top a mode pin held constant reaches the partitions' timing
+# views, which cannot switch their arcs by it. Every other warning, such as a
+# name that matches nothing, fails.
+set allowed {STA-9735 STA-3793}
 set ::clock_tree_built 1
 set sdc_faults {}
 foreach mode {func shift} {
-  if {[catch {read_sdc $::env(SDC_DIR)/$mode.sdc} message]} {
+  if {[catch {with_output_to_variable messages { read_sdc $::env(SDC_DIR)/$mode.sdc }} message]} {
     lappend sdc_faults "$mode.sdc: $message"
+    continue
+  }
+  puts -nonewline $messages
+  foreach line [split $messages "\n"] {
+    if {[regexp {\[(WARNING|ERROR) ([A-Z]+-[0-9]+)\]} $line -> level code] && $code ni $allowed} {
+      lappend sdc_faults "$mode.sdc: [string trim $line]"
+    }
   }
 }
 
