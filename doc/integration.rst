@@ -20,70 +20,345 @@ its north edge, and is configured over AHB-Lite on its west edge. Its function
 is defined in the Nzega-CHN channelizer specification, and its ports,
 registers and access rules in Nzega-CHN interface.
 
+The partition is signed off (run 10). The top is routed and its GDS is merged
+(run 15), but its sign-off is open with the items of section 11, so the top's
+views serve integration trials until the release run. Figures that the
+release run must still give are marked *pending the release run*.
+
 2. Hand-off views
 =================
 
-The views below make up the hand-off. ``make split_tree`` and
-``make nzega_chn`` build them from one clean checkout into ``build/``, and
-``make signoff`` adds the sign-off reports and the own checks. The partition
-is signed off. The top is routed and its GDS is merged, but its sign-off is
-open (``signoff/pending``), so its views are for integration trials only.
+``make handoff`` builds the views of both levels from the final database, DEF
+and GDS of each level and collects them in ``build/handoff/split_tree`` and
+``build/handoff/nzega_chn``. A clean checkout builds the layouts first, so one
+run of ``make signoff`` followed by ``make handoff`` reproduces the whole
+hand-off. Each recipe stops on a view that is missing or empty, and the top's
+stops when the clock report ``runs/clock_report.rst`` is missing, after the
+other views are in place. ``make check-handoff`` checks every view, and
+``make check-handoff-bad`` runs each check on a faulty copy, which it must
+fail.
 
-=============  ========================================  ==================================================
-View           File                                      Content
-=============  ========================================  ==================================================
-GDS            ``build/split_tree/final.gds``,           Partition layout, and the top layout with the
-               ``build/nzega_chn/final.gds``             four partitions merged; SRAMs are black boxes
-LEF abstract   ``build/split_tree/split_tree.lef``       Pins on the east edge, blockages, M6 supply pins
-Liberty        ``build/split_tree/split_tree_SS.lib``,   One timing view per corner, each written with
-               ``_TT.lib``, ``_FF.lib``                  that corner alone and without driving cells
-Latency        ``build/split_tree/latency.txt``          Published ``dsp_clk`` latency, minimum and
-                                                         maximum per corner
-Netlist        ``build/signoff/LEVEL/layout/final.v``    Routed netlist with the scan chains stitched
-SPEF           ``build/signoff/LEVEL/parasitics/``       Extracted parasitics at SS, TT and FF
-SDC            ``constraints/LEVEL/``                    Constraints per mode, ``func`` and ``shift``
-Budgets        Partition port budgets                    Partition budgets, insertion target, latency
-Clock report   ``build/checks/flat/clock_report.txt``    Insertion and skew per instance and per SRAM,
-                                                         and the latency match in flat timing
-=============  ========================================  ==================================================
+The next table lists the views with the target that builds them, the check
+that judges them and its result on the layouts of run 10 (partition) and
+run 15 (top). Every timing view and the published latency rest on the
+typical-only SRAM views, so their figures are estimates.
 
-3. Clocks
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 26 22
+
+   * - View
+     - File in ``build/handoff/LEVEL``
+     - Built by
+     - Check (``make check-handoff``)
+     - Result
+   * - GDS
+     - ``LEVEL.gds``
+     - ``final-LEVEL``
+     - ``check-files-LEVEL``: one top cell of the level's name, extent
+       within the DEF's die and covering it, and at the top four placements
+       of a non-empty ``split_tree``
+     - Partition passes. Top fails, because shapes reach up to 23 nm past
+       the south and north edges (section 3).
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``views-LEVEL``, SS session
+     - ``check-files-LEVEL``: size, pin names, directions and layers against
+       the final DEF
+     - Pass, 130 pins of 174.366 x 150.66 um and 290 pins of 390.744 x
+       325.35 um.
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``views-LEVEL``, one session per corner
+     - ``check-view-LEVEL-CORNER``: setup and hold slack through every port,
+       each at zero delay from its clock, in the routed layout with its
+       parasitics and in a wrapper around the view, within 5 ps
+     - Pass at every corner. Worst difference 1.0, 0.7 and 0.6 ps in the
+       partition and 1.6, 1.1 and 0.9 ps at the top (SS, TT, FF).
+   * - Clock latency
+     - ``latency.txt``
+     - ``views-LEVEL``
+     - ``check-files-LEVEL``: a row per corner, minimum, mean and maximum in
+       order
+     - Pass. Figures in section 5.
+   * - Netlist
+     - ``LEVEL.v``
+     - ``netlist-LEVEL``
+     - ``check-netlist-LEVEL``: linked with the cell views, the top with the
+       partition's abstract and SS view, every instance resolved
+     - Pass, 48,488 instances in the partition and 12,487 at the top.
+   * - SPEF
+     - ``LEVEL.spef``
+     - ``views-LEVEL``, SS session
+     - ``check-netlist-LEVEL``: read on the netlist with every driver of a
+       loaded net annotated
+     - Pass. 30 and 21 drivers without a load have no parasitics.
+   * - SDC
+     - ``func.sdc``, ``shift.sdc``
+     - copies of ``constraints/LEVEL``
+     - ``check-netlist-LEVEL``: both modes read on the netlist, with no
+       warning but the second mode's new clocks and, at the top, the mode
+       pins' constants reaching the partitions' timing views
+     - Pass.
+   * - Budgets
+     - ``budgets.rst``
+     - copy of split_tree clock latency and budgets
+     - Not checked.
+     -
+   * - Clock report
+     - ``clock_report.rst`` (top only)
+     - copy of ``runs/clock_report.rst``
+     - ``check-files-nzega_chn``: present and not empty
+     - Fails, the report is not yet in ``runs/``, so ``make handoff`` stops
+       at the top. *Pending the release run.*
+
+Each check was also run on a faulty copy of its input, which it failed as the
+next table gives.
+
+===============================  =================================================
+Faulty input                     Result
+===============================  =================================================
+Partition abstract without       Fails, ``link_valid`` is in the layout but not in
+``link_valid``                   the abstract.
+Partition GDS as the top's       Fails, the top cell is ``split_tree``.
+Partition FF view against the    Fails, 231 ports differ by up to 234.6 ps.
+SS layout
+Partition SPEF without its       Fails, 100 loaded drivers are unannotated.
+first 100 nets
+Top netlist without the          Fails, the netlist does not link.
+partition's abstract and view
+Shift constraints on a clock     Fails on the warnings of the unknown clock.
+that does not exist
+Latency without its FF row       Fails, no row for FF.
+Folder without the timing        Fails, six files are missing.
+views and netlist
+===============================  =================================================
+
+The netlists leave out the cells without signal pins (fill, taps and
+decaps). The top's netlist instantiates ``split_tree`` four times without
+defining it. The partition's netlist or its timing view supplies the module.
+
+ASAP7 has one set of extraction rules, so every corner reads the same
+parasitics and each level hands off one SPEF, written by the SS session.
+Extraction in separate sessions is not bit-repeatable. The three corner
+sessions of the partition gave coupling capacitances that differ in the
+fourth digit on a few hundred lines, so a rebuild reproduces the SPEF to that
+precision only.
+
+The constraints source the sign-off command's SDC helper for
+``at_mean_arrival``, which sets every port delay against the mean clock
+arrival at the level's registers. A chip flow without it must replace that
+call with ``-clock`` and a ``-reference_pin`` of its own.
+
+The timing views carry the clock tree inside them, from an ideal edge at the
+clock pin with no driving cell, because the writer would otherwise count the
+port's driving cell into every arc. Their clock-to-output arcs carry no
+on-chip variation. The check applies the constraints' 5% early and late cell
+derates to the view, as the level above does, and only then do the slacks
+agree. A chip flow that times the block by its view must apply the same
+derates to it.
+
+3. Outline and pins
+===================
+
+Both levels are rectangles with their origin at the lower left corner. The
+next table gives the outlines as the abstracts state them.
+
+==============  ====================  ===========  ==========================================
+Level           Size                  Routing      Orientation in the die
+==============  ====================  ===========  ==========================================
+``nzega_chn``   390.744 x 325.35 um   M1 to M7     as placed by the chip
+``split_tree``  174.366 x 150.66 um   M1 to M6     ``u_tree0``, ``u_tree1`` R0 (west column),
+                                                   ``u_tree2``, ``u_tree3`` MY (east column)
+==============  ====================  ===========  ==========================================
+
+The top's standard-cell rows reach its south and north edges. Their rails and
+the shapes of the cells in the first and last rows extend up to 23 nm past
+those edges in the GDS (M1 to M5, the vias between them and the base layers),
+while the abstract ends at the edge. The chip must keep at least 0.1 um clear of the block's
+south and north edges, or the block's rows must be moved inside its outline.
+The partition's core lies 1.08 um inside its edge, so its shapes stay within
+its outline.
+
+The top's signal pins are placed by edge as the next table gives. The pins
+are at least 0.096 um apart, and their order along each edge is fixed by
+Nzega-CHN top-level floorplan, section 5.
+
+=====  ====================================  ======  ========================================
+Edge   Span                                  Layer   Pins
+=====  ====================================  ======  ========================================
+South  x = 180.5 to 210.3 um, spine          M5      ``ant0_*`` to ``ant3_*``, ``dsp_clk``,
+                                                     ``dsp_rst_n``
+North  x = 195.9 to 200.1 um, spine          M5      ``chan_valid``, ``chan_id``, ``chan_i``,
+                                                     ``chan_q``, ``chan_ready``
+West   y = 158.7 to 169.2 um, mid-height     M4      ``hclk``, ``hresetn`` and every other
+                                                     ``h*`` pin, ``scan_in``, ``scan_out``,
+                                                     ``scan_en``, ``test_mode``
+=====  ====================================  ======  ========================================
+
+The partition's signal pins all lie on its east edge in R0, which faces the
+spine in both columns. The antenna pins are in the southern third,
+``dsp_clk`` and the link pins in the middle, and the configuration, status
+and scan pins in the northern third, on M4 and M6.
+
+4. Power
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS. The
+next table gives the supply pins of each level.
+
+==============  ==============================================  ===================
+Level           Supply pins                                     IR-drop share
+==============  ==============================================  ===================
+``nzega_chn``   102 bumps of 16 x 16 um on M9 (54 ``VDD``, 48   2.0 % from the bumps
+                ``VSS``) on a 50 um pitch per rail, over an M8
+                and M9 mesh that carries only the supply
+``split_tree``  ``VDD`` and ``VSS`` straps on M6, 29 shapes      1.0 % from its pins
+                each, which the top's M7 straps land on
+==============  ==============================================  ===================
+
+The specification's static IR-drop limit is 3% per rail from the bumps to
+every cell. The drops of the two levels add, because a partition's current
+first crosses the top's grid to its M6 pins and then its own grid. The
+partition's share is therefore 1.0% from its pins and the top's 2.0% from the
+bumps. The chip must deliver the supply at the bumps with no drop of its own
+counted against these shares.
+
+The partition's sign-off gives a drop of 0.68% (4.3 mV) at 65.6 mW, within
+its share (run 10). The top's analysis loads each partition with that power
+at its M6 pins and gives 4.53% on ``VDD`` and 5.74% on ``VSS`` (run 15), over
+its share, so the block does not yet meet the 3% in total. Macro power in
+both analyses is 3 mW for each 64x256 SRAM and 1.5 mW for each other SRAM on
+top of the SRAM's typical Liberty power, so the drops are estimates.
+
+5. Clocks
 =========
 
-The block has two clocks, which are asynchronous to each other. The chip must
-time them as unrelated clocks. Every crossing between them goes through the
-four-phase handshake of the specification (section 4.6), whose data paths are
-bounded by a maximum delay of one ``dsp_clk`` period with no hold check. No
-other timing exception crosses the clocks.
+The block has two clocks, which are asynchronous to each other, and the chip
+must time them as unrelated clocks. Every crossing between them goes through
+the four-phase handshake of the specification (section 4.6), whose data paths
+are bounded by a maximum delay of one ``dsp_clk`` period with no hold check.
+No other timing exception crosses the clocks. The next table gives the clocks
+and their uncertainties. Setup is signed off at SS (0.63 V, 100 C), hold at
+SS and FF, both with 5% on-chip variation.
 
-The next table gives the clocks and their sign-off uncertainties. Setup is
-signed off at SS (0.63 V, 100 C), hold at SS and FF, both with 5% OCV.
+===========  ============================  ==========  ==========  ===========  ===========
+Clock        Entry                         ``func``    ``shift``   Setup        Hold
+                                                                   uncertainty  uncertainty
+===========  ============================  ==========  ==========  ===========  ===========
+``dsp_clk``  south edge, middle, M5        888.9 ps    10 ns       27 ps        8 ps
+``hclk``     west edge, among AHB-Lite     2.5 ns      10 ns       75 ps        8 ps
+===========  ============================  ==========  ==========  ===========  ===========
 
-===========  ===========================  ==========  ==========  =================  ================
-Clock        Entry                        ``func``    ``shift``   Setup uncertainty  Hold uncertainty
-===========  ===========================  ==========  ==========  =================  ================
-``dsp_clk``  south edge, middle           888.9 ps    10 ns       27 ps              8 ps
-``hclk``     west edge, beside AHB-Lite   2.5 ns      10 ns       75 ps              8 ps
-===========  ===========================  ==========  ==========  =================  ================
+The chip's ``dsp_clk`` tree reaches the ADC interface and the demodulators
+595 ps after the edge at the block's ``dsp_clk`` pin at SS. The block's own
+insertion delay to every flip-flop and SRAM clock pin must stay within those
+595 ps, with skew within 100 ps. The tree is built to a mean of 555 ps at SS
+with the late derate, which is 522 ps without it (run 13), and the
+constraints add the 73 ps between that mean and the chip's edge to the
+antenna and ``chan_ready`` inputs and take it off the minimum delay of the
+channel outputs. The chip's edge at FF follows one scaling from the SS figure
+in split_tree clock latency and budgets, *pending the release run*.
 
-The chip's clock tree reaches the ADC interface and the demodulators with a
-latency of 595 ps. Inside the block, the ``dsp_clk`` insertion delay from the
-clock port to every flip-flop and SRAM clock pin is at most 595 ps, with skew
-within 100 ps over all of them. The plan is a top trunk of about 200 ps and a
-partition latency of about 250 ps, about 450 ps in all. No tree has been built,
-so this is a planned figure and not a measured one. Each partition publishes
-its minimum and maximum latency with its abstract, and flat timing of all four
-instances must match it within 20 ps.
+The constraints drive the clock pin with ``BUFx4_ASAP7_75t_R``. With that
+driver the flow's clock report of run 15 gives the latest sink at 594.6 ps at
+SS with the late derate, the earliest at 528.1 ps, and 66.5 ps of skew over
+every flop and SRAM clock pin of the design. The views below leave the driver
+out. The top's latest register arrives at 534.4 ps without it and at 567.9 ps
+with it, so the driver accounts for about 33 ps at SS, and a stronger chip
+driver makes the whole tree earlier by up to that much.
 
-The port budgets in Nzega-CHN interface, section 2, count from the mean clock
-arrival at the block's registers. How they relate to the chip's 595 ps latency
-is being settled in Partition port budgets. Until that is done, the chip team
-should take the antenna input budget and the hold time of the channel outputs
-as open.
+Each level publishes its latency in ``latency.txt`` beside its abstract,
+measured like its timing views from an ideal edge at its own clock pin with
+no driving cell, with the constraints' early and late derates. The minimum is
+the earliest early arrival, the maximum the latest late arrival, and the mean
+that of the registers' early and late arrivals. The next table gives the
+partition's figures, from its pin to every register and SRAM clock pin.
 
-``hclk`` clocks only the AHB-Lite logic in the spine.
+======  ============  ============  ============
+Corner  Minimum (ps)  Maximum (ps)  Mean (ps)
+======  ============  ============  ============
+SS      195.7         261.6         225.0
+TT      146.5         197.5         168.7
+FF      118.5         162.1         136.9
+======  ============  ============  ============
 
-4. Resets
+The next table gives the top's figures, from the block's pin to the top's own
+registers and SRAM clock pins, and the arrival at the four partitions'
+``dsp_clk`` pins. A partition's registers lie at the pin's arrival plus the
+partition's latency.
+
+======  ============  ============  ============  ======================
+Corner  Minimum (ps)  Maximum (ps)  Mean (ps)     Partition pins (ps)
+======  ============  ============  ============  ======================
+SS      443.3         534.4         489.5         262.7 to 299.6
+TT      304.7         381.8         350.1         184.3 to 210.0
+FF      226.4         295.4         270.4         139.1 to 158.5
+======  ============  ============  ============  ======================
+
+Flat timing of both levels must match the partition's published minimum and
+maximum within 20 ps in all four instances. The clock report in
+``runs/clock_report.rst`` gives that match with insertion and skew per
+instance and per SRAM, *pending the release run*.
+
+``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
+chip's ``dsp_clk`` tree.
+
+6. Port budgets
+===============
+
+Every input and output delay counts from the mean clock arrival of the port's
+clock at the level's own registers, every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF. The next table
+gives the top's budgets by interface in mode ``func``, as the chip must meet
+them. The offset of 73 ps is the one of section 5.
+
+===============  =======  ===========  ===========  ===========================================
+Ports            Clock    Max delay    Min delay    Note
+===============  =======  ===========  ===========  ===========================================
+``ant*``         dsp_clk  445 ps in    0 in         set as 518 ps with the offset
+``chan_ready``   dsp_clk  355 ps in    0 in         set as 428 ps with the offset
+``chan_*`` out   dsp_clk  355 ps out   -73 ps out   output held until the chip's edge
+``h*`` in, out   hclk     1.1 ns       0
+``dsp_rst_n``    dsp_clk  0 in         \-           asynchronous, bounded by one ``dsp_clk``
+                                                    period, no removal check
+``scan_in*``     hclk     400 ps in    0 in         idle in this mode
+``scan_out*``    dsp_clk  200 ps out   0 out        idle in this mode
+===============  =======  ===========  ===========  ===========================================
+
+In mode ``shift`` both clocks run at 10 ns with one waveform from the tester,
+``scan_en``, ``test_mode``, ``dsp_rst_n`` and ``hresetn`` are held at 1, and
+every other port has 4,000 ps in and out (40% of the period) with a minimum
+of 0. The scan ports' clocks change with the chain order of section 9, which
+times ``scan_in`` on ``dsp_clk`` and ``scan_out`` on ``hclk`` in both modes,
+*pending the release run*.
+
+The partition's budgets face the top's registers, not the chip, and are
+derived from the built top in split_tree clock latency and budgets,
+section 3. The next table repeats them for mode ``func``. In ``shift`` every
+partition port has 4,000 ps in and out with a minimum of 0.
+
+====================  =========  ===========  =========
+Ports                 Direction  Max delay    Min delay
+====================  =========  ===========  =========
+``ant_*``             in         650 ps       0
+``rst_n``             in         450 ps       0
+``cfg_*`` inputs      in         500 ps       0
+``link_ready``        in         250 ps       0
+``scan_en``           in         400 ps       0
+``scan_in*``          in         400 ps       0
+``cfg_rdata*``        out        500 ps       0
+``link_*``            out        200 ps       0
+``stat_*``            out        500 ps       0
+``scan_out*``         out        400 ps       0
+====================  =========  ===========  =========
+
+The partition was signed off against these budgets. By the plan's estimate an
+upper partition's antenna input arrives about 683 ps after the mean (445 ps
+budget, 73 ps offset and 165 ps up the spine), over its 650 ps, so the
+budgets are derived again from the built top, *pending the release run*.
+
+7. Resets
 =========
 
 Each clock domain has its own reset, listed in the next table.
@@ -123,10 +398,16 @@ domain alone has the following effects.
 
 After a reset of the ``dsp_clk`` domain, software should read STATUS until
 bit 0 is 0 before it accesses a ``dsp_clk`` resource, and must then follow
-section 8.
+section 8.4.
+8. Software interface
+=====================
 
-5. AHB-Lite
-===========
+Software reaches the block's tables and counters through its AHB-Lite
+subordinate. The rules below are those the chip's software and the
+neighbouring blocks must keep.
+
+8.1 AHB-Lite
+------------
 
 The block is an AHB-Lite subordinate on ``hclk`` with a 16-bit byte address
 (``haddr[15:0]``). The interconnect connects ``hsel`` and ``hready`` as for
@@ -140,8 +421,8 @@ cross to the ``dsp_clk`` domain and hold ``hreadyout`` low until they end. The
 number of wait states depends on the two clocks' phases and has not been
 measured yet. The register map is in Nzega-CHN interface, section 3.
 
-6. Antenna and channel streams
-==============================
+8.2 Antenna and channel streams
+-------------------------------
 
 Antenna k feeds partition ``u_treek``. Each antenna delivers 16-bit I/Q at
 562.5 Msps, with ``antk_valid`` high in every other cycle. There is no ready
@@ -161,8 +442,8 @@ While ``chan_ready`` is low the pipeline holds and the link FIFOs fill. After
 that the partitions drop tagged samples and count them in DROP[p]. The
 specification gives no number of cycles of backpressure that is lossless.
 
-7. Channel plan
-===============
+8.3 Channel plan
+----------------
 
 Software must keep the channel plan legal at every moment, including between
 the writes that change it. A plan is legal when it uses at most 64 channels
@@ -193,8 +474,8 @@ about 30 MHz of the band centre or of a band edge is attenuated by up to
 6 dB. Channels that must keep their level are placed away from those
 frequencies.
 
-8. Table loading
-================
+8.4 Table loading
+-----------------
 
 Software must load the tables in the following order after reset.
 
@@ -219,53 +500,131 @@ channels restart at zero.
 
 After a reset of the ``dsp_clk`` domain the select maps are clear, so steps 3
 and 4 are repeated. TABLE is kept through a reset.
-
 9. Scan and test mode
 =====================
 
-The block is full scan with mux-D scan flip-flops, and every clock gate has
-its SE pin driven by ``scan_en``. The first stages of the reset synchronizers
-are not scanned, and no chain ends on a synchronizer's first stage. The ASAP7
-scan flip-flop shifts through an inverting output, so a chain may invert its
-data. The inversion of each chain will be given with the chain lengths.
+The block is full scan with mux-D scan flip-flops (ASAP7 SDFH), and every
+clock gate has its SE pin driven by ``scan_en``. The first stages of the
+reset synchronizers are not scanned, and no chain ends on a synchronizer's
+first stage. The scan flip-flop shifts through an inverting output, so a
+chain may invert its data. A chain passes between ``dsp_clk`` and ``hclk``
+flip-flops only through a lockup latch.
 
-Each partition has eight chains. Each of the top's eight chains runs through
-the top's own segment and then one chain of each partition, so the block has
-eight scan inputs and eight scan outputs. A chain passes between ``dsp_clk``
-and ``hclk`` flip-flops only through a lockup latch.
+The block has eight chains, each with its own ``scan_in[k]`` and
+``scan_out[k]`` on the west edge. Each partition has eight chains of its own,
+and top chain k runs through chain k of every partition before the top's own
+segment. The next table gives the order of chain k, k = 0 to 7, in shift
+order.
 
-In scan shift both clocks run at 100 MHz with ``scan_en`` high. ``test_mode``
-is held high for the whole scan test and low in functional operation. It
-bypasses the ``dsp_clk`` reset synchronizer so that the tester controls the
-reset. The signed-off timing modes are ``func`` and ``shift``, so the capture
-cycle is not timed as a mode of its own.
+=====  ===============================================  ===========
+Step   Cells                                            Clock
+=====  ===============================================  ===========
+1      ``scan_in[k]``, timed on ``dsp_clk``             ``dsp_clk``
+2      chain k of ``u_tree0``, ``u_tree1``,             ``dsp_clk``
+       ``u_tree2`` and ``u_tree3``, 1,334 or 1,335
+       flops each
+3      the top's ``dsp_clk`` flops, 207 or 208          ``dsp_clk``
+4      one lockup latch                                 \-
+5      the top's ``hclk`` flops, 15                     ``hclk``
+6      ``scan_out[k]``, timed on ``hclk``               ``hclk``
+=====  ===============================================  ===========
 
-10. Power
-=========
+The flop counts are those of run 15, whose chains hold the same flops in the
+earlier order, with the top's ``hclk`` flops and lockup latch first and
+``scan_in`` timed on ``hclk``. The hand-off views of run 15 and its
+constraints still have that order. The chain lengths in the new order, the
+inversion of each chain and the lockup latch's clock are *pending the release
+run*.
 
-The partitions route on M1 to M6 and bring their supplies out on M6. The top
-routes signals on M1 to M7, drops M7 straps onto the partitions' M6 supply
-pins, and carries power on an M8 and M9 mesh fed from a regular bump array on
-M9. Static IR drop is held within 3% per rail from the bumps, shared as 1.0%
-inside a partition and 2.0% at the top. The top's analysis must include each
-partition's measured power drawn at its M6 supply pins. Macro power in the
-analysis is 3 mW for each 64x256 SRAM and 1.5 mW for each other SRAM. The grid
-has not been built and no drop has been computed.
+In scan shift both clocks run at 100 MHz from the tester with one waveform,
+with ``scan_en`` high. ``test_mode`` is held high for the whole scan test and
+low in functional operation. It bypasses the ``dsp_clk`` reset synchronizer so
+that the tester controls the reset. ``scan_en`` reaches its loads through a
+buffer tree inside the block. The signed-off timing modes are ``func`` and
+``shift``, so the capture cycle is not timed as a mode of its own.
+
+10. Known weaknesses and estimates
+==================================
+
+The next table lists what the chip team should know of the design's weak
+points, found by tests, by the hand-off checks and by the plan's review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Weakness
+     - Effect for the chip
+     - Status
+   * - A mutant that changes ``hrdata`` survives the top testbench.
+     - A fault on the AHB-Lite read data path could pass the block's
+       simulation unseen.
+     - Open. The mutant's site and the test that is to catch it are
+       *pending the release run*.
+   * - The ``hclk`` end of the crossing raises a new request only after two
+       low samples of the acknowledge. No simulation shows this rule, and a
+       bench copy of the RTL without it passes the top testbench.
+     - The rule rests on the specification (section 4.6) and its review
+       alone. A one-cycle ``hresetn`` during an access is the case it
+       protects.
+     - Open. No test can see it at the ports.
+   * - Stage 1 passes flat only to 0.15 of its rate, and its two bins meet at
+       the band centre and at the band edges at -6 dB.
+     - A channel within about 30 MHz of the band centre or of a band edge is
+       attenuated by up to 6 dB in every deeper bin (section 8.3).
+     - Kept. It is the structure of the first stage. Not tested.
+   * - The top's GDS reaches up to 23 nm past its south and north edges.
+     - A neighbour abutting those edges can break spacing rules (section 3).
+     - Open, found by ``check-files-nzega_chn``.
+   * - The timing views' clock-to-output arcs carry no on-chip variation.
+     - The chip must derate the views by 5% as the block's constraints do
+       (section 2).
+     - Shown by ``check-view-LEVEL-CORNER``, which passes with the derates.
+   * - The top's timing view leaves out exceptions with ``-to``, such as the
+       bound on ``hresetn`` into the ``dsp_clk`` domain.
+     - The view times those paths as single-cycle paths, which is tighter
+       than the constraints.
+     - Kept. The writer warns of it. The reset ports are not judged by the
+       view check.
+   * - Extraction is not bit-repeatable between sessions.
+     - A rebuild gives a SPEF whose coupling capacitances differ in the
+       fourth digit.
+     - Kept.
+
+The SRAMs (``fakeram7_64x256`` in the partition and ``fakeregfile_32x46``,
+``fakeregfile_64x64``, ``fakeram7_64x28`` and ``fakeram7_256x32`` at the top)
+have one typical timing view, which serves every corner, and the constraints
+derate their arcs by 10% instead of 5%. Every timing figure of both levels
+therefore rests on that view and is an estimate: the slacks, the published
+latencies and the clock report, the timing views' arcs that pass through an
+SRAM, and the flat timing. The IR drops and powers are estimates too, because
+they add fixed figures to the SRAMs' typical Liberty power. The outlines,
+pins, GDS, abstracts, netlists and parasitics do not depend on the SRAM
+views.
 
 11. Open items
 ==============
 
-The following items are open at the top level, each with its figure in
-``signoff/pending``.
+The following items are open. Those with a key in ``signoff/pending`` are
+listed there with their figures too.
 
-* Static IR drop at the top exceeds its 2.0% share.
-* The partitions' scan inputs are tied low in the RTL and driven by the
-  chains in the layout, so equivalence and the RTL comparison fail on them.
-* DRC of the top has not run to its end, because it needs more than two
-  hours.
-* Flat timing misses hold at FF on ``chan_q`` by 11.0 ps.
-* The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource is
-  not specified.
+* Static IR drop at the top is 4.53% on ``VDD`` and 5.74% on ``VSS`` against
+  its 2.0% share (run 15).
+* DRC of the top has not run to its end (29 of 218 windows in 19 minutes).
+* The RTL ties the partitions' scan inputs low, while the layout drives them
+  from the chains, so the top's equivalence and RTL comparison differ on 32 of
+  896 partition inputs, and 232 next states of the mixer products are
+  undecided.
+* Flat timing misses hold at FF in ``func`` on ``chan_q`` by 11.0 ps (top of
+  run 13 with the partition of run 10).
+* The chip's edge at FF, the partition budgets derived again from the built
+  top and the new scan order are being implemented, *pending the release
+  run*.
+* The clock report is not yet in ``runs/``, so ``make handoff`` stops at the
+  top.
+* The top's GDS reaches past its south and north edges (section 3).
+* The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource
+  has not been measured and is not specified.
 
 12. Own checks
 ==============
