@@ -174,11 +174,11 @@ Level           Size                  Routing      Orientation in the die
 
 The top's standard-cell rows reach its south and north edges. Their rails and
 the shapes of the cells in the first and last rows extend up to 23 nm past
-those edges in the GDS (M1 to M5, the vias between them and the base layers),
-while the abstract ends at the edge. The chip must keep at least 0.1 um clear of the block's
-south and north edges, or the block's rows must be moved inside its outline.
-The partition's core lies 1.08 um inside its edge, so its shapes stay within
-its outline.
+those edges in the GDS (M1 to M5, the vias between them and the base
+layers), while the abstract ends at the edge. The chip must keep at least
+0.1 um clear of the block's south and north edges, or the block's rows must
+be moved inside its outline. The partition's core lies 1.08 um inside its
+edge, so its shapes stay within its outline.
 
 The top's signal pins are placed by edge as the next table gives. The pins
 are at least 0.096 um apart, and their order along each edge is fixed by
