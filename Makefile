@@ -181,7 +181,7 @@ TOP_VIEWS    := $(TREE_DIR)/$(TREE).lef $(TREE_DIR)/$(TREE)_SS.lib
 TOP_ENV      := STAGE_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/synth.v \
                 TREE_LEF=$(TREE_DIR)/$(TREE).lef TREE_LIB=$(TREE_DIR)/$(TREE)_SS.lib
 
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) early-$(TOP) picture-$(TOP)
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) early-$(TOP) picture-$(TOP) check-bumps-$(TOP)
 
 # Synthesis against the partition's SS view
 synth-$(TOP): $(TOP_DIR)/synth.v
@@ -221,6 +221,15 @@ early-$(TOP): $(TOP_DIR)/place.odb
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(TOP_DIR)/place.def \
 	  --out $(BUILD)/signoff/$(TOP).early
 
+# The bump list that sign-off includes must be the one that the floorplan
+# wrote when it placed the bumps
+TOP_BUMPS ?= signoff/$(TOP)_bumps.toml
+
+check-bumps-$(TOP): $(TOP_DIR)/floorplan.odb
+	@cmp -s $(TOP_DIR)/bumps.toml $(TOP_BUMPS) \
+	  || { echo "FAIL bumps: $(TOP_BUMPS) differs from $(TOP_DIR)/bumps.toml, which the floorplan wrote"; exit 1; }
+	@echo "bumps: $(TOP_BUMPS) is the floorplan's list"
+
 picture-$(TOP): $(TOP_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/place.def IMAGE_FILE=runs/$(TOP)_place.png \
 	  TREE_LEF=$(TREE_DIR)/$(TREE).lef $(OPENROAD) -exit -no_init -no_splash flow/$(TOP)/image.tcl
@@ -237,6 +246,7 @@ ci-flow:
 	$(MAKE) equiv-$(TREE)
 	$(MAKE) early-$(TREE)
 	$(MAKE) place-$(TOP)
+	$(MAKE) check-bumps-$(TOP)
 	$(MAKE) early-$(TOP)
 
 # ----------------------------------------------------------------------------

@@ -166,6 +166,14 @@ BAD := $(CHECKS_DIR)/bad
 check-bad-inputs: $(call level_netlist,$(TREE))
 	@mkdir -p $(BAD)
 
+	@# Bump list: one feed point of the committed copy moved by 100 um
+	sed '0,/\["M9", \([0-9]*\)\./s//["M9", 1\1./' $(TOP_BUMPS) > $(BAD)/bumps.toml
+	! cmp -s $(TOP_BUMPS) $(BAD)/bumps.toml
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bumps-$(TOP) TOP_BUMPS=$(BAD)/bumps.toml \
+	  > $(BAD)/bumps.log 2>&1
+	cat $(BAD)/bumps.log
+	grep -q "^FAIL bumps" $(BAD)/bumps.log
+
 	@# Scan: one chain link cut
 	$(PYTHON) $(CHECKS)/scan_shift.py cut $(call level_netlist,$(TREE)) $(BAD)/scan_cut.v
 	$(PYTHON) $(CHECKS)/scan_shift.py prepare --netlist $(BAD)/scan_cut.v --models $(TREE_MODELS) \

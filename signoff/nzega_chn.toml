@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/nzega_chn.limits.toml"
+include = ["signoff/nzega_chn.limits.toml", "signoff/nzega_chn_bumps.toml"]
 design = "designs/nzega_chn.json"
 
 # The top's DRC reads four copies of the partition in each window
@@ -155,527 +155,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; in the RTL scan_en only opens the clock gates"
 
-# Activity for power: the sustained workload's measuring window
+# Activity for power: the sustained workload's measuring window. The bump
+# feed points (sources) come from the floorplan, in the included bump list.
 [power]
 # Each partition draws its own sign-off power (run 10) through the top grid
 macro_mw.split_tree = 65.6
 workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
-
-# Supply feed points on the M9 bumps, each at its pad's centre and 6 um in
-# from its corners, as the final stage lists them (power_sources.toml)
-sources.VDD = [
-  ["M9", 45.372, 25.000],
-  ["M9", 39.372, 19.000],
-  ["M9", 51.372, 19.000],
-  ["M9", 39.372, 31.000],
-  ["M9", 51.372, 31.000],
-  ["M9", 45.372, 75.000],
-  ["M9", 39.372, 69.000],
-  ["M9", 51.372, 69.000],
-  ["M9", 39.372, 81.000],
-  ["M9", 51.372, 81.000],
-  ["M9", 45.372, 125.000],
-  ["M9", 39.372, 119.000],
-  ["M9", 51.372, 119.000],
-  ["M9", 39.372, 131.000],
-  ["M9", 51.372, 131.000],
-  ["M9", 45.372, 175.000],
-  ["M9", 39.372, 169.000],
-  ["M9", 51.372, 169.000],
-  ["M9", 39.372, 181.000],
-  ["M9", 51.372, 181.000],
-  ["M9", 45.372, 225.000],
-  ["M9", 39.372, 219.000],
-  ["M9", 51.372, 219.000],
-  ["M9", 39.372, 231.000],
-  ["M9", 51.372, 231.000],
-  ["M9", 45.372, 275.000],
-  ["M9", 39.372, 269.000],
-  ["M9", 51.372, 269.000],
-  ["M9", 39.372, 281.000],
-  ["M9", 51.372, 281.000],
-  ["M9", 95.372, 25.000],
-  ["M9", 89.372, 19.000],
-  ["M9", 101.372, 19.000],
-  ["M9", 89.372, 31.000],
-  ["M9", 101.372, 31.000],
-  ["M9", 95.372, 75.000],
-  ["M9", 89.372, 69.000],
-  ["M9", 101.372, 69.000],
-  ["M9", 89.372, 81.000],
-  ["M9", 101.372, 81.000],
-  ["M9", 95.372, 125.000],
-  ["M9", 89.372, 119.000],
-  ["M9", 101.372, 119.000],
-  ["M9", 89.372, 131.000],
-  ["M9", 101.372, 131.000],
-  ["M9", 95.372, 175.000],
-  ["M9", 89.372, 169.000],
-  ["M9", 101.372, 169.000],
-  ["M9", 89.372, 181.000],
-  ["M9", 101.372, 181.000],
-  ["M9", 95.372, 225.000],
-  ["M9", 89.372, 219.000],
-  ["M9", 101.372, 219.000],
-  ["M9", 89.372, 231.000],
-  ["M9", 101.372, 231.000],
-  ["M9", 95.372, 275.000],
-  ["M9", 89.372, 269.000],
-  ["M9", 101.372, 269.000],
-  ["M9", 89.372, 281.000],
-  ["M9", 101.372, 281.000],
-  ["M9", 145.372, 25.000],
-  ["M9", 139.372, 19.000],
-  ["M9", 151.372, 19.000],
-  ["M9", 139.372, 31.000],
-  ["M9", 151.372, 31.000],
-  ["M9", 145.372, 75.000],
-  ["M9", 139.372, 69.000],
-  ["M9", 151.372, 69.000],
-  ["M9", 139.372, 81.000],
-  ["M9", 151.372, 81.000],
-  ["M9", 145.372, 125.000],
-  ["M9", 139.372, 119.000],
-  ["M9", 151.372, 119.000],
-  ["M9", 139.372, 131.000],
-  ["M9", 151.372, 131.000],
-  ["M9", 145.372, 175.000],
-  ["M9", 139.372, 169.000],
-  ["M9", 151.372, 169.000],
-  ["M9", 139.372, 181.000],
-  ["M9", 151.372, 181.000],
-  ["M9", 145.372, 225.000],
-  ["M9", 139.372, 219.000],
-  ["M9", 151.372, 219.000],
-  ["M9", 139.372, 231.000],
-  ["M9", 151.372, 231.000],
-  ["M9", 145.372, 275.000],
-  ["M9", 139.372, 269.000],
-  ["M9", 151.372, 269.000],
-  ["M9", 139.372, 281.000],
-  ["M9", 151.372, 281.000],
-  ["M9", 170.372, 25.000],
-  ["M9", 164.372, 19.000],
-  ["M9", 176.372, 19.000],
-  ["M9", 164.372, 31.000],
-  ["M9", 176.372, 31.000],
-  ["M9", 170.372, 75.000],
-  ["M9", 164.372, 69.000],
-  ["M9", 176.372, 69.000],
-  ["M9", 164.372, 81.000],
-  ["M9", 176.372, 81.000],
-  ["M9", 170.372, 125.000],
-  ["M9", 164.372, 119.000],
-  ["M9", 176.372, 119.000],
-  ["M9", 164.372, 131.000],
-  ["M9", 176.372, 131.000],
-  ["M9", 170.372, 175.000],
-  ["M9", 164.372, 169.000],
-  ["M9", 176.372, 169.000],
-  ["M9", 164.372, 181.000],
-  ["M9", 176.372, 181.000],
-  ["M9", 170.372, 225.000],
-  ["M9", 164.372, 219.000],
-  ["M9", 176.372, 219.000],
-  ["M9", 164.372, 231.000],
-  ["M9", 176.372, 231.000],
-  ["M9", 170.372, 275.000],
-  ["M9", 164.372, 269.000],
-  ["M9", 176.372, 269.000],
-  ["M9", 164.372, 281.000],
-  ["M9", 176.372, 281.000],
-  ["M9", 195.372, 25.000],
-  ["M9", 189.372, 19.000],
-  ["M9", 201.372, 19.000],
-  ["M9", 189.372, 31.000],
-  ["M9", 201.372, 31.000],
-  ["M9", 195.372, 75.000],
-  ["M9", 189.372, 69.000],
-  ["M9", 201.372, 69.000],
-  ["M9", 189.372, 81.000],
-  ["M9", 201.372, 81.000],
-  ["M9", 195.372, 125.000],
-  ["M9", 189.372, 119.000],
-  ["M9", 201.372, 119.000],
-  ["M9", 189.372, 131.000],
-  ["M9", 201.372, 131.000],
-  ["M9", 195.372, 175.000],
-  ["M9", 189.372, 169.000],
-  ["M9", 201.372, 169.000],
-  ["M9", 189.372, 181.000],
-  ["M9", 201.372, 181.000],
-  ["M9", 195.372, 225.000],
-  ["M9", 189.372, 219.000],
-  ["M9", 201.372, 219.000],
-  ["M9", 189.372, 231.000],
-  ["M9", 201.372, 231.000],
-  ["M9", 195.372, 275.000],
-  ["M9", 189.372, 269.000],
-  ["M9", 201.372, 269.000],
-  ["M9", 189.372, 281.000],
-  ["M9", 201.372, 281.000],
-  ["M9", 220.372, 25.000],
-  ["M9", 214.372, 19.000],
-  ["M9", 226.372, 19.000],
-  ["M9", 214.372, 31.000],
-  ["M9", 226.372, 31.000],
-  ["M9", 220.372, 75.000],
-  ["M9", 214.372, 69.000],
-  ["M9", 226.372, 69.000],
-  ["M9", 214.372, 81.000],
-  ["M9", 226.372, 81.000],
-  ["M9", 220.372, 125.000],
-  ["M9", 214.372, 119.000],
-  ["M9", 226.372, 119.000],
-  ["M9", 214.372, 131.000],
-  ["M9", 226.372, 131.000],
-  ["M9", 220.372, 175.000],
-  ["M9", 214.372, 169.000],
-  ["M9", 226.372, 169.000],
-  ["M9", 214.372, 181.000],
-  ["M9", 226.372, 181.000],
-  ["M9", 220.372, 225.000],
-  ["M9", 214.372, 219.000],
-  ["M9", 226.372, 219.000],
-  ["M9", 214.372, 231.000],
-  ["M9", 226.372, 231.000],
-  ["M9", 220.372, 275.000],
-  ["M9", 214.372, 269.000],
-  ["M9", 226.372, 269.000],
-  ["M9", 214.372, 281.000],
-  ["M9", 226.372, 281.000],
-  ["M9", 245.372, 25.000],
-  ["M9", 239.372, 19.000],
-  ["M9", 251.372, 19.000],
-  ["M9", 239.372, 31.000],
-  ["M9", 251.372, 31.000],
-  ["M9", 245.372, 75.000],
-  ["M9", 239.372, 69.000],
-  ["M9", 251.372, 69.000],
-  ["M9", 239.372, 81.000],
-  ["M9", 251.372, 81.000],
-  ["M9", 245.372, 125.000],
-  ["M9", 239.372, 119.000],
-  ["M9", 251.372, 119.000],
-  ["M9", 239.372, 131.000],
-  ["M9", 251.372, 131.000],
-  ["M9", 245.372, 175.000],
-  ["M9", 239.372, 169.000],
-  ["M9", 251.372, 169.000],
-  ["M9", 239.372, 181.000],
-  ["M9", 251.372, 181.000],
-  ["M9", 245.372, 225.000],
-  ["M9", 239.372, 219.000],
-  ["M9", 251.372, 219.000],
-  ["M9", 239.372, 231.000],
-  ["M9", 251.372, 231.000],
-  ["M9", 245.372, 275.000],
-  ["M9", 239.372, 269.000],
-  ["M9", 251.372, 269.000],
-  ["M9", 239.372, 281.000],
-  ["M9", 251.372, 281.000],
-  ["M9", 295.372, 25.000],
-  ["M9", 289.372, 19.000],
-  ["M9", 301.372, 19.000],
-  ["M9", 289.372, 31.000],
-  ["M9", 301.372, 31.000],
-  ["M9", 295.372, 75.000],
-  ["M9", 289.372, 69.000],
-  ["M9", 301.372, 69.000],
-  ["M9", 289.372, 81.000],
-  ["M9", 301.372, 81.000],
-  ["M9", 295.372, 125.000],
-  ["M9", 289.372, 119.000],
-  ["M9", 301.372, 119.000],
-  ["M9", 289.372, 131.000],
-  ["M9", 301.372, 131.000],
-  ["M9", 295.372, 175.000],
-  ["M9", 289.372, 169.000],
-  ["M9", 301.372, 169.000],
-  ["M9", 289.372, 181.000],
-  ["M9", 301.372, 181.000],
-  ["M9", 295.372, 225.000],
-  ["M9", 289.372, 219.000],
-  ["M9", 301.372, 219.000],
-  ["M9", 289.372, 231.000],
-  ["M9", 301.372, 231.000],
-  ["M9", 295.372, 275.000],
-  ["M9", 289.372, 269.000],
-  ["M9", 301.372, 269.000],
-  ["M9", 289.372, 281.000],
-  ["M9", 301.372, 281.000],
-  ["M9", 345.372, 25.000],
-  ["M9", 339.372, 19.000],
-  ["M9", 351.372, 19.000],
-  ["M9", 339.372, 31.000],
-  ["M9", 351.372, 31.000],
-  ["M9", 345.372, 75.000],
-  ["M9", 339.372, 69.000],
-  ["M9", 351.372, 69.000],
-  ["M9", 339.372, 81.000],
-  ["M9", 351.372, 81.000],
-  ["M9", 345.372, 125.000],
-  ["M9", 339.372, 119.000],
-  ["M9", 351.372, 119.000],
-  ["M9", 339.372, 131.000],
-  ["M9", 351.372, 131.000],
-  ["M9", 345.372, 175.000],
-  ["M9", 339.372, 169.000],
-  ["M9", 351.372, 169.000],
-  ["M9", 339.372, 181.000],
-  ["M9", 351.372, 181.000],
-  ["M9", 345.372, 225.000],
-  ["M9", 339.372, 219.000],
-  ["M9", 351.372, 219.000],
-  ["M9", 339.372, 231.000],
-  ["M9", 351.372, 231.000],
-  ["M9", 345.372, 275.000],
-  ["M9", 339.372, 269.000],
-  ["M9", 351.372, 269.000],
-  ["M9", 339.372, 281.000],
-  ["M9", 351.372, 281.000],
-]
-sources.VSS = [
-  ["M9", 32.872, 50.000],
-  ["M9", 26.872, 44.000],
-  ["M9", 38.872, 44.000],
-  ["M9", 26.872, 56.000],
-  ["M9", 38.872, 56.000],
-  ["M9", 32.872, 100.000],
-  ["M9", 26.872, 94.000],
-  ["M9", 38.872, 94.000],
-  ["M9", 26.872, 106.000],
-  ["M9", 38.872, 106.000],
-  ["M9", 32.872, 150.000],
-  ["M9", 26.872, 144.000],
-  ["M9", 38.872, 144.000],
-  ["M9", 26.872, 156.000],
-  ["M9", 38.872, 156.000],
-  ["M9", 32.872, 200.000],
-  ["M9", 26.872, 194.000],
-  ["M9", 38.872, 194.000],
-  ["M9", 26.872, 206.000],
-  ["M9", 38.872, 206.000],
-  ["M9", 32.872, 250.000],
-  ["M9", 26.872, 244.000],
-  ["M9", 38.872, 244.000],
-  ["M9", 26.872, 256.000],
-  ["M9", 38.872, 256.000],
-  ["M9", 32.872, 300.000],
-  ["M9", 26.872, 294.000],
-  ["M9", 38.872, 294.000],
-  ["M9", 26.872, 306.000],
-  ["M9", 38.872, 306.000],
-  ["M9", 82.872, 50.000],
-  ["M9", 76.872, 44.000],
-  ["M9", 88.872, 44.000],
-  ["M9", 76.872, 56.000],
-  ["M9", 88.872, 56.000],
-  ["M9", 82.872, 100.000],
-  ["M9", 76.872, 94.000],
-  ["M9", 88.872, 94.000],
-  ["M9", 76.872, 106.000],
-  ["M9", 88.872, 106.000],
-  ["M9", 82.872, 150.000],
-  ["M9", 76.872, 144.000],
-  ["M9", 88.872, 144.000],
-  ["M9", 76.872, 156.000],
-  ["M9", 88.872, 156.000],
-  ["M9", 82.872, 200.000],
-  ["M9", 76.872, 194.000],
-  ["M9", 88.872, 194.000],
-  ["M9", 76.872, 206.000],
-  ["M9", 88.872, 206.000],
-  ["M9", 82.872, 250.000],
-  ["M9", 76.872, 244.000],
-  ["M9", 88.872, 244.000],
-  ["M9", 76.872, 256.000],
-  ["M9", 88.872, 256.000],
-  ["M9", 82.872, 300.000],
-  ["M9", 76.872, 294.000],
-  ["M9", 88.872, 294.000],
-  ["M9", 76.872, 306.000],
-  ["M9", 88.872, 306.000],
-  ["M9", 132.872, 50.000],
-  ["M9", 126.872, 44.000],
-  ["M9", 138.872, 44.000],
-  ["M9", 126.872, 56.000],
-  ["M9", 138.872, 56.000],
-  ["M9", 132.872, 100.000],
-  ["M9", 126.872, 94.000],
-  ["M9", 138.872, 94.000],
-  ["M9", 126.872, 106.000],
-  ["M9", 138.872, 106.000],
-  ["M9", 132.872, 150.000],
-  ["M9", 126.872, 144.000],
-  ["M9", 138.872, 144.000],
-  ["M9", 126.872, 156.000],
-  ["M9", 138.872, 156.000],
-  ["M9", 132.872, 200.000],
-  ["M9", 126.872, 194.000],
-  ["M9", 138.872, 194.000],
-  ["M9", 126.872, 206.000],
-  ["M9", 138.872, 206.000],
-  ["M9", 132.872, 250.000],
-  ["M9", 126.872, 244.000],
-  ["M9", 138.872, 244.000],
-  ["M9", 126.872, 256.000],
-  ["M9", 138.872, 256.000],
-  ["M9", 132.872, 300.000],
-  ["M9", 126.872, 294.000],
-  ["M9", 138.872, 294.000],
-  ["M9", 126.872, 306.000],
-  ["M9", 138.872, 306.000],
-  ["M9", 182.872, 50.000],
-  ["M9", 176.872, 44.000],
-  ["M9", 188.872, 44.000],
-  ["M9", 176.872, 56.000],
-  ["M9", 188.872, 56.000],
-  ["M9", 182.872, 100.000],
-  ["M9", 176.872, 94.000],
-  ["M9", 188.872, 94.000],
-  ["M9", 176.872, 106.000],
-  ["M9", 188.872, 106.000],
-  ["M9", 182.872, 150.000],
-  ["M9", 176.872, 144.000],
-  ["M9", 188.872, 144.000],
-  ["M9", 176.872, 156.000],
-  ["M9", 188.872, 156.000],
-  ["M9", 182.872, 200.000],
-  ["M9", 176.872, 194.000],
-  ["M9", 188.872, 194.000],
-  ["M9", 176.872, 206.000],
-  ["M9", 188.872, 206.000],
-  ["M9", 182.872, 250.000],
-  ["M9", 176.872, 244.000],
-  ["M9", 188.872, 244.000],
-  ["M9", 176.872, 256.000],
-  ["M9", 188.872, 256.000],
-  ["M9", 182.872, 300.000],
-  ["M9", 176.872, 294.000],
-  ["M9", 188.872, 294.000],
-  ["M9", 176.872, 306.000],
-  ["M9", 188.872, 306.000],
-  ["M9", 207.872, 50.000],
-  ["M9", 201.872, 44.000],
-  ["M9", 213.872, 44.000],
-  ["M9", 201.872, 56.000],
-  ["M9", 213.872, 56.000],
-  ["M9", 207.872, 100.000],
-  ["M9", 201.872, 94.000],
-  ["M9", 213.872, 94.000],
-  ["M9", 201.872, 106.000],
-  ["M9", 213.872, 106.000],
-  ["M9", 207.872, 150.000],
-  ["M9", 201.872, 144.000],
-  ["M9", 213.872, 144.000],
-  ["M9", 201.872, 156.000],
-  ["M9", 213.872, 156.000],
-  ["M9", 207.872, 200.000],
-  ["M9", 201.872, 194.000],
-  ["M9", 213.872, 194.000],
-  ["M9", 201.872, 206.000],
-  ["M9", 213.872, 206.000],
-  ["M9", 207.872, 250.000],
-  ["M9", 201.872, 244.000],
-  ["M9", 213.872, 244.000],
-  ["M9", 201.872, 256.000],
-  ["M9", 213.872, 256.000],
-  ["M9", 207.872, 300.000],
-  ["M9", 201.872, 294.000],
-  ["M9", 213.872, 294.000],
-  ["M9", 201.872, 306.000],
-  ["M9", 213.872, 306.000],
-  ["M9", 232.872, 50.000],
-  ["M9", 226.872, 44.000],
-  ["M9", 238.872, 44.000],
-  ["M9", 226.872, 56.000],
-  ["M9", 238.872, 56.000],
-  ["M9", 232.872, 100.000],
-  ["M9", 226.872, 94.000],
-  ["M9", 238.872, 94.000],
-  ["M9", 226.872, 106.000],
-  ["M9", 238.872, 106.000],
-  ["M9", 232.872, 150.000],
-  ["M9", 226.872, 144.000],
-  ["M9", 238.872, 144.000],
-  ["M9", 226.872, 156.000],
-  ["M9", 238.872, 156.000],
-  ["M9", 232.872, 200.000],
-  ["M9", 226.872, 194.000],
-  ["M9", 238.872, 194.000],
-  ["M9", 226.872, 206.000],
-  ["M9", 238.872, 206.000],
-  ["M9", 232.872, 250.000],
-  ["M9", 226.872, 244.000],
-  ["M9", 238.872, 244.000],
-  ["M9", 226.872, 256.000],
-  ["M9", 238.872, 256.000],
-  ["M9", 232.872, 300.000],
-  ["M9", 226.872, 294.000],
-  ["M9", 238.872, 294.000],
-  ["M9", 226.872, 306.000],
-  ["M9", 238.872, 306.000],
-  ["M9", 282.872, 50.000],
-  ["M9", 276.872, 44.000],
-  ["M9", 288.872, 44.000],
-  ["M9", 276.872, 56.000],
-  ["M9", 288.872, 56.000],
-  ["M9", 282.872, 100.000],
-  ["M9", 276.872, 94.000],
-  ["M9", 288.872, 94.000],
-  ["M9", 276.872, 106.000],
-  ["M9", 288.872, 106.000],
-  ["M9", 282.872, 150.000],
-  ["M9", 276.872, 144.000],
-  ["M9", 288.872, 144.000],
-  ["M9", 276.872, 156.000],
-  ["M9", 288.872, 156.000],
-  ["M9", 282.872, 200.000],
-  ["M9", 276.872, 194.000],
-  ["M9", 288.872, 194.000],
-  ["M9", 276.872, 206.000],
-  ["M9", 288.872, 206.000],
-  ["M9", 282.872, 250.000],
-  ["M9", 276.872, 244.000],
-  ["M9", 288.872, 244.000],
-  ["M9", 276.872, 256.000],
-  ["M9", 288.872, 256.000],
-  ["M9", 282.872, 300.000],
-  ["M9", 276.872, 294.000],
-  ["M9", 288.872, 294.000],
-  ["M9", 276.872, 306.000],
-  ["M9", 288.872, 306.000],
-  ["M9", 332.872, 50.000],
-  ["M9", 326.872, 44.000],
-  ["M9", 338.872, 44.000],
-  ["M9", 326.872, 56.000],
-  ["M9", 338.872, 56.000],
-  ["M9", 332.872, 100.000],
-  ["M9", 326.872, 94.000],
-  ["M9", 338.872, 94.000],
-  ["M9", 326.872, 106.000],
-  ["M9", 338.872, 106.000],
-  ["M9", 332.872, 150.000],
-  ["M9", 326.872, 144.000],
-  ["M9", 338.872, 144.000],
-  ["M9", 326.872, 156.000],
-  ["M9", 338.872, 156.000],
-  ["M9", 332.872, 200.000],
-  ["M9", 326.872, 194.000],
-  ["M9", 338.872, 194.000],
-  ["M9", 326.872, 206.000],
-  ["M9", 338.872, 206.000],
-  ["M9", 332.872, 250.000],
-  ["M9", 326.872, 244.000],
-  ["M9", 338.872, 244.000],
-  ["M9", 326.872, 256.000],
-  ["M9", 338.872, 256.000],
-  ["M9", 332.872, 300.000],
-  ["M9", 326.872, 294.000],
-  ["M9", 338.872, 294.000],
-  ["M9", 326.872, 306.000],
-  ["M9", 338.872, 306.000],
-]

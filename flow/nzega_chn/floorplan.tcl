@@ -268,7 +268,7 @@ swap_top_scan_flops scan_en
 # Rows and taps
 # ----------------------------------------------------------------------------
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + 0.5}]
 
 source flow/$design/power.tcl
 source flow/$design/pins.tcl

@@ -48,14 +48,29 @@ set max_routing_layer M7
 # ----------------------------------------------------------------------------
 set tap_master          TAPCELL_ASAP7_75t_R
 set tap_distance        25
-set m7_pitch             5.4
-set mesh_pitch          25.0
-set mesh_width           1.6
-set bump_pitch          50.0
-set bump_size           16.0
 set partition_grid_halo  1.0
+
+# Die straps from M6 up (widths in um; pitches are those of a VDD and VSS
+# pair)
+set m6_pitch             2.16
+set m7_width             0.288
+set m7_pitch             2.16
+set m7_offset            0.396
+set m8_width             1.8
+set m9_width             2.0
+set mesh_pitch           6.0
+set v7_tab_height        0.2
+set v7_cut_pitch         0.078
+
+# SRAM grid
 set macro_strap_pitch    1.08
 set macro_strap_width    0.216
+
+# Bumps: checkerboard sites and feed points along the strap (um from the
+# bump's centre)
+set bump_pitch          24.0
+set bump_size           16.0
+set bump_feed_offsets   {-6 -3 0 3 6}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -47,7 +47,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 final-$(TOP): $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/eco.odb signoff/$(TOP).toml flow/$(TOP)/final.tcl
+	@scripts/stamp.sh $@ $(TOP_DIR)/eco.odb flow/$(TOP)/final.tcl
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/final.stamp
 	$(TOP_ENV) $(call layout,flow/$(TOP)/final.tcl,$(TOP_DIR)/final.log)
