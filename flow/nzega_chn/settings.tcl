@@ -42,6 +42,7 @@ set west_pin_band       28.0
 # ----------------------------------------------------------------------------
 set min_routing_layer M2
 set max_routing_layer M7
+set spine_m7_adjustment 0.8
 
 # ----------------------------------------------------------------------------
 # Taps, grid and bumps
