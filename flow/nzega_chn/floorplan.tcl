@@ -267,6 +267,8 @@ swap_top_scan_flops scan_en
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
+# Rows stop half a micron farther from the blocks than their halo, because a
+# row in the halo above the frequency RAM was left without a via to any strap
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + 0.5}]
 

@@ -69,8 +69,8 @@ pdngen
 # The deck accepts a V7 only where its side lies on a side of the M8 above
 # it, which a horizontal M8 strap has nowhere along its length. So where an
 # M7 strap crosses an M8 strap of its net, the M8 strap gets a tab as wide as
-# the M7 strap on its upper side, with a column of cuts along each side of
-# the tab. The strap and tab stay within M8's 2 um width.
+# the M7 strap on each edge, with a column of cuts along each side of the
+# tab. The strap and its two tabs stay within M8's 2 um width.
 proc net_boxes {net layer_name} {
   set boxes {}
   foreach swire [$net getSWires] {
@@ -101,12 +101,14 @@ foreach net_name {VDD VSS} {
   set m7    [net_boxes $net M7]
   foreach strap [net_boxes $net M8] {
     lassign $strap x0 y0 x1 y1
-    if {$y1 + $height > [um $die_height]} continue
     foreach column $m7 {
       lassign $column cx0 cy0 cx1 cy1
-      if {$cx1 - $cx0 != $width || $cx0 < $x0 || $cx1 > $x1 || $cy0 > $y1 || $cy1 < $y1 + $height} continue
-      odb::dbSBox_create $wire $tab_via $cx0 $y1 STRIPE
-      incr tabs
+      if {$cx1 - $cx0 != $width || $cx0 < $x0 || $cx1 > $x1} continue
+      foreach tab_y [list $y1 [expr {$y0 - $height}]] {
+        if {$tab_y < 0 || $tab_y + $height > [um $die_height] || $cy0 > $tab_y || $cy1 < $tab_y + $height} continue
+        odb::dbSBox_create $wire $tab_via $cx0 $tab_y STRIPE
+        incr tabs
+      }
     }
   }
 }

@@ -14,35 +14,18 @@ set ::clock_tree_built 1
 read_sdc constraints/$design/func.sdc
 read_wire_parasitics
 restrict_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Signal wires stop at M6, so the spine's vertical trunks keep to M3 and M5,
+# which have about five times the tracks that they need, and M7 is left to
+# the supply straps over the SRAMs. A routing adjustment on M7 over the spine
+# alone was overrun by the global router and kept the trunks there.
+set_routing_layers -signal $min_routing_layer-$trunk_top_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_touch [get_cells {clock_* clkbuf_*}]
 lassign [partition_latency] latency_low latency_high latency_mean
 
 # ----------------------------------------------------------------------------
 # Global route and repair
 # ----------------------------------------------------------------------------
-# The spine's vertical trunks keep to M3 and M5, which have about five times
-# the tracks that they need, and leave M7 there to the supply straps over
-# the SRAMs
-set spine_west 0
-set spine_east [[ord::get_db_block] getDieArea]
-set spine_east [$spine_east xMax]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $partition_master} continue
-  set box [$inst getBBox]
-  if {[$box xMax] <= $spine_east / 2} {
-    set spine_west [expr {max($spine_west, [$box xMax])}]
-  } else {
-    set spine_east [expr {min($spine_east, [$box xMin])}]
-  }
-}
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set die [[ord::get_db_block] getDieArea]
-set_global_routing_region_adjustment \
-  [list [expr {double($spine_west) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-    [expr {double($spine_east) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -layer M7 -adjustment $spine_m7_adjustment
-
 global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design

@@ -42,7 +42,7 @@ set west_pin_band       28.0
 # ----------------------------------------------------------------------------
 set min_routing_layer M2
 set max_routing_layer M7
-set spine_m7_adjustment 0.8
+set trunk_top_layer   M6
 
 # ----------------------------------------------------------------------------
 # Taps, grid and bumps
@@ -57,7 +57,7 @@ set m6_pitch             2.16
 set m7_width             0.288
 set m7_pitch             2.16
 set m7_offset            0.396
-set m8_width             1.8
+set m8_width             1.6
 set m9_width             2.0
 set mesh_pitch           6.0
 set v7_tab_height        0.2
