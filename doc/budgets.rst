@@ -1,6 +1,6 @@
 .. ==========================================================================
 .. budgets.rst
-.. split_tree clock latency and port budgets
+.. split_tree clock latency and budgets, top power grid
 .. ==========================================================================
 
 ====================================
@@ -249,3 +249,155 @@ Spine                              30 um wide
 
 A later RTL change needs a reason from a report, a review finding or a failing
 test, and moves this outline only by a new run recorded in the run table.
+
+9. Top power grid
+=================
+
+9.1 Load and share
+------------------
+
+The top's share of the IR-drop limit is 2.0% of 0.63 V, 12.6 mV on each
+rail from the bumps, and the partition keeps 1.0% from its own pins. The
+drop analysis charges each partition its sign-off power and each spine
+SRAM its Liberty power plus the specification's macro power. The next table
+gives the current that the grid carries at SS.
+
+================================  ===========  ===========================================
+Load                              Current      Derivation
+================================  ===========  ===========================================
+Partition, each                   104.1 mA     65.6 mW at 0.63 V (runs, run 10)
+Spine, SRAMs included             85.6 mA      53.9 mW, the top's sign-off power (runs,
+                                               run 15)
+Link FIFO or phase RAM, each      12.2 mA      7.7 mW, Liberty power and 1.5 mW
+Frequency or quarter-wave RAM     7.5 mA       4.7 mW
+Whole die, each rail              502 mA       4 x 104.1 + 85.6 mA
+Mean density                      3.95 uA/um2  502 mA over the 390.7 x 325.4 um die
+Spine density                     8.77 uA/um2  85.6 mA over the 30 x 325.4 um spine
+================================  ===========  ===========================================
+
+The resistances below are those that sign-off's analysis uses. M7 to M9
+have 0.401 ohm a square, M6 0.38 and M5 0.463. A V4 or V5 cut is 11.8 ohm,
+a V6 or V7 cut 8.2 ohm and a V8 cut 6.3 ohm. The estimates below count a
+bar cut as one cut.
+
+9.2 Straps and vias
+-------------------
+
+M8 and M9 carry nothing but the supply, so each is filled with straps of
+both rails in turn, as wide and as close as the kit allows. The deck asks
+1.0 um between straps of 1 um and wider, which M9 keeps, and M8 keeps 1.4 um
+between straps and 1.2 um at its tabs. M7 is set to 0.288 um, the width of the
+kit's bar via from M6, so that every V6 spans its strap as the deck requires.
+The next table gives the straps. Pitches are those of one VDD and VSS pair.
+
+=====  ========  ========  =============  ==============================================
+Layer  Width     Pitch     Sheet, a rail  Role
+=====  ========  ========  =============  ==============================================
+M9     2.0 um    6.0 um    1.20 ohm/sq    vertical, bump landing, VDD on the spine's
+                                          centre line
+M8     1.6 um    6.0 um    1.50 ohm/sq    horizontal, with the V7 tabs on both edges
+M7     0.288 um  2.16 um   3.01 ohm/sq    vertical, whole die, onto every partition M6
+                                          pin and every spine M6 strap
+M6     0.288 um  2.16 um   2.85 ohm/sq    horizontal, spine and channels, across the
+                                          SRAMs' M5 straps
+=====  ========  ========  =============  ==============================================
+
+The deck takes a V7 only where the side of its cut lies on a side of the M8
+above it, and a horizontal M8 strap has no such side along its length. Each
+crossing of an M7 and an M8 strap of one rail therefore gets a tab of M8,
+0.288 um wide and 0.2 um tall, on each edge of the strap, with a column of
+three cuts along each side of the tab. The strap and its two tabs stay within
+M8's 2.0 um. The next table gives the vias.
+
+=====  ===========================================  =====  ==========  ===================
+Via    Crossing                                     Cuts   Resistance  One a rail per
+=====  ===========================================  =====  ==========  ===================
+V8     M9 2.0 um over M8 1.6 um, 114 nm pitch       252    0.025 ohm   36 um2
+V7     tab of 0.288 x 0.2 um, two columns of three  6      1.37 ohm    6.48 um2
+V6     M7 over an M6 pin, bars at 80 nm             4      2.05 ohm    11.66 um2 over a
+                                                                       partition
+=====  ===========================================  =====  ==========  ===================
+
+9.3 Bumps
+---------
+
+The bumps stand on a checkerboard of 24 um, centred on the spine, with VDD on
+the even sites and VSS on the odd ones. Both rails thus have the same number
+of bumps in the same pattern, shifted by one site, and the spine's centre
+column carries both rails in turn. Each site lies on an M9 strap of its own
+rail. The die holds 15 columns and 12 rows of sites, 90 bumps a rail, and
+each bump carries 5.6 mA on average. A 16 um pad would cover the other
+rail's straps and break M9's 2 um width, so a bump is drawn as its supply
+pin on the three straps of its own rail within its footprint. The drop
+analysis feeds it at five points along each of those straps, 3 um apart.
+
+Each rail's bump serves 1,152 um2, a disc of radius R = 19.2 um, fed over
+about a = 8 um. In a mesh of sheet resistance 1.34 ohm/sq (the geometric
+mean of the M8 and M9 figures) at the mean density J, the drop from the bump
+to the edge of its cell is
+Rs J (R\ :sup:`2` ln(R/a) - (R\ :sup:`2` - a\ :sup:`2`)/2) / 2 = 0.45 mV.
+Over the spine the density is 2.2 times as high (0.99 mV). The outer rows
+and columns lie about 30 um from the die edge, and the strip beyond them,
+fed from one side, adds Rs J w\ :sup:`2` / 2 = 2.5 mV at w = 30.7 um.
+
+The site pitch is set by the spine. The terms below the mesh in sections
+9.4 and 9.5 take up to 8 mV, which leaves about 4 mV of the share for the
+mesh and for its crowding around an SRAM. A checkerboard of 24 um puts a
+bump of each rail within 24 um of every point of the spine and keeps the
+spreading there under 1 mV. At 34 um the same estimate gives 3.3 mV over
+the spine.
+
+9.4 Drop to a partition pin
+---------------------------
+
+The analysis feeds a partition at one node of each M6 pin, at the pin's
+centre, so its 104.1 mA leaves through 28 points of each rail, 3.7 mA a pin
+on average. The pin then carries the current sideways to the V6 bars of the
+M7 straps on either side, about 1 um away. The next table gives the series
+terms at the mean pin current.
+
+============================  ==========  ================================================
+Term                          Drop        Derivation
+============================  ==========  ================================================
+M6 pin, centre to the V6      2.6 mV      1.86 mA on each side over 0.99 and 1.17 um at
+                                          1.32 ohm/um
+V6, two crossings             3.8 mV      1.86 mA each at 2.05 ohm
+M7, V6 to the tabs            1.0 mV      0.93 mA each way over 0.75 um at 1.39 ohm/um
+V7, eight tabs                0.6 mV      0.47 mA each at 1.37 ohm
+V8 and the mesh               0.5 mV      section 9.3, inside the bump array
+Sum                           8.5 mV      2.5 mV more at the die edge
+============================  ==========  ================================================
+
+The estimate leaves out the further crossings along each pin and strap,
+which share the current, so it is an upper bound. Sign-off measured 6.1 to
+7.8 mV on VDD and 6.3 to 7.5 mV on VSS at the four partitions (runs,
+run 18). Most of it lies in the pin metal and the V6 bars at the pin's
+centre, which a uniform load over the partition would not see (0.3 mV for
+those terms at the mean density).
+
+9.5 Drop to a spine SRAM
+------------------------
+
+An SRAM's current enters its M4 rails, climbs the SRAM grid's M5 straps
+(0.216 um at 1.08 um) to the spine's M6 and M7, and spreads into the mesh
+around the SRAM's footprint. The next table gives the estimate for each
+SRAM, summed over V4, V5, V6, M7, V7, the crowding of the mesh around the
+footprint, Rs I ln(R/r) / 2 pi with r the radius of the footprint, and the
+spine's mean mesh drop of 0.99 mV.
+
+====================================  =======  ===================  ========  ===============
+SRAM                                  Current  Straps over it       Estimate  Run 18, VDD and
+                                               (M5, M6, M7, tabs)             VSS
+====================================  =======  ===================  ========  ===============
+``fakeregfile_32x46`` (link FIFO)     12.2 mA  6, 7, 3, 17          8.6 mV    5.7, 6.5 mV
+``fakeregfile_64x64`` (phase)         12.2 mA  8, 12, 4, 37         5.1 mV    3.1, 3.2 mV
+``fakeram7_64x28`` (frequency)        7.5 mA   14, 2, 7, 14         6.3 mV    4.9, 5.0 mV
+``fakeram7_256x32`` (quarter-wave)    7.5 mA   8, 19, 4, 56         2.6 mV    1.3, 1.3 mV
+====================================  =======  ===================  ========  ===============
+
+The FIFO's estimate is made of 1.0 mV in V4, 0.9 mV in V5, 1.2 mV in V6,
+0.4 mV in M7, 1.0 mV in V7 and 3.2 mV of crowding. Every SRAM has M7 straps
+of both rails over it at 2.16 um, well inside the 5.4 um that keeps a FIFO's
+current off the thin M6 straps. The measured figures are the worst of each
+SRAM's instances, and they lie at 50 to 80% of the estimates, which count
+only the straps over the footprint.

@@ -209,11 +209,14 @@ West        28 um centred at mid-height           ``scan_out``, ``scan_in``, ``s
 6. Power grid
 =============
 
-Signals of the top route on M2 to M7, and M8 and M9 carry only the supply.
-The top repeats the partition's grid in the spine and channels, crosses the
-whole die with M7 straps that land on the partitions' M6 supply pins, and
-carries the supply on an M8 and M9 mesh fed from a regular bump array. The
-next table gives the straps. Pitches are those of one VDD and VSS pair.
+Signals of the top route on M2 to M6, the clock on M2 to M7, and M7 to M9
+carry the supply.
+The top repeats the partition's rails and M5 straps in the spine and
+channels, crosses the whole die with M7 straps that land on the partitions'
+M6 supply pins, and carries the supply on M8 and M9 straps of both rails in
+turn, fed from a checkerboard of bumps. The straps, vias and bumps are
+derived from the load in split_tree clock latency and budgets, section 9.
+The next table gives the straps. Pitches are those of one VDD and VSS pair.
 
 =====  ==========  ========  ======================================================
 Layer  Width       Pitch     Role
@@ -221,47 +224,40 @@ Layer  Width       Pitch     Role
 M1     0.018 um    0.54 um   followpin rails
 M2     0.018 um    0.54 um   followpin rails
 M5     0.120 um    5.4 um    spine and channel straps, as in the partition
-M6     0.288 um    5.4 um    spine and channel straps, as in the partition
-M7     0.544 um    5.4 um    whole die, onto partition M6 pins and spine M6 straps
-M8     1.600 um    25.0 um   mesh, a VDD strap on the spine's centre line
-M9     1.600 um    25.0 um   mesh and bump landing, as M8
+M6     0.288 um    2.16 um   spine and channel straps, across the SRAMs' M5 straps
+M7     0.288 um    2.16 um   whole die, onto partition M6 pins and spine M6 straps
+M8     1.6 um      6.0 um    horizontal, with V7 tabs at each M7 strap of its rail
+M9     2.0 um      6.0 um    vertical, bump landing, VDD on the spine's centre line
 =====  ==========  ========  ======================================================
 
-Vias above M6 are placed at explicit cut pitches (78 nm from M6 to M7, 114 nm
-from M8 to M9), because the default via arrays there break the kit's V6 and
-V8 spacing rules. The die grid's M5 stops at each SRAM's halo, so every SRAM
-carries M5 straps of its own across its M4 rails up to the spine's M6. They
-are 0.216 um wide at a pitch of 1.08 um, against 0.12 um at 2.16 um in the
-partition, because a link FIFO draws about 12 mA through them. The
-spine's M5 and M6 straps stop 1 um short of the partitions, because at their
-edge a strap came 54 nm from the partition's own M6 metal and the router
-marked the spacing.
+M7 is as wide as the kit's bar via from M6, whose bars span the strap as the
+deck requires, and the bars stand 80 nm apart. The V7 cuts sit in tabs of
+M8 as wide as the M7 strap, one on each edge of the M8 strap, with the cuts
+along the tabs' sides, because the deck takes a V7 only where its side lies
+on a side of the M8. The vias from
+M8 to M9 are at a cut pitch of 114 nm. The die grid's M5 stops at each
+SRAM's halo, so every SRAM carries M5 straps of its own (0.216 um at
+1.08 um) across its M4 rails up to the spine's M6. The spine's M5 and M6
+straps stop 1 um short of the partitions, because at their edge a strap came
+54 nm from the partition's own M6 metal and the router marked the spacing.
+Rows are cut 2.5 um above and below each SRAM and partition, since a row in
+the 2 um halo above the frequency RAM was left without a via to any strap.
+The router holds signal wires to M6, so the spine's vertical trunks run on
+M3 and M5, which have about 1,400 tracks across the spine for some 300
+trunks.
 
-The spine draws most of the top's current, because its seven SRAMs take
-about 48 of the 55 mW that sign-off counts at SS (each link FIFO and the
-phase RAM 7.7 mW, about 12 mA), while the partitions' own current is judged
-in their own run. The mesh is therefore centred on the spine, with a VDD
-strap on its centre line and a VSS strap 12.5 um to either side, and the M7
-straps are at half the partition's pitch so that each 6 um FIFO has one of
-each net above it.
-
-Each rail has a bump every 50 um in both directions, counted from the strap
-nearest the spine's centre, and over the spine and 12.5 um to either side
-every strap of a rail carries bumps, which puts three VDD and two VSS bump
-columns within the spine's reach. The VSS rows lie 25 um above the VDD rows,
-so that no two bumps come closer than 9 um. Each bump is a 16 um square
-supply pin on M9, centred on a strap of its rail and clear of the other
-rail's straps by 3.7 um, with a square of M9 metal under it so that the pin
-is drawn. The die holds 102 bumps. The drop analysis is fed at five points
-of each bump, its centre and 6 um in from each corner, which the sign-off
-configuration lists as power sources. The final stage writes the list from
-the database and stops if the configuration's list differs.
+The bump sites form a checkerboard of 24 um centred on the spine, VDD on
+the even sites and VSS on the odd ones, 15 columns by 12 rows, 90 bumps a
+rail. Each site lies on an M9 strap of its own rail. A bump is drawn as its
+supply pin on the three straps of its rail inside its 16 um footprint, with
+no pad metal, so no M9 shape is wider than 2 um and no pad covers the other
+rail. The floorplan writes the drop analysis's feed points, five along each
+of those straps, to a bump list that the sign-off configuration includes.
+The committed copy is checked against the floorplan's in the CI flow lane.
 
 The top's share of the IR-drop limit is 2.0% from the bumps. The platform
 gives M8 and M9 no resistance, so the flow's own tools compute no drop here,
 and the figure comes from the sign-off run, which takes the kit's values.
-Sign-off reads a drop of 4.53% on VDD, worst at a link FIFO, and 5.74% on
-VSS, worst at a partition (runs, run 15), so the share is not met yet.
 
 7. Clock insertion and port budgets
 ===================================
@@ -451,9 +447,10 @@ section 7.
 ========================
 
 Every port that switches is given a buffer of its own during placement.
-Signals and clocks route on M2 to M7. After global routing the design is
-repaired for slew and capacitance, then for setup and hold at SS and FF, and
-routed in detail, and every row is filled. The ECO stage extracts the
+The routing stage takes signals on M2 to M6 and clocks on M2 to M7. After
+global routing the design is repaired for slew and capacitance, then for
+setup and hold at SS and FF, and routed in detail, and every row is filled.
+The ECO stage extracts the
 routed layout, trims the clock as in section 10, repairs what still misses,
 and routes the changed nets again with the other cells locked in place. Hold
 repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which the rest

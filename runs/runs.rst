@@ -49,6 +49,15 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 14    nzega_chn   d55a9c4       ECO         +12.1      0.0       +11.4       0      0          1752
 14    nzega_chn   d55a9c4       sign-off    not run    not run   not run     n/a    0          1752
 15    nzega_chn   014640c       ECO         +3.7       0.0       +10.8       0      0          not recorded
+16    nzega_chn   800d848       routing     +31.1      0.0       -10.8       0      0          not recorded
+16    nzega_chn   800d848       ECO         +11.6      0.0       +9.1        0      0          1792
+16    nzega_chn   800d848       sign-off    not run    not run   not run     n/a    0          1792
+17    nzega_chn   62331b5       routing     +21.6      0.0       -17.0       0      0          not recorded
+17    nzega_chn   62331b5       ECO         +12.7      0.0       +8.5        0      0          1837
+17    nzega_chn   62331b5       sign-off    not run    not run   not run     n/a    0          1837
+18    nzega_chn   c4bc298       routing     +18.9      0.0       -6.7        0      0          1751
+18    nzega_chn   c4bc298       ECO         +10.8      0.0       +10.5       0      0          1768
+18    nzega_chn   c4bc298       sign-off    not run    not run   not run     n/a    0          1768
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -74,3 +83,7 @@ The records below give the cause and the fix of each deciding run.
   (``nzega_chn_ir.rst``)
 * Run 15, wider and denser M5 straps over the spine's SRAMs
   (``nzega_chn_ir.rst``)
+* Runs 16 to 18, the top's grid derived from its load: dense interleaved
+  M8 and M9 straps, M7 on the kit's V6 bars, V7 tabs, strap-only bumps on a
+  checkerboard and the bump list written by the floorplan, then the spine's
+  trunks kept to M3 and M5 (Nzega-CHN top level: power grid, runs 16 to 18)
