@@ -99,10 +99,9 @@ the same terms would come to about 0.3 mV.
 
 The SRAMs lie at 55 to 70% of their estimates for this grid, which count
 only the straps over each footprint. The worst point of VDD is a clock
-buffer beside ``u_fifo2``, on a cell rail that the floorplan reports as
-having no via up over two pitches of the M5 straps (PDN-0257), since the
-die's M5 stops at the SRAM's halo. The SRAM's neighbourhood is at about
-6 mV, and the rest is the rail.
+buffer beside ``u_fifo2``, at the end of a cell row whose nearest VDD M5
+strap is cut by the SRAM's halo (section 5). The SRAM's neighbourhood is at
+about 6 mV, and the rest is the rail.
 
 The flow's setup after the ECO was led by ``ant2_valid`` into ``u_tree2``
 (+11.6 ps), one of the upper antennas' inputs that climb the spine, where
@@ -146,12 +145,19 @@ Signal wire on M7         19.6 mm           17.5 mm           1.6 mm
 grid, routing             pass              pass              pass
 Setup after routing (ps)  not recorded      +31.1             +18.9
 Flow setup, hold (ps)     +3.7, +10.8       +11.6, +9.1       +10.8, +10.5
+Sign-off setup, hold      not run           not run           +14.7, +10.3
+(ps)
 ========================  ================  ================  ================
 
-The worst VDD point stayed at the clock buffer beside ``u_fifo2``, whose
-cell rail has no via up over two M5 pitches. Run 18's setup after the ECO
-is led by ``ant1_valid`` into ``u_tree1`` (+10.8 ps), and after routing by
-a mixer product (+18.9 ps).
+The worst VDD point stayed at the clock buffer beside ``u_fifo2``, at the
+end of a cell row that stops at the FIFO's halo. The VDD M5 strap at
+x = 200.29 um is cut there by the halo, so the row reaches the next one
+5.0 um away, at 194.89 um. Run 18's setup after the ECO is led by ``ant1_valid`` into
+``u_tree1`` (+10.8 ps), and after routing by a mixer product (+18.9 ps).
+Sign-off's slack check on run 18 passed all 42 items, with setup at
++14.7 ps (``ant1_valid`` into ``u_tree1``, func, SS) and hold at +10.3 ps
+(``u_mixer.rotate_i[7]`` to ``u_mixer.rotate_i[6]``, FF). These figures
+rest on the typical-only SRAM views and are estimates.
 
 6. Checks of the bump list and the deck
 =======================================
@@ -180,8 +186,9 @@ SRAMs' own M4.
 7. Not checked
 ==============
 
-Only grid, routing and ir were run. Sign-off's slack, clocks and drc were
-not, so the timing figures are the flow's. The estimates count a bar via as
+Only grid, routing and ir were run on runs 16 to 18, and slack on run 18.
+Sign-off's clocks, electrical and drc checks were not run, and the timing
+figures of runs 16 and 17 are the flow's. The estimates count a bar via as
 one cut, and how the drop analysis counts it was not read from the tool.
 Current density is not judged by sign-off and was not checked. The bump
 pitch, the feed of a bump at 15 points and the 16 um footprint are the

@@ -57,7 +57,7 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 17    nzega_chn   62331b5       sign-off    not run    not run   not run     n/a    0          1837
 18    nzega_chn   c4bc298       routing     +18.9      0.0       -6.7        0      0          1751
 18    nzega_chn   c4bc298       ECO         +10.8      0.0       +10.5       0      0          1768
-18    nzega_chn   c4bc298       sign-off    not run    not run   not run     n/a    0          1768
+18    nzega_chn   c4bc298       sign-off    +14.7      0.0       +10.3       n/a    0          1768
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
