@@ -295,14 +295,14 @@ the reason for none, and the check that covers it.
        ``hclk``, and ``scan_out`` leaves an ``hclk`` flop while they timed
        it on ``dsp_clk``. In shift, a minimum delay of 0 against the early
        ``hclk`` arrival misses hold at ``u_tree0``, whose flops are clocked
-       at 514 to 581 ps. Timed that way, the layout of run 16 misses by
+       at 514 to 581 ps. Timed that way, the layout of run 19 misses by
        193.8 ps at ``scan_in`` and 134.8 ps at ``scan_out`` (SS).
      - medium
      - The top's segment runs ``dsp_clk`` flops, a lockup latch on
        ``dsp_clk`` and then ``hclk`` flops. ``scan_in`` is timed on
        ``dsp_clk`` and ``scan_out`` on ``hclk`` in both modes, with budgets
        derived in split_tree clock latency and budgets, section 9.
-     - Top sign-off slack of run 16 (equiv, rtl, crossings, structure and
+     - Top sign-off slack of run 19 (equiv, rtl, crossings, structure and
        slack only), with shift hold +6.7 ps at FF over the whole design.
        Timed hop by hop on the flow's extracted parasitics, ``scan_in``
        keeps +54.0 ps and ``scan_out`` +114.1 ps at FF. The scan shift

@@ -658,7 +658,7 @@ Check               Make target                   Script or bench              L
 ==================  ============================  ===========================  ============================================
 Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass on the routed netlist. Eight chains of
 partition                                                                      1,334 and 1,335 flops, 10,677 in all.
-Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass on the routed netlists of run 16.
+Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass on the routed netlists of run 19.
                                                                                Eight chains of 5,558 to 5,564 flops
                                                                                through one chain of each partition, the
                                                                                top segment and its lockup latches, 44,490

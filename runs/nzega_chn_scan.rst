@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. nzega_chn_scan.rst
-.. Top scan chain order and scan port clocks, run 16
+.. Top scan chain order and scan port clocks, run 19
 .. ==========================================================================
 
 ==============================================
-Nzega-CHN top level: scan chain order, run 16
+Nzega-CHN top level: scan chain order, run 19
 ==============================================
 
 1. Cause
@@ -51,11 +51,11 @@ below (shift, SS).
 The layout was built from commit cd1537f against the partition of run 10.
 The next table compares it with the last layout (run 15, flow figures) and
 the last sign-off run of the comparisons (run 12). Sign-off figures of
-run 16 come from a run of the checks equiv, rtl, crossings, structure and
+run 19 come from a run of the checks equiv, rtl, crossings, structure and
 slack only.
 
 =====================================  ====================  ====================
-Figure                                 Before                Run 16
+Figure                                 Before                Run 19
 =====================================  ====================  ====================
 Partition inputs equal to the RTL      864 of 896 (run 12)   896 of 896
 Next states proved equal to the RTL    1554 of 1786          1758 of 1786

@@ -14,7 +14,12 @@ set ::clock_tree_built 1
 read_sdc constraints/$design/func.sdc
 read_wire_parasitics
 restrict_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Signal wires stop at M6, so the spine's vertical trunks keep to M3 and M5,
+# which have about five times the tracks that they need, and M7 is left to
+# the supply straps over the SRAMs. A routing adjustment on M7 over the spine
+# alone was overrun by the global router and kept the trunks there.
+set_routing_layers -signal $min_routing_layer-$trunk_top_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_touch [get_cells {clock_* clkbuf_*}]
 lassign [partition_latency] latency_low latency_high latency_mean
 
