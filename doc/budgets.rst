@@ -302,7 +302,7 @@ after the mean ``hclk`` arrival, which meets the minimum of 0.
 ==================
 
 10.1 Load and share
-------------------
+-------------------
 
 The top's share of the IR-drop limit is 2.0% of 0.63 V, 12.6 mV on each
 rail from the bumps, and the partition keeps 1.0% from its own pins. The
@@ -329,7 +329,7 @@ a V6 or V7 cut 8.2 ohm and a V8 cut 6.3 ohm. The estimates below count a
 bar cut as one cut.
 
 10.2 Straps and vias
--------------------
+--------------------
 
 M8 and M9 carry nothing but the supply, so each is filled with straps of
 both rails in turn, as wide and as close as the kit allows. The deck asks
@@ -367,7 +367,7 @@ V6     M7 over an M6 pin, bars at 80 nm             4      2.05 ohm    11.66 um2
 =====  ===========================================  =====  ==========  ===================
 
 10.3 Bumps
----------
+----------
 
 The bumps stand on a checkerboard of 24 um, centred on the spine, with VDD on
 the even sites and VSS on the odd ones. Both rails thus have the same number
@@ -396,7 +396,7 @@ spreading there under 1 mV. At 34 um the same estimate gives 3.3 mV over
 the spine.
 
 10.4 Drop to a partition pin
----------------------------
+----------------------------
 
 The analysis feeds a partition at one node of each M6 pin, at the pin's
 centre, so its 104.1 mA leaves through 28 points of each rail, 3.7 mA a pin
@@ -424,7 +424,7 @@ centre, which a uniform load over the partition would not see (0.3 mV for
 those terms at the mean density).
 
 10.5 Drop to a spine SRAM
-------------------------
+-------------------------
 
 An SRAM's current enters its M4 rails, climbs the SRAM grid's M5 straps
 (0.216 um at 1.08 um) to the spine's M6 and M7, and spreads into the mesh
