@@ -311,8 +311,12 @@ ci-top:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels from a clean checkout
 # ----------------------------------------------------------------------------
+# The top's layout is built while the partition's sign-off runs, since it
+# needs only the partition's views; the top's sign-off then needs the
+# partition's report.
 signoff:
-	$(MAKE) signoff-$(TREE)
+	$(MAKE) $(TREE)
+	$(MAKE) -j 2 --output-sync=target signoff-$(TREE) $(TOP)
 	$(MAKE) signoff-$(TOP)
 	$(MAKE) check-own
 

@@ -176,7 +176,7 @@ check-latency:
 # ----------------------------------------------------------------------------
 # Each check runs even after another has failed, and the target fails if any did.
 OWN_CHECKS := check-scan-$(TREE) check-scan-$(TOP) check-xstate-$(TREE) check-xstate-$(TOP) \
-              check-latency check-targets-$(TREE) check-targets-$(TOP) check-flat check-clocks
+              check-latency check-targets-$(TREE) check-targets-$(TOP) check-flat clock-report
 
 check-own:
 	@failed=""; for target in $(OWN_CHECKS); do \

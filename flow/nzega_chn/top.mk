@@ -68,4 +68,4 @@ $(TOP): $(TREE)
 	$(MAKE) final-$(TOP)
 
 signoff-$(TOP): $(TOP)
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
