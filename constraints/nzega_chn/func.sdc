@@ -13,12 +13,13 @@ source /opt/signoff/sdc.tcl
 set dsp_period  888.9
 set hclk_period 2500.0
 
-# Insertion delays: the chip's tree at the ADC interface and demodulators,
-# this block's target mean at SS with the late derate, and the mean without
-# derate that the port budgets count from
-set chip_insertion 595.0
+# Planned mean insertion of this block's tree at SS, late derate included
 set tree_insertion 555.0
-set tree_mean      522.0
+
+# The chip's tree reaches the ADC interface and the demodulators at one
+# absolute time per corner. TT and FF scale the SS figure by the delay of
+# one stage of a repeated clock trunk at each corner.
+set chip_edge {SS 595.0 TT 439.4 FF 338.3}
 
 create_clock -name dsp_clk -period $dsp_period  [get_ports dsp_clk]
 create_clock -name hclk    -period $hclk_period [get_ports hclk]
@@ -68,12 +69,34 @@ set_load 10.0 [all_outputs]
 # dsp_clk interfaces
 # ----------------------------------------------------------------------------
 
-# Port delays count from this block's mean register arrival, and the chip's
-# edge comes later by the offset, so it is added to the input budgets and
-# taken off the output minimum. The offset is taken from the un-derated mean
-# of the built tree, because a mean of 555 ps without derate would put the
-# partitions' latest registers past the 595 ps limit.
-set chip_offset [expr {$chip_insertion - $tree_mean}]
+# Chip offset
+# Port delays count from this block's mean register arrival, so the chip
+# ports add the offset from that mean to the chip's edge, measured in this
+# session. A session that holds several corners takes the largest offset,
+# which is the tighter one for setup and for hold. Before the tree the ideal
+# latency stands for the mean.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set offset_corners [list $::env(SIGNOFF_CORNER)]
+  } elseif {[info exists ::env(CORNER)]} {
+    set offset_corners [list $::env(CORNER)]
+  } elseif {[info exists ::timing_corners]} {
+    set offset_corners $::timing_corners
+  } else {
+    error "func.sdc: no corner for the chip offset, set SIGNOFF_CORNER, CORNER or timing_corners"
+  }
+  set chip_offset {}
+  foreach corner $offset_corners {
+    if {![dict exists $chip_edge $corner]} {
+      error "func.sdc: no chip edge for corner $corner"
+    }
+    lappend chip_offset [expr {[dict get $chip_edge $corner] - [mean_clock_arrival dsp_clk $corner]}]
+  }
+  set chip_offset [tcl::mathfunc::max {*}$chip_offset]
+} else {
+  set chip_offset [expr {[dict get $chip_edge SS] - $tree_insertion}]
+}
+puts [format "func.sdc: chip offset %.1f ps" $chip_offset]
 
 set dsp_outside [at_mean_arrival dsp_clk]
 

@@ -24,7 +24,8 @@ read_lef $::env(TREE_LEF)
 # Setup is repaired at SS and hold at SS and FF. The SRAMs have one view,
 # which serves both corners. The partition has a view of each corner beside
 # the SS view that make names.
-define_corners SS FF
+set timing_corners {SS FF}
+define_corners {*}$timing_corners
 foreach corner {SS FF} {
   foreach vt {RVT LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz

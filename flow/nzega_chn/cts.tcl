@@ -205,6 +205,7 @@ detailed_placement
 unset_clock_latency [get_clocks dsp_clk]
 unset_clock_latency [get_pins u_tree*/dsp_clk]
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/$design/func.sdc
 estimate_parasitics -placement
 
@@ -425,6 +426,9 @@ for {set round 0} {$round < 6} {incr round} {
 # ----------------------------------------------------------------------------
 # Repair would otherwise retune the balanced tree
 set_dont_touch [get_cells {clock_* clkbuf_*}]
+
+# The chip offset follows the mean of the balanced tree
+read_sdc constraints/$design/func.sdc
 estimate_parasitics -placement
 balance_report "before repair"
 repair_timing -setup

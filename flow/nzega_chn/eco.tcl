@@ -18,11 +18,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set_dont_touch [get_cells {clock_* clkbuf_*}]
 lassign [partition_latency] latency_low latency_high latency_mean
 
+# The constraints are read again on each extraction, so that the chip offset
+# follows the extracted tree. The parasitics are then read once more, because
+# the timer takes a load set after them wrongly.
 proc extract_corners {name} {
-  global out platform
+  global out platform design timing_corners
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/$name.spef
-  foreach corner {SS FF} {
+  foreach corner $timing_corners {
+    read_spef -corner $corner $out/$name.spef
+  }
+  read_sdc constraints/$design/func.sdc
+  foreach corner $timing_corners {
     read_spef -corner $corner $out/$name.spef
   }
 }
