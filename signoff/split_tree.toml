@@ -39,12 +39,12 @@ sdc  = ["constraints/split_tree/shift.sdc"]
 [[timing.port]]
 name = ["ant_*"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [-0.005, 0.675]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = ["cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
@@ -54,32 +54,37 @@ input_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["cfg_rdata*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["link_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.19]
 
 [[timing.port]]
 name = ["link_valid", "link_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.59]
 
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
 
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.505]
+
+[[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.565]
 
 # Port budgets, scan shift (Partition port budgets, section 4)
 [[timing.port]]
