@@ -29,6 +29,26 @@ proc extract_corners {name} {
   }
 }
 
+# The RVT hold buffers on the buffer chain from an antenna input port
+proc antenna_hold_buffers {port} {
+  set block [ord::get_db_block]
+  set net [$block findNet [get_full_name $port]]
+  set found {}
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(hold|input)} [$inst getName]]} continue
+      if {[string match hold* [$inst getName]] && [string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
+        lappend found $inst
+      }
+      set next [[$inst findITerm Y] getNet]
+    }
+    set net $next
+  }
+  return $found
+}
+
 proc worst {side} {
   with_output_to_variable text {report_worst_slack -$side -digits 3}
   lindex $text end
@@ -39,12 +59,15 @@ proc worst {side} {
 # ----------------------------------------------------------------------------
 extract_corners eco_start
 report_stage_timing $out/eco_start_timing.rpt
-set setup_miss [expr {[worst max] < 0}]
-set hold_miss  [expr {[worst min] < 0}]
+set setup_miss [expr {[worst max] < $eco_setup_margin}]
+set hold_miss  [expr {[worst min] < $eco_hold_margin}]
 
 # ----------------------------------------------------------------------------
-# Repair round, only where the routed layout misses
+# Repair round, only where the routed layout misses or lies within the margins
 # ----------------------------------------------------------------------------
+# Sign-off times each corner alone and takes its own reference register for
+# the port budgets, and saw the antenna inputs about 5 ps worse for setup
+# than this session, so a slack inside the margin is repaired too.
 # Unchanged cells are locked, so legalization moves only the new and resized
 # ones, and the router keeps every wire it has no reason to touch.
 if {$setup_miss || $hold_miss} {
@@ -59,7 +82,21 @@ if {$setup_miss || $hold_miss} {
   }
   global_route -allow_congestion
   global_route -start_incremental
+  # The antenna inputs need hold buffers at FF and setup at SS within a
+  # narrow window. SLVT buffers lose less of their delay from SS to FF, so
+  # where an antenna input lies under the setup margin its RVT hold buffers
+  # become their SLVT twins, and hold repair pads what FF then lacks.
   if {$setup_miss} {
+    set swapped 0
+    foreach port [get_ports {ant_valid ant_i[*] ant_q[*]}] {
+      if {[get_property $port slack_max] >= $eco_setup_margin} continue
+      foreach inst [antenna_hold_buffers $port] {
+        set master [regsub {_R$} [[$inst getMaster] getName] _SL]
+        replace_cell $inst $master
+        incr swapped
+      }
+    }
+    puts "eco: $swapped antenna hold buffers made SLVT"
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   repair_timing -hold -hold_margin $eco_hold_margin
