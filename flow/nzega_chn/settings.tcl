@@ -80,13 +80,13 @@ set placement_seed    3
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Mean insertion delay of the dsp_clk sinks at SS, which the port budgets
-# count from
+# Mean insertion delay of the dsp_clk sinks at SS, late derate included
 set clock_target           555.0
 # Limit on the insertion delay to every register and SRAM clock pin, and
-# the margin kept below it
+# the margin kept below it. The ECO leaves a branch untrimmed within a
+# quarter of a delay stage (about 9 ps) of its aim, so the margin is wider.
 set clock_limit            595.0
-set clock_guard              5.0
+set clock_guard             15.0
 set clock_root_buffer      BUFx12f_ASAP7_75t_R
 set clock_buffers          {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size     20
