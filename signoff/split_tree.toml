@@ -39,37 +39,37 @@ sdc  = ["constraints/split_tree/shift.sdc"]
 [[timing.port]]
 name = ["ant_*"]
 modes = ["func"]
-input_ns = [-0.005, 0.675]
+input_ns = [-0.01, 0.68]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.555]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = ["cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.505]
 
 [[timing.port]]
 name = ["cfg_rdata*"]
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = ["link_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.19]
+input_ns = [0.0, 0.195]
 
 [[timing.port]]
 name = ["link_valid", "link_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.59]
+output_ns = [0.0, 0.595]
 
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
-output_ns = [0.0, 0.62]
+output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = ["scan_en"]
@@ -79,12 +79,12 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.505]
+input_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.565]
+output_ns = [0.0, 0.57]
 
 # Port budgets, scan shift (Partition port budgets, section 4)
 [[timing.port]]

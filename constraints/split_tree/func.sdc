@@ -41,38 +41,38 @@ set outside [at_mean_arrival dsp_clk]
 # pin before the partition's mean register arrival.
 
 # Reset
-set_input_delay  {*}$outside -max 555 [get_ports rst_n]
+set_input_delay  {*}$outside -max 560 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # Antenna
 set antenna [get_ports {ant_valid ant_i[*] ant_q[*]}]
-set_input_delay  {*}$outside -max 675 $antenna
-set_input_delay  {*}$outside -min -5  $antenna
+set_input_delay  {*}$outside -max 680 $antenna
+set_input_delay  {*}$outside -min -10 $antenna
 
 # Configuration
 set configuration [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay  {*}$outside -max 500 $configuration
+set_input_delay  {*}$outside -max 505 $configuration
 set_input_delay  {*}$outside -min 0   $configuration
-set_output_delay {*}$outside -max 550 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$outside -max 555 [get_ports {cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {cfg_rdata[*]}]
 
 # Link
-set_input_delay  {*}$outside -max 190 [get_ports link_ready]
+set_input_delay  {*}$outside -max 195 [get_ports link_ready]
 set_input_delay  {*}$outside -min 0   [get_ports link_ready]
 set link [get_ports {link_valid link_data[*]}]
-set_output_delay {*}$outside -max 590 $link
+set_output_delay {*}$outside -max 595 $link
 set_output_delay {*}$outside -min 0   $link
 
 # Status
 set status [get_ports {stat_drop[*] stat_slip}]
-set_output_delay {*}$outside -max 620 $status
+set_output_delay {*}$outside -max 625 $status
 set_output_delay {*}$outside -min 0   $status
 
 # Scan, left free in this mode so that the chains get hold repair. The top
 # holds scan_en constant in both modes, so it keeps the planned 400 ps.
 set_input_delay  {*}$outside -max 400 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
-set_input_delay  {*}$outside -max 505 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -max 510 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 565 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 570 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
