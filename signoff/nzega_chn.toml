@@ -166,516 +166,516 @@ to_ns    = "window_end_ns"
 # Supply feed points on the M9 bumps, each at its pad's centre and 6 um in
 # from its corners, as the final stage lists them (power_sources.toml)
 sources.VDD = [
-  ["M9", 45.372, 25.000],
-  ["M9", 39.372, 19.000],
-  ["M9", 51.372, 19.000],
-  ["M9", 39.372, 31.000],
-  ["M9", 51.372, 31.000],
-  ["M9", 45.372, 75.000],
-  ["M9", 39.372, 69.000],
-  ["M9", 51.372, 69.000],
-  ["M9", 39.372, 81.000],
-  ["M9", 51.372, 81.000],
-  ["M9", 45.372, 125.000],
-  ["M9", 39.372, 119.000],
-  ["M9", 51.372, 119.000],
-  ["M9", 39.372, 131.000],
-  ["M9", 51.372, 131.000],
-  ["M9", 45.372, 175.000],
-  ["M9", 39.372, 169.000],
-  ["M9", 51.372, 169.000],
-  ["M9", 39.372, 181.000],
-  ["M9", 51.372, 181.000],
-  ["M9", 45.372, 225.000],
-  ["M9", 39.372, 219.000],
-  ["M9", 51.372, 219.000],
-  ["M9", 39.372, 231.000],
-  ["M9", 51.372, 231.000],
-  ["M9", 45.372, 275.000],
-  ["M9", 39.372, 269.000],
-  ["M9", 51.372, 269.000],
-  ["M9", 39.372, 281.000],
-  ["M9", 51.372, 281.000],
-  ["M9", 95.372, 25.000],
-  ["M9", 89.372, 19.000],
-  ["M9", 101.372, 19.000],
-  ["M9", 89.372, 31.000],
-  ["M9", 101.372, 31.000],
-  ["M9", 95.372, 75.000],
-  ["M9", 89.372, 69.000],
-  ["M9", 101.372, 69.000],
-  ["M9", 89.372, 81.000],
-  ["M9", 101.372, 81.000],
-  ["M9", 95.372, 125.000],
-  ["M9", 89.372, 119.000],
-  ["M9", 101.372, 119.000],
-  ["M9", 89.372, 131.000],
-  ["M9", 101.372, 131.000],
-  ["M9", 95.372, 175.000],
-  ["M9", 89.372, 169.000],
-  ["M9", 101.372, 169.000],
-  ["M9", 89.372, 181.000],
-  ["M9", 101.372, 181.000],
-  ["M9", 95.372, 225.000],
-  ["M9", 89.372, 219.000],
-  ["M9", 101.372, 219.000],
-  ["M9", 89.372, 231.000],
-  ["M9", 101.372, 231.000],
-  ["M9", 95.372, 275.000],
-  ["M9", 89.372, 269.000],
-  ["M9", 101.372, 269.000],
-  ["M9", 89.372, 281.000],
-  ["M9", 101.372, 281.000],
-  ["M9", 145.372, 25.000],
-  ["M9", 139.372, 19.000],
-  ["M9", 151.372, 19.000],
-  ["M9", 139.372, 31.000],
-  ["M9", 151.372, 31.000],
-  ["M9", 145.372, 75.000],
-  ["M9", 139.372, 69.000],
-  ["M9", 151.372, 69.000],
-  ["M9", 139.372, 81.000],
-  ["M9", 151.372, 81.000],
-  ["M9", 145.372, 125.000],
-  ["M9", 139.372, 119.000],
-  ["M9", 151.372, 119.000],
-  ["M9", 139.372, 131.000],
-  ["M9", 151.372, 131.000],
-  ["M9", 145.372, 175.000],
-  ["M9", 139.372, 169.000],
-  ["M9", 151.372, 169.000],
-  ["M9", 139.372, 181.000],
-  ["M9", 151.372, 181.000],
-  ["M9", 145.372, 225.000],
-  ["M9", 139.372, 219.000],
-  ["M9", 151.372, 219.000],
-  ["M9", 139.372, 231.000],
-  ["M9", 151.372, 231.000],
-  ["M9", 145.372, 275.000],
-  ["M9", 139.372, 269.000],
-  ["M9", 151.372, 269.000],
-  ["M9", 139.372, 281.000],
-  ["M9", 151.372, 281.000],
-  ["M9", 170.372, 25.000],
-  ["M9", 164.372, 19.000],
-  ["M9", 176.372, 19.000],
-  ["M9", 164.372, 31.000],
-  ["M9", 176.372, 31.000],
-  ["M9", 170.372, 75.000],
-  ["M9", 164.372, 69.000],
-  ["M9", 176.372, 69.000],
-  ["M9", 164.372, 81.000],
-  ["M9", 176.372, 81.000],
-  ["M9", 170.372, 125.000],
-  ["M9", 164.372, 119.000],
-  ["M9", 176.372, 119.000],
-  ["M9", 164.372, 131.000],
-  ["M9", 176.372, 131.000],
-  ["M9", 170.372, 175.000],
-  ["M9", 164.372, 169.000],
-  ["M9", 176.372, 169.000],
-  ["M9", 164.372, 181.000],
-  ["M9", 176.372, 181.000],
-  ["M9", 170.372, 225.000],
-  ["M9", 164.372, 219.000],
-  ["M9", 176.372, 219.000],
-  ["M9", 164.372, 231.000],
-  ["M9", 176.372, 231.000],
-  ["M9", 170.372, 275.000],
-  ["M9", 164.372, 269.000],
-  ["M9", 176.372, 269.000],
-  ["M9", 164.372, 281.000],
-  ["M9", 176.372, 281.000],
-  ["M9", 195.372, 25.000],
-  ["M9", 189.372, 19.000],
-  ["M9", 201.372, 19.000],
-  ["M9", 189.372, 31.000],
-  ["M9", 201.372, 31.000],
-  ["M9", 195.372, 75.000],
-  ["M9", 189.372, 69.000],
-  ["M9", 201.372, 69.000],
-  ["M9", 189.372, 81.000],
-  ["M9", 201.372, 81.000],
-  ["M9", 195.372, 125.000],
-  ["M9", 189.372, 119.000],
-  ["M9", 201.372, 119.000],
-  ["M9", 189.372, 131.000],
-  ["M9", 201.372, 131.000],
-  ["M9", 195.372, 175.000],
-  ["M9", 189.372, 169.000],
-  ["M9", 201.372, 169.000],
-  ["M9", 189.372, 181.000],
-  ["M9", 201.372, 181.000],
-  ["M9", 195.372, 225.000],
-  ["M9", 189.372, 219.000],
-  ["M9", 201.372, 219.000],
-  ["M9", 189.372, 231.000],
-  ["M9", 201.372, 231.000],
-  ["M9", 195.372, 275.000],
-  ["M9", 189.372, 269.000],
-  ["M9", 201.372, 269.000],
-  ["M9", 189.372, 281.000],
-  ["M9", 201.372, 281.000],
-  ["M9", 220.372, 25.000],
-  ["M9", 214.372, 19.000],
-  ["M9", 226.372, 19.000],
-  ["M9", 214.372, 31.000],
-  ["M9", 226.372, 31.000],
-  ["M9", 220.372, 75.000],
-  ["M9", 214.372, 69.000],
-  ["M9", 226.372, 69.000],
-  ["M9", 214.372, 81.000],
-  ["M9", 226.372, 81.000],
-  ["M9", 220.372, 125.000],
-  ["M9", 214.372, 119.000],
-  ["M9", 226.372, 119.000],
-  ["M9", 214.372, 131.000],
-  ["M9", 226.372, 131.000],
-  ["M9", 220.372, 175.000],
-  ["M9", 214.372, 169.000],
-  ["M9", 226.372, 169.000],
-  ["M9", 214.372, 181.000],
-  ["M9", 226.372, 181.000],
-  ["M9", 220.372, 225.000],
-  ["M9", 214.372, 219.000],
-  ["M9", 226.372, 219.000],
-  ["M9", 214.372, 231.000],
-  ["M9", 226.372, 231.000],
-  ["M9", 220.372, 275.000],
-  ["M9", 214.372, 269.000],
-  ["M9", 226.372, 269.000],
-  ["M9", 214.372, 281.000],
-  ["M9", 226.372, 281.000],
-  ["M9", 245.372, 25.000],
-  ["M9", 239.372, 19.000],
-  ["M9", 251.372, 19.000],
-  ["M9", 239.372, 31.000],
-  ["M9", 251.372, 31.000],
-  ["M9", 245.372, 75.000],
-  ["M9", 239.372, 69.000],
-  ["M9", 251.372, 69.000],
-  ["M9", 239.372, 81.000],
-  ["M9", 251.372, 81.000],
-  ["M9", 245.372, 125.000],
-  ["M9", 239.372, 119.000],
-  ["M9", 251.372, 119.000],
-  ["M9", 239.372, 131.000],
-  ["M9", 251.372, 131.000],
-  ["M9", 245.372, 175.000],
-  ["M9", 239.372, 169.000],
-  ["M9", 251.372, 169.000],
-  ["M9", 239.372, 181.000],
-  ["M9", 251.372, 181.000],
-  ["M9", 245.372, 225.000],
-  ["M9", 239.372, 219.000],
-  ["M9", 251.372, 219.000],
-  ["M9", 239.372, 231.000],
-  ["M9", 251.372, 231.000],
-  ["M9", 245.372, 275.000],
-  ["M9", 239.372, 269.000],
-  ["M9", 251.372, 269.000],
-  ["M9", 239.372, 281.000],
-  ["M9", 251.372, 281.000],
-  ["M9", 295.372, 25.000],
-  ["M9", 289.372, 19.000],
-  ["M9", 301.372, 19.000],
-  ["M9", 289.372, 31.000],
-  ["M9", 301.372, 31.000],
-  ["M9", 295.372, 75.000],
-  ["M9", 289.372, 69.000],
-  ["M9", 301.372, 69.000],
-  ["M9", 289.372, 81.000],
-  ["M9", 301.372, 81.000],
-  ["M9", 295.372, 125.000],
-  ["M9", 289.372, 119.000],
-  ["M9", 301.372, 119.000],
-  ["M9", 289.372, 131.000],
-  ["M9", 301.372, 131.000],
-  ["M9", 295.372, 175.000],
-  ["M9", 289.372, 169.000],
-  ["M9", 301.372, 169.000],
-  ["M9", 289.372, 181.000],
-  ["M9", 301.372, 181.000],
-  ["M9", 295.372, 225.000],
-  ["M9", 289.372, 219.000],
-  ["M9", 301.372, 219.000],
-  ["M9", 289.372, 231.000],
-  ["M9", 301.372, 231.000],
-  ["M9", 295.372, 275.000],
-  ["M9", 289.372, 269.000],
-  ["M9", 301.372, 269.000],
-  ["M9", 289.372, 281.000],
-  ["M9", 301.372, 281.000],
-  ["M9", 345.372, 25.000],
-  ["M9", 339.372, 19.000],
-  ["M9", 351.372, 19.000],
-  ["M9", 339.372, 31.000],
-  ["M9", 351.372, 31.000],
-  ["M9", 345.372, 75.000],
-  ["M9", 339.372, 69.000],
-  ["M9", 351.372, 69.000],
-  ["M9", 339.372, 81.000],
-  ["M9", 351.372, 81.000],
-  ["M9", 345.372, 125.000],
-  ["M9", 339.372, 119.000],
-  ["M9", 351.372, 119.000],
-  ["M9", 339.372, 131.000],
-  ["M9", 351.372, 131.000],
-  ["M9", 345.372, 175.000],
-  ["M9", 339.372, 169.000],
-  ["M9", 351.372, 169.000],
-  ["M9", 339.372, 181.000],
-  ["M9", 351.372, 181.000],
-  ["M9", 345.372, 225.000],
-  ["M9", 339.372, 219.000],
-  ["M9", 351.372, 219.000],
-  ["M9", 339.372, 231.000],
-  ["M9", 351.372, 231.000],
-  ["M9", 345.372, 275.000],
-  ["M9", 339.372, 269.000],
-  ["M9", 351.372, 269.000],
-  ["M9", 339.372, 281.000],
-  ["M9", 351.372, 281.000],
+  ["M9", 45.102, 25.000],
+  ["M9", 39.102, 19.000],
+  ["M9", 51.102, 19.000],
+  ["M9", 39.102, 31.000],
+  ["M9", 51.102, 31.000],
+  ["M9", 45.102, 75.000],
+  ["M9", 39.102, 69.000],
+  ["M9", 51.102, 69.000],
+  ["M9", 39.102, 81.000],
+  ["M9", 51.102, 81.000],
+  ["M9", 45.102, 125.000],
+  ["M9", 39.102, 119.000],
+  ["M9", 51.102, 119.000],
+  ["M9", 39.102, 131.000],
+  ["M9", 51.102, 131.000],
+  ["M9", 45.102, 175.000],
+  ["M9", 39.102, 169.000],
+  ["M9", 51.102, 169.000],
+  ["M9", 39.102, 181.000],
+  ["M9", 51.102, 181.000],
+  ["M9", 45.102, 225.000],
+  ["M9", 39.102, 219.000],
+  ["M9", 51.102, 219.000],
+  ["M9", 39.102, 231.000],
+  ["M9", 51.102, 231.000],
+  ["M9", 45.102, 275.000],
+  ["M9", 39.102, 269.000],
+  ["M9", 51.102, 269.000],
+  ["M9", 39.102, 281.000],
+  ["M9", 51.102, 281.000],
+  ["M9", 95.102, 25.000],
+  ["M9", 89.102, 19.000],
+  ["M9", 101.102, 19.000],
+  ["M9", 89.102, 31.000],
+  ["M9", 101.102, 31.000],
+  ["M9", 95.102, 75.000],
+  ["M9", 89.102, 69.000],
+  ["M9", 101.102, 69.000],
+  ["M9", 89.102, 81.000],
+  ["M9", 101.102, 81.000],
+  ["M9", 95.102, 125.000],
+  ["M9", 89.102, 119.000],
+  ["M9", 101.102, 119.000],
+  ["M9", 89.102, 131.000],
+  ["M9", 101.102, 131.000],
+  ["M9", 95.102, 175.000],
+  ["M9", 89.102, 169.000],
+  ["M9", 101.102, 169.000],
+  ["M9", 89.102, 181.000],
+  ["M9", 101.102, 181.000],
+  ["M9", 95.102, 225.000],
+  ["M9", 89.102, 219.000],
+  ["M9", 101.102, 219.000],
+  ["M9", 89.102, 231.000],
+  ["M9", 101.102, 231.000],
+  ["M9", 95.102, 275.000],
+  ["M9", 89.102, 269.000],
+  ["M9", 101.102, 269.000],
+  ["M9", 89.102, 281.000],
+  ["M9", 101.102, 281.000],
+  ["M9", 145.102, 25.000],
+  ["M9", 139.102, 19.000],
+  ["M9", 151.102, 19.000],
+  ["M9", 139.102, 31.000],
+  ["M9", 151.102, 31.000],
+  ["M9", 145.102, 75.000],
+  ["M9", 139.102, 69.000],
+  ["M9", 151.102, 69.000],
+  ["M9", 139.102, 81.000],
+  ["M9", 151.102, 81.000],
+  ["M9", 145.102, 125.000],
+  ["M9", 139.102, 119.000],
+  ["M9", 151.102, 119.000],
+  ["M9", 139.102, 131.000],
+  ["M9", 151.102, 131.000],
+  ["M9", 145.102, 175.000],
+  ["M9", 139.102, 169.000],
+  ["M9", 151.102, 169.000],
+  ["M9", 139.102, 181.000],
+  ["M9", 151.102, 181.000],
+  ["M9", 145.102, 225.000],
+  ["M9", 139.102, 219.000],
+  ["M9", 151.102, 219.000],
+  ["M9", 139.102, 231.000],
+  ["M9", 151.102, 231.000],
+  ["M9", 145.102, 275.000],
+  ["M9", 139.102, 269.000],
+  ["M9", 151.102, 269.000],
+  ["M9", 139.102, 281.000],
+  ["M9", 151.102, 281.000],
+  ["M9", 170.102, 25.000],
+  ["M9", 164.102, 19.000],
+  ["M9", 176.102, 19.000],
+  ["M9", 164.102, 31.000],
+  ["M9", 176.102, 31.000],
+  ["M9", 170.102, 75.000],
+  ["M9", 164.102, 69.000],
+  ["M9", 176.102, 69.000],
+  ["M9", 164.102, 81.000],
+  ["M9", 176.102, 81.000],
+  ["M9", 170.102, 125.000],
+  ["M9", 164.102, 119.000],
+  ["M9", 176.102, 119.000],
+  ["M9", 164.102, 131.000],
+  ["M9", 176.102, 131.000],
+  ["M9", 170.102, 175.000],
+  ["M9", 164.102, 169.000],
+  ["M9", 176.102, 169.000],
+  ["M9", 164.102, 181.000],
+  ["M9", 176.102, 181.000],
+  ["M9", 170.102, 225.000],
+  ["M9", 164.102, 219.000],
+  ["M9", 176.102, 219.000],
+  ["M9", 164.102, 231.000],
+  ["M9", 176.102, 231.000],
+  ["M9", 170.102, 275.000],
+  ["M9", 164.102, 269.000],
+  ["M9", 176.102, 269.000],
+  ["M9", 164.102, 281.000],
+  ["M9", 176.102, 281.000],
+  ["M9", 195.102, 25.000],
+  ["M9", 189.102, 19.000],
+  ["M9", 201.102, 19.000],
+  ["M9", 189.102, 31.000],
+  ["M9", 201.102, 31.000],
+  ["M9", 195.102, 75.000],
+  ["M9", 189.102, 69.000],
+  ["M9", 201.102, 69.000],
+  ["M9", 189.102, 81.000],
+  ["M9", 201.102, 81.000],
+  ["M9", 195.102, 125.000],
+  ["M9", 189.102, 119.000],
+  ["M9", 201.102, 119.000],
+  ["M9", 189.102, 131.000],
+  ["M9", 201.102, 131.000],
+  ["M9", 195.102, 175.000],
+  ["M9", 189.102, 169.000],
+  ["M9", 201.102, 169.000],
+  ["M9", 189.102, 181.000],
+  ["M9", 201.102, 181.000],
+  ["M9", 195.102, 225.000],
+  ["M9", 189.102, 219.000],
+  ["M9", 201.102, 219.000],
+  ["M9", 189.102, 231.000],
+  ["M9", 201.102, 231.000],
+  ["M9", 195.102, 275.000],
+  ["M9", 189.102, 269.000],
+  ["M9", 201.102, 269.000],
+  ["M9", 189.102, 281.000],
+  ["M9", 201.102, 281.000],
+  ["M9", 220.102, 25.000],
+  ["M9", 214.102, 19.000],
+  ["M9", 226.102, 19.000],
+  ["M9", 214.102, 31.000],
+  ["M9", 226.102, 31.000],
+  ["M9", 220.102, 75.000],
+  ["M9", 214.102, 69.000],
+  ["M9", 226.102, 69.000],
+  ["M9", 214.102, 81.000],
+  ["M9", 226.102, 81.000],
+  ["M9", 220.102, 125.000],
+  ["M9", 214.102, 119.000],
+  ["M9", 226.102, 119.000],
+  ["M9", 214.102, 131.000],
+  ["M9", 226.102, 131.000],
+  ["M9", 220.102, 175.000],
+  ["M9", 214.102, 169.000],
+  ["M9", 226.102, 169.000],
+  ["M9", 214.102, 181.000],
+  ["M9", 226.102, 181.000],
+  ["M9", 220.102, 225.000],
+  ["M9", 214.102, 219.000],
+  ["M9", 226.102, 219.000],
+  ["M9", 214.102, 231.000],
+  ["M9", 226.102, 231.000],
+  ["M9", 220.102, 275.000],
+  ["M9", 214.102, 269.000],
+  ["M9", 226.102, 269.000],
+  ["M9", 214.102, 281.000],
+  ["M9", 226.102, 281.000],
+  ["M9", 245.102, 25.000],
+  ["M9", 239.102, 19.000],
+  ["M9", 251.102, 19.000],
+  ["M9", 239.102, 31.000],
+  ["M9", 251.102, 31.000],
+  ["M9", 245.102, 75.000],
+  ["M9", 239.102, 69.000],
+  ["M9", 251.102, 69.000],
+  ["M9", 239.102, 81.000],
+  ["M9", 251.102, 81.000],
+  ["M9", 245.102, 125.000],
+  ["M9", 239.102, 119.000],
+  ["M9", 251.102, 119.000],
+  ["M9", 239.102, 131.000],
+  ["M9", 251.102, 131.000],
+  ["M9", 245.102, 175.000],
+  ["M9", 239.102, 169.000],
+  ["M9", 251.102, 169.000],
+  ["M9", 239.102, 181.000],
+  ["M9", 251.102, 181.000],
+  ["M9", 245.102, 225.000],
+  ["M9", 239.102, 219.000],
+  ["M9", 251.102, 219.000],
+  ["M9", 239.102, 231.000],
+  ["M9", 251.102, 231.000],
+  ["M9", 245.102, 275.000],
+  ["M9", 239.102, 269.000],
+  ["M9", 251.102, 269.000],
+  ["M9", 239.102, 281.000],
+  ["M9", 251.102, 281.000],
+  ["M9", 295.102, 25.000],
+  ["M9", 289.102, 19.000],
+  ["M9", 301.102, 19.000],
+  ["M9", 289.102, 31.000],
+  ["M9", 301.102, 31.000],
+  ["M9", 295.102, 75.000],
+  ["M9", 289.102, 69.000],
+  ["M9", 301.102, 69.000],
+  ["M9", 289.102, 81.000],
+  ["M9", 301.102, 81.000],
+  ["M9", 295.102, 125.000],
+  ["M9", 289.102, 119.000],
+  ["M9", 301.102, 119.000],
+  ["M9", 289.102, 131.000],
+  ["M9", 301.102, 131.000],
+  ["M9", 295.102, 175.000],
+  ["M9", 289.102, 169.000],
+  ["M9", 301.102, 169.000],
+  ["M9", 289.102, 181.000],
+  ["M9", 301.102, 181.000],
+  ["M9", 295.102, 225.000],
+  ["M9", 289.102, 219.000],
+  ["M9", 301.102, 219.000],
+  ["M9", 289.102, 231.000],
+  ["M9", 301.102, 231.000],
+  ["M9", 295.102, 275.000],
+  ["M9", 289.102, 269.000],
+  ["M9", 301.102, 269.000],
+  ["M9", 289.102, 281.000],
+  ["M9", 301.102, 281.000],
+  ["M9", 345.102, 25.000],
+  ["M9", 339.102, 19.000],
+  ["M9", 351.102, 19.000],
+  ["M9", 339.102, 31.000],
+  ["M9", 351.102, 31.000],
+  ["M9", 345.102, 75.000],
+  ["M9", 339.102, 69.000],
+  ["M9", 351.102, 69.000],
+  ["M9", 339.102, 81.000],
+  ["M9", 351.102, 81.000],
+  ["M9", 345.102, 125.000],
+  ["M9", 339.102, 119.000],
+  ["M9", 351.102, 119.000],
+  ["M9", 339.102, 131.000],
+  ["M9", 351.102, 131.000],
+  ["M9", 345.102, 175.000],
+  ["M9", 339.102, 169.000],
+  ["M9", 351.102, 169.000],
+  ["M9", 339.102, 181.000],
+  ["M9", 351.102, 181.000],
+  ["M9", 345.102, 225.000],
+  ["M9", 339.102, 219.000],
+  ["M9", 351.102, 219.000],
+  ["M9", 339.102, 231.000],
+  ["M9", 351.102, 231.000],
+  ["M9", 345.102, 275.000],
+  ["M9", 339.102, 269.000],
+  ["M9", 351.102, 269.000],
+  ["M9", 339.102, 281.000],
+  ["M9", 351.102, 281.000],
 ]
 sources.VSS = [
-  ["M9", 32.872, 50.000],
-  ["M9", 26.872, 44.000],
-  ["M9", 38.872, 44.000],
-  ["M9", 26.872, 56.000],
-  ["M9", 38.872, 56.000],
-  ["M9", 32.872, 100.000],
-  ["M9", 26.872, 94.000],
-  ["M9", 38.872, 94.000],
-  ["M9", 26.872, 106.000],
-  ["M9", 38.872, 106.000],
-  ["M9", 32.872, 150.000],
-  ["M9", 26.872, 144.000],
-  ["M9", 38.872, 144.000],
-  ["M9", 26.872, 156.000],
-  ["M9", 38.872, 156.000],
-  ["M9", 32.872, 200.000],
-  ["M9", 26.872, 194.000],
-  ["M9", 38.872, 194.000],
-  ["M9", 26.872, 206.000],
-  ["M9", 38.872, 206.000],
-  ["M9", 32.872, 250.000],
-  ["M9", 26.872, 244.000],
-  ["M9", 38.872, 244.000],
-  ["M9", 26.872, 256.000],
-  ["M9", 38.872, 256.000],
-  ["M9", 32.872, 300.000],
-  ["M9", 26.872, 294.000],
-  ["M9", 38.872, 294.000],
-  ["M9", 26.872, 306.000],
-  ["M9", 38.872, 306.000],
-  ["M9", 82.872, 50.000],
-  ["M9", 76.872, 44.000],
-  ["M9", 88.872, 44.000],
-  ["M9", 76.872, 56.000],
-  ["M9", 88.872, 56.000],
-  ["M9", 82.872, 100.000],
-  ["M9", 76.872, 94.000],
-  ["M9", 88.872, 94.000],
-  ["M9", 76.872, 106.000],
-  ["M9", 88.872, 106.000],
-  ["M9", 82.872, 150.000],
-  ["M9", 76.872, 144.000],
-  ["M9", 88.872, 144.000],
-  ["M9", 76.872, 156.000],
-  ["M9", 88.872, 156.000],
-  ["M9", 82.872, 200.000],
-  ["M9", 76.872, 194.000],
-  ["M9", 88.872, 194.000],
-  ["M9", 76.872, 206.000],
-  ["M9", 88.872, 206.000],
-  ["M9", 82.872, 250.000],
-  ["M9", 76.872, 244.000],
-  ["M9", 88.872, 244.000],
-  ["M9", 76.872, 256.000],
-  ["M9", 88.872, 256.000],
-  ["M9", 82.872, 300.000],
-  ["M9", 76.872, 294.000],
-  ["M9", 88.872, 294.000],
-  ["M9", 76.872, 306.000],
-  ["M9", 88.872, 306.000],
-  ["M9", 132.872, 50.000],
-  ["M9", 126.872, 44.000],
-  ["M9", 138.872, 44.000],
-  ["M9", 126.872, 56.000],
-  ["M9", 138.872, 56.000],
-  ["M9", 132.872, 100.000],
-  ["M9", 126.872, 94.000],
-  ["M9", 138.872, 94.000],
-  ["M9", 126.872, 106.000],
-  ["M9", 138.872, 106.000],
-  ["M9", 132.872, 150.000],
-  ["M9", 126.872, 144.000],
-  ["M9", 138.872, 144.000],
-  ["M9", 126.872, 156.000],
-  ["M9", 138.872, 156.000],
-  ["M9", 132.872, 200.000],
-  ["M9", 126.872, 194.000],
-  ["M9", 138.872, 194.000],
-  ["M9", 126.872, 206.000],
-  ["M9", 138.872, 206.000],
-  ["M9", 132.872, 250.000],
-  ["M9", 126.872, 244.000],
-  ["M9", 138.872, 244.000],
-  ["M9", 126.872, 256.000],
-  ["M9", 138.872, 256.000],
-  ["M9", 132.872, 300.000],
-  ["M9", 126.872, 294.000],
-  ["M9", 138.872, 294.000],
-  ["M9", 126.872, 306.000],
-  ["M9", 138.872, 306.000],
-  ["M9", 182.872, 50.000],
-  ["M9", 176.872, 44.000],
-  ["M9", 188.872, 44.000],
-  ["M9", 176.872, 56.000],
-  ["M9", 188.872, 56.000],
-  ["M9", 182.872, 100.000],
-  ["M9", 176.872, 94.000],
-  ["M9", 188.872, 94.000],
-  ["M9", 176.872, 106.000],
-  ["M9", 188.872, 106.000],
-  ["M9", 182.872, 150.000],
-  ["M9", 176.872, 144.000],
-  ["M9", 188.872, 144.000],
-  ["M9", 176.872, 156.000],
-  ["M9", 188.872, 156.000],
-  ["M9", 182.872, 200.000],
-  ["M9", 176.872, 194.000],
-  ["M9", 188.872, 194.000],
-  ["M9", 176.872, 206.000],
-  ["M9", 188.872, 206.000],
-  ["M9", 182.872, 250.000],
-  ["M9", 176.872, 244.000],
-  ["M9", 188.872, 244.000],
-  ["M9", 176.872, 256.000],
-  ["M9", 188.872, 256.000],
-  ["M9", 182.872, 300.000],
-  ["M9", 176.872, 294.000],
-  ["M9", 188.872, 294.000],
-  ["M9", 176.872, 306.000],
-  ["M9", 188.872, 306.000],
-  ["M9", 207.872, 50.000],
-  ["M9", 201.872, 44.000],
-  ["M9", 213.872, 44.000],
-  ["M9", 201.872, 56.000],
-  ["M9", 213.872, 56.000],
-  ["M9", 207.872, 100.000],
-  ["M9", 201.872, 94.000],
-  ["M9", 213.872, 94.000],
-  ["M9", 201.872, 106.000],
-  ["M9", 213.872, 106.000],
-  ["M9", 207.872, 150.000],
-  ["M9", 201.872, 144.000],
-  ["M9", 213.872, 144.000],
-  ["M9", 201.872, 156.000],
-  ["M9", 213.872, 156.000],
-  ["M9", 207.872, 200.000],
-  ["M9", 201.872, 194.000],
-  ["M9", 213.872, 194.000],
-  ["M9", 201.872, 206.000],
-  ["M9", 213.872, 206.000],
-  ["M9", 207.872, 250.000],
-  ["M9", 201.872, 244.000],
-  ["M9", 213.872, 244.000],
-  ["M9", 201.872, 256.000],
-  ["M9", 213.872, 256.000],
-  ["M9", 207.872, 300.000],
-  ["M9", 201.872, 294.000],
-  ["M9", 213.872, 294.000],
-  ["M9", 201.872, 306.000],
-  ["M9", 213.872, 306.000],
-  ["M9", 232.872, 50.000],
-  ["M9", 226.872, 44.000],
-  ["M9", 238.872, 44.000],
-  ["M9", 226.872, 56.000],
-  ["M9", 238.872, 56.000],
-  ["M9", 232.872, 100.000],
-  ["M9", 226.872, 94.000],
-  ["M9", 238.872, 94.000],
-  ["M9", 226.872, 106.000],
-  ["M9", 238.872, 106.000],
-  ["M9", 232.872, 150.000],
-  ["M9", 226.872, 144.000],
-  ["M9", 238.872, 144.000],
-  ["M9", 226.872, 156.000],
-  ["M9", 238.872, 156.000],
-  ["M9", 232.872, 200.000],
-  ["M9", 226.872, 194.000],
-  ["M9", 238.872, 194.000],
-  ["M9", 226.872, 206.000],
-  ["M9", 238.872, 206.000],
-  ["M9", 232.872, 250.000],
-  ["M9", 226.872, 244.000],
-  ["M9", 238.872, 244.000],
-  ["M9", 226.872, 256.000],
-  ["M9", 238.872, 256.000],
-  ["M9", 232.872, 300.000],
-  ["M9", 226.872, 294.000],
-  ["M9", 238.872, 294.000],
-  ["M9", 226.872, 306.000],
-  ["M9", 238.872, 306.000],
-  ["M9", 282.872, 50.000],
-  ["M9", 276.872, 44.000],
-  ["M9", 288.872, 44.000],
-  ["M9", 276.872, 56.000],
-  ["M9", 288.872, 56.000],
-  ["M9", 282.872, 100.000],
-  ["M9", 276.872, 94.000],
-  ["M9", 288.872, 94.000],
-  ["M9", 276.872, 106.000],
-  ["M9", 288.872, 106.000],
-  ["M9", 282.872, 150.000],
-  ["M9", 276.872, 144.000],
-  ["M9", 288.872, 144.000],
-  ["M9", 276.872, 156.000],
-  ["M9", 288.872, 156.000],
-  ["M9", 282.872, 200.000],
-  ["M9", 276.872, 194.000],
-  ["M9", 288.872, 194.000],
-  ["M9", 276.872, 206.000],
-  ["M9", 288.872, 206.000],
-  ["M9", 282.872, 250.000],
-  ["M9", 276.872, 244.000],
-  ["M9", 288.872, 244.000],
-  ["M9", 276.872, 256.000],
-  ["M9", 288.872, 256.000],
-  ["M9", 282.872, 300.000],
-  ["M9", 276.872, 294.000],
-  ["M9", 288.872, 294.000],
-  ["M9", 276.872, 306.000],
-  ["M9", 288.872, 306.000],
-  ["M9", 332.872, 50.000],
-  ["M9", 326.872, 44.000],
-  ["M9", 338.872, 44.000],
-  ["M9", 326.872, 56.000],
-  ["M9", 338.872, 56.000],
-  ["M9", 332.872, 100.000],
-  ["M9", 326.872, 94.000],
-  ["M9", 338.872, 94.000],
-  ["M9", 326.872, 106.000],
-  ["M9", 338.872, 106.000],
-  ["M9", 332.872, 150.000],
-  ["M9", 326.872, 144.000],
-  ["M9", 338.872, 144.000],
-  ["M9", 326.872, 156.000],
-  ["M9", 338.872, 156.000],
-  ["M9", 332.872, 200.000],
-  ["M9", 326.872, 194.000],
-  ["M9", 338.872, 194.000],
-  ["M9", 326.872, 206.000],
-  ["M9", 338.872, 206.000],
-  ["M9", 332.872, 250.000],
-  ["M9", 326.872, 244.000],
-  ["M9", 338.872, 244.000],
-  ["M9", 326.872, 256.000],
-  ["M9", 338.872, 256.000],
-  ["M9", 332.872, 300.000],
-  ["M9", 326.872, 294.000],
-  ["M9", 338.872, 294.000],
-  ["M9", 326.872, 306.000],
-  ["M9", 338.872, 306.000],
+  ["M9", 32.602, 50.000],
+  ["M9", 26.602, 44.000],
+  ["M9", 38.602, 44.000],
+  ["M9", 26.602, 56.000],
+  ["M9", 38.602, 56.000],
+  ["M9", 32.602, 100.000],
+  ["M9", 26.602, 94.000],
+  ["M9", 38.602, 94.000],
+  ["M9", 26.602, 106.000],
+  ["M9", 38.602, 106.000],
+  ["M9", 32.602, 150.000],
+  ["M9", 26.602, 144.000],
+  ["M9", 38.602, 144.000],
+  ["M9", 26.602, 156.000],
+  ["M9", 38.602, 156.000],
+  ["M9", 32.602, 200.000],
+  ["M9", 26.602, 194.000],
+  ["M9", 38.602, 194.000],
+  ["M9", 26.602, 206.000],
+  ["M9", 38.602, 206.000],
+  ["M9", 32.602, 250.000],
+  ["M9", 26.602, 244.000],
+  ["M9", 38.602, 244.000],
+  ["M9", 26.602, 256.000],
+  ["M9", 38.602, 256.000],
+  ["M9", 32.602, 300.000],
+  ["M9", 26.602, 294.000],
+  ["M9", 38.602, 294.000],
+  ["M9", 26.602, 306.000],
+  ["M9", 38.602, 306.000],
+  ["M9", 82.602, 50.000],
+  ["M9", 76.602, 44.000],
+  ["M9", 88.602, 44.000],
+  ["M9", 76.602, 56.000],
+  ["M9", 88.602, 56.000],
+  ["M9", 82.602, 100.000],
+  ["M9", 76.602, 94.000],
+  ["M9", 88.602, 94.000],
+  ["M9", 76.602, 106.000],
+  ["M9", 88.602, 106.000],
+  ["M9", 82.602, 150.000],
+  ["M9", 76.602, 144.000],
+  ["M9", 88.602, 144.000],
+  ["M9", 76.602, 156.000],
+  ["M9", 88.602, 156.000],
+  ["M9", 82.602, 200.000],
+  ["M9", 76.602, 194.000],
+  ["M9", 88.602, 194.000],
+  ["M9", 76.602, 206.000],
+  ["M9", 88.602, 206.000],
+  ["M9", 82.602, 250.000],
+  ["M9", 76.602, 244.000],
+  ["M9", 88.602, 244.000],
+  ["M9", 76.602, 256.000],
+  ["M9", 88.602, 256.000],
+  ["M9", 82.602, 300.000],
+  ["M9", 76.602, 294.000],
+  ["M9", 88.602, 294.000],
+  ["M9", 76.602, 306.000],
+  ["M9", 88.602, 306.000],
+  ["M9", 132.602, 50.000],
+  ["M9", 126.602, 44.000],
+  ["M9", 138.602, 44.000],
+  ["M9", 126.602, 56.000],
+  ["M9", 138.602, 56.000],
+  ["M9", 132.602, 100.000],
+  ["M9", 126.602, 94.000],
+  ["M9", 138.602, 94.000],
+  ["M9", 126.602, 106.000],
+  ["M9", 138.602, 106.000],
+  ["M9", 132.602, 150.000],
+  ["M9", 126.602, 144.000],
+  ["M9", 138.602, 144.000],
+  ["M9", 126.602, 156.000],
+  ["M9", 138.602, 156.000],
+  ["M9", 132.602, 200.000],
+  ["M9", 126.602, 194.000],
+  ["M9", 138.602, 194.000],
+  ["M9", 126.602, 206.000],
+  ["M9", 138.602, 206.000],
+  ["M9", 132.602, 250.000],
+  ["M9", 126.602, 244.000],
+  ["M9", 138.602, 244.000],
+  ["M9", 126.602, 256.000],
+  ["M9", 138.602, 256.000],
+  ["M9", 132.602, 300.000],
+  ["M9", 126.602, 294.000],
+  ["M9", 138.602, 294.000],
+  ["M9", 126.602, 306.000],
+  ["M9", 138.602, 306.000],
+  ["M9", 182.602, 50.000],
+  ["M9", 176.602, 44.000],
+  ["M9", 188.602, 44.000],
+  ["M9", 176.602, 56.000],
+  ["M9", 188.602, 56.000],
+  ["M9", 182.602, 100.000],
+  ["M9", 176.602, 94.000],
+  ["M9", 188.602, 94.000],
+  ["M9", 176.602, 106.000],
+  ["M9", 188.602, 106.000],
+  ["M9", 182.602, 150.000],
+  ["M9", 176.602, 144.000],
+  ["M9", 188.602, 144.000],
+  ["M9", 176.602, 156.000],
+  ["M9", 188.602, 156.000],
+  ["M9", 182.602, 200.000],
+  ["M9", 176.602, 194.000],
+  ["M9", 188.602, 194.000],
+  ["M9", 176.602, 206.000],
+  ["M9", 188.602, 206.000],
+  ["M9", 182.602, 250.000],
+  ["M9", 176.602, 244.000],
+  ["M9", 188.602, 244.000],
+  ["M9", 176.602, 256.000],
+  ["M9", 188.602, 256.000],
+  ["M9", 182.602, 300.000],
+  ["M9", 176.602, 294.000],
+  ["M9", 188.602, 294.000],
+  ["M9", 176.602, 306.000],
+  ["M9", 188.602, 306.000],
+  ["M9", 207.602, 50.000],
+  ["M9", 201.602, 44.000],
+  ["M9", 213.602, 44.000],
+  ["M9", 201.602, 56.000],
+  ["M9", 213.602, 56.000],
+  ["M9", 207.602, 100.000],
+  ["M9", 201.602, 94.000],
+  ["M9", 213.602, 94.000],
+  ["M9", 201.602, 106.000],
+  ["M9", 213.602, 106.000],
+  ["M9", 207.602, 150.000],
+  ["M9", 201.602, 144.000],
+  ["M9", 213.602, 144.000],
+  ["M9", 201.602, 156.000],
+  ["M9", 213.602, 156.000],
+  ["M9", 207.602, 200.000],
+  ["M9", 201.602, 194.000],
+  ["M9", 213.602, 194.000],
+  ["M9", 201.602, 206.000],
+  ["M9", 213.602, 206.000],
+  ["M9", 207.602, 250.000],
+  ["M9", 201.602, 244.000],
+  ["M9", 213.602, 244.000],
+  ["M9", 201.602, 256.000],
+  ["M9", 213.602, 256.000],
+  ["M9", 207.602, 300.000],
+  ["M9", 201.602, 294.000],
+  ["M9", 213.602, 294.000],
+  ["M9", 201.602, 306.000],
+  ["M9", 213.602, 306.000],
+  ["M9", 232.602, 50.000],
+  ["M9", 226.602, 44.000],
+  ["M9", 238.602, 44.000],
+  ["M9", 226.602, 56.000],
+  ["M9", 238.602, 56.000],
+  ["M9", 232.602, 100.000],
+  ["M9", 226.602, 94.000],
+  ["M9", 238.602, 94.000],
+  ["M9", 226.602, 106.000],
+  ["M9", 238.602, 106.000],
+  ["M9", 232.602, 150.000],
+  ["M9", 226.602, 144.000],
+  ["M9", 238.602, 144.000],
+  ["M9", 226.602, 156.000],
+  ["M9", 238.602, 156.000],
+  ["M9", 232.602, 200.000],
+  ["M9", 226.602, 194.000],
+  ["M9", 238.602, 194.000],
+  ["M9", 226.602, 206.000],
+  ["M9", 238.602, 206.000],
+  ["M9", 232.602, 250.000],
+  ["M9", 226.602, 244.000],
+  ["M9", 238.602, 244.000],
+  ["M9", 226.602, 256.000],
+  ["M9", 238.602, 256.000],
+  ["M9", 232.602, 300.000],
+  ["M9", 226.602, 294.000],
+  ["M9", 238.602, 294.000],
+  ["M9", 226.602, 306.000],
+  ["M9", 238.602, 306.000],
+  ["M9", 282.602, 50.000],
+  ["M9", 276.602, 44.000],
+  ["M9", 288.602, 44.000],
+  ["M9", 276.602, 56.000],
+  ["M9", 288.602, 56.000],
+  ["M9", 282.602, 100.000],
+  ["M9", 276.602, 94.000],
+  ["M9", 288.602, 94.000],
+  ["M9", 276.602, 106.000],
+  ["M9", 288.602, 106.000],
+  ["M9", 282.602, 150.000],
+  ["M9", 276.602, 144.000],
+  ["M9", 288.602, 144.000],
+  ["M9", 276.602, 156.000],
+  ["M9", 288.602, 156.000],
+  ["M9", 282.602, 200.000],
+  ["M9", 276.602, 194.000],
+  ["M9", 288.602, 194.000],
+  ["M9", 276.602, 206.000],
+  ["M9", 288.602, 206.000],
+  ["M9", 282.602, 250.000],
+  ["M9", 276.602, 244.000],
+  ["M9", 288.602, 244.000],
+  ["M9", 276.602, 256.000],
+  ["M9", 288.602, 256.000],
+  ["M9", 282.602, 300.000],
+  ["M9", 276.602, 294.000],
+  ["M9", 288.602, 294.000],
+  ["M9", 276.602, 306.000],
+  ["M9", 288.602, 306.000],
+  ["M9", 332.602, 50.000],
+  ["M9", 326.602, 44.000],
+  ["M9", 338.602, 44.000],
+  ["M9", 326.602, 56.000],
+  ["M9", 338.602, 56.000],
+  ["M9", 332.602, 100.000],
+  ["M9", 326.602, 94.000],
+  ["M9", 338.602, 94.000],
+  ["M9", 326.602, 106.000],
+  ["M9", 338.602, 106.000],
+  ["M9", 332.602, 150.000],
+  ["M9", 326.602, 144.000],
+  ["M9", 338.602, 144.000],
+  ["M9", 326.602, 156.000],
+  ["M9", 338.602, 156.000],
+  ["M9", 332.602, 200.000],
+  ["M9", 326.602, 194.000],
+  ["M9", 338.602, 194.000],
+  ["M9", 326.602, 206.000],
+  ["M9", 338.602, 206.000],
+  ["M9", 332.602, 250.000],
+  ["M9", 326.602, 244.000],
+  ["M9", 338.602, 244.000],
+  ["M9", 326.602, 256.000],
+  ["M9", 338.602, 256.000],
+  ["M9", 332.602, 300.000],
+  ["M9", 326.602, 294.000],
+  ["M9", 338.602, 294.000],
+  ["M9", 326.602, 306.000],
+  ["M9", 338.602, 306.000],
 ]
