@@ -10,18 +10,13 @@ split_tree clock latency and budgets
 1. Clock insertion target
 =========================
 
-The chip clocks the ADC interface and the demodulators at an insertion delay
-of 595 ps from its ``dsp_clk`` pin at SS. A register of Nzega-CHN that is
-clocked at a lower insertion L sees every port path shifted by 595 ps - L:
-inputs from the ADC arrive that much later against its edge, and outputs to
-the demodulators are captured that much later. At the 450 ps first planned,
-the shift would be 145 ps, which the antenna inputs would lose on top of their
-445 ps budget and the 220 um climb up the spine.
-
-Nzega-CHN therefore clocks its registers at a mean insertion delay of 555 ps
-at SS. The 40 ps left below the limit covers the late spread of the registers
-about their mean, and the 100 ps skew limit leaves 50 ps for the early one.
-The table below splits the target between the levels.
+Nzega-CHN clocks its registers at a mean insertion delay of 555 ps at SS,
+measured late with the constraints' 5% derate. The specification's limit of
+595 ps on every flop and SRAM clock pin leaves 40 ps for the late spread of
+the registers about their mean, and the 100 ps skew limit leaves 50 ps for
+the early one. Sign-off counts the mean midway between early and late, which
+comes to about 522 ps on the same tree. The table below splits the target
+between the levels.
 
 ==============================  ============  ==============================
 Section                         Target (SS)   Where it is built
@@ -37,78 +32,159 @@ Latest register or SRAM pin     595 ps        limit 595 ps
 ==============================  ============  ==============================
 
 The delay section sits in the common part of the trunk, so common path
-pessimism removal takes it out of every path inside Nzega-CHN. It only moves
-Nzega-CHN's registers toward the ADC interface and the demodulators. The
-partition publishes its minimum and maximum latency with its abstract, and the
-spine subtree is built to the same mean.
+pessimism removal takes it out of every path inside Nzega-CHN. The top flow
+keeps the partitions' latest register 15 ps under the limit, which holds the
+partitions' mean below the target (Nzega-CHN top-level floorplan, section
+10). The partition publishes its minimum and maximum latency with its
+abstract, and the spine subtree is built to the same mean.
 
-Every port budget below counts from the mean clock arrival at the partition's
-registers (``at_mean_arrival`` in the constraints). Before the clock tree the
-reference is the ideal clock edge. At the top, the antenna inputs are timed
-with 445 ps + 40 ps = 485 ps against the same mean, and the channel outputs
-keep 355 ps, since the later capture at the demodulators only adds margin.
+2. Chip clock edge
+==================
 
-2. Distances
-============
+The chip's tree clocks the ADC interface and the demodulators at 595 ps
+from the chip's ``dsp_clk`` pin at SS. This edge is one absolute time per
+corner and does not move when the block's tree is rebuilt. At TT and FF the
+chip's tree is faster. Its delay is scaled from SS as that of one stage of a
+repeated clock trunk: a BUFx12f_ASAP7_75t_R driving 90 um of M5 and the next
+buffer (17.6 fF) at an input slew of 20 ps, which is the stage that the
+top's own trunk repeats. A chip-level tree is a repeated trunk of such
+stages, and its wire delay is small beside the buffers, so it scales with
+the buffer. The table below gives the stage delay from the kit's Liberty
+(rising output) and the resulting edge.
 
-The partition is placed R0 in the left column and MY in the right, with every
-pin edge facing the 30 um spine and channels of 6 um and 12 um round it. The
-current floorplan of the partition is 175 um wide and 151 um tall (section 5).
-The paths below follow from that and from the spine's plan.
+======  ============  ===========  ==============
+Corner  Stage delay   Ratio to SS  Chip edge
+======  ============  ===========  ==============
+SS      34.1 ps       1.000        595.0 ps
+TT      25.2 ps       0.739        439.4 ps
+FF      19.4 ps       0.569        338.3 ps
+======  ============  ===========  ==============
 
-=================================  ============  =========================================
-Path                               Length        Route
-=================================  ============  =========================================
-South pins to lower ``ant_`` pins  about 60 um   12 um channel, up the spine, 20 um across
-South pins to upper ``ant_`` pins  about 255 um  lower partition, row channel, southern
-                                                 third of the upper partition, 20 um across
-Spine centre to ``cfg_`` pins      about 185 um  northern third of an upper partition
-Link FIFO to ``link_`` pins        about 30 um   FIFO beside its partition's link pins
-Reset register to ``rst_n``        about 100 um  spine centre to a middle third
-=================================  ============  =========================================
+The block's own trees bracket this ratio. On the routed top of run 15 the
+mean arrival of the top's registers is 520.9 ps at SS and 281.2 ps at FF
+(0.540), and the partition's sign-off mean of run 10 is 233.9 ps at SS and
+141.5 ps at FF (0.605).
 
-A repeated wire on M4 or M5 at SS is taken as 0.56 ps/um: a BUFx4 every 50 um
-at about 23 ps, and a 50 um segment (1.0 kohm, 9.5 fF by the platform's wire
-values) adding about 5 ps. This is an estimate until the top is placed.
+Port delays count from a level's mean register arrival, which is sign-off's
+convention. At the top, the chip-facing ports (``ant*`` and ``chan_*``) add
+the offset from that mean to the chip's edge of the same corner. The
+constraints take the mean from the session that reads them, once the tree
+is built (``mean_clock_arrival``), and the corner from the sign-off command
+or the flow. Before the tree the ideal latency of 555 ps stands in for the
+mean, which gives an offset of 40 ps. Flat timing reads the top's
+constraints on the flat design, where the partitions' registers raise the
+mean, so its offset is smaller by as much and its edge lands at the same
+absolute time as the top's. A flow session that holds SS and FF together
+takes the larger of the two offsets, because that one is the tighter for
+the setup of the inputs and for the hold of the outputs. The next table
+gives the delays of the functional mode against the mean.
+
+==================  ================  ====================  ==========================
+Ports               Max delay         Min delay             Reason
+==================  ================  ====================  ==========================
+``ant*`` in         445 ps + offset   0                     sample launched at the
+                                                            chip's edge
+``chan_ready`` in   355 ps + offset   0                     ready launched at the
+                                                            chip's edge
+``chan_*`` out      355 ps            minus the offset      held until the chip's edge
+``h*``              1.1 ns            0                     ``hclk`` is not tied to
+                                                            the chip's tree
+==================  ================  ====================  ==========================
+
+The references agree on the routed top of run 20. At FF the top alone
+measures a mean of 279.1 ps and an offset of 59.2 ps, and flat timing a
+mean of 308.3 ps and an offset of 30.0 ps, so both place the edge at
+338.3 ps. The channel outputs then hold at FF by +96.4 ps at the top alone
+(worst ``chan_`` output) and +69.3 ps flat (``chan_q``), where the fixed
+offset of run 13 gave +8.4 ps and -11.0 ps. The two hold figures still
+differ, because the reference register flat timing picks lies in a
+partition and shares less of the clock path with the output registers, so
+common path pessimism removal gives it less back (runs, run 20).
+
+The input minimum stays at 0, that is at the mean, before the chip's edge,
+which is the earlier and therefore the safer arrival for hold. A port path
+that misses hold against the edge is repaired in the layout, and the edge
+is never moved to pass it.
 
 3. Functional mode budgets
 ==========================
 
-The budgets below are for mode ``func`` at 888.9 ps, in ps against the mean
-register arrival. Every minimum delay is 0. Every input is driven by
-BUFx4_ASAP7_75t_R and every output is loaded with 10 fF.
+Every port of the partition faces a register of the top, so its budgets
+come from the built top and not from the chip's edge. The figures below
+were measured on the routed top of run 15, with its extracted parasitics
+and the partition views of run 10, at SS and FF. For each port the top's
+report gives the data arrival D at the partition pin, or the latest time R
+by which the data must reach it, and the arrival T of the top's clock at
+the partition's clock pin. With M the partition's published mean latency
+(225.0 ps at SS, 136.9 ps at FF), the budgets are as follows.
 
-==================  =========  ===========  ===========  ==========================================
-Ports               Direction  Delay (max)  Inside       Outside (top) share
-==================  =========  ===========  ===========  ==========================================
-``ant_*``           in         650          212          485 at the top pin, 20 port buffer,
-                                                         145 repeated spine wire
-``rst_n``           in         450          412          50 clock to output, 60 fan-out tree,
-                                                         55 wire
-``cfg_*`` inputs    in         500          362          50 clock to output, 30 broadcast buffers,
-                                                         105 wire
-``link_ready``      in         250          612          50 clock to output, 40 wire and buffer
-``scan_en``         in         400          462          held by the tester, buffered in the spine
-``scan_in*``        in         400          462          last flop of the top's chain segment
-``cfg_rdata*``      out        500          362          105 wire, 40 partition mux, 30 setup
-``link_*``          out        200          662          55 FIFO setup (derated), 20 wire, 25
-                                                         write enable gate, 20 early FIFO clock
-``stat_*``          out        500          362          top counters, registered on entry
-``scan_out*``       out        400          462          first flop of the top's next segment
-==================  =========  ===========  ===========  ==========================================
+==================  ==================================================
+Budget              Derivation
+==================  ==================================================
+Input, max          D - T(early) - 1.05 M
+Input, min          D - T(late) - 0.95 M
+Output, max         period + T(late) + 0.95 M - R
+Output, min         T(early) + 1.05 M - R
+==================  ==================================================
 
-The inside column is the period less the budget and the 27 ps setup
-uncertainty. Every input but ``link_ready`` and ``scan_en`` is captured by a
-flop at the boundary, and every output comes straight from a flop, so the
-inside share only has to carry a port buffer, the wire to the pin and a setup
-or clock to output time. ``link_ready`` enables the link register and the
-merge FIFO's read, so it keeps the largest share. ``scan_en`` is left free in
-this mode so that the chains get hold repair, and it reaches every scan flop
-and clock gate through a buffer tree.
+The factors on M are the constraints' derates, which the partition's own
+timing applies to its reference register. An input's delay therefore holds
+the top's launch, the spine path to the pin and the derate of the top's
+trunk, which the partition does not see on its own. For the antenna inputs
+of ``u_tree0`` the sample enters the top 445 ps plus the offset after the
+top's mean, takes 119.7 ps through the port buffer and the spine's
+repeaters, and the derate of the trunk adds about 30 ps. The worst instance
+sets each budget, with a margin of 5 ps rounded outward to 5 ps. A minimum
+that comes out positive is set to 0. The table gives the worst derived
+figures and the budgets in ps.
 
-The link is one cycle from the link register to the top FIFO's write port.
-Its hold margin comes from the FIFO clocks arriving no later than the link
-registers, so the link outputs keep a minimum delay of 0.
+==================  =====  =========  ===========  =========  ==========  ======
+Ports               Dir.   Derived    Worst        Budget     Derived     Budget
+                           max        instance     max        min         min
+==================  =====  =========  ===========  =========  ==========  ======
+``ant_*``           in     670.4      ``u_tree0``  680        -3.1 (FF)   -10
+``rst_n``           in     554.9      ``u_tree1``  560        55.0        0
+``cfg_*`` inputs    in     495.9      ``u_tree2``  505        5.8         0
+``link_ready``      in     187.0      ``u_tree0``  195        20.4        0
+``scan_in*``        in     504.9      ``u_tree1``  510        14.2        0
+``scan_en``         in     none                    400        none        0
+``cfg_rdata*``      out    546.2      ``u_tree2``  555        72.7        0
+``link_*``          out    587.0      ``u_tree2``  595        5.0         0
+``stat_*``          out    619.4      ``u_tree3``  625        24.9        0
+``scan_out*``       out    563.2      ``u_tree3``  570        36.5        0
+==================  =====  =========  ===========  =========  ==========  ======
+
+The inside share of a port is the period less its budget and the 27 ps
+setup uncertainty, 182 ps for the antenna inputs and 237 ps for the status
+outputs. Every input but ``link_ready`` and ``scan_en`` is captured by a
+flop at the boundary, and every output comes straight from a flop, so these
+shares carry a port buffer, the wire to the pin and a setup or clock to
+output time. The top holds ``scan_en`` constant in both modes, so it has no
+path to derive from and keeps the 400 ps first planned, which gives the
+chains hold repair in this mode.
+
+The antenna flops must capture within the window between the maximum and
+the minimum budget, and hold buffers lose about half their SS delay at FF,
+where the clock loses only 40%. The partition's ECO swaps the RVT hold
+buffers of an antenna input short of setup margin for SLVT ones, whose
+delay falls less from SS to FF. With budgets 5 ps tighter on every side
+that closed the window (run 18), but that netlist of 40,813 cells gave a
+core over the partition's outline. With the budgets above the partition
+misses hold at FF by 4.9 ps on ``ant_q[10]``, with setup at +7.6 ps at SS
+(run 19). Flat timing, which sees the top's own paths to those inputs,
+holds every path at FF by +7.8 ps or more (runs, runs 16 to 20).
+
+The outputs take far more than the first estimate, because the top does
+not register them at the pin. ``link_valid`` feeds the FIFO's status logic
+(about 460 ps at SS to ``not_empty``), and ``stat_drop`` the drop counters'
+adders. The link still holds its minimum of 0, because the FIFO clocks
+arrive before the link registers. The budgets are not a fixed point. The same derivation on the top of
+run 20, built against the partition of run 19, gives 643.5 ps for the link
+outputs, 635.9 ps for the status outputs, 618.0 ps for the scan outputs
+and -3.1 ps for the minimum of ``link_ready``, beyond their budgets,
+because the top placed its logic after those pins against a partition that
+delivered them early. The flat timing of the two runs still closes
+(section 2), and the next derivation must take these figures.
 
 4. Shift mode budgets
 =====================
@@ -180,20 +256,25 @@ The partition publishes the latency below with its abstract, in
 every register and SRAM clock pin of the routed, extracted layout, with the
 constraints' derates applied (the minimum is early, the maximum late) and
 without the port's driving cell, as the timing views hold it. The mean is
-the mean over the registers, midway between early and late (runs, run 10).
+the mean over the registers, midway between early and late. The budgets of
+section 3 were derived with the latency of run 10, and the partition of
+run 19 was built with them.
 
-======  ============  ============  ============
-Corner  Minimum (ps)  Maximum (ps)  Mean (ps)
-======  ============  ============  ============
-SS      195.7         261.6         225.0
-TT      146.5         197.5         168.7
-FF      118.5         162.1         136.9
-======  ============  ============  ============
+======  =====================  =====================
+Corner  Run 10, min/max/mean   Run 19, min/max/mean
+        (ps)                   (ps)
+======  =====================  =====================
+SS      195.7, 261.6, 225.0    250.2, 317.0, 281.0
+TT      146.5, 197.5, 168.7    189.9, 240.5, 213.2
+FF      118.5, 162.1, 136.9    153.3, 197.5, 174.2
+======  =====================  =====================
 
-The mean at SS is 25 ps under the 250 ps of section 1, so the top's trunk
-and its delay section carry about 330 ps for the mean insertion of 555 ps.
-The latency moved by up to 28 ps between layouts whose cores differ by a
-micron, because the builder clusters the registers anew each time, so the
+The mean of run 10 at SS is 25 ps under the 250 ps of section 1, so the
+top's trunk and its delay section carry about 330 ps for the mean insertion
+of 555 ps. The latency moved by up to 28 ps between layouts whose cores
+differ by a micron, and by 41 ps between runs 16 and 17 (281.0 ps and
+239.6 ps), whose netlists differ only by the budgets they were synthesized
+with, because the builder clusters the registers anew each time, so the
 top must take it from ``latency.txt`` of the layout that it is built
 against. A tree of RVT buffers came to a mean of 320 ps, with a wider spread,
 a third more hold buffers and half the setup margin (runs, run 8), so the

@@ -15,7 +15,8 @@ work, by readings that worked concrete cases through it: ordinary operation,
 limits and mode changes, and budgets across the boundaries. Findings R1 to R10
 come from the first reading. S1 to S5 come from a second reading of the
 revised plan, and T1 to T6 from a third reading of the specification's
-changes to the plan. The fixes of S1, S3 and S4 are part of the Nzega-CHN
+changes to the plan. The L findings come from a review of the plan's
+changes after the first full pass through layout and sign-off. The fixes of S1, S3 and S4 are part of the Nzega-CHN
 channelizer specification. The last column gives the run that covers each
 finding and its result at the commit that last changed this table.
 
@@ -287,6 +288,44 @@ the reason for none, and the check that covers it.
        matters.
      - Not tested. The loss follows from the prototype's response
        (specification, section 3.1).
+
+   * - L3
+     - The offset from the chip's edge to a level's mean was applied at every
+       level. The partition's mean of 225 ps gives an offset of 370 ps and an
+       antenna budget above the period, and ``link_ready`` and the ``cfg_``
+       ports face top registers, not the chip. Even with the top's 73 ps, the
+       antenna path of the upper partitions needs about 445 + 73 + 165 ps,
+       against the 650 ps that the partition was signed off with.
+     - high
+     - The offset applies to the chip-facing ports alone (``ant*``,
+       ``chan_*``). Every partition port group gets its budget from the built
+       top: the data arrival or required time at the partition pin, the top's
+       clock at the partition's clock pin and the partition's published mean
+       (split_tree clock latency and budgets, section 3). The antenna budget
+       is now 680 ps, and the outputs take 555 to 625 ps, because the top
+       does not register them at the pin.
+     - Partition sign-off (slack, clocks, electrical, sdc, constrained) with
+       the derived budgets, run 19: setup +7.6 ps at SS, hold -4.9 ps at FF
+       on ``ant_q[10]``. Fails. Run 18, with budgets 5 ps tighter, passed
+       slack but its netlist was over the outline. Flat timing of runs 19
+       and 20: setup +18.4 ps at SS, hold +7.8 ps at FF. Timing closes, and
+       the check fails only on 199 drivers without parasitics.
+   * - L4
+     - There was no single chip edge at FF. The same 73 ps offset, added to
+       each session's own mean, put the edge about 19 ps later in flat timing
+       than at the top alone, so ``chan_q`` passed hold at the top
+       (+8.4 ps) and failed flat (-11.0 ps). A mean typed in as 522 ps also
+       goes stale when the tree is rebuilt.
+     - medium
+     - The chip's edge is one absolute time per corner, 595 ps at SS and
+       338.3 ps at FF, scaled by the delay of one trunk stage of the kit
+       (split_tree clock latency and budgets, section 2). The offset is the
+       edge less the mean measured in the session that reads the
+       constraints, and no mean is typed in.
+     - Top sign-off of run 20 and flat timing of runs 19 and 20: both place
+       the FF edge at 338.3 ps (means 279.1 and 308.3 ps, offsets 59.2 and
+       30.0 ps). Channel output hold at FF +96.4 ps at the top, ``chan_q``
+       +69.3 ps flat. Passes.
 
 2. Found sound
 ==============

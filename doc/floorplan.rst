@@ -277,37 +277,19 @@ output that changes at 510 ps would break the demodulator's hold at 595 ps.
 
 The ``dsp_clk`` tree is built to a mean arrival of 555 ps at SS with the
 constraints' 5% late derate, so that every sink lies under 595 ps with that
-derate. The port budgets count from the mean without derate, which sign-off
-measures at 522 ps on that tree (runs, run 13). A mean of 555 ps without
-derate cannot be had inside the limit. It would need about 35 ps more on
-every branch, and the partitions' latest registers lie within 5 ps of
-595 ps in the flow's clock report of run 14 (591.8 ps), because the partition's own spread of 66 ps is wider
-than the 40 ps between such a mean and the limit. The tree keeps its aim,
-and the constraints take the offset from the measured mean instead: the
-73 ps (595 - 522 ps) between the chip's clock and the mean is added to the
-maximum input delay of ``ant*`` and ``chan_ready`` and taken off the minimum
-output delay of the ``chan_`` outputs. The next table gives the resulting
-delays of the functional mode, counted from the mean arrival.
-
-=================  ===============  ===============  ===================================
-Ports              Max delay        Min delay        Reason
-=================  ===============  ===============  ===================================
-``ant*``           518 ps input     0 input          445 ps budget, 73 ps offset
-``chan_ready``     428 ps input     0 input          355 ps budget, 73 ps offset
-``chan_*`` out     355 ps output    -73 ps output    output held until 73 ps past the
-                                                     mean, that is past the chip's edge
-``h*``             1.1 ns           0                ``hclk`` is not tied to the chip's
-                                                     tree
-=================  ===============  ===============  ===================================
-
-The offset is a fixed figure at every corner. At FF the chip's own tree is
-faster too, so the offset is pessimistic there, which costs a few hold buffers
-on the channel outputs and nothing else. The mean arrival is checked in sign-off's
-clock report, and the offset must follow it if the tree changes.
+derate. Sign-off counts the mean without the derate, about 522 ps on that
+tree (runs, run 13). A mean of 555 ps without derate cannot be had inside
+the limit, because the partition's own spread of 66 ps is wider than the
+40 ps between such a mean and the limit. The tree keeps its aim, and the
+constraints place the chip's edge at one absolute time per corner instead
+(595 ps at SS), with the offset from the mean measured in each session.
+The edges, their scaling to TT and FF and the resulting delays are given in
+split_tree clock latency and budgets, section 2.
 
 The partition's published latency is its own share of the 555 ps, and the top
-trunk makes up the rest. The partition's own port budgets count from its own
-mean arrival and are derived in Partition port budgets.
+trunk makes up the rest. The partition's ports face the top's registers, so
+its own budgets count from its own mean arrival and are derived from the
+built top (split_tree clock latency and budgets, section 3).
 
 Until the tree is built, the constraints stand 555 ps of ideal latency in for
 it on ``dsp_clk``. The timer takes the tree that a partition's timing view
@@ -415,8 +397,8 @@ partition's link register. The FIFO's write port still needs 50 ps of hold
 The branches are then balanced to their aims, measured at SS with the
 constraints' late derate. The spine's registers aim at the mean of 555 ps.
 The partition pins aim at 555 ps less the partition's published mean, but
-no later than 590 ps less its published maximum, so that the partition's
-latest register stays within the 595 ps limit. That second bound is the one
+no later than 580 ps less its published maximum, so that the partition's
+latest register stays 15 ps within the 595 ps limit. That second bound is the one
 that holds, because the partition's own spread (69 ps at SS) is wider than
 the 40 ps between the mean and the limit. Delay stages (BUFx4) go into the
 common trunk as far as both branches need them and into the branch that
@@ -444,8 +426,8 @@ Whole design                        514.3        581.1
 The skew over the whole design is 66.7 ps and the latest sink 581.1 ps,
 within the 100 ps and 595 ps limits. These are late arrivals, with the
 constraints' 5% derate. The sign-off command counts the mean without it and
-gave 521.9 ps for the same tree (runs, run 13), which sets the offset of
-section 7.
+gave 521.9 ps for the same tree (runs, run 13). The constraints measure it
+again in each session (section 7).
 
 11. Routing, ECO and GDS
 ========================
