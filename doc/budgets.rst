@@ -91,7 +91,7 @@ Ports               Max delay         Min delay             Reason
                                                             the chip's tree
 ==================  ================  ====================  ==========================
 
-The references agree on the routed top of run 20. At FF the top alone
+The references agree on the routed top of run 24. At FF the top alone
 measures a mean of 279.1 ps and an offset of 59.2 ps, and flat timing a
 mean of 308.3 ps and an offset of 30.0 ps, so both place the edge at
 338.3 ps. The channel outputs then hold at FF by +96.4 ps at the top alone
@@ -99,7 +99,7 @@ mean of 308.3 ps and an offset of 30.0 ps, so both place the edge at
 offset of run 13 gave +8.4 ps and -11.0 ps. The two hold figures still
 differ, because the reference register flat timing picks lies in a
 partition and shares less of the clock path with the output registers, so
-common path pessimism removal gives it less back (runs, run 20).
+common path pessimism removal gives it less back (runs, run 24).
 
 The input minimum stays at 0, that is at the mean, before the chip's edge,
 which is the earlier and therefore the safer arrival for hold. A port path
@@ -168,18 +168,18 @@ the minimum budget, and hold buffers lose about half their SS delay at FF,
 where the clock loses only 40%. The partition's ECO swaps the RVT hold
 buffers of an antenna input short of setup margin for SLVT ones, whose
 delay falls less from SS to FF. With budgets 5 ps tighter on every side
-that closed the window (run 18), but that netlist of 40,813 cells gave a
+that closed the window (run 22), but that netlist of 40,813 cells gave a
 core over the partition's outline. With the budgets above the partition
 misses hold at FF by 4.9 ps on ``ant_q[10]``, with setup at +7.6 ps at SS
-(run 19). Flat timing, which sees the top's own paths to those inputs,
-holds every path at FF by +7.8 ps or more (runs, runs 16 to 20).
+(run 23). Flat timing, which sees the top's own paths to those inputs,
+holds every path at FF by +7.8 ps or more (runs, runs 20 to 24).
 
 The outputs take far more than the first estimate, because the top does
 not register them at the pin. ``link_valid`` feeds the FIFO's status logic
 (about 460 ps at SS to ``not_empty``), and ``stat_drop`` the drop counters'
 adders. The link still holds its minimum of 0, because the FIFO clocks
 arrive before the link registers. The budgets are not a fixed point. The same derivation on the top of
-run 20, built against the partition of run 19, gives 643.5 ps for the link
+run 24, built against the partition of run 23, gives 643.5 ps for the link
 outputs, 635.9 ps for the status outputs, 618.0 ps for the scan outputs
 and -3.1 ps for the minimum of ``link_ready``, beyond their budgets,
 because the top placed its logic after those pins against a partition that
@@ -258,10 +258,10 @@ constraints' derates applied (the minimum is early, the maximum late) and
 without the port's driving cell, as the timing views hold it. The mean is
 the mean over the registers, midway between early and late. The budgets of
 section 3 were derived with the latency of run 10, and the partition of
-run 19 was built with them.
+run 23 was built with them.
 
 ======  =====================  =====================
-Corner  Run 10, min/max/mean   Run 19, min/max/mean
+Corner  Run 10, min/max/mean   Run 23, min/max/mean
         (ps)                   (ps)
 ======  =====================  =====================
 SS      195.7, 261.6, 225.0    250.2, 317.0, 281.0
@@ -272,7 +272,7 @@ FF      118.5, 162.1, 136.9    153.3, 197.5, 174.2
 The mean of run 10 at SS is 25 ps under the 250 ps of section 1, so the
 top's trunk and its delay section carry about 330 ps for the mean insertion
 of 555 ps. The latency moved by up to 28 ps between layouts whose cores
-differ by a micron, and by 41 ps between runs 16 and 17 (281.0 ps and
+differ by a micron, and by 41 ps between runs 20 and 21 (281.0 ps and
 239.6 ps), whose netlists differ only by the budgets they were synthesized
 with, because the builder clusters the registers anew each time, so the
 top must take it from ``latency.txt`` of the layout that it is built

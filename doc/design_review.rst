@@ -305,9 +305,9 @@ the reason for none, and the check that covers it.
        is now 680 ps, and the outputs take 555 to 625 ps, because the top
        does not register them at the pin.
      - Partition sign-off (slack, clocks, electrical, sdc, constrained) with
-       the derived budgets, run 19: setup +7.6 ps at SS, hold -4.9 ps at FF
-       on ``ant_q[10]``. Fails. Run 18, with budgets 5 ps tighter, passed
-       slack but its netlist was over the outline. Flat timing of runs 19
+       the derived budgets, run 23: setup +7.6 ps at SS, hold -4.9 ps at FF
+       on ``ant_q[10]``. Fails. Run 22, with budgets 5 ps tighter, passed
+       slack but its netlist was over the outline. Flat timing of runs 23
        and 20: setup +18.4 ps at SS, hold +7.8 ps at FF. Timing closes, and
        the check fails only on 199 drivers without parasitics.
    * - L4
@@ -322,7 +322,7 @@ the reason for none, and the check that covers it.
        (split_tree clock latency and budgets, section 2). The offset is the
        edge less the mean measured in the session that reads the
        constraints, and no mean is typed in.
-     - Top sign-off of run 20 and flat timing of runs 19 and 20: both place
+     - Top sign-off of run 24 and flat timing of runs 23 and 24: both place
        the FF edge at 338.3 ps (means 279.1 and 308.3 ps, offsets 59.2 and
        30.0 ps). Channel output hold at FF +96.4 ps at the top, ``chan_q``
        +69.3 ps flat. Passes.

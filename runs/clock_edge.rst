@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. clock_edge.rst
-.. Chip clock edge and partition budgets, runs 16 to 20
+.. Chip clock edge and partition budgets, runs 20 to 24
 .. ==========================================================================
 
 ====================================================
-Chip clock edge and partition budgets, runs 16 to 20
+Chip clock edge and partition budgets, runs 20 to 24
 ====================================================
 
 1. Cause
@@ -40,7 +40,7 @@ the antenna inputs missed hold by 32.2 ps at FF with setup at +0.2 ps. The
 next table gives the runs.
 
 =====================================  ===============  ===============  ===============  ===============
-Item                                   Run 16           Run 17           Run 18           Run 19
+Item                                   Run 20           Run 21           Run 22           Run 23
 =====================================  ===============  ===============  ===============  ===============
 Antenna budget, max and min            680, -10 ps      675, -5 ps       675, -5 ps       680, -10 ps
 ECO                                    misses only      misses only      under margin,    under margin,
@@ -53,7 +53,7 @@ Hold WNS, func FF                      -4.9 ps          +7.4 ps          +8.3 ps
 clocks, electrical, sdc, constrained   pass             not finished     electrical pass  pass
 =====================================  ===============  ===============  ===============  ===============
 
-Run 16 missed hold on the antenna inputs at FF, 23 endpoints by 67 ps in
+Run 20 missed hold on the antenna inputs at FF, 23 endpoints by 67 ps in
 all:
 
 .. code-block:: text
@@ -63,27 +63,27 @@ all:
 The antenna flops must capture within the window between the maximum and
 the minimum budget. Hold buffers lose about half their SS delay at FF,
 where the clock loses only 40%, so the margins added to the derived figures
-took what the window had. Run 17 set the budgets to the derived figures
+took what the window had. Run 21 set the budgets to the derived figures
 rounded outward to 5 ps. It met hold but missed setup on the same inputs by
 4.2 ps at SS, where the flow's own session had seen +0.4 ps and left the
 ECO idle, because sign-off times one corner at a time and takes its own
-reference register for the port budgets. Run 18 lets the ECO repair any
+reference register for the port budgets. Run 22 lets the ECO repair any
 slack under its margins (6 ps for setup) and, on an antenna input under
 the setup margin, swaps the RVT hold buffers for SLVT ones, which keep more
 of their delay at FF. It passed slack, but its netlist of 40,813 cells gave
 a core over the outline (26,413 um2 against 26,300 um2), and the top's
 floorplan could then not fit the antenna pins in their region
-(PPL-0093). Run 19 returns to the budgets of run 16 with the ECO of run 18.
-Its netlist and tree are those of run 16, and the ECO swapped 9 buffers,
+(PPL-0093). Run 23 returns to the budgets of run 20 with the ECO of run 22.
+Its netlist and tree are those of run 20, and the ECO swapped 9 buffers,
 but the flow still saw hold at -6.3 ps after repair, and sign-off gave the
-same miss as run 16 (-4.9 ps on ``ant_q[10]``). The swap only frees setup,
+same miss as run 20 (-4.9 ps on ``ant_q[10]``). The swap only frees setup,
 and buying 5 ps of hold at FF costs about 9 ps of setup at SS with any
-buffer of the kit, against the 7.6 ps that run 19 has.
+buffer of the kit, against the 7.6 ps that run 23 has.
 
 4. Top run
 ==========
 
-Run 20 took the top from synthesis to GDS against the partition of run 19,
+Run 24 took the top from synthesis to GDS against the partition of run 23,
 in the same folder, and was judged by sign-off's slack, clocks, sdc and
 constrained checks, which all passed. The partition's published maximum of
 317.0 ps set the partition pins' aim at 263.0 ps (580 ps less the maximum),
@@ -119,7 +119,7 @@ The worst setup at SS is an antenna input into the partition's view
 (``ant3_i[4]``, +21.6 ps).
 
 Flat timing (the project's flat script) read both levels as sign-off
-wrote them, the top of run 20 and the partition of run 19, with their
+wrote them, the top of run 24 and the partition of run 23, with their
 extracted parasitics, and the top's constraints. The next lines are its
 verdicts.
 
@@ -159,12 +159,12 @@ register that shares the spine tree.
 5. Not run or not checked
 =========================
 
-The partition's hold miss of run 19 is open. The partition's equivalence,
+The partition's hold miss of run 23 is open. The partition's equivalence,
 structure, drc, lvs, goals and other sign-off checks were not run on these
 layouts, and neither were the top's electrical, ir, drc and other checks.
-The sign-off runs of runs 17 and 18 were stopped once their slack (and for
-run 18 electrical) had reported. The budgets were derived from the top of
+The sign-off runs of runs 21 and 22 were stopped once their slack (and for
+run 22 electrical) had reported. The budgets were derived from the top of
 run 15, built against the partition of run 10. Derived again on the top of
-run 20, the link, status and scan outputs and the minimum of
+run 24, the link, status and scan outputs and the minimum of
 ``link_ready`` lie beyond their budgets (split_tree clock latency and
 budgets, section 3). The scan chains were not simulated.

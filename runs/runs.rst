@@ -49,13 +49,13 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 14    nzega_chn   d55a9c4       ECO         +12.1      0.0       +11.4       0      0          1752
 14    nzega_chn   d55a9c4       sign-off    not run    not run   not run     n/a    0          1752
 15    nzega_chn   014640c       ECO         +3.7       0.0       +10.8       0      0          not recorded
-16    split_tree  uncommitted   sign-off    +7.9       0.0       -4.9        n/a    n/a        not recorded
-17    split_tree  cd20185       sign-off    -4.2       0.0       +7.4        n/a    n/a        not recorded
-18    split_tree  0fa8ec3       sign-off    +2.9       0.0       +8.3        n/a    n/a        7835
-19    split_tree  3a8b4dc       ECO         +1.3       0.0       -6.3        n/a    0          7818
-19    split_tree  3a8b4dc       sign-off    +7.6       0.0       -4.9        n/a    0          7818
-20    nzega_chn   e323314       ECO         +16.4      0.0       +5.0        0      0          not recorded
-20    nzega_chn   e323314       sign-off    +21.6      0.0       +7.9        0      not run    not recorded
+20    split_tree  uncommitted   sign-off    +7.9       0.0       -4.9        n/a    n/a        not recorded
+21    split_tree  cd20185       sign-off    -4.2       0.0       +7.4        n/a    n/a        not recorded
+22    split_tree  0fa8ec3       sign-off    +2.9       0.0       +8.3        n/a    n/a        7835
+23    split_tree  3a8b4dc       ECO         +1.3       0.0       -6.3        n/a    0          7818
+23    split_tree  3a8b4dc       sign-off    +7.6       0.0       -4.9        n/a    0          7818
+24    nzega_chn   e323314       ECO         +16.4      0.0       +5.0        0      0          not recorded
+24    nzega_chn   e323314       sign-off    +21.6      0.0       +7.9        0      not run    not recorded
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -81,6 +81,6 @@ The records below give the cause and the fix of each deciding run.
   (``nzega_chn_ir.rst``)
 * Run 15, wider and denser M5 straps over the spine's SRAMs
   (``nzega_chn_ir.rst``)
-* Runs 16 to 20, the chip's clock edge per corner, the partition's budgets
+* Runs 20 to 24, the chip's clock edge per corner, the partition's budgets
   derived from the routed top, and both levels rebuilt against them
   (``clock_edge.rst``)
