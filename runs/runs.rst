@@ -60,6 +60,13 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 18    nzega_chn   c4bc298       sign-off    +14.7      0.0       +10.3       n/a    0          1768
 19    nzega_chn   cd1537f       ECO         +13.0      0.0       +6.9        0      0          1757
 19    nzega_chn   cd1537f       sign-off    +12.6      0.0       +6.7        n/a    not run    1757
+20    split_tree  uncommitted   sign-off    +7.9       0.0       -4.9        n/a    n/a        not recorded
+21    split_tree  cd20185       sign-off    -4.2       0.0       +7.4        n/a    n/a        not recorded
+22    split_tree  0fa8ec3       sign-off    +2.9       0.0       +8.3        n/a    n/a        7835
+23    split_tree  3a8b4dc       ECO         +1.3       0.0       -6.3        n/a    0          7818
+23    split_tree  3a8b4dc       sign-off    +7.6       0.0       -4.9        n/a    0          7818
+24    nzega_chn   e323314       ECO         +16.4      0.0       +5.0        0      0          not recorded
+24    nzega_chn   e323314       sign-off    +21.6      0.0       +7.9        0      not run    not recorded
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -95,3 +102,6 @@ The records below give the cause and the fix of each deciding run.
   M8 and M9 straps, M7 on the kit's V6 bars, V7 tabs, strap-only bumps on a
   checkerboard and the bump list written by the floorplan, then the spine's
   trunks kept to M3 and M5 (Nzega-CHN top level: power grid, runs 16 to 18)
+* Runs 20 to 24, the chip's clock edge per corner, the partition's budgets
+  derived from the routed top, and both levels rebuilt against them
+  (``clock_edge.rst``)

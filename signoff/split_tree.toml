@@ -39,47 +39,52 @@ sdc  = ["constraints/split_tree/shift.sdc"]
 [[timing.port]]
 name = ["ant_*"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [-0.01, 0.68]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = ["cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.505]
 
 [[timing.port]]
 name = ["cfg_rdata*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = ["link_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.195]
 
 [[timing.port]]
 name = ["link_valid", "link_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.2]
+output_ns = [0.0, 0.595]
 
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.625]
 
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
 
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.51]
+
+[[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.57]
 
 # Port budgets, scan shift (Partition port budgets, section 4)
 [[timing.port]]
