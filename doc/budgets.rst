@@ -142,7 +142,7 @@ figures and the budgets in ps.
 Ports               Dir.   Derived    Worst        Budget     Derived     Budget
                            max        instance     max        min         min
 ==================  =====  =========  ===========  =========  ==========  ======
-``ant_*``           in     670.4      ``u_tree0``  680        -3.1 (FF)   -10
+``ant_*``           in     670.4      ``u_tree0``  680        -3.1 (FF)   0
 ``rst_n``           in     554.9      ``u_tree1``  560        55.0        0
 ``cfg_*`` inputs    in     495.9      ``u_tree2``  505        5.8         0
 ``link_ready``      in     187.0      ``u_tree0``  195        20.4        0
@@ -168,11 +168,15 @@ the minimum budget, and hold buffers lose about half their SS delay at FF,
 where the clock loses only 40%. The partition's ECO swaps the RVT hold
 buffers of an antenna input short of setup margin for SLVT ones, whose
 delay falls less from SS to FF. With budgets 5 ps tighter on every side
-that closed the window (run 22), but that netlist of 40,813 cells gave a
-core over the partition's outline. With the budgets above the partition
-misses hold at FF by 4.9 ps on ``ant_q[10]``, with setup at +7.6 ps at SS
-(run 23). Flat timing, which sees the top's own paths to those inputs,
-holds every path at FF by +7.8 ps or more (runs, runs 20 to 24).
+that closed the window (run 22), but that netlist of 40,813 cells asked for
+a core over the partition's outline. With a minimum of -10 ps the partition
+missed hold at FF by 4.9 ps on ``ant_q[10]``, with setup at +7.6 ps at SS
+(run 23), and no buffer of the kit buys 5 ps at FF for less than 9 ps at SS.
+The antenna minimum is therefore 0, as first planned, and the top meets it:
+the partition's timing views carry the hold checks of its antenna inputs, so
+the top's hold repair pads the few antenna paths of the lower partitions
+that reach the pin early. Flat timing, which sees the top's own paths to
+those inputs, checks the result.
 
 The outputs take far more than the first estimate, because the top does
 not register them at the pin. ``link_valid`` feeds the FIFO's status logic

@@ -39,7 +39,7 @@ sdc  = ["constraints/split_tree/shift.sdc"]
 [[timing.port]]
 name = ["ant_*"]
 modes = ["func"]
-input_ns = [-0.01, 0.68]
+input_ns = [0.0, 0.68]
 
 [[timing.port]]
 name = ["rst_n"]

@@ -37,8 +37,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival dsp_clk]
 
 # Every port faces a register of the top, and the budgets come from the built
-# top. The antenna minimum is negative because the top's path can reach the
-# pin before the partition's mean register arrival.
+# top. The top pads its own antenna paths where they would reach the pin
+# before the partition's mean register arrival.
 
 # Reset
 set_input_delay  {*}$outside -max 560 [get_ports rst_n]
@@ -47,7 +47,7 @@ set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 # Antenna
 set antenna [get_ports {ant_valid ant_i[*] ant_q[*]}]
 set_input_delay  {*}$outside -max 680 $antenna
-set_input_delay  {*}$outside -min -10 $antenna
+set_input_delay  {*}$outside -min 0   $antenna
 
 # Configuration
 set configuration [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]

@@ -68,35 +68,11 @@ proc read_wire_parasitics {} {
 # Partition latency
 # ----------------------------------------------------------------------------
 # The routed partition publishes its SS latency, minimum, maximum and mean,
-# in a file beside its views. Without it, the views are those of a placed
-# partition, which has no tree.
+# in its SS timing view, which the top is built against.
+source flow/common/latency.tcl
+
 proc partition_latency {} {
-  set file [file join [file dirname $::env(TREE_LEF)] latency.txt]
-  if {[file exists $file]} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    foreach line [split $text \n] {
-      set words [regexp -all -inline {[-0-9.eE+]+|[A-Za-z_]+} $line]
-      if {[lsearch -exact $words SS] < 0} continue
-      set numbers [lmap word $words { if {![string is double -strict $word]} continue; set word }]
-      if {[llength $numbers] >= 2} {
-        lassign $numbers low high mean
-        if {$mean eq ""} {
-          set mean [expr {($low + $high) / 2.0}]
-        }
-        # The file may give ns or ps
-        if {$high < 5.0} {
-          set low  [expr {$low * 1000.0}]
-          set high [expr {$high * 1000.0}]
-          set mean [expr {$mean * 1000.0}]
-        }
-        puts [format "latency: partition publishes %.1f to %.1f ps, mean %.1f ps, at SS (%s)" $low $high $mean $file]
-        return [list $low $high $mean]
-      }
-    }
-    error "latency: no SS line with a minimum and maximum in $file"
-  }
-  puts "latency: no published latency, so the views are taken as those of a partition without a tree"
-  return {0.0 0.0 0.0}
+  set latency [published_latency $::env(TREE_LIB) SS]
+  puts [format "latency: partition publishes %.1f to %.1f ps, mean %.1f ps, at SS (%s)" {*}$latency $::env(TREE_LIB)]
+  return $latency
 }

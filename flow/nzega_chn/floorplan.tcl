@@ -56,9 +56,12 @@ set die_height [expr {$row_height * ceil($die_height / $row_height - 1e-6)}]
 puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f, spine %.3f um" \
   $tree_width $tree_height $die_width $die_height [expr {$die_width / $die_height}] $spine_width]
 
+# The core stops one row short of the south and north edges, because the
+# cells' wells and implants reach past their row and would stand outside
+# the die in the GDS.
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 set spine_west [expr {$edge_channel + $tree_width}]

@@ -5,7 +5,7 @@
 
 # The stages below follow place-nzega_chn of the Makefile and read the
 # partition's final views: abstract, SS and FF timing, latency and GDS.
-TOP_STAGE_TCL := flow/$(TOP)/settings.tcl flow/$(TOP)/corners.tcl flow/$(TOP)/clock_report.tcl \
+TOP_STAGE_TCL := flow/$(TOP)/settings.tcl flow/$(TOP)/corners.tcl flow/common/latency.tcl flow/$(TOP)/clock_report.tcl \
                  flow/common/checks.tcl
 TOP_TREE_VIEWS := $(TREE_DIR)/$(TREE).lef $(foreach corner,SS FF,$(TREE_DIR)/$(TREE)_$(corner).lib) \
                   $(TREE_DIR)/latency.txt

@@ -62,6 +62,12 @@ set row_height 0.27
 set site_width 0.054
 set core_height [expr {2 * $row_height * ceil($core_height / (2 * $row_height))}]
 set core_width  [expr {$site_width * ceil($core_width / $site_width)}]
+
+# The outline is frozen since RTL freeze. The sizing above only reports
+# the core that the netlist would ask for.
+puts [format "floorplan: the netlist asks for a core of %.3f x %.3f um, the frozen core is %.3f x %.3f um" \
+  $core_width $core_height {*}$frozen_core]
+lassign $frozen_core core_width core_height
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

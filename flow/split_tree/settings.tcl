@@ -17,6 +17,9 @@ set utilization     0.54
 set growth          0.135
 set aspect          1.16
 set core_margin     1.08
+
+# Core frozen at RTL freeze, from the routed cell area of run 10
+set frozen_core     {172.206 148.500}
 set site            asap7sc7p5t
 
 # ----------------------------------------------------------------------------
