@@ -15,7 +15,7 @@ work, by readings that worked concrete cases through it: ordinary operation,
 limits and mode changes, and budgets across the boundaries. Findings R1 to R10
 come from the first reading. S1 to S5 come from a second reading of the
 revised plan, and T1 to T6 from a third reading of the specification's
-changes to the plan. The L findings come from a review of the plan's
+changes to the plan. Findings L1 to L5 come from a review of the plan's
 changes after the first full pass through layout and sign-off. The fixes of S1, S3 and S4 are part of the Nzega-CHN
 channelizer specification. The last column gives the run that covers each
 finding and its result at the commit that last changed this table.
@@ -288,25 +288,33 @@ the reason for none, and the check that covers it.
        matters.
      - Not tested. The loss follows from the prototype's response
        (specification, section 3.1).
-   * - L5
-     - With the partitions first in each chain, ``scan_in`` feeds a
-       ``dsp_clk`` flop in ``u_tree0`` while the constraints timed it on
-       ``hclk``, and ``scan_out`` leaves an ``hclk`` flop while they timed
-       it on ``dsp_clk``. In shift, a minimum delay of 0 against the early
-       ``hclk`` arrival misses hold at ``u_tree0``, whose flops are clocked
-       at 514 to 581 ps. Timed that way, the layout of run 19 misses by
-       193.8 ps at ``scan_in`` and 134.8 ps at ``scan_out`` (SS).
-     - medium
-     - The top's segment runs ``dsp_clk`` flops, a lockup latch on
-       ``dsp_clk`` and then ``hclk`` flops. ``scan_in`` is timed on
-       ``dsp_clk`` and ``scan_out`` on ``hclk`` in both modes, with budgets
-       derived in split_tree clock latency and budgets, section 9.
-     - Top sign-off slack of run 19 (equiv, rtl, crossings, structure and
-       slack only), with shift hold +6.7 ps at FF over the whole design.
-       Timed hop by hop on the flow's extracted parasitics, ``scan_in``
-       keeps +54.0 ps and ``scan_out`` +114.1 ps at FF. The scan shift
-       check passes on the routed netlists.
-
+   * - L1
+     - The spine's M7 was to be left sparse for signal trunks. A 6.08 um link
+       FIFO drawing 12.2 mA between two VDD straps once their pitch passes
+       about 6.6 um sends its current sideways over three 0.288 um M6
+       straps, about 19 mV before any mesh drop, against the top's 12.6 mV
+       (run 12 read 85.5 mV there).
+     - high
+     - M7 straps of both rails at 2.16 um over the whole die, every spine
+       SRAM included, and signal wires up to M6, so the spine's vertical
+       trunks run on M3 and M5 (split_tree clock latency and budgets,
+       section 10).
+     - Top sign-off ir of run 18: 1.59% on VDD and 1.18% on VSS against
+       2.0%, link FIFOs at 4.3 to 6.5 mV. Passes.
+   * - L2
+     - A dense mesh of interleaved 2 um M8 and M9 straps 3 um apart leaves no
+       room for a bump pad: a 16 um M9 pad centred on a VDD strap covers the
+       VSS straps beside it, is itself an M9.W.5 marker, and feed points 2 um
+       off its centre land on VSS metal.
+     - high
+     - No M9 shape is wider than 2 um. A bump is drawn as its supply pin on
+       the straps of its own rail within its footprint, and the analysis
+       feeds it at points on that metal, which the floorplan writes to the
+       bump list that sign-off reads.
+     - Top sign-off grid, ir, lvs and drc of run 18's layout pass, drc on
+       264 of the die's 1,320 windows with no marker outside the rules that
+       stock blocks break too (the run 15 layout had 63 M9.W.5 markers).
+       Passes.
    * - L3
      - The offset from the chip's edge to a level's mean was applied at every
        level. The partition's mean of 225 ps gives an offset of 370 ps and an
@@ -326,7 +334,7 @@ the reason for none, and the check that covers it.
        the derived budgets, run 23: setup +7.6 ps at SS, hold -4.9 ps at FF
        on ``ant_q[10]``. Fails. Run 22, with budgets 5 ps tighter, passed
        slack but its netlist was over the outline. Flat timing of runs 23
-       and 20: setup +18.4 ps at SS, hold +7.8 ps at FF. Timing closes, and
+       and 24: setup +18.4 ps at SS, hold +7.8 ps at FF. Timing closes, and
        the check fails only on 199 drivers without parasitics.
    * - L4
      - There was no single chip edge at FF. The same 73 ps offset, added to
@@ -344,6 +352,24 @@ the reason for none, and the check that covers it.
        the FF edge at 338.3 ps (means 279.1 and 308.3 ps, offsets 59.2 and
        30.0 ps). Channel output hold at FF +96.4 ps at the top, ``chan_q``
        +69.3 ps flat. Passes.
+   * - L5
+     - With the partitions first in each chain, ``scan_in`` feeds a
+       ``dsp_clk`` flop in ``u_tree0`` while the constraints timed it on
+       ``hclk``, and ``scan_out`` leaves an ``hclk`` flop while they timed
+       it on ``dsp_clk``. In shift, a minimum delay of 0 against the early
+       ``hclk`` arrival misses hold at ``u_tree0``, whose flops are clocked
+       at 514 to 581 ps. Timed that way, the layout of run 19 misses by
+       193.8 ps at ``scan_in`` and 134.8 ps at ``scan_out`` (SS).
+     - medium
+     - The top's segment runs ``dsp_clk`` flops, a lockup latch on
+       ``dsp_clk`` and then ``hclk`` flops. ``scan_in`` is timed on
+       ``dsp_clk`` and ``scan_out`` on ``hclk`` in both modes, with budgets
+       derived in split_tree clock latency and budgets, section 9.
+     - Top sign-off slack of run 19 (equiv, rtl, crossings, structure and
+       slack only), with shift hold +6.7 ps at FF over the whole design.
+       Timed hop by hop on the flow's extracted parasitics, ``scan_in``
+       keeps +54.0 ps and ``scan_out`` +114.1 ps at FF. The scan shift
+       check passes on the routed netlists.
 
 2. Found sound
 ==============
