@@ -157,7 +157,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set_dont_touch [get_cells {clock_* clkbuf_*}]
   }
   if {$setup_miss} {
-    repair_timing -setup
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
   repair_hold $eco_hold_margin $hold_buffer_percent
   set locked {}

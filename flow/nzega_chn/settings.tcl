@@ -102,7 +102,7 @@ set clock_target           555.0
 # the margin kept below it. The ECO leaves a branch untrimmed within a
 # quarter of a delay stage (about 9 ps) of its aim, so the margin is wider.
 set clock_limit            595.0
-set clock_guard             15.0
+set clock_guard             10.0
 set clock_root_buffer      BUFx12f_ASAP7_75t_R
 set clock_buffers          {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size     20
@@ -126,7 +126,8 @@ set area_per_period      10
 set hold_margin          5.0
 set hold_buffer_percent  8
 set eco_hold_margin      3.0
-set eco_rounds           2
+set eco_setup_margin     5.0
+set eco_rounds           3
 
 # ----------------------------------------------------------------------------
 # Routing and fill

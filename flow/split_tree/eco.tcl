@@ -84,12 +84,13 @@ if {$setup_miss || $hold_miss} {
   global_route -start_incremental
   # The antenna inputs need hold buffers at FF and setup at SS within a
   # narrow window. SLVT buffers lose less of their delay from SS to FF, so
-  # where an antenna input lies under the setup margin its RVT hold buffers
-  # become their SLVT twins, and hold repair pads what FF then lacks.
+  # the RVT hold buffers of every antenna input become their SLVT twins, and
+  # hold repair pads what FF then lacks. Every input is swapped, because
+  # sign-off's reference register put some inputs 15 ps worse than this
+  # session did.
   if {$setup_miss} {
     set swapped 0
     foreach port [get_ports {ant_valid ant_i[*] ant_q[*]}] {
-      if {[get_property $port slack_max] >= $eco_setup_margin} continue
       foreach inst [antenna_hold_buffers $port] {
         set master [regsub {_R$} [[$inst getMaster] getName] _SL]
         replace_cell $inst $master

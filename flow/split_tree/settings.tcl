@@ -110,5 +110,5 @@ set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
-set eco_setup_margin 6
+set eco_setup_margin 12
 set eco_hold_margin  3
