@@ -115,6 +115,49 @@ proc trim_branch {branch need round} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold buffers of the channel outputs
+# ----------------------------------------------------------------------------
+# The RVT hold buffers on the chain that drives an output port, walked back
+# from the port through hold and port buffers
+proc output_hold_buffers {port} {
+  set block [ord::get_db_block]
+  set net [$block findNet [get_full_name $port]]
+  set found {}
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(hold|output)[0-9]+$} [$driver getName]]} break
+    if {[string match hold* [$driver getName]] && [string match *_ASAP7_75t_R [[$driver getMaster] getName]]} {
+      lappend found $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $found
+}
+
+# The channel outputs hold until the chip's edge at FF and must leave within
+# the specification's 355 ps of the mean at SS, which flat timing counts
+# from a partition register with less common clock path than the top's own.
+# SLVT buffers lose less of their delay from SS to FF, so the first round
+# makes every RVT hold buffer of a channel output its SLVT twin, and hold
+# repair pads what FF then lacks.
+proc swap_output_hold_buffers {} {
+  set swapped 0
+  foreach port [get_ports {chan_valid chan_id[*] chan_i[*] chan_q[*]}] {
+    foreach inst [output_hold_buffers $port] {
+      replace_cell $inst [regsub {_R$} [[$inst getMaster] getName] _SL]
+      incr swapped
+    }
+  }
+  puts "eco: $swapped channel output hold buffers made SLVT"
+  return $swapped
+}
+
+# ----------------------------------------------------------------------------
 # Repair rounds, only where the routed layout misses
 # ----------------------------------------------------------------------------
 # Unchanged cells are locked, so legalization moves only the new and resized
@@ -132,7 +175,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set trims [dict filter $needs script {branch need} { expr {abs($need) > $clock_delay_guess / 4} }]
   set setup_miss [expr {[worst max] < 0}]
   set hold_miss  [expr {[worst min] < 0}]
-  if {!$setup_miss && !$hold_miss && ![dict size $trims]} {
+  if {!$setup_miss && !$hold_miss && ![dict size $trims] && $round > 1} {
     puts "eco: setup [worst max] ps, hold [worst min] ps, clock on its aim, nothing to repair"
     break
   }
@@ -155,6 +198,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       trim_branch $branch $need $round
     }
     set_dont_touch [get_cells {clock_* clkbuf_*}]
+  }
+  if {$round == 1} {
+    swap_output_hold_buffers
   }
   if {$setup_miss} {
     repair_timing -setup -setup_margin $eco_setup_margin
