@@ -20,10 +20,13 @@ its north edge, and is configured over AHB-Lite on its west edge. Its function
 is defined in the Nzega-CHN channelizer specification, and its ports,
 registers and access rules in Nzega-CHN interface.
 
-The partition is signed off (run 10). The top is routed and its GDS is merged
-(run 15), but its sign-off is open with the items of section 11, so the top's
-views serve integration trials until the release run. Figures that the
-release run must still give are marked *pending the release run*.
+The release run (run 27) builds both levels from commit a0d9c7e. Run 26 is
+an identical build of the same commit with the same thread count, and the
+figures of this document come from run 26 unless the text names another
+run. On run 26, sign-off's slack check passes at both levels and its clocks
+check at the top. The other sign-off checks were not run on it. The full
+sign-off verdict of the release run is RELEASE-FIGURE, and the items still
+open are those of section 11.
 
 2. Hand-off views
 =================
@@ -39,8 +42,10 @@ other views are in place. ``make check-handoff`` checks every view, and
 fail.
 
 The next table lists the views with the target that builds them, the check
-that judges them and its result on the layouts of run 10 (partition) and
-run 15 (top). Every timing view and the published latency rest on the
+that judges them and its last result. The view checks last ran on the
+hand-off of run 10 (partition) and run 15 (top), and not on the layouts of
+commit a0d9c7e. On the release run's hand-off, ``make check-handoff`` gives
+RELEASE-FIGURE. Every timing view and the published latency rest on the
 typical-only SRAM views, so their figures are estimates.
 
 .. list-table::
@@ -58,48 +63,53 @@ typical-only SRAM views, so their figures are estimates.
      - ``check-files-LEVEL``: one top cell of the level's name, extent
        within the DEF's die and covering it, and at the top four placements
        of a non-empty ``split_tree``
-     - Partition passes. Top fails, because shapes reach up to 23 nm past
-       the south and north edges (section 3).
+     - Partition passes (run 10). Top failed on run 15, with shapes up to
+       23 nm past the south and north edges. The GDS of run 26 spans
+       exactly the die at both levels, read from the file without the
+       check (section 3).
    * - LEF abstract
      - ``LEVEL.lef``
      - ``views-LEVEL``, SS session
      - ``check-files-LEVEL``: size, pin names, directions and layers against
        the final DEF
-     - Pass, 130 pins of 174.366 x 150.66 um and 290 pins of 390.744 x
-       325.35 um.
+     - Pass, 130 pins of 174.366 x 150.66 um (runs 10 and 26) and 290 pins
+       of 390.744 x 325.35 um (run 15).
    * - Liberty
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - ``views-LEVEL``, one session per corner
      - ``check-view-LEVEL-CORNER``: setup and hold slack through every port,
        each at zero delay from its clock, in the routed layout with its
        parasitics and in a wrapper around the view, within 5 ps
-     - Pass at every corner. Worst difference 1.0, 0.7 and 0.6 ps in the
-       partition and 1.6, 1.1 and 0.9 ps at the top (SS, TT, FF).
+     - Pass at every corner on runs 10 and 15. Worst difference 1.0, 0.7
+       and 0.6 ps in the partition and 1.6, 1.1 and 0.9 ps at the top (SS,
+       TT, FF).
    * - Clock latency
      - ``latency.txt``
      - ``views-LEVEL``
      - ``check-files-LEVEL``: a row per corner, minimum, mean and maximum in
        order
-     - Pass. Figures in section 5.
+     - Pass on runs 10 and 15. Figures of run 26 in section 5.
    * - Netlist
      - ``LEVEL.v``
      - ``netlist-LEVEL``
      - ``check-netlist-LEVEL``: linked with the cell views, the top with the
        partition's abstract and SS view, every instance resolved
-     - Pass, 48,488 instances in the partition and 12,487 at the top.
+     - Pass on runs 10 and 15, 48,488 instances in the partition and
+       12,487 at the top.
    * - SPEF
      - ``LEVEL.spef``
      - ``views-LEVEL``, SS session
      - ``check-netlist-LEVEL``: read on the netlist with every driver of a
        loaded net annotated
-     - Pass. 30 and 21 drivers without a load have no parasitics.
+     - Pass on runs 10 and 15. 30 and 21 drivers without a load have no
+       parasitics.
    * - SDC
      - ``func.sdc``, ``shift.sdc``
      - copies of ``constraints/LEVEL``
      - ``check-netlist-LEVEL``: both modes read on the netlist, with no
        warning but the second mode's new clocks and, at the top, the mode
        pins' constants reaching the partitions' timing views
-     - Pass.
+     - Pass on runs 10 and 15, with the constraints of that time.
    * - Budgets
      - ``budgets.rst``
      - copy of split_tree clock latency and budgets
@@ -109,8 +119,9 @@ typical-only SRAM views, so their figures are estimates.
      - ``clock_report.rst`` (top only)
      - copy of ``runs/clock_report.rst``
      - ``check-files-nzega_chn``: present and not empty
-     - Fails, the report is not yet in ``runs/``, so ``make handoff`` stops
-       at the top. *Pending the release run.*
+     - Not run since the report was committed. The committed report is
+       that of top run 15 with partition run 10, and the report of the
+       release layouts is RELEASE-FIGURE.
 
 Each check was also run on a faulty copy of its input, which it failed as the
 next table gives.
@@ -147,8 +158,12 @@ precision only.
 
 The constraints source the sign-off command's SDC helper for
 ``at_mean_arrival``, which sets every port delay against the mean clock
-arrival at the level's registers. A chip flow without it must replace that
-call with ``-clock`` and a ``-reference_pin`` of its own.
+arrival at the level's registers. The top's constraints also take the mean
+``dsp_clk`` arrival from the helper's ``mean_clock_arrival`` to set the chip
+offset of section 5, and stop with an error when the session names no
+corner. A chip flow without the helper must replace those calls with
+``-clock`` and a ``-reference_pin`` of its own and with the mean that its
+own timer measures.
 
 The timing views carry the clock tree inside them, from an ideal edge at the
 clock pin with no driving cell, because the writer would otherwise count the
@@ -172,16 +187,16 @@ Level           Size                  Routing      Orientation in the die
                                                    ``u_tree2``, ``u_tree3`` MY (east column)
 ==============  ====================  ===========  ==========================================
 
-The top's standard-cell rows reach its south and north edges. Their rails and
-the shapes of the cells in the first and last rows extend up to 23 nm past
-those edges in the GDS (M1 to M5, the vias between them and the base
-layers), while the abstract ends at the edge. The chip must keep at least
-0.1 um clear of the block's south and north edges, or the block's rows must
-be moved inside its outline. The partition's core lies 1.08 um inside its
-edge, so its shapes stay within its outline.
+At the top, signal wires are routed up to M6 and the clock tree up to M7,
+and M8 and M9 carry only the supply (section 4). The top's core stops one
+row (0.27 um) short of its south and north edges, because the wells and
+implants of the cells reach past their row. The GDS of run 26 therefore
+spans exactly the die at both levels (0 to 390.744 um by 0 to 325.35 um at
+the top), and no shape of the block lies outside its abstract. The
+partition's core lies 1.08 um inside its edge.
 
-The top's signal pins are placed by edge as the next table gives. The pins
-are at least 0.096 um apart, and their order along each edge is fixed by
+The top's signal pins are placed by edge as the next table gives, with the
+spans of the pin centres in run 26. The pins are at least 0.096 um apart, and their order along each edge is fixed by
 Nzega-CHN top-level floorplan, section 5.
 
 =====  ====================================  ======  ========================================
@@ -189,9 +204,9 @@ Edge   Span                                  Layer   Pins
 =====  ====================================  ======  ========================================
 South  x = 180.5 to 210.3 um, spine          M5      ``ant0_*`` to ``ant3_*``, ``dsp_clk``,
                                                      ``dsp_rst_n``
-North  x = 195.9 to 200.1 um, spine          M5      ``chan_valid``, ``chan_id``, ``chan_i``,
+North  x = 200.4 to 204.5 um, spine          M5      ``chan_valid``, ``chan_id``, ``chan_i``,
                                                      ``chan_q``, ``chan_ready``
-West   y = 158.7 to 169.2 um, mid-height     M4      ``hclk``, ``hresetn`` and every other
+West   y = 157.9 to 168.4 um, mid-height     M4      ``hclk``, ``hresetn`` and every other
                                                      ``h*`` pin, ``scan_in``, ``scan_out``,
                                                      ``scan_en``, ``test_mode``
 =====  ====================================  ======  ========================================
