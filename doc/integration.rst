@@ -225,9 +225,10 @@ next table gives the supply pins of each level.
 ==============  ==============================================  ===================
 Level           Supply pins                                     IR-drop share
 ==============  ==============================================  ===================
-``nzega_chn``   102 bumps of 16 x 16 um on M9 (54 ``VDD``, 48   2.0 % from the bumps
-                ``VSS``) on a 50 um pitch per rail, over an M8
-                and M9 mesh that carries only the supply
+``nzega_chn``   180 bumps on M9, 90 ``VDD`` and 90 ``VSS``,     2.0 % from the bumps
+                on a 24 um checkerboard centred on the spine,
+                over an M8 and M9 mesh that carries only the
+                supply
 ``split_tree``  ``VDD`` and ``VSS`` straps on M6, 29 shapes      1.0 % from its pins
                 each, which the top's M7 straps land on
 ==============  ==============================================  ===================
@@ -239,12 +240,24 @@ partition's share is therefore 1.0% from its pins and the top's 2.0% from the
 bumps. The chip must deliver the supply at the bumps with no drop of its own
 counted against these shares.
 
-The partition's sign-off gives a drop of 0.68% (4.3 mV) at 65.6 mW, within
-its share (run 10). The top's analysis loads each partition with that power
-at its M6 pins and gives 4.53% on ``VDD`` and 5.74% on ``VSS`` (run 15), over
-its share, so the block does not yet meet the 3% in total. Macro power in
-both analyses is 3 mW for each 64x256 SRAM and 1.5 mW for each other SRAM on
-top of the SRAM's typical Liberty power, so the drops are estimates.
+A bump has no pad of its own. It is drawn as its supply pin on the three
+2 um M9 straps of its own rail within its 16 um footprint, and sign-off's
+drop analysis feeds it at 15 points on that metal, which the floorplan
+writes to the block's bump list. A 16 um pad in M9 would cover the other
+rail's straps beside it. The pitch, the footprint and the feed points are
+the project's model of a bump and not a package's, so the chip's bump and
+pad layers must be matched to them. The grid is derived in split_tree clock
+latency and budgets, section 10.
+
+The partition's sign-off gave a drop of 0.68% (4.3 mV) at 65.6 mW on
+run 10, and RELEASE-FIGURE % at RELEASE-FIGURE mW on the release run. The
+top's analysis loads each partition with its sign-off power at its M6 pins.
+With this grid it gave 1.59% on ``VDD`` and 1.18% on ``VSS``
+on run 18, within the top's share, so the block met the 3% in total with
+the partition of run 10. On the release run it gives RELEASE-FIGURE % on
+``VDD`` and RELEASE-FIGURE % on ``VSS``. Macro power in both analyses is
+3 mW for each 64x256 SRAM and 1.5 mW for each other SRAM on top of the
+SRAM's typical Liberty power, so the drops are estimates.
 
 5. Clocks
 =========
