@@ -278,56 +278,89 @@ Clock        Entry                         ``func``    ``shift``   Setup        
 ``hclk``     west edge, among AHB-Lite     2.5 ns      10 ns       75 ps        8 ps
 ===========  ============================  ==========  ==========  ===========  ===========
 
-The chip's ``dsp_clk`` tree reaches the ADC interface and the demodulators
-595 ps after the edge at the block's ``dsp_clk`` pin at SS. The block's own
-insertion delay to every flip-flop and SRAM clock pin must stay within those
-595 ps, with skew within 100 ps. The tree is built to a mean of 555 ps at SS
-with the late derate, which is 522 ps without it (run 13), and the
-constraints add the 73 ps between that mean and the chip's edge to the
-antenna and ``chan_ready`` inputs and take it off the minimum delay of the
-channel outputs. The chip's edge at FF follows one scaling from the SS figure
-in split_tree clock latency and budgets, *pending the release run*.
+The chip's ``dsp_clk`` tree clocks the ADC interface and the demodulators
+at one absolute time per corner after the edge at the block's ``dsp_clk``
+pin. This chip edge is 595.0 ps at SS, and the TT and FF figures scale it by
+the delay of one stage of a repeated clock trunk (split_tree clock latency
+and budgets, section 2). The edge does not move when the block's tree is
+rebuilt. The block's own insertion delay to every flip-flop and SRAM clock
+pin must stay within 595 ps at SS, with skew within 100 ps.
+
+Port delays count from the mean register arrival of the session that reads
+the constraints. The top's constraints measure that mean and add the chip
+offset, the chip edge less the mean, to the antenna and ``chan_ready``
+inputs, and take it off the minimum delay of the channel outputs. No mean
+is typed in. The next table gives the edge, the mean ``dsp_clk`` arrival
+at the top's registers and the offset in the sign-off sessions of the top
+of run 26.
+
+======  ==============  ===============  ==============
+Corner  Chip edge (ps)  Mean (ps)        Offset (ps)
+======  ==============  ===============  ==============
+SS      595.0           512.3            82.7
+TT      439.4           361.3            78.1
+FF      338.3           275.8            62.5
+======  ==============  ===============  ==============
+
+Flat timing reads the same constraints on the whole design, where the
+partitions' registers raise the mean, so its offset is smaller by as much
+and its edge lands at the same absolute time.
 
 The constraints drive the clock pin with ``BUFx4_ASAP7_75t_R``. With that
-driver the flow's clock report of run 15 gives the latest sink at 594.6 ps at
-SS with the late derate, the earliest at 528.1 ps, and 66.5 ps of skew over
-every flop and SRAM clock pin of the design. The views below leave the driver
-out. The top's latest register arrives at 534.4 ps without it and at 567.9 ps
-with it, so the driver accounts for about 33 ps at SS, and a stronger chip
-driver makes the whole tree earlier by up to that much.
+driver the flow's clock report of run 26 gives the latest sink at 583.6 ps
+at SS with the late derate (in ``u_tree1``), the earliest at 499.4 ps, and
+84.1 ps of skew over every flop and SRAM clock pin of the design, where a
+partition's registers are counted at its pin's late arrival plus its
+published latency. The top's own registers lie at 530.0 to 554.9 ps, its
+SRAM clock pins at 518.9 to 540.7 ps, and the four partition pins at 262.4
+to 264.2 ps. The views below leave the driver out. On run 15 the driver
+accounted for about 33 ps at SS (the top's latest register at 534.4 ps
+without it and 567.9 ps with it), so a stronger chip driver makes the whole
+tree earlier by up to that much.
+
+Sign-off's clocks check of the top passes on run 26 in both modes, 16 of 16
+items. The slowest clock transition is 37.5 ps at TT, against at most 60 ps,
+and the ``dsp_clk`` port registers lie within 14.7 ps of the mean at SS,
+against at most 44.4 ps.
 
 Each level publishes its latency in ``latency.txt`` beside its abstract,
-measured like its timing views from an ideal edge at its own clock pin with
-no driving cell, with the constraints' early and late derates. The minimum is
-the earliest early arrival, the maximum the latest late arrival, and the mean
-that of the registers' early and late arrivals. The next table gives the
-partition's figures, from its pin to every register and SRAM clock pin.
+measured like its timing views from its own clock pin with no driving cell,
+with the constraints' early and late derates. The partition's figures are
+taken with a transition at its clock pin of 20 ps at SS, 14 ps at TT and
+10 ps at FF, the transitions that the top's budget allows at that pin. An
+ideal edge would make the first buffer about 5 ps faster at SS. The minimum is the earliest
+early arrival, the maximum the latest late arrival, and the mean that of
+the registers' early and late arrivals. The same figures stand in a comment
+at the head of each timing view, and the SS row in the abstract. The next
+table gives the partition's figures of run 26, from its pin to every
+register and SRAM clock pin.
 
 ======  ============  ============  ============
 Corner  Minimum (ps)  Maximum (ps)  Mean (ps)
 ======  ============  ============  ============
-SS      195.7         261.6         225.0
-TT      146.5         197.5         168.7
-FF      118.5         162.1         136.9
+SS      237.0         319.4         271.6
+TT      179.8         243.6         205.0
+FF      146.6         199.6         166.5
 ======  ============  ============  ============
 
-The next table gives the top's figures, from the block's pin to the top's own
-registers and SRAM clock pins, and the arrival at the four partitions'
-``dsp_clk`` pins. A partition's registers lie at the pin's arrival plus the
-partition's latency.
+The top's own ``latency.txt`` gives the top's figures, from the block's pin
+to the top's own registers and SRAM clock pins, and the arrival at the four
+partitions' ``dsp_clk`` pins. A partition's registers lie at the pin's
+arrival plus the partition's latency. Run 26 did not build the top's views,
+so the next table takes the figures of the release run.
 
-======  ============  ============  ============  ======================
-Corner  Minimum (ps)  Maximum (ps)  Mean (ps)     Partition pins (ps)
-======  ============  ============  ============  ======================
-SS      443.3         534.4         489.5         262.7 to 299.6
-TT      304.7         381.8         350.1         184.3 to 210.0
-FF      226.4         295.4         270.4         139.1 to 158.5
-======  ============  ============  ============  ======================
+======  ==============  ==============  ==============  ==============================
+Corner  Minimum (ps)    Maximum (ps)    Mean (ps)       Partition pins (ps)
+======  ==============  ==============  ==============  ==============================
+SS      RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE to RELEASE-FIGURE
+TT      RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE to RELEASE-FIGURE
+FF      RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE to RELEASE-FIGURE
+======  ==============  ==============  ==============  ==============================
 
 Flat timing of both levels must match the partition's published minimum and
-maximum within 20 ps in all four instances. The clock report in
-``runs/clock_report.rst`` gives that match with insertion and skew per
-instance and per SRAM, *pending the release run*.
+maximum within 20 ps in all four instances. The clock report
+(``runs/clock_report.rst``) gives that match with insertion and skew per
+instance and per SRAM. CLOCKREPORT-PLACEHOLDER
 
 ``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
 chip's ``dsp_clk`` tree.
@@ -339,27 +372,31 @@ Every input and output delay counts from the mean clock arrival of the port's
 clock at the level's own registers, every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF. The next table
 gives the top's budgets by interface in mode ``func``, as the chip must meet
-them. The offset of 73 ps is the one of section 5.
+them. The offset is the chip offset of section 5, which the constraints
+measure in each session.
 
-===============  =======  ===========  ===========  ===========================================
-Ports            Clock    Max delay    Min delay    Note
-===============  =======  ===========  ===========  ===========================================
-``ant*``         dsp_clk  445 ps in    0 in         set as 518 ps with the offset
-``chan_ready``   dsp_clk  355 ps in    0 in         set as 428 ps with the offset
-``chan_*`` out   dsp_clk  355 ps out   -73 ps out   output held until the chip's edge
-``h*`` in, out   hclk     1.1 ns       0
-``dsp_rst_n``    dsp_clk  0 in         \-           asynchronous, bounded by one ``dsp_clk``
-                                                    period, no removal check
-``scan_in*``     hclk     400 ps in    0 in         idle in this mode
-``scan_out*``    dsp_clk  200 ps out   0 out        idle in this mode
-===============  =======  ===========  ===========  ===========================================
+===============  =======  =================  ================  ======================================
+Ports            Clock    Max delay          Min delay         Note
+===============  =======  =================  ================  ======================================
+``ant*``         dsp_clk  445 ps + offset    0 in              sample launched at the chip's edge
+                          in
+``chan_ready``   dsp_clk  355 ps + offset    0 in              ready launched at the chip's edge
+                          in
+``chan_*`` out   dsp_clk  355 ps out         minus the offset  output held until the chip's edge
+                                             out
+``h*`` in, out   hclk     1.1 ns             0
+``dsp_rst_n``    dsp_clk  0 in               \-                asynchronous, bounded by one
+                                                               ``dsp_clk`` period, no removal check
+``scan_in*``     dsp_clk  250 ps in          0 in              idle in this mode
+``scan_out*``    hclk     1.1 ns out         0 out             idle in this mode
+===============  =======  =================  ================  ======================================
 
 In mode ``shift`` both clocks run at 10 ns with one waveform from the tester,
 ``scan_en``, ``test_mode``, ``dsp_rst_n`` and ``hresetn`` are held at 1, and
 every other port has 4,000 ps in and out (40% of the period) with a minimum
-of 0. The scan ports' clocks change with the chain order of section 9, which
-times ``scan_in`` on ``dsp_clk`` and ``scan_out`` on ``hclk`` in both modes,
-*pending the release run*.
+of 0. In both modes ``scan_in`` is timed on ``dsp_clk`` and ``scan_out`` on
+``hclk``, the clocks of the flops behind them in the chain order of
+section 9.
 
 The partition's budgets face the top's registers, not the chip, and are
 derived from the built top in split_tree clock latency and budgets,
@@ -369,22 +406,29 @@ partition port has 4,000 ps in and out with a minimum of 0.
 ====================  =========  ===========  =========
 Ports                 Direction  Max delay    Min delay
 ====================  =========  ===========  =========
-``ant_*``             in         650 ps       0
-``rst_n``             in         450 ps       0
-``cfg_*`` inputs      in         500 ps       0
-``link_ready``        in         250 ps       0
+``ant_*``             in         680 ps       0
+``rst_n``             in         560 ps       0
+``cfg_*`` inputs      in         505 ps       0
+``link_ready``        in         195 ps       0
 ``scan_en``           in         400 ps       0
-``scan_in*``          in         400 ps       0
-``cfg_rdata*``        out        500 ps       0
-``link_*``            out        200 ps       0
-``stat_*``            out        500 ps       0
-``scan_out*``         out        400 ps       0
+``scan_in*``          in         510 ps       0
+``cfg_rdata*``        out        555 ps       0
+``link_*``            out        595 ps       0
+``stat_*``            out        625 ps       0
+``scan_out*``         out        570 ps       0
 ====================  =========  ===========  =========
 
-The partition was signed off against these budgets. By the plan's estimate an
-upper partition's antenna input arrives about 683 ps after the mean (445 ps
-budget, 73 ps offset and 165 ps up the spine), over its 650 ps, so the
-budgets are derived again from the built top, *pending the release run*.
+The budgets were derived on the routed top of run 15 and hold the top's
+launch, the spine path to the pin and the derate of the top's trunk. The
+top's hold repair pads the few antenna paths of the lower partitions that
+would reach the pin before the partition's mean register arrival, so the
+antenna minimum stays at 0. The top holds ``scan_en`` constant in both
+modes, so its budget is the 400 ps first planned. Against these budgets,
+sign-off's slack check of the partition of run 26 passes at every corner in
+both modes, with setup at +8.5 ps at SS (``ant_q[15]``) and hold at +7.5 ps
+at FF (``ant_i[4]``). The top's slack check of run 26 passes as well, with
+setup at +9.5 ps at SS (``ant0_i[14]`` into ``u_tree0``) and hold at
++6.8 ps at FF (``u_mixer.sum_q[16]`` to ``u_mixer.sum_q[12]``).
 
 7. Resets
 =========
