@@ -596,17 +596,34 @@ Step   Cells                                            Clock
        ``u_tree2`` and ``u_tree3``, 1,334 or 1,335
        flops each
 3      the top's ``dsp_clk`` flops, 207 or 208          ``dsp_clk``
-4      one lockup latch                                 \-
-5      the top's ``hclk`` flops, 15                     ``hclk``
+4      one lockup latch                                 ``dsp_clk``
+5      the top's ``hclk`` flops, 15 or 16               ``hclk``
 6      ``scan_out[k]``, timed on ``hclk``               ``hclk``
 =====  ===============================================  ===========
 
-The flop counts are those of run 15, whose chains hold the same flops in the
-earlier order, with the top's ``hclk`` flops and lockup latch first and
-``scan_in`` timed on ``hclk``. The hand-off views of run 15 and its
-constraints still have that order. The chain lengths in the new order, the
-inversion of each chain and the lockup latch's clock are *pending the release
-run*.
+The flop counts are those of run 26. The next table gives each chain's
+length and whether it inverts its data, as traced in the routed netlists of
+run 26 and confirmed by the scan shift simulation (section 12). The chains
+hold 44,490 flops in all.
+
+=====  =================  ============  ==========
+Chain  Partition chains   Top flops     Length,
+       (flops each)       (dsp_clk,     inverting
+                          hclk)
+=====  =================  ============  ==========
+0      1,334              207, 15       5,558, no
+1      1,335              208, 15       5,563, yes
+2      1,334              207, 15       5,558, no
+3      1,335              208, 16       5,564, no
+4      1,335              207, 15       5,562, no
+5      1,334              208, 15       5,559, yes
+6      1,335              207, 16       5,563, yes
+7      1,335              208, 15       5,563, yes
+=====  =================  ============  ==========
+
+Four flops of the reset synchronizers stay outside the chains in run 26:
+``u_dsp_reset_sync.meta``, ``u_ahb.u_dsp_reset_sync.meta``,
+``u_ahb.u_dsp_reset_sync.held`` and ``u_crossing.u_hclk_reset_sync.meta``.
 
 In scan shift both clocks run at 100 MHz from the tester with one waveform,
 with ``scan_en`` high. ``test_mode`` is held high for the whole scan test and
