@@ -648,8 +648,8 @@ points, found by tests, by the hand-off checks and by the plan's review.
    * - A mutant that changes ``hrdata`` survives the top testbench.
      - A fault on the AHB-Lite read data path could pass the block's
        simulation unseen.
-     - Open. The mutant's site and the test that is to catch it are
-       *pending the release run*.
+     - Open. Sign-off's mutants check of the release run gives
+       RELEASE-FIGURE.
    * - The ``hclk`` end of the crossing raises a new request only after two
        low samples of the acknowledge. No simulation shows this rule, and a
        bench copy of the RTL without it passes the top testbench.
@@ -662,9 +662,6 @@ points, found by tests, by the hand-off checks and by the plan's review.
      - A channel within about 30 MHz of the band centre or of a band edge is
        attenuated by up to 6 dB in every deeper bin (section 8.3).
      - Kept. It is the structure of the first stage. Not tested.
-   * - The top's GDS reaches up to 23 nm past its south and north edges.
-     - A neighbour abutting those edges can break spacing rules (section 3).
-     - Open, found by ``check-files-nzega_chn``.
    * - The timing views' clock-to-output arcs carry no on-chip variation.
      - The chip must derate the views by 5% as the block's constraints do
        (section 2).
@@ -697,21 +694,26 @@ views.
 The following items are open. Those with a key in ``signoff/pending`` are
 listed there with their figures too.
 
-* Static IR drop at the top is 4.53% on ``VDD`` and 5.74% on ``VSS`` against
-  its 2.0% share (run 15).
-* DRC of the top has not run to its end (29 of 218 windows in 19 minutes).
-* The RTL ties the partitions' scan inputs low, while the layout drives them
-  from the chains, so the top's equivalence and RTL comparison differ on 32 of
-  896 partition inputs, and 232 next states of the mixer products are
-  undecided.
-* Flat timing misses hold at FF in ``func`` on ``chan_q`` by 11.0 ps (top of
-  run 13 with the partition of run 10).
-* The chip's edge at FF, the partition budgets derived again from the built
-  top and the new scan order are being implemented, *pending the release
-  run*.
-* The clock report is not yet in ``runs/``, so ``make handoff`` stops at the
-  top.
-* The top's GDS reaches past its south and north edges (section 3).
+* Flat timing of both levels (``flat_timing``). On top run 24 with
+  partition run 23 it closed, with setup at +18.4 ps at SS and hold at
+  +7.8 ps at FF, and failed only on 199 drivers without parasitics, 186 of
+  them unused adder outputs. On run 26 it fails with setup at -5.5 ps at SS
+  (``u_output.chan_i[14]`` to ``chan_i[14]``) and hold at -0.6 ps at FF
+  (inside ``u_tree2``, a write word into its SRAM), and 92 loaded drivers
+  without parasitics. That run read the partition's parasitics from a
+  sign-off run of an earlier partition layout, whose nets lack the hold
+  buffers of run 26, so its figures do not stand for run 26 and the check
+  must be run again on parasitics of the same layout.
+* The top has no record of a full sign-off run (``nzega_chn:record``). The
+  release run's sign-off verdict is RELEASE-FIGURE.
+* Static IR drop, DRC and LVS of the top have not run on the layouts of
+  commit a0d9c7e, and the DRC of run 18 covered 264 of the die's 1,320
+  windows. The release run gives the drop of section 4, RELEASE-FIGURE for
+  DRC and RELEASE-FIGURE for LVS.
+* 28 next states of ``u_mixer`` (``sum_i`` and ``sum_q``) are not proved
+  equal to the RTL. They rest on 64 random runs of 20,000 cycles, as the
+  RTL check allows, and equivalence with the synthesized netlist proves all
+  1,786 (run 19).
 * The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource
   has not been measured and is not specified.
 
