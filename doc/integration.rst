@@ -738,10 +738,8 @@ their models in ``rtl/macros``.
 12.1 Results
 ------------
 
-The next table gives each check and its last result. Scripts are in
-``scripts/checks`` and benches in ``tests/checks``. Routed figures come from
-the partition of runs, run 10 (signed off), and the routed top of run 13,
-except flat timing and the clock report, which were run on the top of run 15.
+The next table gives each check and its result on the routed levels of
+run 26. Scripts are in ``scripts/checks`` and benches in ``tests/checks``.
 Timing figures rest on the typical-only SRAM views, so they are estimates.
 
 ==================  ============================  ===========================  ============================================
@@ -749,8 +747,8 @@ Check               Make target                   Script or bench              L
 ==================  ============================  ===========================  ============================================
 Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass on the routed netlist. Eight chains of
 partition                                                                      1,334 and 1,335 flops, 10,677 in all.
-Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass on the routed netlists of run 19.
-                                                                               Eight chains of 5,558 to 5,564 flops
+Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass on the routed netlists. Eight chains
+                                                                               of 5,558 to 5,564 flops
                                                                                through one chain of each partition, the
                                                                                top segment and its lockup latches, 44,490
                                                                                flops in all.
@@ -760,25 +758,24 @@ Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   P
 outputs, top                                                                   9,219 clock edges each.
 Link-to-output      ``check-latency``             ``latency_nzega_chn_tb.sv``  Pass on the RTL. Worst 8 cycles over 962
 latency                                                                        link words, limit 12.
-Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Pass, 4.42 % of cell area, limit 10 %.
+Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Pass, 4.45 % of cell area, limit 10 %.
 partition
-Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 3.52 % of cell area, limit 8 %.
+Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 3.80 % of cell area, limit 8 %.
 top
-SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass, 17.7 % of cells, limit 32 %.
+SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass, 20.3 % of cells, limit 32 %.
 partition
-SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 14.0 % of cells, limit 32 %.
-Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass, 53.9 % of the core less SRAMs and
-partition                                                                      halos, 67.3 % with the SRAMs, target 54 %.
-Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Figures only, 13.2 % of the core less
-                                                                               partitions, SRAMs and halos, 85.1 % with
+SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 27.5 % of cells, limit 32 %.
+Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass, 53.5 % of the core less SRAMs and
+partition                                                                      halos, 67.1 % with the SRAMs, target 54 %.
+Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Figures only, 13.7 % of the core less
+                                                                               partitions, SRAMs and halos, 85.3 % with
                                                                                them. The top has no target.
-Flat timing         ``check-flat``                ``flat_timing.tcl``          Fail. Top run 15 with partition run 10:
-                                                                               setup misses in func at SS by 12.8 ps from
-                                                                               ``chan_ready`` (``runs/flat_timing.rst``),
-                                                                               func FF +162.9 ps, shift passes. Hold
-                                                                               passes, +20.4 ps at SS and +7.5 ps at FF.
-                                                                               The 141 drivers without parasitics drive
-                                                                               nothing.
+Flat timing         ``check-flat``                ``flat_timing.tcl``          Fail in every mode and corner, on
+                                                                               parasitics of an earlier partition layout
+                                                                               (section 11). Setup -5.5 ps in func at SS
+                                                                               (``chan_i[14]``), hold -0.6 ps at FF in
+                                                                               both modes, +15.2 ps at SS. 246 drivers
+                                                                               without parasitics, 92 of them loaded.
 Clock report        ``clock-report``,             ``clock_report.tcl``         Fail. Same layouts
                     ``check-clocks``                                           (``runs/clock_report.rst``). Latest
                                                                                insertion 600.2 ps at SS (limit 595) at a
@@ -905,9 +902,12 @@ Clock report           Views and ``latency.txt`` whose published latency   Fail 
 12.4 Not yet checked
 --------------------
 
-Flat timing and the clock report have run only on the layouts' own
-extraction, since no sign-off run had written parasitics for top run 15, and
-only at SS and FF. Their figures rest on the typical-only SRAM views and are
-estimates. The clock report's latency match compares flat timing with the
-figures in the views, and nothing checks that a view was written from the
-same partition layout as the netlist that flat timing reads.
+Flat timing and the clock report run only at SS and FF, and their figures
+rest on the typical-only SRAM views, so they are estimates. On run 26 they
+read the top's own extraction and the partition's parasitics from a sign-off
+run of an earlier partition layout, because flat timing takes sign-off's
+parasitics where a sign-off folder exists. Nothing checks that those
+parasitics, or the views that the clock report's latency match reads, were
+written from the same partition layout as the netlist that flat timing
+reads. The check reports the missing parasitics, which is how the mismatch
+was seen.
