@@ -360,7 +360,11 @@ FF      RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE to RELEAS
 Flat timing of both levels must match the partition's published minimum and
 maximum within 20 ps in all four instances. The clock report
 (``runs/clock_report.rst``) gives that match with insertion and skew per
-instance and per SRAM. CLOCKREPORT-PLACEHOLDER
+instance and per SRAM. On run 26 every instance lies within 3.1 ps of the
+published figures at SS and 2.8 ps at FF, and the latest sink of the whole
+design is a stage-4 SRAM clock pin of ``u_tree1`` at 587.7 ps at SS. That
+report read the partition's parasitics of an earlier layout (section 11).
+The report of the release layouts is RELEASE-FIGURE.
 
 ``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
 chip's ``dsp_clk`` tree.
@@ -776,14 +780,14 @@ Flat timing         ``check-flat``                ``flat_timing.tcl``          F
                                                                                (``chan_i[14]``), hold -0.6 ps at FF in
                                                                                both modes, +15.2 ps at SS. 246 drivers
                                                                                without parasitics, 92 of them loaded.
-Clock report        ``clock-report``,             ``clock_report.tcl``         Fail. Same layouts
-                    ``check-clocks``                                           (``runs/clock_report.rst``). Latest
-                                                                               insertion 600.2 ps at SS (limit 595) at a
-                                                                               stage-4 SRAM of ``u_tree1``, 334.5 ps at FF.
-                                                                               Skew 67.0 ps at SS and 68.1 ps at FF (limit
-                                                                               100). Each instance within 5.5 ps of its
-                                                                               published latency at SS and 2.2 ps at FF
-                                                                               (limit 20).
+Clock report        ``clock-report``,             ``clock_report.tcl``         Pass in both modes, on the same parasitics
+                    ``check-clocks``                                           as flat timing. Latest insertion 587.7 ps
+                                                                               at SS (limit 595) at a stage-4 SRAM of
+                                                                               ``u_tree1``, 341.3 ps at FF. Skew 68.8 ps
+                                                                               at SS and 84.2 ps at FF (limit 100). Each
+                                                                               instance within 3.1 ps of its published
+                                                                               latency at SS and 2.8 ps at FF (limit
+                                                                               20).
 ==================  ============================  ===========================  ============================================
 
 Every miss stands in ``signoff/pending`` under a key of its own.
