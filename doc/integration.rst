@@ -72,8 +72,9 @@ typical-only SRAM views, so their figures are estimates.
      - ``views-LEVEL``, SS session
      - ``check-files-LEVEL``: size, pin names, directions and layers against
        the final DEF
-     - Pass, 130 pins of 174.366 x 150.66 um (runs 10 and 26) and 290 pins
-       of 390.744 x 325.35 um (run 15).
+     - Pass on runs 10 and 15, 130 pins of 174.366 x 150.66 um and 290
+       pins of 390.744 x 325.35 um. The partition's abstract of run 26 has
+       the same size and pin count.
    * - Liberty
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - ``views-LEVEL``, one session per corner
@@ -875,7 +876,7 @@ fails when any check does.
 ---------------
 
 The next table gives the faulty input of each check in ``check-bad-inputs``
-and the result seen at the last run.
+and the result seen at its last run, which was not repeated on run 26.
 
 =====================  ==================================================  ==========================================
 Check                  Bad input                                           Result seen
