@@ -329,9 +329,11 @@ measured like its timing views from its own clock pin with no driving cell,
 with the constraints' early and late derates. The partition's figures are
 taken with a transition at its clock pin of 20 ps at SS, 14 ps at TT and
 10 ps at FF, the transitions that the top's budget allows at that pin. An
-ideal edge would make the first buffer about 5 ps faster at SS. The minimum is the earliest
-early arrival, the maximum the latest late arrival, and the mean that of
-the registers' early and late arrivals. The same figures stand in a comment
+ideal edge would make the first buffer about 5 ps faster at SS. In flat
+timing of run 26 the top delivers 24.3 to 24.6 ps at SS and 14.5 to 14.8 ps
+at FF at the four pins (late rising transition), above those figures. The
+minimum is the earliest early arrival, the maximum the latest late arrival,
+and the mean that of the registers' early and late arrivals. The same figures stand in a comment
 at the head of each timing view, and the SS row in the abstract. The next
 table gives the partition's figures of run 26, from its pin to every
 register and SRAM clock pin.
@@ -380,21 +382,18 @@ gives the top's budgets by interface in mode ``func``, as the chip must meet
 them. The offset is the chip offset of section 5, which the constraints
 measure in each session.
 
-===============  =======  =================  ================  ======================================
-Ports            Clock    Max delay          Min delay         Note
-===============  =======  =================  ================  ======================================
-``ant*``         dsp_clk  445 ps + offset    0 in              sample launched at the chip's edge
-                          in
-``chan_ready``   dsp_clk  355 ps + offset    0 in              ready launched at the chip's edge
-                          in
-``chan_*`` out   dsp_clk  355 ps out         minus the offset  output held until the chip's edge
-                                             out
-``h*`` in, out   hclk     1.1 ns             0
-``dsp_rst_n``    dsp_clk  0 in               \-                asynchronous, bounded by one
-                                                               ``dsp_clk`` period, no removal check
-``scan_in*``     dsp_clk  250 ps in          0 in              idle in this mode
-``scan_out*``    hclk     1.1 ns out         0 out             idle in this mode
-===============  =======  =================  ================  ======================================
+==============  =======  =========  ===============  ================  ======================================
+Ports           Clock    Direction  Max delay        Min delay         Note
+==============  =======  =========  ===============  ================  ======================================
+``ant*``        dsp_clk  in         445 ps + offset  0                 sample launched at the chip's edge
+``chan_ready``  dsp_clk  in         355 ps + offset  0                 ready launched at the chip's edge
+``chan_*``      dsp_clk  out        355 ps           minus the offset  output held until the chip's edge
+``h*``          hclk     in, out    1.1 ns           0
+``dsp_rst_n``   dsp_clk  in         0                \-                asynchronous, bounded by one
+                                                                       ``dsp_clk`` period, no removal check
+``scan_in*``    dsp_clk  in         250 ps           0                 idle in this mode
+``scan_out*``   hclk     out        1.1 ns           0                 idle in this mode
+==============  =======  =========  ===============  ================  ======================================
 
 In mode ``shift`` both clocks run at 10 ns with one waveform from the tester,
 ``scan_en``, ``test_mode``, ``dsp_rst_n`` and ``hresetn`` are held at 1, and
