@@ -752,10 +752,9 @@ Check               Make target                   Script or bench              L
 Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass on the routed netlist. Eight chains of
 partition                                                                      1,334 and 1,335 flops, 10,677 in all.
 Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass on the routed netlists. Eight chains
-                                                                               of 5,558 to 5,564 flops
-                                                                               through one chain of each partition, the
-                                                                               top segment and its lockup latches, 44,490
-                                                                               flops in all.
+                                                                               of 5,558 to 5,564 flops through one chain
+                                                                               of each partition, the top segment and its
+                                                                               lockup latches, 44,490 flops in all.
 Unknown control     ``check-xstate-split_tree``   ``xstate_split_tree_tb.sv``  Pass on the RTL and the routed netlist,
 outputs, partition                                                             5,018 cycles each.
 Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   Pass on the RTL and the routed netlists,
