@@ -44,8 +44,8 @@ fail.
 The next table lists the views with the target that builds them, the check
 that judges them and its last result. The view checks last ran on the
 hand-off of run 10 (partition) and run 15 (top), and not on the layouts of
-commit a0d9c7e. On the release run's hand-off, ``make check-handoff`` gives
-RELEASE-FIGURE. Every timing view and the published latency rest on the
+commit a0d9c7e. On the release run's hand-off, ``make check-handoff``
+passes RELEASE-FIGURE of its RELEASE-FIGURE checks. Every timing view and the published latency rest on the
 typical-only SRAM views, so their figures are estimates.
 
 .. list-table::
@@ -121,8 +121,8 @@ typical-only SRAM views, so their figures are estimates.
      - copy of ``runs/clock_report.rst``
      - ``check-files-nzega_chn``: present and not empty
      - Not run since the report was committed. The committed report is
-       that of top run 15 with partition run 10, and the report of the
-       release layouts is RELEASE-FIGURE.
+       that of top run 15 with partition run 10. The report of the release
+       layouts replaces it (section 5).
 
 Each check was also run on a faulty copy of its input, which it failed as the
 next table gives.
@@ -367,7 +367,9 @@ instance and per SRAM. On run 26 every instance lies within 3.1 ps of the
 published figures at SS and 2.8 ps at FF, and the latest sink of the whole
 design is a stage-4 SRAM clock pin of ``u_tree1`` at 587.7 ps at SS. That
 report read the partition's parasitics of an earlier layout (section 11).
-The report of the release layouts is RELEASE-FIGURE.
+In the report of the release layouts every instance lies within
+RELEASE-FIGURE ps of the published figures at SS and RELEASE-FIGURE ps at
+FF, and the latest sink is at RELEASE-FIGURE ps at SS.
 
 ``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
 chip's ``dsp_clk`` tree.
@@ -652,8 +654,8 @@ points, found by tests, by the hand-off checks and by the plan's review.
    * - A mutant that changes ``hrdata`` survives the top testbench.
      - A fault on the AHB-Lite read data path could pass the block's
        simulation unseen.
-     - Open. Sign-off's mutants check of the release run gives
-       RELEASE-FIGURE.
+     - Open. Sign-off's mutants check of the release run leaves
+       RELEASE-FIGURE mutants alive.
    * - The ``hclk`` end of the crossing raises a new request only after two
        low samples of the acknowledge. No simulation shows this rule, and a
        bench copy of the RTL without it passes the top testbench.
@@ -712,8 +714,8 @@ listed there with their figures too.
   release run's sign-off verdict is RELEASE-FIGURE.
 * Static IR drop, DRC and LVS of the top have not run on the layouts of
   commit a0d9c7e, and the DRC of run 18 covered 264 of the die's 1,320
-  windows. The release run gives the drop of section 4, RELEASE-FIGURE for
-  DRC and RELEASE-FIGURE for LVS.
+  windows. The release run gives the drop of section 4, RELEASE-FIGURE DRC
+  markers and RELEASE-FIGURE LVS mismatches.
 * 28 next states of ``u_mixer`` (``sum_i`` and ``sum_q``) are not proved
   equal to the RTL. They rest on 64 random runs of 20,000 cycles, as the
   RTL check allows, and equivalence with the synthesized netlist proves all
