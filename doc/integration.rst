@@ -20,10 +20,13 @@ its north edge, and is configured over AHB-Lite on its west edge. Its function
 is defined in the Nzega-CHN channelizer specification, and its ports,
 registers and access rules in Nzega-CHN interface.
 
-The partition is signed off (run 10). The top is routed and its GDS is merged
-(run 15), but its sign-off is open with the items of section 11, so the top's
-views serve integration trials until the release run. Figures that the
-release run must still give are marked *pending the release run*.
+The release run (run 27) builds both levels from commit a0d9c7e. Run 26 is
+an identical build of the same commit with the same thread count, and the
+figures of this document come from run 26 unless the text names another
+run. On run 26, sign-off's slack check passes at both levels and its clocks
+check at the top. The other sign-off checks were not run on it. The full
+sign-off verdict of the release run is RELEASE-FIGURE, and the items still
+open are those of section 11.
 
 2. Hand-off views
 =================
@@ -39,8 +42,10 @@ other views are in place. ``make check-handoff`` checks every view, and
 fail.
 
 The next table lists the views with the target that builds them, the check
-that judges them and its result on the layouts of run 10 (partition) and
-run 15 (top). Every timing view and the published latency rest on the
+that judges them and its last result. The view checks last ran on the
+hand-off of run 10 (partition) and run 15 (top), and not on the layouts of
+commit a0d9c7e. On the release run's hand-off, ``make check-handoff``
+passes RELEASE-FIGURE of its RELEASE-FIGURE checks. Every timing view and the published latency rest on the
 typical-only SRAM views, so their figures are estimates.
 
 .. list-table::
@@ -58,48 +63,54 @@ typical-only SRAM views, so their figures are estimates.
      - ``check-files-LEVEL``: one top cell of the level's name, extent
        within the DEF's die and covering it, and at the top four placements
        of a non-empty ``split_tree``
-     - Partition passes. Top fails, because shapes reach up to 23 nm past
-       the south and north edges (section 3).
+     - Partition passes (run 10). Top failed on run 15, with shapes up to
+       23 nm past the south and north edges. The GDS of run 26 spans
+       exactly the die at both levels, read from the file without the
+       check (section 3).
    * - LEF abstract
      - ``LEVEL.lef``
      - ``views-LEVEL``, SS session
      - ``check-files-LEVEL``: size, pin names, directions and layers against
        the final DEF
-     - Pass, 130 pins of 174.366 x 150.66 um and 290 pins of 390.744 x
-       325.35 um.
+     - Pass on runs 10 and 15, 130 pins of 174.366 x 150.66 um and 290
+       pins of 390.744 x 325.35 um. The partition's abstract of run 26 has
+       the same size and pin count.
    * - Liberty
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - ``views-LEVEL``, one session per corner
      - ``check-view-LEVEL-CORNER``: setup and hold slack through every port,
        each at zero delay from its clock, in the routed layout with its
        parasitics and in a wrapper around the view, within 5 ps
-     - Pass at every corner. Worst difference 1.0, 0.7 and 0.6 ps in the
-       partition and 1.6, 1.1 and 0.9 ps at the top (SS, TT, FF).
+     - Pass at every corner on runs 10 and 15. Worst difference 1.0, 0.7
+       and 0.6 ps in the partition and 1.6, 1.1 and 0.9 ps at the top (SS,
+       TT, FF).
    * - Clock latency
      - ``latency.txt``
      - ``views-LEVEL``
      - ``check-files-LEVEL``: a row per corner, minimum, mean and maximum in
        order
-     - Pass. Figures in section 5.
+     - Pass on runs 10 and 15. Figures of run 26 in section 5.
    * - Netlist
      - ``LEVEL.v``
      - ``netlist-LEVEL``
      - ``check-netlist-LEVEL``: linked with the cell views, the top with the
        partition's abstract and SS view, every instance resolved
-     - Pass, 48,488 instances in the partition and 12,487 at the top.
+     - Pass on runs 10 and 15, 48,488 instances in the partition and
+       12,487 at the top.
    * - SPEF
      - ``LEVEL.spef``
      - ``views-LEVEL``, SS session
      - ``check-netlist-LEVEL``: read on the netlist with every driver of a
        loaded net annotated
-     - Pass. 30 and 21 drivers without a load have no parasitics.
+     - Pass on runs 10 and 15. 30 and 21 drivers without a load have no
+       parasitics.
    * - SDC
      - ``func.sdc``, ``shift.sdc``
      - copies of ``constraints/LEVEL``
      - ``check-netlist-LEVEL``: both modes read on the netlist, with no
        warning but the second mode's new clocks and, at the top, the mode
        pins' constants reaching the partitions' timing views
-     - Pass.
+     - Pass on runs 10 and 15, with the constraints of that time.
    * - Budgets
      - ``budgets.rst``
      - copy of split_tree clock latency and budgets
@@ -109,8 +120,9 @@ typical-only SRAM views, so their figures are estimates.
      - ``clock_report.rst`` (top only)
      - copy of ``runs/clock_report.rst``
      - ``check-files-nzega_chn``: present and not empty
-     - Fails, the report is not yet in ``runs/``, so ``make handoff`` stops
-       at the top. *Pending the release run.*
+     - Not run since the report was committed. The committed report is
+       that of top run 15 with partition run 10. The report of the release
+       layouts replaces it (section 5).
 
 Each check was also run on a faulty copy of its input, which it failed as the
 next table gives.
@@ -147,8 +159,12 @@ precision only.
 
 The constraints source the sign-off command's SDC helper for
 ``at_mean_arrival``, which sets every port delay against the mean clock
-arrival at the level's registers. A chip flow without it must replace that
-call with ``-clock`` and a ``-reference_pin`` of its own.
+arrival at the level's registers. The top's constraints also take the mean
+``dsp_clk`` arrival from the helper's ``mean_clock_arrival`` to set the chip
+offset of section 5, and stop with an error when the session names no
+corner. A chip flow without the helper must replace those calls with
+``-clock`` and a ``-reference_pin`` of its own and with the mean that its
+own timer measures.
 
 The timing views carry the clock tree inside them, from an ideal edge at the
 clock pin with no driving cell, because the writer would otherwise count the
@@ -172,16 +188,16 @@ Level           Size                  Routing      Orientation in the die
                                                    ``u_tree2``, ``u_tree3`` MY (east column)
 ==============  ====================  ===========  ==========================================
 
-The top's standard-cell rows reach its south and north edges. Their rails and
-the shapes of the cells in the first and last rows extend up to 23 nm past
-those edges in the GDS (M1 to M5, the vias between them and the base
-layers), while the abstract ends at the edge. The chip must keep at least
-0.1 um clear of the block's south and north edges, or the block's rows must
-be moved inside its outline. The partition's core lies 1.08 um inside its
-edge, so its shapes stay within its outline.
+At the top, signal wires are routed up to M6 and the clock tree up to M7,
+and M8 and M9 carry only the supply (section 4). The top's core stops one
+row (0.27 um) short of its south and north edges, because the wells and
+implants of the cells reach past their row. The GDS of run 26 therefore
+spans exactly the die at both levels (0 to 390.744 um by 0 to 325.35 um at
+the top), and no shape of the block lies outside its abstract. The
+partition's core lies 1.08 um inside its edge.
 
-The top's signal pins are placed by edge as the next table gives. The pins
-are at least 0.096 um apart, and their order along each edge is fixed by
+The top's signal pins are placed by edge as the next table gives, with the
+spans of the pin centres in run 26. The pins are at least 0.096 um apart, and their order along each edge is fixed by
 Nzega-CHN top-level floorplan, section 5.
 
 =====  ====================================  ======  ========================================
@@ -189,9 +205,9 @@ Edge   Span                                  Layer   Pins
 =====  ====================================  ======  ========================================
 South  x = 180.5 to 210.3 um, spine          M5      ``ant0_*`` to ``ant3_*``, ``dsp_clk``,
                                                      ``dsp_rst_n``
-North  x = 195.9 to 200.1 um, spine          M5      ``chan_valid``, ``chan_id``, ``chan_i``,
+North  x = 200.4 to 204.5 um, spine          M5      ``chan_valid``, ``chan_id``, ``chan_i``,
                                                      ``chan_q``, ``chan_ready``
-West   y = 158.7 to 169.2 um, mid-height     M4      ``hclk``, ``hresetn`` and every other
+West   y = 157.9 to 168.4 um, mid-height     M4      ``hclk``, ``hresetn`` and every other
                                                      ``h*`` pin, ``scan_in``, ``scan_out``,
                                                      ``scan_en``, ``test_mode``
 =====  ====================================  ======  ========================================
@@ -210,9 +226,10 @@ next table gives the supply pins of each level.
 ==============  ==============================================  ===================
 Level           Supply pins                                     IR-drop share
 ==============  ==============================================  ===================
-``nzega_chn``   102 bumps of 16 x 16 um on M9 (54 ``VDD``, 48   2.0 % from the bumps
-                ``VSS``) on a 50 um pitch per rail, over an M8
-                and M9 mesh that carries only the supply
+``nzega_chn``   180 bumps on M9, 90 ``VDD`` and 90 ``VSS``,     2.0 % from the bumps
+                on a 24 um checkerboard centred on the spine,
+                over an M8 and M9 mesh that carries only the
+                supply
 ``split_tree``  ``VDD`` and ``VSS`` straps on M6, 29 shapes      1.0 % from its pins
                 each, which the top's M7 straps land on
 ==============  ==============================================  ===================
@@ -224,12 +241,24 @@ partition's share is therefore 1.0% from its pins and the top's 2.0% from the
 bumps. The chip must deliver the supply at the bumps with no drop of its own
 counted against these shares.
 
-The partition's sign-off gives a drop of 0.68% (4.3 mV) at 65.6 mW, within
-its share (run 10). The top's analysis loads each partition with that power
-at its M6 pins and gives 4.53% on ``VDD`` and 5.74% on ``VSS`` (run 15), over
-its share, so the block does not yet meet the 3% in total. Macro power in
-both analyses is 3 mW for each 64x256 SRAM and 1.5 mW for each other SRAM on
-top of the SRAM's typical Liberty power, so the drops are estimates.
+A bump has no pad of its own. It is drawn as its supply pin on the three
+2 um M9 straps of its own rail within its 16 um footprint, and sign-off's
+drop analysis feeds it at 15 points on that metal, which the floorplan
+writes to the block's bump list. A 16 um pad in M9 would cover the other
+rail's straps beside it. The pitch, the footprint and the feed points are
+the project's model of a bump and not a package's, so the chip's bump and
+pad layers must be matched to them. The grid is derived in split_tree clock
+latency and budgets, section 10.
+
+The partition's sign-off gave a drop of 0.68% (4.3 mV) at 65.6 mW on
+run 10, and RELEASE-FIGURE % at RELEASE-FIGURE mW on the release run. The
+top's analysis loads each partition with its sign-off power at its M6 pins.
+With this grid it gave 1.59% on ``VDD`` and 1.18% on ``VSS``
+on run 18, within the top's share, so the block met the 3% in total with
+the partition of run 10. On the release run it gives RELEASE-FIGURE % on
+``VDD`` and RELEASE-FIGURE % on ``VSS``. Macro power in both analyses is
+3 mW for each 64x256 SRAM and 1.5 mW for each other SRAM on top of the
+SRAM's typical Liberty power, so the drops are estimates.
 
 5. Clocks
 =========
@@ -250,56 +279,97 @@ Clock        Entry                         ``func``    ``shift``   Setup        
 ``hclk``     west edge, among AHB-Lite     2.5 ns      10 ns       75 ps        8 ps
 ===========  ============================  ==========  ==========  ===========  ===========
 
-The chip's ``dsp_clk`` tree reaches the ADC interface and the demodulators
-595 ps after the edge at the block's ``dsp_clk`` pin at SS. The block's own
-insertion delay to every flip-flop and SRAM clock pin must stay within those
-595 ps, with skew within 100 ps. The tree is built to a mean of 555 ps at SS
-with the late derate, which is 522 ps without it (run 13), and the
-constraints add the 73 ps between that mean and the chip's edge to the
-antenna and ``chan_ready`` inputs and take it off the minimum delay of the
-channel outputs. The chip's edge at FF follows one scaling from the SS figure
-in split_tree clock latency and budgets, *pending the release run*.
+The chip's ``dsp_clk`` tree clocks the ADC interface and the demodulators
+at one absolute time per corner after the edge at the block's ``dsp_clk``
+pin. This chip edge is 595.0 ps at SS, and the TT and FF figures scale it by
+the delay of one stage of a repeated clock trunk (split_tree clock latency
+and budgets, section 2). The edge does not move when the block's tree is
+rebuilt. The block's own insertion delay to every flip-flop and SRAM clock
+pin must stay within 595 ps at SS, with skew within 100 ps.
+
+Port delays count from the mean register arrival of the session that reads
+the constraints. The top's constraints measure that mean and add the chip
+offset, the chip edge less the mean, to the antenna and ``chan_ready``
+inputs, and take it off the minimum delay of the channel outputs. No mean
+is typed in. The next table gives the edge, the mean ``dsp_clk`` arrival
+at the top's registers and the offset in the sign-off sessions of the top
+of run 26.
+
+======  ==============  ===============  ==============
+Corner  Chip edge (ps)  Mean (ps)        Offset (ps)
+======  ==============  ===============  ==============
+SS      595.0           512.3            82.7
+TT      439.4           361.3            78.1
+FF      338.3           275.8            62.5
+======  ==============  ===============  ==============
+
+Flat timing reads the same constraints on the whole design, where the
+partitions' registers raise the mean, so its offset is smaller by as much
+and its edge lands at the same absolute time.
 
 The constraints drive the clock pin with ``BUFx4_ASAP7_75t_R``. With that
-driver the flow's clock report of run 15 gives the latest sink at 594.6 ps at
-SS with the late derate, the earliest at 528.1 ps, and 66.5 ps of skew over
-every flop and SRAM clock pin of the design. The views below leave the driver
-out. The top's latest register arrives at 534.4 ps without it and at 567.9 ps
-with it, so the driver accounts for about 33 ps at SS, and a stronger chip
-driver makes the whole tree earlier by up to that much.
+driver the flow's clock report of run 26 gives the latest sink at 583.6 ps
+at SS with the late derate (in ``u_tree1``), the earliest at 499.4 ps, and
+84.1 ps of skew over every flop and SRAM clock pin of the design, where a
+partition's registers are counted at its pin's late arrival plus its
+published latency. The top's own registers lie at 530.0 to 554.9 ps, its
+SRAM clock pins at 518.9 to 540.7 ps, and the four partition pins at 262.4
+to 264.2 ps. The views below leave the driver out. On run 15 the driver
+accounted for about 33 ps at SS (the top's latest register at 534.4 ps
+without it and 567.9 ps with it), so a stronger chip driver makes the whole
+tree earlier by up to that much.
+
+Sign-off's clocks check of the top passes on run 26 in both modes, 16 of 16
+items. The slowest clock transition is 37.5 ps at TT, against at most 60 ps,
+and the ``dsp_clk`` port registers lie within 14.7 ps of the mean at SS,
+against at most 44.4 ps.
 
 Each level publishes its latency in ``latency.txt`` beside its abstract,
-measured like its timing views from an ideal edge at its own clock pin with
-no driving cell, with the constraints' early and late derates. The minimum is
-the earliest early arrival, the maximum the latest late arrival, and the mean
-that of the registers' early and late arrivals. The next table gives the
-partition's figures, from its pin to every register and SRAM clock pin.
+measured like its timing views from its own clock pin with no driving cell,
+with the constraints' early and late derates. The partition's figures are
+taken with a transition at its clock pin of 20 ps at SS, 14 ps at TT and
+10 ps at FF, the transitions that the top's budget allows at that pin. An
+ideal edge would make the first buffer about 5 ps faster at SS. In flat
+timing of run 26 the top delivers 24.3 to 24.6 ps at SS and 14.5 to 14.8 ps
+at FF at the four pins (late rising transition), above those figures. The
+minimum is the earliest early arrival, the maximum the latest late arrival,
+and the mean that of the registers' early and late arrivals. The same figures stand in a comment
+at the head of each timing view, and the SS row in the abstract. The next
+table gives the partition's figures of run 26, from its pin to every
+register and SRAM clock pin.
 
 ======  ============  ============  ============
 Corner  Minimum (ps)  Maximum (ps)  Mean (ps)
 ======  ============  ============  ============
-SS      195.7         261.6         225.0
-TT      146.5         197.5         168.7
-FF      118.5         162.1         136.9
+SS      237.0         319.4         271.6
+TT      179.8         243.6         205.0
+FF      146.6         199.6         166.5
 ======  ============  ============  ============
 
-The next table gives the top's figures, from the block's pin to the top's own
-registers and SRAM clock pins, and the arrival at the four partitions'
-``dsp_clk`` pins. A partition's registers lie at the pin's arrival plus the
-partition's latency.
+The top's own ``latency.txt`` gives the top's figures, from the block's pin
+to the top's own registers and SRAM clock pins, and the arrival at the four
+partitions' ``dsp_clk`` pins. A partition's registers lie at the pin's
+arrival plus the partition's latency. Run 26 did not build the top's views,
+so the next table takes the figures of the release run.
 
-======  ============  ============  ============  ======================
-Corner  Minimum (ps)  Maximum (ps)  Mean (ps)     Partition pins (ps)
-======  ============  ============  ============  ======================
-SS      443.3         534.4         489.5         262.7 to 299.6
-TT      304.7         381.8         350.1         184.3 to 210.0
-FF      226.4         295.4         270.4         139.1 to 158.5
-======  ============  ============  ============  ======================
+======  ==============  ==============  ==============  ==============================
+Corner  Minimum (ps)    Maximum (ps)    Mean (ps)       Partition pins (ps)
+======  ==============  ==============  ==============  ==============================
+SS      RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE to RELEASE-FIGURE
+TT      RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE to RELEASE-FIGURE
+FF      RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE to RELEASE-FIGURE
+======  ==============  ==============  ==============  ==============================
 
 Flat timing of both levels must match the partition's published minimum and
-maximum within 20 ps in all four instances. The clock report in
-``runs/clock_report.rst`` gives that match with insertion and skew per
-instance and per SRAM, *pending the release run*.
+maximum within 20 ps in all four instances. The clock report
+(``runs/clock_report.rst``) gives that match with insertion and skew per
+instance and per SRAM. On run 26 every instance lies within 3.1 ps of the
+published figures at SS and 2.8 ps at FF, and the latest sink of the whole
+design is a stage-4 SRAM clock pin of ``u_tree1`` at 587.7 ps at SS. That
+report read the partition's parasitics of an earlier layout (section 11).
+In the report of the release layouts every instance lies within
+RELEASE-FIGURE ps of the published figures at SS and RELEASE-FIGURE ps at
+FF, and the latest sink is at RELEASE-FIGURE ps at SS.
 
 ``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
 chip's ``dsp_clk`` tree.
@@ -311,27 +381,28 @@ Every input and output delay counts from the mean clock arrival of the port's
 clock at the level's own registers, every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF. The next table
 gives the top's budgets by interface in mode ``func``, as the chip must meet
-them. The offset of 73 ps is the one of section 5.
+them. The offset is the chip offset of section 5, which the constraints
+measure in each session.
 
-===============  =======  ===========  ===========  ===========================================
-Ports            Clock    Max delay    Min delay    Note
-===============  =======  ===========  ===========  ===========================================
-``ant*``         dsp_clk  445 ps in    0 in         set as 518 ps with the offset
-``chan_ready``   dsp_clk  355 ps in    0 in         set as 428 ps with the offset
-``chan_*`` out   dsp_clk  355 ps out   -73 ps out   output held until the chip's edge
-``h*`` in, out   hclk     1.1 ns       0
-``dsp_rst_n``    dsp_clk  0 in         \-           asynchronous, bounded by one ``dsp_clk``
-                                                    period, no removal check
-``scan_in*``     hclk     400 ps in    0 in         idle in this mode
-``scan_out*``    dsp_clk  200 ps out   0 out        idle in this mode
-===============  =======  ===========  ===========  ===========================================
+==============  =======  =========  ===============  ================  ======================================
+Ports           Clock    Direction  Max delay        Min delay         Note
+==============  =======  =========  ===============  ================  ======================================
+``ant*``        dsp_clk  in         445 ps + offset  0                 sample launched at the chip's edge
+``chan_ready``  dsp_clk  in         355 ps + offset  0                 ready launched at the chip's edge
+``chan_*``      dsp_clk  out        355 ps           minus the offset  output held until the chip's edge
+``h*``          hclk     in, out    1.1 ns           0
+``dsp_rst_n``   dsp_clk  in         0                \-                asynchronous, bounded by one
+                                                                       ``dsp_clk`` period, no removal check
+``scan_in*``    dsp_clk  in         250 ps           0                 idle in this mode
+``scan_out*``   hclk     out        1.1 ns           0                 idle in this mode
+==============  =======  =========  ===============  ================  ======================================
 
 In mode ``shift`` both clocks run at 10 ns with one waveform from the tester,
 ``scan_en``, ``test_mode``, ``dsp_rst_n`` and ``hresetn`` are held at 1, and
 every other port has 4,000 ps in and out (40% of the period) with a minimum
-of 0. The scan ports' clocks change with the chain order of section 9, which
-times ``scan_in`` on ``dsp_clk`` and ``scan_out`` on ``hclk`` in both modes,
-*pending the release run*.
+of 0. In both modes ``scan_in`` is timed on ``dsp_clk`` and ``scan_out`` on
+``hclk``, the clocks of the flops behind them in the chain order of
+section 9.
 
 The partition's budgets face the top's registers, not the chip, and are
 derived from the built top in split_tree clock latency and budgets,
@@ -341,22 +412,29 @@ partition port has 4,000 ps in and out with a minimum of 0.
 ====================  =========  ===========  =========
 Ports                 Direction  Max delay    Min delay
 ====================  =========  ===========  =========
-``ant_*``             in         650 ps       0
-``rst_n``             in         450 ps       0
-``cfg_*`` inputs      in         500 ps       0
-``link_ready``        in         250 ps       0
+``ant_*``             in         680 ps       0
+``rst_n``             in         560 ps       0
+``cfg_*`` inputs      in         505 ps       0
+``link_ready``        in         195 ps       0
 ``scan_en``           in         400 ps       0
-``scan_in*``          in         400 ps       0
-``cfg_rdata*``        out        500 ps       0
-``link_*``            out        200 ps       0
-``stat_*``            out        500 ps       0
-``scan_out*``         out        400 ps       0
+``scan_in*``          in         510 ps       0
+``cfg_rdata*``        out        555 ps       0
+``link_*``            out        595 ps       0
+``stat_*``            out        625 ps       0
+``scan_out*``         out        570 ps       0
 ====================  =========  ===========  =========
 
-The partition was signed off against these budgets. By the plan's estimate an
-upper partition's antenna input arrives about 683 ps after the mean (445 ps
-budget, 73 ps offset and 165 ps up the spine), over its 650 ps, so the
-budgets are derived again from the built top, *pending the release run*.
+The budgets were derived on the routed top of run 15 and hold the top's
+launch, the spine path to the pin and the derate of the top's trunk. The
+top's hold repair pads the few antenna paths of the lower partitions that
+would reach the pin before the partition's mean register arrival, so the
+antenna minimum stays at 0. The top holds ``scan_en`` constant in both
+modes, so its budget is the 400 ps first planned. Against these budgets,
+sign-off's slack check of the partition of run 26 passes at every corner in
+both modes, with setup at +8.5 ps at SS (``ant_q[15]``) and hold at +7.5 ps
+at FF (``ant_i[4]``). The top's slack check of run 26 passes as well, with
+setup at +9.5 ps at SS (``ant0_i[14]`` into ``u_tree0``) and hold at
++6.8 ps at FF (``u_mixer.sum_q[16]`` to ``u_mixer.sum_q[12]``).
 
 7. Resets
 =========
@@ -524,17 +602,34 @@ Step   Cells                                            Clock
        ``u_tree2`` and ``u_tree3``, 1,334 or 1,335
        flops each
 3      the top's ``dsp_clk`` flops, 207 or 208          ``dsp_clk``
-4      one lockup latch                                 \-
-5      the top's ``hclk`` flops, 15                     ``hclk``
+4      one lockup latch                                 ``dsp_clk``
+5      the top's ``hclk`` flops, 15 or 16               ``hclk``
 6      ``scan_out[k]``, timed on ``hclk``               ``hclk``
 =====  ===============================================  ===========
 
-The flop counts are those of run 15, whose chains hold the same flops in the
-earlier order, with the top's ``hclk`` flops and lockup latch first and
-``scan_in`` timed on ``hclk``. The hand-off views of run 15 and its
-constraints still have that order. The chain lengths in the new order, the
-inversion of each chain and the lockup latch's clock are *pending the release
-run*.
+The flop counts are those of run 26. The next table gives each chain's
+length and whether it inverts its data, as traced in the routed netlists of
+run 26 and confirmed by the scan shift simulation (section 12). The chains
+hold 44,490 flops in all.
+
+=====  =================  ============  ==========
+Chain  Partition chains   Top flops     Length,
+       (flops each)       (dsp_clk,     inverting
+                          hclk)
+=====  =================  ============  ==========
+0      1,334              207, 15       5,558, no
+1      1,335              208, 15       5,563, yes
+2      1,334              207, 15       5,558, no
+3      1,335              208, 16       5,564, no
+4      1,335              207, 15       5,562, no
+5      1,334              208, 15       5,559, yes
+6      1,335              207, 16       5,563, yes
+7      1,335              208, 15       5,563, yes
+=====  =================  ============  ==========
+
+Four flops of the reset synchronizers stay outside the chains in run 26:
+``u_dsp_reset_sync.meta``, ``u_ahb.u_dsp_reset_sync.meta``,
+``u_ahb.u_dsp_reset_sync.held`` and ``u_crossing.u_hclk_reset_sync.meta``.
 
 In scan shift both clocks run at 100 MHz from the tester with one waveform,
 with ``scan_en`` high. ``test_mode`` is held high for the whole scan test and
@@ -559,8 +654,8 @@ points, found by tests, by the hand-off checks and by the plan's review.
    * - A mutant that changes ``hrdata`` survives the top testbench.
      - A fault on the AHB-Lite read data path could pass the block's
        simulation unseen.
-     - Open. The mutant's site and the test that is to catch it are
-       *pending the release run*.
+     - Open. Sign-off's mutants check of the release run leaves
+       RELEASE-FIGURE mutants alive.
    * - The ``hclk`` end of the crossing raises a new request only after two
        low samples of the acknowledge. No simulation shows this rule, and a
        bench copy of the RTL without it passes the top testbench.
@@ -573,9 +668,6 @@ points, found by tests, by the hand-off checks and by the plan's review.
      - A channel within about 30 MHz of the band centre or of a band edge is
        attenuated by up to 6 dB in every deeper bin (section 8.3).
      - Kept. It is the structure of the first stage. Not tested.
-   * - The top's GDS reaches up to 23 nm past its south and north edges.
-     - A neighbour abutting those edges can break spacing rules (section 3).
-     - Open, found by ``check-files-nzega_chn``.
    * - The timing views' clock-to-output arcs carry no on-chip variation.
      - The chip must derate the views by 5% as the block's constraints do
        (section 2).
@@ -608,21 +700,26 @@ views.
 The following items are open. Those with a key in ``signoff/pending`` are
 listed there with their figures too.
 
-* Static IR drop at the top is 4.53% on ``VDD`` and 5.74% on ``VSS`` against
-  its 2.0% share (run 15).
-* DRC of the top has not run to its end (29 of 218 windows in 19 minutes).
-* The RTL ties the partitions' scan inputs low, while the layout drives them
-  from the chains, so the top's equivalence and RTL comparison differ on 32 of
-  896 partition inputs, and 232 next states of the mixer products are
-  undecided.
-* Flat timing misses hold at FF in ``func`` on ``chan_q`` by 11.0 ps (top of
-  run 13 with the partition of run 10).
-* The chip's edge at FF, the partition budgets derived again from the built
-  top and the new scan order are being implemented, *pending the release
-  run*.
-* The clock report is not yet in ``runs/``, so ``make handoff`` stops at the
-  top.
-* The top's GDS reaches past its south and north edges (section 3).
+* Flat timing of both levels (``flat_timing``). On top run 24 with
+  partition run 23 it closed, with setup at +18.4 ps at SS and hold at
+  +7.8 ps at FF, and failed only on 199 drivers without parasitics, 186 of
+  them unused adder outputs. On run 26 it fails with setup at -5.5 ps at SS
+  (``u_output.chan_i[14]`` to ``chan_i[14]``) and hold at -0.6 ps at FF
+  (inside ``u_tree2``, a write word into its SRAM), and 92 loaded drivers
+  without parasitics. That run read the partition's parasitics from a
+  sign-off run of an earlier partition layout, whose nets lack the hold
+  buffers of run 26, so its figures do not stand for run 26 and the check
+  must be run again on parasitics of the same layout.
+* The top has no record of a full sign-off run (``nzega_chn:record``). The
+  release run's sign-off verdict is RELEASE-FIGURE.
+* Static IR drop, DRC and LVS of the top have not run on the layouts of
+  commit a0d9c7e, and the DRC of run 18 covered 264 of the die's 1,320
+  windows. The release run gives the drop of section 4, RELEASE-FIGURE DRC
+  markers and RELEASE-FIGURE LVS mismatches.
+* 28 next states of ``u_mixer`` (``sum_i`` and ``sum_q``) are not proved
+  equal to the RTL. They rest on 64 random runs of 20,000 cycles, as the
+  RTL check allows, and equivalence with the synthesized netlist proves all
+  1,786 (run 19).
 * The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource
   has not been measured and is not specified.
 
@@ -647,10 +744,8 @@ their models in ``rtl/macros``.
 12.1 Results
 ------------
 
-The next table gives each check and its last result. Scripts are in
-``scripts/checks`` and benches in ``tests/checks``. Routed figures come from
-the partition of runs, run 10 (signed off), and the routed top of run 13,
-except flat timing and the clock report, which were run on the top of run 15.
+The next table gives each check and its result on the routed levels of
+run 26. Scripts are in ``scripts/checks`` and benches in ``tests/checks``.
 Timing figures rest on the typical-only SRAM views, so they are estimates.
 
 ==================  ============================  ===========================  ============================================
@@ -658,44 +753,42 @@ Check               Make target                   Script or bench              L
 ==================  ============================  ===========================  ============================================
 Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass on the routed netlist. Eight chains of
 partition                                                                      1,334 and 1,335 flops, 10,677 in all.
-Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass on the routed netlists of run 19.
-                                                                               Eight chains of 5,558 to 5,564 flops
-                                                                               through one chain of each partition, the
-                                                                               top segment and its lockup latches, 44,490
-                                                                               flops in all.
+Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass on the routed netlists. Eight chains
+                                                                               of 5,558 to 5,564 flops through one chain
+                                                                               of each partition, the top segment and its
+                                                                               lockup latches, 44,490 flops in all.
 Unknown control     ``check-xstate-split_tree``   ``xstate_split_tree_tb.sv``  Pass on the RTL and the routed netlist,
 outputs, partition                                                             5,018 cycles each.
 Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   Pass on the RTL and the routed netlists,
 outputs, top                                                                   9,219 clock edges each.
 Link-to-output      ``check-latency``             ``latency_nzega_chn_tb.sv``  Pass on the RTL. Worst 8 cycles over 962
 latency                                                                        link words, limit 12.
-Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Pass, 4.42 % of cell area, limit 10 %.
+Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Pass, 4.45 % of cell area, limit 10 %.
 partition
-Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 3.52 % of cell area, limit 8 %.
+Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 3.80 % of cell area, limit 8 %.
 top
-SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass, 17.7 % of cells, limit 32 %.
+SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass, 20.3 % of cells, limit 32 %.
 partition
-SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 14.0 % of cells, limit 32 %.
-Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass, 53.9 % of the core less SRAMs and
-partition                                                                      halos, 67.3 % with the SRAMs, target 54 %.
-Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Figures only, 13.2 % of the core less
-                                                                               partitions, SRAMs and halos, 85.1 % with
+SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 27.5 % of cells, limit 32 %.
+Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass, 53.5 % of the core less SRAMs and
+partition                                                                      halos, 67.1 % with the SRAMs, target 54 %.
+Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Figures only, 13.7 % of the core less
+                                                                               partitions, SRAMs and halos, 85.3 % with
                                                                                them. The top has no target.
-Flat timing         ``check-flat``                ``flat_timing.tcl``          Fail. Top run 15 with partition run 10:
-                                                                               setup misses in func at SS by 12.8 ps from
-                                                                               ``chan_ready`` (``runs/flat_timing.rst``),
-                                                                               func FF +162.9 ps, shift passes. Hold
-                                                                               passes, +20.4 ps at SS and +7.5 ps at FF.
-                                                                               The 141 drivers without parasitics drive
-                                                                               nothing.
-Clock report        ``clock-report``,             ``clock_report.tcl``         Fail. Same layouts
-                    ``check-clocks``                                           (``runs/clock_report.rst``). Latest
-                                                                               insertion 600.2 ps at SS (limit 595) at a
-                                                                               stage-4 SRAM of ``u_tree1``, 334.5 ps at FF.
-                                                                               Skew 67.0 ps at SS and 68.1 ps at FF (limit
-                                                                               100). Each instance within 5.5 ps of its
-                                                                               published latency at SS and 2.2 ps at FF
-                                                                               (limit 20).
+Flat timing         ``check-flat``                ``flat_timing.tcl``          Fail in every mode and corner, on
+                                                                               parasitics of an earlier partition layout
+                                                                               (section 11). Setup -5.5 ps in func at SS
+                                                                               (``chan_i[14]``), hold -0.6 ps at FF in
+                                                                               both modes, +15.2 ps at SS. 246 drivers
+                                                                               without parasitics, 92 of them loaded.
+Clock report        ``clock-report``,             ``clock_report.tcl``         Pass in both modes, on the same parasitics
+                    ``check-clocks``                                           as flat timing. Latest insertion 587.7 ps
+                                                                               at SS (limit 595) at a stage-4 SRAM of
+                                                                               ``u_tree1``, 341.3 ps at FF. Skew 68.8 ps
+                                                                               at SS and 84.2 ps at FF (limit 100). Each
+                                                                               instance within 3.1 ps of its published
+                                                                               latency at SS and 2.8 ps at FF (limit
+                                                                               20).
 ==================  ============================  ===========================  ============================================
 
 Every miss stands in ``signoff/pending`` under a key of its own.
@@ -783,7 +876,7 @@ fails when any check does.
 ---------------
 
 The next table gives the faulty input of each check in ``check-bad-inputs``
-and the result seen at the last run.
+and the result seen at its last run, which was not repeated on run 26.
 
 =====================  ==================================================  ==========================================
 Check                  Bad input                                           Result seen
@@ -814,9 +907,12 @@ Clock report           Views and ``latency.txt`` whose published latency   Fail 
 12.4 Not yet checked
 --------------------
 
-Flat timing and the clock report have run only on the layouts' own
-extraction, since no sign-off run had written parasitics for top run 15, and
-only at SS and FF. Their figures rest on the typical-only SRAM views and are
-estimates. The clock report's latency match compares flat timing with the
-figures in the views, and nothing checks that a view was written from the
-same partition layout as the netlist that flat timing reads.
+Flat timing and the clock report run only at SS and FF, and their figures
+rest on the typical-only SRAM views, so they are estimates. On run 26 they
+read the top's own extraction and the partition's parasitics from a sign-off
+run of an earlier partition layout, because flat timing takes sign-off's
+parasitics where a sign-off folder exists. Nothing checks that those
+parasitics, or the views that the clock report's latency match reads, were
+written from the same partition layout as the netlist that flat timing
+reads. The check reports the missing parasitics, which is how the mismatch
+was seen.
