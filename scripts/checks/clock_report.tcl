@@ -252,8 +252,9 @@ lappend text "The next table gives the dsp_clk arrival in ps at the flops and SR
   "The next table gives the arrival in ps at each SRAM clock pin." "" $sram_table "" \
   "The next table compares each instance's latency, counted from the arrival" \
   "at its dsp_clk pin, with the figures that the partition's $corner view" \
-  "publishes. The view's figures are taken with an ideal edge at the clock" \
-  "port, and the pin slew is the late rising slew that the top delivers." \
+  "publishes. The view's figures are taken with the clock pin transition" \
+  "that the partition's views assume (20 ps at SS, 10 ps at FF), and the pin" \
+  "slew is the late rising slew that the top delivers." \
   "" $match_table "" \
   "The next table gives the hclk arrival in ps, for which no limit is set." "" $hclk_table "" \
   "The checks of this section gave these results:" "" "::" ""
