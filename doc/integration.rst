@@ -20,13 +20,12 @@ its north edge, and is configured over AHB-Lite on its west edge. Its function
 is defined in the Nzega-CHN channelizer specification, and its ports,
 registers and access rules in Nzega-CHN interface.
 
-The release run (run 27) builds both levels from commit a0d9c7e. Run 26 is
-an identical build of the same commit with the same thread count, and the
-figures of this document come from run 26 unless the text names another
-run. On run 26, sign-off's slack check passes at both levels and its clocks
-check at the top. The other sign-off checks were not run on it. The full
-sign-off verdict of the release run is RELEASE-FIGURE, and the items still
-open are those of section 11.
+Release 1.0 is commit b107cb4, and its release run is run 30, which builds
+both levels from that commit. The figures of this document come from run 30
+unless the text names another run. Sign-off passes on run 30 at both levels,
+with 28 checks passed at the partition and 29 at the top. The other checks
+do not apply to the block, for example the antenna check, because ASAP7 has
+no antenna rules. The items still open are those of section 11.
 
 2. Hand-off views
 =================
@@ -43,10 +42,10 @@ fail.
 
 The next table lists the views with the target that builds them, the check
 that judges them and its last result. The view checks last ran on the
-hand-off of run 10 (partition) and run 15 (top), and not on the layouts of
-commit a0d9c7e. On the release run's hand-off, ``make check-handoff``
-passes RELEASE-FIGURE of its RELEASE-FIGURE checks. Every timing view and the published latency rest on the
-typical-only SRAM views, so their figures are estimates.
+hand-off of run 10 (partition) and run 15 (top). ``make check-handoff`` has
+not been run on the hand-off of run 30, so the views of run 30 are judged
+only where the table says so. Every timing view and the published latency
+rest on the typical-only SRAM views, so their figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +63,7 @@ typical-only SRAM views, so their figures are estimates.
        within the DEF's die and covering it, and at the top four placements
        of a non-empty ``split_tree``
      - Partition passes (run 10). Top failed on run 15, with shapes up to
-       23 nm past the south and north edges. The GDS of run 26 spans
+       23 nm past the south and north edges. The GDS of run 30 spans
        exactly the die at both levels, read from the file without the
        check (section 3).
    * - LEF abstract
@@ -73,8 +72,8 @@ typical-only SRAM views, so their figures are estimates.
      - ``check-files-LEVEL``: size, pin names, directions and layers against
        the final DEF
      - Pass on runs 10 and 15, 130 pins of 174.366 x 150.66 um and 290
-       pins of 390.744 x 325.35 um. The partition's abstract of run 26 has
-       the same size and pin count.
+       pins of 390.744 x 325.35 um. The abstracts of run 30 have the same
+       sizes and pin counts.
    * - Liberty
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - ``views-LEVEL``, one session per corner
@@ -89,7 +88,7 @@ typical-only SRAM views, so their figures are estimates.
      - ``views-LEVEL``
      - ``check-files-LEVEL``: a row per corner, minimum, mean and maximum in
        order
-     - Pass on runs 10 and 15. Figures of run 26 in section 5.
+     - Pass on runs 10 and 15. Figures of run 30 in section 5.
    * - Netlist
      - ``LEVEL.v``
      - ``netlist-LEVEL``
@@ -191,14 +190,15 @@ Level           Size                  Routing      Orientation in the die
 At the top, signal wires are routed up to M6 and the clock tree up to M7,
 and M8 and M9 carry only the supply (section 4). The top's core stops one
 row (0.27 um) short of its south and north edges, because the wells and
-implants of the cells reach past their row. The GDS of run 26 therefore
+implants of the cells reach past their row. The GDS of run 30 therefore
 spans exactly the die at both levels (0 to 390.744 um by 0 to 325.35 um at
 the top), and no shape of the block lies outside its abstract. The
 partition's core lies 1.08 um inside its edge.
 
 The top's signal pins are placed by edge as the next table gives, with the
-spans of the pin centres in run 26. The pins are at least 0.096 um apart, and their order along each edge is fixed by
-Nzega-CHN top-level floorplan, section 5.
+spans of the pin centres in run 30. The pins are at least 0.096 um apart,
+and their order along each edge is fixed by Nzega-CHN top-level floorplan,
+section 5.
 
 =====  ====================================  ======  ========================================
 Edge   Span                                  Layer   Pins
@@ -250,15 +250,24 @@ the project's model of a bump and not a package's, so the chip's bump and
 pad layers must be matched to them. The grid is derived in split_tree clock
 latency and budgets, section 10.
 
-The partition's sign-off gave a drop of 0.68% (4.3 mV) at 65.6 mW on
-run 10, and RELEASE-FIGURE % at RELEASE-FIGURE mW on the release run. The
-top's analysis loads each partition with its sign-off power at its M6 pins.
-With this grid it gave 1.59% on ``VDD`` and 1.18% on ``VSS``
-on run 18, within the top's share, so the block met the 3% in total with
-the partition of run 10. On the release run it gives RELEASE-FIGURE % on
-``VDD`` and RELEASE-FIGURE % on ``VSS``. Macro power in both analyses is
-3 mW for each 64x256 SRAM and 1.5 mW for each other SRAM on top of the
-SRAM's typical Liberty power, so the drops are estimates.
+The next table gives the static drops of run 30. The partition's analysis
+draws its own sign-off power of 66.4 mW. The top's analysis loads each
+partition at its M6 pins with 65.6 mW, the partition's sign-off power of
+run 10, so each partition draws 0.8 mW (1.2%) less there than it does on
+run 30 (section 10).
+
+==============  =====================  =====================  ===========
+Level           ``VDD``                ``VSS``                Share
+==============  =====================  =====================  ===========
+``split_tree``  0.69 % (4.33 mV)       0.67 % (4.25 mV)       1.0 %
+``nzega_chn``   1.31 % (8.27 mV)       1.19 % (7.52 mV)       2.0 %
+Sum             2.00 %                 1.87 %                 3.0 %
+==============  =====================  =====================  ===========
+
+Both levels meet their shares, and the sums meet the specification's 3%.
+Macro power in both analyses is 3 mW for each 64x256 SRAM and 1.5 mW for
+each other SRAM on top of the SRAM's typical Liberty power, so the drops
+are estimates.
 
 5. Clocks
 =========
@@ -293,14 +302,14 @@ offset, the chip edge less the mean, to the antenna and ``chan_ready``
 inputs, and take it off the minimum delay of the channel outputs. No mean
 is typed in. The next table gives the edge, the mean ``dsp_clk`` arrival
 at the top's registers and the offset in the sign-off sessions of the top
-of run 26.
+of run 30.
 
 ======  ==============  ===============  ==============
 Corner  Chip edge (ps)  Mean (ps)        Offset (ps)
 ======  ==============  ===============  ==============
-SS      595.0           512.3            82.7
-TT      439.4           361.3            78.1
-FF      338.3           275.8            62.5
+SS      595.0           511.7            83.3
+TT      439.4           360.8            78.6
+FF      338.3           275.3            63.0
 ======  ==============  ===============  ==============
 
 Flat timing reads the same constraints on the whole design, where the
@@ -308,20 +317,20 @@ partitions' registers raise the mean, so its offset is smaller by as much
 and its edge lands at the same absolute time.
 
 The constraints drive the clock pin with ``BUFx4_ASAP7_75t_R``. With that
-driver the flow's clock report of run 26 gives the latest sink at 583.6 ps
-at SS with the late derate (in ``u_tree1``), the earliest at 499.4 ps, and
-84.1 ps of skew over every flop and SRAM clock pin of the design, where a
+driver the flow's clock report of run 30 gives the latest sink at 582.7 ps
+at SS with the late derate (in ``u_tree1``), the earliest at 498.5 ps, and
+84.2 ps of skew over every flop and SRAM clock pin of the design, where a
 partition's registers are counted at its pin's late arrival plus its
-published latency. The top's own registers lie at 530.0 to 554.9 ps, its
-SRAM clock pins at 518.9 to 540.7 ps, and the four partition pins at 262.4
-to 264.2 ps. The views below leave the driver out. On run 15 the driver
+published latency. The top's own registers lie at 530.5 to 555.3 ps, its
+SRAM clock pins at 519.4 to 541.2 ps, and the four partition pins at 261.5
+to 263.3 ps. The views below leave the driver out. On run 15 the driver
 accounted for about 33 ps at SS (the top's latest register at 534.4 ps
 without it and 567.9 ps with it), so a stronger chip driver makes the whole
 tree earlier by up to that much.
 
-Sign-off's clocks check of the top passes on run 26 in both modes, 16 of 16
-items. The slowest clock transition is 37.5 ps at TT, against at most 60 ps,
-and the ``dsp_clk`` port registers lie within 14.7 ps of the mean at SS,
+Sign-off's clocks check of the top passes on run 30 in both modes, 16 of 16
+items. The slowest clock transition is 34.7 ps at TT, against at most 60 ps,
+and the ``dsp_clk`` port registers lie within 14.8 ps of the mean at SS,
 against at most 44.4 ps.
 
 Each level publishes its latency in ``latency.txt`` beside its abstract,
@@ -330,13 +339,13 @@ with the constraints' early and late derates. The partition's figures are
 taken with a transition at its clock pin of 20 ps at SS, 14 ps at TT and
 10 ps at FF, the transitions that the top's budget allows at that pin. An
 ideal edge would make the first buffer about 5 ps faster at SS. In flat
-timing of run 26 the top delivers 24.3 to 24.6 ps at SS and 14.5 to 14.8 ps
+timing of run 30 the top delivers 24.0 to 24.7 ps at SS and 14.6 to 14.8 ps
 at FF at the four pins (late rising transition), above those figures. The
 minimum is the earliest early arrival, the maximum the latest late arrival,
-and the mean that of the registers' early and late arrivals. The same figures stand in a comment
-at the head of each timing view, and the SS row in the abstract. The next
-table gives the partition's figures of run 26, from its pin to every
-register and SRAM clock pin.
+and the mean that of the registers' early and late arrivals. The same
+figures stand in a comment at the head of each timing view, and the SS row
+in the abstract. The next table gives the partition's figures of run 30,
+from its pin to every register and SRAM clock pin.
 
 ======  ============  ============  ============
 Corner  Minimum (ps)  Maximum (ps)  Mean (ps)
@@ -349,27 +358,25 @@ FF      146.6         199.6         166.5
 The top's own ``latency.txt`` gives the top's figures, from the block's pin
 to the top's own registers and SRAM clock pins, and the arrival at the four
 partitions' ``dsp_clk`` pins. A partition's registers lie at the pin's
-arrival plus the partition's latency. Run 26 did not build the top's views,
-so the next table takes the figures of the release run.
+arrival plus the partition's latency. The next table gives the top's
+figures of run 30.
 
-======  ==============  ==============  ==============  ==============================
-Corner  Minimum (ps)    Maximum (ps)    Mean (ps)       Partition pins (ps)
-======  ==============  ==============  ==============  ==============================
-SS      RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE to RELEASE-FIGURE
-TT      RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE to RELEASE-FIGURE
-FF      RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE  RELEASE-FIGURE to RELEASE-FIGURE
-======  ==============  ==============  ==============  ==============================
+======  ============  ============  ============  ===================
+Corner  Minimum (ps)  Maximum (ps)  Mean (ps)     Partition pins (ps)
+======  ============  ============  ============  ===================
+SS      426.3         517.8         470.4         197.2 to 225.9
+TT      293.5         369.4         335.6         140.9 to 161.6
+FF      217.3         284.9         258.6         108.2 to 124.6
+======  ============  ============  ============  ===================
 
 Flat timing of both levels must match the partition's published minimum and
 maximum within 20 ps in all four instances. The clock report
 (``runs/clock_report.rst``) gives that match with insertion and skew per
-instance and per SRAM. On run 26 every instance lies within 3.1 ps of the
-published figures at SS and 2.8 ps at FF, and the latest sink of the whole
-design is a stage-4 SRAM clock pin of ``u_tree1`` at 587.7 ps at SS. That
-report read the partition's parasitics of an earlier layout (section 11).
-In the report of the release layouts every instance lies within
-RELEASE-FIGURE ps of the published figures at SS and RELEASE-FIGURE ps at
-FF, and the latest sink is at RELEASE-FIGURE ps at SS.
+instance and per SRAM. On run 30 every instance lies within 3.0 ps of the
+published figures at SS and 2.7 ps at FF. The latest sink of the whole
+design is a stage-4 SRAM clock pin of ``u_tree1`` at 592.8 ps at SS, 2.2 ps
+under the limit, and the skew over the whole design is 69.7 ps at SS and
+84.9 ps at FF.
 
 ``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
 chip's ``dsp_clk`` tree.
@@ -430,11 +437,11 @@ top's hold repair pads the few antenna paths of the lower partitions that
 would reach the pin before the partition's mean register arrival, so the
 antenna minimum stays at 0. The top holds ``scan_en`` constant in both
 modes, so its budget is the 400 ps first planned. Against these budgets,
-sign-off's slack check of the partition of run 26 passes at every corner in
+sign-off's slack check of the partition of run 30 passes at every corner in
 both modes, with setup at +8.5 ps at SS (``ant_q[15]``) and hold at +7.5 ps
-at FF (``ant_i[4]``). The top's slack check of run 26 passes as well, with
-setup at +9.5 ps at SS (``ant0_i[14]`` into ``u_tree0``) and hold at
-+6.8 ps at FF (``u_mixer.sum_q[16]`` to ``u_mixer.sum_q[12]``).
+at FF (``ant_i[4]``). The top's slack check of run 30 passes as well, with
+setup at +11.0 ps at SS (``ant0_i[14]`` into ``u_tree0``) and hold at
++6.9 ps at FF (``u_mixer.sum_q[16]`` to ``u_mixer.sum_q[12]``).
 
 7. Resets
 =========
@@ -607,9 +614,9 @@ Step   Cells                                            Clock
 6      ``scan_out[k]``, timed on ``hclk``               ``hclk``
 =====  ===============================================  ===========
 
-The flop counts are those of run 26. The next table gives each chain's
+The flop counts are those of run 30. The next table gives each chain's
 length and whether it inverts its data, as traced in the routed netlists of
-run 26 and confirmed by the scan shift simulation (section 12). The chains
+run 30 and confirmed by the scan shift simulation (section 12). The chains
 hold 44,490 flops in all.
 
 =====  =================  ============  ==========
@@ -627,7 +634,7 @@ Chain  Partition chains   Top flops     Length,
 7      1,335              208, 15       5,563, yes
 =====  =================  ============  ==========
 
-Four flops of the reset synchronizers stay outside the chains in run 26:
+Four flops of the reset synchronizers stay outside the chains:
 ``u_dsp_reset_sync.meta``, ``u_ahb.u_dsp_reset_sync.meta``,
 ``u_ahb.u_dsp_reset_sync.held`` and ``u_crossing.u_hclk_reset_sync.meta``.
 
@@ -654,8 +661,9 @@ points, found by tests, by the hand-off checks and by the plan's review.
    * - A mutant that changes ``hrdata`` survives the top testbench.
      - A fault on the AHB-Lite read data path could pass the block's
        simulation unseen.
-     - Open. Sign-off's mutants check of the release run leaves
-       RELEASE-FIGURE mutants alive.
+     - Open. Sign-off's mutants check of run 30 leaves one of the top's 30
+       mutants alive, which inverts ``u_ahb.finish`` in the load enable of
+       the read data register. Every mutant of the partition is caught.
    * - The ``hclk`` end of the crossing raises a new request only after two
        low samples of the acknowledge. No simulation shows this rule, and a
        bench copy of the RTL without it passes the top testbench.
@@ -671,13 +679,26 @@ points, found by tests, by the hand-off checks and by the plan's review.
    * - The timing views' clock-to-output arcs carry no on-chip variation.
      - The chip must derate the views by 5% as the block's constraints do
        (section 2).
-     - Shown by ``check-view-LEVEL-CORNER``, which passes with the derates.
+     - Shown by ``check-view-LEVEL-CORNER``, which passes with the derates
+       (runs 10 and 15).
    * - The top's timing view leaves out exceptions with ``-to``, such as the
        bound on ``hresetn`` into the ``dsp_clk`` domain.
      - The view times those paths as single-cycle paths, which is tighter
        than the constraints.
      - Kept. The writer warns of it. The reset ports are not judged by the
        view check.
+   * - The partition's published latency assumes a clock transition of
+       20 ps at its pin at SS, and the top delivers about 24.5 ps.
+     - The partition's registers are clocked a few picoseconds later than
+       its views and ``latency.txt`` state (section 5).
+     - Kept. On run 30 the clock report's latency match is off by at most
+       3.0 ps, against its 20 ps.
+   * - The top's IR analysis loads each partition with 65.6 mW, its sign-off
+       power of run 10, while the partition's sign-off power of run 30 is
+       66.4 mW.
+     - The top's drop is understated by the share of 0.8 mW in each
+       partition, about 1.2% of the partitions' current (section 4).
+     - Kept. The top's drop of 1.31% leaves 0.69% of its share unused.
    * - Extraction is not bit-repeatable between sessions.
      - A rebuild gives a SPEF whose coupling capacitances differ in the
        fourth digit.
@@ -697,29 +718,23 @@ views.
 11. Open items
 ==============
 
-The following items are open. Those with a key in ``signoff/pending`` are
-listed there with their figures too.
+The following items are open. None of them fails a sign-off check, so
+``signoff/pending`` is empty.
 
-* Flat timing of both levels (``flat_timing``). On top run 24 with
-  partition run 23 it closed, with setup at +18.4 ps at SS and hold at
-  +7.8 ps at FF, and failed only on 199 drivers without parasitics, 186 of
-  them unused adder outputs. On run 26 it fails with setup at -5.5 ps at SS
-  (``u_output.chan_i[14]`` to ``chan_i[14]``) and hold at -0.6 ps at FF
-  (inside ``u_tree2``, a write word into its SRAM), and 92 loaded drivers
-  without parasitics. That run read the partition's parasitics from a
-  sign-off run of an earlier partition layout, whose nets lack the hold
-  buffers of run 26, so its figures do not stand for run 26 and the check
-  must be run again on parasitics of the same layout.
-* The top has no record of a full sign-off run (``nzega_chn:record``). The
-  release run's sign-off verdict is RELEASE-FIGURE.
-* Static IR drop, DRC and LVS of the top have not run on the layouts of
-  commit a0d9c7e, and the DRC of run 18 covered 264 of the die's 1,320
-  windows. The release run gives the drop of section 4, RELEASE-FIGURE DRC
-  markers and RELEASE-FIGURE LVS mismatches.
-* 28 next states of ``u_mixer`` (``sum_i`` and ``sum_q``) are not proved
-  equal to the RTL. They rest on 64 random runs of 20,000 cycles, as the
-  RTL check allows, and equivalence with the synthesized netlist proves all
-  1,786 (run 19).
+* Sign-off's DRC runs its deck on a sample of windows, 264 of the top's
+  1,320 and 58 of the partition's 288, and found no violation on run 30.
+  The rest of the die was not checked. Markers in rules that stock blocks
+  break too (99,589 at the top and 25,655 in the partition) are not judged.
+* ASAP7 has no LVS deck. Sign-off's LVS traces the metal and vias of the GDS
+  to the cells' pins and extracts no device, and at the top it traces the
+  partitions to their pins only. On run 30 it found no short and no open at
+  either level.
+* 21 next states of ``u_mixer`` (``sum_i`` and ``sum_q``) at the top and
+  548 in the partition (491 partial sums of the half-band filters, 50 sums
+  of stage 1 and 7 bits of ``u_select.cfg_rdata``) are not proved equal to
+  the RTL. They rest on 64 random runs of 20,000 cycles, as
+  the RTL check allows, and equivalence with the synthesized netlist proves
+  all 1,786 and 10,677 (run 30).
 * The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource
   has not been measured and is not specified.
 
@@ -745,7 +760,7 @@ their models in ``rtl/macros``.
 ------------
 
 The next table gives each check and its result on the routed levels of
-run 26. Scripts are in ``scripts/checks`` and benches in ``tests/checks``.
+run 30. Scripts are in ``scripts/checks`` and benches in ``tests/checks``.
 Timing figures rest on the typical-only SRAM views, so they are estimates.
 
 ==================  ============================  ===========================  ============================================
@@ -765,33 +780,34 @@ Link-to-output      ``check-latency``             ``latency_nzega_chn_tb.sv``  P
 latency                                                                        link words, limit 12.
 Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Pass, 4.45 % of cell area, limit 10 %.
 partition
-Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 3.80 % of cell area, limit 8 %.
+Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 3.84 % of cell area, limit 8 %.
 top
 SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass, 20.3 % of cells, limit 32 %.
 partition
-SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 27.5 % of cells, limit 32 %.
+SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 21.2 % of cells, limit 32 %.
 Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass, 53.5 % of the core less SRAMs and
 partition                                                                      halos, 67.1 % with the SRAMs, target 54 %.
-Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Figures only, 13.7 % of the core less
-                                                                               partitions, SRAMs and halos, 85.3 % with
+Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Figures only, 13.6 % of the core less
+                                                                               partitions, SRAMs and halos, 85.2 % with
                                                                                them. The top has no target.
-Flat timing         ``check-flat``                ``flat_timing.tcl``          Fail in every mode and corner, on
-                                                                               parasitics of an earlier partition layout
-                                                                               (section 11). Setup -5.5 ps in func at SS
-                                                                               (``chan_i[14]``), hold -0.6 ps at FF in
-                                                                               both modes, +15.2 ps at SS. 246 drivers
-                                                                               without parasitics, 92 of them loaded.
+Flat timing         ``check-flat``                ``flat_timing.tcl``          Pass in every mode and corner. Setup
+                                                                               +13.2 ps in func at SS (``ant0_i[14]``
+                                                                               into ``u_tree0``), hold +6.9 ps at FF and
+                                                                               +20.3 ps at SS in both modes
+                                                                               (``u_mixer.sum_q``). 155 drivers without
+                                                                               parasitics, none of them loaded.
 Clock report        ``clock-report``,             ``clock_report.tcl``         Pass in both modes, on the same parasitics
-                    ``check-clocks``                                           as flat timing. Latest insertion 587.7 ps
+                    ``check-clocks``                                           as flat timing. Latest insertion 592.8 ps
                                                                                at SS (limit 595) at a stage-4 SRAM of
-                                                                               ``u_tree1``, 341.3 ps at FF. Skew 68.8 ps
-                                                                               at SS and 84.2 ps at FF (limit 100). Each
-                                                                               instance within 3.1 ps of its published
-                                                                               latency at SS and 2.8 ps at FF (limit
+                                                                               ``u_tree1``, 344.7 ps at FF. Skew 69.7 ps
+                                                                               at SS and 84.9 ps at FF (limit 100). Each
+                                                                               instance within 3.0 ps of its published
+                                                                               latency at SS and 2.7 ps at FF (limit
                                                                                20).
 ==================  ============================  ===========================  ============================================
 
-Every miss stands in ``signoff/pending`` under a key of its own.
+A miss would stand in ``signoff/pending`` under a key of its own. Run 30
+has none.
 
 12.2 What each check measures
 -----------------------------
@@ -876,7 +892,7 @@ fails when any check does.
 ---------------
 
 The next table gives the faulty input of each check in ``check-bad-inputs``
-and the result seen at its last run, which was not repeated on run 26.
+and the result seen at its last run, which was not repeated on run 30.
 
 =====================  ==================================================  ==========================================
 Check                  Bad input                                           Result seen
@@ -908,11 +924,10 @@ Clock report           Views and ``latency.txt`` whose published latency   Fail 
 --------------------
 
 Flat timing and the clock report run only at SS and FF, and their figures
-rest on the typical-only SRAM views, so they are estimates. On run 26 they
-read the top's own extraction and the partition's parasitics from a sign-off
-run of an earlier partition layout, because flat timing takes sign-off's
-parasitics where a sign-off folder exists. Nothing checks that those
-parasitics, or the views that the clock report's latency match reads, were
-written from the same partition layout as the netlist that flat timing
-reads. The check reports the missing parasitics, which is how the mismatch
-was seen.
+rest on the typical-only SRAM views, so they are estimates. Flat timing
+takes sign-off's parasitics where a sign-off folder exists. Nothing checks
+that those parasitics, or the views that the clock report's latency match
+reads, were written from the same partition layout as the netlist that flat
+timing reads. A mismatch shows only as loaded drivers without parasitics.
+On run 30 all three come from the same run and every loaded driver is
+annotated.
