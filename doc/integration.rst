@@ -41,11 +41,10 @@ other views are in place. ``make check-handoff`` checks every view, and
 fail.
 
 The next table lists the views with the target that builds them, the check
-that judges them and its last result. The view checks last ran on the
-hand-off of run 10 (partition) and run 15 (top). ``make check-handoff`` has
-not been run on the hand-off of run 30, so the views of run 30 are judged
-only where the table says so. Every timing view and the published latency
-rest on the typical-only SRAM views, so their figures are estimates.
+that judges them and its result on the hand-off of run 30, on which
+``make check-handoff`` passes every check at both levels. Every timing view
+and the published latency rest on the typical-only SRAM views, so their
+figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -62,54 +61,48 @@ rest on the typical-only SRAM views, so their figures are estimates.
      - ``check-files-LEVEL``: one top cell of the level's name, extent
        within the DEF's die and covering it, and at the top four placements
        of a non-empty ``split_tree``
-     - Partition passes (run 10). Top failed on run 15, with shapes up to
-       23 nm past the south and north edges. The GDS of run 30 spans
-       exactly the die at both levels, read from the file without the
-       check (section 3).
+     - Pass. The extent is exactly the die at both levels (section 3), and
+       the top places ``split_tree`` four times.
    * - LEF abstract
      - ``LEVEL.lef``
      - ``views-LEVEL``, SS session
      - ``check-files-LEVEL``: size, pin names, directions and layers against
        the final DEF
-     - Pass on runs 10 and 15, 130 pins of 174.366 x 150.66 um and 290
-       pins of 390.744 x 325.35 um. The abstracts of run 30 have the same
-       sizes and pin counts.
+     - Pass, 130 pins of 174.366 x 150.66 um and 290 pins of
+       390.744 x 325.35 um.
    * - Liberty
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - ``views-LEVEL``, one session per corner
      - ``check-view-LEVEL-CORNER``: setup and hold slack through every port,
        each at zero delay from its clock, in the routed layout with its
        parasitics and in a wrapper around the view, within 5 ps
-     - Pass at every corner on runs 10 and 15. Worst difference 1.0, 0.7
-       and 0.6 ps in the partition and 1.6, 1.1 and 0.9 ps at the top (SS,
-       TT, FF).
+     - Pass at every corner. Worst difference 0.9, 0.7 and 0.5 ps in the
+       partition and 1.3, 1.0 and 0.7 ps at the top (SS, TT, FF).
    * - Clock latency
      - ``latency.txt``
      - ``views-LEVEL``
      - ``check-files-LEVEL``: a row per corner, minimum, mean and maximum in
        order
-     - Pass on runs 10 and 15. Figures of run 30 in section 5.
+     - Pass. Figures in section 5.
    * - Netlist
      - ``LEVEL.v``
      - ``netlist-LEVEL``
      - ``check-netlist-LEVEL``: linked with the cell views, the top with the
        partition's abstract and SS view, every instance resolved
-     - Pass on runs 10 and 15, 48,488 instances in the partition and
-       12,487 at the top.
+     - Pass, 47,849 instances in the partition and 12,759 at the top.
    * - SPEF
      - ``LEVEL.spef``
      - ``views-LEVEL``, SS session
      - ``check-netlist-LEVEL``: read on the netlist with every driver of a
        loaded net annotated
-     - Pass on runs 10 and 15. 30 and 21 drivers without a load have no
-       parasitics.
+     - Pass. 33 and 22 drivers without a load have no parasitics.
    * - SDC
      - ``func.sdc``, ``shift.sdc``
      - copies of ``constraints/LEVEL``
      - ``check-netlist-LEVEL``: both modes read on the netlist, with no
        warning but the second mode's new clocks and, at the top, the mode
        pins' constants reaching the partitions' timing views
-     - Pass on runs 10 and 15, with the constraints of that time.
+     - Pass.
    * - Budgets
      - ``budgets.rst``
      - copy of split_tree clock latency and budgets
@@ -119,12 +112,11 @@ rest on the typical-only SRAM views, so their figures are estimates.
      - ``clock_report.rst`` (top only)
      - copy of ``runs/clock_report.rst``
      - ``check-files-nzega_chn``: present and not empty
-     - Not run since the report was committed. The committed report is
-       that of top run 15 with partition run 10. The report of the release
-       layouts replaces it (section 5).
+     - Pass. The hand-off carries the report that ``make clock-report``
+       wrote on the layouts of run 30 (section 5).
 
 Each check was also run on a faulty copy of its input, which it failed as the
-next table gives.
+next table gives. ``make check-handoff-bad`` was not repeated on run 30.
 
 ===============================  =================================================
 Faulty input                     Result
@@ -680,7 +672,7 @@ points, found by tests, by the hand-off checks and by the plan's review.
      - The chip must derate the views by 5% as the block's constraints do
        (section 2).
      - Shown by ``check-view-LEVEL-CORNER``, which passes with the derates
-       (runs 10 and 15).
+       on run 30.
    * - The top's timing view leaves out exceptions with ``-to``, such as the
        bound on ``hresetn`` into the ``dsp_clk`` domain.
      - The view times those paths as single-cycle paths, which is tighter
