@@ -368,7 +368,10 @@ instance and per SRAM. On run 30 every instance lies within 3.0 ps of the
 published figures at SS and 2.7 ps at FF. The latest sink of the whole
 design is a stage-4 SRAM clock pin of ``u_tree1`` at 592.8 ps at SS, 2.2 ps
 under the limit, and the skew over the whole design is 69.7 ps at SS and
-84.9 ps at FF.
+84.9 ps at FF. Flat timing puts the late arrival at the four partition pins
+at 268.4 to 270.5 ps at SS, about 7 ps after the flow's clock report, and
+adds up to 3.0 ps inside each partition, so its latest sink lies 10.1 ps
+after the flow's.
 
 ``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
 chip's ``dsp_clk`` tree.
@@ -655,7 +658,7 @@ points, found by tests, by the hand-off checks and by the plan's review.
        simulation unseen.
      - Open. Sign-off's mutants check of run 30 leaves one of the top's 30
        mutants alive, which inverts ``u_ahb.finish`` in the load enable of
-       the read data register. Every mutant of the partition is caught.
+       the read data register. The partition's check catches 30 of 30.
    * - The ``hclk`` end of the crossing raises a new request only after two
        low samples of the acknowledge. No simulation shows this rule, and a
        bench copy of the RTL without it passes the top testbench.
@@ -680,7 +683,8 @@ points, found by tests, by the hand-off checks and by the plan's review.
      - Kept. The writer warns of it. The reset ports are not judged by the
        view check.
    * - The partition's published latency assumes a clock transition of
-       20 ps at its pin at SS, and the top delivers about 24.5 ps.
+       20 ps at its pin at SS, and the top delivers about 24.5 ps (24.0 to
+       24.7 ps on run 30).
      - The partition's registers are clocked a few picoseconds later than
        its views and ``latency.txt`` state (section 5).
      - Kept. On run 30 the clock report's latency match is off by at most
@@ -716,17 +720,18 @@ The following items are open. None of them fails a sign-off check, so
 * Sign-off's DRC runs its deck on a sample of windows, 264 of the top's
   1,320 and 58 of the partition's 288, and found no violation on run 30.
   The rest of the die was not checked. Markers in rules that stock blocks
-  break too (99,589 at the top and 25,655 in the partition) are not judged.
+  break too (99,589 at the top and 25,655 in the partition) are not judged,
+  and the SRAMs are taken as their abstracts' pins.
 * ASAP7 has no LVS deck. Sign-off's LVS traces the metal and vias of the GDS
   to the cells' pins and extracts no device, and at the top it traces the
-  partitions to their pins only. On run 30 it found no short and no open at
-  either level.
+  partitions and SRAMs to their pins only. On run 30 it found no short and
+  no open at either level.
 * 21 next states of ``u_mixer`` (``sum_i`` and ``sum_q``) at the top and
   548 in the partition (491 partial sums of the half-band filters, 50 sums
   of stage 1 and 7 bits of ``u_select.cfg_rdata``) are not proved equal to
-  the RTL. They rest on 64 random runs of 20,000 cycles, as
-  the RTL check allows, and equivalence with the synthesized netlist proves
-  all 1,786 and 10,677 (run 30).
+  the RTL. They rest on 64 random runs of 20,000 cycles, as the RTL check
+  allows, and equivalence with the synthesized netlist proves all 1,786 and
+  10,677 (run 30).
 * The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource
   has not been measured and is not specified.
 
