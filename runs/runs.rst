@@ -67,6 +67,19 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 23    split_tree  3a8b4dc       sign-off    +7.6       0.0       -4.9        n/a    0          7818
 24    nzega_chn   e323314       ECO         +16.4      0.0       +5.0        0      0          not recorded
 24    nzega_chn   e323314       sign-off    +21.6      0.0       +7.9        0      not run    not recorded
+25    split_tree  e6c5e93       ECO         +3.8       0.0       +3.8        0      0          7752
+25    split_tree  e6c5e93       sign-off    -1.5       -0.001    +7.7        0      0          7752
+25    nzega_chn   e6c5e93       ECO         -0.5       -0.001    +7.8        0      0          1805
+26    split_tree  a0d9c7e       ECO         +12.2      0.0       +3.3        0      0          7752
+26    split_tree  a0d9c7e       sign-off    +8.5       0.0       +7.5        n/a    not run    7752
+26    nzega_chn   a0d9c7e       ECO         +0.5       0.0       +6.8        0      0          1813
+26    nzega_chn   a0d9c7e       sign-off    +9.5       0.0       +6.8        n/a    not run    1813
+28    nzega_chn   ce0c2ac       ECO         +0.7       0.0       +6.9        0      0          not recorded
+28    nzega_chn   ce0c2ac       sign-off    +11.0      0.0       +6.9        n/a    not run    not recorded
+29    split_tree  ce0c2ac       sign-off    +8.5       0.0       +7.5        0      0          7752
+29    nzega_chn   ce0c2ac       sign-off    +11.0      0.0       +6.9        0      0          1806
+30    split_tree  b107cb4       sign-off    +8.5       0.0       +7.5        0      0          7752
+30    nzega_chn   b107cb4       sign-off    +11.0      0.0       +6.9        0      0          1806
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -105,3 +118,5 @@ The records below give the cause and the fix of each deciding run.
 * Runs 20 to 24, the chip's clock edge per corner, the partition's budgets
   derived from the routed top, and both levels rebuilt against them
   (``clock_edge.rst``)
+* Runs 25 to 30, the clean sign-off runs of release 1.0 and the repairs
+  between them (``release-1.0.rst``)
