@@ -330,12 +330,12 @@ the reason for none, and the check that covers it.
        (split_tree clock latency and budgets, section 3). The antenna budget
        is now 680 ps, and the outputs take 555 to 625 ps, because the top
        does not register them at the pin.
-     - Partition sign-off (slack, clocks, electrical, sdc, constrained) with
-       the derived budgets, run 23: setup +7.6 ps at SS, hold -4.9 ps at FF
-       on ``ant_q[10]``. Fails. Run 22, with budgets 5 ps tighter, passed
-       slack but its netlist was over the outline. Flat timing of runs 23
-       and 24: setup +18.4 ps at SS, hold +7.8 ps at FF. Timing closes, and
-       the check fails only on 199 drivers without parasitics.
+     - Partition sign-off with the derived budgets, run 23: hold -4.9 ps
+       at FF on ``ant_q[10]`` with an antenna minimum of -10 ps. The top
+       now meets a minimum of 0 through its hold repair against the
+       partition's views. Release run 30: partition SIGNOFF PASS (setup
+       +8.5 ps at SS, hold +7.5 ps at FF), flat timing setup +13.2 ps at
+       SS and hold +6.9 ps at FF in both modes. Passes.
    * - L4
      - There was no single chip edge at FF. The same 73 ps offset, added to
        each session's own mean, put the edge about 19 ps later in flat timing
@@ -350,8 +350,8 @@ the reason for none, and the check that covers it.
        constraints, and no mean is typed in.
      - Top sign-off of run 24 and flat timing of runs 23 and 24: both place
        the FF edge at 338.3 ps (means 279.1 and 308.3 ps, offsets 59.2 and
-       30.0 ps). Channel output hold at FF +96.4 ps at the top, ``chan_q``
-       +69.3 ps flat. Passes.
+       30.0 ps). Release run 30: top SIGNOFF PASS (hold +6.9 ps at FF) and
+       flat timing passes at SS and FF in both modes. Passes.
    * - L5
      - With the partitions first in each chain, ``scan_in`` feeds a
        ``dsp_clk`` flop in ``u_tree0`` while the constraints timed it on

@@ -93,15 +93,18 @@ layout's own extraction.
 ==============
 
 Run 30 built both levels from a fresh clone of commit b107cb4 with
-``make signoff THREADS=6 TOP_SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``, and
-then ran ``make handoff`` and ``make check-handoff`` in the same clone. Its
-layouts are those of run 29, whose figures it repeated. The sign-off
-command's verdict lines follow.
+``make signoff THREADS=6 TOP_SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in 95
+minutes, and then ran ``make handoff`` and ``make check-handoff`` in the
+same clone. The hand-off's top views and netlists were built in that clone
+while the top's sign-off ran, so ``make handoff`` found them up to date and
+collected them. The run's layouts and sign-off figures are those of run 29,
+which it repeated figure for figure. The sign-off command's verdict lines
+follow.
 
 .. code-block:: text
 
    SIGNOFF PASS split_tree: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   TOP-VERDICT-LINE
+   SIGNOFF PASS nzega_chn: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The own checks gave the following lines.
 
@@ -136,6 +139,21 @@ The own checks gave the following lines.
        parasitics (155 unloaded), 0 partly
    PASS clock report: every check passed, see build/checks/flat/clock_report.rst
    own checks: all passed
+
+Flat timing (``make check-flat``) read both levels' routed netlists with
+the sign-off run's extracted parasitics, the partition's on each of its four
+instances, and gave the following worst paths.
+
+.. code-block:: text
+
+   func  SS    setup    13.2 ps  from ant0_i[14]  to u_tree0/antenna_i[14]$_DFF_P_/D
+   func  SS    hold     20.3 ps  from u_mixer.sum_q[16]$_DFF_P_/QN  to u_mixer.sum_q[12]$_DFF_P_/SI
+   func  FF    setup   187.4 ps  from ant1_q[13]  to u_tree1/antenna_q[13]$_DFF_P_/D
+   func  FF    hold      6.9 ps  from u_mixer.sum_q[16]$_DFF_P_/QN  to u_mixer.sum_q[12]$_DFF_P_/SI
+   shift SS    setup  4231.4 ps  from scan_lockup_5/Q  to u_ahb.command_write$_DFF_P_/SI
+   shift SS    hold     20.3 ps  from u_mixer.sum_q[16]$_DFF_P_/QN  to u_mixer.sum_q[12]$_DFF_P_/SI
+   shift FF    setup  4562.3 ps  from scan_lockup_5/Q  to u_ahb.command_write$_DFF_P_/SI
+   shift FF    hold      6.9 ps  from u_mixer.sum_q[16]$_DFF_P_/QN  to u_mixer.sum_q[12]$_DFF_P_/SI
 
 The hand-off checks gave the following lines.
 
