@@ -328,7 +328,7 @@ Item                               Outline
 =================================  ==============================================
 Partition core                     172.2 x 148.5 um, routed utilization 53.9 %
 Partition die                      174.4 x 150.7 um (26,270 um2)
-Top die                            392.0 x 326.4 um (0.1280 mm2), aspect 1.201
+Top die                            390.7 x 325.4 um (0.1271 mm2), aspect 1.201
 Top channels                       6 um at the die edges, 12 um between the rows
 Spine                              30 um wide
 =================================  ==============================================

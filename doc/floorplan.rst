@@ -26,22 +26,23 @@ abstract.
 ===========
 
 The die follows from the partition size, the spine width and the channels.
-The next table gives the terms and the die that they give with the partition
-abstract written from the partition placed at the derived aspect (runs,
-run 6).
+The next table gives the terms and the die that they give with the routed
+partition's abstract, whose outline is frozen (runs, run 30). The partition
+placed at the derived aspect in run 6 was 175.014 x 151.2 um and gave a die
+of 392.040 x 326.430 um.
 
 ===========================  ===========  ==========================================
 Term                         Value        Derivation
 ===========================  ===========  ==========================================
-Partition width W            175.014 um   from the partition's LEF
-Partition height H           151.200 um   from the partition's LEF
+Partition width W            174.366 um   from the routed partition's LEF
+Partition height H           150.660 um   from the routed partition's LEF
 Spine width S                30.0 um      section 3
 Edge channel E               6.0 um       section 2.1
 Row channel R                12.0 um      section 2.1
-Die width                    392.040 um   2E + 2W + S, rounded up to the site
-Die height                   326.430 um   2E + 2H + R, rounded up to the row
+Die width                    390.744 um   2E + 2W + S, rounded up to the site
+Die height                   325.350 um   2E + 2H + R, rounded up to the row
 Aspect (width to height)     1.201        required about 1.2, see below
-Die area                     0.1280 mm2
+Die area                     0.1271 mm2
 ===========================  ===========  ==========================================
 
 The die aspect follows the partition's. For a die of 1.2 at this spine and
