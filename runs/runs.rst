@@ -74,6 +74,8 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 26    split_tree  a0d9c7e       sign-off    +8.5       0.0       +7.5        n/a    not run    7752
 26    nzega_chn   a0d9c7e       ECO         +0.5       0.0       +6.8        0      0          1813
 26    nzega_chn   a0d9c7e       sign-off    +9.5       0.0       +6.8        n/a    not run    1813
+27    split_tree  a0d9c7e       sign-off    +8.5       0.0       +7.5        0      0          7752
+27    nzega_chn   a0d9c7e       sign-off    +9.5       0.0       +6.8        0      stopped    1813
 28    nzega_chn   ce0c2ac       ECO         +0.7       0.0       +6.9        0      0          not recorded
 28    nzega_chn   ce0c2ac       sign-off    +11.0      0.0       +6.9        n/a    not run    not recorded
 29    split_tree  ce0c2ac       sign-off    +8.5       0.0       +7.5        0      0          7752
