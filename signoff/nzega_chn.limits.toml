@@ -74,3 +74,15 @@ min = 1000
 [[goal]]
 figure = "die_area_um2"
 max = 128000
+
+# Release 1.1: power of the top's own standard cells and clock trees (1.0:
+# 6.7 mW), and of the whole design with each partition at its own sign-off
+# power (1.0: 320.4 mW)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 6.8
+
+[[goal]]
+figure = "power_mw"
+max = 307

@@ -32,3 +32,10 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "die_area_um2"
 max = 26300
+
+# Release 1.1: power of the standard cells and clock tree at the sustained
+# workload (1.0: 28.6 mW); the SRAMs' power is fixed and left out
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 25.0
