@@ -158,9 +158,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # Activity for power: the sustained workload's measuring window. The bump
 # feed points (sources) come from the floorplan, in the included bump list.
+# Each partition is charged its own sign-off power, read from its report.
 [power]
-# Each partition draws its own sign-off power (run 10) through the top grid
-macro_mw.split_tree = 65.6
 workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
