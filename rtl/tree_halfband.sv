@@ -214,23 +214,37 @@ module tree_halfband
   end
 
   // ==========================================================================
-  // Lower-result delay of one period
+  // Lower-result store
   // ==========================================================================
 
-  // A shift register of BRANCHES + 1 words: the lower result of even slot k
-  // reaches its end in odd slot k. Words shifted in during odd periods are
-  // never read.
-  logic [2*LINK_BITS-1:0] lower_delay [BRANCHES+1];
+  // The lower result of even slot k is held in word k until odd slot k. Each
+  // word is clocked only in the cycle that writes it, and the read select
+  // rests at word 0 through even periods so that the read mux stays still.
+  logic [2*LINK_BITS-1:0] lower_word [BRANCHES];
+  logic [STAGE-2:0]       lower_select;
 
-  always_ff @(posedge clk) begin
-    lower_delay[0] <= {lower_i, lower_q};
-    for (int entry = 1; entry <= BRANCHES; entry++) begin
-      lower_delay[entry] <= lower_delay[entry-1];
+  for (genvar word = 0; word < BRANCHES; word++) begin : g_lower
+    logic write_enable;
+    logic write_clk;
+
+    assign write_enable = result_enable && (partial_branch == (STAGE-1)'(word));
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      lower_word[word] <= {lower_i, lower_q};
     end
   end
 
+  assign lower_select = result_odd ? result_branch : '0;
+
   assign emit_valid = result_valid;
   assign emit_bin   = {result_odd, result_branch};
-  assign emit_link  = result_odd ? lower_delay[BRANCHES] : result_upper;
+  assign emit_link  = result_odd ? lower_word[lower_select] : result_upper;
 
 endmodule
