@@ -4,6 +4,7 @@
 # ============================================================================
 
 CHECKS        := scripts/checks
+comma         := ,
 CHECKS_DIR    ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 
@@ -23,7 +24,7 @@ $(CHECKS_DIR)/netlist/%_final.v: $(BUILD)/%/final.def
 	  -threads $(CHECK_THREADS) $(CHECKS)/def_netlist.tcl > $(CHECKS_DIR)/netlist/$*_final.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/netlist/$*_final.log; exit 1; }
 
-.PHONY: check-own check-bad-inputs check-scan-$(TREE) check-scan-$(TOP) \
+.PHONY: power-table check-own check-bad-inputs check-scan-$(TREE) check-scan-$(TOP) \
         check-xstate-$(TREE) check-xstate-$(TOP) check-flat check-clocks \
         check-targets-$(TREE) check-targets-$(TOP) check-latency clock-report check-bad-clocks
 
@@ -139,6 +140,21 @@ check-clocks: $(FLAT_TOP_NETLIST) $(FLAT_TREE_NETLIST)
 clock-report:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clocks; status=$$?; \
 	cp $(FLAT_DIR)/clock_report.rst runs/clock_report.rst && exit $$status
+
+# ----------------------------------------------------------------------------
+# Power by cause, from each level's sign-off power table
+# ----------------------------------------------------------------------------
+POWER_TABLE_DIR ?= $(CHECKS_DIR)/power
+
+power-table:
+	@mkdir -p $(POWER_TABLE_DIR)
+	$(PYTHON) scripts/power_table.py --instances $(BUILD)/signoff/$(TREE)/power/instances.tsv \
+	  --netlist $(TREE_DIR)/$(TREE).v --title "$(TREE)$(if $(POWER_RUN),$(comma) $(POWER_RUN))" \
+	  > $(POWER_TABLE_DIR)/$(TREE).rst
+	$(PYTHON) scripts/power_table.py --instances $(BUILD)/signoff/$(TOP)/power/instances.tsv \
+	  --netlist $(TOP_DIR)/$(TOP).v --title "$(TOP)$(if $(POWER_RUN),$(comma) $(POWER_RUN))" \
+	  > $(POWER_TABLE_DIR)/$(TOP).rst
+	@ls -l $(POWER_TABLE_DIR)
 
 # ----------------------------------------------------------------------------
 # Hold buffers, SLVT share and utilization
