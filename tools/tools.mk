@@ -44,6 +44,18 @@ define simulate
 endef
 
 # ----------------------------------------------------------------------------
+# Activity of a bench run: $(call simulate_activity,FILE_LIST,TOP,LOG,PLUSARGS,SAIF,SCOPE,FROM_PS)
+# ----------------------------------------------------------------------------
+# Net toggles of the SCOPE instance (dot-separated) from FROM_PS to the end
+# of the run, as SAIF in picoseconds.
+POWER_THREADS ?= 4
+
+define simulate_activity
+	$(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads $(POWER_THREADS) -nospecify $(4) \
+	  --activity $(5) --activity-scope $(6) --activity-from $(7) > $(3) 2>&1
+endef
+
+# ----------------------------------------------------------------------------
 # Layout: $(call layout,SCRIPT,LOG)
 # ----------------------------------------------------------------------------
 define layout
