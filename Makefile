@@ -321,3 +321,4 @@ signoff:
 	$(MAKE) check-own
 
 include checks.mk
+include power.mk
