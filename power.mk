@@ -38,6 +38,8 @@ ifeq ($(POWER_WINDOW),measure)
 	@test -s $(POWER_DIR)/window.txt || { echo "FAIL power: no link rate window in $(POWER_DIR)/run.log"; exit 1; }
 	$(call simulate_activity,$(POWER_DIR)/files.f,$(TREE)_tb,$(POWER_DIR)/start.log,$(POWER_PLUSARGS),$(POWER_DIR)/start.saif,$(TREE)_tb.dut,$$(cut -d' ' -f1 $(POWER_DIR)/window.txt))
 	$(call simulate_activity,$(POWER_DIR)/files.f,$(TREE)_tb,$(POWER_DIR)/end.log,$(POWER_PLUSARGS),$(POWER_DIR)/end.saif,$(TREE)_tb.dut,$$(cut -d' ' -f2 $(POWER_DIR)/window.txt))
+	@for run in start end; do tail -1 $(POWER_DIR)/$$run.log | grep -q "^BENCH PASS" \
+	  || { echo "FAIL power: the workload run for the window $$run did not pass"; exit 1; }; done
 	$(PYTHON) scripts/pin_activity.py --saif $(POWER_DIR)/start.saif --after $(POWER_DIR)/end.saif \
 	  --netlist $(POWER_DIR)/netlist.v --scope $(TREE)_tb/dut --out $@
 else ifeq ($(POWER_WINDOW),run)
