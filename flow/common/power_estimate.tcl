@@ -8,10 +8,22 @@ set parasitics $::env(PARASITICS)
 source flow/$design/settings.tcl
 source flow/common/platform.tcl
 
+# Hardened partitions of the level, by their abstract and SS timing view
+foreach {lef lib} [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : {}}] {
+  read_lef $lef
+  read_liberty $lib
+}
+
 read_db $::env(DATABASE)
 read_sdc constraints/$design/func.sdc
 set_propagated_clock [all_clocks]
 read_wire_parasitics
+
+# The top's flow keeps its clock layer in its own wire procedure, not in a
+# setting. Both levels route clock wires on M5.
+if {![info exists clock_wire_layer]} {
+  set clock_wire_layer M5
+}
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------------
@@ -23,7 +35,9 @@ switch -glob -- $parasitics {
   }
   global_route {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+    if {[info exists route_adjustment]} {
+      set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+    }
     global_route
     estimate_parasitics -global_routing
   }
@@ -94,7 +108,7 @@ puts $report ""
 puts $report [format "%-16s %10s %10s %10s %10s" class internal_mw switching_mw leakage_mw total_mw]
 foreach group {clock sequential combinational cells macro total} {
   set label [dict get {clock clock sequential sequential combinational combinational
-    cells standard_cells macro sram total total} $group]
+    cells standard_cells macro macros total total} $group]
   puts $report [format "%-16s %10.3f %10.3f %10.3f %10.3f" $label {*}[lmap value $power($group) {
     expr {$value * 1e3}
   }]]
