@@ -3,19 +3,23 @@
 .. Calibration of the layout-stage power estimate
 .. ==========================================================================
 
-=====================================================
-Power estimate of split_tree against release 1.0
-=====================================================
+=================================================
+Power estimate of both levels against release 1.0
+=================================================
 
 1. Method
 =========
 
 ``make power-estimate-split_tree STAGE=cts`` estimates the partition's power
 on the sustained workload at a layout stage before routing, so that layout
-and RTL changes for power can be judged without a routed layout. A gate
-netlist is written from the stage's database. The simulator runs the
-partition bench's workload test on it with the kit's cell models and the
-SRAM model, and writes the toggle counts of every net of the partition. A
+and RTL changes for power can be judged without a routed layout, and
+``make power-estimate-nzega_chn STAGE=cts`` does the same for the top's own
+cells. A gate netlist is written from the stage's database. The simulator
+runs the level's bench, workload test, on it with the kit's cell models and
+the SRAM models, and writes the toggle counts of every net of the level. The
+top runs with the partition's final netlist in its four instances
+(``POWER_TREE_DIR``, by default ``build/split_tree``), and is timed with the
+partition's abstract and SS view, which carry no power of their own. A
 netlist-driven script (``scripts/pin_activity.py``) copies each net's counts
 onto every cell pin on the net, because the power engine takes activity by
 pin, not by net. The layout tool then reads the stage's database, the SS
@@ -39,32 +43,38 @@ Variable                 Default       Meaning
 ``STAGE``                ``cts``       stage, which names the database and reports
 ``POWER_DATABASE``       stage's odb   database to estimate
 ``POWER_PARASITICS``     placement     ``placement``, ``global_route`` or a SPEF
-``POWER_WINDOW``         ``run``       ``run`` (whole workload run) or ``measure``
+``POWER_WINDOW``         by level      ``run`` (whole workload run) or ``measure``
+``POWER_TREE_DIR``       partition's   final netlist and views of the partition
 ``MAX_UNANNOTATED_PCT``  5             largest share of pins without activity
 =======================  ============  ==============================================
 
-The report goes to ``build/split_tree/power_STAGE.txt`` and the instance table,
+The report goes to ``build/LEVEL/power_STAGE.txt`` and the instance table,
 in the columns of the sign-off command's (instance, cell, internal, switching,
 leakage and total power in watts), to ``power_STAGE_instances.tsv`` beside it.
-The run takes 15 s with the whole run as window and 30 s with the measuring
-window, at four threads.
+At four threads the partition takes 15 s with the whole run as window and
+36 s with the measuring window, and the top takes 5.5 minutes, most of it in
+three simulations of 1.8 minutes each.
 
-The ``run`` window averages over the whole workload test (3,393.9 ns of
-simulated time), as sign-off does. The ``measure`` window keeps the cycles over
-which the bench measures its link rate (cycles 27 to 3,241, printed in its
-``link rate`` line). The simulator can start counting at a time but not stop,
-so the run is repeated from the window's start and from its end, and the
-second count is taken off the first.
+Each level takes by default the window that its sign-off averages over. For
+the partition that is the whole workload test (3,393.9 ns of simulated
+time). For the top it is the window that its bench prints as the figures
+``window_start_ns`` and ``window_end_ns`` (7,162 to 9,865 ns). On the
+partition, ``POWER_WINDOW=measure`` keeps the cycles over which the bench
+measures its link rate (cycles 27 to 3,241, printed in its ``link rate``
+line). The simulator can start counting at a time but not stop, so the run
+is repeated from the window's start and from its end, and the second count
+is taken off the first.
 
-2. Calibration
-==============
+2. Calibration of the partition
+===============================
 
 The estimate was run on the clock tree database (``cts.odb``) and the final
 database (``final.odb``) of the release 1.0 layouts (run 30), and compared
 with that run's sign-off power of the partition. Sign-off's standard-cell
 power is ``power_mw - macro_power_mw``, 66.42 - 37.85 = 28.58 mW. Its SRAM
 figure includes the 3 mW that the analysis adds to each 64x256 SRAM, so the
-SRAM rows are compared on the SRAMs' Liberty power alone (19.85 mW).
+SRAM rows are compared on the SRAMs' Liberty power alone (19.85 mW), which
+the report gives as ``macros``.
 
 The next table gives each class in mW, with the ratio of sign-off to the
 estimate in parentheses.
@@ -105,15 +115,47 @@ The ``measure`` window gives 30.20 mW of cell power on the clock tree stage
 and last 579 cycles carry no link traffic. Sign-off averages over the whole
 run, so the calibration above uses ``run``.
 
-3. What is unchecked
+3. Calibration of the top
+=========================
+
+The top was estimated on its clock tree and final databases of run 30, with run 30's
+final partition netlist and views, and compared with the top's sign-off
+power of the same run. Sign-off's cell power is 317.08 - 310.37 = 6.72 mW,
+and its macro figure holds the four partitions at their own sign-off power.
+The next table gives each class in mW, with the ratio of sign-off to the
+estimate in parentheses.
+
+===============  ==============  ==============  ==============
+Class            Sign-off        cts, placement  final,
+                 (final, SPEF)                   placement
+===============  ==============  ==============  ==============
+clock            1.001           1.023 (0.979)   1.019 (0.983)
+sequential       1.760           1.757 (1.002)   1.794 (0.981)
+combinational    3.954           3.856 (1.026)   4.129 (0.958)
+standard cells   6.716           6.636 (1.012)   6.941 (0.968)
+leakage, cells   0.247           0.224           0.247
+===============  ==============  ==============  ==============
+
+The top's cell power at the clock tree stage is 1.2% under sign-off. The
+final database gives 4.6% more than the clock tree stage under the same
+estimate, 3.4% above sign-off, so the top's figure at the clock tree stage
+is close to sign-off only because the repair that routing and the ECO add
+is offset by an estimate that reads high on the routed top. The cause of
+that was not traced, and the top was not estimated with the layout's own
+extraction. Over the whole run instead of the window the top's cell power
+would be 2.95 mW, because the window is the part of the run in which the
+output carries one sample per cycle. The goal of release 1.1, at most
+6.8 mW of the top's cell power, thus needs about 6.7 mW on the placement
+estimate of ``cts.odb``.
+
+4. What is unchecked
 ====================
 
 The calibration rests on one layout and one workload, so the ratios are not
 known to hold for a layout whose clock tree or logic changes much. A stage
-before the clock tree is not supported, because its clock net has no
-buffers and the clock class would be meaningless. The simulation takes every
-cell at its RVT model, as the other own checks do, and counts no glitches,
-so combinational power is that of clean transitions. Only the partition is
-estimated. The top, whose bench drives the four partitions, is not yet
-covered. The SRAMs have a typical view only, so every figure here is an
-estimate.
+before the clock tree gives a figure, but it is not calibrated, because its
+clock net has no buffers yet. The simulation runs the cells without delays,
+so it counts no glitches and combinational power is that of clean
+transitions. The top's window comes from the simulator's own run and is
+25 ns shorter than sign-off's workload time (2,703 against 2,728 ns). The SRAMs have a typical view
+only, so every figure here is an estimate.

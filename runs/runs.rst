@@ -122,6 +122,5 @@ The records below give the cause and the fix of each deciding run.
   (``clock_edge.rst``)
 * Runs 25 to 30, the clean sign-off runs of release 1.0 and the repairs
   between them (``release-1.0.rst``)
-* The layout-stage power estimate of the partition, calibrated on the
-  clock tree and final databases of run 30 against its sign-off power
-  (``power_estimate.rst``)
+* The layout-stage power estimate of both levels, calibrated on the
+  databases of run 30 against its sign-off power (``power_estimate.rst``)
