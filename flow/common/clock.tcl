@@ -43,13 +43,31 @@ proc behind_clock_gate {inst port} {
   }
 }
 
+proc input_net {inst} {
+  lindex [lmap iterm [$inst getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+  }] 0
+}
+
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 # Each pin gets a buffer of its own beside it, fed from the net that feeds the
 # nearest free-running leaf buffer, so the pin sits one buffer below that net
-# like the registers of the leaf.
-proc attach_macro_clocks {detached port buffer_master} {
+# like the registers of the leaf. With levels_up, the feed is taken that many
+# buffers further up the tree, which clocks the SRAM earlier than the leaf's
+# registers. Its inputs then need less hold padding from registers launched
+# on the leaves.
+proc attach_macro_clocks {detached port buffer_master {levels_up 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves {}
@@ -89,9 +107,14 @@ proc attach_macro_clocks {detached port buffer_master} {
         set best $distance
       }
     }
-    set feed [lindex [lmap leaf_iterm [$nearest getITerms] {
-      expr {[$leaf_iterm isInputSignal] && [$leaf_iterm getNet] ne "NULL" ? [$leaf_iterm getNet] : [continue]}
-    }] 0]
+    set feed [input_net $nearest]
+    set tap $nearest
+    for {set level 0} {$level < $levels_up} {incr level} {
+      set driver [clock_net_driver $feed]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+      set tap $driver
+      set feed [input_net $driver]
+    }
 
     set driver [odb::dbInst_create $block $buffer "clock_macro_$count"]
     set net [odb::dbNet_create $block "clock_macro_net_$count"]
@@ -108,8 +131,8 @@ proc attach_macro_clocks {detached port buffer_master} {
     set x [expr {$edge + $side * round(4.0 * $dbu) - ($side < 0 ? [[$driver getMaster] getWidth] : 0)}]
     $driver setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - 2 * round(0.27 * $dbu))}]
     $driver setPlacementStatus PLACED
-    puts [format "clock: %s/%s on %s beside %s, %.1f um from it" $name $pin [$driver getName] \
-      [$nearest getName] [expr {$best / double($dbu)}]]
+    puts [format "clock: %s/%s on %s beside %s, %.1f um from it, fed from %s" $name $pin [$driver getName] \
+      [$nearest getName] [expr {$best / double($dbu)}] [$feed getName]]
     incr count
   }
   global_connect

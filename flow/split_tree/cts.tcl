@@ -33,7 +33,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter
 
-attach_macro_clocks $sram_clocks $clock_port $clock_macro_buffer
+attach_macro_clocks $sram_clocks $clock_port $clock_macro_buffer $clock_macro_levels_up
 detailed_placement
 estimate_parasitics -placement
 
