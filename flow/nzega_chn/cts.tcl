@@ -421,6 +421,54 @@ for {set round 0} {$round < 6} {incr round} {
     [expr {max(0, $spine_stages)}] [expr {max(0, $partition_stages)}] $stage_delay]
 }
 
+# Whole stages can overshoot by up to one stage of the trunk's load, and no
+# round takes a stage back. The delay cell that drives each chain's loads is
+# sized to the rest instead, and a partition late of its aim counts three
+# times, because that comes straight out of the guard under the limit.
+proc balance_cost {chain} {
+  set spine_error     [expr {[mean [arrivals [top_sinks]]] - $::clock_target}]
+  set partition_error [expr {[partition_arrival] - $::partition_target}]
+  set partition_cost  [expr {abs($partition_error) + 2.0 * max(0.0, $partition_error)}]
+  switch $chain {
+    common    { return [expr {abs($spine_error) + $partition_cost}] }
+    spine     { return [expr {abs($spine_error)}] }
+    partition { return $partition_cost }
+  }
+}
+
+foreach chain {common spine partition} {
+  set cells [lmap inst [$block getInsts] {
+    expr {[string match clock_delay_${chain}_* [$inst getName]] ? $inst : [continue]}
+  }]
+  if {![llength $cells]} continue
+  set last ""
+  set most -1
+  foreach inst $cells {
+    set loads [llength [[[$inst findITerm Y] getNet] getITerms]]
+    if {$loads > $most} {
+      set last $inst
+      set most $loads
+    }
+  }
+  set best [[$last getMaster] getName]
+  set best_cost [balance_cost $chain]
+  foreach master [lsort -unique [concat $clock_root_sizes [list $clock_delay_buffer]]] {
+    replace_cell $last $master
+    estimate_parasitics -placement
+    set cost [balance_cost $chain]
+    if {$cost < $best_cost} {
+      set best $master
+      set best_cost $cost
+    }
+  }
+  replace_cell $last $best
+  estimate_parasitics -placement
+  puts [format "clock: %s delay chain ends in %s a %s, %.1f ps off" $chain [$last getName] $best $best_cost]
+}
+detailed_placement
+estimate_parasitics -placement
+balance_report sized
+
 # ----------------------------------------------------------------------------
 # Timing repair with the built tree
 # ----------------------------------------------------------------------------

@@ -172,7 +172,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     partition [expr {$partition_aim - [branch_arrival partition]}]]
   puts [format "eco: round %d, registers' mean arrival %.1f ps, partition pins %.1f ps against %.1f ps at SS" \
     $round [branch_arrival spine] [branch_arrival partition] $partition_aim]
-  set trims [dict filter $needs script {branch need} { expr {abs($need) > $clock_delay_guess / 4} }]
+  # A partition late of its aim is trimmed from 2 ps on, because that comes
+  # straight out of the guard under the insertion limit
+  set trims [dict filter $needs script {branch need} {
+    expr {abs($need) > $clock_delay_guess / 4 || ($branch eq "partition" && $need < -2.0)}
+  }]
   set setup_miss [expr {[worst max] < 0}]
   set hold_miss  [expr {[worst min] < 0}]
   if {!$setup_miss && !$hold_miss && ![dict size $trims] && $round > 1} {
