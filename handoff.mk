@@ -14,8 +14,8 @@ define nonempty
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 endef
 
-.PHONY: views-$(TOP) netlist-$(TREE) netlist-$(TOP) handoff handoff-$(TREE) handoff-$(TOP) \
-        check-handoff check-handoff-bad
+.PHONY: views-$(TOP) netlist-$(TREE) netlist-$(TOP) sdc-$(TREE) sdc-$(TOP) handoff handoff-$(TREE) \
+        handoff-$(TOP) check-handoff check-handoff-bad
 
 # ----------------------------------------------------------------------------
 # Top views
@@ -62,6 +62,49 @@ $(TREE_DIR)/$(TREE).v $(TOP_DIR)/$(TOP).v:
 	$(call nonempty,$@)
 
 # ----------------------------------------------------------------------------
+# Resolved constraints
+# ----------------------------------------------------------------------------
+# The constraints take each port delay's reference register, and at the top
+# the chip offset, from the sign-off helper in the timing session, which a
+# chip timer cannot repeat. Each mode and corner is written out of a session
+# that reads the final DEF, the hand-off parasitics and the corner's
+# libraries, with every figure resolved. These sessions run in the open
+# timer that sign-off uses, because in the router's session the helper
+# measures the mean arrival by other commands and picked another register.
+MODES        := func shift
+RESOLVED_SDC := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner).sdc))
+mode_of       = $(word 1,$(subst _, ,$(1)))
+corner_of     = $(word 2,$(subst _, ,$(1)))
+BLOCK_ENV     = BLOCK_LEF=$(TREE_DIR)/$(TREE).lef BLOCK_VIEW=$(TREE_DIR)/$(TREE)_$(1).lib
+
+# $(call resolve_sdc,LEVEL,FOLDER,MODE,CORNER[,ENV])
+define resolve_sdc
+	mkdir -p $(2)/sdc
+	LEVEL=$(1) MODE=$(3) CORNER=$(4) DEF=$(2)/final.def SPEF=$(2)/views_SS.spef \
+	  RESOLVED=$(2)/sdc/$(3)_$(4).sdc $(5) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/resolve_sdc.tcl \
+	  > $(2)/sdc/$(3)_$(4).log 2>&1 || { tail -20 $(2)/sdc/$(3)_$(4).log; exit 1; }
+	grep -h "chip offset\|^resolve_sdc:" $(2)/sdc/$(3)_$(4).log
+endef
+
+sdc-$(TREE): $(addprefix $(TREE_DIR)/sdc/,$(RESOLVED_SDC))
+sdc-$(TOP): $(addprefix $(TOP_DIR)/sdc/,$(RESOLVED_SDC))
+
+$(TREE_DIR)/sdc.stamp: $(TREE_VIEWS) FORCE
+	@scripts/stamp.sh $@ $(TREE_DIR)/final.def $(TREE_DIR)/views_SS.spef $(MODES:%=constraints/$(TREE)/%.sdc) \
+	  flow/common/platform.tcl flow/$(TREE)/settings.tcl scripts/resolve_sdc.tcl
+
+$(TOP_DIR)/sdc.stamp: $(TOP_HANDOFF_VIEWS) FORCE
+	@scripts/stamp.sh $@ $(TOP_DIR)/final.def $(TOP_DIR)/views_SS.spef $(MODES:%=constraints/$(TOP)/%.sdc) \
+	  $(TOP_VIEW_INPUTS) flow/common/platform.tcl flow/$(TOP)/settings.tcl scripts/resolve_sdc.tcl
+
+$(addprefix $(TREE_DIR)/sdc/,$(RESOLVED_SDC)): $(TREE_DIR)/sdc/%.sdc: $(TREE_DIR)/sdc.stamp
+	$(call resolve_sdc,$(TREE),$(TREE_DIR),$(call mode_of,$*),$(call corner_of,$*))
+
+$(addprefix $(TOP_DIR)/sdc/,$(RESOLVED_SDC)): $(TOP_DIR)/sdc/%.sdc: $(TOP_DIR)/sdc.stamp
+	$(call resolve_sdc,$(TOP),$(TOP_DIR),$(call mode_of,$*),$(call corner_of,$*),$(call BLOCK_ENV,$(call corner_of,$*)))
+
+# ----------------------------------------------------------------------------
 # Collection
 # ----------------------------------------------------------------------------
 # Every corner reads one extraction, because ASAP7 has one set of rules, so
@@ -74,18 +117,20 @@ define collect
 	cp $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
 	cp $(2)/views_SS.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(BUDGETS) $(HANDOFF_DIR)/$(1)/
+	cp $(addprefix $(2)/sdc/,$(RESOLVED_SDC)) $(HANDOFF_DIR)/$(1)/
 	$(call nonempty,$(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef latency.txt $(1).v \
-	  $(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(1).spef func.sdc shift.sdc $(notdir $(BUDGETS))))
+	  $(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(1).spef func.sdc shift.sdc $(notdir $(BUDGETS)) \
+	  $(RESOLVED_SDC)))
 	ls -l $(HANDOFF_DIR)/$(1)
 endef
 
-handoff-$(TREE): final-$(TREE) views-$(TREE) netlist-$(TREE)
+handoff-$(TREE): final-$(TREE) views-$(TREE) netlist-$(TREE) sdc-$(TREE)
 	$(call collect,$(TREE),$(TREE_DIR))
 
 # The clock report comes from the flat timing of both levels and is
 # committed in runs/. It is collected last, so that a missing report leaves
 # the other views in place and still fails the hand-off.
-handoff-$(TOP): final-$(TOP) views-$(TOP) netlist-$(TOP)
+handoff-$(TOP): final-$(TOP) views-$(TOP) netlist-$(TOP) sdc-$(TOP)
 	$(call collect,$(TOP),$(TOP_DIR))
 	@test -s $(CLOCK_REPORT) || { echo "handoff: the clock report $(CLOCK_REPORT) is missing or empty"; exit 1; }
 	cp $(CLOCK_REPORT) $(HANDOFF_DIR)/$(TOP)/

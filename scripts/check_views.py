@@ -10,6 +10,7 @@ import re
 import sys
 
 CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
 
 
 def read_def(path):
@@ -46,7 +47,8 @@ def read_lef(path, level):
 
 def check_files(folder, level, extra):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.spef", "latency.txt",
-             "func.sdc", "shift.sdc", "budgets.rst"] + [f"{level}_{corner}.lib" for corner in CORNERS] + extra
+             "func.sdc", "shift.sdc", "budgets.rst"] + [f"{level}_{corner}.lib" for corner in CORNERS] + \
+            [f"{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS] + extra
     missing = [name for name in names if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
     if missing:
         return f"missing or empty: {', '.join(missing)}"
