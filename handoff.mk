@@ -172,13 +172,38 @@ define check_netlist
 	  exit $$status )
 endef
 
+# $(call check_sdc_source,LEVEL,MODE,CORNER,OUT[,ENV]): figures of the source
+# constraints on the hand-off netlist and parasitics, as sign-off reads them
+define check_sdc_source
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) SIDE=source NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	  SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef TABLE=$(4)/sdc_$(1)_$(2)_$(3).txt $(5) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_sdc.tcl \
+	  > $(4)/sdc_$(1)_$(2)_$(3)_source.log 2>&1 || { tail -5 $(4)/sdc_$(1)_$(2)_$(3)_source.log; exit 1; }
+endef
+
+# $(call check_sdc_resolved,LEVEL,MODE,CORNER,OUT,RESOLVED,LOG NAME[,ENV]):
+# the resolved constraints in the same session without the helper, against
+# the figures of the source constraints
+define check_sdc_resolved
+	( LEVEL=$(1) MODE=$(2) CORNER=$(3) SIDE=resolved NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	  SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef TABLE=$(4)/sdc_$(1)_$(2)_$(3).txt RESOLVED=$(5) $(7) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_sdc.tcl \
+	  > $(4)/$(6).log 2>&1; status=$$?; \
+	  grep -h "^PASS\|^FAIL" $(4)/$(6).log \
+	    || echo "FAIL resolved constraints $(1) $(2) $(3): no verdict, see $(4)/$(6).log"; \
+	  exit $$status )
+endef
+
 VIEW_CHECKS  := $(HANDOFF_DIR)/checks
 TREE_HANDOFF := $(HANDOFF_DIR)/$(TREE)
 TOP_HANDOFF  := $(HANDOFF_DIR)/$(TOP)
 TOP_CHECK_ENV = TREE_LEF=$(TREE_HANDOFF)/$(TREE).lef TREE_VIEW=$(TREE_HANDOFF)/$(TREE)_$(1).lib
+TOP_SDC_ENV   = BLOCK_LEF=$(TREE_HANDOFF)/$(TREE).lef BLOCK_VIEW=$(TREE_HANDOFF)/$(TREE)_$(1).lib
 
+SDC_CHECKS     := $(foreach level,$(TREE) $(TOP),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS), \
+                    check-sdc-$(level)-$(mode)-$(corner))))
 HANDOFF_CHECKS := $(foreach level,$(TREE) $(TOP),check-files-$(level) check-netlist-$(level) \
-                    $(foreach corner,$(CORNERS),check-view-$(level)-$(corner)))
+                    $(foreach corner,$(CORNERS),check-view-$(level)-$(corner))) $(SDC_CHECKS)
 
 .PHONY: $(HANDOFF_CHECKS)
 
@@ -205,6 +230,14 @@ check-netlist-$(TREE): | $(VIEW_CHECKS)
 
 check-netlist-$(TOP): | $(VIEW_CHECKS)
 	$(call check_netlist,$(TOP),$(TOP_HANDOFF)/$(TOP).v,$(TOP_HANDOFF)/$(TOP).spef,$(TREE_HANDOFF)/$(TREE).lef $(TREE_HANDOFF)/$(TREE)_SS.lib,$(VIEW_CHECKS),netlist $(TOP))
+
+$(filter check-sdc-$(TREE)-%,$(SDC_CHECKS)): check-sdc-$(TREE)-%: | $(VIEW_CHECKS)
+	$(call check_sdc_source,$(TREE),$(call mode_of,$(subst -,_,$*)),$(call corner_of,$(subst -,_,$*)),$(VIEW_CHECKS))
+	$(call check_sdc_resolved,$(TREE),$(call mode_of,$(subst -,_,$*)),$(call corner_of,$(subst -,_,$*)),$(VIEW_CHECKS),$(TREE_HANDOFF)/$(subst -,_,$*).sdc,sdc_$(TREE)_$(subst -,_,$*)_resolved)
+
+$(filter check-sdc-$(TOP)-%,$(SDC_CHECKS)): check-sdc-$(TOP)-%: | $(VIEW_CHECKS)
+	$(call check_sdc_source,$(TOP),$(call mode_of,$(subst -,_,$*)),$(call corner_of,$(subst -,_,$*)),$(VIEW_CHECKS),$(call TOP_SDC_ENV,$(call corner_of,$(subst -,_,$*))))
+	$(call check_sdc_resolved,$(TOP),$(call mode_of,$(subst -,_,$*)),$(call corner_of,$(subst -,_,$*)),$(VIEW_CHECKS),$(TOP_HANDOFF)/$(subst -,_,$*).sdc,sdc_$(TOP)_$(subst -,_,$*)_resolved,$(call TOP_SDC_ENV,$(call corner_of,$(subst -,_,$*))))
 
 # Each check once on a faulty input, which it must fail
 BAD_VIEWS := $(VIEW_CHECKS)/bad
@@ -236,3 +269,27 @@ check-handoff-bad:
 	@echo "bad input latency without its FF row: fails as it must"
 	! $(PYTHON) scripts/check_views.py --level $(TREE) --folder $(BAD_VIEWS) --def $(TREE_DIR)/final.def --only files
 	@echo "bad input folder without the timing views and netlist: fails as it must"
+	$(call check_sdc_source,$(TOP),func,SS,$(BAD_VIEWS),$(call TOP_SDC_ENV,SS))
+	awk '/^set_input_delay / && / -max / && index($$0, "[get_ports {ant0_valid}]") { $$2 = sprintf("%.4f", $$2 - 5); changed++ } \
+	  { print } END { exit !changed }' $(TOP_HANDOFF)/func_SS.sdc > $(BAD_VIEWS)/func_SS_budget.sdc
+	! $(call check_sdc_resolved,$(TOP),func,SS,$(BAD_VIEWS),$(BAD_VIEWS)/func_SS_budget.sdc,sdc_budget,$(call TOP_SDC_ENV,SS))
+	@echo "bad input resolved constraints with the ant0_valid budget 5 ps short: fails as it must"
+	sed 's/^set_clock_uncertainty -setup 75.0000 hclk$$/set_clock_uncertainty -setup 70.0000 hclk/' \
+	  $(TOP_HANDOFF)/func_SS.sdc > $(BAD_VIEWS)/func_SS_uncertainty.sdc
+	! cmp -s $(TOP_HANDOFF)/func_SS.sdc $(BAD_VIEWS)/func_SS_uncertainty.sdc
+	! $(call check_sdc_resolved,$(TOP),func,SS,$(BAD_VIEWS),$(BAD_VIEWS)/func_SS_uncertainty.sdc,sdc_uncertainty,$(call TOP_SDC_ENV,SS))
+	@echo "bad input resolved constraints with the hclk setup uncertainty at 70 ps: fails as it must"
+	sed '0,/\[get_ports {hsel}\]/ s/\[get_ports {hsel}\]/[get_ports {hselect}]/' \
+	  $(TOP_HANDOFF)/func_SS.sdc > $(BAD_VIEWS)/func_SS_unknown.sdc
+	! cmp -s $(TOP_HANDOFF)/func_SS.sdc $(BAD_VIEWS)/func_SS_unknown.sdc
+	! $(call check_sdc_resolved,$(TOP),func,SS,$(BAD_VIEWS),$(BAD_VIEWS)/func_SS_unknown.sdc,sdc_unknown,$(call TOP_SDC_ENV,SS))
+	@echo "bad input resolved constraints naming a port that does not exist: fails as it must"
+	awk '!done && /^set_output_delay 1100.0000 / { print "set ahb_budget 1100.0000"; \
+	  sub(/^set_output_delay 1100.0000 /, "set_output_delay $$ahb_budget "); done = 1 } \
+	  { print } END { exit !done }' $(TOP_HANDOFF)/func_SS.sdc > $(BAD_VIEWS)/func_SS_variable.sdc
+	! $(call check_sdc_resolved,$(TOP),func,SS,$(BAD_VIEWS),$(BAD_VIEWS)/func_SS_variable.sdc,sdc_variable,$(call TOP_SDC_ENV,SS))
+	@echo "bad input resolved constraints that keep one budget in a variable: fails as it must"
+	! $(call check_sdc_resolved,$(TOP),func,SS,$(BAD_VIEWS),$(TOP_HANDOFF)/func.sdc,sdc_helper,$(call TOP_SDC_ENV,SS))
+	@echo "bad input source constraints, which call the helper, in place of the resolved ones: fails as it must"
+	! $(call check_sdc_resolved,$(TOP),func,SS,$(BAD_VIEWS),$(BAD_VIEWS)/func_SS.sdc,sdc_missing,$(call TOP_SDC_ENV,SS))
+	@echo "bad input resolved constraints missing: fails as it must"
