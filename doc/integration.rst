@@ -96,13 +96,23 @@ figures are estimates.
      - ``check-netlist-LEVEL``: read on the netlist with every driver of a
        loaded net annotated
      - Pass. 33 and 22 drivers without a load have no parasitics.
-   * - SDC
+   * - Source SDC
      - ``func.sdc``, ``shift.sdc``
      - copies of ``constraints/LEVEL``
      - ``check-netlist-LEVEL``: both modes read on the netlist, with no
        warning but the second mode's new clocks and, at the top, the mode
        pins' constants reaching the partitions' timing views
      - Pass.
+   * - Resolved SDC
+     - ``func_SS.sdc``, ``func_TT.sdc``, ``func_FF.sdc``, ``shift_SS.sdc``,
+       ``shift_TT.sdc``, ``shift_FF.sdc``
+     - ``sdc-LEVEL``, one session per mode and corner (section 2.1)
+     - ``check-sdc-LEVEL-MODE-CORNER``: read without the helper on the
+       hand-off netlist and SPEF with no warning, SDC commands alone, and
+       the same worst setup and hold slack, slack through every port and
+       commands as the source constraints give in the same kind of session
+     - Pass in all twelve cases, with no difference in any slack
+       (section 2.1).
    * - Budgets
      - ``budgets.rst``
      - copy of split_tree clock latency and budgets
@@ -116,7 +126,8 @@ figures are estimates.
        wrote on the layouts of run 30 (section 5).
 
 Each check was also run on a faulty copy of its input, which it failed as the
-next table gives. ``make check-handoff-bad`` was not repeated on run 30.
+next table gives. The results are those of ``make check-handoff-bad`` on the
+hand-off of run 30's layouts.
 
 ===============================  =================================================
 Faulty input                     Result
@@ -124,7 +135,7 @@ Faulty input                     Result
 Partition abstract without       Fails, ``link_valid`` is in the layout but not in
 ``link_valid``                   the abstract.
 Partition GDS as the top's       Fails, the top cell is ``split_tree``.
-Partition FF view against the    Fails, 231 ports differ by up to 234.6 ps.
+Partition FF view against the    Fails, 251 ports differ by up to 210.6 ps.
 SS layout
 Partition SPEF without its       Fails, 100 loaded drivers are unannotated.
 first 100 nets
@@ -133,8 +144,23 @@ partition's abstract and view
 Shift constraints on a clock     Fails on the warnings of the unknown clock.
 that does not exist
 Latency without its FF row       Fails, no row for FF.
-Folder without the timing        Fails, six files are missing.
-views and netlist
+Folder without the timing        Fails, twelve files are missing, among them
+views and netlist                the six resolved constraint files.
+Resolved top constraints (func,  Fails, the slack through ``ant0_valid`` and one
+SS) with the ``ant0_valid``      command differ. Worst setup and hold are
+budget 5 ps short                unchanged.
+Resolved top constraints with    Fails, 97 port slacks and one command differ.
+the ``hclk`` setup uncertainty
+at 70 ps
+Resolved top constraints with    Fails on the warning that port ``hselect`` is
+``hsel`` named ``hselect`` once  not found.
+Resolved top constraints that    Fails, the file is not plain SDC (``set`` is not
+keep one budget in a variable    an SDC command). The timer alone reads it
+                                 without complaint.
+Top source constraints in place  Fails, the constraints source
+of the resolved ones             ``/opt/signoff/sdc.tcl``.
+Resolved top constraints         Fails, cannot run.
+missing
 ===============================  =================================================
 
 The netlists leave out the cells without signal pins (fill, taps and
@@ -148,14 +174,8 @@ sessions of the partition gave coupling capacitances that differ in the
 fourth digit on a few hundred lines, so a rebuild reproduces the SPEF to that
 precision only.
 
-The constraints source the sign-off command's SDC helper for
-``at_mean_arrival``, which sets every port delay against the mean clock
-arrival at the level's registers. The top's constraints also take the mean
-``dsp_clk`` arrival from the helper's ``mean_clock_arrival`` to set the chip
-offset of section 5, and stop with an error when the session names no
-corner. A chip flow without the helper must replace those calls with
-``-clock`` and a ``-reference_pin`` of its own and with the mean that its
-own timer measures.
+The source constraints need the sign-off command's SDC helper, so a chip
+timer reads the resolved constraints of section 2.1 instead.
 
 The timing views carry the clock tree inside them, from an ideal edge at the
 clock pin with no driving cell, because the writer would otherwise count the
@@ -164,6 +184,96 @@ on-chip variation. The check applies the constraints' 5% early and late cell
 derates to the view, as the level above does, and only then do the slacks
 agree. A chip flow that times the block by its view must apply the same
 derates to it.
+
+2.1 Resolved constraints
+------------------------
+
+The source constraints ``func.sdc`` and ``shift.sdc`` source the sign-off
+command's SDC helper for ``at_mean_arrival``, which sets every port delay
+against the mean clock arrival at the level's registers. The top's
+constraints also take the mean ``dsp_clk`` arrival from the helper's
+``mean_clock_arrival`` to set the chip offset of section 5, and stop with an
+error when the session names no corner. These figures exist only in a
+session that holds the helper, the built tree and the parasitics.
+
+The resolved constraints carry the same figures as numbers, in one file per
+mode and corner at each level (``func_SS.sdc`` to ``shift_FF.sdc``).
+``make sdc-LEVEL`` writes each with ``write_sdc`` out of a session that
+reads the final DEF, the hand-off SPEF, the corner's libraries (at the top
+also the partition's abstract and timing view of that corner) and the source
+constraints with the tree built, as sign-off reads them. A file holds SDC
+commands alone, with no variable, expression or helper call. Every port
+delay names its reference register's clock pin by ``-reference_pin``, and
+every name is a port, a leaf cell, a leaf pin or a library cell of the
+level's flat netlist. The files set the port drivers, the clock ports
+included, so a flow that writes a timing view from them must first drop the
+``set_driving_cell`` lines.
+
+The reference register and the top's chip offset are measured anew in each
+session, so they differ between modes and corners at both levels. A file is
+valid only with the hand-off netlist and SPEF it was resolved with. The next
+table gives the chip offset in the top's resolved constraints of mode
+``func``, beside the offset of the sign-off sessions of section 5.
+
+======  =====================  ======================
+Corner  Resolved offset (ps)   Sign-off offset (ps)
+======  =====================  ======================
+SS      89.3                   83.3
+TT      83.7                   78.6
+FF      67.6                   63.0
+======  =====================  ======================
+
+The difference comes from the parasitics. The hand-off SPEF is the flow's
+own extraction and puts the top's mean ``dsp_clk`` arrival 4.6 to 6.0 ps
+earlier than the sign-off command's extraction does. The same session gives
+sign-off's 83.3, 78.6 and 63.0 ps when it reads the sign-off command's SPEF
+instead. Either way the chip's edge lands at the same absolute time. A chip
+flow that times the block with parasitics of its own must resolve the
+constraints again from the source files.
+
+``check-sdc-LEVEL-MODE-CORNER`` reads each file in a session of the
+hand-off netlist, SPEF and the corner's libraries in which ``source`` fails,
+so the file cannot load the helper. Every warning fails the check, such as a
+name that matches nothing. The file is also run once in an interpreter that
+knows only the SDC commands, which fails on a variable, an expression or a
+proc. A second session with the same netlist, SPEF and libraries reads the
+source constraints with the helper. Two sessions are needed because OpenSTA
+cannot safely replace an input delay that has a reference pin. The resolved file
+must give the same worst setup and hold slack, within 1 ps, and the same
+slack through every port, also within 1 ps, because a changed budget on one
+port seldom moves the worst slack. The commands that the timer holds are
+written back from both sessions and must agree to the writer's rounding.
+
+The next table gives the worst slack that the resolved constraints give on
+the hand-off netlist and SPEF of run 30's layouts. ``make check-handoff``
+passed every case, and no worst slack or port slack differed from the
+source constraints' by as much as 0.001 ps.
+
+==============  ======  ======  ===============  ==============
+Level           Mode    Corner  Setup (ps)       Hold (ps)
+==============  ======  ======  ===============  ==============
+``split_tree``  func    SS      +7.61            +22.90
+``split_tree``  func    TT      +58.11           +13.45
+``split_tree``  func    FF      +86.47           +8.06
+``split_tree``  shift   SS      +5,426.91        +22.90
+``split_tree``  shift   TT      +5,600.00        +13.46
+``split_tree``  shift   FF      +5,692.10        +8.26
+``nzega_chn``   func    SS      +1.67            +20.29
+``nzega_chn``   func    TT      +119.21          +12.59
+``nzega_chn``   func    FF      +185.52          +6.88
+``nzega_chn``   shift   SS      +4,310.43        +47.20
+``nzega_chn``   shift   TT      +4,497.75        +29.86
+``nzega_chn``   shift   FF      +4,605.88        +18.02
+==============  ======  ======  ===============  ==============
+
+The top's setup at SS in ``func`` is 9.4 ps below sign-off's +11.0 ps
+(section 6), on the antenna path from ``ant0_i[0]`` into ``u_tree0``. With
+the hand-off SPEF the chip offset is 6.0 ps larger, and the other 3.4 ps
+come from the delays that the two extractions give along the path and its
+clocks. With
+the sign-off command's SPEF and its own resolved constraints, the same
+session gives +11.05 ps at ``ant0_i[14]``, as sign-off does. Sign-off's SPEF
+is not part of the hand-off.
 
 3. Outline and pins
 ===================
@@ -384,7 +494,8 @@ clock at the level's own registers, every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF. The next table
 gives the top's budgets by interface in mode ``func``, as the chip must meet
 them. The offset is the chip offset of section 5, which the constraints
-measure in each session.
+measure in each session. The resolved constraints of section 2.1 carry it
+as a number.
 
 ==============  =======  =========  ===============  ================  ======================================
 Ports           Clock    Direction  Max delay        Min delay         Note
@@ -699,6 +810,13 @@ points, found by tests, by the hand-off checks and by the plan's review.
      - A rebuild gives a SPEF whose coupling capacitances differ in the
        fourth digit.
      - Kept.
+   * - The hand-off SPEF is the flow's own extraction, not the sign-off
+       command's, and puts the top's mean ``dsp_clk`` arrival 4.6 to 6.0 ps
+       earlier.
+     - With the hand-off SPEF and the resolved constraints, the top's setup
+       at SS in ``func`` is +1.67 ps against sign-off's +11.0 ps, and the
+       chip offset is 6.0 ps larger (section 2.1).
+     - Kept. Both pass. Only the top's SS session was traced path by path.
 
 The SRAMs (``fakeram7_64x256`` in the partition and ``fakeregfile_32x46``,
 ``fakeregfile_64x64``, ``fakeram7_64x28`` and ``fakeram7_256x32`` at the top)
