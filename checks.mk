@@ -132,7 +132,7 @@ check-clocks: $(FLAT_TOP_NETLIST) $(FLAT_TREE_NETLIST)
 	  section=$$((section + 1)); \
 	done; \
 	tclsh $(CHECKS)/clock_report_file.tcl $(FLAT_DIR) $(FLAT_DIR)/clock_report.rst $(FLAT_TOP_NETLIST) \
-	  $(FLAT_TREE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TREE_SPEF) $(TREE_VIEW) "$(FLAT_RUNS)" || status=1; \
+	  $(FLAT_TREE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TREE_SPEF) $(TREE_VIEW) $(LATENCY_FILE) "$(FLAT_RUNS)" || status=1; \
 	exit $$status
 
 # The committed report, written even when a check fails

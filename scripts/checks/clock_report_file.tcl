@@ -3,20 +3,40 @@
 # Clock report document from the flat sessions
 # ============================================================================
 
-lassign $argv report_dir output top_netlist tree_netlist top_spef tree_spef tree_view runs
+lassign $argv report_dir output top_netlist tree_netlist top_spef tree_spef tree_view latency_file runs
+
+# Lines that carry a write time or a tool version are left out of the
+# digest, so that a rebuild of the same layout gives the same digest.
+set volatile {
+  .spef {^\*(DATE|VENDOR|PROGRAM|VERSION)[[:blank:]]}
+  .v    {^[[:blank:]]*(//|/\*.*\*/[[:blank:]]*$)}
+  .lib  {^[[:blank:]]*(/\*[[:blank:]]*generated-by:.*\*/[[:blank:]]*$|date[[:blank:]]*:)}
+  .txt  {}
+}
 
 proc digest {file} {
   if {![file exists $file]} {
     return "missing"
   }
-  string range [lindex [exec sha256sum $file] 0] 0 11
+  set kind [file extension $file]
+  if {![dict exists $::volatile $kind]} {
+    error "clock report: no digest rule for $kind files ($file)"
+  }
+  set ::env(VOLATILE_LINES) [dict get $::volatile $kind]
+  if {$::env(VOLATILE_LINES) eq ""} {
+    set sum [exec sha256sum $file]
+  } else {
+    set sum [exec awk {$0 !~ ENVIRON["VOLATILE_LINES"]} $file | sha256sum]
+  }
+  string range [lindex $sum 0] 0 11
 }
 
 set inputs {}
-foreach {what file} [list "Top netlist" $top_netlist "Partition netlist" $tree_netlist] {
+foreach {what file} [list "Top netlist" $top_netlist "Partition netlist" $tree_netlist "Partition latency" $latency_file] {
   lappend inputs [list $what [file tail $file] [digest $file]]
 }
-foreach corner {SS FF} {
+set corners [lsort -unique [lmap run $runs { lindex [split $run _] end }]]
+foreach corner $corners {
   foreach {what pattern} [list "Top parasitics" $top_spef "Partition parasitics" $tree_spef "Partition view" $tree_view] {
     set file [string map [list CORNER $corner] $pattern]
     lappend inputs [list "$what, $corner" [file tail $file] [digest $file]]
@@ -46,10 +66,14 @@ typical view only, so their clock arrivals are measured but the figures
 that rest on their arcs are estimates.
 
 The next table names the inputs by file and by the first twelve digits of
-their SHA-256.
+the SHA-256 of their text. The digest leaves out the lines that hold only a
+write time or a tool version, so that a rebuild of the same layouts gives
+the same digests. These are the ``*DATE``, ``*VENDOR``, ``*PROGRAM`` and
+``*VERSION`` lines of a SPEF, the whole-line comments of a netlist, and the
+``generated-by`` comment and ``date`` attribute of a timing view.
 }
 append text "\n" [format "%-26s  %-28s  %-12s" [string repeat = 26] [string repeat = 28] [string repeat = 12]] "\n"
-append text [format "%-26s  %-28s  %-12s" Input File SHA-256] "\n"
+append text [string trimright [format "%-26s  %-28s  %-12s" Input File SHA-256]] "\n"
 append text [format "%-26s  %-28s  %-12s" [string repeat = 26] [string repeat = 28] [string repeat = 12]] "\n"
 foreach row $inputs {
   append text [string trimright [format "%-26s  %-28s  %-12s" {*}$row]] "\n"
