@@ -129,7 +129,8 @@ $(TREE_DIR)/final.gds: $(TREE_DIR)/final.def scripts/stream_gds.py
 
 # Hand-off views of the final layout with its parasitics: the abstract, a
 # timing view of each corner written in a session of its own, and latency.txt.
-# The views carry the published latency and the port budgets as comments.
+# The views carry the published latency, the clock pin transition that it was
+# taken at and the port budgets as comments.
 TREE_VIEWS   := $(TREE_DIR)/$(TREE).lef $(foreach corner,SS TT FF,$(TREE_DIR)/$(TREE)_$(corner).lib) \
                 $(TREE_DIR)/latency.txt
 
@@ -137,10 +138,10 @@ views-$(TREE): $(TREE_VIEWS)
 
 $(TREE_DIR)/views.stamp: $(TREE_DIR)/final.def FORCE
 	@scripts/stamp.sh $@ $(TREE_DIR)/final.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/common/latency.tcl \
-	  flow/$(TREE)/views.tcl
+	  flow/$(TREE)/clock_pin.tcl flow/$(TREE)/views.tcl
 
 $(TREE_VIEWS) &: $(TREE_DIR)/views.stamp
-	printf "%-6s %8s %8s %8s\n" corner min_ps max_ps mean_ps > $(TREE_DIR)/latency.txt
+	printf "%-6s %8s %8s %8s %13s\n" corner min_ps max_ps mean_ps transition_ps > $(TREE_DIR)/latency.txt
 	STAGE_DIR=$(TREE_DIR) CORNER=SS TIMING_VIEW=$(TREE_DIR)/$(TREE)_SS.lib ABSTRACT=$(TREE_DIR)/$(TREE).lef \
 	  $(call layout,flow/$(TREE)/views.tcl,$(TREE_DIR)/views_SS.log)
 	STAGE_DIR=$(TREE_DIR) CORNER=TT TIMING_VIEW=$(TREE_DIR)/$(TREE)_TT.lib \

@@ -7,6 +7,7 @@ set design  split_tree
 set out     $::env(STAGE_DIR)
 set corner  $::env(CORNER)
 source flow/$design/settings.tcl
+source flow/$design/clock_pin.tcl
 source flow/common/platform.tcl
 source flow/common/clock.tcl
 
@@ -108,19 +109,21 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $::env(TIM
 # Published latency, every register and SRAM clock pin, early and late
 # derates applied. The top's tree reaches the clock pin with a finite slew,
 # which lengthens the first buffer's delay by about 5 ps at SS, so the
-# latency is taken with the pin transition that the top's budget allows
+# latency is taken with the transition that the top delivers at the pin
 # rather than an ideal edge.
-set pin_transition [dict create SS 20.0 TT 14.0 FF 10.0]
-set_input_transition [dict get $pin_transition $corner] [get_ports $clock_port]
+set transition [dict get $pin_transition $corner]
+set_input_transition $transition [get_ports $clock_port]
 set row [lindex [dict values [clock_figures $clock_port]] 0]
 set channel [open $out/latency.txt a]
-puts $channel [format "%-6s %8.1f %8.1f %8.1f" $corner {*}[lrange $row 0 2]]
+puts $channel [format "%-6s %8.1f %8.1f %8.1f %13.1f" $corner {*}[lrange $row 0 2] $transition]
 close $channel
 
 # ----------------------------------------------------------------------------
 # Latency and budgets into the views
 # ----------------------------------------------------------------------------
-set published [list [format "/* dsp_clk latency at %s, ps: min %.1f max %.1f mean %.1f */" $corner {*}[lrange $row 0 2]]]
+set latency [format "dsp_clk latency at %s, ps: min %.1f max %.1f mean %.1f, pin transition %.1f" $corner \
+  {*}[lrange $row 0 2] $transition]
+set published [list "/* $latency */"]
 foreach port [lsort [dict keys $budgets]] {
   set entry [dict get $budgets $port]
   foreach side {max min} {
@@ -147,7 +150,8 @@ close $channel
 
 source flow/common/latency.tcl
 lassign [published_latency $::env(TIMING_VIEW) $corner] low high
-puts [format "views: %s publishes %.1f to %.1f ps and %d port budgets" $::env(TIMING_VIEW) $low $high \
+puts [format "views: %s publishes %.1f to %.1f ps at a pin transition of %.1f ps and %d port budgets" \
+  $::env(TIMING_VIEW) $low $high [published_transition $::env(TIMING_VIEW) $corner] \
   [llength [published_budgets $::env(TIMING_VIEW)]]]
 
 # The abstract carries the SS latency as a comment after its header
@@ -156,7 +160,7 @@ if {[info exists ::env(ABSTRACT)]} {
   set channel [open $::env(ABSTRACT)]
   set text [read $channel]
   close $channel
-  set note [format "# dsp_clk latency at %s, ps: min %.1f max %.1f mean %.1f" $corner {*}[lrange $row 0 2]]
+  set note "# $latency"
   set channel [open $::env(ABSTRACT) w]
   if {[string match "#*" $text]} {
     set at [expr {[string first "\n" $text] + 1}]

@@ -17,7 +17,7 @@ foreach view $views {
   set channel [open $view]
   set text [read $channel]
   close $channel
-  set pattern {(/\* dsp_clk latency at \S+, ps: min )(\S+)( max )(\S+)( mean )(\S+)( \*/)}
+  set pattern {(/\* dsp_clk latency at \S+, ps: min )([-0-9.]+)( max )([-0-9.]+)( mean )([-0-9.]+)([^*]*\*/)}
   if {![regexp $pattern $text -> head low middle high tail mean end]} {
     puts stderr "stale_latency: no latency line in $view"
     exit 1
@@ -31,9 +31,13 @@ foreach view $views {
 set channel [open $latency_file]
 set lines {}
 foreach line [split [string trimright [read $channel]] \n] {
-  if {[llength $line] == 4 && [string is double -strict [lindex $line 1]]} {
+  if {[llength $line] >= 4 && [string is double -strict [lindex $line 1]]} {
+    set rest [lrange $line 4 end]
     lassign $line corner low high mean
     set line [format "%-6s %8s %8s %8s" $corner [moved $low] [moved $high] [moved $mean]]
+    foreach value $rest {
+      append line [format " %13s" $value]
+    }
   }
   lappend lines $line
 }
