@@ -101,6 +101,7 @@ FLAT_DIR          ?= $(CHECKS_DIR)/flat
 TREE_VIEW         ?= $(TREE_DIR)/$(TREE)_CORNER.lib
 LATENCY_FILE      ?= $(TREE_DIR)/latency.txt
 FLAT_RUNS         := func_SS func_FF shift_SS shift_FF
+CLOCK_RUNS        := func_SS func_TT func_FF shift_SS shift_FF
 FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TREE_NETLIST=$(FLAT_TREE_NETLIST) \
            TOP_SPEF=$(FLAT_TOP_SPEF) TREE_SPEF=$(FLAT_TREE_SPEF) REPORT_DIR=$(FLAT_DIR)
 FLAT_SESSION = $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS)
@@ -119,10 +120,11 @@ check-flat: $(FLAT_TOP_NETLIST) $(FLAT_TREE_NETLIST)
 
 # One session for each mode and corner writes a section, and the sections
 # are joined into the report, which fails on any miss or missing figure.
+# Mode func is also timed at TT, where the partition publishes a latency too.
 check-clocks: $(FLAT_TOP_NETLIST) $(FLAT_TREE_NETLIST)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; section=2; \
-	for run in $(FLAT_RUNS); do \
+	for run in $(CLOCK_RUNS); do \
 	  rm -f $(FLAT_DIR)/clocks_$$run.rst; \
 	  MODE=$${run%_*} CORNER=$${run#*_} SECTION=$$section TREE_VIEW=$(TREE_VIEW) LATENCY_FILE=$(LATENCY_FILE) \
 	    $(FLAT_ENV) $(FLAT_SESSION) -log $(FLAT_DIR)/clocks_$$run.log $(CHECKS)/clock_report.tcl \
@@ -132,7 +134,7 @@ check-clocks: $(FLAT_TOP_NETLIST) $(FLAT_TREE_NETLIST)
 	  section=$$((section + 1)); \
 	done; \
 	tclsh $(CHECKS)/clock_report_file.tcl $(FLAT_DIR) $(FLAT_DIR)/clock_report.rst $(FLAT_TOP_NETLIST) \
-	  $(FLAT_TREE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TREE_SPEF) $(TREE_VIEW) $(LATENCY_FILE) "$(FLAT_RUNS)" || status=1; \
+	  $(FLAT_TREE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TREE_SPEF) $(TREE_VIEW) $(LATENCY_FILE) "$(CLOCK_RUNS)" || status=1; \
 	exit $$status
 
 # The committed report, written even when a check fails
@@ -293,11 +295,29 @@ check-bad-clocks: $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
 
 	@# Clock report: views whose published latency is 30 ps early, as if the
 	@# partition had been rebuilt with a deeper tree and its views kept
-	tclsh $(CHECKS)/stale_latency.tcl -30 $(BAD)/stale $(LATENCY_FILE) $(foreach corner,SS FF,$(subst CORNER,$(corner),$(TREE_VIEW)))
+	tclsh $(CHECKS)/stale_latency.tcl -30 $(BAD)/stale $(LATENCY_FILE) \
+	  $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(TREE_VIEW)))
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clocks \
 	  TREE_VIEW=$(BAD)/stale/$(notdir $(TREE_VIEW)) LATENCY_FILE=$(BAD)/stale/$(notdir $(LATENCY_FILE)) \
 	  FLAT_DIR=$(BAD)/flat_stale > $(BAD)/flat_stale.txt 2>&1
 	grep "latency match" $(BAD)/flat_stale.txt
-	test "$$(grep -c '^FAIL .* latency match u_tree[0-3]: .*off by' $(BAD)/flat_stale.txt)" -eq 16
+	test "$$(grep -c '^FAIL .* latency match u_tree[0-3]: .*off by' $(BAD)/flat_stale.txt)" -eq 20
 	! grep -q "^FAIL .* published latency" $(BAD)/flat_stale.txt
+
+	@# Clock report: views and latency.txt that state a clock pin transition
+	@# of 10 ps at every corner, below what the top delivers
+	mkdir -p $(BAD)/transition
+	for corner in SS TT FF; do \
+	  view=$(TREE_VIEW); view=$${view/CORNER/$$corner}; \
+	  sed -E 's/(dsp_clk latency at .*, pin transition )[0-9.]+/\110.0/' $$view > $(BAD)/transition/$$(basename $$view); \
+	  ! cmp -s $$view $(BAD)/transition/$$(basename $$view) || exit 1; \
+	done
+	awk 'NR > 1 { $$5 = "10.0" } 1' $(LATENCY_FILE) > $(BAD)/transition/$(notdir $(LATENCY_FILE))
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clocks \
+	  TREE_VIEW=$(BAD)/transition/$(notdir $(TREE_VIEW)) LATENCY_FILE=$(BAD)/transition/$(notdir $(LATENCY_FILE)) \
+	  FLAT_DIR=$(BAD)/flat_transition > $(BAD)/flat_transition.txt 2>&1
+	grep "pin transition" $(BAD)/flat_transition.txt
+	test "$$(grep -c '^FAIL .* pin transition u_tree[0-3]: delivered .* over the published 10.0 ps' $(BAD)/flat_transition.txt)" -eq 20
+	test "$$(grep -c '^FAIL .* published transition' $(BAD)/flat_transition.txt)" -eq 5
+	! grep -q "^FAIL .* latency match" $(BAD)/flat_transition.txt
 	@echo "bad inputs: flat timing and the clock report fail on every bad input"

@@ -8,6 +8,7 @@ set corner $::env(CORNER)
 set label  "clock report $mode $corner"
 source scripts/checks/flat_design.tcl
 source flow/common/latency.tcl
+source flow/split_tree/clock_pin.tcl
 
 set insertion_limit 595.0
 set skew_limit      100.0
@@ -43,6 +44,11 @@ proc rst_table {header rows} {
 }
 
 proc ps {value} { format %.1f $value }
+
+# Equal as figures with one decimal
+proc same {text value} {
+  expr {[string is double -strict $text] && abs($text - $value) < 0.05}
+}
 
 # Arrivals carry the 5% derates of the constraints, as the targets do. The
 # insertion is the latest late arrival, and the skew the spread of the late
@@ -172,6 +178,9 @@ if {[catch {published_latency $view $corner} published]} {
   cannot_measure $published
 }
 lassign $published published_min published_max
+if {[catch {published_transition $view $corner} published_slew]} {
+  cannot_measure $published_slew
+}
 
 # The top's flow reads latency.txt beside the views, which must agree
 set listed {}
@@ -179,16 +188,25 @@ if {[file exists $::env(LATENCY_FILE)]} {
   set channel [open $::env(LATENCY_FILE)]
   foreach line [split [read $channel] \n] {
     if {[lindex $line 0] eq $corner} {
-      set listed [lrange $line 1 2]
+      set listed [lrange $line 1 end]
     }
   }
   close $channel
 }
-verdict [expr {[llength $listed] == 2 && abs([lindex $listed 0] - $published_min) < 0.05
-               && abs([lindex $listed 1] - $published_max) < 0.05}] \
+verdict [expr {[same [lindex $listed 0] $published_min] && [same [lindex $listed 1] $published_max]}] \
   "published latency: $corner view gives [ps $published_min] to [ps $published_max] ps,\
-  [file tail $::env(LATENCY_FILE)] gives [expr {[llength $listed] ? [join $listed " to "] : "nothing"}]"
+  [file tail $::env(LATENCY_FILE)] gives [expr {[llength $listed] ? [join [lrange $listed 0 1] " to "] : "nothing"}]"
+
+# The views must be written at the transition that the partition's settings
+# give, and latency.txt must state the same
+set setting [dict get $pin_transition $corner]
+verdict [expr {[same $published_slew $setting] && [same [lindex $listed 3] $setting]}] \
+  "published transition: $corner view states [ps $published_slew] ps,\
+  [file tail $::env(LATENCY_FILE)] [expr {[llength $listed] > 3 ? "[lindex $listed 3] ps" : "nothing"}],\
+  settings [ps $setting] ps"
+
 set rows {}
+set slews {}
 foreach instance {u_tree0 u_tree1 u_tree2 u_tree3} {
   set port [get_pins $instance/dsp_clk]
   set entry [arrival $port]
@@ -214,12 +232,20 @@ foreach instance {u_tree0 u_tree1 u_tree2 u_tree3} {
   set flat_max [expr {$late_high - $entry_late}]
   set off [expr {max(abs($flat_min - $published_min), abs($flat_max - $published_max))}]
   set slew [get_property $port slew_max_rise]
-  lappend rows [list $instance [ps $entry_early] [ps $entry_late] [ps $slew] [ps $flat_min] [ps $flat_max] \
-    [ps $published_min] [ps $published_max] [ps $off]]
+  if {![string is double -strict $slew]} {
+    cannot_measure "no transition at $instance/dsp_clk"
+  }
+  lappend slews [list $slew $instance]
+  lappend rows [list $instance [ps $entry_early] [ps $entry_late] [ps $slew] [ps $published_slew] \
+    [ps $flat_min] [ps $flat_max] [ps $published_min] [ps $published_max] [ps $off]]
+  verdict [expr {$slew <= $published_slew}] "pin transition $instance: delivered [ps $slew] ps,\
+    [expr {$slew <= $published_slew ? "within" : "over"}] the published [ps $published_slew] ps"
   verdict [expr {$off <= $match_limit}] "latency match $instance: flat [ps $flat_min] to [ps $flat_max] ps,\
     published [ps $published_min] to [ps $published_max] ps, off by [ps $off] ps, limit [ps $match_limit] ps"
 }
-set match_table [rst_table {Instance "Pin early" "Pin late" "Pin slew" "Flat min" "Flat max" "Published min" "Published max" "Off by"} $rows]
+set match_table [rst_table {Instance "Pin early" "Pin late" "Transition" "Published transition" "Flat min" "Flat max"
+  "Published min" "Published max" "Off by"} $rows]
+lassign [lindex [lsort -real -index 0 $slews] end] slowest slowest_instance
 
 # ----------------------------------------------------------------------------
 # hclk
@@ -252,9 +278,11 @@ lappend text "The next table gives the dsp_clk arrival in ps at the flops and SR
   "The next table gives the arrival in ps at each SRAM clock pin." "" $sram_table "" \
   "The next table compares each instance's latency, counted from the arrival" \
   "at its dsp_clk pin, with the figures that the partition's $corner view" \
-  "publishes. The view's figures are taken with the clock pin transition" \
-  "that the partition's views assume (20 ps at SS, 10 ps at FF), and the pin" \
-  "slew is the late rising slew that the top delivers." \
+  "publishes, and the late rising transition that the top delivers at that" \
+  "pin with the transition at which the view's latency was taken. A" \
+  "delivered transition above the published one fails. The slowest" \
+  "delivered transition, [ps $slowest] ps at $slowest_instance, rounds up to" \
+  "[format %.0f [expr {ceil($slowest)}]] ps, the next whole picosecond." \
   "" $match_table "" \
   "The next table gives the hclk arrival in ps, for which no limit is set." "" $hclk_table "" \
   "The checks of this section gave these results:" "" "::" ""

@@ -57,13 +57,15 @@ Clock report
 The figures below come from flat timing of the routed top with the routed
 partition in each of its four instances. Each level's netlist is linked
 flat, the top's parasitics are read whole and the partition's once for each
-instance, and each mode is timed at SS and FF with the top's constraints,
-the built tree and their 5% derates. Arrivals are rising-edge arrivals at
-the clock pins, late and early. The limits are an insertion of at most
-595 ps at every flop and SRAM clock pin, a skew of at most 100 ps with the
-SRAM pins included, and a latency match within 20 ps. The SRAMs have a
-typical view only, so their clock arrivals are measured but the figures
-that rest on their arcs are estimates.
+instance. Mode func is timed at SS, TT and FF and mode shift at SS and FF,
+with the top's constraints, the built tree and their 5% derates. Arrivals
+are rising-edge arrivals at the clock pins, late and early. The limits are
+an insertion of at most 595 ps at every flop and SRAM clock pin, a skew of
+at most 100 ps with the SRAM pins included, and a latency match within
+20 ps. The partition's latency must also be published at a clock pin
+transition at least as long as the one that the top delivers. The SRAMs
+have a typical view only, so their clock arrivals are measured but the
+figures that rest on their arcs are estimates.
 
 The next table names the inputs by file and by the first twelve digits of
 the SHA-256 of their text. The digest leaves out the lines that hold only a
