@@ -122,3 +122,6 @@ The records below give the cause and the fix of each deciding run.
   (``clock_edge.rst``)
 * Runs 25 to 30, the clean sign-off runs of release 1.0 and the repairs
   between them (``release-1.0.rst``)
+* The partition's latency published at the clock pin transition that the
+  top of run 30 delivers, and a clock report that repeats byte for byte on
+  the same layouts (``clock_transition.rst``)
