@@ -289,6 +289,48 @@ clock pins arrive at the late end of the registers' spread, the latest of
 them 1 ps after the latest register at SS. Hold buffers take 4.5% of the
 standard-cell area, against the limit of 10%.
 
+The latency is taken with a transition at the partition's clock pin rather
+than an ideal edge, because the first buffer's delay follows it. On the
+layouts of run 30 each picosecond of transition moves both published
+figures by about 0.3 ps at every corner. Up to run 30 the views assumed 20,
+14 and 10 ps at SS, TT and FF, while the built top delivers more at the four
+pins. The partition now publishes at the transition that the top delivers,
+so that its views hold for the top as built. Driving the partition pins at
+20 ps instead would need stronger buffers ahead of the pins, a new top
+layout and its sign-off, for a shift of about 1.5 ps in the latency.
+
+The published transition of each corner is the slowest late rising
+transition at the four ``dsp_clk`` pins in flat timing, rounded up to the
+next whole picosecond. Rounding up moves both figures later by less than
+0.3 ps. That keeps the maximum on the safe side for the top's balance
+against the 595 ps limit, and the minimum moves by as little against the
+20 ps match. The transitions stand in ``flow/split_tree/clock_pin.tcl``,
+which the views and the clock report both read. Each view states its
+transition beside the latency, and the clock report fails where the top
+delivers a slower transition than the view states, so a new layout of
+either level shows whether the figures must be published again. The next
+table gives the transitions and the latency on the layouts of run 30, before
+and after the change, from the clock report (runs, clock pin transition and
+a repeatable clock report).
+
+======  ==============  =============  ===============  ===============  =============
+Corner  Delivered       Published      Latency before,  Latency after,   Worst match,
+        transition      transition,    min, max         min, max         before, after
+        (ps)            before, after  (ps)             (ps)             (ps)
+                        (ps)
+======  ==============  =============  ===============  ===============  =============
+SS      24.0 to 24.7    20, 25         237.0, 319.4     238.5, 321.0     3.0, 1.5
+TT      17.6 to 18.0    14, 18         179.8, 243.6     180.9, 244.7     not run, 1.5
+FF      14.6 to 14.8    10, 15         146.6, 199.6     147.8, 200.9     2.7, 1.4
+======  ==============  =============  ===============  ===============  =============
+
+The last column gives the largest difference between flat timing and the
+published figures over the four instances. TT was not timed flat before the
+change. About 1.4 ps remains, flat
+timing being the later, and its cause has not been traced. The top of run
+30 was balanced against the latency at 20 ps. Built again against the new
+views, it came out with a final DEF equal to run 30's byte for byte.
+
 7. Figures of the partition
 ===========================
 

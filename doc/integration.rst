@@ -327,25 +327,32 @@ against at most 44.4 ps.
 
 Each level publishes its latency in ``latency.txt`` beside its abstract,
 measured like its timing views from its own clock pin with no driving cell,
-with the constraints' early and late derates. The partition's figures are
-taken with a transition at its clock pin of 20 ps at SS, 14 ps at TT and
-10 ps at FF, the transitions that the top's budget allows at that pin. An
-ideal edge would make the first buffer about 5 ps faster at SS. In flat
-timing of run 30 the top delivers 24.0 to 24.7 ps at SS and 14.6 to 14.8 ps
-at FF at the four pins (late rising transition), above those figures. The
-minimum is the earliest early arrival, the maximum the latest late arrival,
-and the mean that of the registers' early and late arrivals. The same
-figures stand in a comment at the head of each timing view, and the SS row
-in the abstract. The next table gives the partition's figures of run 30,
-from its pin to every register and SRAM clock pin.
+with the constraints' early and late derates. The minimum is the earliest
+early arrival, the maximum the latest late arrival, and the mean that of
+the registers' early and late arrivals. The partition's figures are taken
+at a transition at its clock pin that covers the late rising transition
+that the top delivers at its four ``dsp_clk`` pins, the slowest of the four
+rounded up to the next whole picosecond (split_tree clock latency and
+budgets, section 6). The transition stands beside the latency in the
+comment at the head of each timing view, in the abstract's comment (SS
+figures) and in the ``transition_ps`` column of ``latency.txt``. A top that
+delivers a slower transition clocks the partition's registers later than
+published, by about 0.3 ps for each picosecond. The next table gives the
+transition that the top delivers in flat timing, the published transition
+and the partition's figures, from its pin to every register and SRAM clock
+pin. They come from the layouts of run 30 with the views written again at
+these transitions (runs, clock pin transition and a repeatable clock
+report). Run 30's own views took 20, 14 and 10 ps, and their figures are
+1.1 to 1.6 ps earlier.
 
-======  ============  ============  ============
-Corner  Minimum (ps)  Maximum (ps)  Mean (ps)
-======  ============  ============  ============
-SS      237.0         319.4         271.6
-TT      179.8         243.6         205.0
-FF      146.6         199.6         166.5
-======  ============  ============  ============
+======  ================  ================  ============  ============  ============
+Corner  Delivered         Published         Minimum (ps)  Maximum (ps)  Mean (ps)
+        transition (ps)   transition (ps)
+======  ================  ================  ============  ============  ============
+SS      24.0 to 24.7      25.0              238.5         321.0         273.1
+TT      17.6 to 18.0      18.0              180.9         244.7         206.1
+FF      14.6 to 14.8      15.0              147.8         200.9         167.7
+======  ================  ================  ============  ============  ============
 
 The top's own ``latency.txt`` gives the top's figures, from the block's pin
 to the top's own registers and SRAM clock pins, and the arrival at the four
@@ -364,13 +371,16 @@ FF      217.3         284.9         258.6         108.2 to 124.6
 Flat timing of both levels must match the partition's published minimum and
 maximum within 20 ps in all four instances. The clock report
 (``runs/clock_report.rst``) gives that match with insertion and skew per
-instance and per SRAM. On run 30 every instance lies within 3.0 ps of the
-published figures at SS and 2.7 ps at FF. The latest sink of the whole
-design is a stage-4 SRAM clock pin of ``u_tree1`` at 592.8 ps at SS, 2.2 ps
-under the limit, and the skew over the whole design is 69.7 ps at SS and
-84.9 ps at FF. Flat timing puts the late arrival at the four partition pins
-at 268.4 to 270.5 ps at SS, about 7 ps after the flow's clock report, and
-adds up to 3.0 ps inside each partition, so its latest sink lies 10.1 ps
+instance and per SRAM, and the delivered transition beside the published
+one. On the layouts of run 30 every instance lies within 1.5 ps of the
+published figures at SS and TT and 1.4 ps at FF, and the delivered
+transition stays within the published one at every corner. The latest sink
+of the whole design is a stage-4 SRAM clock pin of ``u_tree1`` at 592.8 ps
+at SS, 2.2 ps under the limit, and the skew over the whole design is 69.7 ps
+at SS, 80.9 ps at TT and 84.9 ps at FF. Flat timing puts the late arrival at
+the four partition pins at 268.4 to 270.5 ps at SS, about 7 ps after the
+flow's clock report, and adds up to 3.0 ps inside each partition to the
+latency that run 30's views published, so its latest sink lies 10.1 ps
 after the flow's.
 
 ``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
@@ -682,13 +692,14 @@ points, found by tests, by the hand-off checks and by the plan's review.
        than the constraints.
      - Kept. The writer warns of it. The reset ports are not judged by the
        view check.
-   * - The partition's published latency assumes a clock transition of
-       20 ps at its pin at SS, and the top delivers about 24.5 ps (24.0 to
-       24.7 ps on run 30).
-     - The partition's registers are clocked a few picoseconds later than
-       its views and ``latency.txt`` state (section 5).
-     - Kept. On run 30 the clock report's latency match is off by at most
-       3.0 ps, against its 20 ps.
+   * - The partition's latency is published at the clock pin transition
+       that the top of run 30 delivers (section 5), while that top was
+       balanced against the latency at 20 ps, 1.6 ps earlier at SS.
+     - None seen. Built again against the new views, the top came out with
+       a final DEF equal to run 30's.
+     - Kept. A layout of either level whose top delivers a slower
+       transition fails the clock report until ``clock_pin.tcl`` and the
+       views are renewed.
    * - The top's IR analysis loads each partition with 65.6 mW, its sign-off
        power of run 10, while the partition's sign-off power of run 30 is
        66.4 mW.
@@ -698,7 +709,9 @@ points, found by tests, by the hand-off checks and by the plan's review.
    * - Extraction is not bit-repeatable between sessions.
      - A rebuild gives a SPEF whose coupling capacitances differ in the
        fourth digit.
-     - Kept.
+     - Kept. Not seen on the layouts of run 30, where extracting both
+       levels again gave sign-off's SPEFs equal to the first but for their
+       write time, and the views' SPEFs equal byte for byte.
 
 The SRAMs (``fakeram7_64x256`` in the partition and ``fakeregfile_32x46``,
 ``fakeregfile_64x64``, ``fakeram7_64x28`` and ``fakeram7_256x32`` at the top)
@@ -793,14 +806,18 @@ Flat timing         ``check-flat``                ``flat_timing.tcl``          P
                                                                                +20.3 ps at SS in both modes
                                                                                (``u_mixer.sum_q``). 155 drivers without
                                                                                parasitics, none of them loaded.
-Clock report        ``clock-report``,             ``clock_report.tcl``         Pass in both modes, on the same parasitics
-                    ``check-clocks``                                           as flat timing. Latest insertion 592.8 ps
-                                                                               at SS (limit 595) at a stage-4 SRAM of
-                                                                               ``u_tree1``, 344.7 ps at FF. Skew 69.7 ps
-                                                                               at SS and 84.9 ps at FF (limit 100). Each
-                                                                               instance within 3.0 ps of its published
-                                                                               latency at SS and 2.7 ps at FF (limit
-                                                                               20).
+Clock report        ``clock-report``,             ``clock_report.tcl``         Pass in both modes and in func at TT, on
+                    ``check-clocks``                                           the same parasitics as flat timing, with
+                                                                               the views at the delivered transition.
+                                                                               Latest insertion 592.8 ps at SS (limit
+                                                                               595) at a stage-4 SRAM of ``u_tree1``,
+                                                                               344.7 ps at FF. Skew 69.7 ps at SS,
+                                                                               80.9 ps at TT and 84.9 ps at FF (limit
+                                                                               100). Each instance within 1.5 ps of its
+                                                                               published latency at SS and TT and 1.4 ps
+                                                                               at FF (limit 20). Delivered transition at
+                                                                               most 24.7, 18.0 and 14.8 ps against the
+                                                                               published 25, 18 and 15 ps.
 ==================  ============================  ===========================  ============================================
 
 A miss would stand in ``signoff/pending`` under a key of its own. Run 30
@@ -869,27 +886,39 @@ netlists are the routed ones, and the parasitics those that sign-off writes
 for each level, or the layout's own last extraction where sign-off has not
 run.
 
-**Clock report.** In the same flat sessions, in both modes at SS and FF, the
-``dsp_clk`` arrival at every flop and SRAM clock pin is read with the
-constraints' derates. The insertion delay is the latest late arrival, at
-most 595 ps, and the skew is the spread of the late arrivals, at most
-100 ps, judged for each partition instance, for the spine and for the whole
-design with the SRAM pins included. Every SRAM clock pin is listed by
-instance. For each instance, the earliest early and the latest late arrival,
-counted from the arrival at the instance's ``dsp_clk`` pin, must lie within
-20 ps of the minimum and maximum that the partition's timing view of that
-corner publishes, and ``latency.txt`` must give the same figures as the
-view. The ``hclk`` insertion and skew are reported without a limit. A
-register clock pin that no clock reaches, an SRAM without a ``dsp_clk``
-arrival or a view without its latency line fails the run.
-``make clock-report`` writes the report to ``runs/clock_report.rst`` and
-fails when any check does.
+**Clock report.** In flat sessions like those of flat timing, in both modes
+at SS and FF and in mode ``func`` at TT, the ``dsp_clk`` arrival at every
+flop and SRAM clock pin is read with the constraints' derates. The insertion
+delay is the latest late arrival, at most 595 ps, and the skew is the spread
+of the late arrivals, at most 100 ps, judged for each partition instance,
+for the spine and for the whole design with the SRAM pins included. Every
+SRAM clock pin is listed by instance. For each instance, the earliest early
+and the latest late arrival, counted from the arrival at the instance's
+``dsp_clk`` pin, must lie within 20 ps of the minimum and maximum that the
+partition's timing view of that corner publishes, and ``latency.txt`` must
+give the same figures as the view. The late rising transition at each
+instance's ``dsp_clk`` pin must not exceed the transition at which the
+view's latency was taken, and the view, ``latency.txt`` and
+``flow/split_tree/clock_pin.tcl`` must state the same transition. The
+``hclk`` insertion and skew are reported without a limit. A register clock
+pin that no clock reaches, an SRAM without a ``dsp_clk`` arrival or a view
+without its latency line or transition fails the run. ``make clock-report`` writes the
+report to ``runs/clock_report.rst`` and fails when any check does. The
+report names its inputs by the SHA-256 of their text without the lines that
+hold only a write time or a tool version, so the same layouts give the same
+report byte for byte. Because the top's layout stages take the partition's
+views as inputs, new views make ``make clock-report`` rebuild the top first.
+To judge the existing top, hold its final DEF with
+``-o build/nzega_chn/final.def``, given both as an option and in
+``MAKEFLAGS``, which passes it to the inner make.
 
 12.3 Bad inputs
 ---------------
 
 The next table gives the faulty input of each check in ``check-bad-inputs``
-and the result seen at its last run, which was not repeated on run 30.
+and the result seen at its last run. The flat timing and clock report rows
+come from ``check-bad-clocks`` on the layouts of run 30 with the views at
+the delivered transition. The other rows were not repeated on run 30.
 
 =====================  ==================================================  ==========================================
 Check                  Bad input                                           Result seen
@@ -910,18 +939,24 @@ Flat timing, clock     Parasitics files missing                            Fail,
 report                                                                     corner.
 Flat timing, clock     The placed levels, whose clock has no tree yet,     Fail on the figures in every mode and
 report                 with placement estimates of their parasitics        corner, and on insertion and skew.
-Flat timing            The top's parasitics cut to their first half        Fail in every mode and corner, 6,446
+Flat timing            The top's parasitics cut to their first half        Fail in every mode and corner, 6,580
                                                                            loaded drivers without parasitics.
 Clock report           Views and ``latency.txt`` whose published latency   Fail on the latency match of every
                        is 30 ps early, as if the partition had been        instance in every mode and corner, off
-                       rebuilt with a deeper tree and its views kept       by 35.5 ps at SS and 32.2 ps at FF.
+                       rebuilt with a deeper tree and its views kept       by 31.3 to 31.5 ps.
+Clock report           Views and ``latency.txt`` that state a clock pin    Fail on the transition of every instance
+                       transition of 10 ps at every corner                 in every mode and corner (24.7, 18.0
+                                                                           and 14.8 ps at worst over 10 ps), and
+                                                                           on the views against ``clock_pin.tcl``.
+                                                                           The latency match passes.
 =====================  ==================================================  ==========================================
 
 12.4 Not yet checked
 --------------------
 
-Flat timing and the clock report run only at SS and FF, and their figures
-rest on the typical-only SRAM views, so they are estimates. Flat timing
+Flat timing runs only at SS and FF, and the clock report adds mode
+``func`` at TT. Their figures rest on the typical-only SRAM views, so they
+are estimates. Flat timing
 takes sign-off's parasitics where a sign-off folder exists. Nothing checks
 that those parasitics, or the views that the clock report's latency match
 reads, were written from the same partition layout as the netlist that flat
