@@ -124,3 +124,6 @@ The records below give the cause and the fix of each deciding run.
   between them (``release-1.0.rst``)
 * The layout-stage power estimate of both levels, calibrated on the
   databases of run 30 against its sign-off power (``power_estimate.rst``)
+* The partition's latency published at the clock pin transition that the
+  top of run 30 delivers, and a clock report that repeats byte for byte on
+  the same layouts (``clock_transition.rst``)
