@@ -26,7 +26,8 @@ $(CHECKS_DIR)/netlist/%_final.v: $(BUILD)/%/final.def
 
 .PHONY: power-table check-own check-bad-inputs check-scan-$(TREE) check-scan-$(TOP) \
         check-xstate-$(TREE) check-xstate-$(TOP) check-flat check-clocks \
-        check-targets-$(TREE) check-targets-$(TOP) check-latency clock-report check-bad-clocks
+        check-targets-$(TREE) check-targets-$(TOP) check-latency clock-report check-bad-clocks \
+        derive-budgets
 
 # ----------------------------------------------------------------------------
 # Bench runs
@@ -140,6 +141,37 @@ check-clocks: $(FLAT_TOP_NETLIST) $(FLAT_TREE_NETLIST)
 clock-report:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clocks; status=$$?; \
 	cp $(FLAT_DIR)/clock_report.rst runs/clock_report.rst && exit $$status
+
+# ----------------------------------------------------------------------------
+# Partition port budgets derived from the routed top
+# ----------------------------------------------------------------------------
+# One session for each corner measures every partition pin of the routed top
+# against the partition's views, and the table compares the worst instance
+# with the budgets in force. BUDGET_BUILD may name another build folder, such
+# as a release's, which is only read. CORNER in a path stands for SS or FF.
+BUDGET_BUILD     ?= $(BUILD)
+BUDGET_DIR       ?= $(CHECKS_DIR)/budgets
+BUDGET_SDC       ?= $(TREE_SDC)
+BUDGET_TOP_SDC   ?= $(TOP_SDC)
+BUDGET_TOP_SPEF  ?= $(if $(wildcard $(BUDGET_BUILD)/signoff/$(TOP)/parasitics/SS.spef),$(BUDGET_BUILD)/signoff/$(TOP)/parasitics/CORNER.spef,$(BUDGET_BUILD)/$(TOP)/eco.spef)
+BUDGET_TREE_VIEW ?= $(BUDGET_BUILD)/$(TREE)/$(TREE)_CORNER.lib
+BUDGET_ENV = TOP_DATABASE=$(BUDGET_BUILD)/$(TOP)/final.odb TOP_SPEF=$(BUDGET_TOP_SPEF) TOP_SDC=$(BUDGET_TOP_SDC) \
+             TREE_LEF=$(BUDGET_BUILD)/$(TREE)/$(TREE).lef TREE_VIEW=$(BUDGET_TREE_VIEW) \
+             LATENCY_FILE=$(BUDGET_BUILD)/$(TREE)/latency.txt
+
+derive-budgets:
+	@mkdir -p $(BUDGET_DIR)
+	@status=0; rm -f $(BUDGET_DIR)/measured_*.txt $(BUDGET_DIR)/budgets.rst; \
+	for corner in SS FF; do \
+	  CORNER=$$corner MEASURED=$(BUDGET_DIR)/measured_$$corner.txt $(BUDGET_ENV) \
+	    $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) -log $(BUDGET_DIR)/$$corner.log \
+	    $(CHECKS)/derive_budgets.tcl > $(BUDGET_DIR)/$$corner.out 2>&1 || status=1; \
+	  grep -h "^FAIL\|^budgets" $(BUDGET_DIR)/$$corner.out \
+	    || { echo "FAIL budgets $$corner: no verdict, see $(BUDGET_DIR)/$$corner.out"; status=1; }; \
+	done; \
+	tclsh $(CHECKS)/budget_table.tcl $(BUDGET_SDC) $(BUDGET_DIR)/budgets.rst "$(TREE) port budgets from the routed top" \
+	  $(BUDGET_DIR)/measured_SS.txt $(BUDGET_DIR)/measured_FF.txt || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Power by cause, from each level's sign-off power table
