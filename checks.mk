@@ -27,7 +27,7 @@ $(CHECKS_DIR)/netlist/%_final.v: $(BUILD)/%/final.def
 .PHONY: power-table check-own check-bad-inputs check-scan-$(TREE) check-scan-$(TOP) \
         check-xstate-$(TREE) check-xstate-$(TOP) check-flat check-clocks \
         check-targets-$(TREE) check-targets-$(TOP) check-latency clock-report check-bad-clocks \
-        derive-budgets
+        derive-budgets check-bad-budgets
 
 # ----------------------------------------------------------------------------
 # Bench runs
@@ -295,6 +295,7 @@ check-bad-inputs: $(call level_netlist,$(TREE))
 	grep -q "^FAIL utilization" $(BAD)/targets_rows.txt
 
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-clocks
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-budgets
 	@echo "bad inputs: every own check fails on its bad input"
 
 # ----------------------------------------------------------------------------
@@ -349,3 +350,36 @@ check-bad-clocks: $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
 	test "$$(grep -c '^FAIL .* latency match u_tree[0-3]: .*off by' $(BAD)/flat_stale.txt)" -eq 16
 	! grep -q "^FAIL .* published latency" $(BAD)/flat_stale.txt
 	@echo "bad inputs: flat timing and the clock report fail on every bad input"
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the budget derivation
+# ----------------------------------------------------------------------------
+check-bad-budgets:
+	@mkdir -p $(BAD)/budget_views
+
+	@# The partition's FF view missing
+	ln -sf $(abspath $(subst CORNER,SS,$(BUDGET_TREE_VIEW))) $(BAD)/budget_views/$(TREE)_SS.lib
+	rm -f $(BAD)/budget_views/$(TREE)_FF.lib
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets \
+	  BUDGET_TREE_VIEW=$(BAD)/budget_views/$(TREE)_CORNER.lib BUDGET_DIR=$(BAD)/budgets_missing \
+	  > $(BAD)/budgets_missing.txt 2>&1
+	grep "^FAIL\|^budgets" $(BAD)/budgets_missing.txt
+	grep -q "^FAIL budgets FF: cannot run, .*$(TREE)_FF.lib is missing" $(BAD)/budgets_missing.txt
+	grep -q "^FAIL budgets: cannot run, the measurement .*measured_FF.txt is missing" $(BAD)/budgets_missing.txt
+
+	@# The top's constraints with every path through one partition pin cut
+	cp $(BUDGET_TOP_SDC) $(BAD)/budgets_cut.sdc
+	echo "set_false_path -through [get_pins u_tree2/link_ready]" >> $(BAD)/budgets_cut.sdc
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets \
+	  BUDGET_TOP_SDC=$(BAD)/budgets_cut.sdc BUDGET_DIR=$(BAD)/budgets_cut > $(BAD)/budgets_cut.txt 2>&1
+	grep "^FAIL" $(BAD)/budgets_cut.txt | cut -c1-200
+	test "$$(grep -c '^FAIL budgets .*: cannot measure 1 of [0-9]* pins: u_tree2/link_ready has no path$$' $(BAD)/budgets_cut.txt)" -eq 2
+
+	@# The top's parasitics cut to their first half
+	awk -v keep=$$(( $$(grep -c '^\*D_NET' $(subst CORNER,SS,$(BUDGET_TOP_SPEF))) / 2 )) \
+	  '/^\*D_NET/ { count++ } count <= keep' $(subst CORNER,SS,$(BUDGET_TOP_SPEF)) > $(BAD)/budgets_half.spef
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets \
+	  BUDGET_TOP_SPEF=$(BAD)/budgets_half.spef BUDGET_DIR=$(BAD)/budgets_half > $(BAD)/budgets_half.txt 2>&1
+	grep "^FAIL" $(BAD)/budgets_half.txt | cut -c1-200
+	test "$$(grep -c '^FAIL budgets .*: [0-9]* loaded drivers without parasitics' $(BAD)/budgets_half.txt)" -eq 2
+	@echo "bad inputs: the budget derivation fails on every bad input"
