@@ -26,7 +26,8 @@ $(CHECKS_DIR)/netlist/%_final.v: $(BUILD)/%/final.def
 
 .PHONY: power-table check-own check-bad-inputs check-scan-$(TREE) check-scan-$(TOP) \
         check-xstate-$(TREE) check-xstate-$(TOP) check-flat check-clocks \
-        check-targets-$(TREE) check-targets-$(TOP) check-latency clock-report check-bad-clocks
+        check-targets-$(TREE) check-targets-$(TOP) check-latency clock-report check-bad-clocks \
+        derive-budgets check-bad-budgets
 
 # ----------------------------------------------------------------------------
 # Bench runs
@@ -142,6 +143,37 @@ check-clocks: $(FLAT_TOP_NETLIST) $(FLAT_TREE_NETLIST)
 clock-report:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clocks; status=$$?; \
 	cp $(FLAT_DIR)/clock_report.rst runs/clock_report.rst && exit $$status
+
+# ----------------------------------------------------------------------------
+# Partition port budgets derived from the routed top
+# ----------------------------------------------------------------------------
+# One session for each corner measures every partition pin of the routed top
+# against the partition's views, and the table compares the worst instance
+# with the budgets in force. BUDGET_BUILD may name another build folder, such
+# as a release's, which is only read. CORNER in a path stands for SS or FF.
+BUDGET_BUILD     ?= $(BUILD)
+BUDGET_DIR       ?= $(CHECKS_DIR)/budgets
+BUDGET_SDC       ?= $(TREE_SDC)
+BUDGET_TOP_SDC   ?= $(TOP_SDC)
+BUDGET_TOP_SPEF  ?= $(if $(wildcard $(BUDGET_BUILD)/signoff/$(TOP)/parasitics/SS.spef),$(BUDGET_BUILD)/signoff/$(TOP)/parasitics/CORNER.spef,$(BUDGET_BUILD)/$(TOP)/eco.spef)
+BUDGET_TREE_VIEW ?= $(BUDGET_BUILD)/$(TREE)/$(TREE)_CORNER.lib
+BUDGET_ENV = TOP_DATABASE=$(BUDGET_BUILD)/$(TOP)/final.odb TOP_SPEF=$(BUDGET_TOP_SPEF) TOP_SDC=$(BUDGET_TOP_SDC) \
+             TREE_LEF=$(BUDGET_BUILD)/$(TREE)/$(TREE).lef TREE_VIEW=$(BUDGET_TREE_VIEW) \
+             LATENCY_FILE=$(BUDGET_BUILD)/$(TREE)/latency.txt
+
+derive-budgets:
+	@mkdir -p $(BUDGET_DIR)
+	@status=0; rm -f $(BUDGET_DIR)/measured_*.txt $(BUDGET_DIR)/budgets.rst; \
+	for corner in SS FF; do \
+	  CORNER=$$corner MEASURED=$(BUDGET_DIR)/measured_$$corner.txt $(BUDGET_ENV) \
+	    $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) -log $(BUDGET_DIR)/$$corner.log \
+	    $(CHECKS)/derive_budgets.tcl > $(BUDGET_DIR)/$$corner.out 2>&1 || status=1; \
+	  grep -h "^FAIL\|^budgets" $(BUDGET_DIR)/$$corner.out \
+	    || { echo "FAIL budgets $$corner: no verdict, see $(BUDGET_DIR)/$$corner.out"; status=1; }; \
+	done; \
+	tclsh $(CHECKS)/budget_table.tcl $(BUDGET_SDC) $(BUDGET_DIR)/budgets.rst "$(TREE) port budgets from the routed top" \
+	  $(BUDGET_DIR)/measured_SS.txt $(BUDGET_DIR)/measured_FF.txt || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Power by cause, from each level's sign-off power table
@@ -265,6 +297,7 @@ check-bad-inputs: $(call level_netlist,$(TREE))
 	grep -q "^FAIL utilization" $(BAD)/targets_rows.txt
 
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-clocks
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-budgets
 	@echo "bad inputs: every own check fails on its bad input"
 
 # ----------------------------------------------------------------------------
@@ -337,3 +370,36 @@ check-bad-clocks: $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
 	test "$$(grep -c '^FAIL .* published transition' $(BAD)/flat_transition.txt)" -eq 5
 	! grep -q "^FAIL .* latency match" $(BAD)/flat_transition.txt
 	@echo "bad inputs: flat timing and the clock report fail on every bad input"
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the budget derivation
+# ----------------------------------------------------------------------------
+check-bad-budgets:
+	@mkdir -p $(BAD)/budget_views
+
+	@# The partition's FF view missing
+	ln -sf $(abspath $(subst CORNER,SS,$(BUDGET_TREE_VIEW))) $(BAD)/budget_views/$(TREE)_SS.lib
+	rm -f $(BAD)/budget_views/$(TREE)_FF.lib
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets \
+	  BUDGET_TREE_VIEW=$(BAD)/budget_views/$(TREE)_CORNER.lib BUDGET_DIR=$(BAD)/budgets_missing \
+	  > $(BAD)/budgets_missing.txt 2>&1
+	grep "^FAIL\|^budgets" $(BAD)/budgets_missing.txt
+	grep -q "^FAIL budgets FF: cannot run, .*$(TREE)_FF.lib is missing" $(BAD)/budgets_missing.txt
+	grep -q "^FAIL budgets: cannot run, the measurement .*measured_FF.txt is missing" $(BAD)/budgets_missing.txt
+
+	@# The top's constraints with every path through one partition pin cut
+	cp $(BUDGET_TOP_SDC) $(BAD)/budgets_cut.sdc
+	echo "set_false_path -through [get_pins u_tree2/link_ready]" >> $(BAD)/budgets_cut.sdc
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets \
+	  BUDGET_TOP_SDC=$(BAD)/budgets_cut.sdc BUDGET_DIR=$(BAD)/budgets_cut > $(BAD)/budgets_cut.txt 2>&1
+	grep "^FAIL" $(BAD)/budgets_cut.txt | cut -c1-200
+	test "$$(grep -c '^FAIL budgets .*: cannot measure 1 of [0-9]* pins: u_tree2/link_ready has no path$$' $(BAD)/budgets_cut.txt)" -eq 2
+
+	@# The top's parasitics cut to their first half
+	awk -v keep=$$(( $$(grep -c '^\*D_NET' $(subst CORNER,SS,$(BUDGET_TOP_SPEF))) / 2 )) \
+	  '/^\*D_NET/ { count++ } count <= keep' $(subst CORNER,SS,$(BUDGET_TOP_SPEF)) > $(BAD)/budgets_half.spef
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets \
+	  BUDGET_TOP_SPEF=$(BAD)/budgets_half.spef BUDGET_DIR=$(BAD)/budgets_half > $(BAD)/budgets_half.txt 2>&1
+	grep "^FAIL" $(BAD)/budgets_half.txt | cut -c1-200
+	test "$$(grep -c '^FAIL budgets .*: [0-9]* loaded drivers without parasitics' $(BAD)/budgets_half.txt)" -eq 2
+	@echo "bad inputs: the budget derivation fails on every bad input"
