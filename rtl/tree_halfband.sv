@@ -220,12 +220,15 @@ module tree_halfband
   // The lower result of even slot k is held in word k until odd slot k. Each
   // word is clocked only in the cycle that writes it, and the read select
   // rests at word 0 through even periods so that the read mux stays still.
-  logic [2*LINK_BITS-1:0] lower_word [BRANCHES];
-  logic [STAGE-2:0]       lower_select;
+  // The words are separate registers rather than an array, so that no tool
+  // reads them as a memory.
+  logic [BRANCHES*2*LINK_BITS-1:0] lower_words;
+  logic [STAGE-2:0]                lower_select;
 
   for (genvar word = 0; word < BRANCHES; word++) begin : g_lower
-    logic write_enable;
-    logic write_clk;
+    logic                   write_enable;
+    logic                   write_clk;
+    logic [2*LINK_BITS-1:0] value;
 
     assign write_enable = result_enable && (partial_branch == (STAGE-1)'(word));
 
@@ -237,14 +240,16 @@ module tree_halfband
     );
 
     always_ff @(posedge write_clk) begin
-      lower_word[word] <= {lower_i, lower_q};
+      value <= {lower_i, lower_q};
     end
+
+    assign lower_words[word*2*LINK_BITS +: 2*LINK_BITS] = value;
   end
 
   assign lower_select = result_odd ? result_branch : '0;
 
   assign emit_valid = result_valid;
   assign emit_bin   = {result_odd, result_branch};
-  assign emit_link  = result_odd ? lower_word[lower_select] : result_upper;
+  assign emit_link  = result_odd ? lower_words[lower_select*2*LINK_BITS +: 2*LINK_BITS] : result_upper;
 
 endmodule
