@@ -71,6 +71,16 @@ proc read_wire_parasitics {} {
 # in its SS timing view, which the top is built against.
 source flow/common/latency.tcl
 
+# Late rising transition at the partition clock pins, and the one that the
+# partition's SS view publishes its latency at
+proc partition_pin_transition {} {
+  tcl::mathfunc::max {*}[lmap pin [get_pins u_tree*/dsp_clk] { get_property $pin slew_max_rise }]
+}
+
+proc published_pin_transition {} {
+  published_transition $::env(TREE_LIB) SS
+}
+
 proc partition_latency {} {
   set latency [published_latency $::env(TREE_LIB) SS]
   puts [format "latency: partition publishes %.1f to %.1f ps, mean %.1f ps, at SS (%s)" {*}$latency $::env(TREE_LIB)]

@@ -184,10 +184,10 @@ if {[llength [dict keys $rows]] != 2 || abs([lindex $reach 0] - [lindex $reach 1
   error "clock: partition clock pins are not at equal heights north and south of the centre"
 }
 
-set partition_root [add_buffer clock_partition_root $clock_trunk_buffer $centre_net {*}$centre]
+set partition_root [add_buffer clock_partition_root $clock_branch_buffer $centre_net {*}$centre]
 foreach side {north south} {
   set end [list $middle_x [dict get $row_pin_y $side]]
-  set net [add_run clock_${side} $clock_trunk_buffer $partition_root $centre $end $clock_trunk_step]
+  set net [add_run clock_${side} $clock_branch_buffer $partition_root $centre $end $clock_trunk_step]
   foreach iterm [dict get $rows $side] {
     $iterm connect $net
   }
@@ -424,14 +424,19 @@ for {set round 0} {$round < 6} {incr round} {
 # Whole stages can overshoot by up to one stage of the trunk's load, and no
 # round takes a stage back. The delay cell that drives each chain's loads is
 # sized to the rest instead, and a partition late of its aim counts three
-# times, because that comes straight out of the guard under the limit.
+# times, because that comes straight out of the guard under the limit. A
+# size that slows the edge at the partition pins past the transition that
+# the partition's latency is published at costs ten times the excess, since
+# the latency would then no longer hold.
+set transition_limit [expr {[published_pin_transition] - $clock_transition_margin}]
 proc balance_cost {chain} {
   set spine_error     [expr {[mean [arrivals [top_sinks]]] - $::clock_target}]
   set partition_error [expr {[partition_arrival] - $::partition_target}]
-  set partition_cost  [expr {abs($partition_error) + 2.0 * max(0.0, $partition_error)}]
+  set partition_cost  [expr {abs($partition_error) + 2.0 * max(0.0, $partition_error)
+                             + 10.0 * max(0.0, [partition_pin_transition] - $::transition_limit)}]
   switch $chain {
     common    { return [expr {abs($spine_error) + $partition_cost}] }
-    spine     { return [expr {abs($spine_error)}] }
+    spine     { return [expr {abs($spine_error) + 10.0 * max(0.0, [partition_pin_transition] - $::transition_limit)}] }
     partition { return $partition_cost }
   }
 }
@@ -463,8 +468,10 @@ foreach chain {common spine partition} {
   }
   replace_cell $last $best
   estimate_parasitics -placement
-  puts [format "clock: %s delay chain ends in %s a %s, %.1f ps off" $chain [$last getName] $best $best_cost]
+  puts [format "clock: %s delay chain ends in %s a %s, cost %.1f ps" $chain [$last getName] $best $best_cost]
 }
+puts [format "clock: partition pins see a %.1f ps transition, %.1f ps allowed on estimates" \
+  [partition_pin_transition] $transition_limit]
 detailed_placement
 estimate_parasitics -placement
 balance_report sized

@@ -68,8 +68,16 @@ proc branch_arrival {branch} {
 # slower than extraction does, and not by the same amount on every branch.
 # Each branch is moved back to its aim by whole delay stages behind its root
 # buffer, and the rest of a stage by the size of the chain's last cell.
+# A size that slows the edge at the partition pins past the transition that
+# the partition's latency is published at costs ten times the excess
+proc trim_error {branch start need} {
+  set error [expr {abs([branch_arrival $branch] - $start - $need)}]
+  set limit [expr {[published_pin_transition] - $::clock_transition_margin}]
+  expr {$error + 10.0 * max(0.0, [partition_pin_transition] - $limit)}
+}
+
 proc trim_branch {branch need round} {
-  global clock_delay_guess clock_delay_buffer clock_root_sizes clock_trunk_buffer
+  global clock_delay_guess clock_delay_buffer clock_root_sizes clock_trunk_buffer clock_branch_buffer
   set block [ord::get_db_block]
   set root  [$block findInst clock_${branch}_root]
   set net   [[$root findITerm Y] getNet]
@@ -97,12 +105,12 @@ proc trim_branch {branch need round} {
   }
   unset_dont_touch [get_cells [$last getName]]
   set best [[$last getMaster] getName]
-  set best_error [expr {abs([branch_arrival $branch] - $start - $need)}]
-  set sizes [concat $clock_root_sizes [list $clock_trunk_buffer]]
+  set best_error [trim_error $branch $start $need]
+  set sizes [concat $clock_root_sizes [list $clock_trunk_buffer $clock_branch_buffer]]
   foreach master [lsort -unique $sizes] {
     replace_cell $last $master
     estimate_parasitics -global_routing
-    set error [expr {abs([branch_arrival $branch] - $start - $need)}]
+    set error [trim_error $branch $start $need]
     if {$error < $best_error} {
       set best $master
       set best_error $error

@@ -109,6 +109,9 @@ set clock_cluster_size     20
 set clock_cluster_diameter 40
 set clock_max_skew         40
 set clock_trunk_buffer     BUFx12f_ASAP7_75t_R
+# Each north and south run drives two partition clock pins of 7 fF each,
+# which a BUFx12f leaves at a 38 ps edge at SS
+set clock_branch_buffer    BUFx24_ASAP7_75t_R
 set clock_trunk_step       90.0
 set clock_delay_buffer     BUFx4_ASAP7_75t_R
 set clock_delay_guess      35.0
@@ -116,6 +119,9 @@ set clock_root_sizes       {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_7
                             BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R
                             BUFx2_ASAP7_75t_R}
 set clock_macro_buffer     BUFx4_ASAP7_75t_R
+# Placement and global-route estimates of the partition pins' transition
+# read up to 5 ps faster than extraction
+set clock_transition_margin 5.0
 set fifo_master            fakeregfile_32x46
 set fifo_lead              30.0
 
