@@ -34,6 +34,18 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter
 
 attach_macro_clocks $sram_clocks $clock_port $clock_macro_buffer $clock_macro_levels_up
+
+# The builder places its root at the middle of the sinks, and the wire from
+# the port to it would load the top's clock pin with twice the capacitance.
+# A buffer beside the port takes that wire.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set core  [$block getCoreArea]
+set port_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - round(2.0 * $dbu)) / double($dbu)}]
+set port_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+insert_buffer -buffer_cell $clock_port_buffer -net $clock_port -location [list $port_x $port_y] \
+  -buffer_name clock_port_buffer -net_name clock_port_net
 detailed_placement
 estimate_parasitics -placement
 

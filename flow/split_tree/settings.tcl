@@ -89,6 +89,7 @@ set clock_buffers          {BUFx12_ASAP7_75t_L}
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_macro_buffer     BUFx12_ASAP7_75t_L
 set clock_macro_levels_up  1
+set clock_port_buffer      BUFx12_ASAP7_75t_L
 set clock_max_skew         25
 set clock_cluster_size     24
 set clock_cluster_diameter 20
