@@ -54,6 +54,43 @@ proc restrict_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 }
 
+# Nets from each port through its buffers, up to the first other cell
+proc port_buffer_nets {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port $ports {
+    set net [$block findNet [get_full_name $port]]
+    while {$net ne "NULL"} {
+      lappend nets [$net getName]
+      set next NULL
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return $nets
+}
+
+# The hold buffers give the most delay for their area, so hold repair may use
+# them despite their fractional drive, as at the top. The nets of the ports
+# in keep_ports are left to a second pass with buffers alone, because a delay
+# cell loses twice as much of its SS delay at FF and the antenna inputs must
+# meet setup at SS and hold at FF within a narrow window.
+proc repair_hold_with_delay_cells {margin keep_ports} {
+  set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+  set kept [get_nets [port_buffer_nets $keep_ports]]
+  set_dont_touch $kept
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+  unset_dont_touch $kept
+  repair_timing -hold -hold_margin $margin
+}
+
 proc read_wire_parasitics {} {
   global platform
   source $platform/setRC.tcl

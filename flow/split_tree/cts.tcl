@@ -64,7 +64,7 @@ report_clock_tree $out/cts_clock.rpt "after the tree"
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_delay_cells $hold_margin [get_ports {ant_valid ant_i[*] ant_q[*]}]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -100,7 +100,7 @@ if {$setup_miss || $hold_miss} {
     puts "eco: $swapped antenna hold buffers made SLVT"
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold_with_delay_cells $eco_hold_margin [get_ports {ant_valid ant_i[*] ant_q[*]}]
   set locked {}
   dict for {name master} $masters {
     set inst [$block findInst $name]

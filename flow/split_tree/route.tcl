@@ -35,7 +35,7 @@ report_stage_timing $out/groute_timing.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_delay_cells $hold_margin [get_ports {ant_valid ant_i[*] ant_q[*]}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
 estimate_parasitics -global_routing
