@@ -5,10 +5,11 @@
 
 # The latency is published at the late rising transition that the built top
 # delivers at the four partition dsp_clk pins in flat timing, the worst of
-# the four rounded up to the next whole picosecond. The clock report fails
-# where the top delivers more than this. Times are in ps.
+# the four rounded up to the next whole picosecond, plus 1 ps because the
+# top is rebuilt against the views that these figures make. The clock report
+# fails where the top delivers more than this. Times are in ps.
 set pin_transition {
-  SS 25.0
-  TT 18.0
-  FF 15.0
+  SS 18.0
+  TT 14.0
+  FF 12.0
 }
