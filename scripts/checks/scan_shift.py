@@ -21,7 +21,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 LATCH = re.compile(r"^DLL|^DHL")
 MUX_FLOP = re.compile(r"^DFF")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 EXTRA_CYCLES = 96
 
 
