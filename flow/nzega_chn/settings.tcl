@@ -120,8 +120,8 @@ set clock_root_sizes       {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_7
                             BUFx2_ASAP7_75t_R}
 set clock_macro_buffer     BUFx4_ASAP7_75t_R
 # Placement and global-route estimates of the partition pins' transition
-# read up to 5 ps faster than extraction
-set clock_transition_margin 5.0
+# read 0 to 1.5 ps slower than extraction (runs 37 and 42)
+set clock_transition_margin 0.0
 set fifo_master            fakeregfile_32x46
 set fifo_lead              30.0
 

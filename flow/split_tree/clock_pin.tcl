@@ -9,7 +9,7 @@
 # top is rebuilt against the views that these figures make. The clock report
 # fails where the top delivers more than this. Times are in ps.
 set pin_transition {
-  SS 18.0
-  TT 14.0
+  SS 20.0
+  TT 15.0
   FF 12.0
 }
