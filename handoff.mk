@@ -71,6 +71,13 @@ $(TREE_DIR)/$(TREE).v $(TOP_DIR)/$(TOP).v:
 # libraries, with every figure resolved. These sessions run in the open
 # timer that sign-off uses, because in the router's session the helper
 # measures the mean arrival by other commands and picked another register.
+# The parasitics handed off are sign-off's extraction once sign-off has run,
+# else the layout's own, because a chip timer must see the slack that
+# sign-off saw. The flow's extraction puts the top's mean clock arrival about
+# 5 ps earlier, which moves the chip offset, and with it the top missed
+# setup at SS by 5.9 ps under the resolved constraints (run 43).
+handoff_spef  = $(or $(wildcard $(BUILD)/signoff/$(1)/parasitics/SS.spef),$(BUILD)/$(1)/views_SS.spef)
+
 MODES        := func shift
 RESOLVED_SDC := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner).sdc))
 mode_of       = $(word 1,$(subst _, ,$(1)))
@@ -80,7 +87,7 @@ BLOCK_ENV     = BLOCK_LEF=$(TREE_DIR)/$(TREE).lef BLOCK_VIEW=$(TREE_DIR)/$(TREE)
 # $(call resolve_sdc,LEVEL,FOLDER,MODE,CORNER[,ENV])
 define resolve_sdc
 	mkdir -p $(2)/sdc
-	LEVEL=$(1) MODE=$(3) CORNER=$(4) DEF=$(2)/final.def SPEF=$(2)/views_SS.spef \
+	LEVEL=$(1) MODE=$(3) CORNER=$(4) DEF=$(2)/final.def SPEF=$(call handoff_spef,$(1)) \
 	  RESOLVED=$(2)/sdc/$(3)_$(4).sdc $(5) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/resolve_sdc.tcl \
 	  > $(2)/sdc/$(3)_$(4).log 2>&1 || { tail -20 $(2)/sdc/$(3)_$(4).log; exit 1; }
@@ -91,11 +98,11 @@ sdc-$(TREE): $(addprefix $(TREE_DIR)/sdc/,$(RESOLVED_SDC))
 sdc-$(TOP): $(addprefix $(TOP_DIR)/sdc/,$(RESOLVED_SDC))
 
 $(TREE_DIR)/sdc.stamp: $(TREE_VIEWS) FORCE
-	@scripts/stamp.sh $@ $(TREE_DIR)/final.def $(TREE_DIR)/views_SS.spef $(MODES:%=constraints/$(TREE)/%.sdc) \
+	@scripts/stamp.sh $@ $(TREE_DIR)/final.def $(call handoff_spef,$(TREE)) $(MODES:%=constraints/$(TREE)/%.sdc) \
 	  flow/common/platform.tcl flow/$(TREE)/settings.tcl scripts/resolve_sdc.tcl
 
 $(TOP_DIR)/sdc.stamp: $(TOP_HANDOFF_VIEWS) FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/final.def $(TOP_DIR)/views_SS.spef $(MODES:%=constraints/$(TOP)/%.sdc) \
+	@scripts/stamp.sh $@ $(TOP_DIR)/final.def $(call handoff_spef,$(TOP)) $(MODES:%=constraints/$(TOP)/%.sdc) \
 	  $(TOP_VIEW_INPUTS) flow/common/platform.tcl flow/$(TOP)/settings.tcl scripts/resolve_sdc.tcl
 
 $(addprefix $(TREE_DIR)/sdc/,$(RESOLVED_SDC)): $(TREE_DIR)/sdc/%.sdc: $(TREE_DIR)/sdc.stamp
@@ -108,14 +115,14 @@ $(addprefix $(TOP_DIR)/sdc/,$(RESOLVED_SDC)): $(TOP_DIR)/sdc/%.sdc: $(TOP_DIR)/s
 # Collection
 # ----------------------------------------------------------------------------
 # Every corner reads one extraction, because ASAP7 has one set of rules, so
-# each level hands off the parasitics of its SS session.
+# each level hands off one SPEF.
 # $(call collect,LEVEL,FOLDER)
 define collect
 	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
 	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 	cp $(2)/$(1).lef $(2)/latency.txt $(2)/$(1).v $(HANDOFF_DIR)/$(1)/
 	cp $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
-	cp $(2)/views_SS.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(call handoff_spef,$(1)) $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(BUDGETS) $(HANDOFF_DIR)/$(1)/
 	cp $(addprefix $(2)/sdc/,$(RESOLVED_SDC)) $(HANDOFF_DIR)/$(1)/
 	$(call nonempty,$(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef latency.txt $(1).v \
