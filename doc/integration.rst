@@ -20,12 +20,30 @@ its north edge, and is configured over AHB-Lite on its west edge. Its function
 is defined in the Nzega-CHN channelizer specification, and its ports,
 registers and access rules in Nzega-CHN interface.
 
-Release 1.0 is commit b107cb4, and its release run is run 30, which builds
-both levels from that commit. The figures of this document come from run 30
-unless the text names another run. Sign-off passes on run 30 at both levels,
-with 28 checks passed at the partition and 29 at the top. The other checks
-do not apply to the block, for example the antenna check, because ASAP7 has
-no antenna rules. The items still open are those of section 11.
+Release 1.1 is commit a1b78f8, and its release run is run 43, which builds
+both levels from a clean clone of that commit. The figures of this document
+come from run 43 unless the text names another run. Sign-off passes on run
+43 at the partition, with 28 checks passed. At the top, the 26 checks that
+had reported when this edition was written passed, and the DRC, levels and
+goals checks had not yet reported, so the top's verdict of run 43 is not yet
+known. The other checks do not apply to the block, for example the antenna
+check, because ASAP7 has no antenna rules. The items still open are those of
+section 11. Some results of run 43 were not yet available when this edition
+was written: the top's DRC and the rest of its sign-off report, the
+project's own checks (scan shift, unknown outputs, latency, targets, flat
+timing and the clock report), the hand-off and its checks, the budget
+derivation and the bad inputs. Their figures are marked as not yet run, and
+the text names the earlier run of any figure that it gives in their place.
+
+Release 1.1 draws less power than release 1.0 (commit b107cb4, run 30) with
+the same function, ports, outline and budgets. Each half-band stage of the
+partition holds its lower results in registers that are clocked only in the
+cycle that writes them, where release 1.0 shifted them through a line of
+free-running flops. The partition's SRAM clock pins are fed one level higher
+in its tree, a clock buffer beside its ``dsp_clk`` pin takes the wire to the
+tree's root, and its hold repair may use the kit's delay cells except on
+the antenna inputs. The top charges each partition its own sign-off power
+in its power and IR analysis. Section 4 gives the power of both releases.
 
 2. Hand-off views
 =================
@@ -41,26 +59,30 @@ other views are in place. ``make check-handoff`` checks every view, and
 fail.
 
 The next table lists the views with the target that builds them, the check
-that judges them and its result on the hand-off of run 30, on which
-``make check-handoff`` passes every check at both levels. Every timing view
-and the published latency rest on the typical-only SRAM views, so their
-figures are estimates.
+that judges them and its result on the hand-off of run 43 and of run 30
+(release 1.0), on which ``make check-handoff`` passed every check at both
+levels. ``make handoff`` and ``make check-handoff`` had not yet run on run
+43 when this edition was written, so its column gives no result. Every
+timing view and the published latency rest on the typical-only SRAM views,
+so their figures are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 16 26 22
+   :widths: 13 20 14 23 12 18
 
    * - View
      - File in ``build/handoff/LEVEL``
      - Built by
      - Check (``make check-handoff``)
-     - Result
+     - Result, run 43
+     - Result, run 30
    * - GDS
      - ``LEVEL.gds``
      - ``final-LEVEL``
      - ``check-files-LEVEL``: one top cell of the level's name, extent
        within the DEF's die and covering it, and at the top four placements
        of a non-empty ``split_tree``
+     - Not yet run.
      - Pass. The extent is exactly the die at both levels (section 3), and
        the top places ``split_tree`` four times.
    * - LEF abstract
@@ -68,6 +90,7 @@ figures are estimates.
      - ``views-LEVEL``, SS session
      - ``check-files-LEVEL``: size, pin names, directions and layers against
        the final DEF
+     - Not yet run.
      - Pass, 130 pins of 174.366 x 150.66 um and 290 pins of
        390.744 x 325.35 um.
    * - Liberty
@@ -76,6 +99,7 @@ figures are estimates.
      - ``check-view-LEVEL-CORNER``: setup and hold slack through every port,
        each at zero delay from its clock, in the routed layout with its
        parasitics and in a wrapper around the view, within 5 ps
+     - Not yet run.
      - Pass at every corner. Worst difference 0.9, 0.7 and 0.5 ps in the
        partition and 1.3, 1.0 and 0.7 ps at the top (SS, TT, FF).
    * - Clock latency
@@ -83,18 +107,21 @@ figures are estimates.
      - ``views-LEVEL``
      - ``check-files-LEVEL``: a row per corner, minimum, mean and maximum in
        order
+     - Not yet run.
      - Pass. Figures in section 5.
    * - Netlist
      - ``LEVEL.v``
      - ``netlist-LEVEL``
      - ``check-netlist-LEVEL``: linked with the cell views, the top with the
        partition's abstract and SS view, every instance resolved
+     - Not yet run.
      - Pass, 47,849 instances in the partition and 12,759 at the top.
    * - SPEF
      - ``LEVEL.spef``
      - ``views-LEVEL``, SS session
      - ``check-netlist-LEVEL``: read on the netlist with every driver of a
        loaded net annotated
+     - Not yet run.
      - Pass. 33 and 22 drivers without a load have no parasitics.
    * - Source SDC
      - ``func.sdc``, ``shift.sdc``
@@ -102,6 +129,7 @@ figures are estimates.
      - ``check-netlist-LEVEL``: both modes read on the netlist, with no
        warning but the second mode's new clocks and, at the top, the mode
        pins' constants reaching the partitions' timing views
+     - Not yet run.
      - Pass.
    * - Resolved SDC
      - ``func_SS.sdc``, ``func_TT.sdc``, ``func_FF.sdc``, ``shift_SS.sdc``,
@@ -111,23 +139,27 @@ figures are estimates.
        hand-off netlist and SPEF with no warning, SDC commands alone, and
        the same worst setup and hold slack, slack through every port and
        commands as the source constraints give in the same kind of session
+     - Not yet run.
      - Pass in all twelve cases, with no difference in any slack
        (section 2.1).
    * - Budgets
      - ``budgets.rst``
      - copy of split_tree clock latency and budgets
      - Not checked.
-     -
+     - \-
+     - \-
    * - Clock report
      - ``clock_report.rst`` (top only)
      - copy of ``runs/clock_report.rst``
      - ``check-files-nzega_chn``: present and not empty
+     - Not yet run.
      - Pass. The hand-off carries the report that ``make clock-report``
        wrote on the layouts of run 30 (section 5).
 
-Each check was also run on a faulty copy of its input, which it failed as the
-next table gives. The results are those of ``make check-handoff-bad`` on the
-hand-off of run 30's layouts.
+Each check was also run on a faulty copy of its input, which it failed as
+the next table gives. The results are those of ``make check-handoff-bad`` on
+the hand-off of run 30's layouts. ``make check-handoff-bad`` had not yet run
+on run 43.
 
 ===============================  =================================================
 Faulty input                     Result
@@ -213,7 +245,9 @@ The reference register and the top's chip offset are measured anew in each
 session, so they differ between modes and corners at both levels. A file is
 valid only with the hand-off netlist and SPEF it was resolved with. The next
 table gives the chip offset in the top's resolved constraints of mode
-``func``, beside the offset of the sign-off sessions of section 5.
+``func`` on the hand-off of run 30, beside the offset of run 30's sign-off
+sessions. The resolved constraints of run 43 had not yet been written, so its
+offsets are not yet known.
 
 ======  =====================  ======================
 Corner  Resolved offset (ps)   Sign-off offset (ps)
@@ -231,23 +265,23 @@ instead. Either way the chip's edge lands at the same absolute time. A chip
 flow that times the block with parasitics of its own must resolve the
 constraints again from the source files.
 
-``check-sdc-LEVEL-MODE-CORNER`` reads each file in a session of the
-hand-off netlist, SPEF and the corner's libraries in which ``source`` fails,
-so the file cannot load the helper. Every warning fails the check, such as a
-name that matches nothing. The file is also run once in an interpreter that
-knows only the SDC commands, which fails on a variable, an expression or a
-proc. A second session with the same netlist, SPEF and libraries reads the
-source constraints with the helper. Two sessions are needed because OpenSTA
-cannot safely replace an input delay that has a reference pin. The resolved file
+``check-sdc-LEVEL-MODE-CORNER`` reads each file in a session of the hand-off
+netlist, SPEF and the corner's libraries in which ``source`` fails, so the
+file cannot load the helper. Every warning fails the check, such as a name
+that matches nothing. The file is also run once in an interpreter that knows
+only the SDC commands, which fails on a variable, an expression or a proc. A
+second session with the same netlist, SPEF and libraries reads the source
+constraints with the helper. Two sessions are needed because OpenSTA cannot
+safely replace an input delay that has a reference pin. The resolved file
 must give the same worst setup and hold slack, within 1 ps, and the same
 slack through every port, also within 1 ps, because a changed budget on one
 port seldom moves the worst slack. The commands that the timer holds are
 written back from both sessions and must agree to the writer's rounding.
 
 The next table gives the worst slack that the resolved constraints give on
-the hand-off netlist and SPEF of run 30's layouts. ``make check-handoff``
-passed every case, and no worst slack or port slack differed from the
-source constraints' by as much as 0.001 ps.
+the hand-off netlist and SPEF of run 30's layouts (release 1.0).
+``make check-handoff`` passed every case, and no worst slack or port slack
+differed from the source constraints' by as much as 0.001 ps.
 
 ==============  ======  ======  ===============  ==============
 Level           Mode    Corner  Setup (ps)       Hold (ps)
@@ -266,8 +300,8 @@ Level           Mode    Corner  Setup (ps)       Hold (ps)
 ``nzega_chn``   shift   FF      +4,605.88        +18.02
 ==============  ======  ======  ===============  ==============
 
-The top's setup at SS in ``func`` is 9.4 ps below sign-off's +11.0 ps
-(section 6), on the antenna path from ``ant0_i[0]`` into ``u_tree0``. With
+The top's setup at SS in ``func`` is 9.4 ps below the +11.0 ps of run 30's
+sign-off, on the antenna path from ``ant0_i[0]`` into ``u_tree0``. With
 the hand-off SPEF the chip offset is 6.0 ps larger, and the other 3.4 ps
 come from the delays that the two extractions give along the path and its
 clocks. With
@@ -292,13 +326,14 @@ Level           Size                  Routing      Orientation in the die
 At the top, signal wires are routed up to M6 and the clock tree up to M7,
 and M8 and M9 carry only the supply (section 4). The top's core stops one
 row (0.27 um) short of its south and north edges, because the wells and
-implants of the cells reach past their row. The GDS of run 30 therefore
-spans exactly the die at both levels (0 to 390.744 um by 0 to 325.35 um at
-the top), and no shape of the block lies outside its abstract. The
-partition's core lies 1.08 um inside its edge.
+implants of the cells reach past their row. The GDS of run 30 spans exactly
+the die at both levels (0 to 390.744 um by 0 to 325.35 um at the top), and
+no shape of the block lies outside its abstract. The same check of the GDS
+of run 43 had not yet run when this edition was written. The partition's
+core lies 1.08 um inside its edge.
 
 The top's signal pins are placed by edge as the next table gives, with the
-spans of the pin centres in run 30. The pins are at least 0.096 um apart,
+spans of the pin centres in run 43. The pins are at least 0.096 um apart,
 and their order along each edge is fixed by Nzega-CHN top-level floorplan,
 section 5.
 
@@ -307,7 +342,7 @@ Edge   Span                                  Layer   Pins
 =====  ====================================  ======  ========================================
 South  x = 180.5 to 210.3 um, spine          M5      ``ant0_*`` to ``ant3_*``, ``dsp_clk``,
                                                      ``dsp_rst_n``
-North  x = 200.4 to 204.5 um, spine          M5      ``chan_valid``, ``chan_id``, ``chan_i``,
+North  x = 200.6 to 204.7 um, spine          M5      ``chan_valid``, ``chan_id``, ``chan_i``,
                                                      ``chan_q``, ``chan_ready``
 West   y = 157.9 to 168.4 um, mid-height     M4      ``hclk``, ``hresetn`` and every other
                                                      ``h*`` pin, ``scan_in``, ``scan_out``,
@@ -352,24 +387,51 @@ the project's model of a bump and not a package's, so the chip's bump and
 pad layers must be matched to them. The grid is derived in split_tree clock
 latency and budgets, section 10.
 
-The next table gives the static drops of run 30. The partition's analysis
-draws its own sign-off power of 66.4 mW. The top's analysis loads each
-partition at its M6 pins with 65.6 mW, the partition's sign-off power of
-run 10, so each partition draws 0.8 mW (1.2%) less there than it does on
-run 30 (section 10).
+Each level's sign-off measures its power on the sustained workload of its
+testbench at SS in mode ``func``, with 3 mW added for each 64x256 SRAM and
+1.5 mW for each other SRAM on top of the SRAM's typical Liberty power. The
+top charges each partition the sign-off power of the same run at its M6
+pins, and the partitions' share is counted in the top's SRAM power. Cell
+power is the total less the SRAMs, that is, the standard cells and the
+clock tree. The next table gives the power of release 1.0 (run 30) and
+release 1.1 (run 43) beside the goals that the sign-off configuration sets
+for release 1.1.
+
+==============  ==================  ==========  ===========  ===============
+Level           Figure              Run 30      Run 43       Goal
+==============  ==================  ==========  ===========  ===============
+``split_tree``  total               66.4 mW     61.1 mW      \-
+``split_tree``  SRAMs               37.8 mW     37.8 mW      \-
+``split_tree``  cell power          28.6 mW     23.3 mW      at most 25.0 mW
+``nzega_chn``   total               320.4 mW    not yet run  at most 307 mW
+``nzega_chn``   SRAMs and           313.7 mW    not yet run  \-
+                partitions
+``nzega_chn``   cell power          6.7 mW      not yet run  at most 6.8 mW
+==============  ==================  ==========  ===========  ===============
+
+The top of run 30 charged each partition 65.6 mW, the partition's sign-off
+power of run 10, and its sign-off gave 317.1 mW. The run 30 figures of the
+top in the table add the 0.8 mW by which each partition's own sign-off
+power of run 30 exceeded that, as the goals of release 1.1 count them. Both
+releases take the power on the same workload, so the figures compare
+directly. The
+SRAMs' share rests on their typical Liberty power and the fixed figures, so
+every power figure is an estimate.
+
+The next table gives the static drops of run 43, from each level's
+analysis at its own sign-off power.
 
 ==============  =====================  =====================  ===========
 Level           ``VDD``                ``VSS``                Share
 ==============  =====================  =====================  ===========
-``split_tree``  0.69 % (4.33 mV)       0.67 % (4.25 mV)       1.0 %
-``nzega_chn``   1.31 % (8.27 mV)       1.19 % (7.52 mV)       2.0 %
-Sum             2.00 %                 1.87 %                 3.0 %
+``split_tree``  0.61 % (3.84 mV)       0.60 % (3.77 mV)       1.0 %
+``nzega_chn``   1.33 % (8.37 mV)       1.11 % (7.00 mV)       2.0 %
+Sum             1.94 %                 1.71 %                 3.0 %
 ==============  =====================  =====================  ===========
 
 Both levels meet their shares, and the sums meet the specification's 3%.
-Macro power in both analyses is 3 mW for each 64x256 SRAM and 1.5 mW for
-each other SRAM on top of the SRAM's typical Liberty power, so the drops
-are estimates.
+The drops rest on the SRAMs' typical Liberty power and the fixed figures
+above, so they are estimates.
 
 5. Clocks
 =========
@@ -404,36 +466,40 @@ offset, the chip edge less the mean, to the antenna and ``chan_ready``
 inputs, and take it off the minimum delay of the channel outputs. No mean
 is typed in. The next table gives the edge, the mean ``dsp_clk`` arrival
 at the top's registers and the offset in the sign-off sessions of the top
-of run 30.
+of run 43.
 
-======  ==============  ===============  ==============
-Corner  Chip edge (ps)  Mean (ps)        Offset (ps)
-======  ==============  ===============  ==============
-SS      595.0           511.7            83.3
-TT      439.4           360.8            78.6
-FF      338.3           275.3            63.0
-======  ==============  ===============  ==============
+======  ==============  ===========  ===========
+Corner  Chip edge (ps)  Mean (ps)    Offset (ps)
+======  ==============  ===========  ===========
+SS      595.0           not yet run  not yet run
+TT      439.4           not yet run  not yet run
+FF      338.3           not yet run  not yet run
+======  ==============  ===========  ===========
 
 Flat timing reads the same constraints on the whole design, where the
 partitions' registers raise the mean, so its offset is smaller by as much
 and its edge lands at the same absolute time.
 
 The constraints drive the clock pin with ``BUFx4_ASAP7_75t_R``. With that
-driver the flow's clock report of run 30 gives the latest sink at 582.7 ps
-at SS with the late derate (in ``u_tree1``), the earliest at 498.5 ps, and
-84.2 ps of skew over every flop and SRAM clock pin of the design, where a
-partition's registers are counted at its pin's late arrival plus its
-published latency. The top's own registers lie at 530.5 to 555.3 ps, its
-SRAM clock pins at 519.4 to 541.2 ps, and the four partition pins at 261.5
-to 263.3 ps. The views below leave the driver out. On run 15 the driver
+driver the flow's clock report of run 43 gives the latest sink at 577.3 ps
+at SS with the late derate (in ``u_tree1``) and the earliest early arrival
+at 469.4 ps, where a partition's registers are counted at its pin's late
+arrival plus its published latency. The top's own registers lie at 524.6
+to 540.7 ps, its SRAM clock pins at 511.5 to 554.5 ps, and the four
+partition pins at 246.8 to 248.2 ps. The 107.8 ps between the earliest and
+the latest sink mixes early and late arrivals and holds the partition's
+whole published spread of 106.5 ps, so it is not the skew that the
+specification limits. The clock report below gives that skew from the late
+arrivals. The views below leave the driver out. On run 15 the driver
 accounted for about 33 ps at SS (the top's latest register at 534.4 ps
 without it and 567.9 ps with it), so a stronger chip driver makes the whole
 tree earlier by up to that much.
 
-Sign-off's clocks check of the top passes on run 30 in both modes, 16 of 16
-items. The slowest clock transition is 34.7 ps at TT, against at most 60 ps,
-and the ``dsp_clk`` port registers lie within 14.8 ps of the mean at SS,
-against at most 44.4 ps.
+Sign-off's clocks check of the top passes on run 43 in both modes, 16 of
+16 items. Its figures (the slowest clock transition, against at most 60 ps,
+and the spread of the ``dsp_clk`` port registers about their mean, against
+at most 44.4 ps) and the means in the table above come from the top's
+sign-off report, which had not yet been written when this edition was.
 
 Each level publishes its latency in ``latency.txt`` beside its abstract,
 measured like its timing views from its own clock pin with no driving cell,
@@ -441,57 +507,43 @@ with the constraints' early and late derates. The minimum is the earliest
 early arrival, the maximum the latest late arrival, and the mean that of
 the registers' early and late arrivals. The partition's figures are taken
 at a transition at its clock pin that covers the late rising transition
-that the top delivers at its four ``dsp_clk`` pins, the slowest of the four
-rounded up to the next whole picosecond (split_tree clock latency and
-budgets, section 6). The transition stands beside the latency in the
-comment at the head of each timing view, in the abstract's comment (SS
-figures) and in the ``transition_ps`` column of ``latency.txt``. A top that
-delivers a slower transition clocks the partition's registers later than
-published, by about 0.3 ps for each picosecond. The next table gives the
-transition that the top delivers in flat timing, the published transition
-and the partition's figures, from its pin to every register and SRAM clock
-pin. They come from the layouts of run 30 with the views written again at
-these transitions (runs, clock pin transition and a repeatable clock
-report). Run 30's own views took 20, 14 and 10 ps, and their figures are
-1.1 to 1.6 ps earlier.
+that the top delivers at its four ``dsp_clk`` pins. The published figure
+is the slowest of the four in flat timing rounded up to the next whole
+picosecond, and 1 ps more, because the top is then rebuilt against the
+views (split_tree clock latency and budgets, section 6). Release 1.1
+publishes at 20, 15 and 12 ps, from the 18.7, 13.2 and 10.7 ps that the top
+of run 42 delivered, and the top of run 43 was built against these views.
+The transition stands beside the latency in the comment at the head of
+each timing view, in the abstract's comment (SS figures) and in the
+``transition_ps`` column of ``latency.txt``. A top that delivers a slower
+transition clocks the partition's registers later than published, by about
+0.3 ps for each picosecond. The next table gives the transition that the
+top delivers in flat timing, the published transition and the partition's
+figures, from its pin to every register and SRAM clock pin.
 
 ======  ================  ================  ============  ============  ============
 Corner  Delivered         Published         Minimum (ps)  Maximum (ps)  Mean (ps)
         transition (ps)   transition (ps)
 ======  ================  ================  ============  ============  ============
-SS      24.0 to 24.7      25.0              238.5         321.0         273.1
-TT      17.6 to 18.0      18.0              180.9         244.7         206.1
-FF      14.6 to 14.8      15.0              147.8         200.9         167.7
+SS      not yet run       20.0              222.6         329.1         272.6
+TT      not yet run       15.0              167.7         248.6         203.3
+FF      not yet run       12.0              136.1         203.7         164.0
 ======  ================  ================  ============  ============  ============
 
 The top's own ``latency.txt`` gives the top's figures, from the block's pin
 to the top's own registers and SRAM clock pins, and the arrival at the four
 partitions' ``dsp_clk`` pins. A partition's registers lie at the pin's
-arrival plus the partition's latency. The next table gives the top's
-figures of run 30.
-
-======  ============  ============  ============  ===================
-Corner  Minimum (ps)  Maximum (ps)  Mean (ps)     Partition pins (ps)
-======  ============  ============  ============  ===================
-SS      426.3         517.8         470.4         197.2 to 225.9
-TT      293.5         369.4         335.6         140.9 to 161.6
-FF      217.3         284.9         258.6         108.2 to 124.6
-======  ============  ============  ============  ===================
+arrival plus the partition's latency. The top's ``latency.txt`` of run 43
+is written by ``make handoff``, which had not yet run, so its figures are
+not given here.
 
 Flat timing of both levels must match the partition's published minimum and
 maximum within 20 ps in all four instances. The clock report
 (``runs/clock_report.rst``) gives that match with insertion and skew per
 instance and per SRAM, and the delivered transition beside the published
-one. On the layouts of run 30 every instance lies within 1.5 ps of the
-published figures at SS and TT and 1.4 ps at FF, and the delivered
-transition stays within the published one at every corner. The latest sink
-of the whole design is a stage-4 SRAM clock pin of ``u_tree1`` at 592.8 ps
-at SS, 2.2 ps under the limit, and the skew over the whole design is 69.7 ps
-at SS, 80.9 ps at TT and 84.9 ps at FF. Flat timing puts the late arrival at
-the four partition pins at 268.4 to 270.5 ps at SS, about 7 ps after the
-flow's clock report, and adds up to 3.0 ps inside each partition to the
-latency that run 30's views published, so its latest sink lies 10.1 ps
-after the flow's.
+one. The clock report of run 43 had not yet run when this edition was written,
+so the delivered transitions in the table above, the latency match of each
+instance, the latest sink and the skew of release 1.1 are not yet known.
 
 ``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
 chip's ``dsp_clk`` tree.
@@ -547,17 +599,26 @@ Ports                 Direction  Max delay    Min delay
 ``scan_out*``         out        570 ps       0
 ====================  =========  ===========  =========
 
-The budgets were derived on the routed top of run 15 and hold the top's
-launch, the spine path to the pin and the derate of the top's trunk. The
-top's hold repair pads the few antenna paths of the lower partitions that
-would reach the pin before the partition's mean register arrival, so the
-antenna minimum stays at 0. The top holds ``scan_en`` constant in both
-modes, so its budget is the 400 ps first planned. Against these budgets,
-sign-off's slack check of the partition of run 30 passes at every corner in
-both modes, with setup at +8.5 ps at SS (``ant_q[15]``) and hold at +7.5 ps
-at FF (``ant_i[4]``). The top's slack check of run 30 passes as well, with
-setup at +11.0 ps at SS (``ant0_i[14]`` into ``u_tree0``) and hold at
-+6.9 ps at FF (``u_mixer.sum_q[16]`` to ``u_mixer.sum_q[12]``).
+The budgets in force were derived on the routed top of run 15 and are
+those of release 1.0. They hold the top's launch, the spine path to the pin
+and the derate of the top's trunk. The top's hold repair pads the few
+antenna paths of the lower partitions that would reach the pin before the
+partition's mean register arrival, so the antenna minimum stays at 0. The
+top holds ``scan_en`` constant in both modes, so its budget is the 400 ps
+first planned. Against these budgets, sign-off's slack check of the
+partition of run 43 passes at every corner in both modes, with setup at
++17.6 ps at SS (``ant_i[15]``) and hold at +7.1 ps at FF (``ant_valid``).
+The top's slack check of run 43 passes, 42 of 42 items, and its worst
+setup and hold figures come from the top's sign-off report, which had not
+yet been written when this edition was.
+
+``make derive-budgets`` derives the same budgets again by script from the
+routed top, its sign-off parasitics and the partition's views, at SS and
+FF, and compares the worst instance of each port group with the budgets in
+force. It had not yet run on run 43 when this edition was written.
+The same derivation on the top of run 30 put the antenna inputs, the
+``link_ready`` input, the link and status outputs and the minimum of the
+scan outputs beyond the budgets in force (section 11).
 
 7. Resets
 =========
@@ -588,11 +649,12 @@ directly.
 The two resets may be asserted and released in any order. A reset of one
 domain alone has the following effects.
 
-* ``dsp_clk`` domain in reset: ``chan_valid`` and ``link_ready`` are low and no
-  antenna sample is accepted. An AHB access to a ``dsp_clk`` resource ends
-  with ERROR, and so does one that is pending when the reset begins. STATUS
-  bit 0 reads 1. ID, SCRATCH and STATUS still answer. At release the select
-  maps and counters are clear and every channel's phase restarts at zero.
+* ``dsp_clk`` domain in reset: ``chan_valid`` and ``link_ready`` are low and
+  no antenna sample is accepted. An AHB access to a ``dsp_clk`` resource
+  ends with ERROR, and so does one that is pending when the reset begins.
+  STATUS bit 0 reads 1. ID, SCRATCH and STATUS still answer. At release the
+  select maps and counters are clear and every channel's phase restarts at
+  zero.
 * ``hclk`` domain in reset: the datapath keeps running with its tables. An
   access in flight is applied whole or not at all. The first access after
   release waits until the crossing is idle.
@@ -722,33 +784,36 @@ Step   Cells                                            Clock
 =====  ===============================================  ===========
 1      ``scan_in[k]``, timed on ``dsp_clk``             ``dsp_clk``
 2      chain k of ``u_tree0``, ``u_tree1``,             ``dsp_clk``
-       ``u_tree2`` and ``u_tree3``, 1,334 or 1,335
+       ``u_tree2`` and ``u_tree3``, 1,309 or 1,310
        flops each
-3      the top's ``dsp_clk`` flops, 207 or 208          ``dsp_clk``
+3      the top's ``dsp_clk`` flops                      ``dsp_clk``
 4      one lockup latch                                 ``dsp_clk``
-5      the top's ``hclk`` flops, 15 or 16               ``hclk``
+5      the top's ``hclk`` flops                         ``hclk``
 6      ``scan_out[k]``, timed on ``hclk``               ``hclk``
 =====  ===============================================  ===========
 
-The flop counts are those of run 30. The next table gives each chain's
-length and whether it inverts its data, as traced in the routed netlists of
-run 30 and confirmed by the scan shift simulation (section 12). The chains
-hold 44,490 flops in all.
+Each partition holds 10,477 flops in its chains, against 10,677 in
+release 1.0. The next table gives each partition chain's length and whether
+it inverts its data. The partition of run 43 is the same layout as that of
+run 42, byte for byte, and the figures come from run 42's scan shift
+simulation of it. That run's tracer stopped at a clock inverter that timing
+repair had put at the end of chain 3, so chain 3's length is the one seen
+in simulation. The tracer was corrected for release 1.1, and the scan check
+of run 43, which traces both levels, had not yet run when this edition was
+written. The lengths of the top's chains are therefore not given here.
 
-=====  =================  ============  ==========
-Chain  Partition chains   Top flops     Length,
-       (flops each)       (dsp_clk,     inverting
-                          hclk)
-=====  =================  ============  ==========
-0      1,334              207, 15       5,558, no
-1      1,335              208, 15       5,563, yes
-2      1,334              207, 15       5,558, no
-3      1,335              208, 16       5,564, no
-4      1,335              207, 15       5,562, no
-5      1,334              208, 15       5,559, yes
-6      1,335              207, 16       5,563, yes
-7      1,335              208, 15       5,563, yes
-=====  =================  ============  ==========
+=====  ===============  ==========
+Chain  Flops            Inverting
+=====  ===============  ==========
+0      1,309            yes
+1      1,310            no
+2      1,309            yes
+3      1,310            no
+4      1,310            no
+5      1,309            yes
+6      1,310            no
+7      1,310            no
+=====  ===============  ==========
 
 Four flops of the reset synchronizers stay outside the chains:
 ``u_dsp_reset_sync.meta``, ``u_ahb.u_dsp_reset_sync.meta``,
@@ -777,9 +842,18 @@ points, found by tests, by the hand-off checks and by the plan's review.
    * - A mutant that changes ``hrdata`` survives the top testbench.
      - A fault on the AHB-Lite read data path could pass the block's
        simulation unseen.
-     - Open. Sign-off's mutants check of run 30 leaves one of the top's 30
-       mutants alive, which inverts ``u_ahb.finish`` in the load enable of
-       the read data register. The partition's check catches 30 of 30.
+     - Open. Sign-off's mutants check of run 43 passes and leaves one of the
+       top's mutants alive, as on run 30, which inverts ``u_ahb.finish`` in
+       the load enable of the read data register.
+   * - A mutant that holds bit 17 of the stage-6 lower-result word 4 at 1
+       (``g_lower[4].value[17]`` in ``tree_halfband.sv``) survives the
+       partition testbench.
+     - A fault on that bit of the stage-6 results could pass the block's
+       simulation unseen.
+     - Open. Sign-off's mutants check of run 43 catches 29 of the
+       partition's 30 mutants, above its limit of 85%, and no test has
+       been added for the survivor. The word is one of the write-clocked
+       lower-result registers of release 1.1.
    * - The ``hclk`` end of the crossing raises a new request only after two
        low samples of the acknowledge. No simulation shows this rule, and a
        bench copy of the RTL without it passes the top testbench.
@@ -795,28 +869,24 @@ points, found by tests, by the hand-off checks and by the plan's review.
    * - The timing views' clock-to-output arcs carry no on-chip variation.
      - The chip must derate the views by 5% as the block's constraints do
        (section 2).
-     - Shown by ``check-view-LEVEL-CORNER``, which passes with the derates
-       on run 30.
+     - Shown by ``check-view-LEVEL-CORNER``, which passed with the derates
+       on run 30. Not yet run on run 43.
    * - The top's timing view leaves out exceptions with ``-to``, such as the
        bound on ``hresetn`` into the ``dsp_clk`` domain.
      - The view times those paths as single-cycle paths, which is tighter
        than the constraints.
      - Kept. The writer warns of it. The reset ports are not judged by the
        view check.
-   * - The partition's latency is published at the clock pin transition
-       that the top of run 30 delivers (section 5), while that top was
-       balanced against the latency at 20 ps, 1.6 ps earlier at SS.
-     - None seen. Built again against the new views, the top came out with
-       a final DEF equal to run 30's.
-     - Kept. A layout of either level whose top delivers a slower
-       transition fails the clock report until ``clock_pin.tcl`` and the
-       views are renewed.
-   * - The top's IR analysis loads each partition with 65.6 mW, its sign-off
-       power of run 10, while the partition's sign-off power of run 30 is
-       66.4 mW.
-     - The top's drop is understated by the share of 0.8 mW in each
-       partition, about 1.2% of the partitions' current (section 4).
-     - Kept. The top's drop of 1.31% leaves 0.69% of its share unused.
+   * - The partition's latency is published at 20, 15 and 12 ps, from the
+       edge that the top of run 42 delivered, and the top of run 43 was
+       built against these views (section 5).
+     - A top that delivers a slower transition at a partition pin clocks
+       that partition's registers later than published, by about 0.3 ps
+       for each picosecond.
+     - Kept. The clock report fails a layout of either level whose top
+       delivers a slower transition than published, until ``clock_pin.tcl``
+       and the views are renewed. The clock report of run 43 had not yet
+       run when this edition was written.
    * - Extraction is not bit-repeatable between sessions.
      - A rebuild gives a SPEF whose coupling capacitances differ in the
        fourth digit.
@@ -827,9 +897,10 @@ points, found by tests, by the hand-off checks and by the plan's review.
        command's, and puts the top's mean ``dsp_clk`` arrival 4.6 to 6.0 ps
        earlier.
      - With the hand-off SPEF and the resolved constraints, the top's setup
-       at SS in ``func`` is +1.67 ps against sign-off's +11.0 ps, and the
-       chip offset is 6.0 ps larger (section 2.1).
-     - Kept. Both pass. Only the top's SS session was traced path by path.
+       at SS in ``func`` of run 30 is +1.67 ps against sign-off's +11.0 ps,
+       and the chip offset is 6.0 ps larger (section 2.1).
+     - Kept. Both pass on run 30. Only the top's SS session was traced path
+       by path. Not yet run on run 43.
 
 The SRAMs (``fakeram7_64x256`` in the partition and ``fakeregfile_32x46``,
 ``fakeregfile_64x64``, ``fakeram7_64x28`` and ``fakeram7_256x32`` at the top)
@@ -845,24 +916,35 @@ views.
 11. Open items
 ==============
 
-The following items are open. None of them fails a sign-off check, so
-``signoff/pending`` is empty.
+The following items are open. None of them fails a sign-off check of run 43
+that has reported, and ``signoff/pending`` is empty.
 
-* Sign-off's DRC runs its deck on a sample of windows, 264 of the top's
-  1,320 and 58 of the partition's 288, and found no violation on run 30.
-  The rest of the die was not checked. Markers in rules that stock blocks
-  break too (99,589 at the top and 25,655 in the partition) are not judged,
-  and the SRAMs are taken as their abstracts' pins.
+* The budgets in force are those of release 1.0, derived on the top of run
+  15. Derived again from the top of run 43 by ``make derive-budgets``, which
+  had not yet run when this edition was written, they are not yet known. On
+  the top of run 30 the same derivation put the antenna inputs (712.3 ps
+  against 680 ps), ``link_ready`` (202.7 ps against 195 ps), the link
+  outputs (610.9 ps against 595 ps) and the status outputs (665.8 ps against
+  625 ps) beyond their maximum budgets, and the minimum of the scan outputs
+  15.8 ps under its 0. The budgets are not changed in release 1.1. Flat
+  timing, which does not depend on them, is the check across the boundary.
+* Sign-off's DRC runs its deck on a sample of windows, 58 of the partition's
+  288, and found no violation in the partition of run 43. The rest of the
+  die was not checked. Markers in rules that stock blocks break too (25,897
+  in the partition) are not judged, and the SRAMs are taken as their
+  abstracts' pins. The top's DRC of run 43 had not yet reported when this
+  edition was written. On run 30 it ran on 264 of the top's 1,320 windows
+  and found no violation.
 * ASAP7 has no LVS deck. Sign-off's LVS traces the metal and vias of the GDS
   to the cells' pins and extracts no device, and at the top it traces the
-  partitions and SRAMs to their pins only. On run 30 it found no short and
+  partitions and SRAMs to their pins only. On run 43 it found no short and
   no open at either level.
-* 21 next states of ``u_mixer`` (``sum_i`` and ``sum_q``) at the top and
-  548 in the partition (491 partial sums of the half-band filters, 50 sums
-  of stage 1 and 7 bits of ``u_select.cfg_rdata``) are not proved equal to
-  the RTL. They rest on 64 random runs of 20,000 cycles, as the RTL check
+* 17 next states of ``u_mixer`` (``sum_i`` and ``sum_q``) at the top and 546
+  in the partition (490 partial sums of the half-band filters, 50 sums of
+  stage 1 and 6 bits of ``u_select.cfg_rdata``) are not proved equal to the
+  RTL. They rest on 64 random runs of 20,000 cycles, as the RTL check
   allows, and equivalence with the synthesized netlist proves all 1,786 and
-  10,677 (run 30).
+  10,477 (run 43).
 * The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource
   has not been measured and is not specified.
 
@@ -878,68 +960,58 @@ requires that it fails. Results go to ``build/checks``.
 
 The scripts take the routed netlist and database of a level (``final.v``,
 ``final.def``) once they exist, and the placed ones (``place.v``,
-``place.def``) until then. Where a routed level has a DEF but no netlist, the
-netlist is written from the DEF into ``build/checks``. The simulations run in four states from an unknown
-start, on the PDK's cell models without timing, with every threshold flavour
-of the netlist mapped onto the RVT model of the same cell. The macros run on
-their models in ``rtl/macros``.
+``place.def``) until then. Where a routed level has a DEF but no netlist,
+the netlist is written from the DEF into ``build/checks``. The simulations
+run in four states from an unknown start, on the PDK's cell models without
+timing, with every threshold flavour of the netlist mapped onto the RVT
+model of the same cell. The macros run on their models in ``rtl/macros``.
 
 12.1 Results
 ------------
 
-The next table gives each check and its result on the routed levels of
-run 30. Scripts are in ``scripts/checks`` and benches in ``tests/checks``.
-Timing figures rest on the typical-only SRAM views, so they are estimates.
+``make check-own`` runs after the sign-off of both levels and had not yet
+run on run 43 when this edition was written. Every check below is therefore
+marked as not yet run on run 43. The partition's routed layout of run 43 is
+the same as that of run 42, byte for byte, so its figures of run 42 are
+given where they apply, and the top of run 42, which is not the release
+top, is not quoted.
 
 ==================  ============================  ===========================  ============================================
-Check               Make target                   Script or bench              Last result
+Check               Make target                   Script or bench              Result
 ==================  ============================  ===========================  ============================================
-Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass on the routed netlist. Eight chains of
-partition                                                                      1,334 and 1,335 flops, 10,677 in all.
-Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass on the routed netlists. Eight chains
-                                                                               of 5,558 to 5,564 flops through one chain
-                                                                               of each partition, the top segment and its
-                                                                               lockup latches, 44,490 flops in all.
-Unknown control     ``check-xstate-split_tree``   ``xstate_split_tree_tb.sv``  Pass on the RTL and the routed netlist,
-outputs, partition                                                             5,018 cycles each.
-Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   Pass on the RTL and the routed netlists,
-outputs, top                                                                   9,219 clock edges each.
-Link-to-output      ``check-latency``             ``latency_nzega_chn_tb.sv``  Pass on the RTL. Worst 8 cycles over 962
-latency                                                                        link words, limit 12.
-Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Pass, 4.45 % of cell area, limit 10 %.
-partition
-Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 3.84 % of cell area, limit 8 %.
+Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Not yet run on run 43. On run 42 chain 3
+partition                                                                      failed to trace at a clock inverter, while
+                                                                               the simulation shifted every chain (section
+                                                                               9), and the tracer was corrected.
+Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Not yet run on run 43.
+Unknown control     ``check-xstate-split_tree``   ``xstate_split_tree_tb.sv``  Not yet run on run 43. Pass on run 42, whose
+outputs, partition                                                             RTL and routed netlist are those of run 43,
+                                                                               5,018 cycles each.
+Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   Not yet run on run 43. Pass on the RTL of
+outputs, top                                                                   run 42, which is that of run 43, 9,219 clock
+                                                                               edges.
+Link-to-output      ``check-latency``             ``latency_nzega_chn_tb.sv``  Not yet run on run 43. The check runs on the
+latency                                                                        RTL, which is the same in run 42, and passed
+                                                                               there with a worst of 8 cycles over 962 link
+                                                                               words, limit 12.
+Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Not yet run on run 43. Pass on run 42,
+partition                                                                      3.46 % of cell area, limit 10 %.
+Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Not yet run on run 43.
 top
-SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass, 20.3 % of cells, limit 32 %.
-partition
-SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass, 21.2 % of cells, limit 32 %.
-Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass, 53.5 % of the core less SRAMs and
-partition                                                                      halos, 67.1 % with the SRAMs, target 54 %.
-Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Figures only, 13.6 % of the core less
-                                                                               partitions, SRAMs and halos, 85.2 % with
-                                                                               them. The top has no target.
-Flat timing         ``check-flat``                ``flat_timing.tcl``          Pass in every mode and corner. Setup
-                                                                               +13.2 ps in func at SS (``ant0_i[14]``
-                                                                               into ``u_tree0``), hold +6.9 ps at FF and
-                                                                               +20.3 ps at SS in both modes
-                                                                               (``u_mixer.sum_q``). 155 drivers without
-                                                                               parasitics, none of them loaded.
-Clock report        ``clock-report``,             ``clock_report.tcl``         Pass in both modes and in func at TT, on
-                    ``check-clocks``                                           the same parasitics as flat timing, with
-                                                                               the views at the delivered transition.
-                                                                               Latest insertion 592.8 ps at SS (limit
-                                                                               595) at a stage-4 SRAM of ``u_tree1``,
-                                                                               344.7 ps at FF. Skew 69.7 ps at SS,
-                                                                               80.9 ps at TT and 84.9 ps at FF (limit
-                                                                               100). Each instance within 1.5 ps of its
-                                                                               published latency at SS and TT and 1.4 ps
-                                                                               at FF (limit 20). Delivered transition at
-                                                                               most 24.7, 18.0 and 14.8 ps against the
-                                                                               published 25, 18 and 15 ps.
+SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Not yet run on run 43. Pass on run 42,
+partition                                                                      19.5 % of cells, limit 32 %.
+SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Not yet run on run 43.
+Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Not yet run on run 43. Pass on run 42,
+partition                                                                      53.9 % of the core less SRAMs and halos,
+                                                                               67.4 % with the SRAMs, target 54 %.
+Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Not yet run on run 43. The top has no
+                                                                               target.
+Flat timing         ``check-flat``                ``flat_timing.tcl``          Not yet run on run 43.
+Clock report        ``clock-report``,             ``clock_report.tcl``         Not yet run on run 43.
+                    ``check-clocks``
 ==================  ============================  ===========================  ============================================
 
-A miss would stand in ``signoff/pending`` under a key of its own. Run 30
-has none.
+A miss would stand in ``signoff/pending`` under a key of its own.
 
 12.2 What each check measures
 -----------------------------
@@ -1020,13 +1092,13 @@ view's latency was taken, and the view, ``latency.txt`` and
 ``flow/split_tree/clock_pin.tcl`` must state the same transition. The
 ``hclk`` insertion and skew are reported without a limit. A register clock
 pin that no clock reaches, an SRAM without a ``dsp_clk`` arrival or a view
-without its latency line or transition fails the run. ``make clock-report`` writes the
-report to ``runs/clock_report.rst`` and fails when any check does. The
-report names its inputs by the SHA-256 of their text without the lines that
-hold only a write time or a tool version, so the same layouts give the same
-report byte for byte. Because the top's layout stages take the partition's
-views as inputs, new views make ``make clock-report`` rebuild the top first.
-To judge the existing top, hold its final DEF with
+without its latency line or transition fails the run. ``make clock-report``
+writes the report to ``runs/clock_report.rst`` and fails when any check
+does. The report names its inputs by the SHA-256 of their text without the
+lines that hold only a write time or a tool version, so the same layouts
+give the same report byte for byte. Because the top's layout stages take the
+partition's views as inputs, new views make ``make clock-report`` rebuild
+the top first. To judge the existing top, hold its final DEF with
 ``-o build/nzega_chn/final.def``, given both as an option and in
 ``MAKEFLAGS``, which passes it to the inner make.
 
@@ -1034,9 +1106,11 @@ To judge the existing top, hold its final DEF with
 ---------------
 
 The next table gives the faulty input of each check in ``check-bad-inputs``
-and the result seen at its last run. The flat timing and clock report rows
-come from ``check-bad-clocks`` on the layouts of run 30 with the views at
-the delivered transition. The other rows were not repeated on run 30.
+and the result seen at its last run. ``make check-bad-inputs`` had not yet
+run on run 43 when this edition was written, so every row gives an earlier
+run. The flat timing and clock report rows come from ``check-bad-clocks`` on
+the layouts of run 30 with the views at the delivered transition. The other
+rows are older and were not repeated on run 30.
 
 =====================  ==================================================  ==========================================
 Check                  Bad input                                           Result seen
@@ -1080,4 +1154,4 @@ that those parasitics, or the views that the clock report's latency match
 reads, were written from the same partition layout as the netlist that flat
 timing reads. A mismatch shows only as loaded drivers without parasitics.
 On run 30 all three come from the same run and every loaded driver is
-annotated.
+annotated. The own checks of run 43 had not yet run.
