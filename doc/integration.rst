@@ -23,17 +23,15 @@ registers and access rules in Nzega-CHN interface.
 Release 1.1 is commit a1b78f8, and its release run is run 43, which builds
 both levels from a clean clone of that commit. The figures of this document
 come from run 43 unless the text names another run. Sign-off passes on run
-43 at the partition, with 28 checks passed. At the top, the 26 checks that
-had reported when this edition was written passed, and the DRC, levels and
-goals checks had not yet reported, so the top's verdict of run 43 is not yet
-known. The other checks do not apply to the block, for example the antenna
+43 at both levels, with 28 checks passed in the partition and 29 at the
+top. The other checks do not apply to the block, for example the antenna
 check, because ASAP7 has no antenna rules. The items still open are those of
-section 11. Some results of run 43 were not yet available when this edition
-was written: the top's DRC and the rest of its sign-off report, the
-project's own checks (scan shift, unknown outputs, latency, targets, flat
-timing and the clock report), the hand-off and its checks, the budget
-derivation and the bad inputs. Their figures are marked as not yet run, and
-the text names the earlier run of any figure that it gives in their place.
+section 11. Among them, flat timing of run 43 fails by 24.8 ps of setup at
+SS on the channel outputs. Some results of run 43 were not yet available
+when this edition was written: the clock report, the hand-off and its
+checks, and part of the bad inputs. Their figures are marked as not yet run,
+and the text names the earlier run of any figure that it gives in their
+place.
 
 Release 1.1 draws less power than release 1.0 (commit b107cb4, run 30) with
 the same function, ports, outline and budgets. Each half-band stage of the
@@ -200,7 +198,10 @@ decaps). The top's netlist instantiates ``split_tree`` four times without
 defining it. The partition's netlist or its timing view supplies the module.
 
 ASAP7 has one set of extraction rules, so every corner reads the same
-parasitics and each level hands off one SPEF, written by the SS session.
+parasitics and each level hands off one SPEF. From release 1.1 on it is
+sign-off's SS extraction of the level once sign-off has run, and the flow's
+own extraction from the SS view session before that. The hand-off of run 30
+carried the flow's own.
 Extraction in separate sessions is not bit-repeatable. The three corner
 sessions of the partition gave coupling capacitances that differ in the
 fourth digit on a few hundred lines, so a rebuild reproduces the SPEF to that
@@ -261,7 +262,9 @@ The difference comes from the parasitics. The hand-off SPEF is the flow's
 own extraction and puts the top's mean ``dsp_clk`` arrival 4.6 to 6.0 ps
 earlier than the sign-off command's extraction does. The same session gives
 sign-off's 83.3, 78.6 and 63.0 ps when it reads the sign-off command's SPEF
-instead. Either way the chip's edge lands at the same absolute time. A chip
+instead. Either way the chip's edge lands at the same absolute time. For
+this reason the hand-off of release 1.1 carries sign-off's SPEF, and its
+resolved constraints are written with it. A chip
 flow that times the block with parasitics of its own must resolve the
 constraints again from the source files.
 
@@ -307,7 +310,7 @@ come from the delays that the two extractions give along the path and its
 clocks. With
 the sign-off command's SPEF and its own resolved constraints, the same
 session gives +11.05 ps at ``ant0_i[14]``, as sign-off does. Sign-off's SPEF
-is not part of the hand-off.
+was not part of the hand-off of run 30.
 
 3. Outline and pins
 ===================
@@ -403,16 +406,17 @@ Level           Figure              Run 30      Run 43       Goal
 ``split_tree``  total               66.4 mW     61.1 mW      \-
 ``split_tree``  SRAMs               37.8 mW     37.8 mW      \-
 ``split_tree``  cell power          28.6 mW     23.3 mW      at most 25.0 mW
-``nzega_chn``   total               320.4 mW    not yet run  at most 307 mW
-``nzega_chn``   SRAMs and           313.7 mW    not yet run  \-
+``nzega_chn``   total               320.4 mW    299.1 mW     at most 307 mW
+``nzega_chn``   SRAMs and           313.7 mW    292.4 mW     \-
                 partitions
-``nzega_chn``   cell power          6.7 mW      not yet run  at most 6.8 mW
+``nzega_chn``   cell power          6.7 mW      6.77 mW      at most 6.8 mW
 ==============  ==================  ==========  ===========  ===============
 
 The top of run 30 charged each partition 65.6 mW, the partition's sign-off
 power of run 10, and its sign-off gave 317.1 mW. The run 30 figures of the
 top in the table add the 0.8 mW by which each partition's own sign-off
-power of run 30 exceeded that, as the goals of release 1.1 count them. Both
+power of run 30 exceeded that, as the goals of release 1.1 count them. The top of run 43 charged each partition its 61.1 mW of the same run, and
+its goals check passes. Both
 releases take the power on the same workload, so the figures compare
 directly. The
 SRAMs' share rests on their typical Liberty power and the fixed figures, so
@@ -471,9 +475,9 @@ of run 43.
 ======  ==============  ===========  ===========
 Corner  Chip edge (ps)  Mean (ps)    Offset (ps)
 ======  ==============  ===========  ===========
-SS      595.0           not yet run  not yet run
-TT      439.4           not yet run  not yet run
-FF      338.3           not yet run  not yet run
+SS      595.0           510.7        84.3
+TT      439.4           364.1        75.3
+FF      338.3           280.4        57.9
 ======  ==============  ===========  ===========
 
 Flat timing reads the same constraints on the whole design, where the
@@ -496,10 +500,11 @@ without it and 567.9 ps with it), so a stronger chip driver makes the whole
 tree earlier by up to that much.
 
 Sign-off's clocks check of the top passes on run 43 in both modes, 16 of
-16 items. Its figures (the slowest clock transition, against at most 60 ps,
-and the spread of the ``dsp_clk`` port registers about their mean, against
-at most 44.4 ps) and the means in the table above come from the top's
-sign-off report, which had not yet been written when this edition was.
+16 items. The slowest clock transition is 27.6 ps at TT (at
+``u_ahb.hrdata[29]``), against at most 60 ps. The ``dsp_clk`` port registers
+lie within 5.9 ps of their mean at SS, against at most 44.4 ps, and the
+latest of them is ``u_output.chan_valid``. The means in the table above come
+from the same report.
 
 Each level publishes its latency in ``latency.txt`` beside its abstract,
 measured like its timing views from its own clock pin with no driving cell,
@@ -608,17 +613,43 @@ top holds ``scan_en`` constant in both modes, so its budget is the 400 ps
 first planned. Against these budgets, sign-off's slack check of the
 partition of run 43 passes at every corner in both modes, with setup at
 +17.6 ps at SS (``ant_i[15]``) and hold at +7.1 ps at FF (``ant_valid``).
-The top's slack check of run 43 passes, 42 of 42 items, and its worst
-setup and hold figures come from the top's sign-off report, which had not
-yet been written when this edition was.
+The top's slack check of run 43 passes, 42 of 42 items, with setup at
++2.6 ps at SS (``ant0_i[1]`` into ``u_tree0``) and hold at +9.4 ps at FF
+(``u_mixer.rotate_channel[3]`` to ``u_mixer.product_channel[3]``).
 
 ``make derive-budgets`` derives the same budgets again by script from the
 routed top, its sign-off parasitics and the partition's views, at SS and
 FF, and compares the worst instance of each port group with the budgets in
-force. It had not yet run on run 43 when this edition was written.
-The same derivation on the top of run 30 put the antenna inputs, the
-``link_ready`` input, the link and status outputs and the minimum of the
-scan outputs beyond the budgets in force (section 11).
+force. A group fails when a derived figure lies beyond its budget, and also
+when the rule (5 ps of margin, rounded outward to 5 ps, a positive minimum
+set to 0) gives a budget other than the one in force. On the top of run 43
+it measured chip offsets of 84.3 ps at SS and 58.0 ps at FF, and 8 of the 10
+groups fail, as the next table gives in ps. Derived figures are the worst
+pin over the four instances and both corners.
+
+================  ====  ===========  ==========  ===========  ==========  ========  ========  =======
+Ports             Dir.  Derived max  Budget max  Derived min  Budget min  Rule max  Rule min  Result
+================  ====  ===========  ==========  ===========  ==========  ========  ========  =======
+``ant_*``         in    700.4        680         5.8          0           710       0         FAIL
+``rst_n``         in    436.8        560         62.3         0           445       0         FAIL
+``cfg_*`` inputs  in    499.5        505         33.0         0           505       0         PASS
+``link_ready``    in    183.8        195         10.6         0           190       0         FAIL
+``scan_in*``      in    505.1        510         25.4         0           515       0         FAIL
+``scan_en``       in    no path      400         no path      0           \-        \-        PASS
+``cfg_rdata*``    out   479.9        555         83.1         0           485       0         FAIL
+``link_*``        out   609.6        595         -4.7         0           615       -10       FAIL
+``stat_*``        out   641.1        625         -0.1         0           650       -10       FAIL
+``scan_out*``     out   494.6        570         -39.9        0           500       -45       FAIL
+================  ====  ===========  ==========  ===========  ==========  ========  ========  =======
+
+The maxima of ``ant_*`` (at ``u_tree3/ant_i[3]``), ``link_*`` (at
+``u_tree0/link_valid``) and ``stat_*`` (at ``u_tree2/stat_drop[0]``) lie
+beyond their budgets, all at SS. So do the minima of ``link_*`` (at
+``u_tree2/link_valid``, FF), ``stat_*`` (at ``u_tree3/stat_slip``, SS) and
+``scan_out*`` (at ``u_tree3/scan_out[4]``, SS), which fall under 0. The
+other failing groups lie within their budgets, and fail only because the
+rule gives another figure. ``scan_en`` has no path, because the top holds
+it at 0. Section 11 lists the item.
 
 7. Resets
 =========
@@ -793,27 +824,24 @@ Step   Cells                                            Clock
 =====  ===============================================  ===========
 
 Each partition holds 10,477 flops in its chains, against 10,677 in
-release 1.0. The next table gives each partition chain's length and whether
-it inverts its data. The partition of run 43 is the same layout as that of
-run 42, byte for byte, and the figures come from run 42's scan shift
-simulation of it. That run's tracer stopped at a clock inverter that timing
-repair had put at the end of chain 3, so chain 3's length is the one seen
-in simulation. The tracer was corrected for release 1.1, and the scan check
-of run 43, which traces both levels, had not yet run when this edition was
-written. The lengths of the top's chains are therefore not given here.
+release 1.0. The next table gives the length of each chain in a partition
+and through the whole block, and whether it inverts its data, from the scan
+check of run 43. The chains of both levels were traced in full and shifted
+their pattern after exactly the traced number of cycles. The block's eight
+chains hold 43,690 flops in all.
 
-=====  ===============  ==========
-Chain  Flops            Inverting
-=====  ===============  ==========
-0      1,309            yes
-1      1,310            no
-2      1,309            yes
-3      1,310            no
-4      1,310            no
-5      1,309            yes
-6      1,310            no
-7      1,310            no
-=====  ===============  ==========
+=====  ===============  ==========  ===============  ==========
+Chain  Partition flops  Inverting   Block flops      Inverting
+=====  ===============  ==========  ===============  ==========
+0      1,309            yes         5,458            no
+1      1,310            no          5,463            yes
+2      1,309            yes         5,458            no
+3      1,310            no          5,464            no
+4      1,310            no          5,462            no
+5      1,309            yes         5,459            yes
+6      1,310            no          5,462            no
+7      1,310            no          5,464            no
+=====  ===============  ==========  ===============  ==========
 
 Four flops of the reset synchronizers stay outside the chains:
 ``u_dsp_reset_sync.meta``, ``u_ahb.u_dsp_reset_sync.meta``,
@@ -899,8 +927,10 @@ points, found by tests, by the hand-off checks and by the plan's review.
      - With the hand-off SPEF and the resolved constraints, the top's setup
        at SS in ``func`` of run 30 is +1.67 ps against sign-off's +11.0 ps,
        and the chip offset is 6.0 ps larger (section 2.1).
-     - Kept. Both pass on run 30. Only the top's SS session was traced path
-       by path. Not yet run on run 43.
+     - Fixed in release 1.1, whose hand-off carries sign-off's SPEF and
+       resolves the constraints with it. Both pass on run 30. Only the top's
+       SS session was traced path by path. The hand-off checks of run 43 had
+       not yet run when this edition was written.
 
 The SRAMs (``fakeram7_64x256`` in the partition and ``fakeregfile_32x46``,
 ``fakeregfile_64x64``, ``fakeram7_64x28`` and ``fakeram7_256x32`` at the top)
@@ -916,25 +946,35 @@ views.
 11. Open items
 ==============
 
-The following items are open. None of them fails a sign-off check of run 43
-that has reported, and ``signoff/pending`` is empty.
+The following items are open. None of them fails a sign-off check of run 43,
+and ``signoff/pending`` is empty. The flat timing miss below fails an own
+check and has not been entered there.
 
+* Flat timing of run 43 fails in mode ``func`` at SS, with setup WNS
+  -24.8 ps and TNS -350.0 ps. The worst path runs from
+  ``u_output.chan_q[15]`` to the port ``chan_q[15]`` through the hold
+  padding of the channel output, six ``BUFx2`` and two delay cells. Flat
+  timing counts the output delay from a reference register inside
+  ``u_tree2``. Sign-off's session of the top counts it from the top's own
+  registers and passes the same path at +31.3 ps. Hold at SS and both modes at FF pass, as does mode
+  ``shift`` at SS. Run 42, with the same partition and an earlier top,
+  passed flat ``func`` SS at +1.3 ps. No fix is in release 1.1.
 * The budgets in force are those of release 1.0, derived on the top of run
-  15. Derived again from the top of run 43 by ``make derive-budgets``, which
-  had not yet run when this edition was written, they are not yet known. On
-  the top of run 30 the same derivation put the antenna inputs (712.3 ps
-  against 680 ps), ``link_ready`` (202.7 ps against 195 ps), the link
-  outputs (610.9 ps against 595 ps) and the status outputs (665.8 ps against
-  625 ps) beyond their maximum budgets, and the minimum of the scan outputs
-  15.8 ps under its 0. The budgets are not changed in release 1.1. Flat
-  timing, which does not depend on them, is the check across the boundary.
-* Sign-off's DRC runs its deck on a sample of windows, 58 of the partition's
-  288, and found no violation in the partition of run 43. The rest of the
-  die was not checked. Markers in rules that stock blocks break too (25,897
-  in the partition) are not judged, and the SRAMs are taken as their
-  abstracts' pins. The top's DRC of run 43 had not yet reported when this
-  edition was written. On run 30 it ran on 264 of the top's 1,320 windows
-  and found no violation.
+  15, and are not changed in release 1.1. Derived again from the top of run
+  43 by ``make derive-budgets``, 8 of the 10 groups fail (section 6). The
+  maxima of ``ant_*`` (700.4 ps against 680 ps), ``link_*`` (609.6 ps
+  against 595 ps) and ``stat_*`` (641.1 ps against 625 ps) lie beyond
+  their budgets, and so do the minima of ``link_*`` (-4.7 ps), ``stat_*``
+  (-0.1 ps) and ``scan_out*`` (-39.9 ps) against 0. The other failing
+  groups lie within their budgets, and the rule gives another figure. Flat
+  timing, which does not depend on the budgets, is the check across the
+  boundary.
+* Sign-off's DRC runs its deck on a sample of windows, 58 of the
+  partition's 288 and 264 of the top's 1,320, and found no violation in
+  either level of run 43. The rest of the die was not checked. Markers in
+  rules that stock blocks break too (25,897 in the partition and 95,494 in
+  14 rules at the top) are not judged, and the SRAMs are taken as their
+  abstracts' pins.
 * ASAP7 has no LVS deck. Sign-off's LVS traces the metal and vias of the GDS
   to the cells' pins and extracts no device, and at the top it traces the
   partitions and SRAMs to their pins only. On run 43 it found no short and
@@ -969,47 +1009,59 @@ model of the same cell. The macros run on their models in ``rtl/macros``.
 12.1 Results
 ------------
 
-``make check-own`` runs after the sign-off of both levels and had not yet
-run on run 43 when this edition was written. Every check below is therefore
-marked as not yet run on run 43. The partition's routed layout of run 43 is
-the same as that of run 42, byte for byte, so its figures of run 42 are
-given where they apply, and the top of run 42, which is not the release
-top, is not quoted.
+``make check-own`` ran after the sign-off of both levels of run 43 and
+stopped at the failure of flat timing. ``make -k check-own`` then ran the
+other checks again and was stopped before the clock report, so the flat
+timing figures below come from the first pass and the clock report has not
+yet run on run 43. The next table gives the results.
 
 ==================  ============================  ===========================  ============================================
-Check               Make target                   Script or bench              Result
+Check               Make target                   Script or bench              Result, run 43
 ==================  ============================  ===========================  ============================================
-Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Not yet run on run 43. On run 42 chain 3
-partition                                                                      failed to trace at a clock inverter, while
-                                                                               the simulation shifted every chain (section
-                                                                               9), and the tracer was corrected.
-Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Not yet run on run 43.
-Unknown control     ``check-xstate-split_tree``   ``xstate_split_tree_tb.sv``  Not yet run on run 43. Pass on run 42, whose
-outputs, partition                                                             RTL and routed netlist are those of run 43,
-                                                                               5,018 cycles each.
-Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   Not yet run on run 43. Pass on the RTL of
-outputs, top                                                                   run 42, which is that of run 43, 9,219 clock
-                                                                               edges.
-Link-to-output      ``check-latency``             ``latency_nzega_chn_tb.sv``  Not yet run on run 43. The check runs on the
-latency                                                                        RTL, which is the same in run 42, and passed
-                                                                               there with a worst of 8 cycles over 962 link
-                                                                               words, limit 12.
-Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Not yet run on run 43. Pass on run 42,
-partition                                                                      3.46 % of cell area, limit 10 %.
-Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Not yet run on run 43.
+Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass. 8 chains, 10,477 flops, lengths 1,309
+partition                                                                      to 1,310, every chain traced.
+Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass. 8 chains, 43,690 flops, lengths 5,458
+                                                                               to 5,464, every chain traced.
+Unknown control     ``check-xstate-split_tree``   ``xstate_split_tree_tb.sv``  Pass on the RTL and on the routed netlist,
+outputs, partition                                                             5,018 cycles each.
+Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   Pass on the RTL and on the routed netlists,
+outputs, top                                                                   9,219 clock edges each.
+Link-to-output      ``check-latency``             ``latency_nzega_chn_tb.sv``  Pass. Worst 8 cycles over 962 link words,
+latency                                                                        limit 12.
+Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Pass. 3.46 % of cell area, limit 10 %.
+partition
+Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass. 4.44 % of cell area, limit 8 %.
 top
-SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Not yet run on run 43. Pass on run 42,
-partition                                                                      19.5 % of cells, limit 32 %.
-SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Not yet run on run 43.
-Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Not yet run on run 43. Pass on run 42,
-partition                                                                      53.9 % of the core less SRAMs and halos,
-                                                                               67.4 % with the SRAMs, target 54 %.
-Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Not yet run on run 43. The top has no
-                                                                               target.
-Flat timing         ``check-flat``                ``flat_timing.tcl``          Not yet run on run 43.
+SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass. 19.5 % of cells, limit 32 %.
+partition
+SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass. 15.2 % of cells, limit 32 %.
+Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass. 53.9 % of the core less SRAMs and
+partition                                                                      halos, 67.4 % with the SRAMs, target 54 %.
+Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Reported only. 13.8 % of the core less
+                                                                               SRAMs and halos, 85.3 % with the SRAMs.
+                                                                               The top has no target.
+Flat timing         ``check-flat``                ``flat_timing.tcl``          FAIL in ``func`` at SS, setup WNS -24.8 ps,
+                                                                               TNS -350.0 ps (section 11). The other
+                                                                               three runs pass (next table).
 Clock report        ``clock-report``,             ``clock_report.tcl``         Not yet run on run 43.
                     ``check-clocks``
 ==================  ============================  ===========================  ============================================
+
+The next table gives the worst slack of flat timing of run 43 in each mode
+and corner. Every run left 195 drivers without parasitics, all of them
+without a load, and none partly annotated.
+
+======  ======  ==============  ==============  ==========  ======
+Mode    Corner  Setup WNS (ps)  Setup TNS (ps)  Hold (ps)   Result
+======  ======  ==============  ==============  ==========  ======
+func    SS      -24.8           -350.0          +24.3       FAIL
+func    FF      +182.9          0.0             +8.1        Pass
+shift   SS      +4,210.7        0.0             +24.3       Pass
+shift   FF      +4,551.9        0.0             +8.1        Pass
+======  ======  ==============  ==============  ==========  ======
+
+The worst hold path at SS lies inside ``u_tree2``, between two registers of
+stage 2.
 
 A miss would stand in ``signoff/pending`` under a key of its own.
 
@@ -1106,29 +1158,30 @@ the top first. To judge the existing top, hold its final DEF with
 ---------------
 
 The next table gives the faulty input of each check in ``check-bad-inputs``
-and the result seen at its last run. ``make check-bad-inputs`` had not yet
-run on run 43 when this edition was written, so every row gives an earlier
-run. The flat timing and clock report rows come from ``check-bad-clocks`` on
-the layouts of run 30 with the views at the delivered transition. The other
-rows are older and were not repeated on run 30.
+and the result seen at its last run. ``make check-bad-inputs`` on the
+layouts of run 43 had given the first six rows when this edition was
+written, and each failed as it must. The other rows had not yet run on run
+43 and come from ``check-bad-clocks`` on the layouts of run 30 with the
+views at the delivered transition.
 
 =====================  ==================================================  ==========================================
 Check                  Bad input                                           Result seen
 =====================  ==================================================  ==========================================
-Scan shift             Copy of the partition netlist with the scan input   Fail. Chain 7 breaks after 793 flops and
-                       of one flop tied low                                its output never repeats its input.
-Unknown outputs,       RTL copy of the merge FIFO without the reset of     Fail. ``link_valid`` unknown in 4,999 of
-partition              its count                                           5,018 cycles.
-Unknown outputs, top   RTL copy of the link FIFO without the reset of its  Fail. ``link_ready`` unknown in 6,772 of
-                       write pointer                                       9,211 clock edges.
-Link-to-output         RTL copy of the link FIFO that shows a word only    Fail. Worst 72 cycles, 862 words late.
-latency                once it holds two
-Targets                Copies of the partition's database with every cell  Fail each: SLVT 100 %, hold buffers
-                       on SLVT, with buffers, inverters and full adders    18.6 %, utilization 66.8 %.
+Scan shift             Copy of the partition netlist with the scan input   Fail, run 43. Chain 6 is not traced, 1,310
+                       of one flop tied low                                scan flops lie outside the chains, and its
+                                                                           output never repeats its input.
+Unknown outputs,       RTL copy of the merge FIFO without the reset of     Fail, run 43. A control output unknown in
+partition              its count                                           4,999 of 5,018 cycles.
+Unknown outputs, top   RTL copy of the link FIFO without the reset of its  Fail, run 43. A control output unknown in
+                       write pointer                                       6,778 of 9,219 clock edges.
+Link-to-output         RTL copy of the link FIFO that shows a word only    Fail, run 43. Worst 72 cycles, 863 of 958
+latency                once it holds two                                   words over 12 cycles.
+Targets                Copies of the partition's database with every cell  Fail each, run 43: SLVT 100 %, hold
+                       on SLVT, with buffers, inverters and full adders    buffers 22.54 %, utilization 73.4 %.
                        named as hold buffers, and with the upper half of
                        the rows taken away
-Flat timing, clock     Parasitics files missing                            Fail, cannot run, in every mode and
-report                                                                     corner.
+Flat timing, clock     Parasitics files missing                            Fail, run 43, cannot run, in every mode
+report                                                                     and corner.
 Flat timing, clock     The placed levels, whose clock has no tree yet,     Fail on the figures in every mode and
 report                 with placement estimates of their parasitics        corner, and on insertion and skew.
 Flat timing            The top's parasitics cut to their first half        Fail in every mode and corner, 6,580
@@ -1153,5 +1206,6 @@ takes sign-off's parasitics where a sign-off folder exists. Nothing checks
 that those parasitics, or the views that the clock report's latency match
 reads, were written from the same partition layout as the netlist that flat
 timing reads. A mismatch shows only as loaded drivers without parasitics.
-On run 30 all three come from the same run and every loaded driver is
-annotated. The own checks of run 43 had not yet run.
+On runs 30 and 43 all three come from the same run. Every loaded driver is
+annotated on both, and flat timing of run 43 leaves only 195 drivers without
+a load unannotated. The clock report of run 43 had not yet run.
