@@ -190,6 +190,38 @@ because the top placed its logic after those pins against a partition that
 delivered them early. The flat timing of the two runs still closes
 (section 2), and the next derivation must take these figures.
 
+``make derive-budgets`` now takes this derivation by script, from the routed
+top with the partition's views and sign-off's extraction, one session a
+corner. On release 1.0's own top (run 30) it puts the maxima of
+``ant_*`` (712.3 ps), ``link_*`` (610.9 ps) and ``stat_*`` (665.8 ps)
+beyond their budgets, and the ``scan_out*`` minimum at -15.8 ps, while flat
+timing of that release closed. The next table gives the derivation on the
+top of release 1.1 (run 43), in ps, against the budgets in force.
+
+==================  =====  ===========  ===========  ===========  ===========
+Ports               Dir.   Derived max  Budget max   Derived min  Budget min
+==================  =====  ===========  ===========  ===========  ===========
+``ant_*``           in     700.4        680          5.8          0
+``rst_n``           in     436.8        560          62.3         0
+``cfg_*`` inputs    in     499.5        505          33.0         0
+``link_ready``      in     183.8        195          10.6         0
+``scan_in*``        in     505.1        510          25.4         0
+``scan_en``         in     none         400          none         0
+``cfg_rdata*``      out    479.9        555          83.1         0
+``link_*``          out    609.6        595          -4.7         0
+``stat_*``          out    641.1        625          -0.1         0
+``scan_out*``       out    494.6        570          -39.9        0
+==================  =====  ===========  ===========  ===========  ===========
+
+The antenna maximum carries the top's own hold padding, which the top adds
+to meet the partition's minimum of 0, and the output figures carry the
+top's setup uncertainty in R. Re-signing the partition at the rule's figures
+failed twice. With an antenna maximum of 715 ps it missed hold at FF by
+7.3 ps after its ECO (run 34), and with 680 ps kept for the antenna and the
+rule's figures elsewhere it closed at +2.3 ps setup and +3.8 ps hold in the
+flow, with a tree 30 ps later (run 35). Release 1.1 therefore keeps the
+budgets of the table above in force, which stays an open item.
+
 4. Shift mode budgets
 =====================
 
@@ -330,6 +362,40 @@ change. About 1.4 ps remains, flat
 timing being the later, and its cause has not been traced. The top of run
 30 was balanced against the latency at 20 ps. Built again against the new
 views, it came out with a final DEF equal to run 30's byte for byte.
+
+Release 1.1 changed the tree in three ways, each for power or for the
+transition at the pin. The SRAM clock buffers are fed one buffer higher up
+the tree than the nearest free-running leaf, so the SRAMs take their edge
+near the earliest registers instead of after the latest. Their write ports
+then need far fewer hold buffers, and the latest sink of the partition is a
+register again. The lower-result words of each stage sit behind clock gates
+of their own, which leaves fewer free-running sinks and a shallower tree, and
+the builder placed its root 45 um from the port. The wire to it doubled the
+clock pin's capacitance to 7.3 fF, and the top's runs then delivered a 38 ps
+edge at SS. A BUFx12 beside the port now takes that wire, and the top
+delivered 16.2 to 16.8 ps at SS (run 37). The published transitions are
+the slowest that a built top delivered, rounded up to the next whole
+picosecond, plus 1 ps because the top is rebuilt against the views that
+these figures make. Set from run 37 at 18, 14 and 12 ps, they fell short of
+run 42's top, whose ECO sized the partition branch's root down and
+delivered up to 18.7 ps at SS, and they now stand at 20, 15 and 12 ps from
+run 42's 18.7, 13.2 and 10.7 ps. The tree's sizing and trims count the
+edge at the pins against these figures. The next table gives the latency
+that release 1.1 publishes (run 43).
+
+======  ====================  ======================
+Corner  Pin transition (ps)   Min, max, mean (ps)
+======  ====================  ======================
+SS      20                    222.6, 329.1, 272.6
+TT      15                    167.7, 248.6, 203.3
+FF      12                    136.1, 203.7, 164.0
+======  ====================  ======================
+
+The mean stands within 1.0 ps of release 1.0's at SS and 2.5 ps at FF, but
+the spread grew from 82 to 107 ps at SS, because the SRAMs now take the
+earliest edge. Hold repair may use the kit's delay cells, except on the
+antenna input chains, whose window between setup at SS and hold at FF a
+delay cell would narrow. Hold buffers take 3.5% of the standard-cell area.
 
 7. Figures of the partition
 ===========================

@@ -82,6 +82,24 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 29    nzega_chn   ce0c2ac       sign-off    +11.0      0.0       +6.9        0      0          1806
 30    split_tree  b107cb4       sign-off    +8.5       0.0       +7.5        0      0          7752
 30    nzega_chn   b107cb4       sign-off    +11.0      0.0       +6.9        0      0          1806
+31    split_tree  uncommitted   clock tree  +25.1      0.0       +7.8        n/a    n/a        7801
+32    split_tree  uncommitted   ECO         +16.8      0.0       +7.3        n/a    unknown    7765
+32    split_tree  uncommitted   sign-off    +23.0      0.0       +6.7        n/a    not run    not recorded
+32    nzega_chn   uncommitted   ECO         +6.2       0.0       +6.9        n/a    unknown    1773
+33    nzega_chn   uncommitted   ECO         +5.0       0.0       +8.5        n/a    unknown    1755
+34    split_tree  uncommitted   ECO         +3.5       0.0       -7.3        0      0          7947
+35    split_tree  uncommitted   ECO         +2.3       0.0       +3.8        0      0          7935
+36    split_tree  f3c26f1       sign-off    +24.2      0.0       +7.7        0      0          7750
+37    split_tree  uncommitted   ECO         +16.0      0.0       +6.5        0      0          7774
+37    nzega_chn   uncommitted   ECO         -4.1       0.0       +7.9        0      0          1770
+38    split_tree  uncommitted   clock tree  +0.7       0.0       -1.0        n/a    n/a        7981
+39    split_tree  uncommitted   clock tree  +0.1       0.0       +4.8        n/a    n/a        8134
+40    split_tree  uncommitted   ECO         +16.8      0.0       +5.0        0      0          7901
+41    split_tree  uncommitted   ECO         +7.6       0.0       +8.1        0      0          7814
+42    split_tree  f690113       sign-off    +17.6      0.0       +7.1        0      0          7814
+42    nzega_chn   f690113       sign-off    +7.7       0.0       +8.9        0      0          1806
+43    split_tree  a1b78f8       sign-off    +17.6      0.0       +7.1        0      0          7814
+43    nzega_chn   a1b78f8       sign-off    +2.6       0.0       +9.4        0      0          1828
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -127,3 +145,7 @@ The records below give the cause and the fix of each deciding run.
 * The partition's latency published at the clock pin transition that the
   top of run 30 delivers, and a clock report that repeats byte for byte on
   the same layouts (``clock_transition.rst``)
+* Runs 31 to 43, the power recovery of release 1.1, its clean runs and the
+  tables of power by cause before and after (``release-1.1.rst``,
+  ``power_run30_split_tree.rst``, ``power_run30_nzega_chn.rst``,
+  ``power_run43_split_tree.rst``, ``power_run43_nzega_chn.rst``)

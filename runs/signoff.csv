@@ -3,29 +3,31 @@ nzega_chn,bench_cycles,11446
 nzega_chn,bench_output_samples_per_kcycle,1000
 nzega_chn,bench_window_end_ns,9895
 nzega_chn,bench_window_start_ns,7167
-nzega_chn,cell_area_um2,1805.53
+nzega_chn,cell_area_um2,1828.26
+nzega_chn,cell_power_mw,6.77031
 nzega_chn,core_area_um2,126918
 nzega_chn,die_area_um2,127129
 nzega_chn,excepted_endpoints,374
 nzega_chn,exceptions,23
-nzega_chn,hold_slack_ns,0.006869
+nzega_chn,hold_slack_ns,0.009377
 nzega_chn,max_delays_ns,12.8778
 nzega_chn,period_ns,0.8889
-nzega_chn,power_mw,317.083
-nzega_chn,setup_slack_ns,0.011046
-nzega_chn,synth_cells,9480
+nzega_chn,power_mw,299.122
+nzega_chn,setup_slack_ns,0.002614
+nzega_chn,synth_cells,9431
 nzega_chn,timed_endpoints,8622
-nzega_chn,wire_length_um,142207
+nzega_chn,wire_length_um,138869
 split_tree,bench_cycles,3821
-split_tree,cell_area_um2,7752.26
+split_tree,cell_area_um2,7813.76
+split_tree,cell_power_mw,23.3197
 split_tree,core_area_um2,25572.6
 split_tree,die_area_um2,26270
 split_tree,excepted_endpoints,0
 split_tree,exceptions,1
-split_tree,hold_slack_ns,0.007546
+split_tree,hold_slack_ns,0.007102
 split_tree,period_ns,0.8889
-split_tree,power_mw,66.4228
-split_tree,setup_slack_ns,0.008519
-split_tree,synth_cells,39861
-split_tree,timed_endpoints,57198
-split_tree,wire_length_um,412594
+split_tree,power_mw,61.0929
+split_tree,setup_slack_ns,0.017602
+split_tree,synth_cells,38571
+split_tree,timed_endpoints,56384
+split_tree,wire_length_um,412508
