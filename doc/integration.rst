@@ -28,8 +28,8 @@ top. The other checks do not apply to the block, for example the antenna
 check, because ASAP7 has no antenna rules. The items still open are those of
 section 11. Among them, flat timing of run 43 fails by 24.8 ps of setup at
 SS on the channel outputs. Some results of run 43 were not yet available
-when this edition was written: the clock report, the hand-off and its
-checks, and part of the bad inputs. Their figures are marked as not yet run,
+when this edition was written: the hand-off and its checks, and part of
+the bad inputs. Their figures are marked as not yet run,
 and the text names the earlier run of any figure that it gives in their
 place.
 
@@ -530,9 +530,9 @@ figures, from its pin to every register and SRAM clock pin.
 Corner  Delivered         Published         Minimum (ps)  Maximum (ps)  Mean (ps)
         transition (ps)   transition (ps)
 ======  ================  ================  ============  ============  ============
-SS      not yet run       20.0              222.6         329.1         272.6
-TT      not yet run       15.0              167.7         248.6         203.3
-FF      not yet run       12.0              136.1         203.7         164.0
+SS      17.4 to 18.1      20.0              222.6         329.1         272.6
+TT      12.2 to 12.9      15.0              167.7         248.6         203.3
+FF      10.0 to 10.6      12.0              136.1         203.7         164.0
 ======  ================  ================  ============  ============  ============
 
 The top's own ``latency.txt`` gives the top's figures, from the block's pin
@@ -546,9 +546,11 @@ Flat timing of both levels must match the partition's published minimum and
 maximum within 20 ps in all four instances. The clock report
 (``runs/clock_report.rst``) gives that match with insertion and skew per
 instance and per SRAM, and the delivered transition beside the published
-one. The clock report of run 43 had not yet run when this edition was written,
-so the delivered transitions in the table above, the latency match of each
-instance, the latest sink and the skew of release 1.1 are not yet known.
+one. On run 43 every instance lies within 1.6 ps of the published figures
+at SS and 1.4 ps at FF, the latest sink is at 582.3 ps at SS
+(``u_tree1``, a ``write_word`` register of stage 5), 12.7 ps inside the
+595 ps limit, and the skew over the whole design is 77.8 ps at SS and
+71.2 ps at FF, SRAM pins included.
 
 ``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
 chip's ``dsp_clk`` tree.
@@ -1043,7 +1045,8 @@ Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              R
 Flat timing         ``check-flat``                ``flat_timing.tcl``          FAIL in ``func`` at SS, setup WNS -24.8 ps,
                                                                                TNS -350.0 ps (section 11). The other
                                                                                three runs pass (next table).
-Clock report        ``clock-report``,             ``clock_report.tcl``         Not yet run on run 43.
+Clock report        ``clock-report``,             ``clock_report.tcl``         PASS, latest sink 582.3 ps at SS, skew 77.8
+                                                                               and 71.2 ps at SS and FF, match within 1.6 ps.
                     ``check-clocks``
 ==================  ============================  ===========================  ============================================
 
@@ -1208,4 +1211,4 @@ reads, were written from the same partition layout as the netlist that flat
 timing reads. A mismatch shows only as loaded drivers without parasitics.
 On runs 30 and 43 all three come from the same run. Every loaded driver is
 annotated on both, and flat timing of run 43 leaves only 195 drivers without
-a load unannotated. The clock report of run 43 had not yet run.
+a load unannotated. The clock report of run 43 passes on the same inputs.
