@@ -358,15 +358,15 @@ check-bad-clocks: $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
 	mkdir -p $(BAD)/transition
 	for corner in SS TT FF; do \
 	  view=$(TREE_VIEW); view=$${view/CORNER/$$corner}; \
-	  sed -E 's/(dsp_clk latency at .*, pin transition )[0-9.]+/\110.0/' $$view > $(BAD)/transition/$$(basename $$view); \
+	  sed -E 's/(dsp_clk latency at .*, pin transition )[0-9.]+/\15.0/' $$view > $(BAD)/transition/$$(basename $$view); \
 	  ! cmp -s $$view $(BAD)/transition/$$(basename $$view) || exit 1; \
 	done
-	awk 'NR > 1 { $$5 = "10.0" } 1' $(LATENCY_FILE) > $(BAD)/transition/$(notdir $(LATENCY_FILE))
+	awk 'NR > 1 { $$5 = "5.0" } 1' $(LATENCY_FILE) > $(BAD)/transition/$(notdir $(LATENCY_FILE))
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clocks \
 	  TREE_VIEW=$(BAD)/transition/$(notdir $(TREE_VIEW)) LATENCY_FILE=$(BAD)/transition/$(notdir $(LATENCY_FILE)) \
 	  FLAT_DIR=$(BAD)/flat_transition > $(BAD)/flat_transition.txt 2>&1
 	grep "pin transition" $(BAD)/flat_transition.txt
-	test "$$(grep -c '^FAIL .* pin transition u_tree[0-3]: delivered .* over the published 10.0 ps' $(BAD)/flat_transition.txt)" -eq 20
+	test "$$(grep -c '^FAIL .* pin transition u_tree[0-3]: delivered .* over the published 5.0 ps' $(BAD)/flat_transition.txt)" -eq 20
 	test "$$(grep -c '^FAIL .* published transition' $(BAD)/flat_transition.txt)" -eq 5
 	! grep -q "^FAIL .* latency match" $(BAD)/flat_transition.txt
 	@echo "bad inputs: flat timing and the clock report fail on every bad input"
