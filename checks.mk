@@ -354,7 +354,7 @@ check-bad-clocks: $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
 	! grep -q "^FAIL .* published latency" $(BAD)/flat_stale.txt
 
 	@# Clock report: views and latency.txt that state a clock pin transition
-	@# of 10 ps at every corner, below what the top delivers
+	@# of 5 ps at every corner, below what the top delivers
 	mkdir -p $(BAD)/transition
 	for corner in SS TT FF; do \
 	  view=$(TREE_VIEW); view=$${view/CORNER/$$corner}; \
