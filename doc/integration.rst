@@ -27,11 +27,8 @@ come from run 43 unless the text names another run. Sign-off passes on run
 top. The other checks do not apply to the block, for example the antenna
 check, because ASAP7 has no antenna rules. The items still open are those of
 section 11. Among them, flat timing of run 43 fails by 24.8 ps of setup at
-SS on the channel outputs. Some results of run 43 were not yet available
-when this edition was written: the hand-off and its checks, and part of
-the bad inputs. Their figures are marked as not yet run,
-and the text names the earlier run of any figure that it gives in their
-place.
+SS on the channel outputs. The figures of this edition are run 43's, and
+the text names the earlier run of any other figure that it gives.
 
 Release 1.1 draws less power than release 1.0 (commit b107cb4, run 30) with
 the same function, ports, outline and budgets. Each half-band stage of the
@@ -59,8 +56,8 @@ fail.
 The next table lists the views with the target that builds them, the check
 that judges them and its result on the hand-off of run 43 and of run 30
 (release 1.0), on which ``make check-handoff`` passed every check at both
-levels. ``make handoff`` and ``make check-handoff`` had not yet run on run
-43 when this edition was written, so its column gives no result. Every
+levels. On run 43 they ran in the same clone at commit ec4003a, which
+changes only the hand-off, and every check passed. Every
 timing view and the published latency rest on the typical-only SRAM views,
 so their figures are estimates.
 
@@ -80,7 +77,8 @@ so their figures are estimates.
      - ``check-files-LEVEL``: one top cell of the level's name, extent
        within the DEF's die and covering it, and at the top four placements
        of a non-empty ``split_tree``
-     - Not yet run.
+     - Pass. The extent is the die at both levels, and the top places
+       ``split_tree`` four times.
      - Pass. The extent is exactly the die at both levels (section 3), and
        the top places ``split_tree`` four times.
    * - LEF abstract
@@ -88,7 +86,8 @@ so their figures are estimates.
      - ``views-LEVEL``, SS session
      - ``check-files-LEVEL``: size, pin names, directions and layers against
        the final DEF
-     - Not yet run.
+     - Pass, 130 pins of 174.366 x 150.66 um and 290 pins of
+       390.744 x 325.35 um.
      - Pass, 130 pins of 174.366 x 150.66 um and 290 pins of
        390.744 x 325.35 um.
    * - Liberty
@@ -97,7 +96,8 @@ so their figures are estimates.
      - ``check-view-LEVEL-CORNER``: setup and hold slack through every port,
        each at zero delay from its clock, in the routed layout with its
        parasitics and in a wrapper around the view, within 5 ps
-     - Not yet run.
+     - Pass at every corner. Worst difference 1.3, 1.0 and 0.8 ps in the
+       partition and 4.9, 1.5 and 0.8 ps at the top (SS, TT, FF).
      - Pass at every corner. Worst difference 0.9, 0.7 and 0.5 ps in the
        partition and 1.3, 1.0 and 0.7 ps at the top (SS, TT, FF).
    * - Clock latency
@@ -105,21 +105,22 @@ so their figures are estimates.
      - ``views-LEVEL``
      - ``check-files-LEVEL``: a row per corner, minimum, mean and maximum in
        order
-     - Not yet run.
+     - Pass. Figures in section 5.
      - Pass. Figures in section 5.
    * - Netlist
      - ``LEVEL.v``
      - ``netlist-LEVEL``
      - ``check-netlist-LEVEL``: linked with the cell views, the top with the
        partition's abstract and SS view, every instance resolved
-     - Not yet run.
+     - Pass, 47,111 instances in the partition and 12,812 at the top.
      - Pass, 47,849 instances in the partition and 12,759 at the top.
    * - SPEF
      - ``LEVEL.spef``
      - ``views-LEVEL``, SS session
      - ``check-netlist-LEVEL``: read on the netlist with every driver of a
        loaded net annotated
-     - Not yet run.
+     - Pass, sign-off's SPEF. 43 and 23 drivers without a load have no
+       parasitics.
      - Pass. 33 and 22 drivers without a load have no parasitics.
    * - Source SDC
      - ``func.sdc``, ``shift.sdc``
@@ -127,7 +128,7 @@ so their figures are estimates.
      - ``check-netlist-LEVEL``: both modes read on the netlist, with no
        warning but the second mode's new clocks and, at the top, the mode
        pins' constants reaching the partitions' timing views
-     - Not yet run.
+     - Pass.
      - Pass.
    * - Resolved SDC
      - ``func_SS.sdc``, ``func_TT.sdc``, ``func_FF.sdc``, ``shift_SS.sdc``,
@@ -137,7 +138,9 @@ so their figures are estimates.
        hand-off netlist and SPEF with no warning, SDC commands alone, and
        the same worst setup and hold slack, slack through every port and
        commands as the source constraints give in the same kind of session
-     - Not yet run.
+     - Pass in all twelve cases, with no difference in any slack. With
+       sign-off's SPEF the top's ``func`` setup at SS is +2.61 ps, as
+       sign-off gives.
      - Pass in all twelve cases, with no difference in any slack
        (section 2.1).
    * - Budgets
@@ -150,14 +153,13 @@ so their figures are estimates.
      - ``clock_report.rst`` (top only)
      - copy of ``runs/clock_report.rst``
      - ``check-files-nzega_chn``: present and not empty
-     - Not yet run.
+     - Pass. The hand-off carries the report of run 43.
      - Pass. The hand-off carries the report that ``make clock-report``
        wrote on the layouts of run 30 (section 5).
 
 Each check was also run on a faulty copy of its input, which it failed as
-the next table gives. The results are those of ``make check-handoff-bad`` on
-the hand-off of run 30's layouts. ``make check-handoff-bad`` had not yet run
-on run 43.
+the next table gives. ``make check-handoff-bad`` on the hand-off of run 43's
+layouts failed every one of them as it must, as it had on run 30's.
 
 ===============================  =================================================
 Faulty input                     Result
@@ -332,7 +334,7 @@ row (0.27 um) short of its south and north edges, because the wells and
 implants of the cells reach past their row. The GDS of run 30 spans exactly
 the die at both levels (0 to 390.744 um by 0 to 325.35 um at the top), and
 no shape of the block lies outside its abstract. The same check of the GDS
-of run 43 had not yet run when this edition was written. The partition's
+of run 43 spans its die exactly as well (``make check-handoff``). The partition's
 core lies 1.08 um inside its edge.
 
 The top's signal pins are placed by edge as the next table gives, with the
@@ -539,8 +541,8 @@ The top's own ``latency.txt`` gives the top's figures, from the block's pin
 to the top's own registers and SRAM clock pins, and the arrival at the four
 partitions' ``dsp_clk`` pins. A partition's registers lie at the pin's
 arrival plus the partition's latency. The top's ``latency.txt`` of run 43
-is written by ``make handoff``, which had not yet run, so its figures are
-not given here.
+gives 420.4 to 517.0 ps at SS, 299.7 to 368.6 ps at TT and 225.4 to
+283.8 ps at FF.
 
 Flat timing of both levels must match the partition's published minimum and
 maximum within 20 ps in all four instances. The clock report
@@ -900,7 +902,7 @@ points, found by tests, by the hand-off checks and by the plan's review.
      - The chip must derate the views by 5% as the block's constraints do
        (section 2).
      - Shown by ``check-view-LEVEL-CORNER``, which passed with the derates
-       on run 30. Not yet run on run 43.
+       on runs 30 and 43.
    * - The top's timing view leaves out exceptions with ``-to``, such as the
        bound on ``hresetn`` into the ``dsp_clk`` domain.
      - The view times those paths as single-cycle paths, which is tighter
@@ -931,8 +933,9 @@ points, found by tests, by the hand-off checks and by the plan's review.
        and the chip offset is 6.0 ps larger (section 2.1).
      - Fixed in release 1.1, whose hand-off carries sign-off's SPEF and
        resolves the constraints with it. Both pass on run 30. Only the top's
-       SS session was traced path by path. The hand-off checks of run 43 had
-       not yet run when this edition was written.
+       SS session was traced path by path. On run 43 the resolved
+       constraints with sign-off's SPEF give the top +2.61 ps at SS, as
+       sign-off does.
 
 The SRAMs (``fakeram7_64x256`` in the partition and ``fakeregfile_32x46``,
 ``fakeregfile_64x64``, ``fakeram7_64x28`` and ``fakeram7_256x32`` at the top)
@@ -1161,11 +1164,12 @@ the top first. To judge the existing top, hold its final DEF with
 ---------------
 
 The next table gives the faulty input of each check in ``check-bad-inputs``
-and the result seen at its last run. ``make check-bad-inputs`` on the
-layouts of run 43 had given the first six rows when this edition was
-written, and each failed as it must. The other rows had not yet run on run
-43 and come from ``check-bad-clocks`` on the layouts of run 30 with the
-views at the delivered transition.
+and the result seen at its last run. On run 43's layouts every faulty input
+failed its check. The transition case of ``check-bad-clocks`` counts 20
+failing instance checks, and with views at 10 ps it counted 18, because one
+pin is driven at exactly 10.0 ps at FF, so its faulty figure is now 5 ps and
+that case and ``check-bad-budgets`` ran again at commit 9000b1e. Rows that
+name run 30 give that run's figures for a case whose result repeated.
 
 =====================  ==================================================  ==========================================
 Check                  Bad input                                           Result seen
