@@ -952,8 +952,9 @@ views.
 ==============
 
 The following items are open. None of them fails a sign-off check of run 43,
-and ``signoff/pending`` is empty. The flat timing miss below fails an own
-check and has not been entered there.
+and ``signoff/pending`` holds only the project's own rows for them
+(``own:flat_timing``, ``own:budgets`` and ``own:mutants``), each with its
+figure and cause.
 
 * Flat timing of run 43 fails in mode ``func`` at SS, with setup WNS
   -24.8 ps and TNS -350.0 ps. The worst path runs from
@@ -1069,7 +1070,7 @@ shift   FF      +4,551.9        0.0             +8.1        Pass
 The worst hold path at SS lies inside ``u_tree2``, between two registers of
 stage 2.
 
-A miss would stand in ``signoff/pending`` under a key of its own.
+The flat timing miss stands in ``signoff/pending`` as ``own:flat_timing``.
 
 12.2 What each check measures
 -----------------------------

@@ -78,6 +78,15 @@ netlists differ in register names and one buffer, because the tree builder
 clusters the registers anew, so that is the estimate's resolution for a
 change judged at this stage.
 
+Run 33 rebuilt the top against run 32's partition, whose latency fell by
+about 60 ps. Whole delay stages of 64.7 ps had put the partition pins 21 ps
+past their aim and the latest flat sink at 596.8 ps, over the 595 ps limit,
+so the cell that drives each delay chain is now sized to what a whole stage
+leaves, and flat timing gave 580.8 ps. Run 36 built commit f3c26f1 from a
+fresh clone: the partition passed every sign-off check but ``rtl``, which
+read run 31's word array as a memory, and ``record``, and the top delivered
+a 38 ps edge to the partition pins. Those findings led to run 37.
+
 Two more changes were tried and dropped. Holding the adder trees' operands
 at zero outside even periods (runs 38 and 39) saved 0.46 mW in stages 4 to
 6 but cost 0.8 mW in stages 2 and 3, whose two- and four-cycle periods
@@ -177,7 +186,8 @@ the next lines are theirs, cut at 150 characters.
 =======================
 
 Flat timing of run 43 fails, as section 4 gives, so release 1.1 is not
-closed. The port budgets derived from run 43's top lie beyond the budgets in
+closed. It stands in ``signoff/pending`` as ``own:flat_timing``, beside
+``own:budgets`` and ``own:mutants`` for the two items that follow. The port budgets derived from run 43's top lie beyond the budgets in
 force for the maxima of ``ant_*``, ``link_*`` and ``stat_*`` and the
 minima of ``link_*``, ``stat_*`` and ``scan_out*``, as they did on release
 1.0's top. Re-signing the partition at the derived figures left its antenna
