@@ -28,6 +28,14 @@ lassign [partition_latency] latency_low latency_high latency_mean
 # ----------------------------------------------------------------------------
 global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The constraints take the chip offset and the reference register from the
+# tree as timed when they are read. Read before any wire was estimated, they
+# gave an offset of 328 ps for the 84 ps of sign-off, and hold repair padded
+# every channel output by that much. So they are read again on the global
+# routes, and the parasitics once more after them, because the timer takes a
+# load set after the parasitics wrongly.
+read_sdc constraints/$design/func.sdc
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_hold $hold_margin $hold_buffer_percent
@@ -56,6 +64,10 @@ write_def $out/route.def
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/route.spef
+}
+read_sdc constraints/$design/func.sdc
 foreach corner {SS FF} {
   read_spef -corner $corner $out/route.spef
 }

@@ -52,6 +52,12 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/views_$corner.spef
 read_spef $out/views_$corner.spef
+# The constraints are read again on the extracted tree, which gives them
+# their reference register (and the top its chip offset), and the
+# parasitics once more after them
+read_sdc $out/views_$corner.sdc
+set_propagated_clock [all_clocks]
+read_spef $out/views_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Views
