@@ -74,10 +74,18 @@ or the flow. Before the tree the ideal latency of 555 ps stands in for the
 mean, which gives an offset of 40 ps. Flat timing reads the top's
 constraints on the flat design, where the partitions' registers raise the
 mean, so its offset is smaller by as much and its edge lands at the same
-absolute time as the top's. A flow session that holds SS and FF together
-takes the larger of the two offsets, because that one is the tighter for
-the setup of the inputs and for the hold of the outputs. The next table
-gives the delays of the functional mode against the mean.
+absolute time as the top's. Setup binds at the slow corner and hold at the
+fast one, so a flow session that holds SS and FF together takes the offset
+of the input maxima from SS and that of the output minima from FF; a
+session of one corner, as in sign-off, flat timing and the hand-off, takes
+that corner's offset for both. Until run 44 such a session took the larger
+offset, SS's, for both sides, which held the channel outputs about 30 ps
+later at FF than sign-off does; hold repair padded them by that much and
+the padding cost the outputs about twice as much setup at SS. The flow
+also read the constraints at the routing stage before any wire was
+estimated, which measured an offset of 328 ps; the constraints are now
+read again on the global routes (runs 44 and 47). The next table gives the
+delays of the functional mode against the mean.
 
 ==================  ================  ====================  ==========================
 Ports               Max delay         Min delay             Reason

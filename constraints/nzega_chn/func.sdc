@@ -72,8 +72,11 @@ set_load 10.0 [all_outputs]
 # Chip offset
 # Port delays count from this block's mean register arrival, so the chip
 # ports add the offset from that mean to the chip's edge, measured in this
-# session. A session that holds several corners takes the largest offset,
-# which is the tighter one for setup and for hold. Before the tree the ideal
+# session. Setup binds at the slowest corner and hold at the fastest, so a
+# session that holds several corners takes the setup offset (input maxima)
+# from the corner with the latest chip edge and the hold offset (output
+# minima) from the one with the earliest. A session of one corner, as in
+# sign-off, takes that corner's offset for both. Before the tree the ideal
 # latency stands for the mean.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   if {[info exists ::env(SIGNOFF_CORNER)]} {
@@ -85,32 +88,35 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   } else {
     error "func.sdc: no corner for the chip offset, set SIGNOFF_CORNER, CORNER or timing_corners"
   }
-  set chip_offset {}
   foreach corner $offset_corners {
     if {![dict exists $chip_edge $corner]} {
       error "func.sdc: no chip edge for corner $corner"
     }
-    lappend chip_offset [expr {[dict get $chip_edge $corner] - [mean_clock_arrival dsp_clk $corner]}]
   }
-  set chip_offset [tcl::mathfunc::max {*}$chip_offset]
+  set by_edge [lsort -real -index 1 [lmap corner $offset_corners { list $corner [dict get $chip_edge $corner] }]]
+  set setup_corner [lindex $by_edge end 0]
+  set hold_corner  [lindex $by_edge 0 0]
+  set setup_offset [expr {[dict get $chip_edge $setup_corner] - [mean_clock_arrival dsp_clk $setup_corner]}]
+  set hold_offset  [expr {[dict get $chip_edge $hold_corner] - [mean_clock_arrival dsp_clk $hold_corner]}]
 } else {
-  set chip_offset [expr {[dict get $chip_edge SS] - $tree_insertion}]
+  set setup_offset [expr {[dict get $chip_edge SS] - $tree_insertion}]
+  set hold_offset  $setup_offset
 }
-puts [format "func.sdc: chip offset %.1f ps" $chip_offset]
+puts [format "func.sdc: chip offset %.1f ps for setup, %.1f ps for hold" $setup_offset $hold_offset]
 
 set dsp_outside [at_mean_arrival dsp_clk]
 
 # Antenna inputs
 set antenna_inputs [get_ports {ant0_* ant1_* ant2_* ant3_*}]
-set_input_delay {*}$dsp_outside -max [expr {445.0 + $chip_offset}] $antenna_inputs
+set_input_delay {*}$dsp_outside -max [expr {445.0 + $setup_offset}] $antenna_inputs
 set_input_delay {*}$dsp_outside -min 0.0                           $antenna_inputs
 
 # Channel stream
 set channel_outputs [get_ports {chan_valid chan_id[*] chan_i[*] chan_q[*]}]
-set_input_delay  {*}$dsp_outside -max [expr {355.0 + $chip_offset}] [get_ports chan_ready]
+set_input_delay  {*}$dsp_outside -max [expr {355.0 + $setup_offset}] [get_ports chan_ready]
 set_input_delay  {*}$dsp_outside -min 0.0                           [get_ports chan_ready]
 set_output_delay {*}$dsp_outside -max 355.0                         $channel_outputs
-set_output_delay {*}$dsp_outside -min [expr {-$chip_offset}]        $channel_outputs
+set_output_delay {*}$dsp_outside -min [expr {-$hold_offset}]        $channel_outputs
 
 # Scan inputs, idle in this mode, enter the chains at u_tree0's dsp_clk
 # flops. The budget leaves the wire to u_tree0 inside the partition's own

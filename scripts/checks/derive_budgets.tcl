@@ -229,7 +229,8 @@ if {[llength $faults]} {
 file mkdir [file dirname $measured]
 set channel [open $measured w]
 puts $channel [list corner $corner period [format %.1f $period] mean $mean \
-  offset [expr {[info exists ::chip_offset] ? [format %.1f $::chip_offset] : "none"}]]
+  offset [expr {[info exists ::setup_offset] ? [format %.1f $::setup_offset] : "none"}] \
+  hold_offset [expr {[info exists ::hold_offset] ? [format %.1f $::hold_offset] : "none"}]]
 puts $channel [list inputs $database $spef $view $sdc]
 foreach {group direction pattern} $groups {
   puts $channel [list group $group $direction $pattern]
