@@ -34,6 +34,37 @@ proc extract_corners {name} {
   }
 }
 
+# Slew and capacitance hold in every mode. The functional constraints hold
+# scan_en and test_mode at 0, so the timer takes their nets as constant and
+# sees no slew on them, while sign-off checks those nets too: run 48's
+# sign-off found a repair buffer driving 33 scan enable pins at 321.6 ps
+# against 320 ps. These checks and their repair lift the case analysis, and
+# the constraints and the round's parasitics are read again after them.
+proc held_ports {} {
+  get_ports {scan_en test_mode}
+}
+
+proc restore_constraints {spef} {
+  global design timing_corners
+  read_sdc constraints/$design/func.sdc
+  foreach corner $timing_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc design_rule_misses {spef} {
+  unset_case_analysis [held_ports]
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  restore_constraints $spef
+  return $misses
+}
+
+proc repair_design_all_modes {spef} {
+  unset_case_analysis [held_ports]
+  repair_design
+  restore_constraints $spef
+}
+
 proc worst {side} {
   with_output_to_variable text { report_worst_slack -$side -digits 3 }
   lindex $text end
@@ -187,11 +218,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }]
   set setup_miss [expr {[worst max] < 0}]
   set hold_miss  [expr {[worst min] < 0}]
-  if {!$setup_miss && !$hold_miss && ![dict size $trims] && $round > 1} {
-    puts "eco: setup [worst max] ps, hold [worst min] ps, clock on its aim, nothing to repair"
+  set rule_misses [design_rule_misses $out/eco_round_$round.spef]
+  if {!$setup_miss && !$hold_miss && !$rule_misses && ![dict size $trims] && $round > 1} {
+    puts "eco: setup [worst max] ps, hold [worst min] ps, no slew or load miss, clock on its aim, nothing to repair"
     break
   }
-  puts "eco: setup [worst max] ps, hold [worst min] ps, repairing"
+  puts "eco: setup [worst max] ps, hold [worst min] ps, $rule_misses slew and load misses in any mode, repairing"
 
   set block [ord::get_db_block]
   remove_fillers
@@ -203,6 +235,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   global_route -allow_congestion
   global_route -start_incremental
+  if {$rule_misses} {
+    repair_design_all_modes $out/eco_round_$round.spef
+  }
   if {[dict size $trims]} {
     unset_dont_touch [get_cells {clock_spine_root clock_partition_root}]
     estimate_parasitics -global_routing
@@ -244,6 +279,7 @@ write_def $out/eco.def
 # Reports on extracted parasitics
 # ----------------------------------------------------------------------------
 extract_corners eco
+puts "eco: [design_rule_misses $out/eco.spef] slew and load misses in any mode after the last round"
 report_worst_slack -max -digits 1 > $out/eco_timing.rpt
 report_tns -digits 1 >> $out/eco_timing.rpt
 report_worst_slack -min -digits 1 >> $out/eco_timing.rpt
