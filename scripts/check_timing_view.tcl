@@ -14,10 +14,15 @@ source flow/$level/settings.tcl
 
 # Ports judged, with the clock whose edge their zero delay counts from. The
 # clocks, the mode pins under case analysis and the asynchronous resets,
-# whose exceptions the timing model leaves out, are not judged.
+# whose exceptions the timing model leaves out, are not judged. Where the
+# level has hclk, the AHB-Lite ports and the scan outputs, which leave hclk
+# flops, count from it.
 set skipped {dsp_clk hclk scan_en test_mode dsp_rst_n hresetn VDD VSS}
 proc port_clock {name} {
-  expr {[string match h* $name] ? "hclk" : "dsp_clk"}
+  if {[llength [get_clocks -quiet hclk]] && ([string match h* $name] || [string match scan_out* $name])} {
+    return hclk
+  }
+  return dsp_clk
 }
 
 proc finite {value} {
@@ -40,12 +45,12 @@ proc port_slacks {} {
     set direction [get_property $port direction]
     set clock [port_clock $name]
     if {$direction eq "input"} {
-      foreach any [lmap clock [all_clocks] { get_full_name $clock }] {
+      foreach any [lmap each [all_clocks] { get_full_name $each }] {
         unset_input_delay -clock $any $port
       }
       set_input_delay 0 -clock $clock $port
     } elseif {$direction eq "output"} {
-      foreach any [lmap clock [all_clocks] { get_full_name $clock }] {
+      foreach any [lmap each [all_clocks] { get_full_name $each }] {
         unset_output_delay -clock $any $port
       }
       set_output_delay 0 -clock $clock $port
