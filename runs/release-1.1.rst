@@ -1,11 +1,11 @@
 .. ==========================================================================
 .. release-1.1.rst
-.. Power recovery of release 1.1, runs 31 to 43
+.. Power recovery and flat timing of release 1.1, runs 31 to 50
 .. ==========================================================================
 
-====================================================
-Nzega-CHN release 1.1: power recovery, runs 31 to 43
-====================================================
+====================================================================
+Nzega-CHN release 1.1: power recovery and flat timing, runs 31 to 50
+====================================================================
 
 1. Where the power went
 =======================
@@ -111,10 +111,12 @@ clock gate        0.30      0.37      +0.07
 total             28.58     23.32     -5.26
 ================  ========  ========  ========
 
-The top's own cells draw 6.77 mW in run 43 against 6.72 mW in run 30, under
+The top's own cells drew 6.77 mW in run 43 against 6.72 mW in run 30, under
 the 6.8 mW goal, and the whole design 299.1 mW with each partition charged
 its own sign-off power (61.09 mW), against 307 mW
-(``power_run43_nzega_chn.rst``). The top gained no power fix of its own.
+(``power_run43_nzega_chn.rst``). The top gained no power fix of its own
+until run 44; the flow fixes of section 5 brought its cells to 6.47 mW in
+run 50 (section 6).
 
 3. Corrections
 ==============
@@ -182,18 +184,227 @@ the next lines are theirs, cut at 150 characters.
    PASS clock report: every check passed, see build/checks/flat/clock_report.rst
    own checks failed: check-flat
 
-5. Not checked and open
+5. Runs 44 to 48: the channel outputs' padding
+==============================================
+
+Run 43's own top sign-off met the channel outputs by +31.3 ps at SS and
+held them by +107.2 ps at FF, so the padding on them was far more than
+their hold needed. The flow had two faults, both in how its sessions
+measured the chip offset (section 2 of the budgets document).
+
+* The routing stage read the constraints from the clock tree database
+  before any wire was estimated. Without wires the tree's mean arrival came
+  out at 266.6 ps, and the chip offset at 328.4 ps against sign-off's
+  84.3 ps, so repair at that stage held the channel outputs 244 ps longer
+  than sign-off does and put in 645 hold buffers. The ECO then saw setup
+  at -218 ps on those outputs and could only swap the buffers to SLVT.
+* A session that holds SS and FF took the larger offset, SS's, for both
+  sides, so at FF it held the channel outputs about 30 ps after the chip's
+  edge that sign-off uses at FF, and the delay bought for that costs about
+  twice as much at SS.
+
+The runs that followed are these.
+
+====  =========================================================  ===================================================
+Run   Change                                                     Result
+====  =========================================================  ===================================================
+44    the top's routing stage reads the constraints again on     top sign-off timing +11.7 ps setup, +10.2 ps hold,
+      the global routes and after its extraction, and the        cells 6.34 mW; channel outputs +30.8 ps at SS,
+      views after theirs; run 43's partition                     flat timing func SS -28.9 ps
+45    the same re-reading in the partition's routing and ECO     flow ECO +10.6 ps setup, +3.9 ps hold, 7,846 um2
+      stages                                                     of cells against 7,814; dropped
+46    run 45's partition with the top of run 44 and the          built to the ECO only; dropped with run 45
+      constraint change of run 47
+47    the top's constraints take the output hold offset from     top sign-off timing +5.8 ps setup, +9.4 ps hold,
+      the fast corner in a session of several corners; run       cells 6.08 mW; channel outputs +150.1 ps at SS and
+      43's partition; built at eight and at six threads, the     +68.1 ps of hold at FF; flat timing func SS
+      same DEF byte for byte                                     +10.8 ps; latest flat sink 594.0 ps
+48    release run of commit 1a355fa from a fresh clone           partition signed off as run 43, byte for byte;
+                                                                 top failed sign-off's electrical check
+49    the top's ECO checks and repairs slew and load with the    top sign-off timing +6.5 ps setup, +7.7 ps hold,
+      scan case lifted; commit 98e0d45 on run 43's partition     electrical passes; flat timing func SS +10.7 ps,
+                                                                 FF hold +7.7 ps; latest flat sink 594.0 ps
+50    release run of commit 98e0d45 from a fresh clone           section 6
+====  =========================================================  ===================================================
+
+Runs 44 and 47 ran the sign-off command's timing, power and clock checks
+alone (``--only parasitics,slack,clocks,power``, run 47 with placement
+too), and flat timing and the clock report on its extraction. In run 44
+the routing stage read an offset of 93.1 ps, SS's, for FF's hold. Before
+repair ``chan_q[3]`` held by +19.3 ps at FF on the global routes; setup
+repair then swapped cells to faster ones, the channel outputs fell to
+-12.8 ps of hold, and hold repair padded them again, so flat timing still
+missed. Run 47 reads a hold offset of 55.6 ps on the global routes and
+63.5 ps in its last ECO round (sign-off measures 57.6 ps at FF), the
+route stage puts in 815 hold buffers
+where run 43 had 980, and the channel outputs keep most of their setup.
+Its worst path is now an antenna input into ``u_tree0``, as in release
+1.0. The top's cells draw 6.08 mW against 6.77 mW in run 43. Run 47's
+build folder was lost with the machine before its power was split by
+cause; section 6 gives the split for run 50's top.
+
+Run 45 measured the partition's own fault of the same kind: its routing
+and ECO stages take the reference register of the port budgets from the
+constraints as first read, before any wire or extraction, and that is a
+register 8.8 ps after the extracted mean at SS (3.2 ps at FF). With the
+reference at the mean, repair added 32 um2 of cells, which would put the
+partition at about 54.2% utilization against its 54% (run 43: 7,889 of
+14,626 um2, so 9 um2 to spare). The partition's sign-off measures its own
+reference, and run 43's partition passed it, so the partition keeps run
+43's layout and its flow keeps the first reading (section 7). Its timing
+views do not depend on the reference: the FF view written with the
+constraints read again on the extracted layout equals run 43's byte for
+byte.
+
+Run 48 built commit 1a355fa from a fresh clone. Its partition was run 43's
+byte for byte and passed sign-off, but the top failed sign-off's electrical
+check in both modes at SS: 9 scan enable pins saw 321.6 ps of transition
+against 320 ps, behind a buffer that design repair had put in to drive 33
+of them, as it had in run 43. The functional constraints hold ``scan_en``
+at 0, so the flow's timer took its net as constant and checked no slew on
+it; read with the case lifted, the flow's own extraction gives 328.8 ps.
+The machine stopped before run 48 ended, and its build folder was lost, so
+its other figures were not kept. From run 49 on, each ECO round counts the
+slew and load misses with the case analysis on ``scan_en`` and
+``test_mode`` lifted and repairs them, then reads the constraints again.
+Run 49's first round found 34 misses and its last extraction none, and
+sign-off's electrical check passed (``--only
+parasitics,slack,clocks,placement,electrical``), as did flat timing and the
+clock report on its extraction.
+
+Run 47's latest flat sink, 594.0 ps against the 595 ps limit, comes from
+the ECO's last trim. The flow's extraction put the partition pins 1.9 ps
+past their aim (255.9 ps), inside the 2 ps that the ECO leaves untrimmed,
+and sign-off's extraction reads them 6.8 ps later again, so the 10 ps
+guard under the limit had 1 ps left. Run 43's pins stopped 8.4 ps short of
+their aim, which left 12.7 ps.
+
+6. Run 50, the clean run
+========================
+
+Run 50 built commit 98e0d45 from a fresh clone with ``make signoff
+THREADS=8 TOP_SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in 78 minutes. Its
+partition is run 43's layout byte for byte (the final DEF's SHA-256 begins
+d5af6abb), and its top is run 49's byte for byte (b3ab3623). The sign-off
+command's verdict lines follow.
+
+.. code-block:: text
+
+   SIGNOFF PASS split_tree: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS nzega_chn: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks ran to their end within ``make signoff`` and all passed.
+Their lines follow, cut at 150 characters.
+
+.. code-block:: text
+
+   PASS scan shift split_tree split_tree_final.v: 8 chains, 10477 flops, lengths 1309 to 1310
+   PASS scan shift nzega_chn nzega_chn_final.v: 8 chains, 43690 flops, lengths 5458 to 5464
+   xstate split_tree RTL: PASS xstate split_tree: 5018 cycles, no unknown control output (3252 link words, 0 slips)
+   xstate split_tree split_tree_final.v: PASS xstate split_tree: 5018 cycles, no unknown control output (3252 link words, 0 slips)
+   xstate nzega_chn RTL: PASS xstate nzega_chn: 9219 clock edges, no unknown control output (390 samples out, 68 error cycles)
+   xstate nzega_chn nzega_chn_final.v: PASS xstate nzega_chn: 9219 clock edges, no unknown control output (390 samples out, 68 error cycles)
+   latency: PASS latency: worst 8 cycles (channel 0) over 962 words, limit 12
+   PASS hold_buffer_area split_tree: 3.46 % of cell area (4427 cells, 272.7 of 7888.8 um2), limit under 10 %, counted by instance names matching ^hold[0-
+   PASS slvt_share split_tree: 19.5 % of cells (9164 of 47105, taps and fill aside), limit 32 %
+   PASS utilization split_tree: 53.9 % of the core less macros and halos (7889 of 14626 um2), 67.4 % with the macros, target 54 %
+   PASS hold_buffer_area nzega_chn: 3.55 % of cell area (1138 cells, 71.0 of 1998.5 um2), limit under 8 %, counted by instance names matching ^hold[0-9]+
+   PASS slvt_share nzega_chn: 17.6 % of cells (2196 of 12484, taps and fill aside), limit 32 %
+   PASS flat func SS: setup WNS 10.7 ps, TNS 0.0 ps, hold WNS 20.8 ps, 195 drivers without parasitics (195 unloaded), 0 partly
+   PASS flat func FF: setup WNS 183.5 ps, TNS 0.0 ps, hold WNS 7.7 ps, 195 drivers without parasitics (195 unloaded), 0 partly
+   PASS flat shift SS: setup WNS 4236.1 ps, TNS 0.0 ps, hold WNS 20.8 ps, 195 drivers without parasitics (195 unloaded), 0 partly
+   PASS flat shift FF: setup WNS 4559.6 ps, TNS 0.0 ps, hold WNS 7.7 ps, 195 drivers without parasitics (195 unloaded), 0 partly
+   PASS clock report: every check passed, see build/checks/flat/clock_report.rst
+   own checks: all passed
+
+The top's sign-off gives setup +6.5 ps at SS (``ant0_i[15]`` into
+``u_tree0``), hold +7.7 ps at FF, 298.8 mW in all and 6.47 mW in its own
+cells, IR drops of 1.33% on VDD and 1.11% on VSS, and no DRC violation on
+its sampled windows. The clock report passes with the latest sink at
+594.0 ps at SS, 1.0 ps inside the limit, a skew of 77.5 ps at SS and
+77.0 ps at FF and the latency match within 1.7 ps; the report that the
+main working build wrote from run 49's layouts equals run 50's byte for
+byte. The next table compares the top's own cells by class with run 43
+(``power_run43_nzega_chn.rst``, ``power_run50_nzega_chn.rst``).
+
+================  ========  ========  ========
+Class             Run 43    Run 50    Change
+                  (mW)      (mW)      (mW)
+================  ========  ========  ========
+logic             2.274     2.322     +0.048
+register          1.788     1.671     -0.117
+repair buffer     1.289     1.164     -0.125
+clock tree        1.054     1.043     -0.011
+hold buffer       0.264     0.169     -0.095
+clock gate        0.100     0.099     -0.001
+total             6.769     6.468     -0.301
+================  ========  ========  ========
+
+Run 50's top has 1,138 hold buffers where run 43's had 1,402, and 1,643
+repair buffers where it had 1,767. The registers are the same 1,794 flops
+and draw 0.117 mW less; the table does not split that change further. The
+partition's table of run 50 equals run 43's.
+
+``make handoff`` then built the hand-off in the same clone, and the
+hand-off checks ran there at commit 45d11b5, which changes only the timing
+view check. ``make check-handoff`` passes 26 of its 28 checks and fails
+the top's SS and TT timing views. The resolved constraints load without
+the helper and time the same worst slacks and port slacks as the source
+constraints in all twelve cases, the top's ``func`` setup at SS at
++6.50 ps as sign-off gives. The partition's views match its layout within
+1.3, 1.0 and 0.8 ps at SS, TT and FF, and the top's FF view within 4.1 ps,
+but the top's SS and TT views give ``chan_ready`` 8.9 and 5.5 ps more setup
+slack than the layout, against the check's 5 ps. Every other port of the
+top lies within 2 ps.
+
+The cause was traced in the layout. The worst setup paths from
+``chan_ready`` run through an adder of the output stage's skid count
+(``_17393_``, a ``FAx1``) from its ``CON`` output to its ``SN`` output, an
+arc that the ASAP7 full and half adders carry beside their input arcs. At
+SS the four worst paths to ``u_output.skid_count[2]`` take that arc, with
+1,000.7, 1,003.7, 1,007.9 and 1,009.3 ps of slack at zero input delay,
+and the view's two figures, 1,009.6 ps for a falling and 1,009.8 ps for a
+rising input, are those of the worst paths that avoid it. The view writer
+therefore leaves out the paths through an output-to-output arc. Keeping
+the top's synthesis off the adders would remove the arc, but it rebuilds
+the top, so release 1.1 lists the miss instead (``own:timing_view``).
+
+The same tracing found a fault in the check itself: the loop that cleared
+a port's delays reused the variable that held the port's clock, so every
+port of the top was set against ``hclk``, the session's last clock. Commit
+45d11b5 times each port from its own clock, and the scan outputs from
+``hclk``. On run 50 both versions give the same differences; the top's
+figures of runs 30 and 43 were measured on hclk paths.
+
+``make check-bad-inputs``, ``check-bad-clocks``, ``check-bad-budgets`` and
+``check-handoff-bad`` ran in the same clone on run 50's layouts, and each
+failed every faulty input as it must (integration notes, section 12.3).
+``make derive-budgets`` on run 50's top fails 9 of its 10 groups, as
+section 7 gives. Pictures of the routed top (``nzega_chn_route.png``) and
+partition (``split_tree_route.png``, unchanged since run 43) are in this
+folder.
+
+7. Not checked and open
 =======================
 
-Flat timing of run 43 fails, as section 4 gives, so release 1.1 is not
-closed. It stands in ``signoff/pending`` as ``own:flat_timing``, beside
-``own:budgets`` and ``own:mutants`` for the two items that follow. The port budgets derived from run 43's top lie beyond the budgets in
-force for the maxima of ``ant_*``, ``link_*`` and ``stat_*`` and the
-minima of ``link_*``, ``stat_*`` and ``scan_out*``, as they did on release
-1.0's top. Re-signing the partition at the derived figures left its antenna
-window closed by 2.3 ps at best (runs 34 and 35), so release 1.0's budgets
-stand. One partition mutant survives, a bit of a stage-6 lower-result word
-held at 1, and the benches are locked as released, so no test was added.
-The top's DRC ran on the sign-off command's sampled windows, LVS on ASAP7
-extracts no devices, and every timing, power and IR figure rests on
-typical-only SRAM views, so they are estimates.
+Release 1.1 is not closed: ``make check-handoff`` fails the top's SS and
+TT timing views on ``chan_ready`` (section 6). It stands in
+``signoff/pending`` as ``own:timing_view``, beside ``own:budgets`` and
+``own:mutants`` for the two items that follow. The port budgets derived
+from run 50's top lie beyond the budgets in force for the maxima of
+``ant_*``, ``link_ready``, ``link_*`` and ``stat_*`` and the minima of
+``link_*`` and ``scan_out*``, as they did on release 1.0's top and on run
+43's. Re-signing the partition at the derived figures missed hold by
+7.3 ps (run 34) or closed with 2.3 ps of setup and a tree 30 ps later (run
+35), so release 1.0's budgets stand, and flat timing, which passes, checks
+the interface. One partition mutant survives, a bit of a stage-6
+lower-result word held at 1, and one top mutant (``u_ahb.finish``), and
+the benches are locked as released, so no test was added.
+
+The latest flat sink, 594.0 ps against 595 ps, leaves 1.0 ps; the ECO
+trims a partition pin only from 2 ps past its aim, and sign-off's
+extraction reads the sinks 6.6 ps later than the flow's. The partition's
+routing and ECO stages keep the reference register of their first reading
+(section 5). The top's DRC ran on the sign-off command's sampled windows,
+LVS on ASAP7 extracts no devices, and every timing, power and IR figure
+rests on typical-only SRAM views, so they are estimates.

@@ -21,6 +21,10 @@ the router's violations. Cell area counts standard cells without taps and
 fill. Figures rest on the typical-only
 SRAM timing views, so they are estimates. Run 3 used a stand-in partition
 view of the planned size, so only its top-level paths mean anything.
+The sign-off rows of runs 44, 47 and 49 come from the sign-off command's
+timing, clock and placement checks alone, so their DRC is not run. Run
+48's top stopped with the machine before its figures were kept, and only
+its failed electrical check was read; run 46's figures were not kept.
 
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovfl   DRC        Cell area (um2)
@@ -100,6 +104,15 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 42    nzega_chn   f690113       sign-off    +7.7       0.0       +8.9        0      0          1806
 43    split_tree  a1b78f8       sign-off    +17.6      0.0       +7.1        0      0          7814
 43    nzega_chn   a1b78f8       sign-off    +2.6       0.0       +9.4        0      0          1828
+44    nzega_chn   uncommitted   sign-off    +11.7      0.0       +10.2       n/a    not run    not recorded
+45    split_tree  uncommitted   ECO         +10.6      0.0       +3.9        0      0          7846
+46    nzega_chn   uncommitted   ECO         not kept   not kept  not kept    n/a    n/a        not recorded
+47    nzega_chn   uncommitted   sign-off    +5.8       0.0       +9.4        n/a    not run    1752
+48    split_tree  1a355fa       sign-off    +17.6      0.0       +7.1        0      0          7814
+48    nzega_chn   1a355fa       sign-off    not kept   not kept  not kept    n/a    not kept   not kept
+49    nzega_chn   98e0d45       sign-off    +6.5       0.0       +7.7        n/a    not run    1771
+50    split_tree  98e0d45       sign-off    +17.6      0.0       +7.1        0      0          7814
+50    nzega_chn   98e0d45       sign-off    +6.5       0.0       +7.7        0      0          1771
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -145,7 +158,8 @@ The records below give the cause and the fix of each deciding run.
 * The partition's latency published at the clock pin transition that the
   top of run 30 delivers, and a clock report that repeats byte for byte on
   the same layouts (``clock_transition.rst``)
-* Runs 31 to 43, the power recovery of release 1.1, its clean runs and the
-  tables of power by cause before and after (``release-1.1.rst``,
+* Runs 31 to 50, the power recovery of release 1.1, the channel outputs'
+  padding, its clean runs and the tables of power by cause before and
+  after (``release-1.1.rst``,
   ``power_run30_split_tree.rst``, ``power_run30_nzega_chn.rst``,
   ``power_run43_split_tree.rst``, ``power_run43_nzega_chn.rst``)
