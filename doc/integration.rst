@@ -992,9 +992,10 @@ its figure and cause.
 * The top's SS and TT timing views are 8.9 and 5.5 ps optimistic on
   ``chan_ready``, beyond the 5 ps of ``make check-handoff``, because the
   view writer leaves out the paths through a full adder's ``CON`` to ``SN``
-  arc (section 10). Keeping the top's synthesis off those adders would
-  remove the arc from the design, at the cost of a rebuilt and re-signed
-  top; release 1.1 does not do so.
+  arc (section 10). A top synthesized without full adders (run 51) gave
+  views within 1.3 ps of its layout, but its cells drew 7.22 mW against
+  the 6.8 mW goal, so release 1.1 keeps the adders. Keeping them out of the
+  port paths alone is untried.
 * The budgets in force are those of release 1.0, derived on the top of run
   15, and are not changed in release 1.1. Derived again from the top of run
   50 by ``make derive-budgets``, 9 of the 10 groups fail (section 6). The

@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. release-1.1.rst
-.. Power recovery and flat timing of release 1.1, runs 31 to 50
+.. Power recovery and flat timing of release 1.1, runs 31 to 51
 .. ==========================================================================
 
 ====================================================================
-Nzega-CHN release 1.1: power recovery and flat timing, runs 31 to 50
+Nzega-CHN release 1.1: power recovery and flat timing, runs 31 to 51
 ====================================================================
 
 1. Where the power went
@@ -225,6 +225,8 @@ Run   Change                                                     Result
       scan case lifted; commit 98e0d45 on run 43's partition     electrical passes; flat timing func SS +10.7 ps,
                                                                  FF hold +7.7 ps; latest flat sink 594.0 ps
 50    release run of commit 98e0d45 from a fresh clone           section 6
+51    the top synthesized without full adders, run 50's          views within 1.3 ps; top cells 7.22 mW against
+      partition                                                  6.8 mW; dropped (section 6)
 ====  =========================================================  ===================================================
 
 Runs 44 and 47 ran the sign-off command's timing, power and clock checks
@@ -365,9 +367,18 @@ SS the four worst paths to ``u_output.skid_count[2]`` take that arc, with
 1,000.7, 1,003.7, 1,007.9 and 1,009.3 ps of slack at zero input delay,
 and the view's two figures, 1,009.6 ps for a falling and 1,009.8 ps for a
 rising input, are those of the worst paths that avoid it. The view writer
-therefore leaves out the paths through an output-to-output arc. Keeping
-the top's synthesis off the adders would remove the arc, but it rebuilds
-the top, so release 1.1 lists the miss instead (``own:timing_view``).
+therefore leaves out the paths through an output-to-output arc.
+
+Run 51 tested that cause: the top synthesized with the full adders kept
+out of the mapping, on run 50's partition, through its ECO, with the
+sign-off command's timing, clock, placement, electrical and power checks.
+Its views then match the layout within 1.3, 1.0 and 0.7 ps at SS, TT and
+FF, which confirms the cause, and timing passes (setup +9.8 ps, hold
++9.0 ps), but its cells grow from 1,771 to 1,913 um2 and draw 7.22 mW
+against the 6.8 mW goal, 0.87 mW more combinational power than run 50. So
+the change was dropped, and release 1.1 lists the miss
+(``own:timing_view``). Keeping the adders out of the few port paths only,
+in synthesis or by an ECO, is untried.
 
 The same tracing found a fault in the check itself: the loop that cleared
 a port's delays reused the variable that held the port's clock, so every
