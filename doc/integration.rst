@@ -56,9 +56,10 @@ fail.
 The next table lists the views with the target that builds them, the check
 that judges them and its result on the hand-off of run 50 and of run 30
 (release 1.0), on which ``make check-handoff`` passed every check at both
-levels. On run 50 they ran in the same clone at commit 45d11b5,
-which changes only the timing view check and documents, and every check
-passed but the top's timing views at SS and TT. Every
+levels. On run 50 the hand-off was built in the release clone at commit
+98e0d45, the checks ran there, and the timing view checks ran again at
+commit 45d11b5, which changes only that check; every check passed but the
+top's timing views at SS and TT, which fail in both versions. Every
 timing view and the published latency rest on the typical-only SRAM views,
 so their figures are estimates.
 

@@ -347,11 +347,46 @@ repair buffers where it had 1,767. The registers are the same 1,794 flops
 and draw 0.117 mW less; the table does not split that change further. The
 partition's table of run 50 equals run 43's.
 
-``make handoff`` then built the hand-off in the same clone, and the
-hand-off checks ran there at commit 45d11b5, which changes only the timing
-view check. ``make check-handoff`` passes 26 of its 28 checks and fails
-the top's SS and TT timing views. The resolved constraints load without
-the helper and time the same worst slacks and port slacks as the source
+``make handoff`` then built the hand-off in the same clone at 98e0d45,
+and ``make -k check-handoff`` ran there. The six timing view checks ran
+again at commit 45d11b5, which changes only that check, and
+``check-handoff-bad`` ran at 45d11b5 too. ``make check-handoff`` passes
+26 of its 28 checks and fails the top's SS and TT timing views. Its lines
+follow, the timing view lines from 45d11b5, cut at 150 characters.
+
+.. code-block:: text
+
+   PASS split_tree files: 17 files present
+   PASS split_tree lef: 130 pins with direction and layers as in the layout, 174.366 x 150.66 um
+   PASS split_tree gds: top cell split_tree, extent 174.366 x 150.660 um
+   PASS split_tree latency: SS 222.6 to 329.1 ps, TT 167.7 to 248.6 ps, FF 136.1 to 203.7 ps
+   PASS netlist split_tree: 47111 instances linked, 0 unannotated and 0 partly annotated loaded drivers (43 drivers without load), func and shift constra
+   PASS nzega_chn files: 18 files present
+   PASS nzega_chn lef: 290 pins with direction and layers as in the layout, 390.744 x 325.35 um
+   PASS nzega_chn gds: top cell nzega_chn, extent 390.744 x 325.350 um, 4 placements of split_tree with 483276 shapes of its own
+   PASS nzega_chn latency: SS 424.6 to 521.0 ps, TT 303.1 to 371.8 ps, FF 226.2 to 287.5 ps
+   PASS netlist nzega_chn: 12495 instances linked, 0 unannotated and 0 partly annotated loaded drivers (23 drivers without load), func and shift constrai
+   PASS resolved constraints split_tree func SS: setup +17.60 ps and hold +19.71 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, limit
+   PASS resolved constraints split_tree func TT: setup +65.27 ps and hold +10.73 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, limit
+   PASS resolved constraints split_tree func FF: setup +92.50 ps and hold +7.10 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, limit 
+   FAIL timing view nzega_chn SS: 1 ports differ, 562 slacks over 282 ports, worst difference 8.9 ps, limit 5.0 ps
+   FAIL timing view nzega_chn TT: 1 ports differ, 562 slacks over 282 ports, worst difference 5.5 ps, limit 5.0 ps
+   PASS timing view nzega_chn FF: 562 slacks over 282 ports, worst difference 4.1 ps, limit 5.0 ps
+   PASS timing view split_tree TT: 252 slacks over 126 ports, worst difference 1.0 ps, limit 5.0 ps
+   PASS timing view split_tree FF: 252 slacks over 126 ports, worst difference 0.8 ps, limit 5.0 ps
+   PASS timing view split_tree SS: 252 slacks over 126 ports, worst difference 1.3 ps, limit 5.0 ps
+   PASS resolved constraints split_tree shift SS: setup +5359.82 ps and hold +24.02 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, li
+   PASS resolved constraints split_tree shift TT: setup +5537.61 ps and hold +13.36 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, li
+   PASS resolved constraints split_tree shift FF: setup +5633.23 ps and hold +7.74 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, lim
+   PASS resolved constraints nzega_chn func SS: setup +6.50 ps and hold +20.84 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, limit 1
+   PASS resolved constraints nzega_chn func TT: setup +115.19 ps and hold +12.19 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, limit
+   PASS resolved constraints nzega_chn func FF: setup +181.87 ps and hold +7.71 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, limit 
+   PASS resolved constraints nzega_chn shift SS: setup +4388.39 ps and hold +28.76 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, lim
+   PASS resolved constraints nzega_chn shift TT: setup +4548.55 ps and hold +18.56 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, lim
+   PASS resolved constraints nzega_chn shift FF: setup +4640.23 ps and hold +10.87 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, lim
+
+The resolved constraints load without the
+helper and time the same worst slacks and port slacks as the source
 constraints in all twelve cases, the top's ``func`` setup at SS at
 +6.50 ps as sign-off gives. The partition's views match its layout within
 1.3, 1.0 and 0.8 ps at SS, TT and FF, and the top's FF view within 4.1 ps,
