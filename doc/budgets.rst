@@ -204,30 +204,31 @@ corner. On release 1.0's own top (run 30) it puts the maxima of
 ``ant_*`` (712.3 ps), ``link_*`` (610.9 ps) and ``stat_*`` (665.8 ps)
 beyond their budgets, and the ``scan_out*`` minimum at -15.8 ps, while flat
 timing of that release closed. The next table gives the derivation on the
-top of release 1.1 (run 50), in ps, against the budgets in force.
+top of release 1.1 (run 53), in ps, against the budgets in force.
 
 ==================  =====  ===========  ===========  ===========  ===========
 Ports               Dir.   Derived max  Budget max   Derived min  Budget min
 ==================  =====  ===========  ===========  ===========  ===========
-``ant_*``           in     697.0        680          5.3          0
-``rst_n``           in     425.4        560          55.8         0
-``cfg_*`` inputs    in     477.1        505          29.9         0
-``link_ready``      in     208.8        195          5.2          0
-``scan_in*``        in     486.9        510          21.4         0
+``ant_*``           in     693.0        680          4.7          0
+``rst_n``           in     424.7        560          55.7         0
+``cfg_*`` inputs    in     477.3        505          29.9         0
+``link_ready``      in     208.7        195          5.3          0
+``scan_in*``        in     486.3        510          20.8         0
 ``scan_en``         in     none         400          none         0
-``cfg_rdata*``      out    516.3        555          87.3         0
-``link_*``          out    601.9        595          -12.3        0
-``stat_*``          out    647.1        625          8.8          0
-``scan_out*``       out    506.5        570          -26.3        0
+``cfg_rdata*``      out    516.0        555          87.3         0
+``link_*``          out    602.2        595          -11.8        0
+``stat_*``          out    647.2        625          9.1          0
+``scan_out*``       out    506.6        570          -25.0        0
 ==================  =====  ===========  ===========  ===========  ===========
 
 On the top of run 43 the same derivation gave 700.4 ps for the antenna
 maximum, 183.8 ps for ``link_ready``, 609.6 and -4.7 ps for the link
 outputs, 641.1 and -0.1 ps for the status outputs and -39.9 ps for the
-scan output minimum. Run 50's top was built against the same partition
-with the flow changes of runs 44 to 49, and the figures moved by up to
-25 ps between the two tops, which shows again that the budgets are not a
-fixed point.
+scan output minimum, and on the top of run 50 697.0 ps for the antenna
+maximum. Runs 50 and 53 were built against the same partition with the
+flow changes of runs 44 to 49 (and run 53 with the ECO of section 7 of
+Nzega-CHN release 1.1), and the figures moved by up to 25 ps between these
+tops, which shows again that the budgets are not a fixed point.
 
 The antenna maximum carries the top's own hold padding, which the top adds
 to meet the partition's minimum of 0, and the output figures carry the

@@ -20,15 +20,18 @@ its north edge, and is configured over AHB-Lite on its west edge. Its function
 is defined in the Nzega-CHN channelizer specification, and its ports,
 registers and access rules in Nzega-CHN interface.
 
-Release 1.1 is commit 98e0d45, and its release run is run 50, which builds
-both levels from a clean clone of that commit. The figures of this document
-come from run 50 unless the text names another run. Sign-off passes on run
-50 at both levels, with 28 checks passed in the partition and 29 at the
-top, and every project check passes, flat timing included. The other checks
-do not apply to the block, for example the antenna check, because ASAP7 has
-no antenna rules. The items still open are those of section 11. The
-partition of run 50 is the layout of run 43 byte for byte, so a partition
-figure that names run 43 holds for run 50 too.
+Release 1.1 is built from commit 882a332, and its release run is run 53,
+which builds both levels from a clean clone of that commit. The figures of
+this document come from run 53 unless the text names another run. Sign-off
+passes on run 53 at both levels, with 27 checks passed in the partition and
+28 at the top. The lock check, which compares the project with its locked
+files, had nothing to compare in the release clone and passes at the same
+commit beside them. Every project check and every hand-off check passes,
+flat timing included. The other checks do not apply to the block, for
+example the antenna check, because ASAP7 has no antenna rules. The items
+still open are those of section 11. The partition of run 53 is the layout
+of run 43 byte for byte, as run 50's was, so a partition figure that names
+run 43 or run 50 holds for run 53 too.
 
 Release 1.1 draws less power than release 1.0 (commit b107cb4, run 30) with
 the same function, ports, outline and budgets. Each half-band stage of the
@@ -38,7 +41,9 @@ free-running flops. The partition's SRAM clock pins are fed one level higher
 in its tree, a clock buffer beside its ``dsp_clk`` pin takes the wire to the
 tree's root, and its hold repair may use the kit's delay cells except on
 the antenna inputs. The top charges each partition its own sign-off power
-in its power and IR analysis. Section 4 gives the power of both releases.
+in its power and IR analysis, and its ECO replaces the full adders on its
+port paths by gates of the same function, so that its timing views carry
+every port path (section 10). Section 4 gives the power of both releases.
 
 2. Hand-off views
 =================
@@ -54,12 +59,11 @@ other views are in place. ``make check-handoff`` checks every view, and
 fail.
 
 The next table lists the views with the target that builds them, the check
-that judges them and its result on the hand-off of run 50 and of run 30
+that judges them and its result on the hand-off of run 53 and of run 30
 (release 1.0), on which ``make check-handoff`` passed every check at both
-levels. On run 50 the hand-off was built in the release clone at commit
-98e0d45, the checks ran there, and the timing view checks ran again at
-commit 45d11b5, which changes only that check; every check passed but the
-top's timing views at SS and TT, which fail in both versions. Every
+levels. On run 53 the hand-off was built in the release clone at commit
+882a332, and every check passed there. On run 50 the top's timing views had
+failed at SS and TT (section 10). Every
 timing view and the published latency rest on the typical-only SRAM views,
 so their figures are estimates.
 
@@ -71,7 +75,7 @@ so their figures are estimates.
      - File in ``build/handoff/LEVEL``
      - Built by
      - Check (``make check-handoff``)
-     - Result, run 50
+     - Result, run 53
      - Result, run 30
    * - GDS
      - ``LEVEL.gds``
@@ -98,10 +102,10 @@ so their figures are estimates.
      - ``check-view-LEVEL-CORNER``: setup and hold slack through every port,
        each at zero delay from its clock, in the routed layout with its
        parasitics and in a wrapper around the view, within 5 ps
-     - Pass in the partition at every corner, worst difference 1.3, 1.0
-       and 0.8 ps. At the top, fail at SS and TT on ``chan_ready`` by 8.9
-       and 5.5 ps, pass at FF with 4.1 ps on the same port; every other
-       port within 2 ps (section 10).
+     - Pass at every corner. Worst difference 1.3, 1.0 and 0.8 ps in the
+       partition and 1.3, 1.0 and 0.5 ps at the top (SS, TT, FF). On run
+       50 the top failed at SS and TT on ``chan_ready`` by 8.9 and 5.5 ps
+       (section 10).
      - Pass at every corner. Worst difference 0.9, 0.7 and 0.5 ps in the
        partition and 1.3, 1.0 and 0.7 ps at the top (SS, TT, FF).
    * - Clock latency
@@ -116,14 +120,14 @@ so their figures are estimates.
      - ``netlist-LEVEL``
      - ``check-netlist-LEVEL``: linked with the cell views, the top with the
        partition's abstract and SS view, every instance resolved
-     - Pass, 47,111 instances in the partition and 12,495 at the top.
+     - Pass, 47,111 instances in the partition and 12,457 at the top.
      - Pass, 47,849 instances in the partition and 12,759 at the top.
    * - SPEF
      - ``LEVEL.spef``
      - ``views-LEVEL``, SS session
      - ``check-netlist-LEVEL``: read on the netlist with every driver of a
        loaded net annotated
-     - Pass, sign-off's SPEF. 43 and 23 drivers without a load have no
+     - Pass, sign-off's SPEF. 43 and 22 drivers without a load have no
        parasitics.
      - Pass. 33 and 22 drivers without a load have no parasitics.
    * - Source SDC
@@ -143,7 +147,7 @@ so their figures are estimates.
        the same worst setup and hold slack, slack through every port and
        commands as the source constraints give in the same kind of session
      - Pass in all twelve cases, with no difference in any slack. With
-       sign-off's SPEF the top's ``func`` setup at SS is +6.50 ps, as
+       sign-off's SPEF the top's ``func`` setup at SS is +12.12 ps, as
        sign-off gives.
      - Pass in all twelve cases, with no difference in any slack
        (section 2.1).
@@ -157,14 +161,14 @@ so their figures are estimates.
      - ``clock_report.rst`` (top only)
      - copy of ``runs/clock_report.rst``
      - ``check-files-nzega_chn``: present and not empty
-     - Pass. The hand-off carries the report of run 50.
+     - Pass. The hand-off carries the report of run 53.
      - Pass. The hand-off carries the report that ``make clock-report``
        wrote on the layouts of run 30 (section 5).
 
 Each check was also run on a faulty copy of its input, which it failed as
-the next table gives. ``make check-handoff-bad`` on the hand-off of run 50's
-layouts, at commit 45d11b5, failed every one of them as it must, as it had
-on runs 30 and 43.
+the next table gives. ``make check-handoff-bad`` on the hand-off of run 53's
+layouts, in the release clone, failed every one of them as it must, as it
+had on runs 30, 43 and 50.
 
 ===============================  =================================================
 Faulty input                     Result
@@ -253,17 +257,17 @@ The reference register and the top's chip offset are measured anew in each
 session, so they differ between modes and corners at both levels. A file is
 valid only with the hand-off netlist and SPEF it was resolved with. The next
 table gives the chip offset in the top's resolved constraints of mode
-``func`` on the hand-offs of runs 30 and 50, beside the offset of the same
+``func`` on the hand-offs of runs 30 and 53, beside the offset of the same
 runs' sign-off sessions. Run 30's hand-off was resolved on the flow's own
-extraction, run 50's on sign-off's.
+extraction, run 53's on sign-off's.
 
 ======  ================  ================  ================  ================
-Corner  Resolved, run 30  Sign-off, run 30  Resolved, run 50  Sign-off, run 50
+Corner  Resolved, run 30  Sign-off, run 30  Resolved, run 53  Sign-off, run 53
         (ps)              (ps)              (ps)              (ps)
 ======  ================  ================  ================  ================
 SS      89.3              83.3              83.9              83.9
 TT      83.7              78.6              74.6              74.6
-FF      67.6              63.0              57.0              57.0
+FF      67.6              63.0              56.9              56.9
 ======  ================  ================  ================  ================
 
 On run 30 the difference comes from the parasitics. The hand-off SPEF is the flow's
@@ -340,11 +344,11 @@ row (0.27 um) short of its south and north edges, because the wells and
 implants of the cells reach past their row. The GDS of run 30 spans exactly
 the die at both levels (0 to 390.744 um by 0 to 325.35 um at the top), and
 no shape of the block lies outside its abstract. The same check of the GDS
-of run 50 spans its die exactly as well (``make check-handoff``). The partition's
+of run 53 spans its die exactly as well (``make check-handoff``). The partition's
 core lies 1.08 um inside its edge.
 
 The top's signal pins are placed by edge as the next table gives, with the
-spans of the pin centres in run 50. The pins are at least 0.096 um apart,
+spans of the pin centres in run 53. The pins are at least 0.096 um apart,
 and their order along each edge is fixed by Nzega-CHN top-level floorplan,
 section 5.
 
@@ -405,32 +409,33 @@ top charges each partition the sign-off power of the same run at its M6
 pins, and the partitions' share is counted in the top's SRAM power. Cell
 power is the total less the SRAMs, that is, the standard cells and the
 clock tree. The next table gives the power of release 1.0 (run 30) and
-release 1.1 (run 50) beside the goals that the sign-off configuration sets
+release 1.1 (run 53) beside the goals that the sign-off configuration sets
 for release 1.1.
 
 ==============  ==================  ==========  ===========  ===============
-Level           Figure              Run 30      Run 50       Goal
+Level           Figure              Run 30      Run 53       Goal
 ==============  ==================  ==========  ===========  ===============
 ``split_tree``  total               66.4 mW     61.1 mW      \-
 ``split_tree``  SRAMs               37.8 mW     37.8 mW      \-
 ``split_tree``  cell power          28.6 mW     23.3 mW      at most 25.0 mW
-``nzega_chn``   total               320.4 mW    298.8 mW     at most 307 mW
+``nzega_chn``   total               320.4 mW    298.5 mW     at most 307 mW
 ``nzega_chn``   SRAMs and           313.7 mW    292.4 mW     \-
                 partitions
-``nzega_chn``   cell power          6.7 mW      6.47 mW      at most 6.8 mW
+``nzega_chn``   cell power          6.7 mW      6.15 mW      at most 6.8 mW
 ==============  ==================  ==========  ===========  ===============
 
 The top of run 30 charged each partition 65.6 mW, the partition's sign-off
 power of run 10, and its sign-off gave 317.1 mW. The run 30 figures of the
 top in the table add the 0.8 mW by which each partition's own sign-off
-power of run 30 exceeded that, as the goals of release 1.1 count them. The top of run 50 charged each partition its 61.1 mW of the same run, and
-its goals check passes. Both
+power of run 30 exceeded that, as the goals of release 1.1 count them. The top of run 53 charged each partition its 61.1 mW of the same run, and
+its goals check passes. The top of run 50 drew 6.47 mW in its cells; run
+53's ECO repair chose fewer SLVT cells (Nzega-CHN release 1.1, section 7). Both
 releases take the power on the same workload, so the figures compare
 directly. The
 SRAMs' share rests on their typical Liberty power and the fixed figures, so
 every power figure is an estimate.
 
-The next table gives the static drops of run 50, from each level's
+The next table gives the static drops of run 53, from each level's
 analysis at its own sign-off power.
 
 ==============  =====================  =====================  ===========
@@ -478,14 +483,14 @@ offset, the chip edge less the mean, to the antenna and ``chan_ready``
 inputs, and take it off the minimum delay of the channel outputs. No mean
 is typed in. The next table gives the edge, the mean ``dsp_clk`` arrival
 at the top's registers and the offset in the sign-off sessions of the top
-of run 50.
+of run 53.
 
 ======  ==============  ===========  ===========
 Corner  Chip edge (ps)  Mean (ps)    Offset (ps)
 ======  ==============  ===========  ===========
 SS      595.0           511.1        83.9
 TT      439.4           364.8        74.6
-FF      338.3           281.3        57.0
+FF      338.3           281.4        56.9
 ======  ==============  ===========  ===========
 
 Flat timing reads the same constraints on the whole design, where the
@@ -493,12 +498,12 @@ partitions' registers raise the mean, so its offset is smaller by as much
 and its edge lands at the same absolute time.
 
 The constraints drive the clock pin with ``BUFx4_ASAP7_75t_R``. With that
-driver the flow's clock report of run 50 gives the latest sink at 587.4 ps
+driver the flow's clock report of run 53 gives the latest sink at 587.6 ps
 at SS with the late derate (in ``u_tree1``) and the earliest early arrival
-at 479.5 ps, where a partition's registers are counted at its pin's late
-arrival plus its published latency. The top's own registers lie at 529.3
-to 545.4 ps, its SRAM clock pins at 516.1 to 558.4 ps, and the four
-partition pins at 256.9 to 258.3 ps. The 107.9 ps between the earliest and
+at 479.8 ps, where a partition's registers are counted at its pin's late
+arrival plus its published latency. The top's own registers lie at 529.9
+to 546.2 ps, its SRAM clock pins at 516.4 to 558.8 ps, and the four
+partition pins at 257.2 to 258.5 ps. The 107.8 ps between the earliest and
 the latest sink mixes early and late arrivals and holds the partition's
 whole published spread of 106.5 ps, so it is not the skew that the
 specification limits. The clock report below gives that skew from the late
@@ -507,10 +512,10 @@ accounted for about 33 ps at SS (the top's latest register at 534.4 ps
 without it and 567.9 ps with it), so a stronger chip driver makes the whole
 tree earlier by up to that much.
 
-Sign-off's clocks check of the top passes on run 50 in both modes, 16 of
+Sign-off's clocks check of the top passes on run 53 in both modes, 16 of
 16 items. The slowest clock transition is 27.3 ps at TT (at
 ``u_counters.gen_count[3].counter[22]``), against at most 60 ps. The
-``dsp_clk`` port registers lie within 7.3 ps of their mean at SS, against
+``dsp_clk`` port registers lie within 7.7 ps of their mean at SS, against
 at most 44.4 ps, and the
 latest of them is ``u_output.chan_valid``. The means in the table above come
 from the same report.
@@ -526,7 +531,7 @@ is the slowest of the four in flat timing rounded up to the next whole
 picosecond, and 1 ps more, because the top is then rebuilt against the
 views (split_tree clock latency and budgets, section 6). Release 1.1
 publishes at 20, 15 and 12 ps, from the 18.7, 13.2 and 10.7 ps that the top
-of run 42 delivered, and the tops of runs 43 and 50 were built against
+of run 42 delivered, and the tops of runs 43, 50 and 53 were built against
 these views.
 The transition stands beside the latency in the comment at the head of
 each timing view, in the abstract's comment (SS figures) and in the
@@ -540,7 +545,7 @@ figures, from its pin to every register and SRAM clock pin.
 Corner  Delivered         Published         Minimum (ps)  Maximum (ps)  Mean (ps)
         transition (ps)   transition (ps)
 ======  ================  ================  ============  ============  ============
-SS      18.0 to 18.6      20.0              222.6         329.1         272.6
+SS      18.0 to 18.7      20.0              222.6         329.1         272.6
 TT      12.5 to 13.1      15.0              167.7         248.6         203.3
 FF      10.1 to 10.7      12.0              136.1         203.7         164.0
 ======  ================  ================  ============  ============  ============
@@ -548,22 +553,22 @@ FF      10.1 to 10.7      12.0              136.1         203.7         164.0
 The top's own ``latency.txt`` gives the top's figures, from the block's pin
 to the top's own registers and SRAM clock pins, and the arrival at the four
 partitions' ``dsp_clk`` pins. A partition's registers lie at the pin's
-arrival plus the partition's latency. The top's ``latency.txt`` of run 50
-gives 424.6 to 521.0 ps at SS, 303.1 to 371.8 ps at TT and 226.2 to
-287.5 ps at FF.
+arrival plus the partition's latency. The top's ``latency.txt`` of run 53
+gives 424.9 to 521.3 ps at SS, 303.2 to 372.0 ps at TT and 226.4 to
+287.6 ps at FF.
 
 Flat timing of both levels must match the partition's published minimum and
 maximum within 20 ps in all four instances. The clock report
 (``runs/clock_report.rst``) gives that match with insertion and skew per
 instance and per SRAM, and the delivered transition beside the published
-one. On run 50 every instance lies within 1.7 ps of the published figures
-at SS and 1.4 ps at FF, the latest sink is at 594.0 ps at SS
-(``u_tree1``, a ``write_word`` register of stage 5), 1.0 ps inside the
+one. On run 53 every instance lies within 1.7 ps of the published figures
+at SS and 1.4 ps at FF, the latest sink is at 594.2 ps at SS
+(``u_tree1``, a ``write_word`` register of stage 5), 0.8 ps inside the
 595 ps limit, and the skew over the whole design is 77.5 ps at SS and
-77.0 ps at FF, SRAM pins included. The flow's own extraction puts that
-sink at 587.4 ps, and its ECO leaves the partition pins untrimmed within
+77.3 ps at FF, SRAM pins included. The flow's own extraction puts that
+sink at 587.6 ps, and its ECO leaves the partition pins untrimmed within
 2 ps of their aim, so the 10 ps that the flow keeps under the limit had
-about 1 ps left in sign-off's extraction (section 11).
+0.8 ps left in sign-off's extraction (section 11).
 
 ``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
 chip's ``dsp_clk`` tree.
@@ -626,39 +631,40 @@ antenna paths of the lower partitions that would reach the pin before the
 partition's mean register arrival, so the antenna minimum stays at 0. The
 top holds ``scan_en`` constant in both modes, so its budget is the 400 ps
 first planned. Against these budgets, sign-off's slack check of the
-partition of run 43, whose layout run 50 repeats, passes at every corner
+partition of run 43, whose layout runs 50 and 53 repeat, passes at every corner
 in both modes, with setup at
 +17.6 ps at SS (``ant_i[15]``) and hold at +7.1 ps at FF (``ant_valid``).
-The top's slack check of run 50 passes, 42 of 42 items, with setup at
-+6.5 ps at SS (``ant0_i[15]`` into ``u_tree0``) and hold at +7.7 ps at FF
-(``u_mixer.c_two[6]`` to the scan input of ``u_mixer.c_negative[6]``).
+The top's slack check of run 53 passes, 42 of 42 items, with setup at
++12.1 ps at SS (``ant0_i[12]`` into ``u_tree0``) and hold at +9.6 ps at FF
+(``u_mixer.product_qc_high[8]`` to the scan input of
+``u_mixer.product_qc_high[7]``).
 
 ``make derive-budgets`` derives the same budgets again by script from the
 routed top, its sign-off parasitics and the partition's views, at SS and
 FF, and compares the worst instance of each port group with the budgets in
 force. A group fails when a derived figure lies beyond its budget, and also
 when the rule (5 ps of margin, rounded outward to 5 ps, a positive minimum
-set to 0) gives a budget other than the one in force. On the top of run 50
-it measured chip offsets of 84.0 ps at SS and 57.0 ps at FF, and 9 of the 10
+set to 0) gives a budget other than the one in force. On the top of run 53
+it measured chip offsets of 84.0 ps at SS and 56.9 ps at FF, and 9 of the 10
 groups fail, as the next table gives in ps. Derived figures are the worst
 pin over the four instances and both corners.
 
 ================  ====  ===========  ==========  ===========  ==========  ========  ========  =======
 Ports             Dir.  Derived max  Budget max  Derived min  Budget min  Rule max  Rule min  Result
 ================  ====  ===========  ==========  ===========  ==========  ========  ========  =======
-``ant_*``         in    697.0        680         5.3          0           705       0         FAIL
-``rst_n``         in    425.4        560         55.8         0           435       0         FAIL
-``cfg_*`` inputs  in    477.1        505         29.9         0           485       0         FAIL
-``link_ready``    in    208.8        195         5.2          0           215       0         FAIL
-``scan_in*``      in    486.9        510         21.4         0           495       0         FAIL
+``ant_*``         in    693.0        680         4.7          0           700       -5        FAIL
+``rst_n``         in    424.7        560         55.7         0           430       0         FAIL
+``cfg_*`` inputs  in    477.3        505         29.9         0           485       0         FAIL
+``link_ready``    in    208.7        195         5.3          0           215       0         FAIL
+``scan_in*``      in    486.3        510         20.8         0           495       0         FAIL
 ``scan_en``       in    no path      400         no path      0           \-        \-        PASS
-``cfg_rdata*``    out   516.3        555         87.3         0           525       0         FAIL
-``link_*``        out   601.9        595         -12.3        0           610       -20       FAIL
-``stat_*``        out   647.1        625         8.8          0           655       0         FAIL
-``scan_out*``     out   506.5        570         -26.3        0           515       -35       FAIL
+``cfg_rdata*``    out   516.0        555         87.3         0           525       0         FAIL
+``link_*``        out   602.2        595         -11.8        0           610       -20       FAIL
+``stat_*``        out   647.2        625         9.1          0           655       0         FAIL
+``scan_out*``     out   506.6        570         -25.0        0           515       -30       FAIL
 ================  ====  ===========  ==========  ===========  ==========  ========  ========  =======
 
-The maxima of ``ant_*`` (at ``u_tree0/ant_q[0]``), ``link_ready`` (at
+The maxima of ``ant_*`` (at ``u_tree0/ant_i[12]``), ``link_ready`` (at
 ``u_tree2/link_ready``), ``link_*`` (at ``u_tree0/link_valid``) and
 ``stat_*`` (at ``u_tree1/stat_drop[0]``) lie beyond their budgets, all at
 SS. So do the minima of ``link_*`` (at ``u_tree0/link_valid``, SS) and
@@ -667,7 +673,8 @@ other failing groups lie within their budgets, and fail only because the
 rule gives another figure. ``scan_en`` has no path, because the top holds
 it at 0. On the top of run 43 the same derivation failed 8 of the 10
 groups, with the antenna maximum at 700.4 ps and ``link_ready`` within its
-budget at 183.8 ps. Section 11 lists the item.
+budget at 183.8 ps, and on the top of run 50 9 of the 10, with the antenna
+maximum at 697.0 ps. Section 11 lists the item.
 
 7. Resets
 =========
@@ -844,7 +851,7 @@ Step   Cells                                            Clock
 Each partition holds 10,477 flops in its chains, against 10,677 in
 release 1.0. The next table gives the length of each chain in a partition
 and through the whole block, and whether it inverts its data, from the scan
-check of run 50. The chains of both levels were traced in full and shifted
+check of run 53. The chains of both levels were traced in full and shifted
 their pattern after exactly the traced number of cycles. The block's eight
 chains hold 43,690 flops in all.
 
@@ -888,15 +895,15 @@ points, found by tests, by the hand-off checks and by the plan's review.
    * - A mutant that changes ``hrdata`` survives the top testbench.
      - A fault on the AHB-Lite read data path could pass the block's
        simulation unseen.
-     - Open. Sign-off's mutants check of run 50 passes and leaves one of the
-       top's mutants alive, as on runs 30 and 43, which inverts ``u_ahb.finish`` in
+     - Open. Sign-off's mutants check of run 53 passes and leaves one of the
+       top's mutants alive, as on runs 30, 43 and 50, which inverts ``u_ahb.finish`` in
        the load enable of the read data register.
    * - A mutant that holds bit 17 of the stage-6 lower-result word 4 at 1
        (``g_lower[4].value[17]`` in ``tree_halfband.sv``) survives the
        partition testbench.
      - A fault on that bit of the stage-6 results could pass the block's
        simulation unseen.
-     - Open. Sign-off's mutants check of run 50 catches 29 of the
+     - Open. Sign-off's mutants check of run 53 catches 29 of the
        partition's 30 mutants, above its limit of 85%, and no test has
        been added for the survivor. The word is one of the write-clocked
        lower-result registers of release 1.1.
@@ -916,25 +923,26 @@ points, found by tests, by the hand-off checks and by the plan's review.
      - The chip must derate the views by 5% as the block's constraints do
        (section 2).
      - Shown by ``check-view-LEVEL-CORNER``, which passed with the derates
-       on runs 30 and 43, and on run 50 but for the top's ``chan_ready``
+       on runs 30, 43 and 53, and on run 50 but for the top's ``chan_ready``
        (next row).
-   * - The top's timing views leave out every path through the arc from a
+   * - The timing view writer leaves out every path through the arc from a
        full adder's ``CON`` output to its ``SN`` output, which the ASAP7
        adders carry beside their input arcs.
-     - The worst setup paths from ``chan_ready`` take that arc in
-       ``_17393_``, an adder of the output stage's skid count. The SS view
-       gives ``chan_ready`` 1,009.6 ps of setup slack at zero input delay
-       where the routed layout gives 1,000.7 ps, the slack of the worst path
-       that avoids the arc; 5.5 ps at TT and 4.1 ps at FF. The chip should
-       time ``chan_ready`` with 9 ps less setup slack than the view gives,
-       or time the top flat. No hold figure and no other port differs by
-       more than 2 ps.
-     - Open. ``check-view-nzega_chn-SS`` and ``-TT`` fail on run 50 (limit
-       5 ps). Until commit 45d11b5 the check set every port of the top
+     - On run 50 the worst setup paths from ``chan_ready`` took that arc in
+       ``_17393_``, an adder of the output stage's skid count, and the
+       top's SS view gave ``chan_ready`` 8.9 ps more setup slack than the
+       routed layout (5.5 ps at TT). A view is exact only where no port's
+       worst path takes the arc.
+     - Fixed for the top in release 1.1. Its ECO replaces the five full
+       adders on its port paths by gates of the same function with input
+       arcs only (``MAJx2`` and ``INVx1``, ``XNOR2x2`` and ``XOR2x2``), and
+       on run 53 its views match the layout within 1.3, 1.0 and 0.5 ps.
+       The partition keeps its three adders on port paths, and its views
+       match within 1.3 ps, so those arcs lie on none of its worst port
+       paths. Until commit 45d11b5 the check set every port of the top
        against ``hclk``, the last clock of the session, by a fault of its
-       own, so the top's figures of runs 30 and 43 are those of hclk paths.
-       The partition has one clock and was not affected. On run 50 both
-       versions give the same differences.
+       own, so the top's figures of runs 30 and 43 are those of hclk
+       paths.
    * - The top's timing view leaves out exceptions with ``-to``, such as the
        bound on ``hresetn`` into the ``dsp_clk`` domain.
      - The view times those paths as single-cycle paths, which is tighter
@@ -942,15 +950,15 @@ points, found by tests, by the hand-off checks and by the plan's review.
      - Kept. The writer warns of it. The reset ports are not judged by the
        view check.
    * - The partition's latency is published at 20, 15 and 12 ps, from the
-       edge that the top of run 42 delivered, and the tops of runs 43 and
-       50 were built against these views (section 5).
+       edge that the top of run 42 delivered, and the tops of runs 43, 50
+       and 53 were built against these views (section 5).
      - A top that delivers a slower transition at a partition pin clocks
        that partition's registers later than published, by about 0.3 ps
        for each picosecond.
      - Kept. The clock report fails a layout of either level whose top
        delivers a slower transition than published, until ``clock_pin.tcl``
-       and the views are renewed. The clock report of run 50 passes, with
-       the top delivering 18.0 to 18.6 ps at SS against the published
+       and the views are renewed. The clock report of run 53 passes, with
+       the top delivering 18.0 to 18.7 ps at SS against the published
        20 ps.
    * - Extraction is not bit-repeatable between sessions.
      - A rebuild gives a SPEF whose coupling capacitances differ in the
@@ -966,8 +974,8 @@ points, found by tests, by the hand-off checks and by the plan's review.
        and the chip offset is 6.0 ps larger (section 2.1).
      - Fixed in release 1.1, whose hand-off carries sign-off's SPEF and
        resolves the constraints with it. Both pass on run 30. Only the top's
-       SS session was traced path by path. On run 50 the resolved
-       constraints with sign-off's SPEF give the top +6.50 ps at SS, as
+       SS session was traced path by path. On run 53 the resolved
+       constraints with sign-off's SPEF give the top +12.12 ps at SS, as
        sign-off does.
 
 The SRAMs (``fakeram7_64x256`` in the partition and ``fakeregfile_32x46``,
@@ -984,26 +992,18 @@ views.
 11. Open items
 ==============
 
-The following items are open. None of them fails a sign-off check or a
-project check of run 50 but the first, which fails two hand-off checks,
-and ``signoff/pending`` holds only the project's own rows for the first
-three (``own:timing_view``, ``own:budgets`` and ``own:mutants``), each with
-its figure and cause.
+The following items are open. None of them fails a sign-off check, a
+project check or a hand-off check of run 53, and ``signoff/pending`` holds
+only the project's own rows for the first two (``own:budgets`` and
+``own:mutants``), each with its figure and cause.
 
-* The top's SS and TT timing views are 8.9 and 5.5 ps optimistic on
-  ``chan_ready``, beyond the 5 ps of ``make check-handoff``, because the
-  view writer leaves out the paths through a full adder's ``CON`` to ``SN``
-  arc (section 10). A top synthesized without full adders (run 51) gave
-  views within 1.3 ps of its layout, but its cells drew 7.22 mW against
-  the 6.8 mW goal, so release 1.1 keeps the adders. Keeping them out of the
-  port paths alone is untried.
 * The budgets in force are those of release 1.0, derived on the top of run
   15, and are not changed in release 1.1. Derived again from the top of run
-  50 by ``make derive-budgets``, 9 of the 10 groups fail (section 6). The
-  maxima of ``ant_*`` (697.0 ps against 680 ps), ``link_ready`` (208.8 ps
-  against 195 ps), ``link_*`` (601.9 ps against 595 ps) and ``stat_*``
-  (647.1 ps against 625 ps) lie beyond their budgets, and so do the minima
-  of ``link_*`` (-12.3 ps) and ``scan_out*`` (-26.3 ps) against 0. The
+  53 by ``make derive-budgets``, 9 of the 10 groups fail (section 6). The
+  maxima of ``ant_*`` (693.0 ps against 680 ps), ``link_ready`` (208.7 ps
+  against 195 ps), ``link_*`` (602.2 ps against 595 ps) and ``stat_*``
+  (647.2 ps against 625 ps) lie beyond their budgets, and so do the minima
+  of ``link_*`` (-11.8 ps) and ``scan_out*`` (-25.0 ps) against 0. The
   other failing groups lie within their budgets, and the rule gives another
   figure. Re-signing the partition at the rule's figures failed twice
   (runs 34 and 35, split_tree clock latency and budgets, section 3). Flat
@@ -1011,9 +1011,9 @@ its figure and cause.
   across the boundary.
 * The two surviving mutants of section 10. The benches are locked as
   released in 1.0, so no test was added.
-* The latest flat clock sink of run 50 is 594.0 ps at SS, 1.0 ps inside the
+* The latest flat clock sink of run 53 is 594.2 ps at SS, 0.8 ps inside the
   595 ps limit. The flow's ECO leaves a partition pin untrimmed within 2 ps
-  of its aim, its extraction put the pins 1.7 ps past the aim, and
+  of its aim, its extraction put the pins 2.0 ps past the aim, and
   sign-off's extraction reads the sink 6.6 ps later than the flow's, so
   the 10 ps guard under the limit is nearly spent. A top rebuilt with
   other wires may cross the limit; the clock report fails it then.
@@ -1026,20 +1026,20 @@ its figure and cause.
   utilization, so the flow keeps the first reading.
 * Sign-off's DRC runs its deck on a sample of windows, 58 of the
   partition's 288 and 264 of the top's 1,320, and found no violation in
-  either level of run 50. The rest of the die was not checked. Markers in
+  either level of run 53. The rest of the die was not checked. Markers in
   rules that stock blocks break too (25,897 in 12 rules in the partition
-  and 95,895 in 14 rules at the top) are not judged, and the SRAMs are
+  and 96,461 in 14 rules at the top) are not judged, and the SRAMs are
   taken as their abstracts' pins.
 * ASAP7 has no LVS deck. Sign-off's LVS traces the metal and vias of the GDS
   to the cells' pins and extracts no device, and at the top it traces the
-  partitions and SRAMs to their pins only. On run 50 it found no short and
+  partitions and SRAMs to their pins only. On run 53 it found no short and
   no open at either level.
 * 13 next states of ``u_mixer`` (``sum_i`` and ``sum_q``) at the top and 546
   in the partition (490 partial sums of the half-band filters, 50 sums of
   stage 1 and 6 bits of ``u_select.cfg_rdata``) are not proved equal to the
   RTL. They rest on 64 random runs of 20,000 cycles, as the RTL check
   allows, and equivalence with the synthesized netlist proves all 1,786 and
-  10,477 (run 50).
+  10,477 (run 53).
 * The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource
   has not been measured and is not specified.
 
@@ -1064,12 +1064,12 @@ model of the same cell. The macros run on their models in ``rtl/macros``.
 12.1 Results
 ------------
 
-``make check-own`` ran after the sign-off of both levels of run 50, within
+``make check-own`` ran after the sign-off of both levels of run 53, within
 ``make signoff``, and every check passed. The next table gives the
 results.
 
 ==================  ============================  ===========================  ============================================
-Check               Make target                   Script or bench              Result, run 50
+Check               Make target                   Script or bench              Result, run 53
 ==================  ============================  ===========================  ============================================
 Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass. 8 chains, 10,477 flops, lengths 1,309
 partition                                                                      to 1,310, every chain traced.
@@ -1083,40 +1083,41 @@ Link-to-output      ``check-latency``             ``latency_nzega_chn_tb.sv``  P
 latency                                                                        limit 12.
 Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Pass. 3.46 % of cell area, limit 10 %.
 partition
-Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass. 3.55 % of cell area, limit 8 %.
+Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass. 3.50 % of cell area, limit 8 %.
 top
 SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass. 19.5 % of cells, limit 32 %.
 partition
-SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass. 17.6 % of cells, limit 32 %.
+SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass. 14.1 % of cells, limit 32 %.
 Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass. 53.9 % of the core less SRAMs and
 partition                                                                      halos, 67.4 % with the SRAMs, target 54 %.
-Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Reported only. 13.4 % of the core less
+Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Reported only. 13.3 % of the core less
                                                                                SRAMs and halos, 85.2 % with the SRAMs.
                                                                                The top has no target.
 Flat timing         ``check-flat``                ``flat_timing.tcl``          Pass in both modes at SS and FF, setup
-                                                                               +10.7 ps at SS, hold +7.7 ps at FF (next
+                                                                               +14.9 ps at SS, hold +8.1 ps at FF (next
                                                                                table).
-Clock report        ``clock-report``,             ``clock_report.tcl``         Pass, latest sink 594.0 ps at SS, skew 77.5
-                                                                               and 77.0 ps at SS and FF, match within 1.7 ps.
+Clock report        ``clock-report``,             ``clock_report.tcl``         Pass, latest sink 594.2 ps at SS, skew 77.5
+                                                                               and 77.3 ps at SS and FF, match within 1.7 ps.
                     ``check-clocks``
 ==================  ============================  ===========================  ============================================
 
-The next table gives the worst slack of flat timing of run 50 in each mode
-and corner. Every run left 195 drivers without parasitics, all of them
+The next table gives the worst slack of flat timing of run 53 in each mode
+and corner. Every run left 194 drivers without parasitics, all of them
 without a load, and none partly annotated.
 
 ======  ======  ==============  ==============  ==========  ======
 Mode    Corner  Setup WNS (ps)  Setup TNS (ps)  Hold (ps)   Result
 ======  ======  ==============  ==============  ==========  ======
-func    SS      +10.7           0.0             +20.8       Pass
-func    FF      +183.5          0.0             +7.7        Pass
-shift   SS      +4,236.1        0.0             +20.8       Pass
-shift   FF      +4,559.6        0.0             +7.7        Pass
+func    SS      +14.9           0.0             +21.1       Pass
+func    FF      +183.7          0.0             +8.1        Pass
+shift   SS      +4,236.8        0.0             +21.1       Pass
+shift   FF      +4,559.8        0.0             +8.1        Pass
 ======  ======  ==============  ==============  ==========  ======
 
-The worst setup path at SS runs from the port ``ant0_q[0]`` to the
-antenna register of ``u_tree0``. The worst hold paths lie inside the top's
-mixer, between two of its registers. On run 43 flat timing failed in
+The worst setup path at SS runs from the port ``ant0_i[12]`` to the
+antenna register of ``u_tree0``. The worst hold path at SS runs from a
+register of the top's mixer to one of its NCO, and at FF between two
+registers of stage 3 in ``u_tree1``. On run 43 flat timing failed in
 ``func`` at SS with setup WNS -24.8 ps on the channel outputs, whose hold
 padding the top's flow has since stopped adding (Nzega-CHN release 1.1, section
 5).
@@ -1214,7 +1215,7 @@ the top first. To judge the existing top, hold its final DEF with
 ---------------
 
 The next table gives the faulty input of each check in ``check-bad-inputs``
-and ``check-bad-clocks`` and the result seen at its last run. On run 50's
+and ``check-bad-clocks`` and the result seen at its last run. On run 53's
 layouts, in the release clone, ``make check-bad-inputs``,
 ``check-bad-clocks`` and ``check-bad-budgets`` each passed, that is, every
 faulty input failed its check as it must.
@@ -1222,36 +1223,36 @@ faulty input failed its check as it must.
 =====================  ==================================================  ==========================================
 Check                  Bad input                                           Result seen
 =====================  ==================================================  ==========================================
-Bump list              The floorplan's bump list with one feed point       Fail, run 50. The list differs from the
+Bump list              The floorplan's bump list with one feed point       Fail, run 53. The list differs from the
                        moved by 100 um                                     one that the floorplan wrote.
-Scan shift             Copy of the partition netlist with one chain link   Fail, run 50. Chain 6 is not traced, 1,310
+Scan shift             Copy of the partition netlist with one chain link   Fail, run 53. Chain 6 is not traced, 1,310
                        cut                                                 scan flops lie outside the chains, and its
                                                                            output never repeats its input.
-Unknown outputs,       RTL copy of the merge FIFO without the reset of     Fail, run 50. A control output unknown in
+Unknown outputs,       RTL copy of the merge FIFO without the reset of     Fail, run 53. A control output unknown in
 partition              its count                                           4,999 of 5,018 cycles.
-Unknown outputs, top   RTL copy of the link FIFO without the reset of its  Fail, run 50. A control output unknown in
+Unknown outputs, top   RTL copy of the link FIFO without the reset of its  Fail, run 53. A control output unknown in
                        write pointer                                       6,778 of 9,219 clock edges.
-Link-to-output         RTL copy of the link FIFO that shows a word only    Fail, run 50. Worst 72 cycles, 863 of 958
+Link-to-output         RTL copy of the link FIFO that shows a word only    Fail, run 53. Worst 72 cycles, 863 of 958
 latency                once it holds two                                   words over 12 cycles.
-Targets                Copies of the partition's database with every cell  Fail each, run 50: SLVT 100 %, hold
+Targets                Copies of the partition's database with every cell  Fail each, run 53: SLVT 100 %, hold
                        on SLVT, with buffers, inverters and full adders    buffers 22.54 %, utilization 73.4 %.
                        named as hold buffers, and with the upper half of
                        the rows taken away
-Flat timing, clock     Parasitics files missing                            Fail, run 50, cannot run, in every mode
+Flat timing, clock     Parasitics files missing                            Fail, run 53, cannot run, in every mode
 report                                                                     and corner.
-Flat timing, clock     The placed levels, whose clock has no tree yet,     Fail, run 50, on the figures in every mode
+Flat timing, clock     The placed levels, whose clock has no tree yet,     Fail, run 53, on the figures in every mode
 report                 with placement estimates of their parasitics        and corner, and on insertion and skew.
-Flat timing            The top's parasitics cut to their first half        Fail, run 50, in every mode and corner,
-                                                                           6,441 loaded drivers without parasitics.
-Clock report           Views and ``latency.txt`` whose published latency   Fail, run 50, on the latency match of
+Flat timing            The top's parasitics cut to their first half        Fail, run 53, in every mode and corner,
+                                                                           6,420 loaded drivers without parasitics.
+Clock report           Views and ``latency.txt`` whose published latency   Fail, run 53, on the latency match of
                        is 30 ps early, as if the partition had been        every instance in every mode and corner,
                        rebuilt with a deeper tree and its views kept       off by 31.2 to 31.7 ps.
-Clock report           Views and ``latency.txt`` that state a clock pin    Fail, run 50, on the transition of every
-                       transition of 5 ps at every corner                  instance in every mode and corner (18.6,
+Clock report           Views and ``latency.txt`` that state a clock pin    Fail, run 53, on the transition of every
+                       transition of 5 ps at every corner                  instance in every mode and corner (18.7,
                                                                            13.1 and 10.7 ps at worst over 5 ps), and
                                                                            on the views against the settings.
-Budgets                The partition's FF view missing, the top's          Fail on each, run 50: cannot run, cannot
-                       constraints with every path through one partition   measure ``u_tree2/link_ready``, and 6,907
+Budgets                The partition's FF view missing, the top's          Fail on each, run 53: cannot run, cannot
+                       constraints with every path through one partition   measure ``u_tree2/link_ready``, and 6,886
                        pin cut, the top's parasitics cut to their first    loaded drivers without parasitics.
                        half
 =====================  ==================================================  ==========================================
@@ -1266,7 +1267,7 @@ takes sign-off's parasitics where a sign-off folder exists. Nothing checks
 that those parasitics, or the views that the clock report's latency match
 reads, were written from the same partition layout as the netlist that flat
 timing reads. A mismatch shows only as loaded drivers without parasitics.
-On runs 30, 43 and 50 all three come from the same run. Every loaded
-driver is annotated on each, and flat timing of run 50 leaves only 195
-drivers without a load unannotated. The clock report of run 50 passes on
+On runs 30, 43, 50 and 53 all three come from the same run. Every loaded
+driver is annotated on each, and flat timing of run 53 leaves only 194
+drivers without a load unannotated. The clock report of run 53 passes on
 the same inputs.

@@ -1,10 +1,10 @@
 .. ==========================================================================
 .. release-1.1.rst
-.. Power recovery and flat timing of release 1.1, runs 31 to 51
+.. Power recovery and flat timing of release 1.1, runs 31 to 53
 .. ==========================================================================
 
 ====================================================================
-Nzega-CHN release 1.1: power recovery and flat timing, runs 31 to 51
+Nzega-CHN release 1.1: power recovery and flat timing, runs 31 to 53
 ====================================================================
 
 1. Where the power went
@@ -227,6 +227,11 @@ Run   Change                                                     Result
 50    release run of commit 98e0d45 from a fresh clone           section 6
 51    the top synthesized without full adders, run 50's          views within 1.3 ps; top cells 7.22 mW against
       partition                                                  6.8 mW; dropped (section 6)
+52    the top's ECO replaces the five full adders on port        views within 1.3, 1.0 and 0.5 ps; top sign-off
+      paths by gates; run 50's build from the top's ECO on       timing +12.1 ps setup, +9.6 ps hold, cells
+                                                                 6.15 mW; flat timing func SS +14.9 ps, FF hold
+                                                                 +8.1 ps; latest flat sink 594.2 ps (section 7)
+53    release run of commit 882a332 from a fresh clone           section 7
 ====  =========================================================  ===================================================
 
 Runs 44 and 47 ran the sign-off command's timing, power and clock checks
@@ -411,9 +416,9 @@ Its views then match the layout within 1.3, 1.0 and 0.7 ps at SS, TT and
 FF, which confirms the cause, and timing passes (setup +9.8 ps, hold
 +9.0 ps), but its cells grow from 1,771 to 1,913 um2 and draw 7.22 mW
 against the 6.8 mW goal, 0.87 mW more combinational power than run 50. So
-the change was dropped, and release 1.1 lists the miss
-(``own:timing_view``). Keeping the adders out of the few port paths only,
-in synthesis or by an ECO, is untried.
+the change was dropped, and run 50's release listed the miss
+(``own:timing_view``). Section 7 keeps the adders off the port paths only,
+by the ECO.
 
 The same tracing found a fault in the check itself: the loop that cleared
 a port's delays reused the variable that held the port's clock, so every
@@ -430,27 +435,181 @@ section 7 gives. Pictures of the routed top (``nzega_chn_route.png``) and
 partition (``split_tree_route.png``, unchanged since run 43) are in this
 folder.
 
-7. Not checked and open
+7. Runs 52 and 53: full adders off the port paths, and the clean run
+====================================================================
+
+Run 50's hand-off failed the top's SS and TT timing views on
+``chan_ready`` because the view writer leaves out the paths through a full
+adder's ``CON`` to ``SN`` arc (section 6), and run 51, a top without full
+adders, missed the power goal. Runs 52 and 53 take the adders off the port
+paths only. In the first round of the top's ECO, every full adder on a
+path from an input port or to an output port is replaced by gates of the
+same function that have input-to-output arcs only: ``MAJx2`` and ``INVx1``
+give ``CON`` and ``XNOR2x2`` and ``XOR2x2`` give ``SN``, of the adder's own
+threshold voltage and where it stood. On the top's routed database these
+are five of its 578 adders (``_17388_``, ``_17391_``, ``_17393_``,
+``_17404_`` and ``_18023_``, in the output stage's skid count). The other
+573 keep their cell. The partition has three adders on its port paths, of
+3,357, and its views match its layout within 1.3 ps, so it keeps run 43's
+layout and its own adders.
+
+Run 52 applied the change to run 50's build, from the top's ECO on. A first
+build made the gates after the round's incremental global route had begun.
+The router then left their seven internal nets without wires, so the
+sign-off command's parasitics check failed on them, and its power check
+refused the netlist, in which those nets bore the names of their cells.
+Commit 882a332 makes the gates before the round's whole global route and
+names their nets apart. Run 52 then gave the top's views within 1.3, 1.0
+and 0.5 ps of its layout at SS, TT and FF. The sign-off command's timing,
+clock, placement, electrical and power checks passed (``--only
+parasitics,slack,clocks,placement,electrical,power``), with setup +12.1 ps
+and hold +9.6 ps. Flat timing passed at +14.9 ps of setup and +8.1 ps of
+hold, and so did the clock report, with the latest sink at 594.2 ps.
+
+Run 53 built commit 882a332 from a fresh clone with ``make signoff
+THREADS=8 TOP_SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in 75 minutes. Its
+partition is run 43's layout byte for byte (the final DEF's SHA-256 begins
+d5af6abb), and its top is run 52's byte for byte (69b34d27). The clone lay
+in a folder with no locked files beside it, so the sign-off command's lock
+check had nothing to compare and counted as not applicable at both levels.
+``signoff lock`` and ``signoff run --only lock`` at the same commit, in a
+clone beside the locked files, pass at both levels (65 locked files
+unchanged). The verdict lines follow.
+
+.. code-block:: text
+
+   SIGNOFF PASS split_tree: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS nzega_chn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The own checks ran to their end within ``make signoff`` and all passed.
+Their lines follow, cut at 150 characters.
+
+.. code-block:: text
+
+   PASS scan shift split_tree split_tree_final.v: 8 chains, 10477 flops, lengths 1309 to 1310
+   PASS scan shift nzega_chn nzega_chn_final.v: 8 chains, 43690 flops, lengths 5458 to 5464
+   xstate split_tree RTL: PASS xstate split_tree: 5018 cycles, no unknown control output (3252 link words, 0 slips)
+   xstate split_tree split_tree_final.v: PASS xstate split_tree: 5018 cycles, no unknown control output (3252 link words, 0 slips)
+   xstate nzega_chn RTL: PASS xstate nzega_chn: 9219 clock edges, no unknown control output (390 samples out, 68 error cycles)
+   xstate nzega_chn nzega_chn_final.v: PASS xstate nzega_chn: 9219 clock edges, no unknown control output (390 samples out, 68 error cycles)
+   latency: PASS latency: worst 8 cycles (channel 0) over 962 words, limit 12
+   PASS hold_buffer_area split_tree: 3.46 % of cell area (4427 cells, 272.7 of 7888.8 um2), limit under 10 %, counted by instance names matching ^hold[0-
+   PASS slvt_share split_tree: 19.5 % of cells (9164 of 47105, taps and fill aside), limit 32 %
+   PASS utilization split_tree: 53.9 % of the core less macros and halos (7889 of 14626 um2), 67.4 % with the macros, target 54 %
+   PASS hold_buffer_area nzega_chn: 3.50 % of cell area (1110 cells, 69.3 of 1983.3 um2), limit under 8 %, counted by instance names matching ^hold[0-9]+
+   PASS slvt_share nzega_chn: 14.1 % of cells (1755 of 12446, taps and fill aside), limit 32 %
+   PASS flat func SS: setup WNS 14.9 ps, TNS 0.0 ps, hold WNS 21.1 ps, 194 drivers without parasitics (194 unloaded), 0 partly
+   PASS flat func FF: setup WNS 183.7 ps, TNS 0.0 ps, hold WNS 8.1 ps, 194 drivers without parasitics (194 unloaded), 0 partly
+   PASS flat shift SS: setup WNS 4236.8 ps, TNS 0.0 ps, hold WNS 21.1 ps, 194 drivers without parasitics (194 unloaded), 0 partly
+   PASS flat shift FF: setup WNS 4559.8 ps, TNS 0.0 ps, hold WNS 8.1 ps, 194 drivers without parasitics (194 unloaded), 0 partly
+   PASS clock report: every check passed, see build/checks/flat/clock_report.rst
+   own checks: all passed
+
+The top's sign-off gives setup +12.1 ps at SS (``ant0_i[12]`` into
+``u_tree0``), hold +9.6 ps at FF (``u_mixer.product_qc_high[8]`` to the
+scan input of ``u_mixer.product_qc_high[7]``), 298.5 mW in all and
+6.15 mW in its own cells, IR drops of 1.33% on VDD and 1.11% on VSS, and
+no DRC violation on 264 of its 1,320 windows. The clock report passes with
+the latest sink at 594.2 ps at SS, 0.8 ps inside the limit, a skew of
+77.5 ps at SS and 77.3 ps at FF, the latency match within 1.7 ps and the
+partition pins at 18.0 to 18.7 ps against the published 20 ps. Run 52's
+build wrote the same report byte for byte.
+
+The next table compares the top's own cells by class with run 50
+(``power_run50_nzega_chn.rst``, ``power_run53_nzega_chn.rst``).
+
+================  ========  ========  ========
+Class             Run 50    Run 53    Change
+                  (mW)      (mW)      (mW)
+================  ========  ========  ========
+logic             2.322     2.178     -0.144
+register          1.671     1.580     -0.091
+repair buffer     1.164     1.089     -0.075
+clock tree        1.043     1.039     -0.004
+hold buffer       0.169     0.165     -0.004
+clock gate        0.099     0.099     0.000
+total             6.468     6.150     -0.318
+================  ========  ========  ========
+
+The five adders' gates add about 1.5 um2. The rest of the change comes from
+the course that the ECO's timing repair took. In the first round it resized
+1,417 cells, 867 of them to another threshold voltage, where run 50's
+resized 1,697 and swapped 1,084. The round's global routes differ by the
+new gates' nets. Run 53's top has 1,755 SLVT cells where run 50's had
+2,196, drawing 1.925 mW against 2.439 mW, and 2,012 LVT cells where it had
+1,615. It also has 1,620 repair buffers against 1,643 and 1,110 hold
+buffers against 1,138. The registers are the same 1,794 flops. This gain
+was not designed. A rebuild with other wires may take another course.
+
+``make handoff`` then built the hand-off in the same clone, and
+``make -k check-handoff`` ran there and passed all 28 of its checks. Its
+lines follow, cut at 150 characters.
+
+.. code-block:: text
+
+   PASS split_tree files: 17 files present
+   PASS split_tree lef: 130 pins with direction and layers as in the layout, 174.366 x 150.66 um
+   PASS split_tree gds: top cell split_tree, extent 174.366 x 150.660 um
+   PASS split_tree latency: SS 222.6 to 329.1 ps, TT 167.7 to 248.6 ps, FF 136.1 to 203.7 ps
+   PASS netlist split_tree: 47111 instances linked, 0 unannotated and 0 partly annotated loaded drivers (43 drivers without load), func and shift constra
+   PASS timing view split_tree SS: 252 slacks over 126 ports, worst difference 1.3 ps, limit 5.0 ps
+   PASS timing view split_tree TT: 252 slacks over 126 ports, worst difference 1.0 ps, limit 5.0 ps
+   PASS timing view split_tree FF: 252 slacks over 126 ports, worst difference 0.8 ps, limit 5.0 ps
+   PASS nzega_chn files: 18 files present
+   PASS nzega_chn lef: 290 pins with direction and layers as in the layout, 390.744 x 325.35 um
+   PASS nzega_chn gds: top cell nzega_chn, extent 390.744 x 325.350 um, 4 placements of split_tree with 483276 shapes of its own
+   PASS nzega_chn latency: SS 424.9 to 521.3 ps, TT 303.2 to 372.0 ps, FF 226.4 to 287.6 ps
+   PASS netlist nzega_chn: 12457 instances linked, 0 unannotated and 0 partly annotated loaded drivers (22 drivers without load), func and shift constrai
+   PASS timing view nzega_chn SS: 562 slacks over 282 ports, worst difference 1.3 ps, limit 5.0 ps
+   PASS timing view nzega_chn TT: 562 slacks over 282 ports, worst difference 1.0 ps, limit 5.0 ps
+   PASS timing view nzega_chn FF: 562 slacks over 282 ports, worst difference 0.5 ps, limit 5.0 ps
+   PASS resolved constraints split_tree func SS: setup +17.60 ps and hold +19.71 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, limit
+   PASS resolved constraints split_tree func TT: setup +65.27 ps and hold +10.73 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, limit
+   PASS resolved constraints split_tree func FF: setup +92.50 ps and hold +7.10 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, limit
+   PASS resolved constraints split_tree shift SS: setup +5359.82 ps and hold +24.02 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, li
+   PASS resolved constraints split_tree shift TT: setup +5537.61 ps and hold +13.36 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, li
+   PASS resolved constraints split_tree shift FF: setup +5633.23 ps and hold +7.74 ps, 0.000 and 0.000 ps from the source, 127 ports within 0.000 ps, lim
+   PASS resolved constraints nzega_chn func SS: setup +12.12 ps and hold +21.08 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, limit
+   PASS resolved constraints nzega_chn func TT: setup +116.59 ps and hold +13.95 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, limit
+   PASS resolved constraints nzega_chn func FF: setup +182.15 ps and hold +9.62 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, limit
+   PASS resolved constraints nzega_chn shift SS: setup +4388.22 ps and hold +28.75 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, lim
+   PASS resolved constraints nzega_chn shift TT: setup +4548.34 ps and hold +18.54 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, lim
+   PASS resolved constraints nzega_chn shift FF: setup +4639.97 ps and hold +10.86 ps, 0.000 and 0.000 ps from the source, 286 ports within 0.000 ps, lim
+
+``make check-handoff-bad``, ``check-bad-inputs``, ``check-bad-clocks``
+and ``check-bad-budgets`` ran in the same clone on run 53's layouts, and
+each failed every faulty input as it must (integration notes, section
+12.3). ``make derive-budgets`` on run 53's top fails 9 of its 10 groups,
+with the antenna maximum at 693.0 ps against 680 ps (section 8). The
+picture of the routed top (``nzega_chn_route.png``) is run 53's; the
+partition's (``split_tree_route.png``) is unchanged since run 43.
+
+8. Not checked and open
 =======================
 
-Release 1.1 is not closed: ``make check-handoff`` fails the top's SS and
-TT timing views on ``chan_ready`` (section 6). It stands in
-``signoff/pending`` as ``own:timing_view``, beside ``own:budgets`` and
-``own:mutants`` for the two items that follow. The port budgets derived
-from run 50's top lie beyond the budgets in force for the maxima of
-``ant_*``, ``link_ready``, ``link_*`` and ``stat_*`` and the minima of
-``link_*`` and ``scan_out*``, as they did on release 1.0's top and on run
-43's. Re-signing the partition at the derived figures missed hold by
-7.3 ps (run 34) or closed with 2.3 ps of setup and a tree 30 ps later (run
-35), so release 1.0's budgets stand, and flat timing, which passes, checks
-the interface. One partition mutant survives, a bit of a stage-6
-lower-result word held at 1, and one top mutant (``u_ahb.finish``), and
-the benches are locked as released, so no test was added.
+With run 53, release 1.1 is signed off and its hand-off checks pass. Two
+items stand in ``signoff/pending`` as the project's own rows,
+``own:budgets`` and ``own:mutants``. The port budgets derived from run 53's
+top lie beyond the budgets in force for the maxima of ``ant_*`` (693.0
+against 680 ps), ``link_ready`` (208.7 against 195 ps), ``link_*`` (602.2
+against 595 ps) and ``stat_*`` (647.2 against 625 ps) and the minima of
+``link_*`` (-11.8 ps) and ``scan_out*`` (-25.0 ps), as they did on release
+1.0's top and on runs 43 and 50. Re-signing the partition at the derived
+figures missed hold by 7.3 ps (run 34) or closed with 2.3 ps of setup and
+a tree 30 ps later (run 35), so release 1.0's budgets stand, and flat
+timing, which passes, checks the interface. One partition mutant survives,
+a bit of a stage-6 lower-result word held at 1, and one top mutant
+(``u_ahb.finish``), and the benches are locked as released, so no test was
+added.
 
-The latest flat sink, 594.0 ps against 595 ps, leaves 1.0 ps; the ECO
+The latest flat sink, 594.2 ps against 595 ps, leaves 0.8 ps; the ECO
 trims a partition pin only from 2 ps past its aim, and sign-off's
-extraction reads the sinks 6.6 ps later than the flow's. The partition's
-routing and ECO stages keep the reference register of their first reading
-(section 5). The top's DRC ran on the sign-off command's sampled windows,
-LVS on ASAP7 extracts no devices, and every timing, power and IR figure
-rests on typical-only SRAM views, so they are estimates.
+extraction reads the sinks later than the flow's. The partition's routing
+and ECO stages keep the reference register of their first reading
+(section 5). The partition keeps three full adders on its port paths; its
+views match its layout within 1.3 ps, but would not show a worst path
+through their ``CON`` to ``SN`` arcs. The lock check of run 53's sign-off
+runs had nothing to compare in the release clone and passed separately at
+the same commit. The top's DRC ran on the sign-off command's sampled
+windows, LVS on ASAP7 extracts no devices, and every timing, power and IR
+figure rests on typical-only SRAM views, so they are estimates.

@@ -21,7 +21,7 @@ the router's violations. Cell area counts standard cells without taps and
 fill. Figures rest on the typical-only
 SRAM timing views, so they are estimates. Run 3 used a stand-in partition
 view of the planned size, so only its top-level paths mean anything.
-The sign-off rows of runs 44, 47, 49 and 51 come from the sign-off
+The sign-off rows of runs 44, 47, 49, 51 and 52 come from the sign-off
 command's timing, clock and placement checks alone, so their DRC is not
 run. Run
 48's top stopped with the machine before its figures were kept, and only
@@ -115,6 +115,9 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 50    split_tree  98e0d45       sign-off    +17.6      0.0       +7.1        0      0          7814
 50    nzega_chn   98e0d45       sign-off    +6.5       0.0       +7.7        0      0          1771
 51    nzega_chn   uncommitted   sign-off    +9.8       0.0       +9.0        n/a    not run    1913
+52    nzega_chn   uncommitted   sign-off    +12.1      0.0       +9.6        n/a    not run    1756
+53    split_tree  882a332       sign-off    +17.6      0.0       +7.1        0      0          7814
+53    nzega_chn   882a332       sign-off    +12.1      0.0       +9.6        0      0          1756
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -160,8 +163,10 @@ The records below give the cause and the fix of each deciding run.
 * The partition's latency published at the clock pin transition that the
   top of run 30 delivers, and a clock report that repeats byte for byte on
   the same layouts (``clock_transition.rst``)
-* Runs 31 to 51, the power recovery of release 1.1, the channel outputs'
-  padding, its clean runs, the timing view's full adder arcs and the
-  tables of power by cause before and after (``release-1.1.rst``,
-  ``power_run30_split_tree.rst``, ``power_run30_nzega_chn.rst``,
-  ``power_run43_split_tree.rst``, ``power_run43_nzega_chn.rst``)
+* Runs 31 to 53, the power recovery of release 1.1, the channel outputs'
+  padding, its clean runs, the timing view's full adder arcs, the full
+  adders taken off the top's port paths, and the tables of power by cause
+  before and after (``release-1.1.rst``, ``power_run30_split_tree.rst``,
+  ``power_run30_nzega_chn.rst``, ``power_run43_split_tree.rst``,
+  ``power_run43_nzega_chn.rst``, ``power_run50_nzega_chn.rst``,
+  ``power_run53_nzega_chn.rst``)

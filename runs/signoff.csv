@@ -3,20 +3,20 @@ nzega_chn,bench_cycles,11446
 nzega_chn,bench_output_samples_per_kcycle,1000
 nzega_chn,bench_window_end_ns,9895
 nzega_chn,bench_window_start_ns,7167
-nzega_chn,cell_area_um2,1771.38
-nzega_chn,cell_power_mw,6.46723
+nzega_chn,cell_area_um2,1756.2
+nzega_chn,cell_power_mw,6.1504
 nzega_chn,core_area_um2,126918
 nzega_chn,die_area_um2,127129
 nzega_chn,excepted_endpoints,374
 nzega_chn,exceptions,23
-nzega_chn,hold_slack_ns,0.007711
+nzega_chn,hold_slack_ns,0.009619
 nzega_chn,max_delays_ns,12.8778
 nzega_chn,period_ns,0.8889
-nzega_chn,power_mw,298.825
-nzega_chn,setup_slack_ns,0.006499
+nzega_chn,power_mw,298.508
+nzega_chn,setup_slack_ns,0.012122
 nzega_chn,synth_cells,9431
 nzega_chn,timed_endpoints,8622
-nzega_chn,wire_length_um,138611
+nzega_chn,wire_length_um,138763
 split_tree,bench_cycles,3821
 split_tree,cell_area_um2,7813.76
 split_tree,cell_power_mw,23.3197
