@@ -481,6 +481,51 @@ unchanged). The verdict lines follow.
    SIGNOFF PASS split_tree: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS nzega_chn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
+The top's check lines and its goal items follow, from the same run. The
+lock line is left out: it names the folder of locked files that the
+clone lacked, as the paragraph above says. The partition's 27 checks
+passed on run 43's layout, as in run 50 (section 6).
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  design       14 of 14 items passed, 88 s
+   PASS  parasitics   3 of 3 items passed, 156 s
+   PASS  electrical   13 of 13 items passed, 162 s
+   PASS  slack        42 of 42 items passed, 163 s
+   PASS  placement    4 of 4 items passed, 166 s
+   PASS  crossings    10 of 10 items passed, 167 s
+   PASS  corners      11 of 11 items passed, 168 s
+   PASS  equiv        6 of 6 items passed, 375 s
+   PASS  clocks       16 of 16 items passed, 375 s
+   PASS  constrained  19 of 19 items passed, 382 s
+   PASS  grid         7 of 7 items passed, 452 s
+   PASS  exceptions   3 of 3 items passed, 543 s
+   PASS  sdc          21 of 21 items passed, 575 s
+   PASS  coverage     3 of 3 items passed, 595 s
+   PASS  rtl          7 of 7 items passed, 669 s
+   PASS  power        4 of 4 items passed, 692 s
+   PASS  routing      6 of 6 items passed, 704 s
+   PASS  bench        12 of 12 items passed, 713 s
+   PASS  gatesim      16 of 16 items passed, 715 s
+   PASS  macros       23 of 23 items passed, 753 s
+   PASS  lvs          7 of 7 items passed, 902 s
+   PASS  ir           2 of 2 items passed, 1028 s
+   PASS  mutants      2 of 2 items passed, 1528 s
+   PASS  drc          3 of 3 items passed, 2568 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   goal bench_output_samples_per_kcycle: 1000 (at least 1000)
+   goal die_area_um2: 1.2713e+05 (at most 1.28e+05)
+   goal cell_power_mw: 6.1504 (at most 6.8)
+   goal power_mw: 298.51 (at most 307)
+
 The own checks ran to their end within ``make signoff`` and all passed.
 Their lines follow, cut at 150 characters.
 
