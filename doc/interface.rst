@@ -176,7 +176,9 @@ Address                 Name         Access  Content
 Counters are 32 bits wide, saturate at all ones, reset to zero, and are
 cleared by any write. Unused bits read as zero and are ignored on writes.
 DROP adds ``stat_drop`` in every cycle, so several drops in one cycle all
-count.
+count. The counters register their events and the clear before counting, so a
+count moves one ``dsp_clk`` cycle after its event, and a write that clears a
+counter still wins over the events of its own cycle.
 
 Reset of the ``dsp_clk`` domain clears the select maps and the counters. FREQ
 and TABLE are held in SRAM, which is not reset, so their contents are undefined

@@ -277,8 +277,14 @@ Each SRAM stage writes a history word back D = 3 cycles after reading it.
 4. Top level nzega_chn
 ======================
 
-4.1 Link FIFOs and arbiter
---------------------------
+4.1 Antenna registers, link FIFOs and arbiter
+---------------------------------------------
+
+Each antenna's valid, I and Q inputs are registered once in the top, beside
+the partition's antenna pins, and the partition takes them from these
+registers. An antenna sample therefore reaches its partition one cycle after
+it is at the port, and every latency from an antenna to the channel stream is
+one cycle longer than the partition's own.
 
 Each partition link writes straight into its own 32-entry FIFO
 (``fakeregfile_32x46``). ``link_ready`` is a flip-flop output, low during
@@ -376,8 +382,9 @@ no other FIFO holds a word and ``chan_ready`` is high.
 ``dsp_rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. The synchronized reset is registered once more and drives the
 partitions' ``rst_n`` and the top pipeline. The first antenna sample that can
-be accepted is the one at the port at the fifth rising edge of ``dsp_clk``
-after ``dsp_rst_n`` rises. In ``test_mode`` the synchronizer is bypassed.
+be accepted is the one at the port at the fourth rising edge of ``dsp_clk``
+after ``dsp_rst_n`` rises, since the antenna registers pass it to the
+partition at the fifth. In ``test_mode`` the synchronizer is bypassed.
 
 ``hresetn`` is released synchronously to ``hclk`` and resets the AHB logic
 directly. A transfer in the first cycle after its release is accepted.

@@ -23,11 +23,29 @@ module chn_counters (
   logic [11:0][2:0]  amount;
   logic [11:0]       count_clk;
 
+  // The events come straight from partition pins, so they are registered
+  // before the adders, and the clear with its index beside them. Every count
+  // then moves one cycle later, and a clear still wins over the events of
+  // its own cycle.
+  logic [3:0][2:0] drop_events;
+  logic [3:0]      slip_events;
+  logic [3:0]      stall_events;
+  logic            clear_held;
+  logic [3:0]      clear_index;
+
+  always_ff @(posedge clk) begin
+    drop_events  <= stat_drop;
+    slip_events  <= stat_slip;
+    stall_events <= link_stall;
+    clear_held   <= clear;
+    clear_index  <= index;
+  end
+
   // Counter k serves kind k div 4 + 1 and partition k mod 4
   for (genvar p = 0; p < 4; p++) begin : gen_amount
-    assign amount[p]     = stat_drop[p];
-    assign amount[4 + p] = {2'd0, stat_slip[p]};
-    assign amount[8 + p] = {2'd0, link_stall[p]};
+    assign amount[p]     = drop_events[p];
+    assign amount[4 + p] = {2'd0, slip_events[p]};
+    assign amount[8 + p] = {2'd0, stall_events[p]};
   end
 
   for (genvar k = 0; k < 12; k++) begin : gen_count
@@ -35,7 +53,7 @@ module chn_counters (
     logic [32:0] total;
     logic [31:0] counter;
 
-    assign cleared = clear && index == 4'(k + 4);
+    assign cleared = clear_held && clear_index == 4'(k + 4);
     assign total   = {1'b0, counter} + {30'd0, amount[k]};
 
     clock_gate u_gate (

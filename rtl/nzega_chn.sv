@@ -84,6 +84,28 @@ module nzega_chn (
   logic [3:0][2:0]  stat_drop;
   logic [3:0]       stat_slip;
 
+  // Each antenna is registered once in the spine beside its partition's
+  // pins. The chip's input budget then ends at these flops, and the
+  // partition's antenna inputs see one short wire from a top register.
+  logic        antenna0_valid, antenna1_valid, antenna2_valid, antenna3_valid;
+  logic [15:0] antenna0_i, antenna1_i, antenna2_i, antenna3_i;
+  logic [15:0] antenna0_q, antenna1_q, antenna2_q, antenna3_q;
+
+  always_ff @(posedge dsp_clk) begin
+    antenna0_valid <= ant0_valid;
+    antenna0_i     <= ant0_i;
+    antenna0_q     <= ant0_q;
+    antenna1_valid <= ant1_valid;
+    antenna1_i     <= ant1_i;
+    antenna1_q     <= ant1_q;
+    antenna2_valid <= ant2_valid;
+    antenna2_i     <= ant2_i;
+    antenna2_q     <= ant2_q;
+    antenna3_valid <= ant3_valid;
+    antenna3_i     <= ant3_i;
+    antenna3_q     <= ant3_q;
+  end
+
   // Scan chain k passes u_tree0 to u_tree3 in order. The top's own segment
   // between u_tree3 and scan_out is inserted by the layout flow.
   logic [3:0][7:0] tree_scan_out;
@@ -91,9 +113,9 @@ module nzega_chn (
   split_tree u_tree0 (
     .dsp_clk    (dsp_clk),
     .rst_n      (rst_n),
-    .ant_valid  (ant0_valid),
-    .ant_i      (ant0_i),
-    .ant_q      (ant0_q),
+    .ant_valid  (antenna0_valid),
+    .ant_i      (antenna0_i),
+    .ant_q      (antenna0_q),
     .cfg_valid  (cfg_valid[0]),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
@@ -112,9 +134,9 @@ module nzega_chn (
   split_tree u_tree1 (
     .dsp_clk    (dsp_clk),
     .rst_n      (rst_n),
-    .ant_valid  (ant1_valid),
-    .ant_i      (ant1_i),
-    .ant_q      (ant1_q),
+    .ant_valid  (antenna1_valid),
+    .ant_i      (antenna1_i),
+    .ant_q      (antenna1_q),
     .cfg_valid  (cfg_valid[1]),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
@@ -133,9 +155,9 @@ module nzega_chn (
   split_tree u_tree2 (
     .dsp_clk    (dsp_clk),
     .rst_n      (rst_n),
-    .ant_valid  (ant2_valid),
-    .ant_i      (ant2_i),
-    .ant_q      (ant2_q),
+    .ant_valid  (antenna2_valid),
+    .ant_i      (antenna2_i),
+    .ant_q      (antenna2_q),
     .cfg_valid  (cfg_valid[2]),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
@@ -154,9 +176,9 @@ module nzega_chn (
   split_tree u_tree3 (
     .dsp_clk    (dsp_clk),
     .rst_n      (rst_n),
-    .ant_valid  (ant3_valid),
-    .ant_i      (ant3_i),
-    .ant_q      (ant3_q),
+    .ant_valid  (antenna3_valid),
+    .ant_i      (antenna3_i),
+    .ant_q      (antenna3_q),
     .cfg_valid  (cfg_valid[3]),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
