@@ -8,6 +8,7 @@ THREADS ?= 6
 BUILD   ?= build
 PYTHON  ?= python3
 OPENROAD ?= openroad
+export OPENROAD
 
 include tools/tools.mk
 
@@ -25,6 +26,7 @@ TREE_RTL     := rtl/nzega_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sram_64x256.sv \
 TREE_SDC     := constraints/$(TREE)/func.sdc
 TREE_FLOW    := flow/common/platform.tcl flow/common/scan.tcl flow/$(TREE)/settings.tcl
 TREE_STAGE_TCL := flow/common/checks.tcl flow/common/clock.tcl
+ECO_TCL      := flow/common/parasitics.tcl flow/common/extract.tcl flow/common/adders.tcl
 
 .PHONY: synth-$(TREE) floorplan-$(TREE) place-$(TREE) check-$(TREE) \
         equiv-$(TREE) early-$(TREE) picture-$(TREE) views-$(TREE) cts-$(TREE) \
@@ -107,7 +109,7 @@ $(TREE_DIR)/route.odb: $(TREE_DIR)/route.stamp
 eco-$(TREE): $(TREE_DIR)/eco.odb
 
 $(TREE_DIR)/eco.stamp: $(TREE_DIR)/route.odb FORCE
-	@scripts/stamp.sh $@ $(TREE_DIR)/route.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/$(TREE)/eco.tcl
+	@scripts/stamp.sh $@ $(TREE_DIR)/route.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) $(ECO_TCL) flow/$(TREE)/eco.tcl
 
 $(TREE_DIR)/eco.odb: $(TREE_DIR)/eco.stamp
 	STAGE_DIR=$(TREE_DIR) \
@@ -178,7 +180,8 @@ TOP_RTL      := rtl/nzega_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sync_2ff.sv rtl/l
                 rtl/lib/regfile_64x64.sv $(sort $(wildcard rtl/chn_*.sv)) rtl/nzega_chn.sv
 TOP_RESETS   := dsp_rst_n hresetn
 TOP_SDC      := constraints/$(TOP)/func.sdc
-TOP_FLOW     := flow/common/platform.tcl flow/common/checks.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/scan.tcl
+TOP_FLOW     := flow/common/platform.tcl flow/common/checks.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/scan.tcl \
+                flow/$(TOP)/budgets.tcl flow/common/latency.tcl
 TOP_VIEWS    := $(TREE_DIR)/$(TREE).lef $(TREE_DIR)/$(TREE)_SS.lib
 TOP_ENV      := STAGE_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/synth.v \
                 TREE_LEF=$(TREE_DIR)/$(TREE).lef TREE_LIB=$(TREE_DIR)/$(TREE)_SS.lib

@@ -8,23 +8,29 @@ set out     $::env(STAGE_DIR)
 source flow/$design/settings.tcl
 source flow/$design/corners.tcl
 source flow/common/checks.tcl
+source flow/$design/budgets.tcl
+source flow/common/parasitics.tcl
+source flow/common/adders.tcl
 
 read_db $out/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design/func.sdc
+apply_partition_budgets $timing_corners {max min}
 read_wire_parasitics
 restrict_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_touch [get_cells {clock_* clkbuf_*}]
 lassign [partition_latency] latency_low latency_high latency_mean
 
-# The constraints are read again on each extraction, so that the chip offset
-# follows the extracted tree. The parasitics are then read once more, because
-# the timer takes a load set after them wrongly.
+# Each round extracts as sign-off does, so that the clock is aimed and the
+# last repair judged on sign-off's parasitics. The constraints are read again
+# on each extraction, so that the chip offset follows the extracted tree. The
+# parasitics are then read once more, because the timer takes a load set
+# after them wrongly.
 proc extract_corners {name} {
-  global out platform design timing_corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$name.spef
+  global out platform design timing_corners macros
+  set lefs [concat [lmap macro $macros { string cat $platform/lef/$macro.lef }] [list $::env(TREE_LEF)]]
+  extract_as_signoff $name $lefs
   foreach corner $timing_corners {
     read_spef -corner $corner $out/$name.spef
   }
@@ -197,97 +203,6 @@ proc swap_output_hold_buffers {} {
 }
 
 # ----------------------------------------------------------------------------
-# Full adders on port paths
-# ----------------------------------------------------------------------------
-# The ASAP7 full adder carries an arc from its CON output to its SN output
-# beside its input arcs. The timer follows it, but the timing model that the
-# hand-off views are written with leaves out every path through it, so a
-# port whose worst path takes it is optimistic in the view: run 50's top
-# views gave chan_ready 8.9 ps (SS) and 5.5 ps (TT) more setup slack than the
-# layout, through an adder of the output stage's skid count. Each full adder
-# on a path from an input port or to an output port is therefore replaced by
-# gates of the same function with input-to-output arcs only (CON = !MAJ,
-# SN = !(A ^ B ^ CI)), of its own threshold voltage, where it stands. The
-# adders inside the design keep their cell.
-proc port_path_adders {} {
-  set clocks {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clocks [get_full_name $source]
-    }
-  }
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni $clocks} {
-      lappend inputs $port
-    }
-  }
-  set names {}
-  foreach cell [concat [get_fanout -from $inputs -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
-    set name [get_full_name $cell]
-    if {$name ne "" && [string match FA* [get_property $cell ref_name]]} {
-      lappend names $name
-    }
-  }
-  lsort -unique $names
-}
-
-proc replace_port_path_adders {} {
-  set db    [ord::get_db]
-  set block [ord::get_db_block]
-  set names [port_path_adders]
-  foreach name $names {
-    set adder [$block findInst $name]
-    if {![regexp {^FAx1_ASAP7_75t_(R|L|SL)$} [[$adder getMaster] getName] -> vt]} {
-      error "eco: $name is a [[$adder getMaster] getName], which has no replacement here"
-    }
-    set nets [dict create]
-    foreach pin {A B CI CON SN} {
-      dict set nets $pin [[$adder findITerm $pin] getNet]
-    }
-    lassign [$adder getLocation] x y
-    set orient [$adder getOrient]
-    set touched [lmap pin {A B CI CON SN} { dict get $nets $pin }]
-    odb::dbInst_destroy $adder
-
-    # Each new cell: master, name, {pin net} pairs
-    set cells {}
-    if {[dict get $nets CON] ne "NULL"} {
-      set majority [odb::dbNet_create $block ${name}_maj_y]
-      lappend cells [list MAJx2 ${name}_maj [list A [dict get $nets A] B [dict get $nets B] C [dict get $nets CI] Y $majority]]
-      lappend cells [list INVx1 ${name}_con [list A $majority Y [dict get $nets CON]]]
-    }
-    if {[dict get $nets SN] ne "NULL"} {
-      set half [odb::dbNet_create $block ${name}_xnor_y]
-      lappend cells [list XNOR2x2 ${name}_xnor [list A [dict get $nets A] B [dict get $nets B] Y $half]]
-      lappend cells [list XOR2x2 ${name}_sn [list A $half B [dict get $nets CI] Y [dict get $nets SN]]]
-    }
-    foreach cell $cells {
-      lassign $cell master_name cell_name pins
-      set master [$db findMaster ${master_name}_ASAP7_75t_$vt]
-      if {$master eq "NULL"} {
-        error "eco: no master ${master_name}_ASAP7_75t_$vt"
-      }
-      set inst [odb::dbInst_create $block $master $cell_name]
-      dict for {pin net} $pins {
-        [$inst findITerm $pin] connect $net
-      }
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-    }
-    # The wires of the adder's nets end on pins that are gone
-    foreach net $touched {
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "eco: [llength $names] full adders on port paths replaced by gates: [join $names { }]"
-  return [llength $names]
-}
-
-# ----------------------------------------------------------------------------
 # Repair rounds, only where the routed layout misses
 # ----------------------------------------------------------------------------
 # Unchanged cells are locked, so legalization moves only the new and resized
@@ -297,9 +212,12 @@ proc replace_port_path_adders {} {
 set partition_aim [expr {min($clock_target - $latency_mean, $clock_limit - $clock_guard - $latency_high)}]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_corners eco_round_$round
+  # A trim that comes out late can be undone only by another stage, so the
+  # partition pins are aimed short of their aim until the last round
+  set short [expr {$round < $eco_rounds ? $clock_trim_shortfall : 0.0}]
   set needs [dict create \
     spine     [expr {$clock_target - [branch_arrival spine]}] \
-    partition [expr {$partition_aim - [branch_arrival partition]}]]
+    partition [expr {$partition_aim - $short - [branch_arrival partition]}]]
   puts [format "eco: round %d, registers' mean arrival %.1f ps, partition pins %.1f ps against %.1f ps at SS" \
     $round [branch_arrival spine] [branch_arrival partition] $partition_aim]
   # A partition late of its aim is trimmed from 2 ps on, because that comes

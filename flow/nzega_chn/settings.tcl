@@ -17,6 +17,7 @@ set site             asap7sc7p5t
 set site_width        0.054
 set row_height        0.27
 set output_depth     20.0
+set antenna_region_height 10.0
 
 # Slot of each partition: column, row and orientation. Antennas 0 to 3 run
 # west to east along the south edge, so the outer antennas feed the lower row
@@ -103,6 +104,9 @@ set clock_target           555.0
 # quarter of a delay stage (about 9 ps) of its aim, so the margin is wider.
 set clock_limit            595.0
 set clock_guard             10.0
+# A partition trim came out 6 ps later on extraction than on the global
+# route's estimate (run 58)
+set clock_trim_shortfall     5.0
 set clock_root_buffer      BUFx12f_ASAP7_75t_R
 set clock_buffers          {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size     20

@@ -6,7 +6,7 @@
 # The stages below follow place-nzega_chn of the Makefile and read the
 # partition's final views: abstract, SS and FF timing, latency and GDS.
 TOP_STAGE_TCL := flow/$(TOP)/settings.tcl flow/$(TOP)/corners.tcl flow/common/latency.tcl flow/$(TOP)/clock_report.tcl \
-                 flow/common/checks.tcl
+                 flow/common/checks.tcl flow/$(TOP)/budgets.tcl
 TOP_TREE_VIEWS := $(TREE_DIR)/$(TREE).lef $(foreach corner,SS FF,$(TREE_DIR)/$(TREE)_$(corner).lib) \
                   $(TREE_DIR)/latency.txt
 TOP_BLACK_BOXES := $(TOP_MACROS) $(TREE_MACROS)
@@ -37,7 +37,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 eco-$(TOP): $(TOP_DIR)/eco.odb
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/route.odb $(TOP_SDC) $(TOP_STAGE_TCL) $(TOP_TREE_VIEWS) flow/$(TOP)/eco.tcl
+	@scripts/stamp.sh $@ $(TOP_DIR)/route.odb $(TOP_SDC) $(TOP_STAGE_TCL) $(TOP_TREE_VIEWS) $(ECO_TCL) flow/$(TOP)/eco.tcl
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	$(TOP_ENV) $(call layout,flow/$(TOP)/eco.tcl,$(TOP_DIR)/eco.log)

@@ -10,6 +10,8 @@ source flow/$design/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/common/clock.tcl
+source flow/common/parasitics.tcl
+source flow/common/adders.tcl
 
 read_db $out/route.odb
 set ::clock_tree_built 1
@@ -20,12 +22,19 @@ set_wire_rc -clock -layer $clock_wire_layer
 restrict_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# Sign-off's extractor, and the reference register of the port budgets taken
+# again from the extracted tree. Read before any wire, the constraints chose a
+# register 8.8 ps after sign-off's mean at SS. The parasitics are read once
+# more after them, because the timer takes a load set after them wrongly.
 proc extract_corners {name} {
-  global out platform corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$name.spef
+  global out platform corners design macros
+  set spef [extract_as_signoff $name [lmap macro $macros { string cat $platform/lef/$macro.lef }]]
   foreach corner $corners {
-    read_spef -corner $corner $out/$name.spef
+    read_spef -corner $corner $spef
+  }
+  read_sdc constraints/$design/func.sdc
+  foreach corner $corners {
+    read_spef -corner $corner $spef
   }
 }
 
@@ -61,6 +70,7 @@ extract_corners eco_start
 report_stage_timing $out/eco_start_timing.rpt
 set setup_miss [expr {[worst max] < $eco_setup_margin}]
 set hold_miss  [expr {[worst min] < $eco_hold_margin}]
+set adders     [port_path_adders]
 
 # ----------------------------------------------------------------------------
 # Repair round, only where the routed layout misses or lies within the margins
@@ -70,8 +80,8 @@ set hold_miss  [expr {[worst min] < $eco_hold_margin}]
 # than this session, so a slack inside the margin is repaired too.
 # Unchanged cells are locked, so legalization moves only the new and resized
 # ones, and the router keeps every wire it has no reason to touch.
-if {$setup_miss || $hold_miss} {
-  puts "eco: setup [worst max] ps, hold [worst min] ps, repairing"
+if {$setup_miss || $hold_miss || [llength $adders]} {
+  puts "eco: setup [worst max] ps, hold [worst min] ps, [llength $adders] full adders on port paths, repairing"
   set block [ord::get_db_block]
   remove_fillers
   set masters {}
@@ -80,6 +90,8 @@ if {$setup_miss || $hold_miss} {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
   }
+  # The new gates' own nets get guides only from a whole global route
+  replace_port_path_adders
   global_route -allow_congestion
   global_route -start_incremental
   # The antenna inputs need hold buffers at FF and setup at SS within a

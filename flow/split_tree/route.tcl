@@ -27,6 +27,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_report_file $out/route_congestion.rpt
 estimate_parasitics -global_routing
+# The reference register of the port budgets is taken again on the global
+# routes, and the parasitics estimated once more after the constraints,
+# because the timer takes a load set after them wrongly
+read_sdc constraints/$design/func.sdc
+estimate_parasitics -global_routing
 report_stage_timing $out/groute_timing.rpt
 
 # ----------------------------------------------------------------------------
