@@ -37,8 +37,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival dsp_clk]
 
 # Every port faces a register of the top, and the budgets come from the built
-# top. The top pads its own antenna paths where they would reach the pin
-# before the partition's mean register arrival.
+# top. The top registers each antenna beside the antenna pins. The link and
+# scan outputs are held a little past the mean register arrival, because the
+# top's link FIFOs and scan flops take them with a later clock.
 
 # Reset
 set_input_delay  {*}$outside -max 560 [get_ports rst_n]
@@ -46,7 +47,7 @@ set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # Antenna
 set antenna [get_ports {ant_valid ant_i[*] ant_q[*]}]
-set_input_delay  {*}$outside -max 680 $antenna
+set_input_delay  {*}$outside -max 310 $antenna
 set_input_delay  {*}$outside -min 0   $antenna
 
 # Configuration
@@ -61,7 +62,7 @@ set_input_delay  {*}$outside -max 195 [get_ports link_ready]
 set_input_delay  {*}$outside -min 0   [get_ports link_ready]
 set link [get_ports {link_valid link_data[*]}]
 set_output_delay {*}$outside -max 595 $link
-set_output_delay {*}$outside -min 0   $link
+set_output_delay {*}$outside -min -20 $link
 
 # Status
 set status [get_ports {stat_drop[*] stat_slip}]
@@ -75,4 +76,4 @@ set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 set_input_delay  {*}$outside -max 510 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 570 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -30 [get_ports {scan_out[*]}]

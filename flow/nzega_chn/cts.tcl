@@ -8,9 +8,11 @@ set out     $::env(STAGE_DIR)
 source flow/$design/settings.tcl
 source flow/$design/corners.tcl
 source flow/common/checks.tcl
+source flow/$design/budgets.tcl
 
 read_db $out/place.odb
 read_sdc constraints/$design/func.sdc
+apply_partition_budgets $timing_corners
 read_wire_parasitics
 restrict_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer

@@ -236,6 +236,57 @@ if {!$held} {
 }
 puts "floorplan: $held output registers held at the north edge"
 
+# ----------------------------------------------------------------------------
+# Antenna registers
+# ----------------------------------------------------------------------------
+# Each partition's antenna registers stand in the spine at the height of its
+# antenna pins, between its link FIFO and the middle of the spine, so that
+# the partition's antenna inputs see one short wire.
+foreach tree [instances_of $partition_master] {
+  set fifo ""
+  foreach candidate [instances_of fakeregfile_32x46] {
+    if {[writer_of $candidate wdata_in] eq $tree} {
+      set fifo $candidate
+    }
+  }
+  if {$fifo eq ""} {
+    error "floorplan: no link FIFO found for [$tree getName]"
+  }
+  set fifo_box [$fifo getBBox]
+  if {[microns [[$tree getBBox] xMax]] <= $middle_x} {
+    set x0 [expr {[microns [$fifo_box xMax]] + $macro_halo}]
+    set x1 $middle_x
+  } else {
+    set x0 $middle_x
+    set x1 [expr {[microns [$fifo_box xMin]] - $macro_halo}]
+  }
+  set y [pin_height $tree ant_]
+  set name antenna_registers_[$tree getName]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [um $x0] [um [expr {$y - $antenna_region_height / 2.0}]] \
+    [um $x1] [um [expr {$y + $antenna_region_height / 2.0}]]
+  set group [odb::dbGroup_create $region $name]
+  set held 0
+  foreach iterm [$tree getITerms] {
+    if {![string match ant_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {![$other isOutputSignal]} continue
+      foreach inst [driver_chain [$other getInst]] {
+        $group addInst $inst
+        if {[[$inst getMaster] isSequential]} {
+          incr held
+        }
+      }
+    }
+  }
+  if {$held != 33} {
+    error "floorplan: $held registers found behind the antenna pins of [$tree getName], not 33"
+  }
+  puts [format "floorplan: %d antenna registers of %s held from x %.1f to %.1f um at y %.1f um" \
+    $held [$tree getName] $x0 $x1 $y]
+}
+
 # The spine SRAMs, grown by their halos, must keep clear of each other and of
 # the output region, which a move of the partition's link pins could break
 set keepouts [list [list output_registers [um $spine_west] [um [expr {$output_top - $output_depth}]] \

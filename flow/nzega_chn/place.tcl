@@ -9,6 +9,7 @@ source flow/$design/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/$design/scan.tcl
+source flow/$design/budgets.tcl
 
 read_lef     $::env(TREE_LEF)
 read_liberty $::env(TREE_LIB)
@@ -16,6 +17,7 @@ read_db $out/floorplan.odb
 watch_queries
 read_sdc constraints/$design/func.sdc
 check_unmatched
+apply_partition_budgets SS
 read_wire_parasitics
 restrict_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer

@@ -8,10 +8,12 @@ set out     $::env(STAGE_DIR)
 source flow/$design/settings.tcl
 source flow/$design/corners.tcl
 source flow/common/checks.tcl
+source flow/$design/budgets.tcl
 
 read_db $out/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design/func.sdc
+apply_partition_budgets $timing_corners
 read_wire_parasitics
 restrict_cells
 

@@ -49,8 +49,13 @@ proc swap_top_scan_flops {enable_port} {
       }
       [$scan findITerm SE] connect $enable
       lassign [$inst getLocation] x y
+      # The twin takes the flop's place in a placement group too
+      set group [$inst getGroup]
       odb::dbInst_destroy $inst
       $scan rename $name
+      if {$group ne "NULL"} {
+        $group addInst $scan
+      }
       if {$x || $y} {
         $scan setLocation $x $y
         $scan setPlacementStatus PLACED
