@@ -27,7 +27,7 @@ $(CHECKS_DIR)/netlist/%_final.v: $(BUILD)/%/final.def
 .PHONY: power-table check-own check-bad-inputs check-scan-$(TREE) check-scan-$(TOP) \
         check-xstate-$(TREE) check-xstate-$(TOP) check-flat check-clocks \
         check-targets-$(TREE) check-targets-$(TOP) check-latency clock-report check-bad-clocks \
-        derive-budgets check-bad-budgets
+        derive-budgets check-bad-budgets check-bad-budget-verdict
 
 # ----------------------------------------------------------------------------
 # Bench runs
@@ -298,7 +298,80 @@ check-bad-inputs: $(call level_netlist,$(TREE))
 
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-clocks
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-budgets
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-equiv
 	@echo "bad inputs: every own check fails on its bad input"
+
+# ----------------------------------------------------------------------------
+# Equivalence of the routed netlists with the RTL
+# ----------------------------------------------------------------------------
+# Each level's routed netlist in ROUTED_BUILD is proved against the RTL of the
+# working tree, or against the sources of ROUTED_RTL_REV (a release tag such
+# as v1.1) for a build whose RTL has moved on since. equiv-routed-LEVEL
+# compares ports and box pins, with the partitions as boxes of their timing
+# view at the top. equiv-registers-LEVEL compares every register by name
+# against the level's synthesis, rerun on the same sources.
+ROUTED_BUILD        ?= $(BUILD)
+ROUTED_DIR          ?= $(CHECKS_DIR)/equiv_routed
+ROUTED_RTL_REV      ?=
+ROUTED_TREE_NETLIST ?= $(ROUTED_BUILD)/$(TREE)/$(TREE).v
+ROUTED_TOP_NETLIST  ?= $(ROUTED_BUILD)/$(TOP)/$(TOP).v
+ROUTED_TREE_LIBS     = $(SS_LIBS) $(TREE_MACROS:%=$(LIB_DIR)/%.lib)
+ROUTED_TOP_LIBS      = $(SS_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(ROUTED_BUILD)/$(TREE)/$(TREE)_SS.lib
+
+routed_source = $(if $(ROUTED_RTL_REV),$(addprefix $(ROUTED_DIR)/source/,$(1)),$(1))
+
+# $(call export_sources,FILES): the files as the revision holds them
+define export_sources
+	$(if $(ROUTED_RTL_REV),for file in $(1); do mkdir -p $(ROUTED_DIR)/source/$$(dirname $$file) \
+	  && git show $(ROUTED_RTL_REV):$$file > $(ROUTED_DIR)/source/$$file \
+	  || { echo "FAIL equiv routed: $(ROUTED_RTL_REV) holds no $$file"; exit 1; }; done)
+endef
+
+ROUTED_TREE_SYNTH = SYNTH_SDC=$(call routed_source,$(TREE_SDC)) MACROS="$(TREE_MACROS)" \
+                    SYNTH_FILES="$(call routed_source,$(TREE_RTL))" RESET_INPUTS=rst_n
+ROUTED_TOP_SYNTH  = SYNTH_SDC=$(call routed_source,$(TOP_SDC)) MACROS="$(TOP_MACROS)" \
+                    SYNTH_FILES="$(call routed_source,$(TOP_RTL))" RESET_INPUTS="$(TOP_RESETS)" \
+                    BLOCK_LIBS=$(ROUTED_BUILD)/$(TREE)/$(TREE)_SS.lib \
+                    FLOW_SETTINGS=$(call routed_source,flow/$(TOP)/settings.tcl)
+
+.PHONY: equiv-routed equiv-routed-$(TREE) equiv-routed-$(TOP) equiv-registers-$(TREE) equiv-registers-$(TOP) \
+        check-bad-equiv
+
+equiv-routed-$(TREE):
+	$(call export_sources,$(TREE_RTL))
+	$(call equivalence_unit,$(TREE),$(ROUTED_DIR)/$(TREE),$(ROUTED_TREE_NETLIST),$(ROUTED_BUILD)/$(TREE)/synth/stages,$(ROUTED_TREE_LIBS),$(call routed_source,$(TREE_RTL)),dsp_clk,equiv routed $(TREE))
+
+equiv-routed-$(TOP):
+	$(call export_sources,$(TOP_RTL))
+	$(call equivalence_unit,$(TOP),$(ROUTED_DIR)/$(TOP),$(ROUTED_TOP_NETLIST),$(ROUTED_BUILD)/$(TOP)/synth/stages,$(ROUTED_TOP_LIBS),$(call routed_source,$(TOP_RTL)),dsp_clk hclk,equiv routed $(TOP))
+
+equiv-registers-$(TREE):
+	$(call export_sources,$(TREE_RTL) $(TREE_SDC))
+	$(call equivalence_registers,$(TREE),$(ROUTED_DIR)/$(TREE)_registers,$(ROUTED_TREE_NETLIST),$(ROUTED_TREE_LIBS),dsp_clk,equiv registers $(TREE),$(ROUTED_TREE_SYNTH),$(ROUTED_BUILD)/$(TREE)/synth/synth.v)
+
+equiv-registers-$(TOP):
+	$(call export_sources,$(TOP_RTL) $(TOP_SDC) flow/$(TOP)/settings.tcl)
+	$(call equivalence_registers,$(TOP),$(ROUTED_DIR)/$(TOP)_registers,$(ROUTED_TOP_NETLIST),$(ROUTED_TOP_LIBS),dsp_clk hclk,equiv registers $(TOP),$(ROUTED_TOP_SYNTH),$(ROUTED_BUILD)/$(TOP)/synth/synth.v)
+
+equiv-routed:
+	@failed=""; for target in equiv-routed-$(TREE) equiv-registers-$(TREE) equiv-routed-$(TOP) equiv-registers-$(TOP); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "routed equivalence failed:$$failed"; exit 1; fi
+
+# The partition's routed netlist with its first XOR gate made an XNOR must
+# end with a difference found in both proofs, not merely undecided
+check-bad-equiv:
+	@mkdir -p $(BAD)/equiv
+	sed '0,/ XOR2x2_ASAP7_75t_\([RLS]*\) /s// XNOR2x2_ASAP7_75t_\1 /' $(ROUTED_TREE_NETLIST) > $(BAD)/equiv/$(TREE).v
+	! cmp -s $(ROUTED_TREE_NETLIST) $(BAD)/equiv/$(TREE).v
+	for kind in routed registers; do \
+	  ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-$$kind-$(TREE) \
+	    ROUTED_TREE_NETLIST=$(BAD)/equiv/$(TREE).v ROUTED_DIR=$(BAD)/equiv > $(BAD)/equiv/$(TREE)_$$kind.log 2>&1 || exit 1; \
+	  grep "^PASS\|^FAIL" $(BAD)/equiv/$(TREE)_$$kind.log; \
+	  grep -q "^FAIL equiv $$kind $(TREE): 0 proved, [0-9]* undecided, [1-9][0-9]*\( or more\)\? failed" \
+	    $(BAD)/equiv/$(TREE)_$$kind.log || exit 1; \
+	done
+	@echo "bad input $(TREE) netlist with one gate changed: fails as it must"
 
 # ----------------------------------------------------------------------------
 # Bad inputs of flat timing and the clock report
@@ -402,4 +475,41 @@ check-bad-budgets:
 	  BUDGET_TOP_SPEF=$(BAD)/budgets_half.spef BUDGET_DIR=$(BAD)/budgets_half > $(BAD)/budgets_half.txt 2>&1
 	grep "^FAIL" $(BAD)/budgets_half.txt | cut -c1-200
 	test "$$(grep -c '^FAIL budgets .*: [0-9]* loaded drivers without parasitics' $(BAD)/budgets_half.txt)" -eq 2
+
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-budget-verdict
 	@echo "bad inputs: the budget derivation fails on every bad input"
+
+# Copies of the budgets in force with the antenna maximum just above and
+# well below the worst derived maximum of this build's measurement. Both
+# take the antenna minimum at or under the derived minimum, so that the
+# moved maximum alone decides the group: the first copy passes on it and
+# the second fails. The table runs alone on the measurement, which a run
+# of derive-budgets writes whatever its verdict.
+check-bad-budget-verdict:
+	@mkdir -p $(BAD)
+	test -s $(BUDGET_DIR)/measured_SS.txt -a -s $(BUDGET_DIR)/measured_FF.txt \
+	  || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets > $(BAD)/budgets_measure.txt 2>&1 \
+	  || test -s $(BUDGET_DIR)/measured_SS.txt -a -s $(BUDGET_DIR)/measured_FF.txt
+	awk '$$1 == "pin" && $$5 == "ant_*" { high = $$8 + 0; low = $$9 + 0; \
+	       if (!count++ || high > max) max = high; if (count == 1 || low < min) min = low } \
+	     END { if (count) printf "%d %d %d\n", int(max) + 1, int(max) - 5, int(min) - (min < int(min)) }' \
+	  $(BUDGET_DIR)/measured_SS.txt $(BUDGET_DIR)/measured_FF.txt > $(BAD)/budgets_antenna.txt
+	cat $(BAD)/budgets_antenna.txt
+	set -- $$(cat $(BAD)/budgets_antenna.txt); test $$# -eq 3 || exit 1; \
+	for case in above:$$1 below:$$2; do \
+	  sdc=$(BAD)/budgets_antenna_$${case%:*}.sdc; \
+	  sed -e "s/-max [0-9.]* *[$$]antenna/-max $${case#*:} \$$antenna/" \
+	      -e "s/-min [0-9.-]* *[$$]antenna/-min $$3 \$$antenna/" $(BUDGET_SDC) > $$sdc; \
+	  grep -qF -- "-max $${case#*:} \$$antenna" $$sdc && grep -qF -- "-min $$3 \$$antenna" $$sdc || exit 1; \
+	done
+	tclsh $(CHECKS)/budget_table.tcl $(BAD)/budgets_antenna_above.sdc $(BAD)/budgets_antenna_above.rst \
+	  "Antenna maximum above the derived figure" $(BUDGET_DIR)/measured_SS.txt $(BUDGET_DIR)/measured_FF.txt \
+	  > $(BAD)/budgets_antenna_above.txt 2>&1 || true
+	grep "^PASS ant_\|^FAIL ant_\|^budgets:" $(BAD)/budgets_antenna_above.txt
+	grep -q "^PASS ant_\* in: max .* unused; min .* unused$$" $(BAD)/budgets_antenna_above.txt
+	! tclsh $(CHECKS)/budget_table.tcl $(BAD)/budgets_antenna_below.sdc $(BAD)/budgets_antenna_below.rst \
+	  "Antenna maximum below the derived figure" $(BUDGET_DIR)/measured_SS.txt $(BUDGET_DIR)/measured_FF.txt \
+	  > $(BAD)/budgets_antenna_below.txt 2>&1
+	grep "^PASS ant_\|^FAIL ant_\|^budgets:" $(BAD)/budgets_antenna_below.txt
+	grep -q "^FAIL ant_\* in: max .* beyond the budget, above it at .*; min .* unused$$" $(BAD)/budgets_antenna_below.txt
+	@echo "bad input: the budget verdict fails on an antenna maximum below the derived figure"

@@ -139,6 +139,11 @@ foreach file $files {
   dict set corners $corner $header
   set file_groups {}
   foreach line [lrange $lines 1 end] {
+    set figures [lrange $line 5 end]
+    set numbers [lmap figure $figures { string is double -strict $figure }]
+    if {[lindex $line 0] eq "pin" && ([llength $figures] != 4 || 0 in $numbers)} {
+      fail "cannot run, $file holds a pin line without four figures: [string range $line 0 60]"
+    }
     switch -- [lindex $line 0] {
       inputs   { dict set inputs $corner [lrange $line 1 end] }
       group    { lappend file_groups [lrange $line 1 3] }
@@ -154,8 +159,8 @@ foreach file $files {
     fail "cannot run, $file groups the ports differently from the other corners"
   }
 }
-if {[dict size $corners] != [llength $files] || ![llength $groups]} {
-  fail "cannot run, the measurements do not hold one corner each"
+if {[dict size $corners] != [llength $files] || [lsort [dict keys $corners]] ne {FF SS} || ![llength $groups]} {
+  fail "cannot run, the measurements do not hold SS and FF, one corner each"
 }
 
 # Every corner must have measured the same pins
@@ -173,6 +178,8 @@ dict for {corner names} $seen {
 # ----------------------------------------------------------------------------
 # Worst figure of each group against the budget in force
 # ----------------------------------------------------------------------------
+# A group fails only where a derived figure lies beyond the budget in force.
+# The rule's figures are written beside it as information and never judged.
 proc rule_max {derived} {
   set tenths [expr {round(($derived + $::margin) * 10)}]
   expr {(($tenths + 10 * $::step - 1) / (10 * $::step)) * $::step}
@@ -182,8 +189,14 @@ proc rule_min {derived} {
   expr {min(0, ($tenths / (10 * $::step)) * $::step)}
 }
 
+proc unused_text {unused} {
+  expr {$unused >= 0 ? "[ps $unused] ps unused" : "[ps [expr {-$unused}]] ps beyond the budget"}
+}
+
 set summary {}
+set rule_rows {}
 set verdicts {}
+set rule_notes {}
 set failures 0
 set detail {}
 foreach group_entry $groups {
@@ -191,6 +204,9 @@ foreach group_entry $groups {
   set rows [lsearch -exact -all -inline -index 4 $pins $group]
   set held [lsearch -exact -all -inline -index 4 $constants $group]
   set dir [expr {$direction eq "input" ? "in" : "out"}]
+  if {![llength $rows] && ![llength $held]} {
+    fail "cannot run, no pin of the $group group was measured"
+  }
 
   # Budget in force, one value a side for the whole group
   set ports [lsort -unique [lmap row [concat $rows $held] { lindex $row 2 }]]
@@ -210,7 +226,8 @@ foreach group_entry $groups {
   }
   if {[llength $held]} {
     set values [lsort -unique [lmap row $held { lindex $row 5 }]]
-    lappend summary [list "``$group``" $dir none "" $force_max none $force_min "" "" PASS]
+    lappend summary [list "``$group``" $dir $force_max none none "" $force_min none none "" PASS]
+    lappend rule_rows [list "``$group``" $dir $force_max $force_min "\\-" "\\-"]
     lappend verdicts "PASS $group $dir: no path, held at [join $values { or }] by the top at every instance and corner, budgets in force $force_max and $force_min kept"
     continue
   }
@@ -218,14 +235,28 @@ foreach group_entry $groups {
   # Worst pin of every instance and corner, and of the group
   set worst_max {}
   set worst_min {}
+  set beyond_max {}
+  set beyond_min {}
   foreach corner [dict keys $corners] {
     foreach instance [lsort -unique [lmap row $rows { lindex $row 1 }]] {
       set own [lsearch -exact -all -inline -index 1 [lsearch -exact -all -inline -index 0 $rows $corner] $instance]
+      if {![llength $own] || ![dict exists $clocks $corner $instance]} {
+        fail "cannot run, the $group pins of $instance have no figures or no clock arrival at $corner"
+      }
       set high [lindex [lsort -real -decreasing -index 7 $own] 0]
       set low  [lindex [lsort -real -increasing -index 8 $own] 0]
+      set unused_max [expr {$force_max - [lindex $high 7]}]
+      set unused_min [expr {[lindex $low 8] - $force_min}]
+      if {$unused_max < 0} {
+        lappend beyond_max "$instance $corner"
+      }
+      if {$unused_min < 0} {
+        lappend beyond_min "$instance $corner"
+      }
       lassign [dict get $clocks $corner $instance] early late
       lappend detail [list "``$group``" $instance $corner [ps $early] [ps $late] \
-        [ps [lindex $high 5]] [ps [lindex $high 7]] [ps [lindex $low 6]] [ps [lindex $low 8]]]
+        [ps [lindex $high 5]] [ps [lindex $high 7]] [ps $unused_max] \
+        [ps [lindex $low 6]] [ps [lindex $low 8]] [ps $unused_min]]
       if {$worst_max eq "" || [lindex $high 7] > [lindex $worst_max 7]} {
         set worst_max $high
       }
@@ -234,29 +265,37 @@ foreach group_entry $groups {
       }
     }
   }
-  set derived_max [ps [lindex $worst_max 7]]
-  set derived_min [ps [lindex $worst_min 8]]
-  set given_max [rule_max $derived_max]
-  set given_min [rule_min $derived_min]
+  set derived_max [lindex $worst_max 7]
+  set derived_min [lindex $worst_min 8]
+  set unused_max [expr {$force_max - $derived_max}]
+  set unused_min [expr {$derived_min - $force_min}]
 
-  set max_text [expr {$derived_max <= $force_max ? "within budget" : "over budget by [ps [expr {$derived_max - $force_max}]] ps"}]
-  set min_text [expr {$derived_min >= $force_min ? "within budget" : "under budget by [ps [expr {$force_min - $derived_min}]] ps"}]
-  set good [expr {$derived_max <= $force_max && $derived_min >= $force_min &&
-                  $given_max == $force_max && $given_min == $force_min}]
+  set good [expr {![llength $beyond_max] && ![llength $beyond_min]}]
   set verdict [expr {$good ? "PASS" : "FAIL"}]
   if {!$good} {
     incr failures
   }
-  lappend summary [list "``$group``" $dir "$derived_max ([lindex $worst_max 0])" "``[lindex $worst_max 1]``" \
-    $force_max "$derived_min ([lindex $worst_min 1], [lindex $worst_min 0])" $force_min \
-    $given_max $given_min $verdict]
+  set max_at "[lindex $worst_max 1]/[lindex $worst_max 2] [lindex $worst_max 0]"
+  set min_at "[lindex $worst_min 1]/[lindex $worst_min 2] [lindex $worst_min 0]"
+  lappend summary [list "``$group``" $dir $force_max [ps $derived_max] [ps $unused_max] "``$max_at``" \
+    $force_min [ps $derived_min] [ps $unused_min] "``$min_at``" $verdict]
+
   set text "$verdict $group $dir:"
-  foreach side {max min} worst [list $worst_max $worst_min] derived [list $derived_max $derived_min] \
-          force [list $force_max $force_min] within [list $max_text $min_text] given [list $given_max $given_min] {
-    lassign $worst corner instance port
-    append text " $side $derived ps at $instance/$port $corner against $force ps, $within, budget rule gives $given;"
+  foreach side {max min} derived [list $derived_max $derived_min] at [list $max_at $min_at] \
+          force [list $force_max $force_min] unused [list $unused_max $unused_min] \
+          beyond [list $beyond_max $beyond_min] {
+    append text " $side [ps $derived] ps at $at against $force ps, [unused_text $unused]"
+    if {[llength $beyond]} {
+      append text ", [expr {$side eq "max" ? "above" : "below"}] it at [join $beyond {, }]"
+    }
+    append text ";"
   }
   lappend verdicts [string trimright $text ";"]
+
+  set given_max [rule_max [ps $derived_max]]
+  set given_min [rule_min [ps $derived_min]]
+  lappend rule_rows [list "``$group``" $dir $force_max $force_min $given_max $given_min]
+  lappend rule_notes "rule $group $dir: would give $given_max and $given_min ps against $force_max and $force_min ps in force, information only"
 }
 
 # ----------------------------------------------------------------------------
@@ -297,28 +336,37 @@ set text [list \
   "top's capture path. T is the rising dsp_clk arrival at the instance's" \
   "clock pin. The budgets follow from Input max = D - T(early) - 1.05 M," \
   "Input min = D - T(late) - 0.95 M, Output max = period + T(late) + 0.95 M - R" \
-  "and Output min = T(early) + 1.05 M - R. The worst pin over the four" \
-  "instances and both corners sets each figure. The rule adds a margin of" \
-  "[ps $margin] ps, rounds outward to $step ps and sets a positive minimum to 0." \
-  "The next table gives the figures in ps against the budgets in force." "" \
-  [rst_table {Ports Dir. "Derived max" "Worst instance" "Budget max" "Derived min" "Budget min" \
-              "Rule max" "Rule min" Verdict} $summary] "" \
+  "and Output min = T(early) + 1.05 M - R. A group fails when a derived" \
+  "maximum lies above its budget in force or a derived minimum below it, at" \
+  "any instance and corner. The unused margin is the budget maximum less the" \
+  "worst derived maximum, and the worst derived minimum less the budget" \
+  "minimum, so a negative margin lies beyond the budget. The next table gives" \
+  "the figures in ps, with the pin, instance and corner of the worst." "" \
+  [rst_table {Ports Dir. "Budget max" "Derived max" "Unused max" "Worst max at" \
+              "Budget min" "Derived min" "Unused min" "Worst min at" Verdict} $summary] "" \
   "The checks gave these results:" "" "::" ""]
 foreach line $verdicts {
   lappend text "  $line"
 }
-lappend text "" "3. Figures by instance" "======================" "" \
+lappend text "" \
+  "For information, the next table gives the budgets that the rule would set" \
+  "from the same worst figures. The rule adds a margin of [ps $margin] ps, rounds" \
+  "outward to $step ps and sets a positive minimum to 0. Its figures take no part" \
+  "in the verdict." "" \
+  [rst_table {Ports Dir. "Budget max" "Budget min" "Rule max" "Rule min"} $rule_rows] ""
+lappend text "3. Figures by instance" "======================" "" \
   "The next table gives, for each group, instance and corner, the clock" \
   "arrival at the clock pin and the worst pin's D or R with its derived" \
-  "budget, in ps." "" \
-  [rst_table {Ports Instance Corner "T early" "T late" "D or R, max" "Derived max" "D or R, min" "Derived min"} $detail] ""
+  "budget and unused margin, in ps." "" \
+  [rst_table {Ports Instance Corner "T early" "T late" "D or R, max" "Derived max" "Unused max" \
+              "D or R, min" "Derived min" "Unused min"} $detail] ""
 
 file mkdir [file dirname $output]
 set channel [open $output w]
 puts $channel [join $text \n]
 close $channel
 
-foreach line $verdicts {
+foreach line [concat $verdicts $rule_notes] {
   puts $line
 }
 puts "budgets: $failures of [llength $groups] groups failed, table in $output"
