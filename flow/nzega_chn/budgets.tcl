@@ -3,24 +3,15 @@
 # Partition pins timed against the partition's port budgets
 # ============================================================================
 
-# The top used to be repaired against the partition's timing views alone, so
-# it spent whatever a partition left unused of its budgets: run 53's top put
-# the link_ready, link, status and antenna maxima and the link and scan
-# output minima beyond the budgets that the partition is signed off against.
-# The flow therefore replaces every partition arc at a port by the figure
-# that its budget allows, one annotation file a corner. A partition input
-# gets setup and hold checks that end the top's paths where the budget does,
-# and an output leaves at the latest and earliest time that its budget
-# permits. Sign-off, the hand-off and flat timing keep the real views.
+# Every partition arc at a port is annotated with the figure that its budget
+# allows, so that the top is repaired against the budgets that the partition
+# is signed off against, not against the partition's real slack. Sign-off,
+# the hand-off and flat timing keep the real views. The figures invert the
+# derivation of split_tree clock latency and budgets, section 3.
 #
-# With M the partition's published mean latency and B its budget, the
-# budgets are derived as input max = D - T(early) - 1.05 M, input min =
-# D - T(late) - 0.95 M, output max = period + T(late) + 0.95 M - R and output
-# min = T(early) + 1.05 M - R, where T is the clock at the partition pin
-# (split_tree clock latency and budgets, section 3). The derivation takes no
-# credit for the clock path common to the top's register and the partition
-# pin, which the timer gives (17.5 ps at SS and 9.3 ps at FF on run 55), so
-# the checks carry that credit as an allowance for each corner. Annotated
+# The derivation takes no credit for the clock path common to the top's
+# register and the partition pin, which the timer gives (17.5 ps at SS and
+# 9.3 ps at FF on run 55), so the checks carry an allowance for it. Annotated
 # delays take the constraints' derates, and checks do not.
 
 source flow/common/latency.tcl
