@@ -122,7 +122,7 @@ define equivalence_unit
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(abspath $(lib))'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -170,7 +170,7 @@ define equivalence_registers
 	  echo "  - ['in/netlist.v']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(abspath $(lib))'))]"; \
 	  echo "registers: paired"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: words"; \
