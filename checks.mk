@@ -26,7 +26,7 @@ $(CHECKS_DIR)/netlist/%_final.v: $(BUILD)/%/final.def
 
 .PHONY: power-table check-own check-bad-inputs check-scan-$(TREE) check-scan-$(TOP) \
         check-xstate-$(TREE) check-xstate-$(TOP) check-flat check-clocks \
-        check-targets-$(TREE) check-targets-$(TOP) check-latency clock-report check-bad-clocks \
+        check-targets-$(TREE) check-targets-$(TOP) check-latency check-request check-bad-request clock-report check-bad-clocks \
         derive-budgets check-bad-budgets check-bad-budget-verdict
 
 # ----------------------------------------------------------------------------
@@ -222,11 +222,48 @@ check-latency:
 	$(call check_bench,$(CHECKS_DIR)/latency,latency_$(TOP)_tb,latency)
 
 # ----------------------------------------------------------------------------
+# Two-sample request rule of the crossing, watched inside the top RTL
+# ----------------------------------------------------------------------------
+# The top bench's hclk_reset run with a watch bound into the AHB end. The
+# watch file comes first, so that its timescale is the bench's.
+REQUEST_FILES := $(TOP_MODELS) $(CELL_MODELS) tests/checks/request_watch_$(TOP).sv tb/$(TOP)_tb.sv
+
+# $(call request_run,FOLDER,REPLACE): the run, and its verdict in FOLDER/verdict
+define request_run
+	@$(if $(value simulate),true,echo "FAIL request rule: cannot run, tools/tools.mk defines no simulate command"; exit 1)
+	$(PYTHON) $(CHECKS)/sim_files.py --design designs/$(TOP).json $(if $(2),--replace $(2)) \
+	  --extra $(REQUEST_FILES) --out $(1)/files.f
+	echo "+test=hclk_reset" >> $(1)/files.f
+	rm -f $(1)/verdict
+	$(call simulate,$(1)/files.f,$(TOP)_tb,$(1)/sim.log) || echo "simulator exit status $$?" > $(1)/verdict
+	@grep -h "^BENCH FAIL" $(1)/sim.log | head -4 | sed "s|^|request rule: |" || true
+	@grep -q "^BENCH PASS" $(1)/sim.log || echo "no BENCH PASS line" >> $(1)/verdict
+	@! grep -q "^BENCH FAIL" $(1)/sim.log || echo "BENCH FAIL lines" >> $(1)/verdict
+	@grep -q "^REQUEST WATCH [1-9]" $(1)/sim.log || echo "no request watched" >> $(1)/verdict
+endef
+
+check-request:
+	$(call request_run,$(CHECKS_DIR)/request,)
+	@if [ -s $(CHECKS_DIR)/request/verdict ]; then \
+	  echo "FAIL request rule: $$(paste -sd, $(CHECKS_DIR)/request/verdict), see $(CHECKS_DIR)/request/sim.log"; exit 1; fi
+	@echo "PASS request rule: $$(grep -h '^REQUEST WATCH' $(CHECKS_DIR)/request/sim.log | cut -d' ' -f3-)"
+
+# Bad input: the AHB end raising its request after one low sample
+check-bad-request:
+	@mkdir -p $(BAD)/request
+	sed "s/ \&\& ack_quiet) begin/) begin/" rtl/chn_ahb.sv > $(BAD)/request/chn_ahb.sv
+	! cmp -s rtl/chn_ahb.sv $(BAD)/request/chn_ahb.sv
+	$(call request_run,$(BAD)/request,rtl/chn_ahb.sv=$(BAD)/request/chn_ahb.sv)
+	grep -q "request raised after 1 low acknowledge sample" $(BAD)/request/sim.log
+	test -s $(BAD)/request/verdict
+	@echo "bad input request rule: fails as it must"
+
+# ----------------------------------------------------------------------------
 # Every own check, and every bad input
 # ----------------------------------------------------------------------------
 # Each check runs even after another has failed, and the target fails if any did.
 OWN_CHECKS := check-scan-$(TREE) check-scan-$(TOP) check-xstate-$(TREE) check-xstate-$(TOP) \
-              check-latency check-targets-$(TREE) check-targets-$(TOP) check-flat clock-report
+              check-latency check-request check-targets-$(TREE) check-targets-$(TOP) check-flat clock-report
 
 check-own:
 	@failed=""; for target in $(OWN_CHECKS); do \
@@ -299,6 +336,7 @@ check-bad-inputs: $(call level_netlist,$(TREE))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-clocks
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-budgets
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-equiv
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-request
 	@echo "bad inputs: every own check fails on its bad input"
 
 # ----------------------------------------------------------------------------

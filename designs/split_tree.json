@@ -50,7 +50,8 @@
       "+test=slip",
       "+test=missed",
       "+test=reset",
-      "+test=cfg"
+      "+test=cfg",
+      "+test=full_stages"
     ]
   },
   "spec": "doc/specification.rst",

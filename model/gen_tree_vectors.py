@@ -396,6 +396,22 @@ def run_cfg(samples):
     return run
 
 
+def run_full_stages(samples):
+    run = Run("full_stages", samples)
+
+    # every bin of one stage at a time, deepest first, each stage a sequence
+    # of its own after a reset, with about eight samples of every bin
+    for sequence, stage in enumerate(range(STAGES, STAGES - 5, -1)):
+        plan = plan_map([(stage, j) for j in range(1 << stage)], 0)
+        check_legal(plan)
+        run.reset()
+        run.idle(4)
+        start = run.load_plan(run.cycle(), plan, sequence)
+        run.idle(start - run.cycle() + 4)
+        run.slots((8 << (stage - 1)) + 40)
+    return run
+
+
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
@@ -461,6 +477,7 @@ def main():
         run_missed(samples),
         run_reset(samples),
         run_cfg(samples),
+        run_full_stages(samples),
     ]
     for run in runs:
         emit(run, args.out)

@@ -286,10 +286,11 @@ module nzega_chn_tb;
 
   // Inputs change DRIVE_NS after an edge, so that flops on gated clocks
   // sample them like every other flop. The value driven after edge N is
-  // the one at the port at edge N + 1.
+  // the one at the port at edge N + 1. After a dsp_clk reset the first
+  // sample taken is the one at the fourth edge after dsp_rst_n rises.
   always @(posedge dsp_clk) begin
     #(DRIVE_NS);
-    if (restart_after_reset && dsp_rst_n && release_edges == 4) begin
+    if (restart_after_reset && dsp_rst_n && release_edges == 3) begin
       antenna_restart();
       antenna_mode = ANT_RUN;
       restart_after_reset = 1'b0;
@@ -993,6 +994,9 @@ module nzega_chn_tb;
     logic [31:0] drops [4];
     logic [31:0] slips [4];
     logic [31:0] stalls [4];
+    logic [31:0] drops_after [4];
+    logic [31:0] slips_after [4];
+    logic [31:0] stalls_after [4];
     int          total;
     bring_up("mixed");
     lossy = 1'b1;
@@ -1023,9 +1027,19 @@ module nzega_chn_tb;
     end
     if (total == 0) fail("backpressure dropped nothing; the run did not reach its case");
     if (rotation_left != 0) fail("too few outputs after the stall to check the arbiter");
-    // counters clear on a write
+    // A write clears its counter and no other. The stall counters may still
+    // count here, because the plan's full rate never drains the backlog that
+    // the stall left in the link FIFOs.
     write_expect(16'h0010, 32'hFFFF_FFFF, OKAY);
     read_expect(16'h0010, 32'd0);
+    drops[0] = 32'd0;
+    read_counters(drops_after, slips_after, stalls_after);
+    for (int p = 0; p < 4; p++) begin
+      if (drops_after[p] < drops[p] || slips_after[p] < slips[p] || stalls_after[p] < stalls[p]) begin
+        fail($sformatf("partition %0d counters fell from %0d, %0d, %0d to %0d, %0d, %0d over the clear of DROP[0]",
+                       p, drops[p], slips[p], stalls[p], drops_after[p], slips_after[p], stalls_after[p]));
+      end
+    end
   endtask
 
   // dsp_rst_n alone: mid-traffic, mid-access, short pulse, first sample after release
@@ -1234,6 +1248,101 @@ module nzega_chn_tb;
     end
   endtask
 
+  // Three reads back to back, each address phase in the last cycle of the
+  // read before it. The first may start at once, as after hresetn.
+  task automatic read_chain(input logic [15:0] addr [3], input logic immediate,
+                            output logic [31:0] rdata [3], output int resp [3]);
+    logic ready_seen;
+    logic resp_seen;
+    int   waited;
+    for (int n = 0; n < 3; n++) begin
+      rdata[n] = '0;
+      resp[n]  = ABORTED;
+    end
+    if (!immediate) begin
+      @(posedge hclk);
+      #(AHB_DRIVE_NS);
+    end
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    for (int n = 0; n <= 3; n++) begin
+      if (n < 3) begin
+        hsel   = 1'b1;
+        htrans = NONSEQ;
+        haddr  = addr[n];
+      end else begin
+        hsel   = 1'b0;
+        htrans = IDLE;
+      end
+      hwdata = 32'hDEAD_BEEF;
+      resp_seen = 1'b0;
+      waited = 0;
+      do begin
+        @(negedge hclk);
+        ready_seen = hready;
+        resp_seen  = resp_seen | hresp;
+        if (n > 0) rdata[n - 1] = hrdata;
+        @(posedge hclk);
+        waited++;
+        if (waited > ACCESS_WAIT) begin
+          fail($sformatf("read %0d of a chain from %h hangs", n, addr[0]));
+          hsel   = 1'b0;
+          htrans = IDLE;
+          return;
+        end
+      end while (!ready_seen);
+      if (n > 0) resp[n - 1] = resp_seen ? ERROR : OKAY;
+      #(AHB_DRIVE_NS);
+    end
+  endtask
+
+  // One-cycle hresetn pulse during a FREQ read on channel 20, then three
+  // FREQ reads back to back from the first cycle after release. The address
+  // phase falls on an hclk edge of the given residue modulo 16. The second
+  // and third reads are taken while the acknowledge of the read before is
+  // still in the synchronizer, so their requests wait on the two-sample rule.
+  // No port shows that wait, so the request check of tests/checks watches it
+  // inside the AHB end while this run goes.
+  task automatic request_rule_trial(input int residue, input real drive);
+    logic [15:0] addr [3];
+    int          channel [3];
+    logic [31:0] rdata [3];
+    int          resp [3];
+    int          address_mark;
+    channel = '{5, 34, 20};
+    for (int n = 0; n < 3; n++) addr[n] = 16'h2000 + 16'(4 * channel[n]);
+    while ((hclk_edges + 2) % 16 != residue) @(posedge hclk);
+    address_mark = address_count;
+    fork
+      begin
+        logic [31:0] data;
+        int          outcome;
+        ahb(16'h2000 + 16'(4 * 20), 1'b0, 32'd0, 3'd2, NONSEQ, data, outcome);
+      end
+      begin
+        wait (address_count > address_mark);
+        @(posedge hclk);
+        #(drive);
+        hresetn = 1'b0;
+        hsel    = 1'b0;
+        htrans  = IDLE;
+        @(posedge hclk);
+        #(drive);
+        hresetn = 1'b1;
+        read_chain(addr, 1'b1, rdata, resp);
+      end
+    join
+    for (int n = 0; n < 3; n++) begin
+      if (resp[n] != OKAY) begin
+        fail($sformatf("FREQ[%0d] read %0d of the chain after hresetn: response %0d", channel[n], n,
+                       resp[n]));
+      end else if (rdata[n] != {4'd0, last_word(channel[n])}) begin
+        fail($sformatf("FREQ[%0d] read %0d of the chain after hresetn returned %h, expected %h",
+                       channel[n], n, rdata[n], {4'd0, last_word(channel[n])}));
+      end
+    end
+  endtask
+
   task automatic run_hclk_reset();
     logic [31:0] rdata;
     int          resp;
@@ -1322,6 +1431,12 @@ module nzega_chn_tb;
       hreset_trial(hold, 1.0, 1'b1, 1'b0, (3 * hold) % 16, generator);
       hreset_trial(hold, AHB_DRIVE_NS, 1'b0, 1'b1, (5 * hold + 1) % 16, generator);
       hreset_trial(hold, 1.0, 1'b1, 1'b1, (7 * hold + 2) % 16, generator);
+    end
+
+    // Back-to-back reads behind a one-cycle pulse, at every phase of dsp_clk
+    restart_streams();
+    for (int residue = 0; residue < 16; residue++) begin
+      request_rule_trial(residue, residue % 2 ? 1.0 : AHB_DRIVE_NS);
     end
 
     // R5 on a dsp_clk resource: FREQ write in the first cycle after release
@@ -1584,6 +1699,39 @@ module nzega_chn_tb;
     table_race();
   endtask
 
+  // hrdata keeps the data of the last read over idle cycles and over a write
+  // to an hclk register. The interface reads hrdata only in the last cycle
+  // of an OKAY read, so this holds the design to its own read data register,
+  // which loads only for a read and as a dsp_clk access ends. The read is of
+  // a dsp_clk resource, so that the address left on the bus decodes to no
+  // hclk register.
+  task automatic read_hold();
+    logic [31:0] held;
+    int          resp;
+    logic        watching;
+    ahb(16'h1400, 1'b0, 32'd0, 3'd2, NONSEQ, held, resp);
+    if (resp != OKAY || held != 32'h31) begin
+      fail($sformatf("SELECT[1] entry 0 read %h, response %0d, before the hold check", held, resp));
+      return;
+    end
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        @(negedge hclk);
+        if (watching && hrdata !== held) begin
+          fail($sformatf("hrdata changed to %h after a read of %h, with no read since", hrdata, held));
+          watching = 1'b0;
+        end
+      end
+      begin
+        repeat (4) @(posedge hclk);
+        write_expect(16'h0004, 32'hA5A5_0FF0, OKAY);
+        repeat (4) @(posedge hclk);
+        watching = 1'b0;
+      end
+    join
+  endtask
+
   // R6 and the register map
   task automatic run_select_edges();
     logic [31:0] rdata;
@@ -1633,6 +1781,7 @@ module nzega_chn_tb;
       write_expect(16'h0020 + 16'(4 * p), 32'd0, OKAY);
       read_expect(16'h0030 + 16'(4 * p), 32'd0);
     end
+    read_hold();
   endtask
 
   // ==========================================================================
