@@ -39,7 +39,7 @@ sdc  = ["constraints/split_tree/shift.sdc"]
 [[timing.port]]
 name = ["ant_*"]
 modes = ["func"]
-input_ns = [0.0, 0.68]
+input_ns = [0.0, 0.31]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -64,7 +64,7 @@ input_ns = [0.0, 0.195]
 [[timing.port]]
 name = ["link_valid", "link_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.595]
+output_ns = [-0.02, 0.595]
 
 [[timing.port]]
 name = ["stat_*"]
@@ -84,7 +84,7 @@ input_ns = [0.0, 0.51]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.57]
+output_ns = [-0.03, 0.57]
 
 # Port budgets, scan shift (Partition port budgets, section 4)
 [[timing.port]]
