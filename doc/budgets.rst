@@ -162,9 +162,11 @@ Ports               Dir.   Derived    Worst        Budget     Derived     Budget
 ``scan_out*``       out    563.2      ``u_tree3``  570        36.5        0
 ==================  =====  =========  ===========  =========  ==========  ======
 
-The inside share of a port is the period less its budget and the 27 ps
-setup uncertainty, 182 ps for the antenna inputs and 237 ps for the status
-outputs. Every input but ``link_ready`` and ``scan_en`` is captured by a
+Release 1.2 moved three of these budgets, the antenna maximum to 310 ps
+and the link and scan output minima to -20 ps and -30 ps, as the end of
+this section gives. The inside share of a port is the period less its
+budget and the 27 ps setup uncertainty, 182 ps for the antenna inputs until
+release 1.1 and 237 ps for the status outputs. Every input but ``link_ready`` and ``scan_en`` is captured by a
 flop at the boundary, and every output comes straight from a flop, so these
 shares carry a port buffer, the wire to the pin and a setup or clock to
 output time. The top holds ``scan_en`` constant in both modes, so it has no
@@ -184,7 +186,8 @@ The antenna minimum is therefore 0, as first planned, and the top meets it:
 the partition's timing views carry the hold checks of its antenna inputs, so
 the top's hold repair pads the few antenna paths of the lower partitions
 that reach the pin early. Flat timing, which sees the top's own paths to
-those inputs, checks the result.
+those inputs, checks the result. Since release 1.2 a top register drives
+each antenna input from beside the pin, and the window is gone.
 
 The outputs take far more than the first estimate, because the top does
 not register them at the pin. ``link_valid`` feeds the FIFO's status logic
@@ -200,8 +203,13 @@ delivered them early. The flat timing of the two runs still closes
 
 ``make derive-budgets`` now takes this derivation by script, from the routed
 top with the partition's views and sign-off's extraction, one session a
-corner. On release 1.0's own top (run 30) it puts the maxima of
-``ant_*`` (712.3 ps), ``link_*`` (610.9 ps) and ``stat_*`` (665.8 ps)
+corner. It judges each group against the budgets in force, not against the
+rule. A group fails when a derived maximum lies above its budget or a
+derived minimum below it, in any instance at either corner, and each verdict
+comes with the unused margin of both sides and the pin, instance and corner
+of the worst figure. The budgets that the rule would give are listed beside
+them for information only. On release 1.0's own top (run 30) it puts the
+maxima of ``ant_*`` (712.3 ps), ``link_*`` (610.9 ps) and ``stat_*`` (665.8 ps)
 beyond their budgets, and the ``scan_out*`` minimum at -15.8 ps, while flat
 timing of that release closed. The next table gives the derivation on the
 top of release 1.1 (run 53), in ps, against the budgets in force.
@@ -236,8 +244,57 @@ top's setup uncertainty in R. Re-signing the partition at the rule's figures
 failed twice. With an antenna maximum of 715 ps it missed hold at FF by
 7.3 ps after its ECO (run 34), and with 680 ps kept for the antenna and the
 rule's figures elsewhere it closed at +2.3 ps setup and +3.8 ps hold in the
-flow, with a tree 30 ps later (run 35). Release 1.1 therefore keeps the
-budgets of the table above in force, which stays an open item.
+flow, with a tree 30 ps later (run 35).
+
+Release 1.2 closes the budgets at their causes, which run 53's paths show.
+
+* The antenna paths of ``u_tree0`` and ``u_tree3`` carried two hold buffers
+  and an input buffer (134 ps at SS on ``ant0_i[12]``), because the top
+  launches a sample at its own mean and the partition's reference register
+  lies 15 ps later at FF. The top now registers each antenna in the spine
+  beside the partition's antenna pins (Nzega-CHN specification, section
+  4.1), so the chip's 445 ps ends at a top register and the partition's
+  antenna input sees one short wire from it.
+* ``stat_drop`` and ``link_valid`` (through ``link_stall``) fed the
+  counters' 32-bit saturating adders in the same cycle. The top's slack on
+  those paths (110 ps and 127 ps) came from the partition's unused share,
+  which the budgets do not promise. The counters now register their
+  events.
+* The top was built and repaired against the partition's timing views alone,
+  so it used whatever the partition left unused of a budget: the
+  ``link_ready`` launch register of ``u_fifo2`` sat 40 ps after the mean
+  with a 126 ps clock-to-output into a 5.3 fF load, and the scan and link
+  minima leant on the partition's real clock-to-output. Every stage of the
+  top's flow now annotates each partition port arc with the figure that its
+  budget allows (the maxima from placement on, the minima in the ECO), so
+  the top is built against the budgets that the partition is signed off
+  against, and the partition's real slack is margin on top.
+
+The budgets moved only where a derivation on a built top showed it, by the
+rule. The antenna maximum fell from 680 ps to 310 ps, from 301.9 ps on the
+first top with antenna registers (run 56), and the minima of the link and
+scan outputs fell to -20 ps and -30 ps, from run 53's -11.8 ps and -25.0 ps,
+because the top's link FIFOs and scan flops take those outputs with a later
+clock than the partition's mean. With the antenna window gone the partition
+of run 57 closes at +28.8 ps setup and +8.7 ps hold in sign-off's timing.
+The next table gives the derivation on the top of release 1.2 (run 60,
+whose layouts repeat those of runs 57 and 59 byte for byte), in ps, with
+the unused margin of each side. Every group passes.
+
+==================  =====  ===========  ===========  ======  ===========  ===========  ======
+Ports               Dir.   Derived max  Budget max   Unused  Derived min  Budget min   Unused
+==================  =====  ===========  ===========  ======  ===========  ===========  ======
+``ant_*``           in     258.2        310          51.8    3.1          0            3.1
+``rst_n``           in     375.8        560          184.2   85.4         0            85.4
+``cfg_*`` inputs    in     372.8        505          132.2   29.2         0            29.2
+``link_ready``      in     180.0        195          15.0    13.6         0            13.6
+``scan_in*``        in     481.0        510          29.0    29.5         0            29.5
+``scan_en``         in     none         400          \-      none         0            \-
+``cfg_rdata*``      out    465.5        555          89.5    74.9         0            74.9
+``link_*``          out    574.0        595          21.0    19.3         -20          39.3
+``stat_*``          out    399.4        625          225.6   76.2         0            76.2
+``scan_out*``       out    354.7        570          215.3   50.0         -30          80.0
+==================  =====  ===========  ===========  ======  ===========  ===========  ======
 
 4. Shift mode budgets
 =====================

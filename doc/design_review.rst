@@ -236,8 +236,11 @@ the reason for none, and the check that covers it.
        phases of a FREQ read and write, each followed by an access in the
        first cycle. Passes. It also passes on the earlier RTL, whose dsp_clk
        end dropped the access at once, and a bench copy of the RTL without
-       the two-low-samples rule is not caught, so that rule rests on the
-       specification and review alone.
+       the two-low-samples rule passes too, because the ``dsp_clk`` end drops
+       its acknowledge within one ``hclk`` period. Since release 1.2 ``make
+       check-request`` watches the rule inside the AHB end during that run,
+       now with a one-cycle pulse during a read at 16 phases, and fails on
+       the copy without the rule (37 violations).
    * - T2
      - An ``hclk`` reset could change the held command while the ``dsp_clk``
        end was still taking it.

@@ -154,11 +154,28 @@ top 20 um below the north edge channel. They are found by tracing each
 them north. Setup was met in every draw either way (section 8), so the region
 costs no slack at this stage.
 
+Until release 1.2 the region held only the inverters, because the scan
+swap after the floorplan put each flop in a new instance outside its group.
+The swap now keeps the group, so the registers themselves are held.
+
 The script stops if a spine SRAM, grown by its halo, runs into another or
 into this region, as a change of the partition's pin placement could make
 happen. Where the quarter-wave RAM has no room between the upper FIFOs and the
 region, it goes between the frequency RAM and the upper west FIFO instead,
 which is where it lands with a partition of the planned 155 x 135 um.
+
+3.3 Antenna registers
+---------------------
+
+Since release 1.2 the top registers each antenna's 33 inputs before its
+partition. Each partition's antenna registers, with the inverters behind
+their QN outputs, are held in a region 10 um high, centred on the height
+of the partition's antenna pins, between its link FIFO (with the FIFO's
+halo) and the middle of the spine. They are found by tracing each antenna
+pin of the partition back to its register, and the script stops unless it
+finds 33 for each partition. On run 60 the regions run from x = 190.4 to
+195.4 um for the west partitions and 195.4 to 200.3 um for the east ones,
+at y = 55.3 um (lower row) and 218.1 um (upper row).
 
 4. Partitions and antenna order
 ===============================

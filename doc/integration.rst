@@ -20,30 +20,29 @@ its north edge, and is configured over AHB-Lite on its west edge. Its function
 is defined in the Nzega-CHN channelizer specification, and its ports,
 registers and access rules in Nzega-CHN interface.
 
-Release 1.1 is built from commit 882a332, and its release run is run 53,
-which builds both levels from a clean clone of that commit. The figures of
-this document come from run 53 unless the text names another run. Sign-off
-passes on run 53 at both levels, with 27 checks passed in the partition and
-28 at the top. The lock check, which compares the project with its locked
-files, had nothing to compare in the release clone and passes at the same
-commit beside them. Every project check and every hand-off check passes,
-flat timing included. The other checks do not apply to the block, for
-example the antenna check, because ASAP7 has no antenna rules. The items
-still open are those of section 11. The partition of run 53 is the layout
-of run 43 byte for byte, as run 50's was, so a partition figure that names
-run 43 or run 50 holds for run 53 too.
+Release 1.2 is built from commit d18c7b5, and its release run is run 60,
+which builds both levels from a clean clone of that commit placed beside
+the project's locked files. The figures of this document come from run 60
+unless the text names another run. Sign-off passes on run 60 at both
+levels, with 28 checks passed in the partition and 29 at the top, the lock
+check included. Every project check and every hand-off check passes, flat
+timing included. The other checks do not apply to the block, for example
+the antenna check, because ASAP7 has no antenna rules. The items still open
+are those of section 11. Run 60's layouts repeat those of runs 57 and 59
+byte for byte, so a figure that names those runs holds for run 60 too.
 
-Release 1.1 draws less power than release 1.0 (commit b107cb4, run 30) with
-the same function, ports, outline and budgets. Each half-band stage of the
-partition holds its lower results in registers that are clocked only in the
-cycle that writes them, where release 1.0 shifted them through a line of
-free-running flops. The partition's SRAM clock pins are fed one level higher
-in its tree, a clock buffer beside its ``dsp_clk`` pin takes the wire to the
-tree's root, and its hold repair may use the kit's delay cells except on
-the antenna inputs. The top charges each partition its own sign-off power
-in its power and IR analysis, and its ECO replaces the full adders on its
-port paths by gates of the same function, so that its timing views carry
-every port path (section 10). Section 4 gives the power of both releases.
+Release 1.2 closes the interface between the two levels. The top registers
+each antenna beside its partition's antenna pins, so an antenna sample
+reaches its partition one cycle later than in release 1.1, and its counters
+register their events. The top is built against the partition's port
+budgets rather than its real timing, and three budgets moved as derivations
+on built tops showed (section 6), so the budgets that the partition is
+signed off against are the ones the top meets. Both ECO stages extract as
+sign-off does, so the flow's aim for the latest clock sink agrees with the
+clock report (section 5). The partition replaces its full adders on port
+paths as the top does, so the timing views of both levels hold every port
+path (section 10). Release 1.1 is commit 9ef3c0b (run 53) and release 1.0
+commit b107cb4 (run 30). Section 4 gives the power of the three releases.
 
 2. Hand-off views
 =================
@@ -59,11 +58,11 @@ other views are in place. ``make check-handoff`` checks every view, and
 fail.
 
 The next table lists the views with the target that builds them, the check
-that judges them and its result on the hand-off of run 53 and of run 30
+that judges them and its result on the hand-off of run 60 and of run 30
 (release 1.0), on which ``make check-handoff`` passed every check at both
-levels. On run 53 the hand-off was built in the release clone at commit
-882a332, and every check passed there. On run 50 the top's timing views had
-failed at SS and TT (section 10). Every
+levels. On run 60 the hand-off was built in the release clone at commit
+d18c7b5, and every check passed there, as on run 53 (release 1.1). On run
+50 the top's timing views had failed at SS and TT (section 10). Every
 timing view and the published latency rest on the typical-only SRAM views,
 so their figures are estimates.
 
@@ -75,7 +74,7 @@ so their figures are estimates.
      - File in ``build/handoff/LEVEL``
      - Built by
      - Check (``make check-handoff``)
-     - Result, run 53
+     - Result, run 60
      - Result, run 30
    * - GDS
      - ``LEVEL.gds``
@@ -102,10 +101,10 @@ so their figures are estimates.
      - ``check-view-LEVEL-CORNER``: setup and hold slack through every port,
        each at zero delay from its clock, in the routed layout with its
        parasitics and in a wrapper around the view, within 5 ps
-     - Pass at every corner. Worst difference 1.3, 1.0 and 0.8 ps in the
-       partition and 1.3, 1.0 and 0.5 ps at the top (SS, TT, FF). On run
-       50 the top failed at SS and TT on ``chan_ready`` by 8.9 and 5.5 ps
-       (section 10).
+     - Pass at every corner. Worst difference 0.9, 0.7 and 0.6 ps in the
+       partition and 1.2, 0.8 and 0.4 ps at the top (SS, TT, FF), over
+       every port path of both levels. On run 50 the top failed at SS and
+       TT on ``chan_ready`` by 8.9 and 5.5 ps (section 10).
      - Pass at every corner. Worst difference 0.9, 0.7 and 0.5 ps in the
        partition and 1.3, 1.0 and 0.7 ps at the top (SS, TT, FF).
    * - Clock latency
@@ -120,14 +119,14 @@ so their figures are estimates.
      - ``netlist-LEVEL``
      - ``check-netlist-LEVEL``: linked with the cell views, the top with the
        partition's abstract and SS view, every instance resolved
-     - Pass, 47,111 instances in the partition and 12,457 at the top.
+     - Pass, 46,898 instances in the partition and 13,233 at the top.
      - Pass, 47,849 instances in the partition and 12,759 at the top.
    * - SPEF
      - ``LEVEL.spef``
      - ``views-LEVEL``, SS session
      - ``check-netlist-LEVEL``: read on the netlist with every driver of a
        loaded net annotated
-     - Pass, sign-off's SPEF. 43 and 22 drivers without a load have no
+     - Pass, sign-off's SPEF. 36 and 25 drivers without a load have no
        parasitics.
      - Pass. 33 and 22 drivers without a load have no parasitics.
    * - Source SDC
@@ -147,7 +146,7 @@ so their figures are estimates.
        the same worst setup and hold slack, slack through every port and
        commands as the source constraints give in the same kind of session
      - Pass in all twelve cases, with no difference in any slack. With
-       sign-off's SPEF the top's ``func`` setup at SS is +12.12 ps, as
+       sign-off's SPEF the top's ``func`` setup at SS is +5.52 ps, as
        sign-off gives.
      - Pass in all twelve cases, with no difference in any slack
        (section 2.1).
@@ -161,14 +160,14 @@ so their figures are estimates.
      - ``clock_report.rst`` (top only)
      - copy of ``runs/clock_report.rst``
      - ``check-files-nzega_chn``: present and not empty
-     - Pass. The hand-off carries the report of run 53.
+     - Pass. The hand-off carries the report of run 60.
      - Pass. The hand-off carries the report that ``make clock-report``
        wrote on the layouts of run 30 (section 5).
 
 Each check was also run on a faulty copy of its input, which it failed as
-the next table gives. ``make check-handoff-bad`` on the hand-off of run 53's
+the next table gives. ``make check-handoff-bad`` on the hand-off of run 60's
 layouts, in the release clone, failed every one of them as it must, as it
-had on runs 30, 43 and 50.
+had on runs 30, 43, 50 and 53.
 
 ===============================  =================================================
 Faulty input                     Result
@@ -257,17 +256,17 @@ The reference register and the top's chip offset are measured anew in each
 session, so they differ between modes and corners at both levels. A file is
 valid only with the hand-off netlist and SPEF it was resolved with. The next
 table gives the chip offset in the top's resolved constraints of mode
-``func`` on the hand-offs of runs 30 and 53, beside the offset of the same
+``func`` on the hand-offs of runs 30 and 60, beside the offset of the same
 runs' sign-off sessions. Run 30's hand-off was resolved on the flow's own
-extraction, run 53's on sign-off's.
+extraction, run 60's on sign-off's.
 
 ======  ================  ================  ================  ================
-Corner  Resolved, run 30  Sign-off, run 30  Resolved, run 53  Sign-off, run 53
+Corner  Resolved, run 30  Sign-off, run 30  Resolved, run 60  Sign-off, run 60
         (ps)              (ps)              (ps)              (ps)
 ======  ================  ================  ================  ================
-SS      89.3              83.3              83.9              83.9
-TT      83.7              78.6              74.6              74.6
-FF      67.6              63.0              56.9              56.9
+SS      89.3              83.3              82.9              82.9
+TT      83.7              78.6              82.5              82.5
+FF      67.6              63.0              68.2              68.2
 ======  ================  ================  ================  ================
 
 On run 30 the difference comes from the parasitics. The hand-off SPEF is the flow's
@@ -344,20 +343,20 @@ row (0.27 um) short of its south and north edges, because the wells and
 implants of the cells reach past their row. The GDS of run 30 spans exactly
 the die at both levels (0 to 390.744 um by 0 to 325.35 um at the top), and
 no shape of the block lies outside its abstract. The same check of the GDS
-of run 53 spans its die exactly as well (``make check-handoff``). The partition's
+of run 60 spans its die exactly as well (``make check-handoff``). The partition's
 core lies 1.08 um inside its edge.
 
 The top's signal pins are placed by edge as the next table gives, with the
-spans of the pin centres in run 53. The pins are at least 0.096 um apart,
+spans of the pin centres in run 60. The pins are at least 0.096 um apart,
 and their order along each edge is fixed by Nzega-CHN top-level floorplan,
 section 5.
 
 =====  ====================================  ======  ========================================
 Edge   Span                                  Layer   Pins
 =====  ====================================  ======  ========================================
-South  x = 180.5 to 210.3 um, spine          M5      ``ant0_*`` to ``ant3_*``, ``dsp_clk``,
+South  x = 183.7 to 207.1 um, spine          M5      ``ant0_*`` to ``ant3_*``, ``dsp_clk``,
                                                      ``dsp_rst_n``
-North  x = 200.6 to 204.7 um, spine          M5      ``chan_valid``, ``chan_id``, ``chan_i``,
+North  x = 200.4 to 204.5 um, spine          M5      ``chan_valid``, ``chan_id``, ``chan_i``,
                                                      ``chan_q``, ``chan_ready``
 West   y = 157.9 to 168.4 um, mid-height     M4      ``hclk``, ``hresetn`` and every other
                                                      ``h*`` pin, ``scan_in``, ``scan_out``,
@@ -408,42 +407,45 @@ testbench at SS in mode ``func``, with 3 mW added for each 64x256 SRAM and
 top charges each partition the sign-off power of the same run at its M6
 pins, and the partitions' share is counted in the top's SRAM power. Cell
 power is the total less the SRAMs, that is, the standard cells and the
-clock tree. The next table gives the power of release 1.0 (run 30) and
-release 1.1 (run 53) beside the goals that the sign-off configuration sets
-for release 1.1.
+clock tree. The next table gives the power of release 1.0 (run 30),
+release 1.1 (run 53) and release 1.2 (run 60) beside the goals that the
+sign-off configuration sets since release 1.1.
 
-==============  ==================  ==========  ===========  ===============
-Level           Figure              Run 30      Run 53       Goal
-==============  ==================  ==========  ===========  ===============
-``split_tree``  total               66.4 mW     61.1 mW      \-
-``split_tree``  SRAMs               37.8 mW     37.8 mW      \-
-``split_tree``  cell power          28.6 mW     23.3 mW      at most 25.0 mW
-``nzega_chn``   total               320.4 mW    298.5 mW     at most 307 mW
-``nzega_chn``   SRAMs and           313.7 mW    292.4 mW     \-
+==============  ==================  ==========  ===========  ===========  ===============
+Level           Figure              Run 30      Run 53       Run 60       Goal
+==============  ==================  ==========  ===========  ===========  ===============
+``split_tree``  total               66.4 mW     61.1 mW      61.7 mW      \-
+``split_tree``  SRAMs               37.8 mW     37.8 mW      37.8 mW      \-
+``split_tree``  cell power          28.6 mW     23.3 mW      23.9 mW      at most 25.0 mW
+``nzega_chn``   total               320.4 mW    298.5 mW     301.0 mW     at most 307 mW
+``nzega_chn``   SRAMs and           313.7 mW    292.4 mW     294.6 mW     \-
                 partitions
-``nzega_chn``   cell power          6.7 mW      6.15 mW      at most 6.8 mW
-==============  ==================  ==========  ===========  ===============
+``nzega_chn``   cell power          6.7 mW      6.15 mW      6.40 mW      at most 6.8 mW
+==============  ==================  ==========  ===========  ===========  ===============
 
 The top of run 30 charged each partition 65.6 mW, the partition's sign-off
 power of run 10, and its sign-off gave 317.1 mW. The run 30 figures of the
 top in the table add the 0.8 mW by which each partition's own sign-off
 power of run 30 exceeded that, as the goals of release 1.1 count them. The top of run 53 charged each partition its 61.1 mW of the same run, and
 its goals check passes. The top of run 50 drew 6.47 mW in its cells; run
-53's ECO repair chose fewer SLVT cells (Nzega-CHN release 1.1, section 7). Both
-releases take the power on the same workload, so the figures compare
-directly. The
+53's ECO repair chose fewer SLVT cells (Nzega-CHN release 1.1, section 7).
+The top of run 60 charged each partition its 61.66 mW of the same run. Its
+own cells draw 0.25 mW more than run 53's, for the 157 antenna and counter
+event registers and the hold buffers that the budgets' minima ask for
+(Nzega-CHN release 1.2, section 2). The releases take the power on the
+same workload, so the figures compare directly. The
 SRAMs' share rests on their typical Liberty power and the fixed figures, so
 every power figure is an estimate.
 
-The next table gives the static drops of run 53, from each level's
+The next table gives the static drops of run 60, from each level's
 analysis at its own sign-off power.
 
 ==============  =====================  =====================  ===========
 Level           ``VDD``                ``VSS``                Share
 ==============  =====================  =====================  ===========
-``split_tree``  0.61 % (3.84 mV)       0.60 % (3.77 mV)       1.0 %
-``nzega_chn``   1.33 % (8.40 mV)       1.11 % (7.01 mV)       2.0 %
-Sum             1.94 %                 1.71 %                 3.0 %
+``split_tree``  0.69 % (4.36 mV)       0.88 % (5.56 mV)       1.0 %
+``nzega_chn``   1.47 % (9.27 mV)       1.12 % (7.07 mV)       2.0 %
+Sum             2.16 %                 2.00 %                 3.0 %
 ==============  =====================  =====================  ===========
 
 Both levels meet their shares, and the sums meet the specification's 3%.
@@ -483,14 +485,14 @@ offset, the chip edge less the mean, to the antenna and ``chan_ready``
 inputs, and take it off the minimum delay of the channel outputs. No mean
 is typed in. The next table gives the edge, the mean ``dsp_clk`` arrival
 at the top's registers and the offset in the sign-off sessions of the top
-of run 53.
+of run 60.
 
 ======  ==============  ===========  ===========
 Corner  Chip edge (ps)  Mean (ps)    Offset (ps)
 ======  ==============  ===========  ===========
-SS      595.0           511.1        83.9
-TT      439.4           364.8        74.6
-FF      338.3           281.4        56.9
+SS      595.0           512.1        82.9
+TT      439.4           356.9        82.5
+FF      338.3           270.1        68.2
 ======  ==============  ===========  ===========
 
 Flat timing reads the same constraints on the whole design, where the
@@ -498,24 +500,23 @@ partitions' registers raise the mean, so its offset is smaller by as much
 and its edge lands at the same absolute time.
 
 The constraints drive the clock pin with ``BUFx4_ASAP7_75t_R``. With that
-driver the flow's clock report of run 53 gives the latest sink at 587.6 ps
-at SS with the late derate (in ``u_tree1``) and the earliest early arrival
-at 479.8 ps, where a partition's registers are counted at its pin's late
-arrival plus its published latency. The top's own registers lie at 529.9
-to 546.2 ps, its SRAM clock pins at 516.4 to 558.8 ps, and the four
-partition pins at 257.2 to 258.5 ps. The 107.8 ps between the earliest and
-the latest sink mixes early and late arrivals and holds the partition's
-whole published spread of 106.5 ps, so it is not the skew that the
-specification limits. The clock report below gives that skew from the late
+driver the flow's clock report of run 60, on sign-off's extraction, gives
+the latest sink at 582.0 ps at SS with the late derate (in ``u_tree1``) and
+the earliest at 506.9 ps, where a partition's registers are counted at its
+pin's late arrival plus its published latency. The top's own registers lie
+at 539.0 to 559.1 ps, its SRAM clock pins at 515.6 to 565.2 ps, and the
+four partition pins at 287.0 to 289.1 ps. The 75.1 ps between the earliest
+and the latest sink holds the partition's whole published spread of
+73.0 ps, so it is not the skew that the specification limits. The clock report below gives that skew from the late
 arrivals. The views below leave the driver out. On run 15 the driver
 accounted for about 33 ps at SS (the top's latest register at 534.4 ps
 without it and 567.9 ps with it), so a stronger chip driver makes the whole
 tree earlier by up to that much.
 
-Sign-off's clocks check of the top passes on run 53 in both modes, 16 of
-16 items. The slowest clock transition is 27.3 ps at TT (at
-``u_counters.gen_count[3].counter[22]``), against at most 60 ps. The
-``dsp_clk`` port registers lie within 7.7 ps of their mean at SS, against
+Sign-off's clocks check of the top passes on run 60 in both modes, 16 of
+16 items. The slowest clock transition is 36.0 ps at TT (at
+``u_counters.gen_count[11].counter[26]``), against at most 60 ps. The
+``dsp_clk`` port registers lie within 11.2 ps of their mean at SS, against
 at most 44.4 ps, and the
 latest of them is ``u_output.chan_valid``. The means in the table above come
 from the same report.
@@ -532,7 +533,8 @@ picosecond, and 1 ps more, because the top is then rebuilt against the
 views (split_tree clock latency and budgets, section 6). Release 1.1
 publishes at 20, 15 and 12 ps, from the 18.7, 13.2 and 10.7 ps that the top
 of run 42 delivered, and the tops of runs 43, 50 and 53 were built against
-these views.
+these views. The partition of release 1.2 (run 60) publishes at the same
+transitions.
 The transition stands beside the latency in the comment at the head of
 each timing view, in the abstract's comment (SS figures) and in the
 ``transition_ps`` column of ``latency.txt``. A top that delivers a slower
@@ -545,30 +547,32 @@ figures, from its pin to every register and SRAM clock pin.
 Corner  Delivered         Published         Minimum (ps)  Maximum (ps)  Mean (ps)
         transition (ps)   transition (ps)
 ======  ================  ================  ============  ============  ============
-SS      18.0 to 18.7      20.0              222.6         329.1         272.6
-TT      12.5 to 13.1      15.0              167.7         248.6         203.3
-FF      10.1 to 10.7      12.0              136.1         203.7         164.0
+SS      17.7 to 17.9      20.0              219.9         292.9         262.0
+TT      12.4 to 12.7      15.0              163.8         218.9         195.2
+FF      10.1 to 10.4      12.0              131.4         176.9         157.0
 ======  ================  ================  ============  ============  ============
 
 The top's own ``latency.txt`` gives the top's figures, from the block's pin
 to the top's own registers and SRAM clock pins, and the arrival at the four
 partitions' ``dsp_clk`` pins. A partition's registers lie at the pin's
-arrival plus the partition's latency. The top's ``latency.txt`` of run 53
-gives 424.9 to 521.3 ps at SS, 303.2 to 372.0 ps at TT and 226.4 to
-287.6 ps at FF.
+arrival plus the partition's latency. The top's ``latency.txt`` of run 60
+gives 413.8 to 511.6 ps at SS, 282.8 to 358.0 ps at TT and 209.1 to
+275.1 ps at FF.
 
 Flat timing of both levels must match the partition's published minimum and
 maximum within 20 ps in all four instances. The clock report
 (``runs/clock_report.rst``) gives that match with insertion and skew per
 instance and per SRAM, and the delivered transition beside the published
-one. On run 53 every instance lies within 1.7 ps of the published figures
-at SS and 1.4 ps at FF, the latest sink is at 594.2 ps at SS
-(``u_tree1``, a ``write_word`` register of stage 5), 0.8 ps inside the
-595 ps limit, and the skew over the whole design is 77.5 ps at SS and
-77.3 ps at FF, SRAM pins included. The flow's own extraction puts that
-sink at 587.6 ps, and its ECO leaves the partition pins untrimmed within
-2 ps of their aim, so the 10 ps that the flow keeps under the limit had
-0.8 ps left in sign-off's extraction (section 11).
+one. On run 60 every instance lies within 1.6 ps of the published figures
+at SS and 0.4 ps at FF, the latest sink is at 581.7 ps at SS (``u_tree1``,
+a register of the merge FIFO), 13.3 ps inside the 595 ps limit, and the
+skew over the whole design is 66.0 ps at SS and 75.2 ps at FF, SRAM pins
+included. The flow's clock report puts that sink at 582.0 ps, since its ECO
+extracts as sign-off does, and its ECO aims the partition pins 5 ps short
+of their aim until the last round, so the 10 ps that the flow keeps under
+the limit is a real margin. On run 53 the flow's own extraction had put
+the sink 6.6 ps earlier than the clock report, and 0.8 ps of the margin
+was left (Nzega-CHN release 1.2, section 3).
 
 ``hclk`` clocks only the AHB-Lite logic in the spine and is not tied to the
 chip's ``dsp_clk`` tree.
@@ -612,69 +616,77 @@ partition port has 4,000 ps in and out with a minimum of 0.
 ====================  =========  ===========  =========
 Ports                 Direction  Max delay    Min delay
 ====================  =========  ===========  =========
-``ant_*``             in         680 ps       0
+``ant_*``             in         310 ps       0
 ``rst_n``             in         560 ps       0
 ``cfg_*`` inputs      in         505 ps       0
 ``link_ready``        in         195 ps       0
 ``scan_en``           in         400 ps       0
 ``scan_in*``          in         510 ps       0
 ``cfg_rdata*``        out        555 ps       0
-``link_*``            out        595 ps       0
+``link_*``            out        595 ps       -20 ps
 ``stat_*``            out        625 ps       0
-``scan_out*``         out        570 ps       0
+``scan_out*``         out        570 ps       -30 ps
 ====================  =========  ===========  =========
 
-The budgets in force were derived on the routed top of run 15 and are
-those of release 1.0. They hold the top's launch, the spine path to the pin
-and the derate of the top's trunk. The top's hold repair pads the few
-antenna paths of the lower partitions that would reach the pin before the
-partition's mean register arrival, so the antenna minimum stays at 0. The
-top holds ``scan_en`` constant in both modes, so its budget is the 400 ps
-first planned. Against these budgets, sign-off's slack check of the
-partition of run 43, whose layout runs 50 and 53 repeat, passes at every corner
-in both modes, with setup at
-+17.6 ps at SS (``ant_i[15]``) and hold at +7.1 ps at FF (``ant_valid``).
-The top's slack check of run 53 passes, 42 of 42 items, with setup at
-+12.1 ps at SS (``ant0_i[12]`` into ``u_tree0``) and hold at +9.6 ps at FF
-(``u_mixer.product_qc_high[8]`` to the scan input of
-``u_mixer.product_qc_high[7]``).
+The budgets hold the top's launch, the spine path to the pin and the derate
+of the top's trunk. Release 1.2 moved three of release 1.0's budgets as
+derivations on built tops showed. The antenna maximum fell from 680 ps to
+310 ps, because the top now registers each antenna beside the partition's
+antenna pins, and the link and scan output minima fell from 0 to -20 ps
+and -30 ps, because the top's link FIFOs and scan flops take those outputs
+with a clock later than the partition's mean. The top holds ``scan_en``
+constant in both modes, so its budget is the 400 ps first planned.
 
-``make derive-budgets`` derives the same budgets again by script from the
-routed top, its sign-off parasitics and the partition's views, at SS and
-FF, and compares the worst instance of each port group with the budgets in
-force. A group fails when a derived figure lies beyond its budget, and also
-when the rule (5 ps of margin, rounded outward to 5 ps, a positive minimum
-set to 0) gives a budget other than the one in force. On the top of run 53
-it measured chip offsets of 84.0 ps at SS and 56.9 ps at FF, and 9 of the 10
-groups fail, as the next table gives in ps. Derived figures are the worst
-pin over the four instances and both corners.
+The top is built against these budgets, not against the partition's real
+timing. Every stage of its flow replaces the partition's port arcs by the
+figures that the budgets allow, the maxima from placement on and the minima
+in the ECO, so a partition that meets its budgets meets the top, and a later
+ECO of the partition that keeps its sign-off keeps the chip's timing.
+Sign-off, flat timing and the hand-off use the real views.
 
-================  ====  ===========  ==========  ===========  ==========  ========  ========  =======
-Ports             Dir.  Derived max  Budget max  Derived min  Budget min  Rule max  Rule min  Result
-================  ====  ===========  ==========  ===========  ==========  ========  ========  =======
-``ant_*``         in    693.0        680         4.7          0           700       -5        FAIL
-``rst_n``         in    424.7        560         55.7         0           430       0         FAIL
-``cfg_*`` inputs  in    477.3        505         29.9         0           485       0         FAIL
-``link_ready``    in    208.7        195         5.3          0           215       0         FAIL
-``scan_in*``      in    486.3        510         20.8         0           495       0         FAIL
-``scan_en``       in    no path      400         no path      0           \-        \-        PASS
-``cfg_rdata*``    out   516.0        555         87.3         0           525       0         FAIL
-``link_*``        out   602.2        595         -11.8        0           610       -20       FAIL
-``stat_*``        out   647.2        625         9.1          0           655       0         FAIL
-``scan_out*``     out   506.6        570         -25.0        0           515       -30       FAIL
-================  ====  ===========  ==========  ===========  ==========  ========  ========  =======
+``make derive-budgets`` derives the budgets again by script from the routed
+top, its sign-off parasitics and the partition's views, at SS and FF, and
+compares each port group with the budgets in force. A group fails when a
+derived maximum lies above its budget or a derived minimum below it, in any
+instance at either corner, and passes otherwise. Beside each verdict the
+table gives the unused margin of each side (the budget maximum less the
+worst derived maximum, and the worst derived minimum less the budget
+minimum) with the pin, instance and corner of the worst figure. The budgets
+that the rule (5 ps of margin, rounded outward to 5 ps, a positive minimum
+set to 0) would give are listed for information and take no part in the
+verdict. A missing measurement or corner, a line that is not understood or
+a pin without a path fails the derivation. The next table gives the
+derivation on the release top of run 60 in ps, the worst pin over the four
+instances and both corners, with the unused margin of each side. Every
+group passes.
 
-The maxima of ``ant_*`` (at ``u_tree0/ant_i[12]``), ``link_ready`` (at
-``u_tree2/link_ready``), ``link_*`` (at ``u_tree0/link_valid``) and
-``stat_*`` (at ``u_tree1/stat_drop[0]``) lie beyond their budgets, all at
-SS. So do the minima of ``link_*`` (at ``u_tree0/link_valid``, SS) and
-``scan_out*`` (at ``u_tree3/scan_out[1]``, SS), which fall under 0. The
-other failing groups lie within their budgets, and fail only because the
-rule gives another figure. ``scan_en`` has no path, because the top holds
-it at 0. On the top of run 43 the same derivation failed 8 of the 10
-groups, with the antenna maximum at 700.4 ps and ``link_ready`` within its
-budget at 183.8 ps, and on the top of run 50 9 of the 10, with the antenna
-maximum at 697.0 ps. Section 11 lists the item.
+================  ====  ===========  ==========  ======  ===========  ==========  ======
+Ports             Dir.  Derived max  Budget max  Unused  Derived min  Budget min  Unused
+================  ====  ===========  ==========  ======  ===========  ==========  ======
+``ant_*``         in    258.2        310         51.8    3.1          0           3.1
+``rst_n``         in    375.8        560         184.2   85.4         0           85.4
+``cfg_*`` inputs  in    372.8        505         132.2   29.2         0           29.2
+``link_ready``    in    180.0        195         15.0    13.6         0           13.6
+``scan_in*``      in    481.0        510         29.0    29.5         0           29.5
+``scan_en``       in    no path      400         \-      no path      0           \-
+``cfg_rdata*``    out   465.5        555         89.5    74.9         0           74.9
+``link_*``        out   574.0        595         21.0    19.3         -20         39.3
+``stat_*``        out   399.4        625         225.6   76.2         0           76.2
+``scan_out*``     out   354.7        570         215.3   50.0         -30         80.0
+================  ====  ===========  ==========  ======  ===========  ==========  ======
+
+On run 53's top (release 1.1) the same derivation put six figures beyond
+the budgets then in force: the maxima of ``ant_*`` (693.0 against 680 ps),
+``link_ready`` (208.7 against 195), ``link_*`` (602.2 against 595) and
+``stat_*`` (647.2 against 625), and the minima of ``link_*`` (-11.8) and
+``scan_out*`` (-25.0) against 0. Nzega-CHN release 1.2 (section 2) gives the
+cause and fix of each.
+
+Against these budgets sign-off's slack check of the partition of run 60
+passes at every corner in both modes, with setup at +28.8 ps at SS and hold
+at +8.7 ps at FF. The top's slack check of run 60 passes, with setup at
++5.5 ps at SS (``chan_ready`` into ``u_output.skid_count[2]``) and hold at
++9.5 ps at FF.
 
 7. Resets
 =========
@@ -688,7 +700,7 @@ Reset          Domain       Assertion                        Release
                                                              more register to the partitions and the top
                                                              pipeline. The first antenna sample that can
                                                              be accepted is the one at the port at the
-                                                             fifth rising edge of ``dsp_clk`` after
+                                                             fourth rising edge of ``dsp_clk`` after
                                                              release.
 ``hresetn``    ``hclk``     Taken at an ``hclk`` edge        Synchronous to ``hclk``, as AHB-Lite
                                                              requires. A transfer in the first cycle
@@ -851,21 +863,22 @@ Step   Cells                                            Clock
 Each partition holds 10,477 flops in its chains, against 10,677 in
 release 1.0. The next table gives the length of each chain in a partition
 and through the whole block, and whether it inverts its data, from the scan
-check of run 53. The chains of both levels were traced in full and shifted
+check of run 60. The chains of both levels were traced in full and shifted
 their pattern after exactly the traced number of cycles. The block's eight
-chains hold 43,690 flops in all.
+chains hold 43,847 flops in all, 157 more than in release 1.1 for the
+antenna registers and the counters' event registers.
 
 =====  ===============  ==========  ===============  ==========
 Chain  Partition flops  Inverting   Block flops      Inverting
 =====  ===============  ==========  ===============  ==========
-0      1,309            yes         5,458            no
-1      1,310            no          5,463            yes
-2      1,309            yes         5,458            no
-3      1,310            no          5,464            no
-4      1,310            no          5,462            no
-5      1,309            yes         5,459            yes
-6      1,310            no          5,462            no
-7      1,310            no          5,464            no
+0      1,309            yes         5,478            no
+1      1,310            no          5,482            no
+2      1,309            yes         5,478            no
+3      1,310            no          5,483            yes
+4      1,310            no          5,483            yes
+5      1,309            yes         5,477            yes
+6      1,310            no          5,482            no
+7      1,310            no          5,484            no
 =====  ===============  ==========  ===============  ==========
 
 Four flops of the reset synchronizers stay outside the chains:
@@ -895,25 +908,33 @@ points, found by tests, by the hand-off checks and by the plan's review.
    * - A mutant that changes ``hrdata`` survives the top testbench.
      - A fault on the AHB-Lite read data path could pass the block's
        simulation unseen.
-     - Open. Sign-off's mutants check of run 53 passes and leaves one of the
-       top's mutants alive, as on runs 30, 43 and 50, which inverts ``u_ahb.finish`` in
-       the load enable of the read data register.
+     - Fixed in release 1.2. The top bench's ``select_edges`` run checks
+       that ``hrdata`` holds after a read over idle cycles and a write, and
+       fails on the mutant, which inverts ``u_ahb.finish`` in the load
+       enable of the read data register. Sign-off's mutants check of run 60
+       catches every drawn mutant of the top.
    * - A mutant that holds bit 17 of the stage-6 lower-result word 4 at 1
        (``g_lower[4].value[17]`` in ``tree_halfband.sv``) survives the
        partition testbench.
      - A fault on that bit of the stage-6 results could pass the block's
        simulation unseen.
-     - Open. Sign-off's mutants check of run 53 catches 29 of the
-       partition's 30 mutants, above its limit of 85%, and no test has
-       been added for the survivor. The word is one of the write-clocked
-       lower-result registers of release 1.1.
+     - Fixed in release 1.2. No plan of the partition bench selected
+       stage 6's bin 36. Its ``full_stages`` run selects every bin of stages
+       6 down to 2, one stage at a time, and fails on the mutant. Sign-off's
+       mutants check of run 60 catches every drawn mutant of the
+       partition.
    * - The ``hclk`` end of the crossing raises a new request only after two
        low samples of the acknowledge. No simulation shows this rule, and a
        bench copy of the RTL without it passes the top testbench.
-     - The rule rests on the specification (section 4.6) and its review
-       alone. A one-cycle ``hresetn`` during an access is the case it
-       protects.
-     - Open. No test can see it at the ports.
+     - A one-cycle ``hresetn`` during an access is the case it protects. The
+       ``dsp_clk`` end drops its acknowledge within one ``hclk`` period, so
+       no port shows the rule.
+     - Watched since release 1.2. ``make check-request`` binds a watch into
+       the AHB end during the ``hclk_reset`` run, which pulses ``hresetn``
+       for one cycle during a read at 16 phases, and passes on run 60's RTL.
+       ``make check-bad-request`` runs it on a copy without the rule and
+       fails, as it must. The sign-off bench cannot hold the watch, because
+       it may not reach inside the design.
    * - Stage 1 passes flat only to 0.15 of its rate, and its two bins meet at
        the band centre and at the band edges at -6 dB.
      - A channel within about 30 MHz of the band centre or of a band edge is
@@ -937,9 +958,9 @@ points, found by tests, by the hand-off checks and by the plan's review.
        adders on its port paths by gates of the same function with input
        arcs only (``MAJx2`` and ``INVx1``, ``XNOR2x2`` and ``XOR2x2``), and
        on run 53 its views match the layout within 1.3, 1.0 and 0.5 ps.
-       The partition keeps its three adders on port paths, and its views
-       match within 1.3 ps, so those arcs lie on none of its worst port
-       paths. Until commit 45d11b5 the check set every port of the top
+       Since release 1.2 the partition's ECO replaces its three adders on
+       port paths in the same way, so the views of both levels hold every
+       port path. Until commit 45d11b5 the check set every port of the top
        against ``hclk``, the last clock of the session, by a fault of its
        own, so the top's figures of runs 30 and 43 are those of hclk
        paths.
@@ -957,8 +978,8 @@ points, found by tests, by the hand-off checks and by the plan's review.
        for each picosecond.
      - Kept. The clock report fails a layout of either level whose top
        delivers a slower transition than published, until ``clock_pin.tcl``
-       and the views are renewed. The clock report of run 53 passes, with
-       the top delivering 18.0 to 18.7 ps at SS against the published
+       and the views are renewed. The clock report of run 60 passes, with
+       the top delivering 17.7 to 17.9 ps at SS against the published
        20 ps.
    * - Extraction is not bit-repeatable between sessions.
      - A rebuild gives a SPEF whose coupling capacitances differ in the
@@ -974,8 +995,8 @@ points, found by tests, by the hand-off checks and by the plan's review.
        and the chip offset is 6.0 ps larger (section 2.1).
      - Fixed in release 1.1, whose hand-off carries sign-off's SPEF and
        resolves the constraints with it. Both pass on run 30. Only the top's
-       SS session was traced path by path. On run 53 the resolved
-       constraints with sign-off's SPEF give the top +12.12 ps at SS, as
+       SS session was traced path by path. On run 60 the resolved
+       constraints with sign-off's SPEF give the top +5.52 ps at SS, as
        sign-off does.
 
 The SRAMs (``fakeram7_64x256`` in the partition and ``fakeregfile_32x46``,
@@ -993,53 +1014,35 @@ views.
 ==============
 
 The following items are open. None of them fails a sign-off check, a
-project check or a hand-off check of run 53, and ``signoff/pending`` holds
-only the project's own rows for the first two (``own:budgets`` and
-``own:mutants``), each with its figure and cause.
+project check or a hand-off check of run 60, and ``signoff/pending`` is
+empty.
 
-* The budgets in force are those of release 1.0, derived on the top of run
-  15, and are not changed in release 1.1. Derived again from the top of run
-  53 by ``make derive-budgets``, 9 of the 10 groups fail (section 6). The
-  maxima of ``ant_*`` (693.0 ps against 680 ps), ``link_ready`` (208.7 ps
-  against 195 ps), ``link_*`` (602.2 ps against 595 ps) and ``stat_*``
-  (647.2 ps against 625 ps) lie beyond their budgets, and so do the minima
-  of ``link_*`` (-11.8 ps) and ``scan_out*`` (-25.0 ps) against 0. The
-  other failing groups lie within their budgets, and the rule gives another
-  figure. Re-signing the partition at the rule's figures failed twice
-  (runs 34 and 35, split_tree clock latency and budgets, section 3). Flat
-  timing, which does not depend on the budgets, passes and is the check
-  across the boundary.
-* The two surviving mutants of section 10. The benches are locked as
-  released in 1.0, so no test was added.
-* The latest flat clock sink of run 53 is 594.2 ps at SS, 0.8 ps inside the
-  595 ps limit. The flow's ECO leaves a partition pin untrimmed within 2 ps
-  of its aim, its extraction put the pins 2.0 ps past the aim, and
-  sign-off's extraction reads the sink 6.6 ps later than the flow's, so
-  the 10 ps guard under the limit is nearly spent. A top rebuilt with
-  other wires may cross the limit; the clock report fails it then.
-* The partition's routing and ECO stages take the reference register of its
-  port budgets from the constraints as first read, before any wire, a
-  register 8.8 ps after the extracted mean at SS (3.2 ps at FF). Sign-off
-  and flat timing measure their own reference and pass, and the timing
-  views do not depend on it. With the reference at the mean, repair added
-  32 um2 of cells (run 45), which would put the partition past its 54%
-  utilization, so the flow keeps the first reading.
+* The antenna minimum leaves 3.1 ps unused at FF (``u_tree2/ant_q[15]``,
+  section 6). The top's flow holds it with an allowance of 10 ps at FF for
+  the common clock path credit that the timer gives and the derivation
+  does not, so a top rebuilt with another tree keeps it by construction,
+  but with little to spare.
+* The top's hold buffers take 5.26% of its standard-cell area, against 8%
+  allowed and 3.50% in release 1.1. Most of them (883 on run 56) pad the
+  link data into the FIFO RAMs, whose 50 ps hold the link minimum of the
+  budget now pays for, where the partition's real clock-to-output paid
+  before.
 * Sign-off's DRC runs its deck on a sample of windows, 58 of the
   partition's 288 and 264 of the top's 1,320, and found no violation in
-  either level of run 53. The rest of the die was not checked. Markers in
-  rules that stock blocks break too (25,897 in 12 rules in the partition
-  and 96,461 in 14 rules at the top) are not judged, and the SRAMs are
-  taken as their abstracts' pins.
+  either level of run 60. The rest of the die was
+  not checked. Markers in rules that stock blocks break too (27,151 in 11
+  rules in the partition and 101,752 in 14 rules at the top) are not
+  judged, and the SRAMs are taken as their abstracts' pins.
 * ASAP7 has no LVS deck. Sign-off's LVS traces the metal and vias of the GDS
   to the cells' pins and extracts no device, and at the top it traces the
-  partitions and SRAMs to their pins only. On run 53 it found no short and
+  partitions and SRAMs to their pins only. On run 60 it found no short and
   no open at either level.
-* 13 next states of ``u_mixer`` (``sum_i`` and ``sum_q``) at the top and 546
-  in the partition (490 partial sums of the half-band filters, 50 sums of
-  stage 1 and 6 bits of ``u_select.cfg_rdata``) are not proved equal to the
-  RTL. They rest on 64 random runs of 20,000 cycles, as the RTL check
-  allows, and equivalence with the synthesized netlist proves all 1,786 and
-  10,477 (run 53).
+* ``make equiv-routed`` proves both routed netlists against references that
+  the synthesis tool writes, the same tool that built the netlists, and the
+  top's proofs run with the checker's glitch rule on clocks and resets off.
+  Scan mode is not compared. Sign-off's own RTL check still leaves the
+  points that it does not decide (546 in the partition and 16 mixer sums at
+  the top on run 60) to random runs, which ``make equiv-routed`` proves.
 * The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource
   has not been measured and is not specified.
 
@@ -1064,63 +1067,65 @@ model of the same cell. The macros run on their models in ``rtl/macros``.
 12.1 Results
 ------------
 
-``make check-own`` ran after the sign-off of both levels of run 53, within
+``make check-own`` ran after the sign-off of both levels of run 60, within
 ``make signoff``, and every check passed. The next table gives the
 results.
 
 ==================  ============================  ===========================  ============================================
-Check               Make target                   Script or bench              Result, run 53
+Check               Make target                   Script or bench              Result, run 60
 ==================  ============================  ===========================  ============================================
 Scan shift,         ``check-scan-split_tree``     ``scan_shift.py``            Pass. 8 chains, 10,477 flops, lengths 1,309
 partition                                                                      to 1,310, every chain traced.
-Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass. 8 chains, 43,690 flops, lengths 5,458
-                                                                               to 5,464, every chain traced.
+Scan shift, top     ``check-scan-nzega_chn``      ``scan_shift.py``            Pass. 8 chains, 43,847 flops, lengths 5,477
+                                                                               to 5,484, every chain traced.
 Unknown control     ``check-xstate-split_tree``   ``xstate_split_tree_tb.sv``  Pass on the RTL and on the routed netlist,
 outputs, partition                                                             5,018 cycles each.
 Unknown control     ``check-xstate-nzega_chn``    ``xstate_nzega_chn_tb.sv``   Pass on the RTL and on the routed netlists,
 outputs, top                                                                   9,219 clock edges each.
 Link-to-output      ``check-latency``             ``latency_nzega_chn_tb.sv``  Pass. Worst 8 cycles over 962 link words,
 latency                                                                        limit 12.
-Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Pass. 3.46 % of cell area, limit 10 %.
+Request rule        ``check-request``             ``request_watch_nzega_chn``  Pass. 757 requests raised, each after two
+                                                  with the top bench           low acknowledge samples.
+Hold buffer area,   ``check-targets-split_tree``  ``targets.tcl``              Pass. 3.29 % of cell area, limit 10 %.
 partition
-Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass. 3.50 % of cell area, limit 8 %.
+Hold buffer area,   ``check-targets-nzega_chn``   ``targets.tcl``              Pass. 5.26 % of cell area, limit 8 %.
 top
-SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass. 19.5 % of cells, limit 32 %.
+SLVT share,         ``check-targets-split_tree``  ``targets.tcl``              Pass. 21.5 % of cells, limit 32 %.
 partition
-SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass. 14.1 % of cells, limit 32 %.
-Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass. 53.9 % of the core less SRAMs and
-partition                                                                      halos, 67.4 % with the SRAMs, target 54 %.
-Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Reported only. 13.3 % of the core less
-                                                                               SRAMs and halos, 85.2 % with the SRAMs.
+SLVT share, top     ``check-targets-nzega_chn``   ``targets.tcl``              Pass. 12.4 % of cells, limit 32 %.
+Utilization,        ``check-targets-split_tree``  ``targets.tcl``              Pass. 53.6 % of the core less SRAMs and
+partition                                                                      halos, 67.2 % with the SRAMs, target 54 %.
+Utilization, top    ``check-targets-nzega_chn``   ``targets.tcl``              Reported only. 13.9 % of the core less
+                                                                               SRAMs and halos, 85.3 % with the SRAMs.
                                                                                The top has no target.
 Flat timing         ``check-flat``                ``flat_timing.tcl``          Pass in both modes at SS and FF, setup
-                                                                               +14.9 ps at SS, hold +8.1 ps at FF (next
+                                                                               +7.2 ps at SS, hold +8.7 ps at FF (next
                                                                                table).
-Clock report        ``clock-report``,             ``clock_report.tcl``         Pass, latest sink 594.2 ps at SS, skew 77.5
-                                                                               and 77.3 ps at SS and FF, match within 1.7 ps.
-                    ``check-clocks``
+Clock report        ``clock-report``,             ``clock_report.tcl``         Pass, latest sink 581.7 ps at SS, skew 66.0
+                    ``check-clocks``                                           and 75.2 ps at SS and FF, match within
+                                                                               1.6 ps.
 ==================  ============================  ===========================  ============================================
 
-The next table gives the worst slack of flat timing of run 53 in each mode
-and corner. Every run left 194 drivers without parasitics, all of them
+The next table gives the worst slack of flat timing of run 60 in each mode
+and corner. Every run left 169 drivers without parasitics, all of them
 without a load, and none partly annotated.
 
 ======  ======  ==============  ==============  ==========  ======
 Mode    Corner  Setup WNS (ps)  Setup TNS (ps)  Hold (ps)   Result
 ======  ======  ==============  ==============  ==========  ======
-func    SS      +14.9           0.0             +21.1       Pass
-func    FF      +183.7          0.0             +8.1        Pass
-shift   SS      +4,236.8        0.0             +21.1       Pass
-shift   FF      +4,559.8        0.0             +8.1        Pass
+func    SS      +7.2            0.0             +22.1       Pass
+func    FF      +188.7          0.0             +8.7        Pass
+shift   SS      +4,212.7        0.0             +22.1       Pass
+shift   FF      +4,548.5        0.0             +8.7        Pass
 ======  ======  ==============  ==============  ==========  ======
 
-The worst setup path at SS runs from the port ``ant0_i[12]`` to the
-antenna register of ``u_tree0``. The worst hold path at SS runs from a
-register of the top's mixer to one of its NCO, and at FF between two
-registers of stage 3 in ``u_tree1``. On run 43 flat timing failed in
-``func`` at SS with setup WNS -24.8 ps on the channel outputs, whose hold
-padding the top's flow has since stopped adding (Nzega-CHN release 1.1, section
-5).
+The worst setup path at SS runs from the port ``chan_ready`` to the skid
+count of the output stage, as in the top's own sign-off. The worst hold
+path at SS lies between two registers of stage 4 in ``u_tree1``, and at FF
+between two registers of stage 2 in ``u_tree1``. On run 43 flat timing
+failed in ``func`` at SS with setup WNS -24.8 ps on the channel outputs,
+whose hold padding the top's flow has since stopped adding (Nzega-CHN
+release 1.1, section 5).
 
 12.2 What each check measures
 -----------------------------
@@ -1215,46 +1220,54 @@ the top first. To judge the existing top, hold its final DEF with
 ---------------
 
 The next table gives the faulty input of each check in ``check-bad-inputs``
-and ``check-bad-clocks`` and the result seen at its last run. On run 53's
-layouts, in the release clone, ``make check-bad-inputs``,
-``check-bad-clocks`` and ``check-bad-budgets`` each passed, that is, every
-faulty input failed its check as it must.
+and ``check-bad-clocks`` and the result seen at its last run. On run 60's
+layouts, in the release clone, ``make check-bad-inputs``, which runs
+``check-bad-clocks``, ``check-bad-budgets``, ``check-bad-equiv`` and
+``check-bad-request`` too, passed, that is, every faulty input failed its
+check as it must.
 
 =====================  ==================================================  ==========================================
 Check                  Bad input                                           Result seen
 =====================  ==================================================  ==========================================
-Bump list              The floorplan's bump list with one feed point       Fail, run 53. The list differs from the
+Bump list              The floorplan's bump list with one feed point       Fail, run 60. The list differs from the
                        moved by 100 um                                     one that the floorplan wrote.
-Scan shift             Copy of the partition netlist with one chain link   Fail, run 53. Chain 6 is not traced, 1,310
-                       cut                                                 scan flops lie outside the chains, and its
-                                                                           output never repeats its input.
-Unknown outputs,       RTL copy of the merge FIFO without the reset of     Fail, run 53. A control output unknown in
+Scan shift             Copy of the partition netlist with one chain link   Fail, run 60. 4 faults, 9,167 flops in
+                       cut                                                 traced chains, and the cut chain's output
+                                                                           never repeats its input.
+Unknown outputs,       RTL copy of the merge FIFO without the reset of     Fail, run 60. A control output unknown in
 partition              its count                                           4,999 of 5,018 cycles.
-Unknown outputs, top   RTL copy of the link FIFO without the reset of its  Fail, run 53. A control output unknown in
+Unknown outputs, top   RTL copy of the link FIFO without the reset of its  Fail, run 60. A control output unknown in
                        write pointer                                       6,778 of 9,219 clock edges.
-Link-to-output         RTL copy of the link FIFO that shows a word only    Fail, run 53. Worst 72 cycles, 863 of 958
+Link-to-output         RTL copy of the link FIFO that shows a word only    Fail, run 60. Worst 72 cycles, 863 of 958
 latency                once it holds two                                   words over 12 cycles.
-Targets                Copies of the partition's database with every cell  Fail each, run 53: SLVT 100 %, hold
-                       on SLVT, with buffers, inverters and full adders    buffers 22.54 %, utilization 73.4 %.
+Request rule           RTL copy of the AHB end that raises a request       Fail, run 60. Requests raised after one
+                       after one low acknowledge sample                    low acknowledge sample.
+Targets                Copies of the partition's database with every cell  Fail each, run 60: SLVT 100 %, hold
+                       on SLVT, with buffers, inverters and full adders    buffers 22.97 %, utilization 73.0 %.
                        named as hold buffers, and with the upper half of
                        the rows taken away
-Flat timing, clock     Parasitics files missing                            Fail, run 53, cannot run, in every mode
+Flat timing, clock     Parasitics files missing                            Fail, run 60, cannot run, in every mode
 report                                                                     and corner.
-Flat timing, clock     The placed levels, whose clock has no tree yet,     Fail, run 53, on the figures in every mode
+Flat timing, clock     The placed levels, whose clock has no tree yet,     Fail, run 60, on the figures in every mode
 report                 with placement estimates of their parasitics        and corner, and on insertion and skew.
-Flat timing            The top's parasitics cut to their first half        Fail, run 53, in every mode and corner,
-                                                                           6,420 loaded drivers without parasitics.
-Clock report           Views and ``latency.txt`` whose published latency   Fail, run 53, on the latency match of
+Flat timing            The top's parasitics cut to their first half        Fail, run 60, in every mode and corner,
+                                                                           6,823 loaded drivers without parasitics.
+Clock report           Views and ``latency.txt`` whose published latency   Fail, run 60, on the latency match of
                        is 30 ps early, as if the partition had been        every instance in every mode and corner,
-                       rebuilt with a deeper tree and its views kept       off by 31.2 to 31.7 ps.
-Clock report           Views and ``latency.txt`` that state a clock pin    Fail, run 53, on the transition of every
-                       transition of 5 ps at every corner                  instance in every mode and corner (18.7,
-                                                                           13.1 and 10.7 ps at worst over 5 ps), and
+                       rebuilt with a deeper tree and its views kept       off by 29.1 to 29.7 ps.
+Clock report           Views and ``latency.txt`` that state a clock pin    Fail, run 60, on the transition of every
+                       transition of 5 ps at every corner                  instance in every mode and corner (17.9,
+                                                                           12.7 and 10.4 ps at worst over 5 ps), and
                                                                            on the views against the settings.
-Budgets                The partition's FF view missing, the top's          Fail on each, run 53: cannot run, cannot
-                       constraints with every path through one partition   measure ``u_tree2/link_ready``, and 6,886
+Budgets                The partition's FF view missing, the top's          Fail on each, run 60: cannot run, cannot
+                       constraints with every path through one partition   measure ``u_tree2/link_ready``, and 7,274
                        pin cut, the top's parasitics cut to their first    loaded drivers without parasitics.
                        half
+Budget verdict         The budgets in force with the antenna maximum       Fail, run 60, on ``ant_*`` only, 5.2 ps
+                       moved 5 ps inside the derived figure (and, as a     beyond the budget; the copy with it
+                       pass case, 1 ps outside it)                         1 ps outside passes every group.
+Routed equivalence     Copy of the partition's routed netlist with its     Fail, run 60, both proofs, with a
+                       first XOR2 made an XNOR2                            difference found (at ``stat_drop[1]``).
 =====================  ==================================================  ==========================================
 
 12.4 Not yet checked
@@ -1267,7 +1280,7 @@ takes sign-off's parasitics where a sign-off folder exists. Nothing checks
 that those parasitics, or the views that the clock report's latency match
 reads, were written from the same partition layout as the netlist that flat
 timing reads. A mismatch shows only as loaded drivers without parasitics.
-On runs 30, 43, 50 and 53 all three come from the same run. Every loaded
-driver is annotated on each, and flat timing of run 53 leaves only 194
-drivers without a load unannotated. The clock report of run 53 passes on
-the same inputs.
+On runs 30, 43, 50, 53 and 60 all three come from the same run. Every
+loaded driver is annotated on each, and flat timing of run 60 leaves only
+169 drivers without a load unannotated. The clock report of run 60 passes
+on the same inputs.

@@ -94,7 +94,8 @@ Port                  Dir  Bits  Clock     Reset  Timing at the port  Meaning
 ``dsp_rst_n``         in   1     async     \-     asynchronous        DSP-domain reset, active low. Released
                                                                       through a two-flop synchronizer
                                                                       (specification, section 4.5).
-``antk_valid``        in   1     dsp_clk   \-     input 445 ps        Antenna k (0 to 3) sample present, to
+``antk_valid``        in   1     dsp_clk   \-     input 445 ps        Antenna k (0 to 3) sample present,
+                                                                      registered once and then passed to
                                                                       partition ``u_treek``.
 ``antk_i[15:0]``      in   16    dsp_clk   \-     input 445 ps        Antenna k sample, I.
 ``antk_q[15:0]``      in   16    dsp_clk   \-     input 445 ps        Antenna k sample, Q.

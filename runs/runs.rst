@@ -21,9 +21,11 @@ the router's violations. Cell area counts standard cells without taps and
 fill. Figures rest on the typical-only
 SRAM timing views, so they are estimates. Run 3 used a stand-in partition
 view of the planned size, so only its top-level paths mean anything.
-The sign-off rows of runs 44, 47, 49, 51 and 52 come from the sign-off
-command's timing, clock and placement checks alone, so their DRC is not
-run. Run
+The sign-off rows of runs 44, 47, 49, 51, 52, 54, 57 and 59 come from the
+sign-off command's timing, clock and placement checks alone, so their DRC
+is not run. From run 55 on, the top's ECO rows give the flow's figures
+against the partition's budgets (Nzega-CHN release 1.2, section 2), and
+its sign-off rows the real views' figures. Run
 48's top stopped with the machine before its figures were kept, and only
 its failed electrical check was read; run 46's figures were not kept.
 
@@ -118,6 +120,17 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 52    nzega_chn   uncommitted   sign-off    +12.1      0.0       +9.6        n/a    not run    1756
 53    split_tree  882a332       sign-off    +17.6      0.0       +7.1        0      0          7814
 53    nzega_chn   882a332       sign-off    +12.1      0.0       +9.6        0      0          1756
+54    split_tree  uncommitted   ECO         +2.4       0.0       +3.0        0      0          7847
+54    split_tree  uncommitted   sign-off    +4.8       0.0       +4.3        n/a    not run    7847
+55    nzega_chn   uncommitted   ECO         -28.9      -0.078    -11.2       0      0          not recorded
+56    nzega_chn   uncommitted   ECO         +6.0       0.0       +6.7        0      0          1901
+57    split_tree  uncommitted   ECO         +28.7      0.0       +8.7        0      0          7771
+57    split_tree  uncommitted   sign-off    +28.8      0.0       +8.7        n/a    not run    7771
+58    nzega_chn   uncommitted   ECO         +10.0      0.0       -10.3       0      0          1842
+59    nzega_chn   uncommitted   ECO         +6.4       0.0       +3.7        0      0          1836
+59    nzega_chn   uncommitted   sign-off    +5.5       0.0       +9.5        n/a    not run    1847
+60    split_tree  d18c7b5       sign-off    +28.8      0.0       +8.7        0      0          7771
+60    nzega_chn   d18c7b5       sign-off    +5.5       0.0       +9.5        0      0          1847
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -170,3 +183,7 @@ The records below give the cause and the fix of each deciding run.
   ``power_run30_nzega_chn.rst``, ``power_run43_split_tree.rst``,
   ``power_run43_nzega_chn.rst``, ``power_run50_nzega_chn.rst``,
   ``power_run53_nzega_chn.rst``)
+* Runs 54 to 60, the interface closure of release 1.2: antenna and counter
+  event registers, the top built against the partition's budgets, the
+  budgets moved as the built tops showed, sign-off's extraction in the ECO
+  stages, and the clean run (``release-1.2.rst``)
