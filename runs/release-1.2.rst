@@ -330,7 +330,10 @@ clone:
 ``make check-handoff-bad``, ``make check-bad-inputs`` (with the bad inputs
 of the budget verdict, the routed proofs and the request rule) and ``make
 equiv-routed`` ran there too. Every bad input failed as it must, and both
-levels' routed netlists were proved in full (section 7).
+levels' routed netlists were proved in full (section 7). The routed
+pictures ``nzega_chn_route.png`` and ``split_tree_route.png`` were drawn
+from run 60's final DEFs in the release clone. The placement pictures are
+older and were not redrawn.
 
 9. Not checked and open
 =======================
