@@ -23,7 +23,10 @@ TREE_DIR     := $(BUILD)/$(TREE)
 TREE_MACROS  := fakeram7_64x256
 TREE_RTL     := rtl/nzega_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sram_64x256.sv \
                 $(sort $(wildcard rtl/tree_*.sv)) rtl/split_tree.sv
+# Synthesis aims at 1.125 GHz, which keeps the partition's area; the layout
+# flow meets the 1.2 GHz grade by swaps (flow/split_tree/settings.tcl)
 TREE_SDC     := constraints/$(TREE)/func.sdc
+TREE_SDCS    := $(TREE_SDC) constraints/$(TREE)/fast.sdc constraints/$(TREE)/functional.sdc
 TREE_FLOW    := flow/common/platform.tcl flow/common/scan.tcl flow/$(TREE)/settings.tcl
 TREE_STAGE_TCL := flow/common/checks.tcl flow/common/clock.tcl
 ECO_TCL      := flow/common/parasitics.tcl flow/common/extract.tcl flow/common/adders.tcl
@@ -36,12 +39,11 @@ ECO_TCL      := flow/common/parasitics.tcl flow/common/extract.tcl flow/common/a
 synth-$(TREE): $(TREE_DIR)/synth.v
 
 $(TREE_DIR)/synth.stamp: FORCE
-	@scripts/stamp.sh $@ $(TREE_RTL) $(TREE_SDC) $(TOOL_SCRIPTS)
+	@scripts/stamp.sh $@ $(TREE_RTL) $(TREE_SDCS) $(TOOL_SCRIPTS)
 
 $(TREE_DIR)/synth.v: $(TREE_DIR)/synth.stamp
 	$(call synthesize,$(TREE),$(TREE_DIR)/synth,$(TREE_SDC),$(TREE_MACROS),$(TREE_RTL),rst_n)
 	cp $(TREE_DIR)/synth/synth.v $@
-	cp $(TREE_SDC) $(TREE_DIR)/synth.sdc
 	$(PYTHON) scripts/cell_report.py $@ > $(TREE_DIR)/synth_cells.txt
 	cat $(TREE_DIR)/synth_cells.txt
 
@@ -49,7 +51,7 @@ $(TREE_DIR)/synth.v: $(TREE_DIR)/synth.stamp
 floorplan-$(TREE): $(TREE_DIR)/floorplan.odb
 
 $(TREE_DIR)/floorplan.stamp: $(TREE_DIR)/synth.v FORCE
-	@scripts/stamp.sh $@ $(TREE_DIR)/synth.v $(TREE_SDC) $(TREE_FLOW) flow/$(TREE)/floorplan.tcl
+	@scripts/stamp.sh $@ $(TREE_DIR)/synth.v $(TREE_SDCS) $(TREE_FLOW) flow/$(TREE)/floorplan.tcl
 
 $(TREE_DIR)/floorplan.odb: $(TREE_DIR)/floorplan.stamp
 	mkdir -p $(TREE_DIR)
@@ -60,7 +62,7 @@ $(TREE_DIR)/floorplan.odb: $(TREE_DIR)/floorplan.stamp
 place-$(TREE): $(TREE_DIR)/place.odb
 
 $(TREE_DIR)/place.stamp: $(TREE_DIR)/floorplan.odb FORCE
-	@scripts/stamp.sh $@ $(TREE_DIR)/floorplan.odb $(TREE_SDC) $(TREE_FLOW) flow/common/checks.tcl flow/$(TREE)/place.tcl
+	@scripts/stamp.sh $@ $(TREE_DIR)/floorplan.odb $(TREE_SDCS) $(TREE_FLOW) flow/common/checks.tcl flow/$(TREE)/place.tcl
 
 $(TREE_DIR)/place.odb: $(TREE_DIR)/place.stamp
 	STAGE_DIR=$(TREE_DIR) \
@@ -89,7 +91,7 @@ early-$(TREE): $(TREE_DIR)/place.odb
 cts-$(TREE): $(TREE_DIR)/cts.odb
 
 $(TREE_DIR)/cts.stamp: $(TREE_DIR)/place.odb FORCE
-	@scripts/stamp.sh $@ $(TREE_DIR)/place.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/$(TREE)/cts.tcl
+	@scripts/stamp.sh $@ $(TREE_DIR)/place.odb $(TREE_SDCS) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/$(TREE)/cts.tcl
 
 $(TREE_DIR)/cts.odb: $(TREE_DIR)/cts.stamp
 	STAGE_DIR=$(TREE_DIR) \
@@ -99,7 +101,7 @@ $(TREE_DIR)/cts.odb: $(TREE_DIR)/cts.stamp
 route-$(TREE): $(TREE_DIR)/route.odb
 
 $(TREE_DIR)/route.stamp: $(TREE_DIR)/cts.odb FORCE
-	@scripts/stamp.sh $@ $(TREE_DIR)/cts.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/$(TREE)/route.tcl
+	@scripts/stamp.sh $@ $(TREE_DIR)/cts.odb $(TREE_SDCS) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/$(TREE)/route.tcl
 
 $(TREE_DIR)/route.odb: $(TREE_DIR)/route.stamp
 	STAGE_DIR=$(TREE_DIR) \
@@ -109,7 +111,7 @@ $(TREE_DIR)/route.odb: $(TREE_DIR)/route.stamp
 eco-$(TREE): $(TREE_DIR)/eco.odb
 
 $(TREE_DIR)/eco.stamp: $(TREE_DIR)/route.odb FORCE
-	@scripts/stamp.sh $@ $(TREE_DIR)/route.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) $(ECO_TCL) flow/$(TREE)/eco.tcl
+	@scripts/stamp.sh $@ $(TREE_DIR)/route.odb $(TREE_SDCS) $(TREE_FLOW) $(TREE_STAGE_TCL) $(ECO_TCL) flow/$(TREE)/eco.tcl
 
 $(TREE_DIR)/eco.odb: $(TREE_DIR)/eco.stamp
 	STAGE_DIR=$(TREE_DIR) \
@@ -139,7 +141,7 @@ TREE_VIEWS   := $(TREE_DIR)/$(TREE).lef $(foreach corner,SS TT FF,$(TREE_DIR)/$(
 views-$(TREE): $(TREE_VIEWS)
 
 $(TREE_DIR)/views.stamp: $(TREE_DIR)/final.def FORCE
-	@scripts/stamp.sh $@ $(TREE_DIR)/final.odb $(TREE_SDC) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/common/latency.tcl \
+	@scripts/stamp.sh $@ $(TREE_DIR)/final.odb $(TREE_SDCS) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/common/latency.tcl \
 	  flow/$(TREE)/clock_pin.tcl flow/$(TREE)/views.tcl
 
 $(TREE_VIEWS) &: $(TREE_DIR)/views.stamp
@@ -179,7 +181,10 @@ TOP_RTL      := rtl/nzega_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sync_2ff.sv rtl/l
                 rtl/lib/sram_64x28.sv rtl/lib/sram_256x32.sv rtl/lib/regfile_32x46.sv \
                 rtl/lib/regfile_64x64.sv $(sort $(wildcard rtl/chn_*.sv)) rtl/nzega_chn.sv
 TOP_RESETS   := dsp_rst_n hresetn
-TOP_SDC      := constraints/$(TOP)/func.sdc
+# The top is synthesized and laid out in the 1.2 GHz grade, whose
+# constraints ask at least as much as those of func at every path
+TOP_SDC      := constraints/$(TOP)/fast.sdc
+TOP_SDCS     := $(TOP_SDC) constraints/$(TOP)/func.sdc constraints/$(TOP)/functional.sdc
 TOP_FLOW     := flow/common/platform.tcl flow/common/checks.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/scan.tcl \
                 flow/$(TOP)/budgets.tcl flow/common/latency.tcl
 TOP_VIEWS    := $(TREE_DIR)/$(TREE).lef $(TREE_DIR)/$(TREE)_SS.lib
@@ -192,12 +197,11 @@ TOP_ENV      := STAGE_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/synth.v \
 synth-$(TOP): $(TOP_DIR)/synth.v
 
 $(TOP_DIR)/synth.stamp: $(TOP_VIEWS) FORCE
-	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) flow/$(TOP)/settings.tcl $(TOP_VIEWS) $(TOOL_SCRIPTS)
+	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_SDCS) flow/$(TOP)/settings.tcl $(TOP_VIEWS) $(TOOL_SCRIPTS)
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 	$(call synthesize,$(TOP),$(TOP_DIR)/synth,$(TOP_SDC),$(TOP_MACROS),$(TOP_RTL),$(TOP_RESETS),$(TREE_DIR)/$(TREE)_SS.lib,flow/$(TOP)/settings.tcl)
 	cp $(TOP_DIR)/synth/synth.v $@
-	cp $(TOP_SDC) $(TOP_DIR)/synth.sdc
 	$(PYTHON) scripts/cell_report.py $@ > $(TOP_DIR)/synth_cells.txt
 	cat $(TOP_DIR)/synth_cells.txt
 
@@ -205,7 +209,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 floorplan-$(TOP): $(TOP_DIR)/floorplan.odb
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) \
+	@scripts/stamp.sh $@ $(TOP_DIR)/synth.v $(TOP_SDCS) $(TOP_FLOW) $(TOP_VIEWS) \
 	  flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/power.tcl
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
@@ -216,7 +220,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 place-$(TOP): $(TOP_DIR)/place.odb
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(TOP_FLOW) $(TOP_VIEWS) flow/$(TOP)/place.tcl
+	@scripts/stamp.sh $@ $(TOP_DIR)/floorplan.odb $(TOP_SDCS) $(TOP_FLOW) $(TOP_VIEWS) flow/$(TOP)/place.tcl
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(TOP_ENV) $(call layout,flow/$(TOP)/place.tcl,$(TOP_DIR)/place.log)

@@ -102,7 +102,7 @@ FLAT_TREE_SPEF    ?= $(if $(wildcard $(BUILD)/signoff/$(TREE)/parasitics/SS.spef
 FLAT_DIR          ?= $(CHECKS_DIR)/flat
 TREE_VIEW         ?= $(TREE_DIR)/$(TREE)_CORNER.lib
 LATENCY_FILE      ?= $(TREE_DIR)/latency.txt
-FLAT_RUNS         := func_SS func_FF shift_SS shift_FF
+FLAT_RUNS         := func_SS func_FF fast_SS fast_FF shift_SS shift_FF
 CLOCK_RUNS        := func_SS func_TT func_FF shift_SS shift_FF
 FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TREE_NETLIST=$(FLAT_TREE_NETLIST) \
            TOP_SPEF=$(FLAT_TOP_SPEF) TREE_SPEF=$(FLAT_TREE_SPEF) REPORT_DIR=$(FLAT_DIR)
@@ -147,33 +147,39 @@ clock-report:
 # ----------------------------------------------------------------------------
 # Partition port budgets derived from the routed top
 # ----------------------------------------------------------------------------
-# One session for each corner measures every partition pin of the routed top
-# against the partition's views, and the table compares the worst instance
-# with the budgets in force. BUDGET_BUILD may name another build folder, such
-# as a release's, which is only read. CORNER in a path stands for SS or FF.
+# One session for each mode and corner measures every partition pin of the
+# routed top against the partition's views, and the table of each mode
+# compares the worst instance with the partition's budgets of that mode.
+# BUDGET_BUILD may name another build folder, such as a release's, which is
+# only read. CORNER in a path stands for SS or FF, MODE for each of
+# BUDGET_MODES.
+BUDGET_MODES     ?= func fast
 BUDGET_BUILD     ?= $(BUILD)
 BUDGET_DIR       ?= $(CHECKS_DIR)/budgets
-BUDGET_SDC       ?= $(TREE_SDC)
-BUDGET_TOP_SDC   ?= $(TOP_SDC)
+BUDGET_SDC       ?= constraints/$(TREE)/MODE.sdc
+BUDGET_TOP_SDC   ?= constraints/$(TOP)/MODE.sdc
 BUDGET_TOP_SPEF  ?= $(if $(wildcard $(BUDGET_BUILD)/signoff/$(TOP)/parasitics/SS.spef),$(BUDGET_BUILD)/signoff/$(TOP)/parasitics/CORNER.spef,$(BUDGET_BUILD)/$(TOP)/eco.spef)
 BUDGET_TREE_VIEW ?= $(BUDGET_BUILD)/$(TREE)/$(TREE)_CORNER.lib
-BUDGET_ENV = TOP_DATABASE=$(BUDGET_BUILD)/$(TOP)/final.odb TOP_SPEF=$(BUDGET_TOP_SPEF) TOP_SDC=$(BUDGET_TOP_SDC) \
+BUDGET_ENV = TOP_DATABASE=$(BUDGET_BUILD)/$(TOP)/final.odb TOP_SPEF=$(BUDGET_TOP_SPEF) \
              TREE_LEF=$(BUDGET_BUILD)/$(TREE)/$(TREE).lef TREE_VIEW=$(BUDGET_TREE_VIEW) \
              LATENCY_FILE=$(BUDGET_BUILD)/$(TREE)/latency.txt
 
 derive-budgets:
-	@mkdir -p $(BUDGET_DIR)
-	@status=0; rm -f $(BUDGET_DIR)/measured_*.txt $(BUDGET_DIR)/budgets.rst; \
-	for corner in SS FF; do \
-	  CORNER=$$corner MEASURED=$(BUDGET_DIR)/measured_$$corner.txt $(BUDGET_ENV) \
-	    $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) -log $(BUDGET_DIR)/$$corner.log \
-	    $(CHECKS)/derive_budgets.tcl > $(BUDGET_DIR)/$$corner.out 2>&1 || status=1; \
-	  grep -h "^FAIL\|^budgets" $(BUDGET_DIR)/$$corner.out \
-	    || { echo "FAIL budgets $$corner: no verdict, see $(BUDGET_DIR)/$$corner.out"; status=1; }; \
-	done; \
-	tclsh $(CHECKS)/budget_table.tcl $(BUDGET_SDC) $(BUDGET_DIR)/budgets.rst "$(TREE) port budgets from the routed top" \
-	  $(BUDGET_DIR)/measured_SS.txt $(BUDGET_DIR)/measured_FF.txt || status=1; \
-	exit $$status
+	@status=0; for mode in $(BUDGET_MODES); do \
+	  folder=$(BUDGET_DIR)/$$mode; top_sdc=$(BUDGET_TOP_SDC); tree_sdc=$(BUDGET_SDC); \
+	  mkdir -p $$folder; rm -f $$folder/measured_*.txt $$folder/budgets.rst; \
+	  for corner in SS FF; do \
+	    CORNER=$$corner MEASURED=$$folder/measured_$$corner.txt TOP_SDC=$${top_sdc/MODE/$$mode} $(BUDGET_ENV) \
+	      $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS) -log $$folder/$$corner.log \
+	      $(CHECKS)/derive_budgets.tcl > $$folder/$$corner.out 2>&1 || status=1; \
+	    verdict=$$(grep -h "^FAIL\|^budgets" $$folder/$$corner.out) && echo "$$verdict" | sed "s/^/$$mode: /" \
+	      || { echo "FAIL budgets $$mode $$corner: no verdict, see $$folder/$$corner.out"; status=1; }; \
+	  done; \
+	  tclsh $(CHECKS)/budget_table.tcl $${tree_sdc/MODE/$$mode} $$folder/budgets.rst \
+	    "$(TREE) port budgets from the routed top, mode $$mode" \
+	    $$folder/measured_SS.txt $$folder/measured_FF.txt | sed "s/^/$$mode: /"; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Power by cause, from each level's sign-off power table
@@ -384,11 +390,11 @@ equiv-routed-$(TOP):
 	$(call equivalence_unit,$(TOP),$(ROUTED_DIR)/$(TOP),$(ROUTED_TOP_NETLIST),$(ROUTED_BUILD)/$(TOP)/synth/stages,$(ROUTED_TOP_LIBS),$(call routed_source,$(TOP_RTL)),dsp_clk hclk,equiv routed $(TOP))
 
 equiv-registers-$(TREE):
-	$(call export_sources,$(TREE_RTL) $(TREE_SDC))
+	$(call export_sources,$(TREE_RTL) $(TREE_SDCS))
 	$(call equivalence_registers,$(TREE),$(ROUTED_DIR)/$(TREE)_registers,$(ROUTED_TREE_NETLIST),$(ROUTED_TREE_LIBS),dsp_clk,equiv registers $(TREE),$(ROUTED_TREE_SYNTH),$(ROUTED_BUILD)/$(TREE)/synth/synth.v)
 
 equiv-registers-$(TOP):
-	$(call export_sources,$(TOP_RTL) $(TOP_SDC) flow/$(TOP)/settings.tcl)
+	$(call export_sources,$(TOP_RTL) $(TOP_SDCS) flow/$(TOP)/settings.tcl)
 	$(call equivalence_registers,$(TOP),$(ROUTED_DIR)/$(TOP)_registers,$(ROUTED_TOP_NETLIST),$(ROUTED_TOP_LIBS),dsp_clk hclk,equiv registers $(TOP),$(ROUTED_TOP_SYNTH),$(ROUTED_BUILD)/$(TOP)/synth/synth.v)
 
 equiv-routed:
@@ -491,28 +497,28 @@ check-bad-budgets:
 	@# The partition's FF view missing
 	ln -sf $(abspath $(subst CORNER,SS,$(BUDGET_TREE_VIEW))) $(BAD)/budget_views/$(TREE)_SS.lib
 	rm -f $(BAD)/budget_views/$(TREE)_FF.lib
-	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets \
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets BUDGET_MODES=func \
 	  BUDGET_TREE_VIEW=$(BAD)/budget_views/$(TREE)_CORNER.lib BUDGET_DIR=$(BAD)/budgets_missing \
 	  > $(BAD)/budgets_missing.txt 2>&1
-	grep "^FAIL\|^budgets" $(BAD)/budgets_missing.txt
-	grep -q "^FAIL budgets FF: cannot run, .*$(TREE)_FF.lib is missing" $(BAD)/budgets_missing.txt
-	grep -q "^FAIL budgets: cannot run, the measurement .*measured_FF.txt is missing" $(BAD)/budgets_missing.txt
+	grep "FAIL\|budgets" $(BAD)/budgets_missing.txt
+	grep -q "^func: FAIL budgets FF: cannot run, .*$(TREE)_FF.lib is missing" $(BAD)/budgets_missing.txt
+	grep -q "^func: FAIL budgets: cannot run, the measurement .*measured_FF.txt is missing" $(BAD)/budgets_missing.txt
 
 	@# The top's constraints with every path through one partition pin cut
-	cp $(BUDGET_TOP_SDC) $(BAD)/budgets_cut.sdc
-	echo "set_false_path -through [get_pins u_tree2/link_ready]" >> $(BAD)/budgets_cut.sdc
-	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets \
+	cp constraints/$(TOP)/func.sdc constraints/$(TOP)/functional.sdc $(BAD)/
+	echo "set_false_path -through [get_pins u_tree2/link_ready]" | cat $(BAD)/func.sdc - > $(BAD)/budgets_cut.sdc
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets BUDGET_MODES=func \
 	  BUDGET_TOP_SDC=$(BAD)/budgets_cut.sdc BUDGET_DIR=$(BAD)/budgets_cut > $(BAD)/budgets_cut.txt 2>&1
-	grep "^FAIL" $(BAD)/budgets_cut.txt | cut -c1-200
-	test "$$(grep -c '^FAIL budgets .*: cannot measure 1 of [0-9]* pins: u_tree2/link_ready has no path$$' $(BAD)/budgets_cut.txt)" -eq 2
+	grep "FAIL" $(BAD)/budgets_cut.txt | cut -c1-200
+	test "$$(grep -c '^func: FAIL budgets .*: cannot measure 1 of [0-9]* pins: u_tree2/link_ready has no path$$' $(BAD)/budgets_cut.txt)" -eq 2
 
 	@# The top's parasitics cut to their first half
 	awk -v keep=$$(( $$(grep -c '^\*D_NET' $(subst CORNER,SS,$(BUDGET_TOP_SPEF))) / 2 )) \
 	  '/^\*D_NET/ { count++ } count <= keep' $(subst CORNER,SS,$(BUDGET_TOP_SPEF)) > $(BAD)/budgets_half.spef
-	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets \
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets BUDGET_MODES=func \
 	  BUDGET_TOP_SPEF=$(BAD)/budgets_half.spef BUDGET_DIR=$(BAD)/budgets_half > $(BAD)/budgets_half.txt 2>&1
-	grep "^FAIL" $(BAD)/budgets_half.txt | cut -c1-200
-	test "$$(grep -c '^FAIL budgets .*: [0-9]* loaded drivers without parasitics' $(BAD)/budgets_half.txt)" -eq 2
+	grep "FAIL" $(BAD)/budgets_half.txt | cut -c1-200
+	test "$$(grep -c '^func: FAIL budgets .*: [0-9]* loaded drivers without parasitics' $(BAD)/budgets_half.txt)" -eq 2
 
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-budget-verdict
 	@echo "bad inputs: the budget derivation fails on every bad input"
@@ -525,28 +531,29 @@ check-bad-budgets:
 # of derive-budgets writes whatever its verdict.
 check-bad-budget-verdict:
 	@mkdir -p $(BAD)
-	test -s $(BUDGET_DIR)/measured_SS.txt -a -s $(BUDGET_DIR)/measured_FF.txt \
-	  || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets > $(BAD)/budgets_measure.txt 2>&1 \
-	  || test -s $(BUDGET_DIR)/measured_SS.txt -a -s $(BUDGET_DIR)/measured_FF.txt
+	cp constraints/$(TREE)/functional.sdc $(BAD)/
+	test -s $(BUDGET_DIR)/func/measured_SS.txt -a -s $(BUDGET_DIR)/func/measured_FF.txt \
+	  || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory derive-budgets BUDGET_MODES=func > $(BAD)/budgets_measure.txt 2>&1 \
+	  || test -s $(BUDGET_DIR)/func/measured_SS.txt -a -s $(BUDGET_DIR)/func/measured_FF.txt
 	awk '$$1 == "pin" && $$5 == "ant_*" { high = $$8 + 0; low = $$9 + 0; \
 	       if (!count++ || high > max) max = high; if (count == 1 || low < min) min = low } \
 	     END { if (count) printf "%d %d %d\n", int(max) + 1, int(max) - 5, int(min) - (min < int(min)) }' \
-	  $(BUDGET_DIR)/measured_SS.txt $(BUDGET_DIR)/measured_FF.txt > $(BAD)/budgets_antenna.txt
+	  $(BUDGET_DIR)/func/measured_SS.txt $(BUDGET_DIR)/func/measured_FF.txt > $(BAD)/budgets_antenna.txt
 	cat $(BAD)/budgets_antenna.txt
 	set -- $$(cat $(BAD)/budgets_antenna.txt); test $$# -eq 3 || exit 1; \
 	for case in above:$$1 below:$$2; do \
 	  sdc=$(BAD)/budgets_antenna_$${case%:*}.sdc; \
-	  sed -e "s/-max [0-9.]* *[$$]antenna/-max $${case#*:} \$$antenna/" \
-	      -e "s/-min [0-9.-]* *[$$]antenna/-min $$3 \$$antenna/" $(BUDGET_SDC) > $$sdc; \
-	  grep -qF -- "-max $${case#*:} \$$antenna" $$sdc && grep -qF -- "-min $$3 \$$antenna" $$sdc || exit 1; \
+	  sed -E "s/^( *antenna +)\{max [0-9.]+ min [0-9.-]+\}/\1{max $${case#*:} min $$3}/" \
+	    constraints/$(TREE)/func.sdc > $$sdc; \
+	  grep -qE -- "^ *antenna +\{max $${case#*:} min $$3\}" $$sdc || exit 1; \
 	done
 	tclsh $(CHECKS)/budget_table.tcl $(BAD)/budgets_antenna_above.sdc $(BAD)/budgets_antenna_above.rst \
-	  "Antenna maximum above the derived figure" $(BUDGET_DIR)/measured_SS.txt $(BUDGET_DIR)/measured_FF.txt \
+	  "Antenna maximum above the derived figure" $(BUDGET_DIR)/func/measured_SS.txt $(BUDGET_DIR)/func/measured_FF.txt \
 	  > $(BAD)/budgets_antenna_above.txt 2>&1 || true
 	grep "^PASS ant_\|^FAIL ant_\|^budgets:" $(BAD)/budgets_antenna_above.txt
 	grep -q "^PASS ant_\* in: max .* unused; min .* unused$$" $(BAD)/budgets_antenna_above.txt
 	! tclsh $(CHECKS)/budget_table.tcl $(BAD)/budgets_antenna_below.sdc $(BAD)/budgets_antenna_below.rst \
-	  "Antenna maximum below the derived figure" $(BUDGET_DIR)/measured_SS.txt $(BUDGET_DIR)/measured_FF.txt \
+	  "Antenna maximum below the derived figure" $(BUDGET_DIR)/func/measured_SS.txt $(BUDGET_DIR)/func/measured_FF.txt \
 	  > $(BAD)/budgets_antenna_below.txt 2>&1
 	grep "^PASS ant_\|^FAIL ant_\|^budgets:" $(BAD)/budgets_antenna_below.txt
 	grep -q "^FAIL ant_\* in: max .* beyond the budget, above it at .*; min .* unused$$" $(BAD)/budgets_antenna_below.txt

@@ -29,7 +29,7 @@ TOP_VIEW_INPUTS   := $(TREE_DIR)/$(TREE).lef $(foreach corner,$(CORNERS),$(TREE_
 views-$(TOP): $(TOP_HANDOFF_VIEWS)
 
 $(TOP_DIR)/views.stamp: $(TOP_DIR)/final.def $(TOP_VIEW_INPUTS) FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/final.odb $(TOP_SDC) $(TOP_VIEW_INPUTS) flow/common/platform.tcl \
+	@scripts/stamp.sh $@ $(TOP_DIR)/final.odb $(TOP_SDCS) $(TOP_VIEW_INPUTS) flow/common/platform.tcl \
 	  flow/$(TOP)/settings.tcl flow/$(TOP)/views.tcl
 
 $(TOP_HANDOFF_VIEWS) &: $(TOP_DIR)/views.stamp
@@ -78,7 +78,7 @@ $(TREE_DIR)/$(TREE).v $(TOP_DIR)/$(TOP).v:
 # setup at SS by 5.9 ps under the resolved constraints (run 43).
 handoff_spef  = $(or $(wildcard $(BUILD)/signoff/$(1)/parasitics/SS.spef),$(BUILD)/$(1)/views_SS.spef)
 
-MODES        := func shift
+MODES        := func fast shift
 RESOLVED_SDC := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner).sdc))
 mode_of       = $(word 1,$(subst _, ,$(1)))
 corner_of     = $(word 2,$(subst _, ,$(1)))
@@ -98,11 +98,11 @@ sdc-$(TREE): $(addprefix $(TREE_DIR)/sdc/,$(RESOLVED_SDC))
 sdc-$(TOP): $(addprefix $(TOP_DIR)/sdc/,$(RESOLVED_SDC))
 
 $(TREE_DIR)/sdc.stamp: $(TREE_VIEWS) FORCE
-	@scripts/stamp.sh $@ $(TREE_DIR)/final.def $(call handoff_spef,$(TREE)) $(MODES:%=constraints/$(TREE)/%.sdc) \
+	@scripts/stamp.sh $@ $(TREE_DIR)/final.def $(call handoff_spef,$(TREE)) $(MODES:%=constraints/$(TREE)/%.sdc) constraints/$(TREE)/functional.sdc \
 	  flow/common/platform.tcl flow/$(TREE)/settings.tcl scripts/resolve_sdc.tcl
 
 $(TOP_DIR)/sdc.stamp: $(TOP_HANDOFF_VIEWS) FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/final.def $(call handoff_spef,$(TOP)) $(MODES:%=constraints/$(TOP)/%.sdc) \
+	@scripts/stamp.sh $@ $(TOP_DIR)/final.def $(call handoff_spef,$(TOP)) $(MODES:%=constraints/$(TOP)/%.sdc) constraints/$(TOP)/functional.sdc \
 	  $(TOP_VIEW_INPUTS) flow/common/platform.tcl flow/$(TOP)/settings.tcl scripts/resolve_sdc.tcl
 
 $(addprefix $(TREE_DIR)/sdc/,$(RESOLVED_SDC)): $(TREE_DIR)/sdc/%.sdc: $(TREE_DIR)/sdc.stamp
@@ -123,10 +123,10 @@ define collect
 	cp $(2)/$(1).lef $(2)/latency.txt $(2)/$(1).v $(HANDOFF_DIR)/$(1)/
 	cp $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
 	cp $(call handoff_spef,$(1)) $(HANDOFF_DIR)/$(1)/$(1).spef
-	cp constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(BUDGETS) $(HANDOFF_DIR)/$(1)/
+	cp $(MODES:%=constraints/$(1)/%.sdc) constraints/$(1)/functional.sdc $(BUDGETS) $(HANDOFF_DIR)/$(1)/
 	cp $(addprefix $(2)/sdc/,$(RESOLVED_SDC)) $(HANDOFF_DIR)/$(1)/
 	$(call nonempty,$(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef latency.txt $(1).v \
-	  $(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(1).spef func.sdc shift.sdc $(notdir $(BUDGETS)) \
+	  $(foreach corner,$(CORNERS),$(1)_$(corner).lib) $(1).spef $(MODES:%=%.sdc) functional.sdc $(notdir $(BUDGETS)) \
 	  $(RESOLVED_SDC)))
 	ls -l $(HANDOFF_DIR)/$(1)
 endef
@@ -267,7 +267,7 @@ check-handoff-bad:
 	@echo "bad input parasitics without their first 100 nets: fails as it must"
 	! $(call check_netlist,$(TOP),$(TOP_HANDOFF)/$(TOP).v,$(TOP_HANDOFF)/$(TOP).spef,,$(BAD_VIEWS),bad link $(TOP))
 	@echo "bad input top netlist without the partition's view: fails as it must"
-	cp $(TREE_HANDOFF)/func.sdc $(BAD_VIEWS)/func.sdc
+	cp $(TREE_HANDOFF)/func.sdc $(TREE_HANDOFF)/fast.sdc $(TREE_HANDOFF)/functional.sdc $(BAD_VIEWS)/
 	echo "set_input_delay 100 -clock no_such_clock [get_ports ant_valid]" > $(BAD_VIEWS)/shift.sdc
 	! $(call check_netlist,$(TREE),$(TREE_HANDOFF)/$(TREE).v,$(TREE_HANDOFF)/$(TREE).spef,,$(BAD_VIEWS),bad constraints $(TREE),$(BAD_VIEWS))
 	@echo "bad input shift constraints on a clock that does not exist: fails as it must"

@@ -714,3 +714,37 @@ of both rails over it at 2.16 um, well inside the 5.4 um that keeps a FIFO's
 current off the thin M6 straps. The measured figures are the worst of each
 SRAM's instances, and they lie at 50 to 80% of the estimates, which count
 only the straps over the footprint.
+
+11. Budgets of the 1.2 GHz grade
+================================
+
+Mode ``fast`` times the same layouts with ``dsp_clk`` at 833.3 ps. The
+derivation of section 3 gives each group the top's own share of the path,
+in which the period cancels, so ``make derive-budgets`` on the top of
+release 1.2 (run 61) gave the same figures in ``fast`` as in ``func``. The
+shorter period therefore falls on the partition. Each maximum of ``fast``
+is the maximum of ``func`` less 55 ps, which leaves the partition the time
+that ``func`` leaves it less 0.6 ps, unless the top's derived figure with
+5 ps in hand is larger. ``scan_en`` keeps 400 ps, because the top holds it
+constant, and the minima are those of ``func``, because hold does not
+depend on the period. Every budget of ``fast`` thus asks at least as much
+of either level as ``func`` does, so layouts built in ``fast`` meet
+``func`` too.
+
+The next table gives the budgets of ``fast`` in ps against those of
+``func`` and the figures derived on run 61's top.
+
+================  ====  ========  ========  ===========  ========  ========
+Ports             Dir.  func max  Derived   fast max     func min  fast min
+================  ====  ========  ========  ===========  ========  ========
+``ant_*``         in    310       258.2     265          0         0
+``rst_n``         in    560       375.8     505          0         0
+``cfg_*`` inputs  in    505       372.8     450          0         0
+``link_ready``    in    195       180.0     185          0         0
+``scan_in*``      in    510       481.0     490          0         0
+``scan_en``       in    400       no path   400          0         0
+``cfg_rdata*``    out   555       465.5     500          0         0
+``link_*``        out   595       574.0     580          -20       -20
+``stat_*``        out   625       399.4     570          0         0
+``scan_out*``     out   570       354.7     515          -30       -30
+================  ====  ========  ========  ===========  ========  ========

@@ -93,7 +93,7 @@ foreach name $names {
 set allowed {STA-9735 STA-3793}
 set ::clock_tree_built 1
 set sdc_faults {}
-foreach mode {func shift} {
+foreach mode {func fast shift} {
   if {[catch {with_output_to_variable messages { read_sdc $::env(SDC_DIR)/$mode.sdc }} message]} {
     lappend sdc_faults "$mode.sdc: $message"
     continue
@@ -110,4 +110,4 @@ set figures "[llength $cells] instances linked, $unannotated unannotated and $pa
 if {$unannotated || $partial || [llength $sdc_faults]} {
   fail "$figures[expr {[llength $sdc_faults] ? ", [join $sdc_faults {; }]" : ""}]"
 }
-puts "PASS $label: $figures, func and shift constraints read"
+puts "PASS $label: $figures, func, fast and shift constraints read"

@@ -79,7 +79,7 @@ if {$side eq "layout"} {
   }
   read_db $::env(STAGE_DIR)/final.odb
   set ::clock_tree_built 1
-  read_sdc $::env(STAGE_DIR)/views_$corner.sdc
+  read_sdc $::env(STAGE_DIR)/views_func_$corner.sdc
   set_propagated_clock [all_clocks]
   read_spef $::env(STAGE_DIR)/views_$corner.spef
 

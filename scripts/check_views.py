@@ -10,7 +10,7 @@ import re
 import sys
 
 CORNERS = ("SS", "TT", "FF")
-MODES = ("func", "shift")
+MODES = ("func", "fast", "shift")
 
 
 def read_def(path):
@@ -47,7 +47,7 @@ def read_lef(path, level):
 
 def check_files(folder, level, extra):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.spef", "latency.txt",
-             "func.sdc", "shift.sdc", "budgets.rst"] + [f"{level}_{corner}.lib" for corner in CORNERS] + \
+             "functional.sdc", "budgets.rst"] + [f"{mode}.sdc" for mode in MODES] + [f"{level}_{corner}.lib" for corner in CORNERS] + \
             [f"{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS] + extra
     missing = [name for name in names if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
     if missing:

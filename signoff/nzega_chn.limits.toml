@@ -28,6 +28,19 @@ modes = ["func"]
 period_ns = 2.5
 uncertainty_ns = [0.008, 0.075]
 
+# Clocks, 1.2 GHz speed grade: the same layout with dsp_clk at 833.3 ps
+[[timing.clock]]
+name = ["dsp_clk"]
+modes = ["fast"]
+period_ns = 0.8333
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["fast"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
 # Clocks, scan shift
 [[timing.clock]]
 name = ["dsp_clk"]
@@ -56,6 +69,24 @@ output_ns = [0.0, 0.355]
 [[timing.port]]
 name = ["h*"]
 modes = ["func"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+# Port budgets, 1.2 GHz speed grade: the chip's delays are absolute
+[[timing.port]]
+name = ["ant*"]
+modes = ["fast"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["chan_*"]
+modes = ["fast"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["h*"]
+modes = ["fast"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 

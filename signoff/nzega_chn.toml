@@ -52,13 +52,17 @@ name = "func"
 sdc  = ["constraints/nzega_chn/func.sdc"]
 
 [[mode]]
+name = "fast"
+sdc  = ["constraints/nzega_chn/fast.sdc"]
+
+[[mode]]
 name = "shift"
 sdc  = ["constraints/nzega_chn/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Scan ports in functional mode, idle there. The inputs feed u_tree0 on
+# Scan ports in the functional modes, idle there. The inputs feed u_tree0 on
 # dsp_clk and keep the partition's own budget less the wire to it; the
 # outputs leave the top's hclk flops and take the AHB budget.
 [[timing.port]]
@@ -69,6 +73,17 @@ input_ns = [0.0, 0.25]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
+output_ns = [0.0, 1.1]
+
+# The same in the 1.2 GHz speed grade
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["fast"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["fast"]
 output_ns = [0.0, 1.1]
 
 # Scan shift: every port has 40% of the 10 ns period from the tester
@@ -106,11 +121,12 @@ reason = "read data and error held in dsp_clk flops until the request falls; the
 # ----------------------------------------------------------------------------
 # The synchronizers assert at once and release after two cycles of their own
 # clock. In shift mode test_mode bypasses them, which the reset scheme fails,
-# so the functional entries are limited to func and shift has its own.
+# so the functional entries are limited to func and fast, and shift has its
+# own.
 [[crossing]]
 scheme = "reset"
 from = ["dsp_rst_n"]
-modes = ["func"]
+modes = ["func", "fast"]
 reason = "asynchronous chip reset into the dsp_clk reset synchronizer u_dsp_reset_sync"
 
 # hresetn is a synchronous reset in its own domain, timed by its port budget,
@@ -119,13 +135,13 @@ reason = "asynchronous chip reset into the dsp_clk reset synchronizer u_dsp_rese
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_crossing.u_hclk_reset_sync.*"]
-modes = ["func"]
+modes = ["func", "fast"]
 reason = "AHB reset seen by the dsp_clk domain through u_crossing.u_hclk_reset_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "fast"]
 reason = "dsp_clk reset register seen by the hclk domain through u_ahb.u_dsp_reset_sync"
 
 [[crossing]]

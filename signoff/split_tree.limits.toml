@@ -21,6 +21,13 @@ modes = ["func"]
 period_ns = 0.8889
 uncertainty_ns = [0.008, 0.027]
 
+# Clocks, 1.2 GHz speed grade: the same layout with dsp_clk at 833.3 ps
+[[timing.clock]]
+name = ["dsp_clk"]
+modes = ["fast"]
+period_ns = 0.8333
+uncertainty_ns = [0.008, 0.027]
+
 # Clocks, scan shift
 [[timing.clock]]
 name = ["dsp_clk"]

@@ -32,6 +32,10 @@ name = "func"
 sdc  = ["constraints/split_tree/func.sdc"]
 
 [[mode]]
+name = "fast"
+sdc  = ["constraints/split_tree/fast.sdc"]
+
+[[mode]]
 name = "shift"
 sdc  = ["constraints/split_tree/shift.sdc"]
 
@@ -85,6 +89,57 @@ input_ns = [0.0, 0.51]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [-0.03, 0.57]
+
+# Port budgets, 1.2 GHz speed grade (split_tree clock latency and budgets, section 11)
+[[timing.port]]
+name = ["ant_*"]
+modes = ["fast"]
+input_ns = [0.0, 0.265]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["fast"]
+input_ns = [0.0, 0.505]
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["fast"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["cfg_rdata*"]
+modes = ["fast"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["link_ready"]
+modes = ["fast"]
+input_ns = [0.0, 0.185]
+
+[[timing.port]]
+name = ["link_valid", "link_data*"]
+modes = ["fast"]
+output_ns = [-0.02, 0.58]
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["fast"]
+output_ns = [0.0, 0.57]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["fast"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["fast"]
+input_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["fast"]
+output_ns = [-0.03, 0.515]
 
 # Port budgets, scan shift (Partition port budgets, section 4)
 [[timing.port]]

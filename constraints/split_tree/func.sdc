@@ -1,79 +1,26 @@
 # ============================================================================
 # func.sdc
-# split_tree functional mode constraints
+# split_tree functional mode constraints, 1.125 GHz grade
 # ============================================================================
 
-# Times in ps, capacitances in fF. Budgets are derived in the budgets document.
+# Times in ps. The mode's period and the port budgets that the built top
+# leaves the partition at it; all else is in functional.sdc.
 
-# ----------------------------------------------------------------------------
-# Clock
-# ----------------------------------------------------------------------------
-create_clock -name dsp_clk -period 888.9 [get_ports dsp_clk]
-set_clock_uncertainty -setup 27 [get_clocks dsp_clk]
-set_clock_uncertainty -hold  8  [get_clocks dsp_clk]
+set dsp_period 888.9
 
-# ----------------------------------------------------------------------------
-# On-chip variation
-# ----------------------------------------------------------------------------
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late  1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late  1.05 -net_delay
+# Port budgets against the mean register clock arrival: maximum and minimum
+# of the time that the top takes outside each group of ports
+set port_budgets {
+  rst_n         {max 560 min 0}
+  antenna       {max 310 min 0}
+  configuration {max 505 min 0}
+  cfg_rdata     {max 555 min 0}
+  link_ready    {max 195 min 0}
+  link          {max 595 min -20}
+  status        {max 625 min 0}
+  scan_en       {max 400 min 0}
+  scan_in       {max 510 min 0}
+  scan_out      {max 570 min -30}
+}
 
-# The history SRAMs have a typical view only, so their arcs get twice the derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
-
-# ----------------------------------------------------------------------------
-# Drive and load
-# ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
-
-# ----------------------------------------------------------------------------
-# Port budgets against the mean register clock arrival
-# ----------------------------------------------------------------------------
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival dsp_clk]
-
-# Every port faces a register of the top, and the budgets come from the built
-# top. The top registers each antenna beside the antenna pins. The link and
-# scan outputs are held a little past the mean register arrival, because the
-# top's link FIFOs and scan flops take them with a later clock.
-
-# Reset
-set_input_delay  {*}$outside -max 560 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0   [get_ports rst_n]
-
-# Antenna
-set antenna [get_ports {ant_valid ant_i[*] ant_q[*]}]
-set_input_delay  {*}$outside -max 310 $antenna
-set_input_delay  {*}$outside -min 0   $antenna
-
-# Configuration
-set configuration [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay  {*}$outside -max 505 $configuration
-set_input_delay  {*}$outside -min 0   $configuration
-set_output_delay {*}$outside -max 555 [get_ports {cfg_rdata[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {cfg_rdata[*]}]
-
-# Link
-set_input_delay  {*}$outside -max 195 [get_ports link_ready]
-set_input_delay  {*}$outside -min 0   [get_ports link_ready]
-set link [get_ports {link_valid link_data[*]}]
-set_output_delay {*}$outside -max 595 $link
-set_output_delay {*}$outside -min -20 $link
-
-# Status
-set status [get_ports {stat_drop[*] stat_slip}]
-set_output_delay {*}$outside -max 625 $status
-set_output_delay {*}$outside -min 0   $status
-
-# Scan, left free in this mode so that the chains get hold repair. The top
-# holds scan_en constant in both modes, so it keeps the planned 400 ps.
-set_input_delay  {*}$outside -max 400 [get_ports scan_en]
-set_input_delay  {*}$outside -min 0   [get_ports scan_en]
-set_input_delay  {*}$outside -max 510 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 570 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -30 [get_ports {scan_out[*]}]
+source [file join [file dirname [info script]] functional.sdc]

@@ -5,9 +5,10 @@
 
 # The timing view of each corner carries, in comment lines of its library
 # group, the partition's dsp_clk latency with the clock pin transition that
-# it was taken at, and its port budgets:
+# it was taken at, and its port budgets of func and of fast:
 #   /* dsp_clk latency at SS, ps: min 237.0 max 319.4 mean 271.6, pin transition 25.0 */
 #   /* port budget, ps: ant_i input max 680.0 min 0.0 */
+#   /* port budget fast, ps: ant_i input max 265.0 min 0.0 */
 
 # ----------------------------------------------------------------------------
 # Latency of one view, as {min max mean} in ps
@@ -57,17 +58,18 @@ proc latency_line {view corner} {
 # ----------------------------------------------------------------------------
 # Port budgets of one view, as {port direction max min} rows
 # ----------------------------------------------------------------------------
-proc published_budgets {view} {
+proc published_budgets {view mode} {
   set channel [open $view]
   set text [read $channel]
   close $channel
+  set label [dict get {func {port budget} fast {port budget fast}} $mode]
   set rows {}
   foreach {- port direction high low} [regexp -all -inline \
-      {/\* port budget, ps: (\S+) (input|output) max (\S+) min (\S+) \*/} $text] {
+      "/\\* $label, ps: (\\S+) (input|output) max (\\S+) min (\\S+) \\*/" $text] {
     lappend rows [list $port $direction $high $low]
   }
   if {![llength $rows]} {
-    error "latency: $view publishes no port budget"
+    error "latency: $view publishes no port budget of mode $mode"
   }
   return $rows
 }

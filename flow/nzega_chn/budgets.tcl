@@ -27,7 +27,7 @@ proc budget_sdf {corner view file sides} {
   set mean   [lindex [published_latency $view $corner] 2]
   set credit [dict get $budget_pessimism_credit $corner]
   set budgets {}
-  foreach row [published_budgets $view] {
+  foreach row [published_budgets $view $::flow_mode] {
     dict set budgets [lindex $row 0] [lrange $row 1 end]
   }
 

@@ -11,7 +11,7 @@ source flow/common/checks.tcl
 source flow/$design/budgets.tcl
 
 read_db $out/place.odb
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 apply_partition_budgets $timing_corners
 read_wire_parasitics
 restrict_cells
@@ -208,7 +208,7 @@ unset_clock_latency [get_clocks dsp_clk]
 unset_clock_latency [get_pins u_tree*/dsp_clk]
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 estimate_parasitics -placement
 
 proc top_sinks {} {
@@ -485,7 +485,7 @@ balance_report sized
 set_dont_touch [get_cells {clock_* clkbuf_*}]
 
 # The chip offset follows the mean of the balanced tree
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 estimate_parasitics -placement
 balance_report "before repair"
 repair_timing -setup

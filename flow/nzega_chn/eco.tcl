@@ -14,7 +14,7 @@ source flow/common/adders.tcl
 
 read_db $out/route.odb
 set ::clock_tree_built 1
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 apply_partition_budgets $timing_corners {max min}
 read_wire_parasitics
 restrict_cells
@@ -34,7 +34,7 @@ proc extract_corners {name} {
   foreach corner $timing_corners {
     read_spef -corner $corner $out/$name.spef
   }
-  read_sdc constraints/$design/func.sdc
+  read_sdc $::flow_sdc
   foreach corner $timing_corners {
     read_spef -corner $corner $out/$name.spef
   }
@@ -52,7 +52,7 @@ proc held_ports {} {
 
 proc restore_constraints {spef} {
   global design timing_corners
-  read_sdc constraints/$design/func.sdc
+  read_sdc $::flow_sdc
   foreach corner $timing_corners {
     read_spef -corner $corner $spef
   }

@@ -15,7 +15,7 @@ read_liberty $::env(TREE_LIB)
 read_verilog $::env(NETLIST)
 link_design $design
 watch_queries
-read_sdc constraints/$design/func.sdc
+read_sdc $flow_sdc
 check_unmatched
 read_wire_parasitics
 restrict_cells

@@ -15,7 +15,7 @@ read_lef     $::env(TREE_LEF)
 read_liberty $::env(TREE_LIB)
 read_db $out/floorplan.odb
 watch_queries
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 check_unmatched
 apply_partition_budgets SS
 read_wire_parasitics
@@ -33,7 +33,7 @@ build_enable_tree scan_en $scan_en_leaf_size $scan_en_branch_size $scan_en_buffe
 global_connect
 
 # The lockup latches' exceptions match only once the chains stand
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 
 # Every port that switches meets a buffer of its own. The clocks and the
 # inputs under case analysis (scan_en, test_mode) are left out by the

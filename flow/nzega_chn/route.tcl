@@ -12,7 +12,7 @@ source flow/$design/budgets.tcl
 
 read_db $out/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 apply_partition_budgets $timing_corners
 read_wire_parasitics
 restrict_cells
@@ -36,7 +36,7 @@ estimate_parasitics -global_routing
 # every channel output by that much. So they are read again on the global
 # routes, and the parasitics once more after them, because the timer takes a
 # load set after the parasitics wrongly.
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
@@ -69,7 +69,7 @@ write_spef $out/route.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $out/route.spef
 }
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 foreach corner {SS FF} {
   read_spef -corner $corner $out/route.spef
 }

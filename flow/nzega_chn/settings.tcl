@@ -5,6 +5,12 @@
 
 set macros {fakeregfile_32x46 fakeregfile_64x64 fakeram7_64x28 fakeram7_256x32}
 
+# The layout is built and repaired in the 1.2 GHz grade, whose constraints
+# ask at least as much as those of func at every path: a shorter period, and
+# the partition's port budgets of that grade
+set flow_mode fast
+set flow_sdc  constraints/nzega_chn/$flow_mode.sdc
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

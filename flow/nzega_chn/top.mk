@@ -19,7 +19,7 @@ TOP_SIGNOFF_JOBS ?= 4
 cts-$(TOP): $(TOP_DIR)/cts.odb
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/place.odb $(TOP_SDC) $(TOP_STAGE_TCL) $(TOP_TREE_VIEWS) flow/$(TOP)/cts.tcl
+	@scripts/stamp.sh $@ $(TOP_DIR)/place.odb $(TOP_SDCS) $(TOP_STAGE_TCL) $(TOP_TREE_VIEWS) flow/$(TOP)/cts.tcl
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(TOP_ENV) $(call layout,flow/$(TOP)/cts.tcl,$(TOP_DIR)/cts.log)
@@ -28,7 +28,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 route-$(TOP): $(TOP_DIR)/route.odb
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_STAGE_TCL) $(TOP_TREE_VIEWS) flow/$(TOP)/route.tcl
+	@scripts/stamp.sh $@ $(TOP_DIR)/cts.odb $(TOP_SDCS) $(TOP_STAGE_TCL) $(TOP_TREE_VIEWS) flow/$(TOP)/route.tcl
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(TOP_ENV) $(call layout,flow/$(TOP)/route.tcl,$(TOP_DIR)/route.log)
@@ -37,7 +37,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 eco-$(TOP): $(TOP_DIR)/eco.odb
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/route.odb $(TOP_SDC) $(TOP_STAGE_TCL) $(TOP_TREE_VIEWS) $(ECO_TCL) flow/$(TOP)/eco.tcl
+	@scripts/stamp.sh $@ $(TOP_DIR)/route.odb $(TOP_SDCS) $(TOP_STAGE_TCL) $(TOP_TREE_VIEWS) $(ECO_TCL) flow/$(TOP)/eco.tcl
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	$(TOP_ENV) $(call layout,flow/$(TOP)/eco.tcl,$(TOP_DIR)/eco.log)

@@ -18,30 +18,13 @@ read_db $out/final.odb
 # ----------------------------------------------------------------------------
 # Constraints without port drivers
 # ----------------------------------------------------------------------------
-# The timing model would count the driving cell of the clock port into every
-# arc, so the view is written from a copy of the constraints without them.
-set source [open constraints/$design/func.sdc]
-set text [read $source]
-close $source
-set kept {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
-    if {[string match {*\\} $line]} {
-      error "views: a set_driving_cell line runs on, which this copy cannot drop"
-    }
-    continue
-  }
-  lappend kept $line
-}
-if {[llength $kept] == [llength [split $text "\n"]]} {
-  error "views: the constraints hold no set_driving_cell line to drop"
-}
-set copy [open $out/views_$corner.sdc w]
-puts $copy [join $kept "\n"]
+source flow/common/sdc_copy.tcl
+set copy [open $out/views_func_$corner.sdc w]
+puts $copy [sdc_without_drivers constraints/$design/func.sdc]
 close $copy
 
 set ::clock_tree_built 1
-read_sdc $out/views_$corner.sdc
+read_sdc $out/views_func_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -55,7 +38,7 @@ read_spef $out/views_$corner.spef
 # The constraints are read again on the extracted tree, which gives them
 # their reference register (and the top its chip offset), and the
 # parasitics once more after them
-read_sdc $out/views_$corner.sdc
+read_sdc $out/views_func_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $out/views_$corner.spef
 

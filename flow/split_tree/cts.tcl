@@ -13,7 +13,7 @@ source flow/common/clock.tcl
 file delete $out/cts_clock.rpt
 
 read_db $out/place.odb
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 read_wire_parasitics
 restrict_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -54,7 +54,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Port budgets now count from the mean register arrival.
 set ::clock_tree_built 1
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree $out/cts_clock.rpt "after the tree"
@@ -69,6 +69,15 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# 1.2 GHz grade by threshold voltage and pin swaps
+# ----------------------------------------------------------------------------
+read_sdc $::grade_sdc
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -sequence {vt_swap swap}
+read_sdc $::flow_sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

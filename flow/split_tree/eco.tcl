@@ -15,7 +15,7 @@ source flow/common/adders.tcl
 
 read_db $out/route.odb
 set ::clock_tree_built 1
-read_sdc constraints/$design/func.sdc
+read_sdc $::grade_sdc
 set_propagated_clock [all_clocks]
 read_wire_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
@@ -32,7 +32,7 @@ proc extract_corners {name} {
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
-  read_sdc constraints/$design/func.sdc
+  read_sdc $::grade_sdc
   foreach corner $corners {
     read_spef -corner $corner $spef
   }

@@ -11,7 +11,7 @@ source flow/common/scan.tcl
 
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc constraints/$design/func.sdc
+read_sdc $flow_sdc
 read_wire_parasitics
 restrict_cells
 

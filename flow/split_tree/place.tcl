@@ -12,7 +12,7 @@ source flow/common/checks.tcl
 
 read_db $out/floorplan.odb
 watch_queries
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 check_unmatched
 read_wire_parasitics
 restrict_cells

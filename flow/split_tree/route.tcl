@@ -13,7 +13,7 @@ source flow/common/clock.tcl
 
 read_db $out/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 set_propagated_clock [all_clocks]
 read_wire_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 # The reference register of the port budgets is taken again on the global
 # routes, and the parasitics estimated once more after the constraints,
 # because the timer takes a load set after them wrongly
-read_sdc constraints/$design/func.sdc
+read_sdc $::flow_sdc
 estimate_parasitics -global_routing
 report_stage_timing $out/groute_timing.rpt
 
@@ -41,6 +41,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold_with_delay_cells $hold_margin [get_ports {ant_valid ant_i[*] ant_q[*]}]
+read_sdc $::grade_sdc
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -sequence {vt_swap swap}
+read_sdc $::flow_sdc
+estimate_parasitics -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
 estimate_parasitics -global_routing

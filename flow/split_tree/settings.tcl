@@ -5,6 +5,14 @@
 
 set macros {fakeram7_64x256}
 
+# Synthesis, placement and sizing aim at the 1.125 GHz grade, which fills
+# the specification's utilization. The 1.2 GHz grade (mode fast) is then met
+# by threshold voltage and pin swaps, which change no area, and the ECO
+# repairs in it. Its constraints ask at least as much as those of func at
+# every path.
+set flow_sdc  constraints/split_tree/func.sdc
+set grade_sdc constraints/split_tree/fast.sdc
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

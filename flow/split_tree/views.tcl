@@ -16,27 +16,12 @@ read_db $out/final.odb
 # ----------------------------------------------------------------------------
 # Constraints without port drivers
 # ----------------------------------------------------------------------------
-# The timing model would count the driving cell of the clock port into every
-# arc, so the view is written from a copy of the constraints without them.
-set source [open constraints/$design/func.sdc]
-set text [read $source]
-close $source
-set kept {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
-    if {[string match {*\\} $line]} {
-      error "views: a set_driving_cell line runs on, which this copy cannot drop"
-    }
-    continue
-  }
-  lappend kept $line
+source flow/common/sdc_copy.tcl
+foreach mode {fast func} {
+  set copy [open $out/views_${mode}_$corner.sdc w]
+  puts $copy [sdc_without_drivers constraints/$design/$mode.sdc]
+  close $copy
 }
-if {[llength $kept] == [llength [split $text "\n"]]} {
-  error "views: the constraints hold no set_driving_cell line to drop"
-}
-set copy [open $out/views_$corner.sdc w]
-puts $copy [join $kept "\n"]
-close $copy
 
 # ----------------------------------------------------------------------------
 # Port budgets, recorded as the constraints set them
@@ -71,8 +56,8 @@ proc record_budget {direction words} {
   foreach port $ports {
     regsub {\[[0-9]+\]$} [get_full_name $port] "" name
     foreach side $sides {
-      dict set ::budgets $name direction $direction
-      dict set ::budgets $name $side $delay
+      dict set ::budgets $::budget_mode $name direction $direction
+      dict set ::budgets $::budget_mode $name $side $delay
     }
   }
 }
@@ -89,9 +74,12 @@ proc set_output_delay {args} {
   uplevel 1 [list sdc_set_output_delay {*}$args]
 }
 
-# Port budgets count from the mean register arrival of the built tree
+# Port budgets count from the mean register arrival of the built tree. The
+# budgets of fast are recorded first, and the view is written in func.
 set ::clock_tree_built 1
-read_sdc $out/views_$corner.sdc
+foreach ::budget_mode {fast func} {
+  read_sdc $out/views_${::budget_mode}_$corner.sdc
+}
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -124,15 +112,18 @@ close $channel
 set latency [format "dsp_clk latency at %s, ps: min %.1f max %.1f mean %.1f, pin transition %.1f" $corner \
   {*}[lrange $row 0 2] $transition]
 set published [list "/* $latency */"]
-foreach port [lsort [dict keys $budgets]] {
-  set entry [dict get $budgets $port]
-  foreach side {max min} {
-    if {![dict exists $entry $side]} {
-      error "views: port $port has no $side delay"
+foreach mode {func fast} label {"port budget" "port budget fast"} {
+  set mode_budgets [dict get $budgets $mode]
+  foreach port [lsort [dict keys $mode_budgets]] {
+    set entry [dict get $mode_budgets $port]
+    foreach side {max min} {
+      if {![dict exists $entry $side]} {
+        error "views: port $port has no $side delay in $mode"
+      }
     }
+    lappend published [format "/* %s, ps: %s %s max %.1f min %.1f */" $label $port \
+      [dict get $entry direction] [dict get $entry max] [dict get $entry min]]
   }
-  lappend published [format "/* port budget, ps: %s %s max %.1f min %.1f */" $port \
-    [dict get $entry direction] [dict get $entry max] [dict get $entry min]]
 }
 
 set channel [open $::env(TIMING_VIEW)]
@@ -152,7 +143,7 @@ source flow/common/latency.tcl
 lassign [published_latency $::env(TIMING_VIEW) $corner] low high
 puts [format "views: %s publishes %.1f to %.1f ps at a pin transition of %.1f ps and %d port budgets" \
   $::env(TIMING_VIEW) $low $high [published_transition $::env(TIMING_VIEW) $corner] \
-  [llength [published_budgets $::env(TIMING_VIEW)]]]
+  [llength [published_budgets $::env(TIMING_VIEW) func]]]
 
 # The abstract carries the SS latency as a comment after its header
 if {[info exists ::env(ABSTRACT)]} {

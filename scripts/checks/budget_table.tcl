@@ -43,7 +43,8 @@ proc rst_table {header rows} {
 # ----------------------------------------------------------------------------
 # The partition's constraints are run in an interpreter of their own, in
 # which every command but the port delays is a no-op, so that variables and
-# port lists are read as the timer reads them.
+# port lists are read as the timer reads them. Files that the constraints
+# source are read too, except the sign-off helper.
 if {![file exists $sdc]} {
   fail "cannot run, $sdc is missing"
 }
@@ -51,7 +52,14 @@ set reader [interp create]
 $reader eval {
   set delays {}
   proc unknown {args} { return "" }
-  proc source {args} { return "" }
+  rename source real_source
+  proc source {args} {
+    set file [lindex $args end]
+    if {[string match /opt/* $file]} {
+      return ""
+    }
+    uplevel #0 [list real_source $file]
+  }
   proc at_mean_arrival {clock} { list -clock $clock }
   proc get_ports {patterns} { list ports $patterns }
   proc set_input_delay {args} { delay input {*}$args }
@@ -82,10 +90,7 @@ $reader eval {
     }
   }
 }
-set channel [open $sdc]
-set script [read $channel]
-close $channel
-if {[catch {$reader eval $script} message]} {
+if {[catch {$reader eval [list real_source $sdc]} message]} {
   fail "cannot run, $sdc does not read: $message"
 }
 set delays [$reader eval {set delays}]
