@@ -329,4 +329,5 @@ signoff:
 	$(MAKE) check-own
 
 include checks.mk
+include waits.mk
 include power.mk

@@ -269,7 +269,7 @@ check-bad-request:
 # ----------------------------------------------------------------------------
 # Each check runs even after another has failed, and the target fails if any did.
 OWN_CHECKS := check-scan-$(TREE) check-scan-$(TOP) check-xstate-$(TREE) check-xstate-$(TOP) \
-              check-latency check-request check-targets-$(TREE) check-targets-$(TOP) check-flat clock-report
+              check-latency check-request check-ahb-waits check-targets-$(TREE) check-targets-$(TOP) check-flat clock-report
 
 check-own:
 	@failed=""; for target in $(OWN_CHECKS); do \
@@ -343,6 +343,7 @@ check-bad-inputs: $(call level_netlist,$(TREE))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-budgets
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-equiv
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-request
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-ahb-waits
 	@echo "bad inputs: every own check fails on its bad input"
 
 # ----------------------------------------------------------------------------

@@ -749,8 +749,14 @@ address or an unmapped address gets a two-cycle ERROR response.
 
 Accesses to ``dsp_clk`` resources (counters, select maps, FREQ and TABLE)
 cross to the ``dsp_clk`` domain and hold ``hreadyout`` low until they end. The
-number of wait states depends on the two clocks' phases and has not been
-measured yet. The register map is in Nzega-CHN interface, section 3.
+number of wait states depends on the two clocks' phases, the speed grade and
+the datapath's reads of the frequency word RAM. Nzega-CHN interface, section 3
+gives the least and most of each access in both grades, 6 to 9 for most
+accesses and up to 31 for a FREQ access that meets 64 datapath reads, as
+``make check-ahb-waits`` measures them in RTL simulation over 128 clock
+phases. The simulation puts no delay on the crossing paths, which may add one
+wait state, and is not run on the routed netlist. The register map is in
+Nzega-CHN interface, section 3.
 
 8.2 Antenna and channel streams
 -------------------------------
@@ -1043,8 +1049,11 @@ empty.
   Scan mode is not compared. Sign-off's own RTL check still leaves the
   points that it does not decide (546 in the partition and 16 mixer sums at
   the top on run 60) to random runs, which ``make equiv-routed`` proves.
-* The number of AHB-Lite wait states of an access to a ``dsp_clk`` resource
-  has not been measured and is not specified.
+* The AHB-Lite wait states are measured in RTL simulation with no delay on
+  the crossing paths, which by reasoning could add one wait state in the
+  1.125 GHz grade, and not on the routed netlist. Two synchronizers resolving
+  late in one access and FREQ accesses that meet fewer than 64 datapath
+  reads are not measured.
 
 12. Own checks
 ==============

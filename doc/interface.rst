@@ -185,6 +185,56 @@ Reset of the ``dsp_clk`` domain clears the select maps and the counters. FREQ
 and TABLE are held in SRAM, which is not reset, so their contents are undefined
 until software writes them and are kept through a reset of either domain.
 
+A wait state is a cycle of the data phase with ``HREADYOUT`` low, the first
+cycle of an ERROR response included. The next table gives the least and most
+number of wait states of each access in both speed grades, as measured by
+``make check-ahb-waits`` in RTL simulation, with ``dsp_clk`` placed at 128
+phases of its period against ``hclk`` and no delay on the crossing paths. In
+the Start column, idle means that at least one cycle lies between the last data
+cycle of the last ``dsp_clk`` access and the address phase, back that the
+address phase is in that last data cycle, and next that it is in the cycle
+after. A FREQ access waits one more ``dsp_clk`` cycle for each datapath read of
+the frequency word RAM that it meets. The FREQ rows marked 64 reads give the
+longest wait, in which the request meets the first of 64 reads in a row, made
+for the first samples of 64 channels after their words were written or after a
+``dsp_clk`` reset. The other FREQ row is for an access that meets no read.
+Counter, SELECT and TABLE accesses give the same figures with the datapath idle
+and with 64 disabled channels at one sample per cycle.
+
+==========================================  =====  =======  ======  =======  ======
+\                                                  1.125 GHz        1.2 GHz
+------------------------------------------  -----  ---------------  ---------------
+Access                                      Start  Least    Most    Least    Most
+==========================================  =====  =======  ======  =======  ======
+ID, SCRATCH or STATUS                       idle   0        0       0        0
+Unmapped address, ERROR                     idle   1        1       1        1
+Counter, read or write                      idle   6        6       6        6
+\                                           back   7        8       7        7
+\                                           next   6        7       6        6
+SELECT read                                 idle   7        7       7        7
+\                                           back   8        9       8        8
+\                                           next   7        8       7        7
+SELECT write                                idle   6        6       6        6
+\                                           back   7        8       7        7
+\                                           next   6        7       6        6
+FREQ, read or write                         idle   6        6       6        6
+\                                           back   7        8       7        7
+\                                           next   6        7       6        6
+FREQ read, 64 reads                         idle   29       29      27       27
+\                                           back   30       31      28       28
+\                                           next   29       30      27       27
+FREQ write, 64 reads                        idle   28       29      27       27
+\                                           back   29       31      28       28
+\                                           next   28       30      27       27
+TABLE, read or write                        idle   6        6       6        6
+\                                           back   7        8       7        7
+\                                           next   6        7       6        6
+TABLE refused, ERROR                        idle   7        7       7        7
+\                                           back   7        8       7        7
+\                                           next   7        7       7        7
+Any ``dsp_clk`` resource in reset, ERROR    idle   1        1       1        1
+==========================================  =====  =======  ======  =======  ======
+
 4. Access rules
 ===============
 
