@@ -29,9 +29,10 @@ Item                           Name
 =============================  ==================================================
 Top level                      ``nzega_chn``
 Partition, four instances      ``split_tree``, instances ``u_tree0`` to ``u_tree3``
-Clocks                         ``dsp_clk`` (888.9 ps), ``hclk`` (2.5 ns)
+Clocks                         ``dsp_clk`` (888.9 ps, 833.3 ps in the 1.2 GHz
+                               grade), ``hclk`` (2.5 ns)
 Scan shift clocks              both 10 ns
-Modes                          ``func``, ``shift``
+Modes                          ``func``, ``fast`` (1.2 GHz grade), ``shift``
 Sizing parameter               ``STAGES`` in ``nzega_pkg``, 6, range 5 to 7
 Partition SRAMs                ``fakeram7_64x256``, two per stage from stage 4
 Top SRAMs                      four ``fakeregfile_32x46``, ``fakeram7_64x28``,
@@ -455,3 +456,41 @@ stage-1 bin 0 and stage-6 bins 0 to 31       1.0    18          2
 ===========================================  =====  ==========  ===============
 
 Every legal plan checked stays within the 32 entries of both FIFOs.
+
+7. Speed grades
+===============
+
+One layout of each level is signed off in two speed grades. The 1.125 GHz
+grade is timed in mode ``func``, which is the main mode: the bench period,
+the power goals and the IR drop limits are taken in it. The 1.2 GHz grade is
+timed in mode ``fast``, which differs from ``func`` only in the ``dsp_clk``
+period and, at the partition, in the port budgets that the built top
+derives (split_tree clock latency and budgets, section 11). The next table
+gives the rates of the two grades.
+
+=================================  ========================  ========================
+Rate                               1.125 GHz (``func``)      1.2 GHz (``fast``)
+=================================  ========================  ========================
+``dsp_clk`` period                 888.9 ps                  833.3 ps
+Antenna sample rate R, each        562.5 Msps                600 Msps
+Bin width at stage s               562.5 MHz / 2\ :sup:`s`   600 MHz / 2\ :sup:`s`
+Output stream                      1.125 Gsps                1.2 Gsps
+=================================  ========================  ========================
+
+The following are the same in both grades:
+
+* the cycle behaviour at every port, which the benches check at one period,
+* the chip's absolute port delays and clock edge (445 ps into ``ant*``,
+  355 ps on ``chan_*``, from the chip's ``dsp_clk`` edge at 595 ps at SS),
+  and the AHB-Lite budget of 1.1 ns from the ``hclk`` mean,
+* the clock tree, its insertion limit of 595 ps, its skew limit of 100 ps
+  and the partition's published latency,
+* hold, which does not depend on the period,
+* the one-cycle link from the partition's link register to the top's link
+  FIFO, and the bound of 12 cycles from link to output (8 cycles measured),
+* the bound of one ``dsp_clk`` period on every crossing path, which is
+  833.3 ps in the 1.2 GHz grade.
+
+The number of ``hclk`` wait states of an AHB-Lite access to a ``dsp_clk``
+resource depends on the grade and is given in the Nzega-CHN interface
+description, section 3.
