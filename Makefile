@@ -181,7 +181,9 @@ TOP_RTL      := rtl/nzega_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sync_2ff.sv rtl/l
                 rtl/lib/sram_64x28.sv rtl/lib/sram_256x32.sv rtl/lib/regfile_32x46.sv \
                 rtl/lib/regfile_64x64.sv $(sort $(wildcard rtl/chn_*.sv)) rtl/nzega_chn.sv
 TOP_RESETS   := dsp_rst_n hresetn
-# The top is synthesized and laid out at 1.125 GHz (flow/nzega_chn/settings.tcl)
+# The top is synthesized at 1.125 GHz, as the partition is. Synthesis at
+# 1.2 GHz gave more and faster cells and took the top's cell power over its
+# goal (run 64). Its layout is built in the 1.2 GHz grade.
 TOP_SDC      := constraints/$(TOP)/func.sdc
 TOP_SDCS     := $(TOP_SDC) constraints/$(TOP)/fast.sdc constraints/$(TOP)/functional.sdc
 TOP_FLOW     := flow/common/platform.tcl flow/common/checks.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/scan.tcl \

@@ -210,6 +210,7 @@ proc swap_output_hold_buffers {} {
 # round measures the trim on the new extraction and sets the root sizes
 # again.
 set partition_aim [expr {min($clock_target - $latency_mean, $clock_limit - $clock_guard - $latency_high)}]
+set recover_margin 8.0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_corners eco_round_$round
   # A trim that comes out late can be undone only by another stage, so the
@@ -283,6 +284,56 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   filler_placement $fill_masters
   global_connect
 }
+
+# ----------------------------------------------------------------------------
+# Threshold voltage recovery
+# ----------------------------------------------------------------------------
+# Setup repair in the 1.2 GHz grade leaves SLVT cells on paths that then
+# have slack to spare, and each costs cell power at 1.125 GHz, where the
+# top's goal stands (run 66: 6.94 mW against 6.8). Each such cell outside
+# the clock network becomes its LVT twin, the cell with the most slack
+# first, and goes back if a path through it then keeps less than the
+# margin. A slower data cell only adds hold slack, and the twin has the same
+# footprint, so no wire changes.
+proc cell_slack {inst} {
+  set worst {}
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc recover_threshold_voltage {margin} {
+  set candidates {}
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {![string match *_ASAP7_75t_SL $master] || [string match ICG* $master]
+        || [regexp {^(clock_|clkbuf_)} [get_full_name $inst]]} continue
+    set twin [regsub {_SL$} $master _L]
+    if {![llength [get_lib_cells -quiet */$twin]]} continue
+    set slack [cell_slack $inst]
+    if {$slack ne "" && $slack > $margin} {
+      lappend candidates [list $inst $master $twin $slack]
+    }
+  }
+  set swapped 0
+  foreach entry [lsort -real -decreasing -index 3 $candidates] {
+    lassign $entry inst master twin
+    replace_cell $inst $twin
+    set slack [cell_slack $inst]
+    if {$slack eq "" || $slack < $margin} {
+      replace_cell $inst $master
+    } else {
+      incr swapped
+    }
+  }
+  puts "eco: $swapped of [llength $candidates] SLVT cells with more than $margin ps made LVT"
+}
+
+recover_threshold_voltage $recover_margin
 check_placement
 
 write_db  $out/eco.odb

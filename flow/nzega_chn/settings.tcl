@@ -5,10 +5,10 @@
 
 set macros {fakeregfile_32x46 fakeregfile_64x64 fakeram7_64x28 fakeram7_256x32}
 
-# The layout is built and repaired at 1.125 GHz. Built in the 1.2 GHz grade,
-# the top met it, but its cell power went over the goal at 1.125 GHz (runs
-# 64 to 67), so the top's part of that grade is open.
-set flow_mode func
+# The layout is built and repaired in the 1.2 GHz grade, whose constraints
+# ask at least as much as those of func at every path: a shorter period, and
+# the partition's port budgets of that grade
+set flow_mode fast
 set flow_sdc  constraints/nzega_chn/$flow_mode.sdc
 
 # ----------------------------------------------------------------------------
