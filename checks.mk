@@ -430,7 +430,7 @@ check-bad-clocks: $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
 	  FLAT_TOP_SPEF=$(BAD)/missing_top_CORNER.spef FLAT_TREE_SPEF=$(BAD)/missing_tree_CORNER.spef \
 	  FLAT_DIR=$(BAD)/flat_missing > $(BAD)/flat_missing.txt 2>&1
 	grep "^FAIL" $(BAD)/flat_missing.txt
-	test "$$(grep -c '^FAIL flat .*cannot run, missing .*missing_top_' $(BAD)/flat_missing.txt)" -eq 4
+	test "$$(grep -c '^FAIL flat .*cannot run, missing .*missing_top_' $(BAD)/flat_missing.txt)" -eq $(words $(FLAT_RUNS))
 	grep -q "^FAIL clock report .*: cannot run, missing .*missing_top_" $(BAD)/flat_missing.txt
 
 	@# Flat timing and clocks on the placed levels, whose clock has no tree
@@ -448,7 +448,7 @@ check-bad-clocks: $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
 	  FLAT_TOP_SPEF=$(BAD)/placed_top.spef FLAT_TREE_SPEF=$(BAD)/placed_tree.spef \
 	  LATENCY_FILE=$(BAD)/placed_latency.txt FLAT_DIR=$(BAD)/flat_placed > $(BAD)/flat_placed.txt 2>&1
 	grep "^FAIL" $(BAD)/flat_placed.txt
-	test "$$(grep -c '^FAIL flat .*: setup WNS' $(BAD)/flat_placed.txt)" -eq 4
+	test "$$(grep -c '^FAIL flat .*: setup WNS' $(BAD)/flat_placed.txt)" -eq $(words $(FLAT_RUNS))
 	grep -q "^FAIL .* insertion whole design" $(BAD)/flat_placed.txt
 
 	@# Flat timing: the top's parasitics cut to their first half, which
@@ -458,7 +458,7 @@ check-bad-clocks: $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat \
 	  FLAT_TOP_SPEF=$(BAD)/half_top.spef FLAT_DIR=$(BAD)/flat_half > $(BAD)/flat_half.txt 2>&1
 	grep "^FAIL" $(BAD)/flat_half.txt | cut -c1-200
-	test "$$(grep -c '^FAIL flat .*neither tie cells nor unloaded' $(BAD)/flat_half.txt)" -eq 4
+	test "$$(grep -c '^FAIL flat .*neither tie cells nor unloaded' $(BAD)/flat_half.txt)" -eq $(words $(FLAT_RUNS))
 
 	@# Clock report: views whose published latency is 30 ps early, as if the
 	@# partition had been rebuilt with a deeper tree and its views kept
