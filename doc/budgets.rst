@@ -721,7 +721,8 @@ only the straps over the footprint.
 Mode ``fast`` times the same layouts with ``dsp_clk`` at 833.3 ps. The
 derivation of section 3 gives each group the top's own share of the path,
 in which the period cancels, so ``make derive-budgets`` on the top of
-release 1.2 (run 61) gave the same figures in ``fast`` as in ``func``. The
+release 1.2 (run 60's layouts, timed in run 61) gave the same figures in
+``fast`` as in ``func``. The
 shorter period therefore falls on the partition. Each maximum of ``fast``
 is the maximum of ``func`` less 55 ps, which leaves the partition the time
 that ``func`` leaves it less 0.6 ps, unless the top's derived figure with
@@ -748,3 +749,7 @@ Ports             Dir.  func max  Derived   fast max     func min  fast min
 ``stat_*``        out   625       399.4     570          0         0
 ``scan_out*``     out   570       354.7     515          -30       -30
 ================  ====  ========  ========  ===========  ========  ========
+
+On the top of release 1.3 (run 71) every group passes in both modes. The
+least unused margin in ``fast`` is 7.1 ps on the ``link_ready`` maximum
+(177.9 ps against 185 ps), and 6.0 ps on its minimum at FF.

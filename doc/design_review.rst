@@ -16,7 +16,10 @@ limits and mode changes, and budgets across the boundaries. Findings R1 to R10
 come from the first reading. S1 to S5 come from a second reading of the
 revised plan, and T1 to T6 from a third reading of the specification's
 changes to the plan. Findings L1 to L5 come from a review of the plan's
-changes after the first full pass through layout and sign-off. The fixes of S1, S3 and S4 are part of the Nzega-CHN
+changes after the first full pass through layout and sign-off. Section 3
+gives the review of the 1.2 GHz grade, whose findings S1 to S5 are numbered
+within that section. The fixes of S1, S3 and S4 of the second reading are
+part of the Nzega-CHN
 channelizer specification. The last column gives the run that covers each
 finding and its result at the commit that last changed this table.
 
@@ -408,3 +411,85 @@ sound. The note gives the later finding that touches an item.
      - The partitions' load at the top is S5.
    * - Macro count of 31 at six stages
      -
+
+3. Review of the 1.2 GHz grade
+==============================
+
+The plan's section on the 1.2 GHz grade was read against the requirements,
+the locked limits with their ``fast`` entries and the project as released
+in 1.2, working cases through the faster grade. The findings are numbered
+S1 to S5 within this section. Each is listed below with its failing case,
+its severity, the fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The partition bench accepts only the specified offsets between
+       stages (3 cycles, then 5 per flop stage and 6 per SRAM stage). A
+       register cut in stage 2, where the worst path of the trial lies
+       (-26.8 ps in ``fast``, run 61), would move stages 2 to 6 one cycle
+       against stage 1, and one register in an SRAM stage's read to
+       write-back path would make its distance even, so that a bank sees a
+       read and a write in one cycle.
+     - high
+     - No register was added. The partition is synthesized and sized at
+       1.125 GHz and meets ``fast`` by threshold voltage and pin swaps
+       after the tree and on global routes, with its ECO in ``fast``, so
+       every stage keeps its cycles and its area.
+     - The locked partition bench passes unchanged in CI and on run
+       71. Partition sign-off of run 71 in ``fast``: setup +12.5 ps at
+       SS and hold +8.0 ps at FF, SIGNOFF PASS.
+   * - S2
+     - The top's worst path is ``chan_ready`` into
+       ``u_output.skid_count`` (+5.5 ps in ``func``, -50.1 ps in ``fast``
+       on run 61). A transfer is decided in the cycle of ``chan_ready``, so
+       a register there would repeat or lose a beat.
+     - medium
+     - The output stage computes each state that the transfer decides for
+       a transfer and for a held sample, and ``chan_ready`` selects last.
+       No register was added and the output clock was not moved.
+     - A sequential equivalence run of the old and new output stage
+       proved all 753 points. The locked top bench passes (rate and
+       order). Top sign-off of run 71 in ``fast``: setup +7.1 ps at SS
+       on the antenna registers, and +17.0 ps from ``chan_ready`` (into
+       ``u_output.outstanding[3]``), SIGNOFF PASS.
+   * - S3
+     - Putting AHB-Lite on the chip's ``dsp_clk`` edge would give input
+       maxima of 1.526 ns and output minima of -249 ps at FF, and about
+       257 ps of hold padding on every ``hrdata``, ``hreadyout`` and
+       ``hresp`` bit, more buffers than the top's hold-buffer share
+       leaves.
+     - medium
+     - AHB-Lite's 1.1 ns counts from the ``hclk`` mean in ``fast`` as in
+       ``func``. Only ``ant*`` and ``chan_*`` take the chip's edge.
+     - Top sign-off of run 71, port budgets in ``fast``, and the top's
+       hold buffers at 5.11 % of cell area (limit 8 %).
+   * - S4
+     - Entries limited to ``func`` (the three reset crossings, the top's
+       scan budgets and the partition's ten budget groups) would leave
+       ``fast`` unconstrained, and the locked limits would fail CI until
+       both configurations define ``fast``.
+     - medium
+     - Every ``func`` entry got its ``fast`` counterpart, and the locked
+       limits, the ``fast`` constraints and the ``fast`` modes landed in
+       one commit.
+     - CI (lock and early constraint checks). Sign-off ``crossings`` and
+       ``sdc`` in ``fast`` at both levels on run 71: pass.
+   * - S5
+     - A new survivor of the mutants would be filed as a sign-off pending
+       row, under which nothing fails while the score stays above the
+       bar, and which the sign-off command rejects.
+     - medium
+     - A survivor is named with its cause in the run record, the README
+       and a pending row of the project's own, and gets its test when the
+       bench is next opened. Below the bar the mutants check fails and is
+       listed.
+     - Sign-off ``mutants`` at both levels on run 71: 30 of 30 caught at
+       each level, no survivor.

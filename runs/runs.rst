@@ -28,6 +28,9 @@ against the partition's budgets (Nzega-CHN release 1.2, section 2), and
 its sign-off rows the real views' figures. Run
 48's top stopped with the machine before its figures were kept, and only
 its failed electrical check was read; run 46's figures were not kept.
+From run 61 on, WNS and TNS are those of mode ``fast`` (the 1.2 GHz grade)
+at SS, and the sign-off rows of runs 61 to 70 come from the sign-off
+command's timing checks alone.
 
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovfl   DRC        Cell area (um2)
@@ -131,6 +134,24 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 59    nzega_chn   uncommitted   sign-off    +5.5       0.0       +9.5        n/a    not run    1847
 60    split_tree  d18c7b5       sign-off    +28.8      0.0       +8.7        0      0          7771
 60    nzega_chn   d18c7b5       sign-off    +5.5       0.0       +9.5        0      0          1847
+61    split_tree  d18c7b5       sign-off    -26.8      -0.809    +8.7        n/a    not run    7771
+61    nzega_chn   d18c7b5       sign-off    -50.1      -0.898    +9.5        n/a    not run    1847
+62    split_tree  uncommitted   ECO         +9.3       0.0       +6.3        0      0          8168
+63    split_tree  uncommitted   ECO         +23.2      0.0       +8.1        0      0          8002
+64    split_tree  cd434bb       ECO         +9.7       0.0       +8.0        0      0          7792
+64    split_tree  cd434bb       sign-off    +12.5      0.0       +8.0        n/a    not run    7792
+64    nzega_chn   cd434bb       ECO         +4.8       0.0       +0.9        0      0          1911
+64    nzega_chn   cd434bb       sign-off    +3.5       0.0       +7.5        n/a    not run    1911
+65    nzega_chn   uncommitted   ECO         +4.5       0.0       +6.3        0      0          1902
+66    nzega_chn   uncommitted   ECO         +14.8      0.0       +5.2        0      0          1850
+66    nzega_chn   uncommitted   sign-off    +15.5      0.0       +8.7        n/a    not run    1850
+67    nzega_chn   uncommitted   ECO         +4.7       0.0       +0.2        0      0          1854
+68    nzega_chn   uncommitted   ECO         -6.4       not kept  +0.5        0      0          not recorded
+69    nzega_chn   uncommitted   ECO         -4.0       not kept  -3.9        0      0          1989
+70    nzega_chn   uncommitted   ECO         +8.1       0.0       +7.4        0      0          1849
+70    nzega_chn   uncommitted   sign-off    +7.1       0.0       +9.3        n/a    not run    1849
+71    split_tree  9e8b87d       sign-off    +12.5      0.0       +8.0        0      0          7792
+71    nzega_chn   9e8b87d       sign-off    +7.1       0.0       +9.3        0      0          1850
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -187,3 +208,6 @@ The records below give the cause and the fix of each deciding run.
   event registers, the top built against the partition's budgets, the
   budgets moved as the built tops showed, sign-off's extraction in the ECO
   stages, and the clean run (``release-1.2.rst``)
+* Run 61, the layouts of release 1.2 timed in the 1.2 GHz grade, with the
+  failing endpoints by path class (``speed_grade_trial.rst``), and runs 62
+  onwards, the closure of that grade (``release-1.3.rst``)
