@@ -27,7 +27,7 @@ TREE_RTL     := rtl/nzega_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sram_64x256.sv \
 # flow meets the 1.2 GHz grade by swaps (flow/split_tree/settings.tcl)
 TREE_SDC     := constraints/$(TREE)/func.sdc
 TREE_SDCS    := $(TREE_SDC) constraints/$(TREE)/fast.sdc constraints/$(TREE)/functional.sdc
-TREE_FLOW    := flow/common/platform.tcl flow/common/scan.tcl flow/$(TREE)/settings.tcl
+TREE_FLOW    := flow/common/platform.tcl flow/common/scan.tcl flow/common/spares.tcl flow/$(TREE)/settings.tcl
 TREE_STAGE_TCL := flow/common/checks.tcl flow/common/clock.tcl
 ECO_TCL      := flow/common/parasitics.tcl flow/common/extract.tcl flow/common/adders.tcl
 
@@ -177,7 +177,7 @@ picture-$(TREE): $(TREE_DIR)/place.odb
 TOP          := nzega_chn
 TOP_DIR      := $(BUILD)/$(TOP)
 TOP_MACROS   := fakeregfile_32x46 fakeregfile_64x64 fakeram7_64x28 fakeram7_256x32
-TOP_RTL      := rtl/nzega_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sync_2ff.sv rtl/lib/reset_sync.sv \
+TOP_RTL      := rtl/nzega_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sync_2ff.sv rtl/lib/reset_sync.sv rtl/lib/tie_field.sv \
                 rtl/lib/sram_64x28.sv rtl/lib/sram_256x32.sv rtl/lib/regfile_32x46.sv \
                 rtl/lib/regfile_64x64.sv $(sort $(wildcard rtl/chn_*.sv)) rtl/nzega_chn.sv
 TOP_RESETS   := dsp_rst_n hresetn
@@ -186,7 +186,7 @@ TOP_RESETS   := dsp_rst_n hresetn
 # goal (run 64). Its layout is built in the 1.2 GHz grade.
 TOP_SDC      := constraints/$(TOP)/func.sdc
 TOP_SDCS     := $(TOP_SDC) constraints/$(TOP)/fast.sdc constraints/$(TOP)/functional.sdc
-TOP_FLOW     := flow/common/platform.tcl flow/common/checks.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/scan.tcl \
+TOP_FLOW     := flow/common/platform.tcl flow/common/checks.tcl flow/common/spares.tcl flow/$(TOP)/settings.tcl flow/$(TOP)/scan.tcl \
                 flow/$(TOP)/budgets.tcl flow/common/latency.tcl
 TOP_VIEWS    := $(TREE_DIR)/$(TREE).lef $(TREE_DIR)/$(TREE)_SS.lib
 TOP_ENV      := STAGE_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/synth.v \
@@ -332,3 +332,16 @@ signoff:
 include checks.mk
 include waits.mk
 include power.mk
+
+# ----------------------------------------------------------------------------
+# Spare groups marked on the placed layouts, for the floorplan document
+# ----------------------------------------------------------------------------
+CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: picture-spares
+picture-spares: $(TREE_DIR)/place.odb $(TOP_DIR)/place.odb
+	$(PYTHON) scripts/spare_picture.py --def $(TREE_DIR)/place.def --out doc/$(TREE)_spares.png \
+	  --lef $(CELL_LEFS) $(TREE_MACROS:%=$(FLOW_HOME)/platforms/asap7/lef/%.lef)
+	$(PYTHON) scripts/spare_picture.py --def $(TOP_DIR)/place.def --out doc/$(TOP)_spares.png \
+	  --width 360 --margin 20 \
+	  --lef $(CELL_LEFS) $(TOP_MACROS:%=$(FLOW_HOME)/platforms/asap7/lef/%.lef) $(TREE_DIR)/$(TREE).lef

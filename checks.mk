@@ -10,7 +10,7 @@ CHECK_THREADS ?= 2
 
 TREE_MODELS   := rtl/macros/fakeram7_64x256.sv
 TOP_MODELS    := $(sort $(wildcard rtl/macros/*.sv))
-CELL_MODELS   := tb/cells/ICGx1_ASAP7_75t_R.v
+CELL_MODELS   := tb/cells/ICGx1_ASAP7_75t_R.v $(wildcard tests/checks/cells/*.v)
 
 # The routed netlist and database of a level once they exist, else the placed.
 # A routed level without a netlist of its own gets one written from its DEF.

@@ -5,6 +5,7 @@
     "rtl/lib/clock_gate.sv",
     "rtl/lib/sync_2ff.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/tie_field.sv",
     "rtl/lib/sram_64x256.sv",
     "rtl/lib/sram_64x28.sv",
     "rtl/lib/sram_256x32.sv",

@@ -41,7 +41,19 @@ module chn_ahb
   input  logic [31:0] ack_data
 );
 
-  localparam logic [31:0] IDENTITY = {16'h4E5A, 8'h01, 8'(STAGES)};
+  // The revision field comes from tie cells, so that a metal-only change can
+  // set it
+  logic [7:0]  revision;
+  logic [31:0] identity;
+
+  tie_field #(
+    .WIDTH (8),
+    .VALUE (8'h01)
+  ) u_revision (
+    .value (revision)
+  );
+
+  assign identity = {16'h4E5A, revision, 8'(STAGES)};
 
   // ==========================================================================
   // Synchronizers
@@ -241,7 +253,7 @@ module chn_ahb
   always_comb begin
     local_data = '0;
     if (hit_id) begin
-      local_data = IDENTITY;
+      local_data = identity;
     end else if (hit_scratch) begin
       local_data = scratch_due ? hwdata : scratch;
     end else if (hit_status) begin

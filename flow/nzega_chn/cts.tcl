@@ -8,6 +8,7 @@ set out     $::env(STAGE_DIR)
 source flow/$design/settings.tcl
 source flow/$design/corners.tcl
 source flow/common/checks.tcl
+source flow/common/spares.tcl
 source flow/$design/budgets.tcl
 
 read_db $out/place.odb
@@ -53,6 +54,8 @@ puts "clock: [llength $partition_pins] partition pins and [llength $sram_pins] S
 # ----------------------------------------------------------------------------
 # Spine tree
 # ----------------------------------------------------------------------------
+release_spare_flops
+set spare_clocks [detach_spare_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
@@ -478,6 +481,9 @@ detailed_placement
 estimate_parasitics -placement
 balance_report sized
 
+attach_spare_clocks $spare_clocks
+hold_spare_flops
+
 # ----------------------------------------------------------------------------
 # Timing repair with the built tree
 # ----------------------------------------------------------------------------
@@ -512,5 +518,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+check_spares $out/spares.txt
 write_db  $out/cts.odb
 write_def $out/cts.def

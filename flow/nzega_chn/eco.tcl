@@ -8,6 +8,7 @@ set out     $::env(STAGE_DIR)
 source flow/$design/settings.tcl
 source flow/$design/corners.tcl
 source flow/common/checks.tcl
+source flow/common/spares.tcl
 source flow/$design/budgets.tcl
 source flow/common/parasitics.tcl
 source flow/common/adders.tcl
@@ -214,8 +215,9 @@ set recover_margin 8.0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_corners eco_round_$round
   # A trim that comes out late can be undone only by another stage, so the
-  # partition pins are aimed short of their aim until the last round
-  set short [expr {$round < $eco_rounds ? $clock_trim_shortfall : 0.0}]
+  # partition pins are aimed short of their aim until the last round that
+  # trims. The last round only repairs, so that every trim is measured.
+  set short [expr {$round < $eco_rounds - 1 ? $clock_trim_shortfall : 0.0}]
   set needs [dict create \
     spine     [expr {$clock_target - [branch_arrival spine]}] \
     partition [expr {$partition_aim - $short - [branch_arrival partition]}]]
@@ -226,6 +228,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set trims [dict filter $needs script {branch need} {
     expr {abs($need) > $clock_delay_guess / 4 || ($branch eq "partition" && $need < -2.0)}
   }]
+  if {$round == $eco_rounds} {
+    set trims [dict create]
+  }
   set setup_miss [expr {[worst max] < 0}]
   set hold_miss  [expr {[worst min] < 0}]
   set rule_misses [design_rule_misses $out/eco_round_$round.spef]
@@ -336,6 +341,7 @@ proc recover_threshold_voltage {margin} {
 recover_threshold_voltage $recover_margin
 check_placement
 
+check_spares $out/spares.txt
 write_db  $out/eco.odb
 write_def $out/eco.def
 

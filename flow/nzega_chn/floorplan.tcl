@@ -9,6 +9,7 @@ source flow/$design/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/$design/scan.tcl
+source flow/common/spares.tcl
 
 read_lef     $::env(TREE_LEF)
 read_liberty $::env(TREE_LIB)
@@ -328,6 +329,59 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 source flow/$design/power.tcl
 source flow/$design/pins.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Regions follow the spine's SRAMs and the AHB-Lite pins, south to north
+set fifo_south_y0 $die_height
+set fifo_south_y1 0.0
+set fifo_north_y0 $die_height
+set fifo_north_y1 0.0
+foreach fifo [instances_of fakeregfile_32x46] {
+  set y0 [microns [[$fifo getBBox] yMin]]
+  set y1 [microns [[$fifo getBBox] yMax]]
+  if {$y1 < $middle_y} {
+    set fifo_south_y0 [expr {min($fifo_south_y0, $y0)}]
+    set fifo_south_y1 [expr {max($fifo_south_y1, $y1)}]
+  } else {
+    set fifo_north_y0 [expr {min($fifo_north_y0, $y0)}]
+    set fifo_north_y1 [expr {max($fifo_north_y1, $y1)}]
+  }
+}
+
+set ahb_y {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^h(sel|addr|trans|write|size|wdata|ready|readyout|rdata|resp)\y} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend ahb_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+if {![llength $ahb_y]} {
+  error "floorplan: no AHB-Lite pin found for the spare regions"
+}
+set ahb_y [expr {[tcl::mathop::+ {*}$ahb_y] / [llength $ahb_y]}]
+set ahb_y0 [expr {$ahb_y - $spare_ahb_height / 2.0}]
+set ahb_y1 [expr {$ahb_y + $spare_ahb_height / 2.0}]
+set core_y0 $row_height
+set fifo_gap [expr {2 * $macro_halo}]
+
+set regions [list \
+  [list antenna $spine_west $core_y0 $spine_east [expr {$fifo_south_y0 - $fifo_gap}] \
+    [dict get $spare_groups antenna] dsp_clk 0] \
+  [list fifo_south $spine_west [expr {$fifo_south_y0 - $fifo_gap}] $spine_east [expr {$fifo_south_y1 + $fifo_gap}] \
+    [dict get $spare_groups fifo_south] dsp_clk $spare_write_holds] \
+  [list ahb $spine_west $ahb_y0 $spine_east $ahb_y1 [dict get $spare_groups ahb] hclk 0] \
+  [list phase $spine_west [microns [[$phase_ram getBBox] yMin]] [expr {[microns [[$phase_ram getBBox] xMin]] - $macro_halo}] \
+    [microns [[$phase_ram getBBox] yMax]] [dict get $spare_groups phase] dsp_clk $spare_write_holds] \
+  [list middle $spine_west [expr {$fifo_south_y1 + $fifo_gap}] $spine_east [expr {$fifo_north_y0 - $fifo_gap}] \
+    [dict get $spare_groups middle] dsp_clk 0] \
+  [list fifo_north $spine_west [expr {$fifo_north_y0 - $fifo_gap}] $spine_east [expr {$fifo_north_y1 + $fifo_gap}] \
+    [dict get $spare_groups fifo_north] dsp_clk $spare_write_holds] \
+  [list output $spine_west [expr {$fifo_north_y1 + $fifo_gap}] $spine_east [expr {$output_top - $output_depth}] \
+    [dict get $spare_groups output] dsp_clk 0]]
+place_spare_groups $regions $spare_mix $spare_flavour scan_en $out/spares.txt
+global_connect
 check_supplies
 
 write_db  $out/floorplan.odb

@@ -8,6 +8,7 @@ set out     $::env(STAGE_DIR)
 source flow/$design/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/common/spares.tcl
 source flow/$design/scan.tcl
 source flow/$design/budgets.tcl
 
@@ -31,6 +32,7 @@ global_placement -density $placement_density -random_seed $placement_seed -skip_
 stitch_top_chains $scan_chains $scan_band $partition_order scan_in scan_out $lockup_master $scan_buffer
 build_enable_tree scan_en $scan_en_leaf_size $scan_en_branch_size $scan_en_buffer
 global_connect
+hold_spare_flops
 
 # The lockup latches' exceptions match only once the chains stand
 read_sdc $::flow_sdc
@@ -67,6 +69,7 @@ report_design_area >> $out/place_timing.rpt
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+check_spares $out/spares.txt
 write_db      $out/place.odb
 write_def     $out/place.def
 write_verilog -remove_cells [list $tap_master] $out/place.v

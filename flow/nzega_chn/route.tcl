@@ -8,6 +8,7 @@ set out     $::env(STAGE_DIR)
 source flow/$design/settings.tcl
 source flow/$design/corners.tcl
 source flow/common/checks.tcl
+source flow/common/spares.tcl
 source flow/$design/budgets.tcl
 
 read_db $out/cts.odb
@@ -58,6 +59,7 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
+check_spares $out/spares.txt
 write_db  $out/route.odb
 write_def $out/route.def
 

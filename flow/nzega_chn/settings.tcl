@@ -81,6 +81,43 @@ set bump_size           16.0
 set bump_feed_offsets   {-6 -3 0 3 6}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each group holds what a small change of control logic takes, in RVT. Groups
+# beside SRAM write ports carry two more hold buffers.
+set spare_mix {
+  flop    SDFHx1
+  inv_0   INVx1
+  inv_1   INVx1
+  buf     BUFx2
+  nand2   NAND2x1
+  nor2    NOR2x1
+  xor2    XOR2x1
+  aoi22   AOI22x1
+  oai22   OAI22x1
+  hold_0  HB1xp67
+  hold_1  HB1xp67
+  tielo   TIELOx1
+  tiehi   TIEHIx1
+}
+set spare_flavour     R
+set spare_write_holds 2
+
+# Groups by region of the spine, south to north. The AHB-Lite end gets hclk
+# flops, the rest dsp_clk. The link FIFOs and the phase RAM are written
+# every cycle, so their write ports get the groups with more hold buffers.
+set spare_groups {
+  antenna     2
+  fifo_south  2
+  middle     12
+  ahb         4
+  phase       2
+  fifo_north  2
+  output      7
+}
+set spare_ahb_height 24.0
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 # Each chain passes the partitions in the order below, then the top's own
@@ -143,7 +180,9 @@ set hold_margin          5.0
 set hold_buffer_percent  8
 set eco_hold_margin      3.0
 set eco_setup_margin     5.0
-set eco_rounds           3
+# Three rounds may trim the clock and a fourth only repairs, because a trim
+# in the last round went unmeasured and left hold at -0.1 ps (run 72)
+set eco_rounds           4
 
 # ----------------------------------------------------------------------------
 # Routing and fill

@@ -9,6 +9,7 @@ set corners {SS FF}
 source flow/$design/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/common/spares.tcl
 source flow/common/clock.tcl
 file delete $out/cts_clock.rpt
 
@@ -28,6 +29,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The builder would give the SRAMs a tree of their own and clock them early,
 # so their clock pins stay off the net until the register tree stands.
 set sram_clocks [detach_macro_clocks $clock_port]
+release_spare_flops
+set spare_clocks [detach_spare_clocks]
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
@@ -48,6 +51,9 @@ insert_buffer -buffer_cell $clock_port_buffer -net $clock_port -location [list $
   -buffer_name clock_port_buffer -net_name clock_port_net
 detailed_placement
 estimate_parasitics -placement
+
+attach_spare_clocks $spare_clocks
+hold_spare_flops
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
@@ -91,5 +97,6 @@ report_clock_tree $out/cts_clock.rpt "after repair"
 report_hold_cells $out/cts_hold.rpt
 report_stage_timing $out/cts_timing.rpt
 
+check_spares $out/spares.txt
 write_db  $out/cts.odb
 write_def $out/cts.def

@@ -9,6 +9,7 @@ set corners {SS FF}
 source flow/$design/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/common/spares.tcl
 source flow/common/clock.tcl
 source flow/common/parasitics.tcl
 source flow/common/adders.tcl
@@ -137,6 +138,7 @@ check_placement
 # ----------------------------------------------------------------------------
 # Database, before extraction
 # ----------------------------------------------------------------------------
+check_spares $out/spares.txt
 write_db  $out/eco.odb
 write_def $out/eco.def
 

@@ -8,6 +8,7 @@ set out     $::env(STAGE_DIR)
 source flow/$design/settings.tcl
 source flow/common/platform.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 read_verilog $::env(NETLIST)
 link_design $design
@@ -177,6 +178,38 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_str
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Regions are taken from the placed SRAM columns, west to east
+set columns {}
+set block_y0 $core_top
+set block_y1 0.0
+foreach inst $srams {
+  set box [$inst getBBox]
+  lappend columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  set block_y0 [expr {min($block_y0, [$box yMin] / double($dbu))}]
+  set block_y1 [expr {max($block_y1, [$box yMax] / double($dbu))}]
+}
+set columns [lsort -real -index 0 [lsort -unique $columns]]
+set block_x1   [lindex $columns end 1]
+set channel_x0 [expr {[lindex $columns 0 1] + $sram_halo}]
+set channel_x1 [expr {[lindex $columns 1 0] - $sram_halo}]
+set face_x0    [expr {$block_x1 + $sram_halo}]
+set face_x1    [expr {$face_x0 + $spare_face_width}]
+set core_x1    [expr {$core_margin + $core_width}]
+set core_y1    [expr {$core_margin + $core_height}]
+
+set regions [list \
+  [list control $face_x1 $core_margin $core_x1 $core_y1 [dict get $spare_groups control] $clock_port 0] \
+  [list write_channel $channel_x0 $block_y0 $channel_x1 $block_y1 [dict get $spare_groups write_channel] \
+    $clock_port $spare_write_holds] \
+  [list write_face $face_x0 $block_y0 $face_x1 $block_y1 [dict get $spare_groups write_face] \
+    $clock_port $spare_write_holds] \
+  [list south $core_margin $core_margin $face_x1 [expr {$block_y0 - $sram_halo}] [dict get $spare_groups south] \
+    $clock_port 0]]
+place_spare_groups $regions $spare_mix $spare_flavour $scan_enable $out/spares.txt
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -9,6 +9,7 @@ source flow/$design/settings.tcl
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
+source flow/common/spares.tcl
 
 read_db $out/floorplan.odb
 watch_queries
@@ -26,6 +27,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 global_placement -density $placement_density -random_seed $placement_seed -skip_routability
 stitch_scan_chains $scan_chains $scan_band scan_in scan_out BUFx2_ASAP7_75t_R
 global_connect
+hold_spare_flops
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
@@ -60,6 +62,7 @@ report_design_area >> $out/place_timing.rpt
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+check_spares $out/spares.txt
 write_db      $out/place.odb
 write_def     $out/place.def
 write_verilog -remove_cells [list $tap_master] $out/place.v

@@ -9,6 +9,7 @@ set corners {SS FF}
 source flow/$design/settings.tcl
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/common/spares.tcl
 source flow/common/clock.tcl
 
 read_db $out/cts.odb
@@ -66,6 +67,7 @@ check_placement
 # ----------------------------------------------------------------------------
 # Routed database, before extraction
 # ----------------------------------------------------------------------------
+check_spares $out/spares.txt
 write_db  $out/route.odb
 write_def $out/route.def
 

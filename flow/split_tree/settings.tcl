@@ -81,6 +81,40 @@ set scan_enable     scan_en
 set scan_band       10.8
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each group holds what a small change of control logic takes, in RVT. Groups
+# beside SRAM write ports carry two more hold buffers.
+set spare_mix {
+  flop    SDFHx1
+  inv_0   INVx1
+  inv_1   INVx1
+  buf     BUFx2
+  nand2   NAND2x1
+  nor2    NOR2x1
+  xor2    XOR2x1
+  aoi22   AOI22x1
+  oai22   OAI22x1
+  hold_0  HB1xp67
+  hold_1  HB1xp67
+  tielo   TIELOx1
+  tiehi   TIEHIx1
+}
+set spare_flavour     R
+set spare_write_holds 2
+
+# Groups by region: the east strip holds the select map, merge, schedule and
+# the last stage's control, the SRAM faces hold the write ports, and the
+# south band holds the adder trees of the flop stages
+set spare_groups {
+  control       8
+  write_channel 2
+  write_face    2
+  south         6
+}
+set spare_face_width 10.0
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set placement_density 0.62
