@@ -104,7 +104,9 @@ endef
 # partition were still open after 786 s. With two clocks the control rule is
 # off, since hclk and dsp_clk are asynchronous and sign-off checks their
 # crossings. Only a proof of every point passes, so a difference, an open
-# point and a run out of time all fail.
+# point and a run out of time all fail. Idle spare flops are set aside in the
+# netlist copy by eqcheck_spares.py and listed in FOLDER/spares.txt, which
+# the verdict names.
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET  ?= 1800
 
@@ -116,6 +118,7 @@ define equivalence_unit
 	  --remove-port scan_out --findings $(2)/findings.txt -o $(2)/in/reference.v $(6) > $(2)/reference.log 2>&1 \
 	  || { tail -20 $(2)/reference.log; echo "FAIL $(8): cannot run, no reference"; exit 1; }
 	python3 tools/eqcheck_netlist.py $(3) $(2)/in/netlist.v scan_out
+	python3 tools/eqcheck_spares.py $(2)/in/netlist.v $(2)/spares.txt
 	cp -r $(4) $(2)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -152,8 +155,9 @@ endef
 # byte for byte. SYNTH_ENV holds the synthesis script's inputs as variables.
 # The top's scan lockup latches become buffers in the netlist copy, because
 # no register of the reference pairs with them and only the shift path reads
-# them. The word cells' checker rules need the control rule off here, so
-# glitches are not looked for.
+# them. Idle spare flops are set aside as in the routed proof, because
+# eqcheck pairs every register or stops. The word cells' checker rules need
+# the control rule off here, so glitches are not looked for.
 define equivalence_registers
 	@test -s $(3) || { echo "FAIL $(6): cannot run, the netlist $(3) is missing"; exit 1; }
 	@test -s $(8) || { echo "FAIL $(6): cannot run, the synthesis netlist $(8) is missing"; exit 1; }
@@ -164,6 +168,7 @@ define equivalence_registers
 	@cmp -s $(2)/synth/synth.v $(8) || { echo "FAIL $(6): cannot run, synthesis no longer gives $(8)"; exit 1; }
 	python3 tools/eqcheck_netlist.py $(2)/synth/words.v $(2)/in/words.v scan_out
 	python3 tools/eqcheck_netlist.py --lockup-buffers $(3) $(2)/in/netlist.v scan_out
+	python3 tools/eqcheck_spares.py $(2)/in/netlist.v $(2)/spares.txt
 	mv $(2)/synth/stages $(2)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/words.v']"; \
