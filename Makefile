@@ -328,10 +328,13 @@ signoff:
 	$(MAKE) -j 2 --output-sync=target signoff-$(TREE) $(TOP)
 	$(MAKE) signoff-$(TOP)
 	$(MAKE) check-own
+	$(MAKE) margin-table
 
 include checks.mk
+include spares.mk
 include waits.mk
 include power.mk
+include base.mk
 
 # ----------------------------------------------------------------------------
 # Spare groups marked on the placed layouts, for the floorplan document

@@ -269,7 +269,8 @@ check-bad-request:
 # ----------------------------------------------------------------------------
 # Each check runs even after another has failed, and the target fails if any did.
 OWN_CHECKS := check-scan-$(TREE) check-scan-$(TOP) check-xstate-$(TREE) check-xstate-$(TOP) \
-              check-latency check-request check-ahb-waits check-targets-$(TREE) check-targets-$(TOP) check-flat clock-report
+              check-latency check-request check-ahb-waits check-targets-$(TREE) check-targets-$(TOP) \
+              check-spares-$(TREE) check-spares-$(TOP) check-flat clock-report
 
 check-own:
 	@failed=""; for target in $(OWN_CHECKS); do \
@@ -344,6 +345,9 @@ check-bad-inputs: $(call level_netlist,$(TREE))
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-equiv
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-request
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-ahb-waits
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-spares
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-margins
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bad-base
 	@echo "bad inputs: every own check fails on its bad input"
 
 # ----------------------------------------------------------------------------
@@ -354,14 +358,41 @@ check-bad-inputs: $(call level_netlist,$(TREE))
 # as v1.1) for a build whose RTL has moved on since. equiv-routed-LEVEL
 # compares ports and box pins, with the partitions as boxes of their timing
 # view at the top. equiv-registers-LEVEL compares every register by name
-# against the level's synthesis, rerun on the same sources.
+# against the level's synthesis, rerun on the same sources. Both proofs set
+# aside the idle spare flops (spare_N_flop, data input tied, output into scan
+# inputs alone) and name them beside the verdict. A spare flop wired into the
+# function stays in the proofs.
+#
+# The proofs read the hand-off netlist and the synthesis of each level, and
+# at the top the partition's SS view. When ROUTED_BUILD is the working build,
+# make brings these up to date first. Any other ROUTED_BUILD must hold them
+# already.
 ROUTED_BUILD        ?= $(BUILD)
 ROUTED_DIR          ?= $(CHECKS_DIR)/equiv_routed
 ROUTED_RTL_REV      ?=
-ROUTED_TREE_NETLIST ?= $(ROUTED_BUILD)/$(TREE)/$(TREE).v
-ROUTED_TOP_NETLIST  ?= $(ROUTED_BUILD)/$(TOP)/$(TOP).v
+routed_path          = $(or $(realpath $(1)),$(abspath $(1)))
+ROUTED_HERE          = $(filter $(call routed_path,$(BUILD)),$(call routed_path,$(ROUTED_BUILD)))
+ROUTED_FROM          = $(if $(ROUTED_HERE),$(BUILD),$(ROUTED_BUILD))
+ROUTED_TREE_NETLIST ?= $(ROUTED_FROM)/$(TREE)/$(TREE).v
+ROUTED_TOP_NETLIST  ?= $(ROUTED_FROM)/$(TOP)/$(TOP).v
+ROUTED_TREE_VIEW     = $(ROUTED_FROM)/$(TREE)/$(TREE)_SS.lib
 ROUTED_TREE_LIBS     = $(SS_LIBS) $(TREE_MACROS:%=$(LIB_DIR)/%.lib)
-ROUTED_TOP_LIBS      = $(SS_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(ROUTED_BUILD)/$(TREE)/$(TREE)_SS.lib
+ROUTED_TOP_LIBS      = $(SS_LIBS) $(TOP_MACROS:%=$(LIB_DIR)/%.lib) $(ROUTED_TREE_VIEW)
+ROUTED_TREE_INPUTS   = $(ROUTED_TREE_NETLIST) $(ROUTED_FROM)/$(TREE)/synth/stages/ladder.txt \
+                       $(ROUTED_FROM)/$(TREE)/synth/synth.v
+ROUTED_TOP_INPUTS    = $(ROUTED_TOP_NETLIST) $(ROUTED_FROM)/$(TOP)/synth/stages/ladder.txt \
+                       $(ROUTED_FROM)/$(TOP)/synth/synth.v $(ROUTED_TREE_VIEW)
+
+# The rules that write the inputs, in the working build only
+routed_made      = $(if $(ROUTED_HERE),$(1))
+ROUTED_TREE_MADE = $(call routed_made,$(ROUTED_TREE_NETLIST) $(TREE_DIR)/synth.v)
+ROUTED_TOP_MADE  = $(call routed_made,$(ROUTED_TOP_NETLIST) $(TOP_DIR)/synth.v $(TREE_DIR)/$(TREE)_SS.lib)
+
+# $(call routed_inputs,FILES,LABEL): fails on the first input that is missing
+define routed_inputs
+	@for file in $(1); do test -s $$file || { echo "FAIL $(2): requires $$file, which is missing" \
+	  "(make handoff BUILD=$(ROUTED_BUILD) writes it)"; exit 1; }; done
+endef
 
 routed_source = $(if $(ROUTED_RTL_REV),$(addprefix $(ROUTED_DIR)/source/,$(1)),$(1))
 
@@ -376,36 +407,44 @@ ROUTED_TREE_SYNTH = SYNTH_SDC=$(call routed_source,$(TREE_SDC)) MACROS="$(TREE_M
                     SYNTH_FILES="$(call routed_source,$(TREE_RTL))" RESET_INPUTS=rst_n
 ROUTED_TOP_SYNTH  = SYNTH_SDC=$(call routed_source,$(TOP_SDC)) MACROS="$(TOP_MACROS)" \
                     SYNTH_FILES="$(call routed_source,$(TOP_RTL))" RESET_INPUTS="$(TOP_RESETS)" \
-                    BLOCK_LIBS=$(ROUTED_BUILD)/$(TREE)/$(TREE)_SS.lib \
+                    BLOCK_LIBS=$(ROUTED_TREE_VIEW) \
                     FLOW_SETTINGS=$(call routed_source,flow/$(TOP)/settings.tcl)
 
 .PHONY: equiv-routed equiv-routed-$(TREE) equiv-routed-$(TOP) equiv-registers-$(TREE) equiv-registers-$(TOP) \
         check-bad-equiv
 
-equiv-routed-$(TREE):
+equiv-routed-$(TREE): $(ROUTED_TREE_MADE)
+	$(call routed_inputs,$(ROUTED_TREE_INPUTS),equiv routed $(TREE))
 	$(call export_sources,$(TREE_RTL))
-	$(call equivalence_unit,$(TREE),$(ROUTED_DIR)/$(TREE),$(ROUTED_TREE_NETLIST),$(ROUTED_BUILD)/$(TREE)/synth/stages,$(ROUTED_TREE_LIBS),$(call routed_source,$(TREE_RTL)),dsp_clk,equiv routed $(TREE))
+	$(call equivalence_unit,$(TREE),$(ROUTED_DIR)/$(TREE),$(ROUTED_TREE_NETLIST),$(ROUTED_FROM)/$(TREE)/synth/stages,$(ROUTED_TREE_LIBS),$(call routed_source,$(TREE_RTL)),dsp_clk,equiv routed $(TREE))
 
-equiv-routed-$(TOP):
+equiv-routed-$(TOP): $(ROUTED_TOP_MADE)
+	$(call routed_inputs,$(ROUTED_TOP_INPUTS),equiv routed $(TOP))
 	$(call export_sources,$(TOP_RTL))
-	$(call equivalence_unit,$(TOP),$(ROUTED_DIR)/$(TOP),$(ROUTED_TOP_NETLIST),$(ROUTED_BUILD)/$(TOP)/synth/stages,$(ROUTED_TOP_LIBS),$(call routed_source,$(TOP_RTL)),dsp_clk hclk,equiv routed $(TOP))
+	$(call equivalence_unit,$(TOP),$(ROUTED_DIR)/$(TOP),$(ROUTED_TOP_NETLIST),$(ROUTED_FROM)/$(TOP)/synth/stages,$(ROUTED_TOP_LIBS),$(call routed_source,$(TOP_RTL)),dsp_clk hclk,equiv routed $(TOP))
 
-equiv-registers-$(TREE):
+equiv-registers-$(TREE): $(ROUTED_TREE_MADE)
+	$(call routed_inputs,$(ROUTED_TREE_INPUTS),equiv registers $(TREE))
 	$(call export_sources,$(TREE_RTL) $(TREE_SDCS))
-	$(call equivalence_registers,$(TREE),$(ROUTED_DIR)/$(TREE)_registers,$(ROUTED_TREE_NETLIST),$(ROUTED_TREE_LIBS),dsp_clk,equiv registers $(TREE),$(ROUTED_TREE_SYNTH),$(ROUTED_BUILD)/$(TREE)/synth/synth.v)
+	$(call equivalence_registers,$(TREE),$(ROUTED_DIR)/$(TREE)_registers,$(ROUTED_TREE_NETLIST),$(ROUTED_TREE_LIBS),dsp_clk,equiv registers $(TREE),$(ROUTED_TREE_SYNTH),$(ROUTED_FROM)/$(TREE)/synth/synth.v)
 
-equiv-registers-$(TOP):
+equiv-registers-$(TOP): $(ROUTED_TOP_MADE)
+	$(call routed_inputs,$(ROUTED_TOP_INPUTS),equiv registers $(TOP))
 	$(call export_sources,$(TOP_RTL) $(TOP_SDCS) flow/$(TOP)/settings.tcl)
-	$(call equivalence_registers,$(TOP),$(ROUTED_DIR)/$(TOP)_registers,$(ROUTED_TOP_NETLIST),$(ROUTED_TOP_LIBS),dsp_clk hclk,equiv registers $(TOP),$(ROUTED_TOP_SYNTH),$(ROUTED_BUILD)/$(TOP)/synth/synth.v)
+	$(call equivalence_registers,$(TOP),$(ROUTED_DIR)/$(TOP)_registers,$(ROUTED_TOP_NETLIST),$(ROUTED_TOP_LIBS),dsp_clk hclk,equiv registers $(TOP),$(ROUTED_TOP_SYNTH),$(ROUTED_FROM)/$(TOP)/synth/synth.v)
 
-equiv-routed:
+equiv-routed: $(ROUTED_TREE_MADE) $(ROUTED_TOP_MADE)
 	@failed=""; for target in equiv-routed-$(TREE) equiv-registers-$(TREE) equiv-routed-$(TOP) equiv-registers-$(TOP); do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "routed equivalence failed:$$failed"; exit 1; fi
 
 # The partition's routed netlist with its first XOR gate made an XNOR must
-# end with a difference found in both proofs, not merely undecided
-check-bad-equiv:
+# end with a difference found in both proofs, not merely undecided. Then a
+# spare inverter's output, and a spare flop's output, each drive that gate's
+# A input: the inverter must end with a difference in both proofs, and the
+# flop must stay in both proofs and fail them.
+check-bad-equiv: $(ROUTED_TREE_MADE)
+	$(call routed_inputs,$(ROUTED_TREE_INPUTS),bad input equiv)
 	@mkdir -p $(BAD)/equiv
 	sed '0,/ XOR2x2_ASAP7_75t_\([RLS]*\) /s// XNOR2x2_ASAP7_75t_\1 /' $(ROUTED_TREE_NETLIST) > $(BAD)/equiv/$(TREE).v
 	! cmp -s $(ROUTED_TREE_NETLIST) $(BAD)/equiv/$(TREE).v
@@ -417,6 +456,24 @@ check-bad-equiv:
 	    $(BAD)/equiv/$(TREE)_$$kind.log || exit 1; \
 	done
 	@echo "bad input $(TREE) netlist with one gate changed: fails as it must"
+
+	for spare in gate flop; do \
+	  $(PYTHON) $(CHECKS)/bad_netlist.py spare-$$spare $(ROUTED_TREE_NETLIST) $(BAD)/equiv/$(TREE)_spare_$$spare.v || exit 1; \
+	  for kind in routed registers; do \
+	    log=$(BAD)/equiv/$(TREE)_spare_$${spare}_$$kind.log; \
+	    ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-$$kind-$(TREE) \
+	      ROUTED_TREE_NETLIST=$(BAD)/equiv/$(TREE)_spare_$$spare.v ROUTED_DIR=$(BAD)/equiv/spare_$$spare > $$log 2>&1 || exit 1; \
+	    grep "^PASS\|^FAIL\|spare flops" $$log; \
+	    grep -q "^FAIL equiv $$kind $(TREE): 0 proved" $$log || exit 1; \
+	  done; \
+	done
+	for kind in routed registers; do \
+	  grep -q "^FAIL equiv $$kind $(TREE): 0 proved, [0-9]* undecided, [1-9][0-9]*\( or more\)\? failed" \
+	    $(BAD)/equiv/$(TREE)_spare_gate_$$kind.log || exit 1; \
+	  grep -q "^equiv $$kind $(TREE): spare flops left in the proof (1): spare_[0-9]*_flop" \
+	    $(BAD)/equiv/$(TREE)_spare_flop_$$kind.log || exit 1; \
+	done
+	@echo "bad input $(TREE) netlist with a spare wired into the function: fails as it must"
 
 # ----------------------------------------------------------------------------
 # Bad inputs of flat timing and the clock report

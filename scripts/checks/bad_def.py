@@ -41,6 +41,30 @@ elif kind == "rows":
     drop = {index for _, index in rows[len(rows) // 2:]}
     out = [line for index, line in enumerate(lines) if index not in drop]
 
+# Every spare group but the first removed, with the pins of its cells
+elif kind == "spares":
+    other_groups = re.compile(r"spare_(?!00_)[0-9]{2}_\w+")
+    kept = removed = 0
+    out = []
+    inside = False
+    for line in lines:
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            inside = False
+        match = re.match(r"\s*-\s+(\S+)\s", line)
+        if inside and match and other_groups.fullmatch(match.group(1)):
+            removed += 1
+            continue
+        if inside and match and match.group(1).startswith("spare_00_"):
+            kept += 1
+        out.append(re.sub(r"\( spare_(?!00_)[0-9]{2}_\w+ \S+ \) ?", "", line))
+    if not removed or not kept:
+        sys.exit(f"bad_def: {source} holds no spare group 00 and others to remove")
+    first = next(index for index, line in enumerate(out) if line.startswith("COMPONENTS"))
+    count = int(out[first].split()[1]) - removed
+    out[first] = f"COMPONENTS {count} ;"
+
 else:
     sys.exit(f"bad_def: unknown kind {kind}")
 
