@@ -2,19 +2,9 @@
 # base.mk
 # Base layers and instance list of a changed layout against its base
 # ============================================================================
-# A metal-only change keeps every base mask: the kit's layers below M1, V0
-# and the threshold-voltage layers included, and every instance's master,
-# origin and orientation. check-base compares each level's final GDS and DEF
-# in $(BUILD) with those of the base in BASE_BUILD, the build folder of the
-# base release, which is only read: an XOR of each base layer of the
-# flattened top cell, and the COMPONENTS of the DEFs. The top's XOR takes in
-# the partitions at their four places; the partition is also compared on its
-# own. Each level writes its report in $(BASE_DIR)/LEVEL.
-#
-# check-bad-base makes two faulty copies of each level's final layout in
-# $(BUILD), one cell moved by three sites and one cell swapped from RVT to
-# LVT, each in the DEF and the GDS, and requires the check to fail on each,
-# compared with the layout that it was copied from, for the expected reason.
+# check-base compares each level's final GDS and DEF in $(BUILD) with those
+# of a base build, which is only read. The top's XOR is taken on the flattened
+# top cell, so the partitions count at all four places.
 
 BASE_BUILD      ?=
 BASE_DIR        ?= $(CHECKS_DIR)/base
