@@ -18,7 +18,8 @@ revised plan, and T1 to T6 from a third reading of the specification's
 changes to the plan. Findings L1 to L5 come from a review of the plan's
 changes after the first full pass through layout and sign-off. Section 3
 gives the review of the 1.2 GHz grade, whose findings S1 to S5 are numbered
-within that section. The fixes of S1, S3 and S4 of the second reading are
+within that section, and section 4 the review of the spare-cell plan
+(E1 to E5). The fixes of S1, S3 and S4 of the second reading are
 part of the Nzega-CHN
 channelizer specification. The last column gives the run that covers each
 finding and its result at the commit that last changed this table.
@@ -493,3 +494,88 @@ its severity, the fix and the run or test that covers it.
        listed.
      - Sign-off ``mutants`` at both levels on run 71: 30 of 30 caught at
        each level, no survivor.
+
+4. Review of the spare-cell plan
+================================
+
+The plan's section on spare cells and metal-only changes was read against
+the requirements, the rest of the plan and release 1.3 (its README,
+floorplan, release record and flow), working cases at the limits, the
+budgets and the changes of mode. Five faults were found. Four changed the
+plan, and E5 was answered from the documented checks of the sign-off
+command. Each finding is listed below with its failing case, its
+severity, the fix or the reason for none, and the check that covers it.
+The checks run on the base of release 1.4, and their results go in its
+release record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Spare scan flops with their scan and clock pins tied would be in no
+       chain. The scan check fails on a scan flop outside every chain, and
+       an unclocked register stops the early checks. A later change that
+       used such a flop would make a functional flop outside the chains,
+       and its clock pin would load a leaf that a metal-only change cannot
+       rebalance, with the latest sink at 585.4 of 595 ps.
+     - high
+     - Every spare flop is clocked in the base from an ungated leaf of its
+       domain's tree, takes ``scan_en`` on SE and sits in its level's
+       chains. Only its D is tied.
+     - Scan shift check (``make check-scan-split_tree``, ``make
+       check-scan-nzega_chn``), with the chain lengths in the release
+       record, and the clock report (``make clock-report``), which counts
+       the spare flops' clock pins.
+   * - E2
+     - Spares of 0.5 % of the partition's cell area come to about 39 um2.
+       At 54 % of the 14,626 um2 of core less SRAMs and halos, release
+       1.3's 7,867 um2 of cells leave only 31 um2, so utilization would
+       reach about 54.1 % and fail. Closing ``fast`` by area instead broke
+       the 54 % in runs 62 and 63.
+     - high
+     - The partition carries at least 0.3 % (about 24 um2), an amount set
+       by the room under 54 %. The top keeps at least 2 %.
+     - Utilization check (``make check-targets-split_tree``) and the spare
+       amount check (``make check-spares-split_tree``).
+   * - E3
+     - The base need only hold release 1.3's margins in ``fast`` at SS
+       (+12.5 ps in the partition, +7.1 ps at the top). One added gate
+       with about 30 um of M2 costs about 20 to 30 ps at SS, and a
+       metal-only change can neither size nor swap to win it back.
+     - medium
+     - The base reports the setup and hold margin of each level, unit and
+       grade for the units that the spares serve, and a change is planned
+       against that table. A change that a grade's margin cannot carry is
+       not metal-only. No margin goal is added, and the targets stay those
+       of the specification.
+     - Per-unit setup and hold margin table (``make margin-table``) in the
+       release record.
+   * - E4
+     - The mix had no hold buffers. Hold closes with +8.0 ps in the
+       partition and +9.3 ps at the top at FF, and the register-file write
+       ports need about 50 ps of hold, so a change near the phase stage or
+       the link FIFOs would chain spare buffers from several groups.
+     - medium
+     - Two hold buffers of the kind that the flow's hold repair uses in
+       every group, and two more in the groups beside SRAM write ports.
+     - Spare list in the Nzega-CHN top-level floorplan, section 12.
+   * - E5
+     - On ASAP7 the sign-off DRC deck checks sampled windows (about a fifth
+       of the die), so the new metal of a change might not be read by it.
+     - medium
+     - No fix. The sign-off command's documentation states that its
+       routing check runs the router's checker on the whole die with the
+       technology rules and that its LVS traces every wire and via to every
+       pin, so the new metal is checked at sign-off. The sampled deck stays
+       an open item of the command, and no own DRC is written.
+     - Sign-off ``routing`` and ``lvs`` of the changed layout.
+
+The reading also noted that the routed proofs may count spare flops as
+unmatched points, since no register of the RTL corresponds to them.
+``make equiv-routed`` now names the spare flops that it sets aside.

@@ -472,3 +472,174 @@ delay for their area. The final stage writes the database and the DEF, and
 a KLayout script streams the GDS from the DEF with the standard cells'
 layouts and the partition's own GDS in its four places. The SRAMs have no
 layout and stay black boxes.
+
+12. Spare cells
+===============
+
+Both levels carry groups of spare cells in their base layers, for changes
+made by metal and vias alone (specification, section 8). A group abuts in
+one row, and its cells are named ``spare_NN_role``, with NN the group
+number. The groups are placed in the floorplan stage, after the macros,
+taps and power grid and before the logic, so that the placer fills in
+around them.
+
+12.1 Mix
+--------
+
+The next table gives the cells of a group in the order in which they abut,
+with the reason for each. Every cell is RVT, never SLVT, and of a drive
+that synthesis and repair map to (x1, ``BUFx2`` and ``HB1xp67``). The row
+height is 0.27 um.
+
+==========  ===========  ==========  =================================================
+Role        Cell         Width (um)  Reason
+==========  ===========  ==========  =================================================
+flop        ``SDFHx1``   1.350       A new register. It is a scan flop, clocked from
+                                     an ungated leaf of its domain's tree, with SE on
+                                     ``scan_en`` and in the level's scan chains, so a
+                                     change connects only its D and output.
+inv_0       ``INVx1``    0.162       Inversion, and with ``nand2`` and ``nor2`` any
+inv_1                                two-input AND or OR term.
+buf         ``BUFx2``    0.270       Drive for a new net that runs to another group
+                                     or across a unit.
+nand2       ``NAND2x1``  0.324       Two-input term.
+nor2        ``NOR2x1``   0.324       Two-input term.
+xor2        ``XOR2x1``   0.648       Compare and toggle, as in a counter or a parity
+                                     bit.
+aoi22       ``AOI22x1``  0.540       A two-way select or two gated terms in one cell.
+oai22       ``OAI22x1``  0.540       The dual of ``aoi22``.
+hold_0      ``HB1xp67``  0.216       The delay cell of the flow's hold repair, for the
+hold_1                               hold of a new path, since the change cannot
+                                     repair hold by sizing.
+tielo       ``TIELOx1``  0.162       Drives ``spare_NN_low``, which ties every other
+                                     input of the group, the flop's D included.
+tiehi       ``TIEHIx1``  0.162       Output open, for a change that needs a constant 1.
+==========  ===========  ==========  =================================================
+
+The flop's output drives the next cell of its chain, and every output other
+than the flop's and the tie-low cell's is open. A group is 5.076 um wide
+(1.371 um2). The groups beside SRAM write ports carry two more ``HB1xp67``
+(``hold_2``, ``hold_3``), because the write ports need about 50 ps of hold
+at FF (Nzega-CHN design review, finding E4), and are 5.508 um wide
+(1.487 um2).
+
+12.2 Placement
+--------------
+
+Each level's spare regions are found by query, from the SRAM and link FIFO
+boxes, the positions of the AHB-Lite pins and the output-register region
+(section 3.2), and never from fixed coordinates. The groups of a region
+stand on an even grid over it, whose pitch follows from the region's size
+and its number of groups. Each group is placed in the row nearest its aim
+that has a free span for it, two sites clear of its neighbours, and held in
+place. Rows stop at the halos, so no group lies inside a halo, and none lies
+in the row channel or the edge channels.
+
+Gates and tie cells are marked dont_touch as they are placed. The flops are
+held too, except while the clock tree is built, because the tree builder
+must reconnect their clock pins to the leaves of the tree. Every stage from
+placement on checks that each spare keeps the master, origin and
+orientation that the floorplan gave it, and stops if one does not.
+
+12.3 Top regions
+----------------
+
+All the top's groups lie in the spine, which is 30 um wide. The next table
+gives the regions from south to north. The groups of the two FIFO regions
+stand between the link FIFOs of a pair, at their write ports, and those of
+the phase region face the phase RAM's pins. The link FIFOs and the phase RAM
+are written every cycle, so these groups carry the two extra hold buffers. Every group has a ``dsp_clk`` flop except those of
+the AHB-Lite band, whose flops are on ``hclk``.
+
+==========  ==================================  ======  =============  ====================================
+Region      Place                               Groups  Pitch          Logic served
+==========  ==================================  ======  =============  ====================================
+antenna     south end, below the lower link     2       30 x 22.4 um   antenna registers near the south
+            FIFOs                                                      pins
+fifo_south  between the lower link FIFOs        2       15 x 24.8 um   lower link FIFO write ports
+ahb         band 24 um high, centred on the     4       15 x 12 um     AHB-Lite end, crossing on ``hclk``
+            height of the AHB-Lite pins
+phase       west of the phase RAM, over its     2       17.6 x 14 um   phase RAM write port, phase stage
+            height
+middle      between the lower and upper link    12      15 x 23 um     crossing, counters, frequency and
+            FIFO pairs                                                 phase stages, mixer, arbiter
+fifo_north  between the upper link FIFOs        2       15 x 24.8 um   upper link FIFO write ports
+output      from the upper FIFOs to the         7       15 x 16.6 um   output stage
+            output-register region
+==========  ==================================  ======  =============  ====================================
+
+The AHB-Lite band lies within the height of the middle region. The control
+logic that a change is most likely to touch (the AHB-Lite end, the
+crossing, the frequency and phase stages, the counters and the output
+stage) gets the closest pitch.
+
+12.4 Partition regions
+----------------------
+
+The partition's groups follow its SRAM columns (split_tree clock latency
+and budgets, section 5). The control strip runs the full core height on the
+east side, from the last SRAM column's face strip to the spine-facing edge.
+The two write regions span the height of the SRAM columns, one in the pin
+channel between the first two columns, which the write ports of stages 4
+and 5 face, and one in a strip 10 um wide on the east face of the last
+column, where the write ports of stage 6 lie. Their groups carry the two
+extra hold buffers. The south band lies under the SRAMs. Every group has a
+``dsp_clk`` flop. The next table gives the regions.
+
+=============  ===============  ======  ==============  ======================================
+Region         Size             Groups  Pitch           Logic served
+=============  ===============  ======  ==============  ======================================
+control        36.5 x 148.5 um  8       36.5 x 18.6 um  select map, merge, schedule, the last
+                                                        stage's control
+write_channel  16.0 x 97.6 um   2       48.8 um         stage 4 and 5 write ports
+write_face     10.0 x 97.6 um   2       48.8 um         stage 6 write ports
+south          135.8 x 48.8 um  6       33.9 x 24.4 um  adder trees of the flop stages and
+                                                        their control
+=============  ===============  ======  ==============  ======================================
+
+The south band's six groups stand on a grid of 4 x 2 at the widest pitch,
+because a change is least likely in the adder trees.
+
+12.5 Amounts
+------------
+
+The amount of spare cells is their area over the level's standard-cell
+area, taps and fill aside. The top must carry at least 2 %, and the
+partition at least 0.3 % (about 24 um2). The partition's amount is set by
+its utilization of 54 %, which counts the spares, and under which release
+1.3 left 31 um2. The next table gives the amounts.
+
+==============  ======  ===========  ==========  ===============  ======  ==============
+Level           Groups  Spare cells  Spare area  Standard cells   Share   Required
+==============  ======  ===========  ==========  ===============  ======  ==============
+``split_tree``  18      242          25.14 um2   about 7,800 um2  0.32 %  at least 0.3 %
+``nzega_chn``   31      415          43.19 um2   about 1,920 um2  2.2 %   at least 2 %
+==============  ======  ===========  ==========  ===============  ======  ==============
+
+Four groups of the partition and six of the top carry the two extra hold
+buffers. The top holds 27 spare flops on ``dsp_clk`` and 4 on ``hclk``, and
+the partition 18.
+
+``make check-spares-split_tree`` and ``make check-spares-nzega_chn`` check
+the amount and fail below it. They also report the spares by kind and the
+Manhattan distance from each functional flop to the nearest spare flop,
+worst and 95th percentile. Their figures are given in the release record.
+
+12.6 Pictures
+-------------
+
+The pictures below mark the spare groups on each level.
+
+.. image:: split_tree_spares.png
+   :width: 480
+   :alt: split_tree placed, with its spare groups marked
+
+``split_tree`` with its spare groups, drawn from the placed layout by
+``make picture-spares``.
+
+.. image:: nzega_chn_spares.png
+   :width: 120
+   :alt: nzega_chn placed, with the spare groups in the spine marked
+
+``nzega_chn`` with its spare groups, drawn from the placed layout by
+``make picture-spares``.

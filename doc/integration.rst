@@ -1340,3 +1340,33 @@ loaded driver is annotated on each, and flat timing of run 71 leaves only
 168 drivers without a load unannotated. The clock report of run 71 passes
 on the same inputs. The power and IR drop of the 1.2 GHz grade are not
 measured (section 4).
+
+13. Spare cells and metal-only changes
+======================================
+
+Both levels carry groups of spare cells in their base layers, so that a
+later change of function can be made by metal and vias alone. The base
+layers, the rules of such a change and the revision field of the ID
+register are given in the specification, section 8. The groups, their mix
+and their regions are given in the top-level floorplan document, section 12.
+The spares are in the hand-off GDS, DEF and netlists of both levels. They
+do not change the abstracts, the timing views or the constraints, and the
+spare flops' clock pins are counted in the published latency and the clock
+report.
+
+The spare flops sit in the scan chains, so the chain lengths of section 9
+include them. Their data inputs are tied low, so they shift like any other
+flop and capture 0. The routed proofs set the idle spare flops aside and
+name them (section 12).
+
+A later release made by a metal-only change is judged in two ways. The
+sign-off command judges its layout as it judges any layout, and its routing
+and LVS checks read the new metal over the whole die. The project's own
+comparison, ``make check-base BASE_BUILD=folder``, compares every base
+layer of each level's final GDS by XOR, and the DEF instance list, with the
+base build in that folder, and fails on any difference. It has not yet
+been run on the release run of this base (Nzega-CHN release 1.4, section
+8). A
+change is planned against the setup and hold margins of the units that the
+spares serve, which the release record gives per level, unit and grade. A
+change that a grade's margin cannot carry needs a new base.

@@ -174,6 +174,9 @@ Address                 Name         Access  Content
                                              cosine 31:16, sine 15:0
 ======================  ===========  ======  ========================================
 
+The revision in bits 15:8 of ID is driven by tie cells in the layout, not by
+logic, so that a metal-only change can set it (specification, section 8.4).
+
 Counters are 32 bits wide, saturate at all ones, reset to zero, and are
 cleared by any write. Unused bits read as zero and are ignored on writes.
 DROP adds ``stat_drop`` in every cycle, so several drops in one cycle all

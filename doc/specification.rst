@@ -494,3 +494,125 @@ The following are the same in both grades:
 The number of ``hclk`` wait states of an AHB-Lite access to a ``dsp_clk``
 resource depends on the grade and is given in the Nzega-CHN interface
 description, section 3.
+
+8. Spare cells and metal-only changes
+=====================================
+
+From release 1.4 both levels, ``split_tree`` and ``nzega_chn``, carry spare
+cells in their base layers, so that a later change of function can be made
+by metal and vias alone (a metal-only change). The function of release 1.4
+is that of release 1.3, and every limit and goal of release 1.3 holds in
+all three modes. The spare cells, their regions and their amounts are given
+in the Nzega-CHN top-level floorplan, section 12. They count as cells of
+their level in cell area, utilization, power and SLVT share, and the spare
+flops' clock pins count in insertion delay and skew.
+
+8.1 Base layers
+---------------
+
+The base layers are every layer of the kit below M1, with V0 and the
+threshold-voltage layers included. They are taken by name from the ASAP7
+layer map that the kit's KLayout technology names. The GDS is streamed with
+the same technology, whose DEF reader gives M1 to M9 and V0 to V9 the
+numbers of the layer map, and the standard cells bring their base layers
+from the kit's cell layouts at those numbers. The next table lists the base
+layers with their GDS layer and the datatypes that the map gives them
+(0 drawing, 2 label, 3 net, 4 blockage, 251 pin).
+
+==========  =========  ===============  ===================================
+Layer       GDS layer  Datatypes        Kind
+==========  =========  ===============  ===================================
+well        1          0, 251           front end
+fin         2          0                front end
+P_SUB       3          251              front end, substrate pin
+Gate        7          0, 2, 3, 251     front end
+Dummy       8          0                front end
+GCut        10         0                front end
+Active      11         0                front end
+Nselect     12         0                front end
+Pselect     13         0                front end
+LIG         16         0, 2, 3, 4, 251  middle of line
+LISD        17         0, 2, 3, 4, 251  middle of line
+V0          18         0, 4, 251        middle of line
+SDT         88         0, 4             middle of line
+SLVT        97         0                threshold voltage
+LVT         98         0                threshold voltage
+SRAMVT      110        0                threshold voltage of SRAM cells
+SRAMDRC     99         0                marker of the SRAM rules
+BOUNDARY    100        0                marker of the cell outline
+==========  =========  ===============  ===================================
+
+RVT has no layer of its own. A cell with neither LVT nor SLVT is RVT, so a
+swap between any two threshold voltages adds or removes a shape on a base
+layer. M1 to M9, V1 to V9, text and the die area are not base layers.
+
+8.2 Kept instances
+------------------
+
+A metal-only change also keeps the instance list of the level's DEF: every
+standard cell and macro, and at the top every partition, with its master,
+origin and orientation. Taps, fill, tie cells and spares are kept like any
+other cell. A change of placement status alone is not a change of the list.
+
+8.3 What a metal-only change may do
+-----------------------------------
+
+The next table gives what a metal-only change may and may not do.
+
+=============================================  ============
+Change                                         Metal-only
+=============================================  ============
+Connect or disconnect a pin of an existing     yes
+cell, spare and tie cells included
+Reroute on M1 and above, vias included         yes
+Add or remove a cell                           no
+Move a cell or change its orientation          no
+Resize a cell or swap it for another master    no
+Swap the threshold voltage of a cell           no
+=============================================  ============
+
+Sizing, buffering and threshold-voltage swaps are therefore closure tools of
+the base only. A change that needs a buffer or a hold buffer takes one from
+a spare group.
+
+8.4 Revision field
+------------------
+
+Bits 15:8 of the ID register (interface description, section 3) hold the
+revision, 8'h01. They are driven by eight tie cells that the flow keeps, one
+per bit, in the wrapper instance ``u_ahb.u_revision`` (module
+``tie_field``), as the next table gives.
+
+=======  =============  =====  ============
+ID bits  Revision bits  Value  Cell
+=======  =============  =====  ============
+8        0              1      ``TIEHIx1``
+9 to 15  1 to 7         0      ``TIELOx1``
+=======  =============  =====  ============
+
+A change of revision moves a bit's net from its tie cell to a tie cell of the
+other polarity, such as the ``tiehi`` or ``tielo`` cell of a nearby spare
+group, and leaves the old tie cell's output open.
+
+8.5 Judging a change
+--------------------
+
+A later metal-only change is judged in two ways.
+
+* By the sign-off command, as any layout is. Its routing check runs the
+  router's checker on the whole die with the technology rules, and its LVS
+  traces every wire and via to every pin, so the new metal is checked over
+  the whole die, although the DRC deck reads sampled windows.
+* By the base-layer comparison, ``make check-base``. It XORs each base layer
+  of the changed GDS with that of the base in KLayout, over the flattened
+  top cell (the top's comparison takes in the partitions at their four
+  places), and compares the DEF instance lists of section 8.2. It fails on
+  any difference, so a moved cell and a threshold-voltage swap both fail.
+  ``make check-bad-base`` requires it to fail on a copy of each level with
+  one cell moved by three sites and on one with an RVT cell made LVT.
+
+A metal-only change cannot size or swap, so it must fit within the timing
+margin of the base. The release record of the base gives the setup and hold
+margin of each level, unit and grade (``make margin-table``). A change that
+a grade's margin cannot carry is not metal-only and needs a new base. No
+margin goal is added to the limits of this specification.
