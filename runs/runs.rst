@@ -28,7 +28,8 @@ against the partition's budgets (Nzega-CHN release 1.2, section 2), and
 its sign-off rows the real views' figures. Run
 48's top stopped with the machine before its figures were kept, and only
 its failed electrical check was read; run 46's figures were not kept.
-From run 61 on, WNS and TNS are those of mode ``fast`` (the 1.2 GHz grade)
+Run 72 stopped at the clock tree, whose depth and latency rejected it
+(Nzega-CHN release 1.4, section 2). From run 61 on, WNS and TNS are those of mode ``fast`` (the 1.2 GHz grade)
 at SS, and the sign-off rows of runs 61 to 70 come from the sign-off
 command's timing checks alone.
 
@@ -152,6 +153,14 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 70    nzega_chn   uncommitted   sign-off    +7.1       0.0       +9.3        n/a    not run    1849
 71    split_tree  9e8b87d       sign-off    +12.5      0.0       +8.0        0      0          7792
 71    nzega_chn   9e8b87d       sign-off    +7.1       0.0       +9.3        0      0          1850
+72    split_tree  uncommitted   clock tree  not kept   not kept  not kept    n/a    n/a        not recorded
+73    split_tree  uncommitted   sign-off    +12.1      0.0       +8.1        n/a    0          7792
+73    nzega_chn   uncommitted   ECO         -0.3       not kept  -0.1        0      0          not recorded
+73    nzega_chn   uncommitted   sign-off    +0.4       0.0       +10.5       n/a    not run    not recorded
+74    nzega_chn   uncommitted   ECO         +0.2       0.0       +5.6        0      0          1920
+74    nzega_chn   uncommitted   sign-off    +2.5       0.0       +11.3       n/a    0          1920
+75    split_tree  6c77006       sign-off    +12.1      0.0       +8.1        0      0          7792
+75    nzega_chn   6c77006       sign-off    +2.5       0.0       +11.3       0      0          1920
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -211,3 +220,7 @@ The records below give the cause and the fix of each deciding run.
 * Run 61, the layouts of release 1.2 timed in the 1.2 GHz grade, with the
   failing endpoints by path class (``speed_grade_trial.rst``), and runs 62
   onwards, the closure of that grade (``release-1.3.rst``)
+* Runs 72 to 75, spare cell groups in the base of both levels: the spare
+  flops kept off the partition's tree while it is built, the top's ECO with
+  a last round that only repairs, and the release run with its flat timing
+  miss (``release-1.4.rst``)
