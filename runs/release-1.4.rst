@@ -240,7 +240,75 @@ on these outputs in sign-off (+85.8 ps) leaves room to take out or shrink
 one buffer per output; the ECO does not yet time the channel outputs
 against the chip's mean. That repair is the next step and is not made.
 
-The margin table ran after the failure, by hand, in the same clone.
+The worst path, from the flat check's excerpt of run 75:
+
+::
+
+   Worst setup path
+   Startpoint: u_output.chan_i[16]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by dsp_clk)
+   Endpoint: chan_i[16] (output port clocked by dsp_clk)
+   Path Group: dsp_clk
+   Path Type: max
+   
+    Delay   Time   Description
+   -------------------------------------------------------
+      0.0    0.0   clock dsp_clk (rise edge)
+      0.0    0.0   clock source latency
+     23.6   23.6 ^ dsp_clk (in)
+     45.5   69.2 ^ clock_trunk_1/Y (BUFx12f_ASAP7_75t_R)
+     55.0  124.2 ^ clock_delay_common_01398/Y (BUFx4_ASAP7_75t_R)
+     48.0  172.2 ^ clock_trunk_2/Y (BUFx12f_ASAP7_75t_R)
+     45.5  217.7 ^ clock_spine_root/Y (BUFx5_ASAP7_75t_R)
+     52.6  270.3 ^ clkbuf_0_dsp_clk/Y (BUFx12f_ASAP7_75t_R)
+     73.0  343.3 ^ clkbuf_1_0_0_dsp_clk/Y (BUFx6f_ASAP7_75t_R)
+     63.2  406.5 ^ clkbuf_2_1_0_dsp_clk/Y (BUFx12f_ASAP7_75t_R)
+     39.7  446.2 ^ clkbuf_3_4__f_dsp_clk/Y (BUFx12f_ASAP7_75t_R)
+     40.9  487.1 ^ clkbuf_leaf_9_dsp_clk/Y (BUFx12f_ASAP7_75t_R)
+     30.1  517.2 ^ u_output.u_output_gate.u_icg/GCLK (ICGx3_ASAP7_75t_SL)
+     32.1  549.3 ^ clkbuf_leaf_1__02516_/Y (BUFx6f_ASAP7_75t_R)
+      0.6  550.0 ^ u_output.chan_i[16]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     97.5  647.5 ^ u_output.chan_i[16]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     26.2  673.7 v _10885_/Y (INVx1_ASAP7_75t_R)
+     60.3  734.0 v output206/Y (HB2xp67_ASAP7_75t_R)
+     84.2  818.2 v hold3704/Y (HB3xp67_ASAP7_75t_R)
+     87.2  905.3 v hold1900/Y (HB3xp67_ASAP7_75t_R)
+     24.3  929.7 v hold2703/Y (HB1xp67_ASAP7_75t_SL)
+     36.6  966.3 v hold1901/Y (BUFx2_ASAP7_75t_SL)
+      0.8  967.1 v chan_i[16] (out)
+           967.1   data arrival time
+   
+    833.3  833.3   clock dsp_clk (rise edge)
+      0.0  833.3   clock source latency
+     20.8  854.1 ^ dsp_clk (in)
+     39.9  893.9 ^ clock_trunk_1/Y (BUFx12f_ASAP7_75t_R)
+     49.0  943.0 ^ clock_delay_common_01398/Y (BUFx4_ASAP7_75t_R)
+     41.9  984.9 ^ clock_trunk_2/Y (BUFx12f_ASAP7_75t_R)
+     39.8 1024.7 ^ clock_partition_root/Y (BUFx10_ASAP7_75t_R)
+     57.0 1081.7 ^ clock_south_1/Y (BUFx24_ASAP7_75t_R)
+     26.6 1108.3 ^ u_tree0/clock_port_buffer6851/Y (BUFx12_ASAP7_75t_L)
+     35.4 1143.8 ^ u_tree0/clkbuf_0_dsp_clk/Y (BUFx12_ASAP7_75t_L)
+     32.3 1176.1 ^ u_tree0/clkbuf_2_2_0_dsp_clk/Y (BUFx12_ASAP7_75t_L)
+     34.6 1210.7 ^ u_tree0/clkbuf_3_3_0_dsp_clk/Y (BUFx12_ASAP7_75t_L)
+     35.6 1246.2 ^ u_tree0/clkbuf_4_7__f_dsp_clk/Y (BUFx12_ASAP7_75t_L)
+     46.8 1293.0 ^ u_tree0/clkbuf_leaf_35_dsp_clk/Y (BUFx12_ASAP7_75t_L)
+     33.0 1326.0 ^ u_tree0/u_select.g_entry[117].u_entry_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
+      0.1 1326.2 ^ u_tree0/u_select.g_entry[117].value[2]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+    -27.0 1299.2   clock uncertainty
+     20.6 1319.8   clock reconvergence pessimism
+   -355.0  964.8   output external delay
+           964.8   data required time
+   -------------------------------------------------------
+           964.8   data required time
+          -967.1   data arrival time
+   -------------------------------------------------------
+            -2.3   slack (VIOLATED)
+
+The margin table and the pictures (placement and routed pictures in
+runs/, spare groups in the floorplan document) were made after the failure
+by ``make margin-table`` and the picture targets in the same clone, from
+the layouts of run 75. The spare pictures came out byte for byte as those
+drawn from the development build.
 
 7. Releases 1.0 to 1.3
 ======================
@@ -270,9 +338,8 @@ adds commits after them and rewrites none. Their builds were not repeated.
 * The margin table's stage control unit is chosen by name patterns.
 * Distances are Manhattan, and a top ``hclk`` spare flop counts as the
   nearest spare for ``dsp_clk`` flops too.
-* The placement and routed pictures in runs/ are those of release 1.3; the
-  pictures of the spare groups in the floorplan document were drawn from the
-  development build of runs 73 and 74 on an earlier machine, not from run
-  75.
+* The flat timing miss is an own check, not an item of the sign-off
+  command, which passes at both levels, so it has no row in the sign-off
+  pending list. It is listed here and in the README.
 * CI was last timed at 31.5 min on a loaded machine, over its 20 min goal;
   it has not been timed on a quiet machine since the spares were added.
