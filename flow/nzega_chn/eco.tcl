@@ -15,13 +15,46 @@ source flow/common/adders.tcl
 
 read_db $out/route.odb
 set ::clock_tree_built 1
-read_sdc $::flow_sdc
+lassign [partition_latency] latency_low latency_high latency_mean
+
+# ----------------------------------------------------------------------------
+# Channel outputs, counted as flat timing counts them
+# ----------------------------------------------------------------------------
+# The constraints count the channel outputs' 355 ps from the register
+# nearest this level's mean arrival, a top register. Flat timing counts them
+# from the register nearest the chip's mean, and the partitions hold most of
+# the chip's registers while the spine is balanced to their published
+# latency, so that register lies in a partition. It shares the clock path
+# with the output stage only up to the trunk's split, so less pessimism comes
+# back, and the outputs read about 40 ps less setup slack than at this level
+# (run 75, chan_i[16] in fast at SS: +38.1 ps here, -2.3 ps flat). Each
+# session of this stage therefore adds to the constraints a second setup
+# budget of the channel outputs from each partition's clock pin, less the
+# partition's published mean latency at the early derate, so that setup
+# repair, hold repair and the threshold voltage recovery all keep to the
+# tighter of the two. Hold keeps the constraints' own budget, and sign-off
+# reads the constraints alone.
+set channel_output_delay 355.0
+set early_derate         0.95
+
+proc read_constraints {} {
+  global channel_output_delay early_derate latency_mean
+  read_sdc $::flow_sdc
+  set budget [expr {$channel_output_delay - $early_derate * $latency_mean}]
+  foreach pin [get_pins u_tree*/dsp_clk] {
+    set_output_delay -add_delay -max $budget -clock dsp_clk -reference_pin $pin \
+      [get_ports {chan_valid chan_id[*] chan_i[*] chan_q[*]}]
+  }
+}
+
+read_constraints
 apply_partition_budgets $timing_corners {max min}
 read_wire_parasitics
 restrict_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_touch [get_cells {clock_* clkbuf_*}]
-lassign [partition_latency] latency_low latency_high latency_mean
+puts [format "eco: channel outputs also counted from the partition clock pins with %.1f ps" \
+  [expr {$channel_output_delay - $early_derate * $latency_mean}]]
 
 # Each round extracts as sign-off does, so that the clock is aimed and the
 # last repair judged on sign-off's parasitics. The constraints are read again
@@ -35,7 +68,7 @@ proc extract_corners {name} {
   foreach corner $timing_corners {
     read_spef -corner $corner $out/$name.spef
   }
-  read_sdc $::flow_sdc
+  read_constraints
   foreach corner $timing_corners {
     read_spef -corner $corner $out/$name.spef
   }
@@ -53,7 +86,7 @@ proc held_ports {} {
 
 proc restore_constraints {spef} {
   global design timing_corners
-  read_sdc $::flow_sdc
+  read_constraints
   foreach corner $timing_corners {
     read_spef -corner $corner $spef
   }
