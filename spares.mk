@@ -45,14 +45,25 @@ check-bad-spares:
 # routed build with sign-off's parasitics, one session for each mode and
 # corner. MARGIN_BUILD may name another build folder, such as a release's,
 # which is only read. The table of each level goes to MARGIN_DIR/LEVEL.rst.
+# The sessions read the hand-off's resolved constraints of each mode and
+# corner, whose port delays count from the register that sign-off's timer
+# takes as the mean. Read in the router's session, the source constraints
+# took another register of the partition, 4.2 ps earlier at SS (run 76). In
+# the build itself the resolved constraints are made first; another build
+# must hold them. The router's timer still reads port paths more strictly
+# than sign-off's: it takes the reference register's early arrival for
+# setup and gives back common path pessimism, where sign-off's timer takes
+# its late arrival (run 76, link_data[37] in fast at SS: +2.0 ps here,
+# +31.8 ps in sign-off).
 MARGIN_BUILD ?= $(BUILD)
 MARGIN_DIR   ?= $(CHECKS_DIR)/margins
 MARGIN_RUN   ?= the build in $(MARGIN_BUILD)
 MARGIN_ENV    = DATABASE=$(MARGIN_BUILD)/$$level/final.odb \
                 SPEF=$(MARGIN_BUILD)/signoff/$$level/parasitics/CORNER.spef \
+                SDC=$(MARGIN_BUILD)/$$level/sdc/MODE_CORNER.sdc \
                 TREE_LEF=$(MARGIN_BUILD)/$(TREE)/$(TREE).lef TREE_VIEW=$(MARGIN_BUILD)/$(TREE)/$(TREE)_CORNER.lib
 
-margin-table:
+margin-table: $(if $(filter $(abspath $(MARGIN_BUILD)),$(abspath $(BUILD))),sdc-$(TREE) sdc-$(TOP))
 	@status=0; for level in $(TREE) $(TOP); do \
 	  folder=$(MARGIN_DIR)/$$level; mkdir -p $$folder; rm -f $$folder/*.txt $(MARGIN_DIR)/$$level.rst; \
 	  for mode in func fast; do for corner in SS FF; do \

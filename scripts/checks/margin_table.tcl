@@ -106,7 +106,8 @@ foreach {mode grade} $grades {
 }
 set note "The table below gives the worst slack in ps of the endpoints in each unit of $level that the\
   spares serve, setup at SS and hold at FF, in mode func (1.125 GHz) and mode fast (1.2 GHz). Figures\
-  from $build, with sign-off's extracted parasitics. A unit's endpoints are its register data pins,\
+  from $build, with sign-off's extracted parasitics and the hand-off's resolved constraints. A unit's\
+  endpoints are its register data pins,\
   clock-gate enables and SRAM inputs, and the output ports that it drives. Scan inputs, scan enables\
   and scan outputs are left out of the units and counted in the last row only."
 if {$level eq "split_tree"} {

@@ -9,7 +9,7 @@ set corner   $::env(CORNER)
 set label    "margins $level $mode $corner"
 set database $::env(DATABASE)
 set spef     [string map [list CORNER $corner] $::env(SPEF)]
-set sdc      constraints/$level/$mode.sdc
+set sdc      [string map [list MODE $mode CORNER $corner] $::env(SDC)]
 set figures  $::env(FIGURES)
 
 proc fail {text} {
@@ -61,7 +61,7 @@ if {$level eq "nzega_chn"} {
 }
 
 # ----------------------------------------------------------------------------
-# Routed level with its parasitics and the mode's constraints
+# Routed level with its parasitics and the mode's resolved constraints
 # ----------------------------------------------------------------------------
 source flow/$level/settings.tcl
 source flow/common/platform.tcl
@@ -71,9 +71,10 @@ if {$level eq "nzega_chn"} {
 }
 read_db $database
 
-# The constraints measure the mean clock arrival, so the parasitics are read
-# before them, and again after them because a load set later is otherwise
-# timed wrongly.
+# The resolved constraints name sign-off's reference registers and figures,
+# so nothing is measured while they are read. The parasitics are read before
+# them, and again after them because a load set later is otherwise timed
+# wrongly.
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
