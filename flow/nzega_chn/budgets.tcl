@@ -12,20 +12,28 @@
 # The derivation takes no credit for the clock path common to the top's
 # register and the partition pin, which the timer gives (17.5 ps at SS and
 # 9.3 ps at FF on run 55), so the checks carry an allowance for it. Annotated
-# delays take the constraints' derates, and checks do not.
+# delays take the constraints' derates, and checks do not. An allowance
+# below the credit that a path really gets lets the ECO pass a pin that the
+# derivation fails: with 10 ps at FF, run 76 ended with u_tree2/link_ready
+# 0.4 ps under its minimum budget of 0 in make derive-budgets while the ECO
+# read its hold as met, since the timer gave that path about 10.5 ps. The
+# hold checks therefore take an allowance of their own, above the most
+# credit measured at FF.
 
 source flow/common/latency.tcl
 
 set budget_setup_uncertainty 27.0
 set budget_hold_uncertainty   8.0
 set budget_pessimism_credit  {SS 20.0 TT 15.0 FF 10.0}
+set budget_hold_credit        {SS 20.0 TT 15.0 FF 13.0}
 
 proc budget_sdf {corner view file sides} {
   global partition_master partition_order budget_setup_uncertainty budget_hold_uncertainty \
-    budget_pessimism_credit
+    budget_pessimism_credit budget_hold_credit
   set period [get_property [get_clocks dsp_clk] period]
   set mean   [lindex [published_latency $view $corner] 2]
   set credit [dict get $budget_pessimism_credit $corner]
+  set hold_credit [dict get $budget_hold_credit $corner]
   set budgets {}
   foreach row [published_budgets $view $::flow_mode] {
     dict set budgets [lindex $row 0] [lrange $row 1 end]
@@ -46,7 +54,7 @@ proc budget_sdf {corner view file sides} {
     lassign [dict get $budgets $base] direction high low
     if {$direction eq "input"} {
       set setup [expr {$period - $budget_setup_uncertainty - 1.05 * $mean - $high + $credit}]
-      set hold  [expr {0.95 * $mean + $low - $budget_hold_uncertainty + $credit}]
+      set hold  [expr {0.95 * $mean + $low - $budget_hold_uncertainty + $hold_credit}]
       lappend checks [format {    (SETUP %s (posedge dsp_clk) (%.2f::%.2f))} $port $setup $setup]
       if {"min" in $sides} {
         lappend checks [format {    (HOLD %s (posedge dsp_clk) (%.2f::%.2f))} $port $hold $hold]
