@@ -142,7 +142,7 @@ views-$(TREE): $(TREE_VIEWS)
 
 $(TREE_DIR)/views.stamp: $(TREE_DIR)/final.def FORCE
 	@scripts/stamp.sh $@ $(TREE_DIR)/final.odb $(TREE_SDCS) $(TREE_FLOW) $(TREE_STAGE_TCL) flow/common/latency.tcl \
-	  flow/$(TREE)/clock_pin.tcl flow/$(TREE)/views.tcl
+	  flow/common/parasitics.tcl flow/common/extract.tcl flow/$(TREE)/clock_pin.tcl flow/$(TREE)/views.tcl
 
 $(TREE_VIEWS) &: $(TREE_DIR)/views.stamp
 	printf "%-6s %8s %8s %8s %13s\n" corner min_ps max_ps mean_ps transition_ps > $(TREE_DIR)/latency.txt

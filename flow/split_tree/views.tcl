@@ -85,9 +85,12 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Parasitics of the final layout
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/views_$corner.spef
-read_spef $out/views_$corner.spef
+# Sign-off's extractor, as in the ECO: the router's own extraction put the
+# latest register 3.1 ps earlier at SS (302.7 against 299.6 ps on run 78),
+# and the top's forecast of its latest sink, which adds the published
+# latency to the partition pin's arrival, missed the clock report by 2.4 ps
+source flow/common/parasitics.tcl
+read_spef [extract_as_signoff views_$corner [lmap macro $macros { string cat $platform/lef/$macro.lef }]]
 
 # ----------------------------------------------------------------------------
 # Views
