@@ -109,6 +109,21 @@ differ, because the reference register flat timing picks lies in a
 partition and shares less of the clock path with the output registers, so
 common path pessimism removal gives it less back (runs, run 24).
 
+The same difference shows on setup. In the 1.2 GHz grade of run 75 the top
+alone read +38.1 ps on ``chan_i[16]`` at SS and flat timing -2.3 ps, with
+the reference register in ``u_tree0``. The top's ECO stage therefore gives
+the channel outputs a second setup budget in its own sessions: 355 ps less
+0.95 times the partition's published mean latency at SS, counted from each
+partition's clock pin. A partition register at the mean is that far behind
+its clock pin at the early derate, and it shares with the output stage the
+clock path that flat timing shares, so setup repair, hold repair and the
+threshold voltage recovery keep to the tighter of the two budgets. With
+the mean of 265.2 ps of run 76 the second budget was 103.1 ps, about 7 ps
+tighter than flat timing's reference in run 75; with run 80's mean of
+266.1 ps it is 102.2 ps, and flat timing in ``fast`` at SS reads +26.4 ps
+on the channel outputs. Hold keeps the constraints'
+budget, and sign-off and the hand-off read the constraints alone.
+
 The input minimum stays at 0, that is at the mean, before the chip's edge,
 which is the earlier and therefore the safer arrival for hold. A port path
 that misses hold against the edge is repaired in the layout, and the edge
@@ -269,6 +284,16 @@ Release 1.2 closes the budgets at their causes, which run 53's paths show.
   budget allows (the maxima from placement on, the minima in the ECO), so
   the top is built against the budgets that the partition is signed off
   against, and the partition's real slack is margin on top.
+* The derivation gives no credit for the clock path that the top's launch
+  register shares with the partition pin, while the timer gives it back,
+  so each annotated check carries an allowance for that credit. The hold
+  checks shared the setup checks' 10 ps at FF until run 76, whose
+  ``u_tree2/link_ready`` got about 10.5 ps of credit: the ECO read its hold
+  as met while ``make derive-budgets`` found it 0.4 ps under its minimum
+  budget of 0. The hold checks now take an allowance of their own, 13 ps
+  at FF, above the most credit measured, and the ECO pads such a pin until
+  the derivation passes (run 80: +14.6 ps at the worst
+  ``link_ready`` pin at FF).
 
 The budgets moved only where a derivation on a built top showed it, by the
 rule. The antenna maximum fell from 680 ps to 310 ps, from 301.9 ps on the

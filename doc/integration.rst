@@ -33,6 +33,21 @@ is synthesized at 1.125 GHz and is laid out and repaired in ``fast``. After
 its ECO every SLVT data cell with more than 8 ps of slack is swapped to its
 LVT twin to recover power.
 
+Release 1.4 is built from commit dc3db12, and its release run is run 80,
+from a clean clone of that commit beside the project's locked files. It
+adds spare cells to the base of both levels (section 13), drives the
+revision field of the ID register from kept tie cells, and changes the
+layouts of the top: the partition's timing views now take sign-off's
+extraction and publish 211.4 to 302.7 ps at SS, 156.6 to 231.0 ps at TT
+and 124.8 to 189.5 ps at FF, and the top was built again against them.
+Sign-off passes on run 80 at both levels in all three modes, and so do
+every own check of ``make signoff``, ``make derive-budgets``, the 34
+hand-off checks, ``make check-handoff-bad``, ``make check-bad-inputs``,
+``make equiv-routed`` and the base comparison. Nzega-CHN release 1.4
+gives run 80's figures. The figures of sections 2 to 12 below remain those
+of release 1.3's run 71 unless the text names run 80; where they differ,
+the release 1.4 record holds the current ones.
+
 Release 1.3 is built from commit 9e8b87d, and its release run is run 71,
 which builds both levels from a clean clone of that commit placed beside
 the project's locked files. The figures of this document come from run 71
@@ -1048,12 +1063,10 @@ own check of ``make signoff`` or a hand-off check of run 71, and
   to the cells' pins and extracts no device, and at the top it traces the
   partitions and SRAMs to their pins only. On run 71 it found no short and
   no open at either level.
-* ``make equiv-routed`` takes the routed netlists that ``make handoff``
-  writes and does not build them. On run 71 it ran beside the hand-off and
-  reached the top before the top's netlist was written, so both top proofs
-  failed as unable to run while the partition's passed. Run again on the
-  same build after the hand-off, all four proofs passed (section 12.1). It
-  must therefore run after ``make handoff``.
+* On run 71 ``make equiv-routed`` ran beside the hand-off and reached the
+  top before the top's netlist was written, so both top proofs failed as
+  unable to run. Since release 1.4 it builds the hand-off netlists that it
+  reads, and on run 80 all four proofs passed.
 * ``make equiv-routed`` proves the routed netlists against references that
   the synthesis tool writes, the same tool that built the netlists, and the
   top's proofs run with the checker's glitch rule on clocks and resets off.
@@ -1364,9 +1377,10 @@ sign-off command judges its layout as it judges any layout, and its routing
 and LVS checks read the new metal over the whole die. The project's own
 comparison, ``make check-base BASE_BUILD=folder``, compares every base
 layer of each level's final GDS by XOR, and the DEF instance list, with the
-base build in that folder, and fails on any difference. It has not yet
-been run on the release run of this base (Nzega-CHN release 1.4, section
-8). A
+base build in that folder, and fails on any difference. On the release run
+of this base (run 80) it found no difference at either level against run
+81, a second layout run of the same commit (Nzega-CHN release 1.4,
+section 9). A
 change is planned against the setup and hold margins of the units that the
 spares serve, which the release record gives per level, unit and grade. A
 change that a grade's margin cannot carry needs a new base.
