@@ -29,7 +29,10 @@ its sign-off rows the real views' figures. Run
 48's top stopped with the machine before its figures were kept, and only
 its failed electrical check was read; run 46's figures were not kept.
 Run 72 stopped at the clock tree, whose depth and latency rejected it
-(Nzega-CHN release 1.4, section 2). From run 61 on, WNS and TNS are those of mode ``fast`` (the 1.2 GHz grade)
+(Nzega-CHN release 1.4, section 2). Runs 77, 79 and 81 built only the
+layouts of the commits of runs 76, 78 and 80 again, for the base
+comparison. Their partitions were built and compared too, and only their
+tops' ECO rows are listed. From run 61 on, WNS and TNS are those of mode ``fast`` (the 1.2 GHz grade)
 at SS, and the sign-off rows of runs 61 to 70 come from the sign-off
 command's timing checks alone.
 
@@ -161,6 +164,18 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 74    nzega_chn   uncommitted   sign-off    +2.5       0.0       +11.3       n/a    0          1920
 75    split_tree  6c77006       sign-off    +12.1      0.0       +8.1        0      0          7792
 75    nzega_chn   6c77006       sign-off    +2.5       0.0       +11.3       0      0          1920
+76    split_tree  683cd48       sign-off    +12.1      0.0       +8.1        n/a    0          7792
+76    nzega_chn   683cd48       ECO         +6.2       0.0       +0.0        0      0          1920
+76    nzega_chn   683cd48       sign-off    +5.4       0.0       +6.8        n/a    0          1920
+77    nzega_chn   683cd48       ECO         +6.2       0.0       +0.0        0      0          1920
+78    split_tree  a4b1573       sign-off    +12.1      0.0       +8.1        n/a    0          7792
+78    nzega_chn   a4b1573       ECO         +3.6       0.0       +7.1        0      0          1923
+78    nzega_chn   a4b1573       sign-off    +3.7       0.0       +11.3       n/a    0          1923
+79    nzega_chn   a4b1573       ECO         +3.6       0.0       +7.1        0      0          1923
+80    split_tree  dc3db12       sign-off    +12.1      0.0       +8.1        n/a    0          7792
+80    nzega_chn   dc3db12       ECO         +7.3       0.0       +8.5        0      0          1946
+80    nzega_chn   dc3db12       sign-off    +6.8       0.0       +10.5       n/a    0          1946
+81    nzega_chn   dc3db12       ECO         +7.3       0.0       +8.5        0      0          1946
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -220,7 +235,11 @@ The records below give the cause and the fix of each deciding run.
 * Run 61, the layouts of release 1.2 timed in the 1.2 GHz grade, with the
   failing endpoints by path class (``speed_grade_trial.rst``), and runs 62
   onwards, the closure of that grade (``release-1.3.rst``)
-* Runs 72 to 75, spare cell groups in the base of both levels: the spare
+* Runs 72 to 81, spare cell groups in the base of both levels: the spare
   flops kept off the partition's tree while it is built, the top's ECO with
-  a last round that only repairs, and the release run with its flat timing
-  miss (``release-1.4.rst``)
+  a last round that only repairs, the first release run with its flat
+  timing miss, the channel outputs counted as flat timing counts them, the
+  partition pins' hold allowance, the partition's views on sign-off's
+  extraction, the release run 80 and the second layout runs of the base
+  comparison (Nzega-CHN release 1.4: spare cells in the base, runs 72 to
+  81)
