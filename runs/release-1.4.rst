@@ -298,6 +298,10 @@ partition pins now ask for more (section 5). The output rate of 1,000
 samples per kcycle and the outlines (26,270 and 127,129 um2) are
 unchanged, sign-off goals.
 
+The path of least setup slack of each level in ``fast`` at SS, as
+sign-off's timing report gives it, is copied in Nzega-CHN run 80: worst
+setup paths in ``fast`` at SS (``runs/signoff_run80_excerpt.rst``).
+
 The spares' own check read the final layouts of run 80:
 
 ::

@@ -242,4 +242,5 @@ The records below give the cause and the fix of each deciding run.
   partition pins' hold allowance, the partition's views on sign-off's
   extraction, the release run 80 and the second layout runs of the base
   comparison (Nzega-CHN release 1.4: spare cells in the base, runs 72 to
-  81)
+  81), with the worst setup paths of run 80 from sign-off's reports
+  (Nzega-CHN run 80: worst setup paths in ``fast`` at SS)
