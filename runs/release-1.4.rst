@@ -512,10 +512,9 @@ Releases 1.0 to 1.3 keep their tags on their release commits; this work
 adds commits after them and rewrites none. Their builds were not repeated.
 CI (``.ci/run``) passed on commit 4abc5b0, which adds this record, from a
 fresh clone with an empty ``HOME``, in 8 min 14 s on an otherwise idle
-machine, within its 20 min. Release 1.4 is tagged v1.4 on the commit
-that adds this paragraph, whose
-layouts are those of commit dc3db12: the commits after it change only
-documents and records.
+machine, within its 20 min. Release 1.4 is tagged v1.4 on the last
+commit of its records. Its layouts are those of commit dc3db12, and the
+commits after dc3db12 change only documents and records.
 
 12. Open items and weaknesses
 =============================
