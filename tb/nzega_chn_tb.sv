@@ -669,7 +669,9 @@ module nzega_chn_tb;
     if (held_valid && !(chan_valid && {chan_id, chan_i, chan_q} == held_word) && dsp_rst_n) begin
       fail("output changed while chan_ready was low");
     end
-    held_valid = chan_valid && !chan_ready && dsp_rst_n;
+    // The reset clears a held sample from the second edge after dsp_rst_n
+    // falls, also after a pulse that has already ended
+    held_valid = chan_valid && !chan_ready && dsp_rst_n && cycle > reset_from + 2;
     held_word  = {chan_id, chan_i, chan_q};
     if (chan_valid && chan_ready && dsp_rst_n) begin
       if (verbose) $display("%0.3f ns cycle %0d: out ch %0d %h", $realtime, cycle + 1, chan_id,
@@ -2022,6 +2024,157 @@ module nzega_chn_tb;
   endtask
 
   // ==========================================================================
+  // Reset races of the crossing and the counters
+  // ==========================================================================
+
+  // Rising hclk edges lie at 1.62 ns + k 2.5 ns
+  function automatic int hclk_edges_between(input realtime from, input realtime to);
+    return int'($floor((to - 1.62) / 2.5 + 0.01)) - int'($floor((from - 1.62) / 2.5 + 0.01));
+  endfunction
+
+  function automatic real hclk_distance(input realtime t);
+    real phase;
+    phase = (t - 1.62) - 2.5 * $floor((t - 1.62) / 2.5);
+    return phase < 1.25 ? phase : 2.5 - phase;
+  endfunction
+
+  // Asynchronous reset changes stay clear of the hclk edges
+  task automatic away_from_hclk();
+    if (hclk_distance($realtime) < 0.06) #0.12;
+  endtask
+
+  task automatic clear_dsp_domain();
+    antenna_mode = ANT_OFF;
+    wait_cycles(4);
+    dsp_reset_pulse(4.0);
+    wait_dsp_alive();
+  endtask
+
+  // A select-map access pending when dsp_rst_n falls ends with ERROR. The
+  // hclk end sees the fall at the first hclk edge after it, so only an OKAY
+  // decided at that edge may still complete, at the second.
+  task automatic pending_access_at_fall();
+    int okay_late;
+    int error_count;
+    okay_late   = 0;
+    error_count = 0;
+    for (int n = 0; n < 36; n++) begin
+      logic [31:0] rdata;
+      int          resp;
+      int          address_mark;
+      logic [15:0] addr;
+      realtime     fall;
+      realtime     done;
+      addr = 16'h1000 + 16'(16'h400 * (n % 4)) + 16'(4 * (n + 2));
+      address_mark = address_count;
+      fork
+        begin
+          ahb(addr, n % 3 == 0, 32'h40 | 32'(n), 3'd2, NONSEQ, rdata, resp);
+          done = $realtime;
+        end
+        begin
+          wait (address_count > address_mark);
+          repeat (5 + n % 12) @(posedge dsp_clk);
+          #(0.2 + 0.05 * (n / 12));
+          away_from_hclk();
+          fall = $realtime;
+          dsp_rst_n = 1'b0;
+          wait_cycles(5);
+          #0.3;
+          away_from_hclk();
+          dsp_rst_n = 1'b1;
+        end
+      join
+      if (resp == ERROR) error_count++;
+      if (resp == OKAY && done > fall && hclk_edges_between(fall, done) >= 3) begin
+        okay_late++;
+        $display("access to %h pending at dsp_rst_n fall (%0.3f ns) ended OKAY at hclk edge %0d after it",
+                 addr, fall, hclk_edges_between(fall, done));
+      end
+      wait_dsp_alive();
+    end
+    if (error_count < 10) fail($sformatf("only %0d accesses ended with ERROR at a dsp_rst_n fall", error_count));
+    if (okay_late != 0) begin
+      fail($sformatf("%0d accesses pending when dsp_rst_n fell ended with OKAY two or more hclk edges after the hclk end saw it",
+                     okay_late));
+    end
+  endtask
+
+  // A select write pending at a dsp_rst_n pulse shorter than a cycle is
+  // never applied after the release
+  task automatic select_write_across_pulse();
+    int stale;
+    stale = 0;
+    for (int n = 0; n < 42; n++) begin
+      logic [31:0] rdata;
+      int          resp;
+      int          address_mark;
+      logic [15:0] addr;
+      addr = 16'h1000 + 16'(16'h400 * (n % 4)) + 16'(4 * (40 + n));
+      address_mark = address_count;
+      fork
+        ahb(addr, 1'b1, 32'h40 | 32'(n), 3'd2, NONSEQ, rdata, resp);
+        begin
+          wait (address_count > address_mark);
+          repeat (1 + n % 7) @(posedge dsp_clk);
+          #(0.15 + 0.05 * (n / 7));
+          away_from_hclk();
+          dsp_rst_n = 1'b0;
+          #(0.1 + 0.15 * (n % 4));
+          away_from_hclk();
+          dsp_rst_n = 1'b1;
+        end
+      join
+      wait_dsp_alive();
+      read_value(addr, rdata);
+      if (rdata != 32'd0) begin
+        stale++;
+        $display("select write to %h pending at a short dsp_rst_n pulse ended %0d; the entry reads %h after the release",
+                 addr, resp, rdata);
+        write_expect(addr, 32'd0, OKAY);
+      end
+    end
+    if (stale != 0) begin
+      fail($sformatf("%0d select writes pending at a short dsp_rst_n pulse were applied after the release", stale));
+    end
+  endtask
+
+  // The counters are clear at the release of a short dsp_rst_n pulse that
+  // comes while every partition counts drops, slips and link stalls
+  task automatic counters_after_short_pulse();
+    logic [31:0] zero [4];
+    for (int p = 0; p < 4; p++) zero[p] = 32'd0;
+    // chan_ready stays low, so no sample reaches the scoreboard
+    load_plan("mixed");
+    ready_mode = READY_LOW;
+    for (int n = 0; n < 8; n++) begin
+      apply_config(1'b1);
+      start_streams();
+      wait_cycles(400);
+      antenna_mode = ANT_OFF;
+      wait_cycles(20 + n);
+      #(0.15 + 0.04 * n);
+      away_from_hclk();
+      dsp_rst_n = 1'b0;
+      #(n == 7 ? 0.9 : 0.1 + 0.07 * n);
+      away_from_hclk();
+      dsp_rst_n = 1'b1;
+      wait_dsp_alive();
+      expect_counters(zero, zero, zero);
+    end
+    clear_dsp_domain();
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic run_reset_races();
+    clear_dsp_domain();
+    pending_access_at_fall();
+    clear_dsp_domain();
+    select_write_across_pulse();
+    counters_after_short_pulse();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2088,6 +2241,7 @@ module nzega_chn_tb;
       "dsp_reset": begin
         run_dsp_reset();
         run_deep();
+        run_reset_races();
       end
       "hclk_reset":   run_hclk_reset();
       "freq_collide": run_freq_collide();
