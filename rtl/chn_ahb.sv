@@ -23,8 +23,10 @@ module chn_ahb
   output logic [31:0] hrdata,
   output logic        hresp,
 
-  // DSP domain reset, seen here through a synchronizer
+  // DSP domain reset and the crossing's opening after it
   input  logic        dsp_rst_n,
+  input  logic        crossing_open,
+  output logic        reset_confirm,
 
   // Crossing
   output logic        request,
@@ -60,7 +62,6 @@ module chn_ahb
   // ==========================================================================
 
   logic ack_sync;
-  logic dsp_alive;
 
   sync_2ff u_ack_sync (
     .clk (hclk),
@@ -68,20 +69,32 @@ module chn_ahb
     .q   (ack_sync)
   );
 
+  // The view of the DSP domain falls with dsp_rst_n itself and rises only
+  // after the DSP end has opened the crossing again
+  logic dsp_out_of_reset;
+  logic crossing_opened;
+
   reset_sync u_dsp_reset_sync (
     .clk    (hclk),
     .arst_n (dsp_rst_n),
     .bypass (test_mode),
-    .rst_n  (dsp_alive)
+    .rst_n  (dsp_out_of_reset)
   );
 
-  // The synchronizer asserts asynchronously, so its output is registered once
+  reset_sync u_crossing_open_sync (
+    .clk    (hclk),
+    .arst_n (crossing_open),
+    .bypass (test_mode),
+    .rst_n  (crossing_opened)
+  );
+
+  // The synchronizers assert asynchronously, so the view is registered once
   // more and the response flops below all see the DSP reset on the same edge.
   // It has no hclk reset, so that an access right after hresetn sees it.
   logic dsp_running;
 
   always_ff @(posedge hclk) begin
-    dsp_running <= dsp_alive;
+    dsp_running <= dsp_out_of_reset & crossing_opened;
   end
 
   // ==========================================================================
@@ -133,9 +146,11 @@ module chn_ahb
   logic        read_clk;
   logic        read_load;
 
-  // A pending access ends on the acknowledge, or with ERROR once the DSP domain is in reset
-  assign finish  = pending & request & ack_sync;
-  assign abandon = pending & ~finish & ~dsp_running;
+  // A pending access ends on the acknowledge, or with ERROR once the DSP
+  // domain is in reset. The reset wins over an acknowledge of the same edge,
+  // because the reset may already have cleared what was acknowledged.
+  assign finish  = pending & request & ack_sync & dsp_running;
+  assign abandon = pending & ~dsp_running;
 
   // Set once the synchronized acknowledge has read low in the last cycle
   always_ff @(posedge hclk) begin
@@ -194,6 +209,14 @@ module chn_ahb
         end
       end
     end
+  end
+
+  // Reset handshake. Once this end sees the DSP domain in reset with no
+  // request raised, it confirms, and the DSP end opens the crossing only after
+  // that. A request raised before the reset was seen here is then never
+  // taken, whatever the pulse length and the phase of the clocks.
+  always_ff @(posedge hclk) begin
+    reset_confirm <= ~dsp_running & ~request;
   end
 
   // ==========================================================================

@@ -33,12 +33,25 @@ module chn_counters (
   logic            clear_held;
   logic [3:0]      clear_index;
 
+  // The partitions enter reset a cycle after the top, so their last events
+  // arrive while the reset is low. They are cleared here, not counted after
+  // the release.
   always_ff @(posedge clk) begin
-    drop_events  <= stat_drop;
-    slip_events  <= stat_slip;
-    stall_events <= link_stall;
-    clear_held   <= clear;
-    clear_index  <= index;
+    if (!rst_n) begin
+      drop_events  <= '0;
+      slip_events  <= '0;
+      stall_events <= '0;
+      clear_held   <= 1'b0;
+    end else begin
+      drop_events  <= stat_drop;
+      slip_events  <= stat_slip;
+      stall_events <= link_stall;
+      clear_held   <= clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_index <= index;
   end
 
   // Counter k serves kind k div 4 + 1 and partition k mod 4

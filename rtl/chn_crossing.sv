@@ -11,6 +11,7 @@ module chn_crossing (
 
   // Request from the hclk domain, held there until acknowledged
   input  logic            hresetn,
+  input  logic            crossing_open,
   input  logic            request,
   input  logic            command_counter,
   input  logic            command_select,
@@ -99,8 +100,9 @@ module chn_crossing (
   logic [1:0] x_part;
 
   // Only a request that rises after a low one is taken, so none is applied
-  // twice. A low seen during an hclk reset does not count, so a request left
-  // high across that reset is never taken after it.
+  // twice. A low seen during an hclk reset, or before the crossing has opened
+  // after a DSP reset, does not count, so a request left high across either
+  // reset is never taken after it.
   assign start  = request_sync & armed & ~busy & hclk_running;
   assign active = busy & hclk_running;
 
@@ -156,7 +158,7 @@ module chn_crossing (
       cfg_valid <= '0;
       if (!hclk_running) begin
         armed <= 1'b0;
-      end else if (!request_sync) begin
+      end else if (!request_sync && crossing_open) begin
         armed <= 1'b1;
       end
       if (!hclk_running || !request_sync) begin

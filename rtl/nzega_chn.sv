@@ -69,6 +69,22 @@ module nzega_chn (
     rst_n <= dsp_reset_sync;
   end
 
+  // Software crossing, opened with the reset register or, when the hclk end
+  // confirms the reset later, at its confirmation
+  logic reset_confirm;
+  logic reset_confirm_sync;
+  logic crossing_open;
+
+  sync_2ff u_confirm_sync (
+    .clk (dsp_clk),
+    .d   (reset_confirm),
+    .q   (reset_confirm_sync)
+  );
+
+  always_ff @(posedge dsp_clk) begin
+    crossing_open <= dsp_reset_sync & (crossing_open | reset_confirm_sync);
+  end
+
   // ==========================================================================
   // Partitions
   // ==========================================================================
@@ -382,7 +398,9 @@ module nzega_chn (
     .hreadyout       (hreadyout),
     .hrdata          (hrdata),
     .hresp           (hresp),
-    .dsp_rst_n       (rst_n),
+    .dsp_rst_n       (dsp_rst_n),
+    .crossing_open   (crossing_open),
+    .reset_confirm   (reset_confirm),
     .request         (request),
     .command_counter (command_counter),
     .command_select  (command_select),
@@ -403,6 +421,7 @@ module nzega_chn (
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .hresetn         (hresetn),
+    .crossing_open   (crossing_open),
     .request         (request),
     .command_counter (command_counter),
     .command_select  (command_select),

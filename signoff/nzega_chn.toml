@@ -103,6 +103,11 @@ reason = "request level of the four-phase handshake, hclk to dsp_clk, into u_cro
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ahb.reset_confirm"]
+reason = "the hclk end's confirmation that it sees the dsp_clk reset with no request raised, hclk to dsp_clk, into u_confirm_sync"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_crossing.acknowledge"]
 reason = "acknowledge level of the four-phase handshake, dsp_clk to hclk, into u_ahb.u_ack_sync"
 
@@ -127,7 +132,7 @@ reason = "read data and error held in dsp_clk flops until the request falls; the
 scheme = "reset"
 from = ["dsp_rst_n"]
 modes = ["func", "fast"]
-reason = "asynchronous chip reset into the dsp_clk reset synchronizer u_dsp_reset_sync"
+reason = "asynchronous chip reset into the reset synchronizers u_dsp_reset_sync on dsp_clk and u_ahb.u_dsp_reset_sync on hclk"
 
 # hresetn is a synchronous reset in its own domain, timed by its port budget,
 # so only its path into the dsp_clk domain is a crossing
@@ -140,15 +145,15 @@ reason = "AHB reset seen by the dsp_clk domain through u_crossing.u_hclk_reset_s
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n"]
+from = ["crossing_open"]
 modes = ["func", "fast"]
-reason = "dsp_clk reset register seen by the hclk domain through u_ahb.u_dsp_reset_sync"
+reason = "the dsp_clk end's open register, which follows the reset register, seen by the hclk domain through u_ahb.u_crossing_open_sync"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
+from = ["crossing_open"]
 modes = ["shift"]
-reason = "test_mode bypasses u_ahb.u_dsp_reset_sync so that the tester controls the reset; the reset register is held released while the chains shift"
+reason = "test_mode bypasses u_ahb.u_crossing_open_sync so that the tester controls the reset; the open register is held while the chains shift"
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -177,14 +177,20 @@ set dsp_held [get_cells {u_crossing.acknowledge* u_crossing.ack_error* u_crossin
 set_max_delay $dsp_period -ignore_clock_latency -from $dsp_held -to [get_clocks hclk]
 set_false_path -hold -from $dsp_held -to [get_clocks hclk]
 
+# The hclk end's confirmation of a dsp_clk reset enters a two-flop
+# synchronizer. Same bound, and no hold check.
+set_max_delay $dsp_period -ignore_clock_latency -from [get_cells u_ahb.reset_confirm*] -to [get_clocks dsp_clk]
+set_false_path -hold -from [get_cells u_ahb.reset_confirm*] -to [get_clocks dsp_clk]
+
 # Each domain's reset reaches the other only at the asynchronous clear of a
 # reset synchronizer there, which releases after two cycles of its own clock.
-# The clear path is bounded by one dsp_clk period and has no removal check.
-# hresetn's bound adds its port budget, which the path counts from.
+# On the dsp_clk side that is the crossing's open register. The clear path is
+# bounded by one dsp_clk period and has no removal check. hresetn's bound
+# adds its port budget, which the path counts from.
 set_max_delay [expr {$ahb_budget + $dsp_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks dsp_clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks dsp_clk]
-set_max_delay $dsp_period -ignore_clock_latency -from [get_cells rst_n*] -to [get_clocks hclk]
-set_false_path -hold -from [get_cells rst_n*] -to [get_clocks hclk]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_cells crossing_open*] -to [get_clocks hclk]
+set_false_path -hold -from [get_cells crossing_open*] -to [get_clocks hclk]
 
 # ----------------------------------------------------------------------------
 # Scan lockup latches

@@ -122,6 +122,10 @@ set dsp_held [get_cells {u_crossing.acknowledge* u_crossing.ack_error* u_crossin
 set_max_delay $shift_period -ignore_clock_latency -from $dsp_held -to [get_clocks hclk]
 set_false_path -hold -from $dsp_held -to [get_clocks hclk]
 
-# The reset register into the hclk reset synchronizer's clear, for the same reason
-set_max_delay $shift_period -ignore_clock_latency -from [get_cells rst_n*] -to [get_clocks hclk]
-set_false_path -hold -from [get_cells rst_n*] -to [get_clocks hclk]
+# The hclk end's reset confirmation into its dsp_clk synchronizer, and the
+# crossing's open register into the hclk reset synchronizer's clear, for the
+# same reason
+set_max_delay $shift_period -ignore_clock_latency -from [get_cells u_ahb.reset_confirm*] -to [get_clocks dsp_clk]
+set_false_path -hold -from [get_cells u_ahb.reset_confirm*] -to [get_clocks dsp_clk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_cells crossing_open*] -to [get_clocks hclk]
+set_false_path -hold -from [get_cells crossing_open*] -to [get_clocks hclk]
