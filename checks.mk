@@ -102,10 +102,12 @@ FLAT_TREE_SPEF    ?= $(if $(wildcard $(BUILD)/signoff/$(TREE)/parasitics/SS.spef
 FLAT_DIR          ?= $(CHECKS_DIR)/flat
 TREE_VIEW         ?= $(TREE_DIR)/$(TREE)_CORNER.lib
 LATENCY_FILE      ?= $(TREE_DIR)/latency.txt
+FLAT_MACRO_SDC    ?= constraints/$(TOP)/flat_macros.sdc
 FLAT_RUNS         := func_SS func_FF fast_SS fast_FF shift_SS shift_FF
 CLOCK_RUNS        := func_SS func_TT func_FF shift_SS shift_FF
 FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) TREE_NETLIST=$(FLAT_TREE_NETLIST) \
-           TOP_SPEF=$(FLAT_TOP_SPEF) TREE_SPEF=$(FLAT_TREE_SPEF) REPORT_DIR=$(FLAT_DIR)
+           TOP_SPEF=$(FLAT_TOP_SPEF) TREE_SPEF=$(FLAT_TREE_SPEF) REPORT_DIR=$(FLAT_DIR) \
+           FLAT_MACRO_SDC=$(FLAT_MACRO_SDC)
 FLAT_SESSION = $(LAYOUT) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 check-flat: $(FLAT_TOP_NETLIST) $(FLAT_TREE_NETLIST)
@@ -544,6 +546,23 @@ check-bad-clocks: $(call level_netlist,$(TOP)) $(call level_netlist,$(TREE))
 	test "$$(grep -c '^FAIL .* pin transition u_tree[0-3]: delivered .* over the published 5.0 ps' $(BAD)/flat_transition.txt)" -eq 20
 	test "$$(grep -c '^FAIL .* published transition' $(BAD)/flat_transition.txt)" -eq 5
 	! grep -q "^FAIL .* latency match" $(BAD)/flat_transition.txt
+
+	@# Clock report: the write clock of one register file tied low in the
+	@# top's netlist, so one SRAM clock pin has no dsp_clk arrival
+	sed -E "0,/\.wclk\([^()]*\)/s//.wclk(1'b0)/" $(FLAT_TOP_NETLIST) > $(BAD)/wclk_tied.v
+	! cmp -s $(FLAT_TOP_NETLIST) $(BAD)/wclk_tied.v
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clocks \
+	  FLAT_TOP_NETLIST=$(BAD)/wclk_tied.v FLAT_DIR=$(BAD)/flat_wclk > $(BAD)/flat_wclk.txt 2>&1
+	grep "^FAIL" $(BAD)/flat_wclk.txt
+	test "$$(grep -c '^FAIL .* cannot measure: 35 SRAM clock pins on dsp_clk, against 36 clock pins' $(BAD)/flat_wclk.txt)" -eq $(words $(CLOCK_RUNS))
+
+	@# Flat timing: the SRAM derates of the top's constraints alone, which
+	@# leave the partitions' 64x256 SRAMs at 5%
+	printf "" > $(BAD)/no_macro_derates.sdc
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat \
+	  FLAT_MACRO_SDC=$(BAD)/no_macro_derates.sdc FLAT_DIR=$(BAD)/flat_derates > $(BAD)/flat_derates.txt 2>&1
+	grep "^FAIL" $(BAD)/flat_derates.txt
+	test "$$(grep -c '^FAIL flat .*: SRAM arcs below the 10% derate of a typical-only view: fakeram7_64x256 late 1.050, early 0.950$$' $(BAD)/flat_derates.txt)" -eq $(words $(FLAT_RUNS))
 	@echo "bad inputs: flat timing and the clock report fail on every bad input"
 
 # ----------------------------------------------------------------------------

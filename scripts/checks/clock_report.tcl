@@ -94,18 +94,44 @@ if {[llength $unclocked]} {
   cannot_measure "[llength $unclocked] register clock pins reached by no clock, first [lindex $unclocked 0]"
 }
 
+# Every clock pin of each SRAM, as its Liberty marks them. The register
+# query gives only the read clock of a register file, whose write clock has
+# checks but no output arc.
 set srams [get_cells -hierarchical -filter "ref_name =~ fake*"]
-set sram_count [llength $srams]
-if {$sram_count == 0} {
+if {![llength $srams]} {
   cannot_measure "no SRAM in the design"
+}
+set sram_pins {}
+set liberty_pin_count 0
+foreach sram $srams {
+  set cell [get_property $sram ref_name]
+  set lib_clocks [get_lib_pins -quiet */$cell/* -filter "is_clock==1"]
+  if {![llength $lib_clocks]} {
+    cannot_measure "no clock pin in the Liberty of $cell"
+  }
+  incr liberty_pin_count [llength [lsort -unique [lmap pin $lib_clocks {get_name $pin}]]]
+  foreach pin [get_pins -quiet [get_full_name $sram]/* -filter "is_clock==1"] {
+    lappend sram_pins $pin
+  }
 }
 
 set groups     [dict create]
 set sram_rows  {}
 set sinks      {}
+set register_pins {}
 foreach pin [all_registers -clock dsp_clk -clock_pins] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {![string match fake* $cell]} {
+    lappend register_pins $pin
+  }
+}
+foreach pin [concat $register_pins $sram_pins] {
   set name [get_full_name $pin]
   set cell [get_property [get_property $pin instance] ref_name]
+  set kind [expr {[string match fake* $cell] ? "sram" : "flop"}]
+  if {$kind eq "sram" && "dsp_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    continue
+  }
   set times [arrival $pin]
   if {![llength $times]} {
     cannot_measure "no dsp_clk arrival at $name"
@@ -115,16 +141,16 @@ foreach pin [all_registers -clock dsp_clk -clock_pins] {
   } else {
     set group spine
   }
-  set kind [expr {[string match fake* $cell] ? "sram" : "flop"}]
   dict lappend groups $group [list {*}$times $kind]
   if {$kind eq "sram"} {
     lappend sram_rows [list $name $group $cell {*}$times]
   }
   lappend sinks [list {*}$times $name]
 }
-if {[llength $sram_rows] != $sram_count} {
-  cannot_measure "[llength $sram_rows] SRAM clock pins on dsp_clk, against $sram_count SRAMs"
+if {[llength $sram_rows] != $liberty_pin_count} {
+  cannot_measure "[llength $sram_rows] SRAM clock pins on dsp_clk, against $liberty_pin_count clock pins in the SRAMs' Liberty"
 }
+set sram_count [llength $sram_rows]
 foreach group {u_tree0 u_tree1 u_tree2 u_tree3 spine} {
   if {![dict exists $groups $group]} {
     cannot_measure "no dsp_clk sink in $group"

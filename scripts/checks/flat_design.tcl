@@ -14,11 +14,12 @@ set tree_netlist $::env(TREE_NETLIST)
 set top_spef     [string map [list CORNER $corner] $::env(TOP_SPEF)]
 set tree_spef    [string map [list CORNER $corner] $::env(TREE_SPEF)]
 set sdc          constraints/nzega_chn/$mode.sdc
+set macro_sdc    [expr {[info exists ::env(FLAT_MACRO_SDC)] ? $::env(FLAT_MACRO_SDC) : "constraints/nzega_chn/flat_macros.sdc"}]
 
 if {![info exists label]} {
   set label "flat $mode $corner"
 }
-foreach file [list $top_netlist $tree_netlist $top_spef $tree_spef $sdc] {
+foreach file [list $top_netlist $tree_netlist $top_spef $tree_spef $sdc $macro_sdc] {
   if {![file exists $file]} {
     puts "FAIL $label: cannot run, missing $file"
     exit 1
@@ -41,7 +42,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 
-# The SRAMs have a single typical view, derated by the constraints
+# The SRAMs have a single typical view, derated below
 foreach macro {fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64 fakeram7_64x28 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
 }
@@ -61,8 +62,10 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# The constraints see the built tree. The parasitics are read again after
-# them, because a load set later is otherwise timed wrongly.
+# The constraints see the built tree. The top's name only the spine's SRAMs,
+# so the derates of every SRAM follow them. The parasitics are read again
+# after them, because a load set later is otherwise timed wrongly.
 set ::clock_tree_built 1
 read_sdc $sdc
+read_sdc $macro_sdc
 read_parasitics

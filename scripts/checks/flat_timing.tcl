@@ -76,6 +76,75 @@ if {$listed != $unannotated} {
 set kind_text [join [lmap {kind count} $kinds { string cat "$count $kind" }] ", "]
 
 # ----------------------------------------------------------------------------
+# SRAM derates
+# ----------------------------------------------------------------------------
+# Every SRAM has a typical view only, so its arcs must carry 10% each way.
+# The clock-to-output arc on the worst path of each SRAM type is compared
+# with its delay before derating.
+proc underated_rise_delay {from to side} {
+  with_output_to_variable text {
+    report_dcalc -from $from -to $to -$side -digits 5
+  }
+  set arc_seen 0
+  foreach line [split $text \n] {
+    if {[regexp {^\S+ \^ -> \S+ \^$} [string trim $line]]} {
+      set arc_seen 1
+    } elseif {$arc_seen && [regexp {^Delay = ([-0-9.e]+)} [string trim $line] -> delay]} {
+      return $delay
+    }
+  }
+  return {}
+}
+
+proc arc_derate {cell side} {
+  set outputs [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == $cell"] \
+    -filter "direction == output"]
+  if {![llength $outputs]} {
+    return "no output pin"
+  }
+  set path [lindex [find_timing_paths -path_delay $side -rise_through $outputs -sort_by_slack] 0]
+  if {$path eq ""} {
+    return "no $side path"
+  }
+  set output [get_property [lindex [get_property $path points] 0] pin]
+  set edges [get_timing_edges -to $output]
+  if {[llength $edges] != 1} {
+    return "[llength $edges] arcs into [get_full_name $output]"
+  }
+  set clock_pin [get_property [lindex $edges 0] from_pin]
+  set clock_arrival [get_property $clock_pin [expr {$side eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]
+  set delay [underated_rise_delay $clock_pin $output $side]
+  if {![string is double -strict $clock_arrival] || ![string is double -strict $delay] || $delay <= 0} {
+    return "no delay at [get_full_name $output]"
+  }
+  set arc [expr {[get_property [lindex [get_property $path points] 0] arrival] - $clock_arrival}]
+  return [expr {$arc / $delay}]
+}
+
+set derate_misses {}
+set derate_text {}
+foreach cell [lsort -unique [lmap sram [get_cells -hierarchical -filter "ref_name =~ fake*"] {get_property $sram ref_name}]] {
+  set late  [arc_derate $cell max]
+  set early [arc_derate $cell min]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    puts "FAIL $label: cannot run, SRAM derate of $cell not measured: $late, $early"
+    exit 1
+  }
+  lappend derate_text [format "%s %.3f/%.3f" $cell $late $early]
+  if {$late < 1.0995 || $early > 0.9005} {
+    lappend derate_misses [format "%s late %.3f, early %.3f" $cell $late $early]
+  }
+}
+if {![llength $derate_text]} {
+  puts "FAIL $label: cannot run, no SRAM in the design"
+  exit 1
+}
+if {[llength $derate_misses]} {
+  puts "FAIL $label: SRAM arcs below the 10% derate of a typical-only view: [join $derate_misses {; }]"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
 file mkdir $report_dir
@@ -115,8 +184,8 @@ puts [join $excerpt \n]
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-set figures [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d drivers without parasitics (%s), %d partly" \
-  $setup $tns $hold $unannotated [expr {$kind_text eq "" ? "none" : $kind_text}] $partial]
+set figures [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d drivers without parasitics (%s), %d partly, SRAM derates late/early %s" \
+  $setup $tns $hold $unannotated [expr {$kind_text eq "" ? "none" : $kind_text}] $partial [join $derate_text ", "]]
 if {[llength $unjustified]} {
   puts "FAIL $label: drivers without parasitics that are neither tie cells nor unloaded: [lrange $unjustified 0 9]"
 }
