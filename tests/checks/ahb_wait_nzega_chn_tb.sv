@@ -600,6 +600,22 @@ module ahb_wait_nzega_chn_tb;
     end
   endtask
 
+  // An access behind a counter read, which ends with OKAY, in every context.
+  // The counter read itself is not recorded.
+  task automatic behind_okay(input int access, input int phase, input bit traffic);
+    for (int gap = 0; gap < GAPS; gap++) begin
+      transfer_t transfers [$];
+      int        gaps [$];
+      int        waits [$];
+      align(phase);
+      transfers = {make(COUNTER_READ, phase, 2 * gap, traffic)};
+      transfers.push_back(make(in_context(access, gap), phase, 2 * gap + 1, traffic));
+      gaps = {0, gap};
+      issue(transfers, gaps, waits);
+      record(in_context(access, gap), phase, waits[1]);
+    end
+  endtask
+
   // ==========================================================================
   // Plan and channel words
   // ==========================================================================
@@ -873,7 +889,7 @@ module ahb_wait_nzega_chn_tb;
       write_all(addresses, values);
     end
     for (int phase = 0; phase < phases; phase++) begin
-      foreach (refused_accesses[k]) pairs(refused_accesses[k], phase, 1'b1);
+      foreach (refused_accesses[k]) behind_okay(refused_accesses[k], phase, 1'b1);
     end
 
     // Runs of 64 stale reads, every channel enabled so that chan_ready stops them
