@@ -333,9 +333,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # first, and goes back if a path through it then keeps less than the
 # margin. A slower data cell only adds hold slack, and the twin has the same
 # footprint, so no wire changes.
+# A cell is judged at every pin, because a flop's setup time moves with its
+# threshold voltage and only its data input sees that.
 proc cell_slack {inst} {
   set worst {}
-  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+  foreach pin [get_pins -quiet -of_objects $inst] {
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
       set worst $slack
