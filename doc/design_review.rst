@@ -78,9 +78,9 @@ the reason for none, and the check that covers it.
        22 stage-6 bins with 21 stage-5 bins queued 21.
      - high
      - One merge FIFO of 2\ :sup:`STAGES-1` entries takes a sample from every
-       stage in one cycle (specification, section 3.9). The worst occupancy
-       of a legal plan for the chosen bin order is derived in section 6 of
-       the specification.
+       stage in one cycle (specification, section 3.9). Section 6 of the
+       specification gives the occupancy of the review's plans for the
+       chosen bin order.
      - Plan checker over every stage alignment: 23 and 18 of 32 merge
        entries, at most 2 link FIFO entries. Partition bench runs
        ``worst_a`` and ``worst_b`` with no drop. Passes.
@@ -96,10 +96,11 @@ the reason for none, and the check that covers it.
        section 4.6). S4 completes this fix.
      - Top bench runs ``dsp_reset`` and ``hclk_reset``: each reset alone in
        mid-access and mid-traffic, a write applied whole or not at all, no
-       table change from an access that ends with ERROR before it crossed.
-       Pass. A write already applied when ``dsp_rst_n`` falls stays applied
-       and ends with ERROR, as the interface description states; that case is
-       not driven.
+       table change from an access that ends with ERROR before it crossed,
+       select accesses pending at a ``dsp_rst_n`` fall and select writes and
+       counters across pulses shorter than one cycle. Pass. A write already
+       applied when ``dsp_rst_n`` falls stays applied and ends with ERROR, as
+       the interface description states; that case is not driven.
    * - R5
      - The first AHB transfer after ``hresetn`` was lost. The subordinate
        stayed in reset for two ``hclk`` cycles after release while

@@ -752,11 +752,12 @@ The two resets may be asserted and released in any order. A reset of one
 domain alone has the following effects.
 
 * ``dsp_clk`` domain in reset: ``chan_valid`` and ``link_ready`` are low and
-  no antenna sample is accepted. An AHB access to a ``dsp_clk`` resource
-  ends with ERROR, and so does one that is pending when the reset begins.
-  STATUS bit 0 reads 1. ID, SCRATCH and STATUS still answer. At release the
-  select maps and counters are clear and every channel's phase restarts at
-  zero.
+  no antenna sample is accepted. An AHB access to a ``dsp_clk`` resource ends
+  with ERROR, and so does one that is pending when ``dsp_rst_n`` falls, unless
+  its OKAY is given at the first ``hclk`` edge after the fall. STATUS bit 0
+  reads 1 (Nzega-CHN interface, section 3, gives its edges). ID, SCRATCH and
+  STATUS still answer. At release the select maps and counters are clear and
+  every channel's phase restarts at zero.
 * ``hclk`` domain in reset: the datapath keeps running with its tables. An
   access in flight is applied whole or not at all. The first access after
   release waits until the crossing is idle.
@@ -830,7 +831,8 @@ the writes that change it. A plan is legal when it uses at most 64 channels
 and its enabled bins, summed over all four partitions, give at most one sample
 per cycle, a bin of stage s counting 1/2\ :sup:`s` (specification,
 section 3.9). Every legal plan is carried without loss while ``chan_ready`` is
-high. The bins of a disabled channel count too, because their samples still
+high and while no backlog is left from backpressure (specification, section
+3.9). The bins of a disabled channel count too, because their samples still
 pass through the datapath.
 
 The next table gives three plans as examples.
@@ -1239,42 +1241,49 @@ macros counted as used area is given beside it. The partition's target is
 **Flat timing.** Both levels are read as netlists, the top linked with the
 four partitions in it, the top's parasitics read whole and the partition's
 read once for each instance under its path. Each of the modes ``func``,
-``fast`` and ``shift`` is timed at SS and at FF, each in a session of its
-own, with the top's constraints and the built tree. A run passes with setup and hold slack
-of 0 or more and every driver annotated, except tie cells and outputs that
-drive nothing, which are counted by kind. Any other driver without
+``fast`` and ``shift`` is timed at SS and at FF, each in a session of its own,
+with the top's constraints and the built tree. The top's constraints derate
+only the spine's SRAMs, so every session then reads
+``constraints/nzega_chn/flat_macros.sdc``, which gives every SRAM type, the
+partitions' 64x256 included, 10% each way for its typical-only view. Each run
+measures that derate on the clock-to-output arc of each SRAM type's worst
+path, late and early, and fails below 10%. A run passes with setup and hold
+slack of 0 or more and every driver annotated, except tie cells and outputs
+that drive nothing, which are counted by kind. Any other driver without
 parasitics fails the run. Each run writes the worst setup and hold path with
-its start and end points (``build/checks/flat/flat_timing.txt``). The
-netlists are the routed ones, and the parasitics those that sign-off writes
-for each level, or the layout's own last extraction where sign-off has not
-run.
+its start and end points (``build/checks/flat/flat_timing.txt``). The netlists
+are the routed ones, and the parasitics those that sign-off writes for each
+level, or the layout's own last extraction where sign-off has not run.
 
 **Clock report.** In flat sessions like those of flat timing, in modes
-``func`` and ``shift`` at SS and FF and in mode ``func`` at TT, the ``dsp_clk`` arrival at every
-flop and SRAM clock pin is read with the constraints' derates. The insertion
-delay is the latest late arrival, at most 595 ps, and the skew is the spread
-of the late arrivals, at most 100 ps, judged for each partition instance,
-for the spine and for the whole design with the SRAM pins included. Every
-SRAM clock pin is listed by instance. For each instance, the earliest early
-and the latest late arrival, counted from the arrival at the instance's
-``dsp_clk`` pin, must lie within 20 ps of the minimum and maximum that the
-partition's timing view of that corner publishes, and ``latency.txt`` must
-give the same figures as the view. The late rising transition at each
-instance's ``dsp_clk`` pin must not exceed the transition at which the
-view's latency was taken, and the view, ``latency.txt`` and
-``flow/split_tree/clock_pin.tcl`` must state the same transition. The
-``hclk`` insertion and skew are reported without a limit. A register clock
-pin that no clock reaches, an SRAM without a ``dsp_clk`` arrival or a view
-without its latency line or transition fails the run. Mode ``fast`` is
-not timed, because its clocks and derates are those of ``func`` and only
-the period differs. ``make clock-report`` writes the committed clock report
-in ``runs/`` and fails when any check does. The report names its inputs by
-the SHA-256 of their text without the lines that hold only a write time or
-a tool version, so the same layouts give the same report byte for byte. Because the top's layout stages take the
-partition's views as inputs, new views make ``make clock-report`` rebuild
-the top first. To judge the existing top, hold its final DEF with
-``-o build/nzega_chn/final.def``, given both as an option and in
-``MAKEFLAGS``, which passes it to the inner make.
+``func`` and ``shift`` at SS and FF and in mode ``func`` at TT, the
+``dsp_clk`` arrival at every flop and SRAM clock pin is read with the
+constraints' derates. The insertion delay is the latest late arrival, at most
+595 ps, and the skew is the spread of the late arrivals, at most 100 ps,
+judged for each partition instance, for the spine and for the whole design
+with the SRAM pins included. The SRAM pins are every pin that an SRAM's
+Liberty marks as a clock, the write clocks of the register files included, and
+their count must equal the count of such pins in the Liberty of every SRAM
+instance. Every SRAM clock pin is listed by instance. For each instance, the
+earliest early and the latest late arrival, counted from the arrival at the
+instance's ``dsp_clk`` pin, must lie within 20 ps of the minimum and maximum
+that the partition's timing view of that corner publishes, and ``latency.txt``
+must give the same figures as the view. The late rising transition at each
+instance's ``dsp_clk`` pin must not exceed the transition at which the view's
+latency was taken, and the view, ``latency.txt`` and
+``flow/split_tree/clock_pin.tcl`` must state the same transition. The ``hclk``
+insertion and skew are reported without a limit. A register clock pin that no
+clock reaches, an SRAM clock pin without a ``dsp_clk`` arrival or a view
+without its latency line or transition fails the run. Mode ``fast`` is not
+timed, because its clocks and derates are those of ``func`` and only the
+period differs. ``make clock-report`` writes the committed clock report in
+``runs/`` and fails when any check does. The report names its inputs by the
+SHA-256 of their text without the lines that hold only a write time or a tool
+version, so the same layouts give the same report byte for byte. Because the
+top's layout stages take the partition's views as inputs, new views make
+``make clock-report`` rebuild the top first. To judge the existing top, hold
+its final DEF with ``-o build/nzega_chn/final.def``, given both as an option
+and in ``MAKEFLAGS``, which passes it to the inner make.
 
 12.3 Bad inputs
 ---------------

@@ -110,7 +110,7 @@ Port                  Dir  Bits  Clock     Reset  Timing at the port  Meaning
 ``chan_q[17:0]``      out  18    dsp_clk   \-     output 355 ps       Output sample, Q. Read only with
                                                                       ``chan_valid``.
 ``chan_ready``        in   1     dsp_clk   \-     input 355 ps        The demodulators can take a sample.
-                                                                      Registered inside the top.
+                                                                      Decides the transfer of its own cycle.
 ``hclk``              in   1     \-        \-     2.5 ns period       AHB-Lite clock, 10 ns in ``shift``,
                                                                       asynchronous to ``dsp_clk``.
 ``hresetn``           in   1     hclk      \-     input 1.1 ns        AHB reset, active low, released
@@ -176,6 +176,16 @@ Address                 Name         Access  Content
 
 The revision in bits 15:8 of ID is driven by tie cells in the layout, not by
 logic, so that a metal-only change can set it (specification, section 8.4).
+A write to ID or STATUS ends with a zero-wait OKAY and changes nothing.
+
+STATUS bit 0 reads 1 in an access whose address phase ends from the second
+``hclk`` edge after ``dsp_rst_n`` falls up to the third ``hclk`` edge after the
+crossing opens, and 0 after that. The crossing opens at the third ``dsp_clk``
+edge after ``dsp_rst_n`` rises or, if later, at the third ``dsp_clk`` edge
+after the ``hclk`` end confirms the reset. The ``hclk`` end confirms it at the
+second ``hclk`` edge after ``dsp_rst_n`` falls, or at the third if a request
+to the ``dsp_clk`` end was still raised at the first (specification, section
+4.6).
 
 Counters are 32 bits wide, saturate at all ones, reset to zero, and are
 cleared by any write. Unused bits read as zero and are ignored on writes.
@@ -196,7 +206,9 @@ phases of its period against ``hclk`` and no delay on the crossing paths. In
 the Start column, idle means that at least one cycle lies between the last data
 cycle of the last ``dsp_clk`` access and the address phase, back that the
 address phase is in that last data cycle, and next that it is in the cycle
-after. A FREQ access waits one more ``dsp_clk`` cycle for each datapath read of
+after. The figures are those of an access behind one that ended with OKAY.
+After an access that ended with ERROR, an access back has the figures of
+next, and an access next those of idle. A FREQ access waits one more ``dsp_clk`` cycle for each datapath read of
 the frequency word RAM that it meets. The FREQ rows marked 64 reads give the
 longest wait, in which the request meets the first of 64 reads in a row, made
 for the first samples of 64 channels after their words were written or after a
@@ -233,8 +245,8 @@ TABLE, read or write                        idle   6        6       6        6
 \                                           back   7        8       7        7
 \                                           next   6        7       6        6
 TABLE refused, ERROR                        idle   7        7       7        7
-\                                           back   7        8       7        7
-\                                           next   7        7       7        7
+\                                           back   8        9       8        8
+\                                           next   7        8       7        7
 Any ``dsp_clk`` resource in reset, ERROR    idle   1        1       1        1
 ==========================================  =====  =======  ======  =======  ======
 
@@ -284,18 +296,22 @@ follows.
   by the one before it, in every cycle spacing.
 * TABLE written while a channel is enabled: refused with ERROR, no change.
 * SELECT entry written while its bin emits samples: samples emitted within two
-  cycles of the write carry either entry, later ones the new entry.
+  cycles of the write carry either entry, and none carries the old entry
+  after one has carried the new. Later ones carry the new entry.
 * Phase: not accessible to software. It is cleared by reset and by a write to
   the channel's FREQ word.
 * Counter read while it counts: returns a value taken in one cycle during the
   access. A write clears it; counts of the same cycle are lost.
 * Access while the ``dsp_clk`` domain is in reset: ERROR, with no change to
   any table.
-* Access pending when the ``dsp_clk`` domain enters reset: ERROR. A FREQ or
-  TABLE write that the ``dsp_clk`` end had already applied stays applied,
-  because those tables are SRAMs and are not reset. It is applied once at
-  most. Software that sees this ERROR must write the entry again. SELECT
-  entries and counters are reset with the domain.
+* Access pending when the ``dsp_clk`` domain enters reset: an access whose
+  OKAY is given at the first ``hclk`` edge after ``dsp_rst_n`` falls
+  (``HREADYOUT`` high from that edge) completes. Every other access pending
+  at the fall ends with ERROR. A FREQ or TABLE write that the ``dsp_clk`` end
+  had already applied stays applied, because those tables are SRAMs and are
+  not reset. It is applied once at most. Software that sees this ERROR must
+  write the entry again. SELECT entries and counters are reset with the
+  domain, those of a write that completed at the fall included.
 * ``hclk`` domain reset during an access: the access is either applied whole or
   not at all. The first access after the reset waits until the crossing is
   idle, then completes normally.

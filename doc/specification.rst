@@ -184,10 +184,13 @@ resumes or the partition is reset. Antenna samples use the full 16-bit range,
 
 At the start of a sequence every stage restarts as after reset. History reads
 as zero, sample indices (and with them the rotation exponents) start at zero,
-and samples of the old sequence still inside the stages are discarded. The
-link therefore carries a prefix of the old sequence's tagged samples, then the
-tagged samples of the new sequence from its start. The select maps, the merge
-FIFO and the link register keep their contents.
+and samples of the old sequence still inside the stages are discarded. The link
+therefore carries a prefix of the old sequence's tagged samples, then the
+tagged samples of the new sequence from its start. Samples of the old sequence
+that would be offered to the merge FIFO from cycle 2 on, counted as in section
+3.12 from the port cycle of the new sequence's first sample, are discarded, and
+earlier ones are kept. The select maps, the merge FIFO and the link register
+keep their contents.
 
 3.7 History storage
 -------------------
@@ -231,8 +234,11 @@ summed over all four partitions, give at most one sample per cycle (a stage s
 bin counts 1/2\ :sup:`s`). Every legal plan is carried without loss while
 ``chan_ready`` is high, except in the cycles that follow a re-alignment, when
 the last burst of the old sequence and the first of the new one can overlap in
-the merge FIFO. Samples lost then are counted on ``stat_drop``. The worst merge
-FIFO occupancy of a legal plan is derived in section 6.
+the merge FIFO. Samples lost then are counted on ``stat_drop``. After
+``chan_ready`` has been low, the backlog drains only in the cycles that the
+plan leaves free, so a plan at one sample per cycle keeps it: samples can
+still be dropped after ``chan_ready`` is high again, and latency stays longer
+by the backlog.
 
 3.10 Configuration port
 -----------------------
@@ -244,7 +250,8 @@ holds it until the next read. A read in the cycle after a write to the same
 entry returns the new value. An address of NUM_ENTRIES or more is ignored on a
 write and reads as zero. A sample of a bin whose entry is written carries
 either the old or the new entry if it is tagged within two cycles of the cycle
-in which the write is applied, and the new entry afterwards.
+in which the write is applied, and none carries the old entry after one has
+carried the new. Later samples carry the new entry.
 
 3.11 Reset
 ----------
@@ -370,12 +377,12 @@ disabled channel updates the phase and is then discarded.
 
 ``chan_valid``, ``chan_id``, ``chan_i`` and ``chan_q`` come from flip-flops.
 A sample is transferred in every cycle in which ``chan_valid`` and
-``chan_ready`` are high. ``chan_ready`` is registered inside the top. While it
-is low, the pipeline holds its samples and the link FIFOs fill. Samples of one
-channel leave in the order of their link words; samples of different
-partitions may interleave in any order that the arbiter gives. A link word
-written into an empty FIFO reaches the output register within 12 cycles when
-no other FIFO holds a word and ``chan_ready`` is high.
+``chan_ready`` are high. While ``chan_ready`` is low, the pipeline holds its
+samples and the link FIFOs fill. Samples of one channel leave in the order of
+their link words; samples of different partitions may interleave in any order
+that the arbiter gives. A link word written into an empty FIFO reaches the
+output register within 12 cycles when no other FIFO holds a word and
+``chan_ready`` is high.
 
 4.5 Resets
 ----------
@@ -406,8 +413,13 @@ through a two-flop synchronizer, with read data and an error bit held in
 ``dsp_clk`` flip-flops until the request falls.
 
 * The ``dsp_clk`` end performs an access only on a request that rises after it
-  has seen the request low since its own reset ended. It registers the held
-  fields once, in the cycle in which it takes the request.
+  has seen the request low since the crossing opened after its own reset. It
+  registers the held fields once, in the cycle in which it takes the request.
+* After a ``dsp_clk`` reset the crossing opens with the reset register, or
+  later if the ``hclk`` end has not yet confirmed the reset. The ``hclk`` end
+  confirms it, through a two-flop synchronizer, once it sees the reset and
+  holds no request. A request that it raised before it saw the reset is
+  therefore never taken, whatever the pulse length and the clock ratio.
 * The held address, data and direction have no reset and change only while the
   crossing is idle, so an ``hclk`` reset never alters a command that the
   ``dsp_clk`` end may still be taking.
@@ -416,15 +428,17 @@ through a two-flop synchronizer, with read data and an error bit held in
   access waits with ``HREADYOUT`` low meanwhile.
 * Each end sees the other domain's reset through a reset synchronizer, which
   asserts at once and releases after two cycles of its own clock, so a reset
-  pulse of any length is seen. The synchronizer's output is registered once
-  more in the receiving clock before any logic uses it, so the view changes
-  only on that clock's edges.
+  pulse of any length is seen. The ``hclk`` end's view asserts from
+  ``dsp_rst_n`` itself and releases after the crossing has opened. The
+  synchronizer's output is registered once more in the receiving clock before
+  any logic uses it, so the view changes only on that clock's edges.
 * While the ``dsp_clk`` end sees the ``hclk`` domain in reset, it holds the
   acknowledge low and applies nothing. An access that it has not applied by
   then is abandoned. An acknowledge of an access from before an ``hclk`` reset
   is therefore never taken for a new access.
 * An access that is pending when the ``dsp_clk`` domain enters reset ends with
-  ERROR.
+  ERROR, unless its OKAY was decided at the first ``hclk`` edge after
+  ``dsp_rst_n`` falls. At a later edge the reset wins over an acknowledge.
 * An access is applied whole or not at all.
 
 5. Configuration and status
@@ -455,7 +469,8 @@ stage-1 bin 0 and stage-6 bins 0 to 31       1.0    18          2
 16 stage-5 bins in each of four partitions   2.0    illegal     illegal
 ===========================================  =====  ==========  ===============
 
-Every legal plan checked stays within the 32 entries of both FIFOs.
+The table gives examples, not a bound. A legal plan can fill a link FIFO, so
+STALL can count while ``chan_ready`` is high.
 
 7. Speed grades
 ===============
