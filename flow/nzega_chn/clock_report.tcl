@@ -4,7 +4,9 @@
 # ============================================================================
 
 # Late arrivals at SS, with the constraints' derates. A partition's registers
-# are counted at its clock pin plus its published minimum and maximum.
+# are counted at its clock pin plus its published minimum and maximum. The
+# SRAMs count at every pin that their Liberty marks as a clock, because the
+# register query gives a register file's read clock alone.
 proc write_clock_report {file latency_low latency_high} {
   set channel [open $file w]
   set block [ord::get_db_block]
@@ -14,12 +16,13 @@ proc write_clock_report {file latency_low latency_high} {
   foreach pin [all_registers -clock dsp_clk -clock_pins] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     set master [$inst getMaster]
-    if {[$master getName] eq $::partition_master} continue
-    if {[$master isBlock]} {
+    if {[$master isBlock]} continue
+    lappend registers [get_property $pin arrival_max_rise]
+    lappend named [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  foreach name $::macros {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $name" *] -filter "is_clock==1"] {
       lappend macros [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
-    } else {
-      lappend registers [get_property $pin arrival_max_rise]
-      lappend named [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
     }
   }
   set named [lsort -real -index 1 $named]

@@ -50,17 +50,21 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $::env(TIM
 # Published latency of the top's own registers and SRAM clock pins, and the
 # arrival at the partitions' clock pins, early and late derates applied. The
 # mean is that of the registers' early and late arrivals, as the partition
-# gives its own.
+# gives its own. The SRAMs count at every pin that their Liberty marks as a
+# clock, because the register query gives a register file's read clock alone.
 set sinks {}
 set registers {}
 foreach pin [all_registers -clock dsp_clk -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {$master eq $partition_master} continue
+  if {$master eq $partition_master || $master in $macros} continue
   set early [get_property $pin arrival_min_rise]
   set late  [get_property $pin arrival_max_rise]
   lappend sinks $early $late
-  if {$master ni $macros} {
-    lappend registers $early $late
+  lappend registers $early $late
+}
+foreach name $macros {
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $name" *] -filter "is_clock==1"] {
+    lappend sinks [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
   }
 }
 set pins [get_pins u_tree*/dsp_clk]
