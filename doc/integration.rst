@@ -30,8 +30,22 @@ cycle by cycle in both grades. The partition is synthesized and sized at
 1.125 GHz and meets ``fast`` by threshold-voltage and pin swaps after the
 clock tree and on the global routes, and its ECO runs in ``fast``. The top
 is synthesized at 1.125 GHz and is laid out and repaired in ``fast``. After
-its ECO every SLVT data cell with more than 8 ps of slack is swapped to its
-LVT twin to recover power.
+its ECO every SLVT data cell that keeps more than 8 ps of slack at every
+pin is swapped to its LVT twin to recover power.
+
+Release 1.5 is built from commit cdade1f, and its release run is run 86,
+from a clean clone of that commit beside the project's locked files. It
+repairs the top's software crossing and counters at a reset of the
+``dsp_clk`` domain (section 7) and was laid out again at the top, while the
+partition is rebuilt from the inputs of release 1.4 and keeps its figures.
+Sign-off passes on run 86 at both levels in all three modes, and so do
+every own check of ``make signoff``, ``make derive-budgets``, the 34
+hand-off checks, ``make check-handoff-bad``, ``make check-bad-inputs``,
+``make equiv-routed`` and the base comparison against run 85. The clock
+report now reads every SRAM clock pin and flat timing derates every SRAM
+by 10% (section 12.2). Nzega-CHN release 1.5 gives run 86's figures, and
+where a figure of this document names neither run 86 nor run 80, that
+record holds the current one.
 
 Release 1.4 is built from commit dc3db12, and its release run is run 80,
 from a clean clone of that commit beside the project's locked files. It
@@ -1016,8 +1030,20 @@ points, found by tests, by the hand-off checks and by the plan's review.
    * - The setup margins of the 1.2 GHz grade are small (section 11).
      - A chip flow that times the block with other parasitics or a weaker
        clock driver can take them away.
-     - Kept. Signed off on run 71 with +12.5 ps in the partition, +7.1 ps
-       at the top and +7.0 ps in flat timing, all at SS.
+     - Kept. Signed off on run 86 with +12.1 ps in the partition, +1.9 ps
+       at the top and +1.3 ps in flat timing, all at SS.
+   * - The ID register's revision is 8'h01 in release 1.5, as in release
+       1.4, because the top testbench expects that value.
+     - Software cannot tell the repaired crossing of release 1.5 from that
+       of release 1.4 by the ID register.
+     - Kept.
+   * - The mutants check keeps one survivor, the first stage of the AHB
+       end's ``dsp_rst_n`` synchronizer stuck at 1.
+     - None by reasoning: the view of the ``dsp_clk`` domain releases only
+       after the crossing-open synchronizer, which never releases earlier
+       than the stuck stage would, so no port shows the mutant.
+     - Kept. Sign-off's mutants check passes with the survivor noted (run
+       86).
 
 The SRAMs (``fakeram7_64x256`` in the partition and ``fakeregfile_32x46``,
 ``fakeregfile_64x64``, ``fakeram7_64x28`` and ``fakeram7_256x32`` at the top)
@@ -1039,13 +1065,15 @@ own check of ``make signoff`` or a hand-off check of run 71, and
 ``signoff/pending`` is empty.
 
 * The setup margins of the 1.2 GHz grade are small. At SS in ``fast`` the
-  partition's sign-off leaves +12.5 ps (the antenna valid register into a
-  stage-1 sum register), the top's +7.1 ps (``ant1_q[1]`` into its antenna
-  register) and flat timing +7.0 ps on the same antenna path. The minimum
-  period of the partition's timing view lies 1.8 ps inside 833.3 ps, and
-  the budgets of ``fast`` leave ``link_ready`` 7.1 ps on its maximum and
-  6.0 ps on its minimum (section 6). In ``func`` the same layouts keep
-  +33.9 ps, +62.7 ps and +62.6 ps.
+  partition's sign-off of run 86 leaves +12.1 ps (a stage-2 register into a
+  half-band partial sum), the top's +1.9 ps (``ant0_i[4]`` into its
+  antenna register) and flat timing +1.3 ps on the same antenna path. In
+  ``func`` the same layouts keep +67.7 ps, +57.5 ps and +56.9 ps. On run
+  71 the minimum period of the partition's timing view lay 1.8 ps inside
+  833.3 ps, and the budgets of ``fast`` left ``link_ready`` 7.1 ps on its
+  maximum and 6.0 ps on its minimum (section 6); on run 86 ``make
+  derive-budgets`` leaves it 11.7 ps under its
+  ``fast`` maximum and 21.1 ps over its minimum.
 * The power and IR drop of the 1.2 GHz grade are estimates. The sign-off
   command measures power only in ``func``, on the bench's activity at its
   0.888 ns period, and the figures of section 4 for 1.2 GHz are scaled from
@@ -1298,7 +1326,8 @@ further (section 11). Commit 8dde7b2 corrects the count, and
 ``make check-bad-inputs`` run again at that commit on the same build
 passed, that is, every faulty input failed its check as it must. The table
 gives that second run, whose results on the inputs that the first run
-reached are the same.
+reached are the same. The last two rows were added in release 1.5 and give
+the results seen on run 86's build.
 
 =====================  ==================================================  ==========================================
 Check                  Bad input                                           Result seen on run 71's build
@@ -1345,6 +1374,12 @@ Budget verdict         The budgets in force with the antenna maximum set   Fail 
                        pass case, just outside it)                         passes every group.
 Routed equivalence     Copy of the partition's routed netlist with its     Fail, both proofs, with a difference found
                        first XOR2 made an XNOR2                            (at ``stat_drop[1]``).
+Clock report           The top's netlist with the write clock of one       Fail in every mode and corner, 35 SRAM
+                       register file tied low                              clock pins on ``dsp_clk`` against 36 in
+                                                                           the SRAMs' Liberty (run 86).
+Flat timing            An empty SRAM derate file, which leaves the top's   Fail in every mode and corner on
+                       constraints alone                                   ``fakeram7_64x256`` at 1.050 late and
+                                                                           0.950 early (run 86).
 =====================  ==================================================  ==========================================
 
 12.4 Not yet checked
@@ -1387,9 +1422,9 @@ and LVS checks read the new metal over the whole die. The project's own
 comparison, ``make check-base BASE_BUILD=folder``, compares every base
 layer of each level's final GDS by XOR, and the DEF instance list, with the
 base build in that folder, and fails on any difference. On the release run
-of this base (run 80) it found no difference at either level against run
-81, a second layout run of the same commit (Nzega-CHN release 1.4,
-section 9). A
+of the present base (run 86) it found no difference at either level against
+run 85, a second layout of the same inputs (Nzega-CHN release 1.5, section
+7). A
 change is planned against the setup and hold margins of the units that the
 spares serve, which the release record gives per level, unit and grade. A
 change that a grade's margin cannot carry needs a new base.

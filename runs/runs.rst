@@ -32,7 +32,12 @@ Run 72 stopped at the clock tree, whose depth and latency rejected it
 (Nzega-CHN release 1.4, section 2). Runs 77, 79 and 81 built only the
 layouts of the commits of runs 76, 78 and 80 again, for the base
 comparison. Their partitions were built and compared too, and only their
-tops' ECO rows are listed. From run 61 on, WNS and TNS are those of mode ``fast`` (the 1.2 GHz grade)
+tops' ECO rows are listed. Runs 82 and 83 laid out the repaired top in the
+main build and run 85 rebuilt it there from the clock tree with commit
+cdade1f, whose top DEFs are identical to run 84's; the ECO rows of runs 82
+to 86 give no overflow, because the ECO's incremental routes report none,
+and the routing stage before them ended with one gcell edge short of a
+track, which detailed routing cleared (0 violations). From run 61 on, WNS and TNS are those of mode ``fast`` (the 1.2 GHz grade)
 at SS, and the sign-off rows of runs 61 to 70 come from the sign-off
 command's timing checks alone.
 
@@ -176,6 +181,15 @@ Run   Level       Commit        Stage       WNS (ps)   TNS (ns)  Hold (ps)   Ovf
 80    nzega_chn   dc3db12       ECO         +7.3       0.0       +8.5        0      0          1946
 80    nzega_chn   dc3db12       sign-off    +6.8       0.0       +10.5       n/a    0          1946
 81    nzega_chn   dc3db12       ECO         +7.3       0.0       +8.5        0      0          1946
+82    nzega_chn   uncommitted   ECO         -1.7       -0.002    +8.5        n/a    not kept   not recorded
+83    nzega_chn   uncommitted   ECO         +1.2       0.0       +8.5        n/a    0          1928
+84    split_tree  79a9d2b       sign-off    +12.1      0.0       +8.1        n/a    0          7792
+84    nzega_chn   79a9d2b       ECO         +1.2       0.0       +8.5        n/a    0          1928
+84    nzega_chn   79a9d2b       sign-off    +1.9       0.0       +8.5        n/a    0          1928
+85    nzega_chn   uncommitted   ECO         +1.2       0.0       +8.5        n/a    0          1928
+86    split_tree  cdade1f       sign-off    +12.1      0.0       +8.1        n/a    0          7792
+86    nzega_chn   cdade1f       ECO         +1.2       0.0       +8.5        n/a    0          1928
+86    nzega_chn   cdade1f       sign-off    +1.9       0.0       +8.5        n/a    0          1928
 ====  ==========  ============  ==========  =========  ========  ==========  =====  =========  =================
 
 2. Records
@@ -244,3 +258,9 @@ The records below give the cause and the fix of each deciding run.
   comparison (Nzega-CHN release 1.4: spare cells in the base, runs 72 to
   81), with the worst setup paths of run 80 from sign-off's reports
   (Nzega-CHN run 80: worst setup paths in ``fast`` at SS)
+* Runs 82 to 86, the top's reset races repaired: the faults and their
+  bench results before and after, the clock report's SRAM pins and flat
+  timing's SRAM derate, the threshold voltage recovery that judged flops
+  by their outputs alone (run 82), the first full run 84, the release run
+  86 and the base comparison against run 85 (Nzega-CHN release 1.5: reset
+  races of the top repaired, runs 82 to 86)
