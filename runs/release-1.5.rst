@@ -16,7 +16,7 @@ pass sign-off in ``func``, ``fast`` and ``shift``, the lock counted, and
 every own check of ``make signoff`` passes, flat timing in all three modes
 included (section 5). The hand-off, its checks and bad inputs, every bad
 input of the own checks, the budgets and the routed proofs pass in the
-same clone (section 6). What stays open is listed in section 9. Every
+same clone (section 6). What stays open is listed in section 10. Every
 figure rests on the typical-only SRAM timing views, so timing, power and
 IR figures are estimates.
 
@@ -67,7 +67,7 @@ On the repaired RTL the whole bench passes, and the ``dsp_reset`` run
 passes with every check in it at seeds 1 to 6 and at the 1.2 GHz period:
 no late OKAY, no stale select entry, every counter zero. The mutants
 check passes with one survivor, the first stage of the AHB end's
-``dsp_rst_n`` synchronizer stuck at 1 (section 9).
+``dsp_rst_n`` synchronizer stuck at 1 (section 10).
 
 2. Checks that measured less than required
 ==========================================
@@ -302,8 +302,17 @@ Top IR drop, VDD / VSS         1.54 % / 1.13 %       1.64 % / 1.20 %
 No goal binds the 1.2 GHz figures, since the power goals stand at
 1.125 GHz.
 
-9. Open items and weaknesses
-============================
+9. CI and tags
+==============
+
+CI (``.ci/run``) passed on commit c3b9ff1, which adds this record, from a
+fresh clone with an empty ``HOME``, in 8 min 48 s on an otherwise idle
+machine, within its 20 min. Release 1.5 is tagged v1.5 on the last commit
+of its records. Its layouts are those of commit cdade1f, and the commits
+after cdade1f change only documents and records.
+
+10. Open items and weaknesses
+=============================
 
 None of the following fails a sign-off check, an own check of ``make
 signoff``, a hand-off check or the base comparison of run 86, and
