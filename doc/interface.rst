@@ -184,8 +184,12 @@ crossing opens, and 0 after that. The crossing opens at the third ``dsp_clk``
 edge after ``dsp_rst_n`` rises or, if later, at the third ``dsp_clk`` edge
 after the ``hclk`` end confirms the reset. The ``hclk`` end confirms it at the
 second ``hclk`` edge after ``dsp_rst_n`` falls, or at the third if a request
-to the ``dsp_clk`` end was still raised at the first (specification, section
-4.6).
+to the ``dsp_clk`` end was still raised at the first. It holds a confirmation
+up to the ``hclk`` edge at which STATUS bit 0 first reads 0 after that reset.
+If ``dsp_rst_n`` falls again before that edge and a ``dsp_clk`` edge lies
+between its rise and that edge, the crossing opens at the third ``dsp_clk``
+edge after ``dsp_rst_n`` rises, before the ``hclk`` end confirms the new reset
+(specification, section 4.6).
 
 Counters are 32 bits wide, saturate at all ones, reset to zero, and are
 cleared by any write. Unused bits read as zero and are ignored on writes.

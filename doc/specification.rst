@@ -418,8 +418,12 @@ through a two-flop synchronizer, with read data and an error bit held in
 * After a ``dsp_clk`` reset the crossing opens with the reset register, or
   later if the ``hclk`` end has not yet confirmed the reset. The ``hclk`` end
   confirms it, through a two-flop synchronizer, once it sees the reset and
-  holds no request. A request that it raised before it saw the reset is
-  therefore never taken, whatever the pulse length and the clock ratio.
+  holds no request. It holds the confirmation until its view of the
+  ``dsp_clk`` domain has released, so a reset that follows closely can open
+  the crossing with the reset register (interface description, section 3). No
+  request is raised while a confirmation is held, so a request that the
+  ``hclk`` end raised before it saw the reset is never taken, whatever the
+  pulse length and the clock ratio.
 * The held address, data and direction have no reset and change only while the
   crossing is idle, so an ``hclk`` reset never alters a command that the
   ``dsp_clk`` end may still be taking.
